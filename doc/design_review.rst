@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a concrete failing
+case, was checked against the plan and the kit's files, and is fixed in the
+specification. R1 to R14 come from the first review of the plan, and R15 to R19
+from a second review of the fixed plan. No covering test or run has been made
+yet, so every status is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - A 30 Gbps stream through a UHBR20 to UHBR13.5 fallback: the hold also
+       had to wait for sink status relayed over AUX (tens of microseconds) for
+       CDS or a first LANE EQ, so the 2.18 us buffer overflows.
+     - critical
+     - All three rates are trained at bring-up before streams are admitted.
+       After a switch the settled presets are applied and CDS is a programmed
+       burst that does not wait for the sink. The hold budget is written down.
+     - fallback runs with peak fill checked; message model
+     - planned
+   * - R2
+     - Draining in four-lane mode: a block needs two entries, and the closing
+       header is one, so the framer waits forever or sends half a block.
+     - critical
+     - A four-lane block starts only with two entries visible, otherwise an
+       idle block is sent. A close is the header plus one fill entry.
+     - four-lane fallback runs; run with forced FIFO underruns; pipeline model
+     - planned
+   * - R3
+     - The PHY request raised when the core sees the FIFO empty reaches the
+       PHY before the closing header has left the lanes, so the switch cuts it.
+     - major
+     - The request waits for the link side's idle acknowledge, given once the
+       last block has left the lanes.
+     - PHY model that corrupts lanes once a switch starts; fallback runs;
+       message model
+     - planned
+   * - R4
+     - The FIFO credit loop is 5 to 6 link cycles, so depth 5 gives about
+       50 Gbps per port against the 60 Gbps of the workload.
+     - major
+     - Depth 5 is ruled out. Depth 7 is the default, and depth 6 serves only if the loop
+       is held to 5 link cycles.
+     - sustained workload at depth 7, recorded run at depth 6
+     - planned
+   * - R5
+     - One stream written every cycle while read every other cycle: with a
+       shared write stage every read collides and ingress halves.
+     - major
+     - One-word stage per bank, a bank written in every cycle it is not read,
+       fill counted on the SRAM write.
+     - run with alternating-stream reads and a write burst, checking that
+       ``ing_ready`` stays high
+     - planned
+   * - R6
+     - One domain reset alone: the core pointer goes to 0 while the link read
+       pointer is 5, so the link sees 7 entries in a 6-entry FIFO and resends
+       stale ones.
+     - major
+     - Both sides of each crossing reset when either pin is asserted, words
+       in flight are dropped and counted, and the re-pacer restarts at a
+       packet boundary.
+     - reset runs for each pin alone in mid-traffic, with an access in the
+       first cycle after release
+     - planned
+   * - R7
+     - A 60 ps early group cannot be made with delay cells on leaf nets, and
+       delaying everything else puts about 500 leaves near the 350 ps limit.
+     - major
+     - Early groups are driven from a tap nearer the root, and delay cells
+       only trim.
+     - skew script on the routed database (insertion, offsets, 15 ps to plan)
+     - planned
+   * - R8
+     - With all decision registers 60 ps early, the SRAM's 50 ps hold needs
+       hold buffers on the decision's own nets, which cancel the offset at SS.
+     - major
+     - Only the accumulators and their share registers are early. Registers
+       that reach SRAM pins through a few gates stay at zero.
+     - routed timing of the decision path at SS and of SRAM hold at FF;
+       hold-buffer area script
+     - planned
+   * - R9
+     - Stock M7 power via stacks do not fit between reserved tracks, so they
+       land on a reserved track or are dropped and M8/M9 float.
+     - major
+     - Single-track M7 stacks on free tracks, M5 straps placed under free
+       tracks.
+     - floorplan script checking the reserved tracks; power grid and IR
+       checks of sign-off
+     - planned
+   * - R10
+     - With ``rsp_ready`` low, two reads accepted in consecutive cycles: the
+       second response is lost or overwrites the first.
+     - major
+     - A four-entry response queue, with ``ing_ready`` low for every tag while
+       it could be full.
+     - run with ``rsp_ready`` held low across more reads than the queue holds
+     - planned
+   * - R11
+     - A stream moved between ports with unaligned packet boundaries can be
+       read by both re-pacers for up to 105.6 ns.
+     - major
+     - Two-step move: release at the old port's boundary and confirm, then
+       take at the new port's boundary.
+     - run moving a stream in mid-traffic and checking its word sequence
+     - planned
+   * - R12
+     - The throughput figure counted from the first word, or over 64-cycle
+       windows, misreads a correct design (about 29.2 Gbps per stream).
+     - major
+     - The figure counts words in a whole number of packets per port over
+       their time at the lanes, after warm-up, followed by a full drain check.
+     - sustained workload printing the throughput figure (at least 120)
+     - planned
+   * - R13
+     - With a synchronous reset, a word offered on the first edge after
+       ``core_rst_n`` falls completes its handshake while the logic is in
+       reset.
+     - minor
+     - Replaced by the fix of R15: ``ing_ready`` is low in every cycle of the
+       internal reset, and a word accepted before it is discarded with the
+       buffers.
+     - core reset run with a word offered on the reset edge
+     - planned
+   * - R14
+     - Pointers of a 6- or 7-entry FIFO counted modulo 12 or 14 with plain
+       binary-to-Gray change three bits on the wrap.
+     - minor
+     - Pointers use a reflected Gray sequence of length twice the depth,
+       one bit per step including the wrap.
+     - testbench assertion of one bit change per pointer step; crossing check
+       of sign-off
+     - planned
+   * - R15
+     - A reset synchronizer's asynchronous assertion reaches running logic in
+       mid-cycle, so registers of one domain leave their state on different
+       edges.
+     - major
+     - Two plain flops follow each reset synchronizer in each receiving
+       domain, so assertion is synchronous too. ``ing_ready`` and
+       ``rsp_valid`` are low in every cycle of the core reset.
+     - reset runs for each pin alone; four-state simulation after reset
+     - planned
+   * - R16
+     - The hold budget was derived for UHBR20 only. In a UHBR13.5 to UHBR10
+       fallback the drain takes 0.20 us and the CDS burst runs at the lower
+       block rate, so a 30 Gbps stream loses words.
+     - critical
+     - The budget is derived for every fallback step. With a target fill of
+       16 words and CDS_BLOCKS at its reset value of 20, the worst step peaks at 499 of
+       512 words.
+     - UHBR13.5 to UHBR10 fallback with a 30 Gbps stream, peak fill checked
+     - planned
+   * - R17
+     - After a link reset the framer has lost its mode and lane count and
+       nothing restores them, so the port stays silent and the sink never
+       resynchronizes.
+     - major
+     - The sequencer abandons any mode handshake, resends mode and lanes with
+       a CDS burst, and the re-pacer resumes at a packet boundary.
+     - link reset runs in data mode, in a drain and in a switch
+     - planned
+   * - R18
+     - A stream on a stopped port cannot be moved away, because the release
+       waits for a packet boundary that never comes.
+     - major
+     - A port that is not in data mode confirms a release as soon as no read
+       of the stream is in flight.
+     - run moving a stream away from a stopped port
+     - planned
+   * - R19
+     - A move refused at the destination after the old port released the
+       stream leaves it with no share on either port.
+     - major
+     - The destination's shares are checked before any release. On refusal
+       the old map and both ports' shares stay, and the refusal flags are set.
+     - run with a move that the destination must refuse
+     - planned

@@ -1,0 +1,10 @@
+Mayenne-LTC
+===========
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   integration
+   design_review

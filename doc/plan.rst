@@ -1,0 +1,539 @@
+Mayenne-LTC specification
+=========================
+
+Mayenne-LTC is the downstream link-training, rate-fallback and stream re-pacing
+block of the hub's DisplayPort 2.1 MST path. It takes up to four streams from
+the MST demux, keeps each in a pair of SRAM banks, and re-paces them into the
+64-slot transport packets of two downstream ports. Each port has a framer that
+crosses to the PHY's link clock and drives four 66-bit lanes of 128b/132b
+blocks, and a training sequencer that trains the link and falls back to a lower
+rate or lane count without losing or repeating a stream word.
+
+The block is one flat level in ASAP7 with eight ``fakeram_256x128`` macros,
+closed at 1.0 GHz on ``core_clk`` with a scheduled clock skew. We plan about
+37,500 cells from synthesis and about 52,000 as placed. What is seen at the
+ports and registers is given in *Mayenne-LTC interface*, and this document
+describes how the block is built to meet it.
+
+Names
+-----
+
+=================  ===============================================================
+item               name
+=================  ===============================================================
+top module         ``mayenne``, parameter ``CDC_FIFO_DEPTH`` = 7 (legal 5 to 7)
+clocks             ``core_clk`` 1.000 ns, ``lnk0_clk`` and ``lnk1_clk`` 3.300 ns,
+                   ``scan_clk`` 10.0 ns
+modes              functional (``test_mode`` = 0, ``scan_en`` = 0) and shift
+                   (``test_mode`` = 1, ``scan_en`` = 1)
+resets             ``core_rst_n``, ``lnk0_rst_n``, ``lnk1_rst_n``, active low,
+                   asynchronous at the pins
+memory             ``fakeram_256x128`` behind the wrapper ``sram_256x128``
+=================  ===============================================================
+
+Data flow and units
+-------------------
+
+Words enter at the west edge, go into the stream buffers along the north edge,
+are chosen slot by slot by the two re-pacers in the middle and leave through the
+framers at the east edge. Every unit is built at full size from the first
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 48 12
+
+   * - unit
+     - count
+     - clock
+     - content
+     - cells (plan)
+   * - ``ingress``
+     - 1
+     - core
+     - input register, tag decode, write steering, configuration path, read
+       credit for ``ing_ready``
+     - 1,500
+   * - ``config_regs``
+     - 1
+     - core
+     - register map, counters, four-entry response queue
+     - 1,500
+   * - ``stream_channel``
+     - 4
+     - core
+     - SRAM pair, write stage per bank, bank arbitration, read capture and
+       even/odd select
+     - 6,000
+   * - ``pace_state``
+     - 1
+     - core
+     - read pointer, fill and pacing accumulator per stream, the read decision
+     - 2,000
+   * - ``slot_allocator``
+     - 1
+     - core
+     - sequential divider, shares of both ports, shadow copy, two-step moves
+     - 1,500
+   * - ``repacer``
+     - 2
+     - core
+     - slot counter, stream choice, spare-slot drain, slot-owner record,
+       header, closing, word count of the open packet
+     - 4,000
+   * - ``port_framer`` core side
+     - 2
+     - core
+     - 256-bit pack, crossing FIFO write side and storage, mode request
+     - 9,000
+   * - ``port_framer`` link side
+     - 2
+     - lnkN
+     - FIFO read side, lane distribution, sync headers, scramblers, control
+       blocks, mode acknowledge
+     - 9,000
+   * - ``training_sequencer``
+     - 2
+     - core
+     - bring-up training, presets table, PHY handshake, change and fallback
+       sequence, port reset recovery
+     - 2,500
+   * - wrappers
+     -
+     -
+     - ``sram_256x128``, ``clock_gate``, ``sync_2ff``, ``reset_sync``,
+       ``clock_mux``
+     - 500
+
+The FIFO storage dominates the framers. One entry costs about 1,300 cells over
+both ports (256 flops per port plus its share of the read mux), so depth 7
+rather than 6 adds about 1,300 cells. Clock trees, repair, hold buffers and scan
+take the synthesized 37,500 to about 52,000 as placed. If the placed count ends
+far from the plan, the planned figure is corrected, and nothing is added or cut
+to reach it.
+
+Stream buffers
+~~~~~~~~~~~~~~
+
+Each ``stream_channel`` holds 512 words of 128 bits in two banks, word k in bank
+k mod 2. That is 64 kbit, or 2.18 us at 30 Gbps, which covers the PHY's 1.5 us
+switch with the margin derived in the hold budget of the interface. A read wins
+over a write on a bank, and the write waits in that bank's one-word stage.
+Because one stream's reads take consecutive words, they alternate banks, so a
+bank is read at most every other cycle and the stage drains in the next cycle.
+The fill that the read decision sees moves on the SRAM write (``wr_commit``),
+so a read never targets a staged word and no bypass from the stage is needed.
+The channel captures the read data of both banks next to the macros' pins and
+sends only the bank that was read, so four 128-bit buses (512 bits) leave the
+SRAM row rather than 1,024.
+
+Read decision and pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each re-pacer can issue one slot per core cycle, and the read decision for a
+slot takes one cycle, so a port has no bubble per slot. The decision is the
+deepest logic of the block, and it sets the skew schedule below.
+
+=======  ==============================================================
+cycle    work
+=======  ==============================================================
+0        decision in ``pace_state``: accumulator add and carry, fill
+         compare, stream choice, read enable and incremented address,
+         ending at the SRAM pins
+1        SRAM access, read data of both banks captured in the channel
+         at the end of the cycle
+2        even/odd select in the channel, 128-bit bus to the re-pacer's
+         four-way stream select, registered
+3        pack of two slots into 256 bits
+4        crossing FIFO entry written at the end of the cycle
+=======  ==============================================================
+
+The limit from decision to FIFO write is 6 core cycles, so the pipeline keeps
+two cycles of margin. The re-pacer counts the words in flight in these stages
+against the FIFO's free entries, so the FIFO never overflows, and it counts the
+stream words issued since the last opening header, which is what PORT_DROPS
+adds on a port reset.
+
+The setup budget of cycle 0 is 1000 ps less 30 ps of uncertainty and the SRAM's
+50 ps setup, which grows to 55 ps with the 10% derate that the typical-only
+SRAM view carries. That leaves 915 ps for flop clock-to-output, the 22-bit
+accumulator carry, the choice among four streams and the address mux, about 12
+to 15 gate levels at the slow corner. The accumulators and the share registers
+that feed them are clocked early to give the carry more room.
+
+Transport packets and shares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The re-pacer writes one header entry and 31 payload entries per packet. It
+records the owner of each payload slot as it issues it and writes that record
+into the next header. The allocator computes share_q16 = floor(64 * rate * 65536
+/ payload rate) with a radix-2 restoring divider, one division at a time for
+both ports, and keeps the results in a shadow copy until the port's next packet
+boundary, where the allocation-change bit marks the switch. A port that is not
+reading loads its shadow copy at once. With four streams a full job takes about
+40 cycles per stream, well inside a packet (105.6 ns at UHBR20 with four lanes)
+and inside the hold of a fallback.
+
+Crossing FIFO and credit loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO holds ``CDC_FIFO_DEPTH`` entries of 256 bits. Its storage is written on
+``core_clk`` and read on the link clock through a mux that only selects entries
+shown by the synchronized write pointer. Both pointers count modulo twice the
+depth in a reflected Gray sequence, which changes one bit on every step,
+including the wrap, and every pointer bit passes a ``sync_2ff``.
+
+At UHBR20 with four lanes the link side takes two entries per block time, one
+entry per 3.3 ns link cycle on average. The credit loop for one entry is:
+
+#. the link side reads an entry and its read pointer changes;
+#. the pointer crosses (at most 1.0 ns) and passes two core flops, about 3 ns;
+#. the re-pacer issues the two slots of a new entry, and the pipeline writes it
+   at most 6 cycles after the first decision;
+#. the write pointer crosses and passes two link flops, 2 to 3 link cycles;
+#. the link side sees the entry and can read it.
+
+That is 5 to 6 link cycles. To keep one entry per cycle flowing while a block
+waits for two visible entries, the depth must cover the loop plus one entry of
+pairing. Depth 5 gives at most 5 entries per 6 cycles, and with the two-entry
+block rule only about 50 Gbps against the 60 Gbps that a port carries in the
+sustained workload, so depth 5 is ruled out. Depth 7 covers every phase of the
+loop and is the default. Depth 6 serves only if the loop is held to 5 link
+cycles (pointer crossings bounded at 0.5 ns and a credit used in the cycle it is
+synchronized). The sustained workload at depth 7 is the reference run, and a
+run at depth 6 is recorded beside it. If both sustain the rate, the placed cell
+count decides.
+
+Training sequencer and mode handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer runs the bring-up training, the changes and fallbacks, and the
+recovery after a port reset, in the states listed in the interface. It drives
+the PHY handshake from core registers and sees ``phyN_lock`` and
+``phyN_switch_done`` through ``sync_2ff`` in the top. It tells the framer's link
+side what to send through a four-phase mode handshake. The core side sets
+``mode_value`` (0 idle, 1 data, 2 LANE EQ, 3 CDS), ``mode_lanes`` and
+``mode_cds_blocks`` and then raises ``mode_req``. The link side synchronizes the
+request, takes the held data at a block boundary and raises ``mode_ack``:
+
+* data: once data mode is entered, the scramblers loaded with their seeds and
+  the first block started;
+* LANE EQ: once the pattern has started;
+* CDS: after ``mode_cds_blocks`` CDS blocks, and it goes on sending CDS until the
+  next mode;
+* idle: once the FIFO read side is empty and the last data block has left the
+  lanes.
+
+The core side lowers the request after it sees the acknowledge, and the link
+side lowers the acknowledge after the request falls. The PHY request of a
+fallback is raised only after the idle acknowledge, so the closing header
+cannot be cut by the switch.
+
+Clocks and crossings
+--------------------
+
+Each clock root has a ``clock_mux`` selected by ``test_mode``, so in shift mode
+``scan_clk`` drives all three trees. The link clocks are asynchronous to
+``core_clk`` and to each other. They run at 303 MHz at UHBR20 and at 204.5 and
+151.5 MHz at the lower rates, and they are timed at 303 MHz. Every crossing is
+listed below. Each has a ``set_max_delay`` of 1.0 ns with
+``-ignore_clock_latency`` and a ``set_false_path -hold``, and the crossings need
+no other exception.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 24 44
+
+   * - crossing
+     - bound
+     - why it is safe
+   * - FIFO write pointer, core to link
+     - 1.0 ns to the first synchronizer flop
+     - Gray, one bit per step, and 1.0 ns is below one core cycle, so two
+       steps never overlap in flight
+   * - FIFO read pointer, link to core
+     - 1.0 ns to the first synchronizer flop
+     - as above
+   * - FIFO storage, core to link
+     - 1.0 ns from the entry flops
+     - an entry is read only after the synchronized pointer shows it, at least
+       two link cycles after it was written
+   * - mode request and acknowledge
+     - 1.0 ns to the first synchronizer flop
+     - single bit, four-phase
+   * - mode held data, core to link
+     - 1.0 ns to the capture flops
+     - stable while the request is high
+   * - PHY outputs
+     - 1.0 ns to the pins
+     - held data change at least one core cycle before ``phyN_rate_req``
+   * - PHY lock and switch done
+     - 1.0 ns from the pins
+     - asynchronous levels into ``sync_2ff``
+   * - reset pins
+     - 1.0 ns from the pins
+     - asynchronous assertion into ``reset_sync``
+
+Clock gates (``clock_gate``, with the test enable on ``scan_en``) serve the FIFO
+entries, the pack registers and the read capture registers.
+
+Resets
+------
+
+The kit has no scan flop with an asynchronous reset, so every register uses a
+synchronous active-high reset. Each internal reset comes from a ``reset_sync``
+(asynchronous assertion, release on the clock, two flops) followed by two plain
+flops in the receiving domain, so assertion reaches running logic on a clock
+edge as well as release. ``test_mode`` holds every internal reset released.
+
+============================  ==========  ==========================================
+internal reset                domain      source and use
+============================  ==========  ==========================================
+``core_rst``                  core        ``core_rst_n``; all core logic not listed
+                                          below
+``port_rst_core[p]``          core        ``core_rst_n`` and ``lnkp_rst_n``; framer
+                                          core side, FIFO write side, mode handshake
+                                          core side; a flush input of the re-pacer
+                                          and sequencer of port p
+``port_rst_link[p]``          lnkp        ``core_rst_n`` and ``lnkp_rst_n``; the
+                                          whole link domain of port p
+============================  ==========  ==========================================
+
+Both sides of a port's crossing FIFO and mode handshake are reset whenever
+either pin is asserted, so their pointers restart together. The core side goes
+into reset first, on the third core edge after the pin falls, and its write
+pointer goes to zero there. The link side can act on that value only after two
+link synchronizer flops, that is on the third link edge after the pin falls at
+the earliest, which is the edge on which its own reset takes effect. The link
+side therefore never reads the FIFO against a write pointer that has gone back,
+and no entry is sent twice.
+
+``ing_ready`` and ``rsp_valid`` are the AND of a register and the inverted
+``core_rst``, so both are low in every cycle in which the core reset is
+asserted. A word accepted in the two cycles between the fall of ``core_rst_n``
+and ``core_rst`` is discarded with the buffers. The re-pacer and sequencer of a
+port are not reset by ``port_rst_core[p]``. They flush the words in flight, add
+the open packet's words to PORT_DROPS, abandon any mode handshake, finish a PHY
+handshake in progress, and after release resend the mode and lanes with a CDS
+burst before the re-pacer resumes at a packet boundary.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The SRAMs take 8 x 16.72 x 84 um = 8 x 1,404.5 um2 = 11,236 um2. With about
+7,300 um2 of standard cells from the first synthesis and a starting utilization
+of 52%, the core is (7,300 + 11,236) / 0.52 = 35,600 um2. At 1.3:1, wider east to
+west, that is about 215 by 165 um. The rows come in multiples of eight, so that
+the top of the core lies on the SRAM pins' M4 grid, and the outline is frozen
+from the first synthesis area. The standard cells alone then sit at about 30%
+of the area left to them, which leaves room for the wide buses out of the SRAM
+row and for the hold buffers.
+
+SRAM row
+~~~~~~~~
+
+The eight macros form one row along the north edge, flush with the core, as
+four facing pairs, one pair per stream. The macro's signal pins lie on M4 along
+its west edge, with the address and control pins near the top. In each pair the
+west macro is R180 and the east macro MX, so the pins of both face a shared
+channel and the address and control pins lie at the bottom of the channel,
+nearest the logic below. The backs of adjacent pairs abut, and every pin edge
+stays vertical.
+
+A channel takes 2 x 267 signal pins, and the signals that run down it are the
+stream's 128-bit write bus, its 128-bit read bus and about 20 address and
+control bits. At 16.2 um a channel has about 337 M5 tracks and 168 free M7
+tracks for those 280 signals, and 1,360 um2 for the ``stream_channel`` logic of
+about 1,500 cells, with the read capture at the top beside the read data pins.
+The row then spans 8 x 16.72 + 4 x 16.2 = 199 um of the 215 um core width. The
+channel width is confirmed from pin access and the congestion map of the first
+placement.
+
+Logic
+~~~~~
+
+Below the row the logic runs west to east with the data. ``ingress``,
+``config_regs`` and ``slot_allocator`` sit at the west edge. ``pace_state`` and
+both re-pacers sit centred below the SRAM row, which evens out their distance
+to all four channels. The crossing FIFOs and framers sit at the east edge, with
+the link logic nearest the lane pins, and each training sequencer sits beside
+its framer.
+
+Pins
+~~~~
+
+=====  ============================================  =====  ===========
+edge   ports                                         pins   layers
+=====  ============================================  =====  ===========
+west   ``ing_*``, ``rsp_*``, ``core_clk``,           169    M4, M6
+       ``core_rst_n``
+east   ``tx0_*``, ``phy0_*``, ``lnk0_*``, then       578    M4, M6
+       ``tx1_*``, ``phy1_*``, ``lnk1_*``
+south  ``scan_*``, ``test_mode``                     43     M5
+=====  ============================================  =====  ===========
+
+The east edge carries 578 pins over about 165 um, about one per 0.29 um, so the
+two horizontal pin layers have ample tracks. Each port's pins are kept together
+as one group.
+
+Routing and power grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7, and M8 and M9 carry power. Every third M7 track
+across the whole block, counted from the first track of the die, belongs to the
+upstream receiver's bus at the chip level. M7 tracks are vertical at a 64 nm
+pitch, so the reserved tracks repeat every 192 nm, about 1,120 of them over the
+block. Obstructions written from the track grid keep our metal off them, power
+vias included, and the LEF abstract shows them free.
+
+Between two reserved tracks only a 32 nm M7 wire fits, since the next legal
+width (160 nm) with its spacing covers a reserved track. The stock via stacks
+from M6 to M8 are wider than that, so the grid uses single-track stacks: a 32 nm
+M7 segment on a free track with V6 and V7 cuts along it. The grid has M1 and M2
+follow-pin rails, M5 straps (0.120 um wide, 10.752 um pitch) over the core and
+across the SRAMs' M4 pins, M6 straps (0.288 um wide, 10.8 um pitch), and an
+M8/M9 mesh (1.6 um wide, 10.8 um pitch) fed at the block's M9 pins. The M5 pitch
+is 56 reserved-track periods (56 x 0.192 um), so every M5 strap keeps the same
+place relative to the reserved tracks and its stacks land on free tracks.
+
+Static IR drop must stay within 2% per rail, 12.6 mV at 0.63 V, with each SRAM
+counted at 4 mW at full activity (32 mW and about 51 mA for the eight).
+
+Clock tree and skew schedule
+----------------------------
+
+The core tree is built from LVT clock buffers on M5 and M6, with a non-default
+rule on the trunks. The kit's record for a tree of this size is about 300 ps of
+insertion at the slow corner, so the tree plus any late offset must stay within
+the 350 ps limit. The SRAM clock pins are taken off the tree while it is built
+and joined to the register tree afterwards, so they are balanced to the flops
+and not clocked early on a tree of their own.
+
+The first schedule has one group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - group
+     - offset
+     - path it serves
+   * - pacing accumulators and the share registers that feed them
+     - up to 60 ps early
+     - the read decision: accumulator carry, stream choice and address mux
+       to the SRAM pins
+   * - registers that reach an SRAM pin through a few gates (read pointer,
+       read enable)
+     - 0
+     - kept at zero, because the SRAM's 50 ps hold would need buffers on the
+       nets that carry the decision's setup path
+   * - SRAM clock pins and the 128-bit data paths
+     - 0
+     -
+   * - port registers (ingress, response, lanes)
+     - 0
+     - the port budgets are met against a balanced tree
+
+An early group is made by driving its leaf buffers from a tap nearer the root,
+and delay cells only trim. The final offsets come from placed timing and stay
+within plus or minus 100 ps. Each group is listed, with the path it serves, in
+the skew schedule file and here, and routed offsets must be within 15 ps of the
+plan. Every offset lengthens hold on the short paths out of the same flops at
+the fast corner (ingress writes and scan hops), so no offset is added where it
+would lengthen those paths more than the hold-buffer budget allows.
+
+Scan
+----
+
+The block has twenty scan chains: sixteen on ``core_clk`` and two on each link
+clock. Chains are balanced in length within each domain. Within a domain the
+flops are stitched in descending order of scheduled offset, so no scan hop
+captures later than it launches and the early group adds no hold on the shift
+path. Chains are stitched by location after a first global placement.
+``scan_out`` is driven low in the RTL until the chains are stitched. In shift
+mode ``test_mode`` selects ``scan_clk`` at every root and holds every internal
+reset released.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - budget
+     - value
+   * - setup, ``core_clk``
+     - 1000 ps less 30 ps uncertainty, SS, 0.63 V, 100 C, 5% OCV
+   * - setup, link clocks
+     - 3300 ps less 100 ps uncertainty
+   * - hold
+     - 8 ps uncertainty, at SS and FF
+   * - placed timing before routing
+     - within about 5% of the period (50 ps on ``core_clk``)
+   * - hold buffers
+     - at most 10% of standard-cell area
+   * - SLVT cells
+     - at most 35% of cells
+   * - static IR drop
+     - at most 2% per rail, each SRAM at 4 mW
+   * - ``core_clk`` skew outside scheduled offsets
+     - at most 80 ps
+   * - ``core_clk`` insertion delay
+     - at most 350 ps
+   * - scheduled offsets
+     - within plus or minus 100 ps, routed within 15 ps of plan
+   * - decision to FIFO write
+     - at most 6 core cycles (5 used)
+   * - sustained throughput
+     - at least 120 Gbps of stream words over both ports
+
+The hold buffers are expected to go mostly to the 1,104 SRAM inputs (50 ps hold,
+typical view at every corner) and to scan hops, an estimated 8 to 9% of cell
+area, which is why the schedule keeps the registers next to the SRAM pins at
+zero. No figure in this section has been measured yet. The run records hold the
+results as they come.
+
+Protocol models
+---------------
+
+The word order across hold, drain, switch, resume and port reset is the block's
+main hazard, so it is model-checked in Murphi before the RTL of ``repacer``,
+``pace_state`` and ``training_sequencer`` is written. ``make model`` runs the
+models outside CI.
+
+* The message model covers the exchange between sequencer, re-pacer, crossing
+  FIFO, framer link side and PHY for two ports and two streams, with lock loss,
+  a switch without lock, a port reset and a stream move arriving at any point. A
+  message that a state does not expect is an error.
+* The pipeline model follows the decision-to-FIFO pipeline cycle by cycle, with
+  its tables and only the stalls and bypasses stated above, and with hold,
+  resume and reset arriving at every stage.
+
+Both check that no word is lost outside the counted cases, repeated or
+reordered, that no stream is read by two ports, and that nothing deadlocks. The
+sizes that each model leaves out, what they found and what their writer had to
+decide are recorded with the models and will be added here. Each counterexample
+becomes a testbench case.
+
+Verification
+------------
+
+A Python reference model of the specification comes before the RTL, and the
+self-checking top-level testbench is written from the specification by someone
+other than the RTL's author. Its sink model descrambles the lanes, reads the
+packet headers and checks each stream's word sequence. The runs are:
+
+* a sustained workload of four 30 Gbps streams, two per port at UHBR20 with four
+  lanes, which prints the stream throughput over a whole number of packets;
+* a UHBR20 to UHBR13.5 fallback, a UHBR13.5 to UHBR10 fallback with a 30 Gbps
+  stream, and a four-to-two lane fallback, each with streams that fit the new
+  rate, with no word lost or repeated and the peak fill checked;
+* each reset alone in mid-traffic, with an access in the first cycle after
+  release, checked against the outcomes of the interface;
+* configuration reads and writes with response back-pressure;
+* buffer overflow, unused tags, a stream moved between ports in mid-traffic, a
+  move away from a stopped port and a refused move.

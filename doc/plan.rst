@@ -514,10 +514,44 @@ models outside CI.
   resume and reset arriving at every stage.
 
 Both check that no word is lost outside the counted cases, repeated or
-reordered, that no stream is read by two ports, and that nothing deadlocks. The
-sizes that each model leaves out, what they found and what their writer had to
-decide are recorded with the models and will be added here. Each counterexample
-becomes a testbench case.
+reordered, that no stream is read by two ports, and that nothing deadlocks. They
+run at the smallest sizes at which requests collide (two streams, FIFOs of two
+and three entries, packets of two entries). Both pass: the message model in
+7.5 million states and the pipeline model in 0.6 million, each in under 90 s on
+four threads. The sizes, what is left out and the planted faults are listed
+with the models (Protocol models, in the model folder's README).
+
+Writing the models settled these rules, which the RTL follows:
+
+* A hold acts in the cycle it is seen. The packet is finished with fill slots,
+  then one closing header and one fill entry, so every packet and every close
+  adds an even number of entries and a four-lane link side always finds pairs.
+* The re-pacer reports the close done only when the closing fill entry is in
+  the FIFO and no credit is in use. The sequencer then waits for ``fifo_empty``
+  and starts the idle handshake.
+* At most one mode handshake is open per port, and its held data changes only
+  while the request and the synchronized acknowledge are both low.
+  ``phyN_rate_req`` rises only after the idle acknowledge has fallen.
+* Lock is sampled when the synchronized ``phyN_switch_done`` rises. Lock low is
+  a failed switch, and the next lower step is requested at once with the link
+  side still idle. A failure at the last step stops the port. A lock loss in
+  data mode starts the next step as a sink failure does.
+* At a port reset the mode handshake is abandoned, but the rate handshake runs
+  on to the fall of switch done, because the PHY is not reset with the port.
+  After the release the sequencer never relies on the link side's reset state.
+  A fallback that had not reached its rate request sends idle again, anything
+  else sends CDS, then data, then resumes.
+* A move is checked on the destination's shares first. The old port confirms a
+  release once no word of the stream lies between decision and FIFO write (at
+  once if it is closing, held, stopped or in reset), and only then does the new
+  port take the stream.
+* Both banks of a channel can commit a staged word in one cycle. The channel
+  reports the second commit one cycle later, so no fill count is lost and a
+  read never targets a word that is not yet in the SRAM.
+* Credits are counted in FIFO entries, taken at the first slot's decision and
+  returned when the entry is written. The second slot of an entry never waits.
+
+Each planted fault and each reachability case of the models is a testbench case.
 
 Verification
 ------------

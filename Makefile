@@ -1,0 +1,152 @@
+# Mayenne-LTC: synthesis, layout, checks and sign-off
+# The tools that run each step are named in tools/tools.mk (see tools/README.rst).
+
+SHELL := /bin/bash
+
+include tools/tools.mk
+
+TOP := mayenne
+CDC_FIFO_DEPTH ?= 7
+THREADS ?= 4
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+CHECK_DIR := $(BUILD)/checks
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/mayenne_func.sdc
+SHIFT_SDC := constraints/mayenne_shift.sdc
+SDC := $(FUNC_SDC) $(SHIFT_SDC) constraints/mayenne_common.sdc
+SETTINGS := flow/settings.tcl flow/load.tcl
+KIT_LIBS := $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
+SRAM_LIB := $(lastword $(KIT_LIBS))
+TAP_CELL := $(shell echo 'source flow/settings.tcl; puts $$tap_master' | tclsh)
+SIGNOFF_CONFIG := signoff/mayenne.toml
+
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+PLACED := $(FLOW_DIR)/7_place
+comma := ,
+space := $(subst ,, )
+
+.PHONY: all synth floorplan place ci-flow equivalence early check-floorplan check-floorplan-fault tools-present \
+    model bench signoff ci clean
+.DELETE_ON_ERROR:
+
+all: ci-flow
+
+# Synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL) $(SDC) tools/synth.tcl $(SETTINGS) design.json
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	env DESIGN_TOP=$(TOP) DESIGN_RTL="$(RTL)" CDC_FIFO_DEPTH=$(CDC_FIFO_DEPTH) SYNTH_SDC=$(FUNC_SDC) \
+	    SYNTH_OUT=$(SYNTH_DIR) THREADS=$(THREADS) $(synthesize) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -A4 -e '^cells ' -e '^Threshold' $(SYNTH_DIR)/synth.log
+
+# Layout stages: each reads the database of the one before and saves its own
+define stage
+	mkdir -p $(FLOW_DIR)
+	env DESIGN_TOP=$(TOP) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_IN=$(2) FLOW_OUT=$(3) \
+	    $(layout) flow/$(1).tcl > $(3:.odb=.log) 2>&1 || { tail -40 $(3:.odb=.log); exit 1; }
+endef
+
+$(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(SETTINGS) $(SDC)
+	$(call stage,floorplan,,$@)
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl
+	$(call stage,scan,$<,$@)
+$(FLOW_DIR)/3_macros.odb: $(FLOW_DIR)/2_scan.odb flow/macros.tcl
+	$(call stage,macros,$<,$@)
+$(FLOW_DIR)/4_taps.odb: $(FLOW_DIR)/3_macros.odb flow/taps.tcl
+	$(call stage,taps,$<,$@)
+$(FLOW_DIR)/5_pdn.odb: $(FLOW_DIR)/4_taps.odb flow/pdn.tcl
+	$(call stage,pdn,$<,$@)
+$(FLOW_DIR)/6_pins.odb: $(FLOW_DIR)/5_pdn.odb flow/pins.tcl
+	$(call stage,pins,$<,$@)
+$(PLACED).odb: $(FLOW_DIR)/6_pins.odb flow/place.tcl
+	$(call stage,place,$<,$@)
+	sed -n '/^Placed timing/,/^Startpoint/p' $(PLACED).log | head -30
+$(PLACED).def $(PLACED).v: $(PLACED).odb
+
+# Clock tree, routing and the final views follow the same pattern
+$(FLOW_DIR)/8_cts.odb: $(PLACED).odb flow/cts.tcl
+	$(call stage,cts,$<,$@)
+$(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/8_cts.odb flow/route.tcl
+	$(call stage,route,$<,$@)
+$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_route.odb flow/final.tcl
+	$(call stage,final,$<,$@)
+
+floorplan: $(FLOW_DIR)/6_pins.odb
+
+place: $(PLACED).odb
+
+# The placed design against both modes' constraints, its macros and supplies
+$(FLOW_DIR)/checks_%.txt: $(PLACED).odb flow/checks.tcl $(SDC)
+	env FLOW_IN=$(PLACED).odb FLOW_SDC=constraints/mayenne_$*.sdc FLOW_OUT=$@ \
+	    $(layout) flow/checks.tcl > $(@:.txt=.log) 2>&1 || { grep -A60 FAULT $(@:.txt=.log) | head -60; exit 1; }
+	grep 'Placed design clean' $(@:.txt=.log) > $@
+
+ci-flow: $(FLOW_DIR)/checks_func.txt $(FLOW_DIR)/checks_shift.txt
+
+# Equivalence of the last netlist of the flow with the RTL
+equivalence: $(PLACED).v $(NETLIST)
+	$(call prove_equivalence,$(realpath $(BUILD))/equivalence,$(PLACED).v)
+
+# Sign-off's early checks on the placed design, and the floorplan and scan targets
+early: $(PLACED).def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
+
+check-floorplan: $(PLACED).def
+	mkdir -p $(CHECK_DIR)
+	env CHECK_DEF=$(PLACED).def $(layout) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_DIR)/floorplan.log | grep -v '^read\|^\[INFO'; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+# Each case plants one fault in a copy of the placed DEF; the check must refuse it
+FLOORPLAN_FAULTS := $(basename $(notdir $(wildcard tests/cases/floorplan_*.tcl)))
+check-floorplan-fault: $(PLACED).def
+	mkdir -p $(CHECK_DIR)
+	for fault in $(FLOORPLAN_FAULTS); do \
+	    env CASE_DEF=$(PLACED).def CASE_OUT=$(CHECK_DIR)/$$fault.def $(layout) tests/cases/$$fault.tcl \
+	        > $(CHECK_DIR)/$$fault.build.log 2>&1 || { tail -20 $(CHECK_DIR)/$$fault.build.log; exit 1; }; \
+	    if env CHECK_DEF=$(CHECK_DIR)/$$fault.def $(layout) scripts/check_floorplan.tcl > $(CHECK_DIR)/$$fault.log 2>&1; then \
+	        echo "$$fault: the floorplan check passed a faulty layout"; exit 1; \
+	    fi; \
+	    echo "$$fault: refused as it should be"; grep '^FAIL' $(CHECK_DIR)/$$fault.log; \
+	done
+
+# Protocol models, run outside CI by their own make include
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model/model.mk is missing" >&2; exit 1
+endif
+
+# Testbench on the RTL, with the lock and design checks
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Every level from a clean checkout to GDS, then sign-off
+signoff: $(FLOW_DIR)/10_final.odb
+	signoff run $(SIGNOFF_CONFIG)
+
+# The steps of CI, timed. The steps after the flow need its database, so they are not
+# started again when the flow has failed.
+ci:
+	@passed=0; failed=0; flow=ok; \
+	for step in bench ci-flow equivalence early check-floorplan check-floorplan-fault; do \
+	    start=$$(date +%s); \
+	    if [ $$flow != ok ] && [ $$step != bench ]; then result="FAILED (no placed design)"; \
+	    elif $(MAKE) --no-print-directory $$step; then result=passed; \
+	    else result=FAILED; fi; \
+	    if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	    if [ $$step = ci-flow ] && [ "$$result" != passed ]; then flow=failed; fi; \
+	    echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(CHECK_DIR) $(BUILD)/equivalence $(BUILD)/signoff

@@ -1,0 +1,97 @@
+# Placed design against its constraints, macros and supplies; any fault stops the flow
+source flow/load.tcl
+
+set faults {}
+set block [ord::get_db_block]
+
+# Every name in a query of the constraints finds something, each pattern on its own
+set unmatched {}
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+foreach query $queries {
+    rename $query unchecked_$query
+    proc $query {args} [string map [list QUERY $query] {
+        set found [unchecked_QUERY {*}$args]
+        if {"-of_objects" in $args || "-quiet" in $args} {
+            return $found
+        }
+        foreach pattern [lindex $args end] {
+            if {![llength [unchecked_QUERY {*}[lrange $args 0 end-1] $pattern]]} {
+                lappend ::unmatched "QUERY $pattern"
+            }
+        }
+        return $found
+    }]
+}
+read_sdc $::env(FLOW_SDC)
+foreach query $queries {
+    rename $query {}
+    rename unchecked_$query $query
+}
+foreach query $unmatched {
+    lappend faults "constraint matches nothing: $query"
+}
+
+# Every endpoint is timed, every register clocked
+set report [file rootname $::env(FLOW_OUT)].setup.txt
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
+if {[file size $report]} {
+    lappend faults "timing setup is not clean, see $report"
+}
+
+# Macros placed, inside the core, unturned but for the row's two orientations, apart
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend faults "macro [$inst getName] is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend faults "macro [$inst getName] lies outside the core"
+    }
+    if {[$inst getOrient] ni {R180 MX}} {
+        lappend faults "macro [$inst getName] is turned [$inst getOrient]"
+    }
+    foreach other $macros {
+        if {$other eq $inst} {
+            continue
+        }
+        set them [$other getBBox]
+        if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+            lappend faults "macro [$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+
+# Every supply pin on its net, and each net in one piece
+foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+        set type [[$term getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set net [$term getNet]
+        set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $want} {
+            lappend faults "supply pin [$inst getName]/[[$term getMTerm] getName] is not on $want"
+        }
+    }
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        lappend faults "supply $net: $message"
+    }
+}
+
+if {[llength $faults]} {
+    foreach fault [lrange $faults 0 49] {
+        puts "FAULT: $fault"
+    }
+    error "[llength $faults] faults in the placed design"
+}
+puts "Placed design clean: constraints matched, endpoints timed, [llength $macros] macros legal, supplies joined"

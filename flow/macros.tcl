@@ -1,0 +1,58 @@
+# SRAM row along the north edge: one facing pair per stream channel
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Banks by channel: the unit that owns a pair is the path above its wrapper
+set pairs [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set path [split [$inst getName] .]
+    dict lappend pairs [join [lrange $path 0 end-2] .] [$inst getName]
+}
+set channels [lsort -dictionary [dict keys $pairs]]
+if {[llength $channels] != 4} {
+    error "expected four stream channels with SRAMs, found: $channels"
+}
+
+# Four pairs side by side, centred on the core. The west bank of a pair is R180 and the
+# east bank MX, so both pin edges face the channel between them with the address and
+# control pins at the bottom, and the backs of neighbouring pairs abut.
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set pair_width [expr {2 * $sram_width + $channel_width}]
+set row_width [expr {4 * $pair_width}]
+set row_left [expr {round(($core_left + ($core_width - $row_width) / 2) * $dbu) / double($dbu)}]
+set row_bottom [expr {$core_top - $sram_height}]
+
+# The mirrored pins fall on the M4 tracks only if the row's bottom does.
+set steps [expr {($row_bottom - $macro_pin_offset) / $macro_pin_grid}]
+if {abs($steps - round($steps)) > 1e-6} {
+    error "SRAM row bottom $row_bottom is off the pin grid: the number of rows must be a multiple of $row_multiple"
+}
+
+set x $row_left
+foreach channel $channels {
+    set banks [lsort -dictionary [dict get $pairs $channel]]
+    if {[llength $banks] != 2} {
+        error "$channel holds [llength $banks] SRAMs, not two"
+    }
+    lassign $banks west east
+    place_macro -macro_name $west -location [list $x $row_bottom] -orientation R180 -exact
+    place_macro -macro_name $east -location [list [expr {$x + $sram_width + $channel_width}] $row_bottom] -orientation MX -exact
+    puts [format "%s: %s R180 and %s MX at x = %.3f um" $channel $west $east $x]
+    set x [expr {$x + $pair_width}]
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+write_db $::env(FLOW_OUT)

@@ -1,0 +1,397 @@
+# Placed design and layout settings against the floorplan and scan targets of the plan
+source flow/load.tcl
+read_def $::env(CHECK_DEF)
+
+# Targets
+set target_aspect 1.3
+set target_utilization 0.52
+set target_reserved_every 3
+set target_top_layer M7
+set target_power_layers {M8 M9}
+set target_pin_layers {M4 M5 M6}
+set max_placed_utilization 0.70
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+proc report {ok text} {
+    if {$ok} {
+        puts "PASS $text"
+    } else {
+        puts "FAIL $text"
+        incr ::failures
+    }
+}
+proc overlaps {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}
+}
+proc box_of {object} {
+    list [$object xMin] [$object yMin] [$object xMax] [$object yMax]
+}
+
+# Settings of the flow
+report [expr {$max_route_layer eq $target_top_layer}] "signal routing ends at $max_route_layer (target $target_top_layer)"
+report [expr {$power_layers eq $target_power_layers}] "power mesh on $power_layers (target $target_power_layers)"
+report [expr {$m7_reserved_every == $target_reserved_every}] "one M7 track in $m7_reserved_every reserved (target one in $target_reserved_every)"
+report [expr {$start_utilization == $target_utilization && $aspect_ratio == $target_aspect}] \
+    "outline sized at [expr {100 * $start_utilization}]% and $aspect_ratio:1 (target [expr {100 * $target_utilization}]% and $target_aspect:1)"
+
+# Outline
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set core_area [expr {$core_width * $core_height}]
+set aspect [expr {$core_width / $core_height}]
+report [expr {abs($aspect - $target_aspect) <= 0.02 * $target_aspect}] \
+    [format "core %.2f x %.2f um, %.0f um2, %.3f:1 wider east-west (target %.1f:1)" $core_width $core_height $core_area $aspect $target_aspect]
+set sized [expr {($first_cell_area + $sram_area) / $core_area}]
+report [expr {abs($sized - $target_utilization) <= 0.005}] \
+    [format "starting utilization %.1f%% from %.0f um2 of cells and %.0f um2 of SRAM (target %.0f%%)" \
+        [expr {100 * $sized}] $first_cell_area $sram_area [expr {100 * $target_utilization}]]
+
+# Utilization as placed
+set cell_area 0
+set macro_area 0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set placed [expr {($cell_area + $macro_area) / $core_area}]
+report [expr {$placed <= $max_placed_utilization}] \
+    [format "placed utilization %.1f%%: %.0f um2 of cells and taps, %.0f um2 of SRAM (at most %.0f%%)" \
+        [expr {100 * $placed}] $cell_area $macro_area [expr {100 * $max_placed_utilization}]]
+
+# SRAM row: four facing pairs, flush with the north edge of the core
+set pairs [dict create]
+foreach inst $macros {
+    set path [split [$inst getName] .]
+    dict lappend pairs [join [lrange $path 0 end-2] .] $inst
+}
+report [expr {[llength $macros] == 8 && [dict size $pairs] == 4}] "[llength $macros] SRAMs in [dict size $pairs] channels (target 8 in 4)"
+set order {}
+dict for {channel banks} $pairs {
+    set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
+    lappend order [list [[[lindex $banks 0] getBBox] xMin] $channel $banks]
+}
+set previous ""
+foreach entry [lsort -integer -index 0 $order] {
+    lassign $entry x channel banks
+    if {[llength $banks] != 2} {
+        report 0 "$channel holds [llength $banks] SRAMs"
+        continue
+    }
+    lassign $banks west east
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    report [expr {[$west getOrient] eq "R180" && [$east getOrient] eq "MX"}] \
+        "$channel: west bank [$west getOrient], east bank [$east getOrient] (target R180 and MX)"
+    report [expr {[$west_box yMax] == [$core yMax] && [$east_box yMax] == [$core yMax]}] "$channel: both banks flush with the core's north edge"
+    set gap [um [expr {[$east_box xMin] - [$west_box xMax]}]]
+    report [expr {abs($gap - $channel_width) < 0.001}] [format "%s: channel %.2f um wide (setting %.2f)" $channel $gap $channel_width]
+    # Pins face the channel, address and control at its bottom
+    set west_pin [[$west findITerm addr_in\[0\]] getBBox]
+    set east_pin [[$east findITerm addr_in\[0\]] getBBox]
+    report [expr {[$west_pin xMax] == [$west_box xMax] && [$east_pin xMin] == [$east_box xMin]
+        && [$west_pin yMin] < ([$west_box yMin] + [$west_box yMax]) / 2
+        && [$east_pin yMin] < ([$east_box yMin] + [$east_box yMax]) / 2}] \
+        "$channel: both pin edges face the channel, address pins at the bottom"
+    if {$previous ne ""} {
+        report [expr {[$previous xMax] == [$west_box xMin]}] "$channel: its back abuts the pair to the west"
+    }
+    set previous $east_box
+}
+
+# Keep-outs: no row and no cell within the halo of an SRAM
+set halo [expr {round($macro_halo * $dbu)}]
+set keepouts {}
+foreach inst $macros {
+    lassign [box_of [$inst getBBox]] x1 y1 x2 y2
+    lappend keepouts [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+}
+set intruders {}
+foreach row [$block getRows] {
+    foreach keepout $keepouts {
+        if {[overlaps [box_of [$row getBBox]] $keepout]} {
+            lappend intruders "row [$row getName]"
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach keepout $keepouts {
+        if {[overlaps [box_of [$inst getBBox]] $keepout]} {
+            lappend intruders [$inst getName]
+        }
+    }
+}
+report [expr {![llength $intruders]}] "no row or cell within $macro_halo um of an SRAM ([llength $intruders] found[expr {[llength $intruders] ? ", such as [lindex $intruders 0]" : ""}])"
+
+# Pins
+proc port_edge {bterm} {
+    set die [[ord::get_db_block] getDieArea]
+    set edges {}
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box xMin] == [$die xMin]} { lappend edges west }
+            if {[$box xMax] == [$die xMax]} { lappend edges east }
+            if {[$box yMin] == [$die yMin]} { lappend edges south }
+            if {[$box yMax] == [$die yMax]} { lappend edges north }
+        }
+    }
+    return [lsort -unique $edges]
+}
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set sides [list west $west_pins east $east_port0_pins east $east_port1_pins south $south_pins]
+set misplaced {}
+set counted 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr counted
+    set want ""
+    set port ""
+    foreach {side patterns} $sides {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set want $side
+                set port [expr {$patterns eq $east_port0_pins ? 0 : ($patterns eq $east_port1_pins ? 1 : "")}]
+            }
+        }
+    }
+    set edges [port_edge $bterm]
+    set layers [lsort -unique [lmap pin [$bterm getBPins] {lmap box [$pin getBoxes] {[$box getTechLayer] getName}}]]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {$want eq "" || $edges ne $want} {
+        lappend misplaced "$name on [expr {$edges eq "" ? "no edge" : $edges}], not [expr {$want eq "" ? "any" : $want}]"
+    } elseif {($port eq "0" && $y >= $middle) || ($port eq "1" && $y < $middle)} {
+        lappend misplaced "$name in the wrong half of the east edge for port $port"
+    } elseif {[llength [lindex $layers 0]] != 1 || [lindex $layers 0 0] ni $target_pin_layers} {
+        lappend misplaced "$name on [join $layers], not on [join $target_pin_layers]"
+    }
+}
+report [expr {![llength $misplaced]}] "$counted signal pins on their edges and layers[expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 4] {; }]" : ""}]"
+
+# Routing layers: signal metal up to the top routing layer, supplies on their own layers
+set top_level [[$tech findLayer $target_top_layer] getRoutingLevel]
+set high {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [odb::dbWire_getShapes $wire] {
+            set layer [$shape getTechLayer]
+            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+                lappend high [$net getName]
+                break
+            }
+        }
+    }
+}
+report [expr {![llength $high]}] "no signal metal above $target_top_layer ([llength $high] nets)"
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend supply_pins [[$box getTechLayer] getName]
+            }
+        }
+    }
+}
+report [expr {[llength $supply_pins] && [lsort -unique $supply_pins] eq [lindex $target_power_layers end]}] \
+    "supply pins on [join [lsort -unique $supply_pins]] (target [lindex $target_power_layers end])"
+
+# M7 reservation: an obstruction on each reserved track, and none of our metal within
+# a wire and a spacing of it
+set m7 [$tech findLayer M7]
+set tracks [[$block findTrackGrid $m7] getGridX]
+set width [$m7 getWidth]
+set band [expr {$width / 2 + [$m7 getSpacing]}]
+set reserved {}
+for {set index 0} {$index < [llength $tracks]} {incr index} {
+    if {$index % $target_reserved_every == $m7_reserved_phase} {
+        lappend reserved [lindex $tracks $index]
+    }
+}
+set blocked {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M7" && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+        dict set blocked [expr {([$box xMin] + [$box xMax]) / 2}] [$box dx]
+    }
+}
+set open 0
+foreach track $reserved {
+    if {![dict exists $blocked $track] || [dict get $blocked $track] < $width} {
+        incr open
+    }
+}
+report [expr {!$open && [llength $reserved]}] "[llength $reserved] of [llength $tracks] M7 tracks reserved by obstructions over the die ($open left open)"
+
+set m7_shapes {}
+foreach net [$block getNets] {
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    continue
+                }
+                lassign [$box getViaXY] x y
+                foreach part [$via getBoxes] {
+                    if {[$part getTechLayer] eq $m7} {
+                        lappend m7_shapes [list [$net getName] [expr {$x + [$part xMin]}] [expr {$x + [$part xMax]}]]
+                    }
+                }
+            } elseif {[$box getTechLayer] eq $m7} {
+                lappend m7_shapes [list [$net getName] [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [odb::dbWire_getShapes $wire] {
+            if {[$shape getTechLayer] eq $m7} {
+                lappend m7_shapes [list [$net getName] [$shape xMin] [$shape xMax]]
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box getTechLayer] eq $m7} {
+                lappend m7_shapes [list [$bterm getName] [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+set first [lindex $tracks 0]
+set pitch [expr {[lindex $tracks 1] - $first}]
+set intruding {}
+set wide 0
+foreach shape $m7_shapes {
+    lassign $shape name x1 x2
+    if {$x2 - $x1 > $width} {
+        incr wide
+    }
+    set index [expr {int(floor(double($x1 - $first) / $pitch)) - 1}]
+    foreach step {0 1 2 3} {
+        set track [expr {$first + ($index + $step) * $pitch}]
+        if {($index + $step) % $target_reserved_every == $m7_reserved_phase && $x1 < $track + $band && $x2 > $track - $band} {
+            lappend intruding $name
+            break
+        }
+    }
+}
+report [expr {![llength $intruding]}] "[llength $m7_shapes] M7 shapes of the block clear of the reserved tracks ([llength $intruding] intrude)"
+report [expr {!$wide}] "M7 supply stacks one track wide ($wide wider)"
+
+# M5 straps lie under free M7 tracks, so that the stacks above them stand on free tracks
+set m5 [$tech findLayer M5]
+set under 0
+set straps 0
+foreach name {VDD VSS} {
+    foreach wire [[$block findNet $name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m5 || [$box dy] < [$box dx]} {
+                continue
+            }
+            incr straps
+            foreach track $reserved {
+                if {[$box xMin] < $track + $width / 2 && [$box xMax] > $track - $width / 2} {
+                    incr under
+                    break
+                }
+            }
+        }
+    }
+}
+report [expr {$straps && !$under}] "$straps M5 straps, $under of them under a reserved M7 track"
+
+# Scan: every flop with a scan twin swapped, scan enable on every scan flop
+set plain 0
+set scan_flops {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(DFF\w+)_ASAP7} $name -> kind] && [dict exists $scan_twins $kind]} {
+        incr plain
+    } elseif {[string match SDF* $name]} {
+        lappend scan_flops $inst
+    }
+}
+report [expr {!$plain && [llength $scan_flops]}] "[llength $scan_flops] scan flops, $plain flops left without their scan twin"
+proc source_of {term} {
+    # The port or cell pin that drives a pin through buffers and inverters, and whether it arrives inverted
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$term getNet]
+        if {$net eq "NULL"} {
+            return {}
+        }
+        if {[llength [$net getBTerms]]} {
+            return [list [[lindex [$net getBTerms] 0] getName] $inverted]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        set cell [[[$driver getInst] getMaster] getName]
+        if {![regexp {^(BUF|HB|INV)} $cell -> kind]} {
+            return [list "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $inverted]
+        }
+        if {$kind eq "INV"} {
+            set inverted [expr {!$inverted}]
+        }
+        set term [[$driver getInst] findITerm A]
+    }
+    return {}
+}
+set off_enable 0
+set stitched 0
+foreach flop $scan_flops {
+    if {[source_of [$flop findITerm SE]] ne {scan_en 0}} {
+        incr off_enable
+    }
+    if {[source_of [$flop findITerm SI]] ne [list "[$flop getName]/QN" 0]} {
+        incr stitched
+    }
+}
+report [expr {!$off_enable}] "scan enable reaches every scan flop from scan_en ($off_enable do not)"
+if {!$stitched} {
+    puts "NOTE scan chains are not stitched yet: each SI reads its own flop"
+} else {
+    report 0 "$stitched scan flops are stitched, and this check does not trace chains yet"
+}
+
+puts "$failures failed"
+if {$failures} {
+    exit 1
+}

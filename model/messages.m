@@ -136,7 +136,7 @@ var
   port_resets: 0..1;
   moves: 0..1;
 
--- helpers
+-- common functions
 
 function lanes4_at(step: step_t): boolean;
 begin

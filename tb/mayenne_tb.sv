@@ -1,0 +1,1524 @@
+// Self-checking top-level testbench of Mayenne-LTC
+`timescale 1ns/1ps
+
+module mayenne_tb;
+  import mayenne_tb_pkg::*;
+
+  // Clocks, resets and test pins
+  logic core_clk;
+  logic scan_clk;
+  logic core_rst_n;
+  logic lnk0_rst_n;
+  logic lnk1_rst_n;
+  logic scan_en;
+  logic test_mode;
+  logic [19:0] scan_in;
+  wire  [19:0] scan_out;
+  wire  lnk0_clk;
+  wire  lnk1_clk;
+
+  // Ingress and response
+  wire         ing_valid;
+  wire         ing_ready;
+  wire [2:0]   ing_tag;
+  wire [127:0] ing_data;
+  wire         rsp_valid;
+  wire         rsp_ready;
+  wire [31:0]  rsp_data;
+
+  // Lanes and PHY
+  wire [65:0] tx0_lane0_data;
+  wire [65:0] tx0_lane1_data;
+  wire [65:0] tx0_lane2_data;
+  wire [65:0] tx0_lane3_data;
+  wire [65:0] tx1_lane0_data;
+  wire [65:0] tx1_lane1_data;
+  wire [65:0] tx1_lane2_data;
+  wire [65:0] tx1_lane3_data;
+  wire        phy0_rate_req;
+  wire [1:0]  phy0_rate;
+  wire [1:0]  phy0_lane_count;
+  wire [15:0] phy0_ffe_preset;
+  wire        phy0_lock;
+  wire        phy0_switch_done;
+  wire        phy1_rate_req;
+  wire [1:0]  phy1_rate;
+  wire [1:0]  phy1_lane_count;
+  wire [15:0] phy1_ffe_preset;
+  wire        phy1_lock;
+  wire        phy1_switch_done;
+  wire        link0_up;
+  wire        link1_up;
+  wire [1:0]  link0_lanes;
+  wire [1:0]  link1_lanes;
+
+  mayenne dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .ing_valid        (ing_valid),
+    .ing_ready        (ing_ready),
+    .ing_tag          (ing_tag),
+    .ing_data         (ing_data),
+    .rsp_valid        (rsp_valid),
+    .rsp_ready        (rsp_ready),
+    .rsp_data         (rsp_data),
+    .lnk0_clk         (lnk0_clk),
+    .lnk1_clk         (lnk1_clk),
+    .lnk0_rst_n       (lnk0_rst_n),
+    .lnk1_rst_n       (lnk1_rst_n),
+    .tx0_lane0_data   (tx0_lane0_data),
+    .tx0_lane1_data   (tx0_lane1_data),
+    .tx0_lane2_data   (tx0_lane2_data),
+    .tx0_lane3_data   (tx0_lane3_data),
+    .tx1_lane0_data   (tx1_lane0_data),
+    .tx1_lane1_data   (tx1_lane1_data),
+    .tx1_lane2_data   (tx1_lane2_data),
+    .tx1_lane3_data   (tx1_lane3_data),
+    .phy0_rate_req    (phy0_rate_req),
+    .phy0_rate        (phy0_rate),
+    .phy0_lane_count  (phy0_lane_count),
+    .phy0_ffe_preset  (phy0_ffe_preset),
+    .phy0_lock        (phy0_lock),
+    .phy0_switch_done (phy0_switch_done),
+    .phy1_rate_req    (phy1_rate_req),
+    .phy1_rate        (phy1_rate),
+    .phy1_lane_count  (phy1_lane_count),
+    .phy1_ffe_preset  (phy1_ffe_preset),
+    .phy1_lock        (phy1_lock),
+    .phy1_switch_done (phy1_switch_done),
+    .scan_clk         (scan_clk),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  ingress_source source (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .ing_valid  (ing_valid),
+    .ing_ready  (ing_ready),
+    .ing_tag    (ing_tag),
+    .ing_data   (ing_data),
+    .rsp_valid  (rsp_valid),
+    .rsp_ready  (rsp_ready),
+    .rsp_data   (rsp_data)
+  );
+
+  phy_model #(.PORT(0), .START_NS(0.37)) phy0 (
+    .lnk_clk     (lnk0_clk),
+    .rate_req    (phy0_rate_req),
+    .rate        (phy0_rate),
+    .lane_count  (phy0_lane_count),
+    .ffe_preset  (phy0_ffe_preset),
+    .lock        (phy0_lock),
+    .switch_done (phy0_switch_done),
+    .link_up     (link0_up),
+    .lanes_now   (link0_lanes)
+  );
+
+  phy_model #(.PORT(1), .START_NS(1.71)) phy1 (
+    .lnk_clk     (lnk1_clk),
+    .rate_req    (phy1_rate_req),
+    .rate        (phy1_rate),
+    .lane_count  (phy1_lane_count),
+    .ffe_preset  (phy1_ffe_preset),
+    .lock        (phy1_lock),
+    .switch_done (phy1_switch_done),
+    .link_up     (link1_up),
+    .lanes_now   (link1_lanes)
+  );
+
+  lane_sink #(.PORT(0)) sink0 (
+    .lnk_clk   (lnk0_clk),
+    .reset_n   (core_rst_n & lnk0_rst_n),
+    .link_up   (link0_up),
+    .lane_code (link0_lanes),
+    .lane0     (tx0_lane0_data),
+    .lane1     (tx0_lane1_data),
+    .lane2     (tx0_lane2_data),
+    .lane3     (tx0_lane3_data)
+  );
+
+  lane_sink #(.PORT(1)) sink1 (
+    .lnk_clk   (lnk1_clk),
+    .reset_n   (core_rst_n & lnk1_rst_n),
+    .link_up   (link1_up),
+    .lane_code (link1_lanes),
+    .lane0     (tx1_lane0_data),
+    .lane1     (tx1_lane1_data),
+    .lane2     (tx1_lane2_data),
+    .lane3     (tx1_lane3_data)
+  );
+
+  aux_relay #(.PORT(0)) aux0 (.core_clk(core_clk));
+  aux_relay #(.PORT(1)) aux1 (.core_clk(core_clk));
+
+  real         core_period_ns;
+  string       test_name;
+  real         watchdog_ns;
+  logic [31:0] random_state;
+
+  // Expected counts at the end of a run
+  int unsigned expect_overflow[4];
+  int unsigned expect_tag_drop;
+  int unsigned expect_bad_config;
+  int unsigned port_resets[2];
+  bit          packets_checked[2];
+  int          stream_mbps[4];
+
+  // Core clock from +period_ns, scan clock at 10 ns
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 1.0;
+    end
+    core_clk = 1'b0;
+    forever begin
+      #(core_period_ns / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      #(5.0) scan_clk = ~scan_clk;
+    end
+  end
+
+  // Watchdog: each run sets its own limit in simulated time
+  initial begin
+    watchdog_ns = 40000.0;
+    forever begin
+      #(1000.0);
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: run still going at %0.1f us", $realtime / 1000.0));
+        finish_run();
+      end
+    end
+  end
+
+  // Configuration access and waits
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic logic [31:0] stream_cfg_value(bit enable, int port, int mbps);
+    logic [31:0] value;
+    value = '0;
+    value[0] = enable;
+    value[1] = port[0];
+    value[31:16] = 16'(mbps);
+    return value;
+  endfunction
+
+  task automatic finish_run();
+    $display("[%0t] %0d words checked at the sinks, %0d errors", $time, word_checks, error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  task automatic give_up(string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_accepted(int unsigned index);
+    realtime limit;
+    limit = $realtime + 20000.0;
+    while (config_accepted <= index) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        give_up("configuration word not accepted within 20 us");
+      end
+    end
+  endtask
+
+  task automatic cfg_write(int address, logic [31:0] value);
+    int unsigned index;
+    index = config_issued;
+    void'(config_push(0, address, value));
+    wait_accepted(index);
+  endtask
+
+  task automatic cfg_read(int address, output logic [31:0] value);
+    int unsigned ticket;
+    realtime limit;
+    ticket = config_push(1, address, 32'h0);
+    limit = $realtime + 20000.0;
+    while (responses_taken <= ticket) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        give_up($sformatf("no response to the read of %03h within 20 us", address));
+      end
+    end
+    if (response_lost.exists(ticket)) begin
+      fail($sformatf("read of %03h lost in a core reset", address));
+    end
+    value = response_data[ticket];
+  endtask
+
+  task automatic read_expect(int address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] value;
+    cfg_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register %03h reads %h, expected %h (mask %h)", what, address, value, expected, mask));
+    end
+  endtask
+
+  task automatic port_ctrl(int port, int command, int rate, int lanes);
+    logic [31:0] value;
+    value = '0;
+    value[command] = 1'b1;
+    value[3:2] = 2'(rate);
+    value[5:4] = 2'(lanes);
+    cfg_write(port_reg(port, PORT_CTRL), value);
+  endtask
+
+  task automatic wait_port(int port, int state, real timeout_ns, output logic [31:0] status);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    forever begin
+      cfg_read(port_reg(port, PORT_STATUS), status);
+      if (int'(status[7:4]) == state) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        give_up($sformatf("port %0d: state %0d not reached within %0.1f us (PORT_STATUS %h)",
+                          port, state, timeout_ns / 1000.0, status));
+      end
+      #(40.0);
+    end
+  endtask
+
+  task automatic expect_data_mode(int port, int rate, int lanes, string what);
+    logic [31:0] status;
+    wait_port(port, 4, 30000.0, status);
+    if (status[8] !== 1'b1 || int'(status[1:0]) != rate || int'(status[3:2]) != lanes ||
+        status[10] !== 1'b0 || status[9] !== 1'b0) begin
+      fail($sformatf("%s: port %0d PORT_STATUS %h, expected data mode at %s x%0d", what, port, status,
+                     rate_name(rate), lane_total(lanes)));
+    end
+    cfg_read(REG_STATUS, status);
+    if (status[port] !== 1'b1 || status[2 + port] !== 1'b0) begin
+      fail($sformatf("%s: STATUS %h with port %0d in data mode", what, status, port));
+    end
+    if (phy_rate_now[port] != rate || phy_lanes_now[port] != lanes) begin
+      fail($sformatf("%s: port %0d PHY runs %s x%0d", what, port, rate_name(phy_rate_now[port]),
+                     lane_total(phy_lanes_now[port])));
+    end
+    if (phy_preset_now[port] !== sink_presets(port, rate)) begin
+      fail($sformatf("%s: port %0d PHY presets %h, the settled presets of %s are %h", what, port,
+                     phy_preset_now[port], rate_name(rate), sink_presets(port, rate)));
+    end
+  endtask
+
+  task automatic check_presets(int port);
+    for (int rate = 0; rate < 3; rate++) begin
+      read_expect(port_reg(port, PRESETS_R0 + rate), {15'h0, 1'b1, sink_presets(port, rate)}, 32'h0001FFFF,
+                  $sformatf("settled presets of %s", rate_name(rate)));
+    end
+  endtask
+
+  // Bring-up of the given ports at four lanes
+  task automatic bring_up(bit [1:0] ports);
+    for (int p = 0; p < 2; p++) begin
+      if (ports[p]) begin
+        port_ctrl(p, 0, 0, LANES4);
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (ports[p]) begin
+        expect_data_mode(p, UHBR20, LANES4, "bring-up");
+        check_presets(p);
+        note($sformatf("port %0d: trained and in data mode at UHBR20 x4", p));
+      end
+    end
+  endtask
+
+  task automatic stream_request(int stream, bit enable, int port, int mbps);
+    cfg_write(REG_STREAM_CFG + stream, stream_cfg_value(enable, port, mbps));
+  endtask
+
+  task automatic wait_stream(int stream, bit enable, int port, longint share, real timeout_ns);
+    logic [31:0] status;
+    logic [31:0] value;
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    forever begin
+      cfg_read(REG_STREAM_STAT + stream, status);
+      cfg_read(REG_SHARE + stream, value);
+      if (status[10] === enable && int'(status[11]) == port && status[13] === 1'b0 &&
+          longint'(value[21:0]) == share) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        give_up($sformatf("stream %0d: STREAM_STAT %h SHARE %h, expected enable %0d port %0d share %0d",
+                          stream, status, value, enable, port, share));
+      end
+      #(40.0);
+    end
+  endtask
+
+  task automatic add_stream(int stream, int port, int mbps);
+    int rate;
+    int lanes;
+    stream_ports[stream] = stream_ports[stream] | (2'b01 << port);
+    stream_request(stream, 1, port, mbps);
+    rate = phy_rate_now[port];
+    lanes = phy_lanes_now[port];
+    wait_stream(stream, 1, port, share_q16(mbps, rate, lanes), 5000.0);
+  endtask
+
+  task automatic start_source(int stream, int rate128);
+    source_rate128[stream] = rate128;
+    source_run[stream] = 1;
+  endtask
+
+  task automatic stop_sources();
+    for (int s = 0; s < 4; s++) begin
+      source_run[s] = 0;
+    end
+  endtask
+
+  function automatic bit all_arrived();
+    for (int s = 0; s < 4; s++) begin
+      if (source.pending[s] != 0 || stream_expect[s] != stream_sent[s]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic drain(real timeout_ns);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    stop_sources();
+    while (!all_arrived()) begin
+      #(100.0);
+      if ($realtime > limit) begin
+        for (int s = 0; s < 4; s++) begin
+          if (stream_expect[s] != stream_sent[s]) begin
+            fail($sformatf("stream %0d: words %0d to %0d never arrived", s, stream_expect[s], stream_sent[s] - 1));
+          end
+        end
+        break;
+      end
+    end
+    #(300.0);
+  endtask
+
+  task automatic clear_peaks();
+    for (int s = 0; s < 4; s++) begin
+      cfg_write(REG_PEAK_FILL + s, 32'h0);
+    end
+  endtask
+
+  task automatic stream_fill(int stream, output int fill);
+    logic [31:0] status;
+    cfg_read(REG_STREAM_STAT + stream, status);
+    fill = int'(status[9:0]);
+  endtask
+
+  // Next data session of a port with a packet opened
+  task automatic wait_resumed(int port, int unsigned sessions_before, real timeout_ns);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (sink_sessions[port] == sessions_before || sink_open_headers[port] == 0) begin
+      #(20.0);
+      if ($realtime > limit) begin
+        give_up($sformatf("port %0d: no data session after the change", port));
+      end
+    end
+  endtask
+
+  // End of run: every word accounted for and the counters as expected
+  task automatic final_checks();
+    logic [31:0] value;
+    for (int s = 0; s < 4; s++) begin
+      $display("[%0t] stream %0d: %0d words accepted, %0d delivered, %0d lost, %0d gaps",
+               $time, s, stream_sent[s], stream_delivered[s], stream_lost[s], stream_gaps[s]);
+      if (stream_expect[s] != stream_sent[s]) begin
+        fail($sformatf("stream %0d: %0d words accepted, the sink accounted for %0d", s, stream_sent[s],
+                       stream_expect[s]));
+      end
+      read_expect(REG_OVERFLOW + s, expect_overflow[s], 32'hFFFFFFFF, $sformatf("OVERFLOW of stream %0d", s));
+      if (stream_free_drops[s] && stream_lost[s] != expect_overflow[s]) begin
+        fail($sformatf("stream %0d: %0d words missing at the sink, OVERFLOW reads %0d", s, stream_lost[s],
+                       expect_overflow[s]));
+      end
+    end
+    read_expect(REG_TAG_DROP, expect_tag_drop, 32'hFFFFFFFF, "TAG_DROP");
+    read_expect(REG_BAD_CONFIG, expect_bad_config, 32'hFFFFFFFF, "BAD_CONFIG");
+    for (int p = 0; p < 2; p++) begin
+      $display("[%0t] port %0d: %0d sessions (%0d cut), %0d packets, %0d closing headers, %0d idle blocks in data mode",
+               $time, p, sink_sessions[p], sink_aborted[p], sink_open_headers[p], sink_closings[p], sink_idle_in_data[p]);
+      $display("[%0t] port %0d: %0d PHY switches, %0d preset handshakes, %0d lane cycles checked zero in reset",
+               $time, p, phy_switches[p], phy_preset_handshakes[p], sink_zero_checks[p]);
+      if (packets_checked[p]) begin
+        cfg_read(port_reg(p, PACKETS), value);
+        if (value < sink_open_headers[p] || value > sink_open_headers[p] + 2 + port_resets[p]) begin
+          fail($sformatf("port %0d: PACKETS reads %0d, the sink saw %0d packets opened", p, value,
+                         sink_open_headers[p]));
+        end
+      end
+    end
+  endtask
+
+  // The bench's share arithmetic and descrambler against the reference model's case files
+  task automatic check_cases();
+    logic [47:0] shares[72];
+    logic [127:0] streams[8];
+    logic [22:0] state;
+    logic [127:0] bits;
+    int checked;
+    for (int i = 0; i < 72; i++) begin
+      shares[i] = 'x;
+    end
+    for (int i = 0; i < 8; i++) begin
+      streams[i] = 'x;
+    end
+    $readmemh("tests/cases/shares.memh", shares);
+    $readmemh("tests/cases/scrambler.memh", streams);
+    checked = 0;
+    for (int i = 0; i < 72; i++) begin
+      if ($isunknown(shares[i]) || shares[i][47:32] == 16'h0 || longint'(shares[i][27:0]) !=
+          share_q16(int'(shares[i][47:32]), int'(shares[i][31:30]), int'(shares[i][29:28]))) begin
+        fail($sformatf("case shares.memh line %0d (%h) disagrees with the bench's share arithmetic", i, shares[i]));
+      end else begin
+        checked++;
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      state = scrambler_seed(lane);
+      for (int block = 0; block < 2; block++) begin
+        bits = keystream(state);
+        if (streams[2 * lane + block] !== bits) begin
+          fail($sformatf("case scrambler.memh: lane %0d block %0d is %h, the descrambler gives %h", lane, block,
+                         streams[2 * lane + block], bits));
+        end else begin
+          checked++;
+        end
+      end
+    end
+    if (checked != 80) begin
+      fail("reference model case files missing or stale");
+    end
+  endtask
+
+  // Reset release at the start of every run
+  task automatic start_bench();
+    bench_init();
+    check_cases();
+    if (!$value$plusargs("seed=%d", random_state)) begin
+      random_state = 32'h2545F491;
+    end
+    if (random_state == 0) begin
+      random_state = 32'h2545F491;
+    end
+    verbose = $test$plusargs("verbose");
+    for (int s = 0; s < 4; s++) begin
+      expect_overflow[s] = 0;
+      stream_mbps[s] = 0;
+    end
+    expect_tag_drop = 0;
+    expect_bad_config = 0;
+    port_resets[0] = 0;
+    port_resets[1] = 0;
+    packets_checked[0] = 1;
+    packets_checked[1] = 1;
+    core_rst_n = 1'b0;
+    lnk0_rst_n = 1'b0;
+    lnk1_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    #(30.3);
+    lnk0_rst_n = 1'b1;
+    #(7.9);
+    lnk1_rst_n = 1'b1;
+    #(5.35);
+    core_rst_n = 1'b1;
+    cycles(12);
+    sink_enable = 1;
+    source.started = 1;
+    read_expect(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
+  endtask
+
+  function automatic real hold_budget_ns(int old_rate, int old_lanes, int new_rate, int cds_blocks, real switch_ns);
+    real drain_ns;
+    drain_ns = 40.0 * 256.0 * 1000.0 / real'(payload_mbps(old_rate, old_lanes));
+    return drain_ns + 100.0 + switch_ns + real'(cds_blocks) * 2.0 * word_clock_ns(new_rate);
+  endfunction
+
+  // Peak fill allowed in a hold: the fill when the hold starts, the 13 words of
+  // ripple that the tight case leaves, and the stream's words over the budget
+  function automatic int peak_bound(int start_fill, int mbps, real hold_ns);
+    int bound;
+    bound = start_fill + 13 + int'(real'(mbps) * hold_ns / 128000.0);
+    return bound > BUFFER_WORDS ? BUFFER_WORDS : bound;
+  endfunction
+
+  task automatic use_stream(int stream, int port, int mbps);
+    stream_mbps[stream] = mbps;
+    add_stream(stream, port, mbps);
+    start_source(stream, mbps / 1000);
+  endtask
+
+  // One change or fallback step of a port in traffic, with its hold, peak fill
+  // and resume checked. How: 0 failure event, 1 PORT_CTRL fallback, 2 change,
+  // 3 loss of lock.
+  task automatic port_step(int port, int how, int new_rate, int new_lanes, int cds_blocks);
+    int old_rate;
+    int old_lanes;
+    int unsigned sessions;
+    int unsigned allocations;
+    int unsigned closings;
+    int unsigned headers;
+    int unsigned index;
+    realtime start;
+    realtime limit;
+    real budget;
+    real hold;
+    logic [31:0] value;
+    int fill;
+    int total_early;
+    int total_late;
+    int start_fill[4];
+
+    old_rate = phy_rate_now[port];
+    old_lanes = phy_lanes_now[port];
+    sessions = sink_sessions[port];
+    allocations = sink_allocation_changes[port];
+    closings = sink_closings[port];
+    budget = hold_budget_ns(old_rate, old_lanes, new_rate, cds_blocks, phy_switch_ns[port]);
+    for (int s = 0; s < 4; s++) begin
+      start_fill[s] = 0;
+      if (stream_ports[s] == (2'b01 << port) && stream_mbps[s] > 0) begin
+        stream_fill(s, start_fill[s]);
+      end
+    end
+    clear_peaks();
+    note($sformatf("port %0d: %s from %s x%0d to %s x%0d, hold budget %0.0f ns", port,
+                   how == 2 ? "change" : "fallback", rate_name(old_rate), lane_total(old_lanes),
+                   rate_name(new_rate), lane_total(new_lanes), budget));
+
+    // Trigger just after a packet opens at the sink, so that nearly a whole
+    // packet is left to drain: the case that the hold budget is written for
+    headers = sink_open_headers[port];
+    limit = $realtime + 2000.0;
+    while (sink_open_headers[port] == headers) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        give_up($sformatf("port %0d: no packet opened before the step", port));
+      end
+    end
+    index = config_issued;
+    case (how)
+      0: aux_report_failure[port] = 1;
+      3: phy_lock_glitch[port] = 1;
+      1: void'(config_push(0, port_reg(port, PORT_CTRL), 32'h4));
+      default: void'(config_push(0, port_reg(port, PORT_CTRL), {26'h0, 2'(new_lanes), 2'(new_rate), 2'b10}));
+    endcase
+    limit = $realtime + 2000.0;
+    while (how != 3 && config_accepted <= index) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        give_up("trigger of the change not accepted");
+      end
+    end
+    start = $realtime;
+
+    limit = $realtime + 5000.0;
+    while (sink_closings[port] == closings) begin
+      #(10.0);
+      if ($realtime > limit) begin
+        give_up($sformatf("port %0d: no closing header after the request", port));
+      end
+    end
+    wait_resumed(port, sessions, 10000.0);
+    // The bench sees the hold from the trigger to the end of the first data
+    // block, so it adds the trigger's way in (five core cycles), the 4 ns by
+    // which the PHY's lock comes before switch_done, and one block time
+    hold = sink_session_time[port] - start;
+    note($sformatf("port %0d: lanes idle from the closing header for %0.0f ns, hold %0.0f ns (budget %0.0f ns)",
+                   port, sink_session_time[port] - sink_close_time[port], hold, budget));
+    if (hold > budget + 5.0 * core_period_ns + 4.0 + 2.0 * word_clock_ns(new_rate)) begin
+      fail($sformatf("port %0d: hold of %0.0f ns exceeds the budget of %0.0f ns", port, hold, budget));
+    end
+    if (phy_request_time[port] < sink_close_time[port]) begin
+      fail($sformatf("port %0d: PHY request before the closing header left the lanes", port));
+    end
+
+    expect_data_mode(port, new_rate, new_lanes, "after the step");
+    if (sink_allocation_changes[port] == allocations) begin
+      fail($sformatf("port %0d: no allocation-change header after the step", port));
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (stream_ports[s] == (2'b01 << port) && stream_mbps[s] > 0) begin
+        wait_stream(s, 1, port, share_q16(stream_mbps[s], new_rate, new_lanes), 2000.0);
+        cfg_read(REG_PEAK_FILL + s, value);
+        note($sformatf("stream %0d: peak fill %0d words in the hold, %0d at its start (bound %0d)", s, value[9:0],
+                       start_fill[s], peak_bound(start_fill[s], stream_mbps[s], budget)));
+        if (int'(value[9:0]) > peak_bound(start_fill[s], stream_mbps[s], budget)) begin
+          fail($sformatf("stream %0d: peak fill %0d exceeds the hold budget's %0d words", s, value[9:0],
+                         peak_bound(start_fill[s], stream_mbps[s], budget)));
+        end
+      end
+    end
+
+    // The backlog drains through spare slots while the streams go on; which
+    // backlogged stream takes a spare slot is free, so the port's total is judged
+    total_early = 0;
+    total_late = 0;
+    for (int s = 0; s < 4; s++) begin
+      if (stream_ports[s] == (2'b01 << port) && stream_mbps[s] > 0) begin
+        stream_fill(s, fill);
+        total_early += fill;
+      end
+    end
+    #(1500.0);
+    for (int s = 0; s < 4; s++) begin
+      if (stream_ports[s] == (2'b01 << port) && stream_mbps[s] > 0) begin
+        stream_fill(s, fill);
+        total_late += fill;
+      end
+    end
+    note($sformatf("port %0d: backlog %0d words after the resume, %0d words 1.5 us later", port, total_early,
+                   total_late));
+    if (total_early > 64 && total_late >= total_early) begin
+      fail($sformatf("port %0d: backlog does not drain (%0d words, then %0d after 1.5 us)", port, total_early,
+                     total_late));
+    end
+  endtask
+
+  // Waits until the port's streams are back near their target fill
+  task automatic wait_backlog(int port, int words, real timeout_ns);
+    int fill;
+    int total;
+    realtime start;
+    start = $realtime;
+    forever begin
+      total = 0;
+      for (int s = 0; s < 4; s++) begin
+        if (stream_ports[s] == (2'b01 << port) && stream_mbps[s] > 0) begin
+          stream_fill(s, fill);
+          total += fill;
+        end
+      end
+      if (total <= words) begin
+        break;
+      end
+      if ($realtime > start + timeout_ns) begin
+        give_up($sformatf("port %0d: backlog of %0d words not drained within %0.1f us", port, total,
+                          timeout_ns / 1000.0));
+      end
+      #(200.0);
+    end
+    note($sformatf("port %0d: backlog down to %0d words after %0.1f us", port, total, ($realtime - start) / 1000.0));
+  endtask
+
+  // Sustained workload: four 30 Gbps streams, two a port, UHBR20 x4
+  task automatic run_workload();
+    longint milli;
+    longint time_ps;
+    int figure;
+    realtime limit;
+    logic [31:0] value;
+
+    phy_scaled_clock = 0;
+    bring_up(2'b11);
+    use_stream(0, 0, 30000);
+    use_stream(1, 0, 30000);
+    use_stream(2, 1, 30000);
+    use_stream(3, 1, 30000);
+    #(1500.0);
+
+    measure_packets_wanted = 64;
+    measure_arm[0] = 1;
+    measure_arm[1] = 1;
+    limit = $realtime + 20000.0;
+    while (!(measure_done[0] && measure_done[1])) begin
+      #(100.0);
+      if ($realtime > limit) begin
+        give_up("throughput window did not end");
+      end
+    end
+    milli = 0;
+    for (int p = 0; p < 2; p++) begin
+      time_ps = measure_end_ps[p] - measure_start_ps[p];
+      milli += longint'(measure_words[p]) * 128 * 1000000 / time_ps;
+      note($sformatf("port %0d: %0d stream words in %0d packets over %0d ps, %0d idle blocks", p,
+                     measure_words[p], measure_packets[p], time_ps, measure_idle[p]));
+    end
+    figure = int'((milli + 500) / 1000);
+    note($sformatf("stream throughput %0d.%03d Gbps over both ports", milli / 1000, milli % 1000));
+    $display("FIGURE stream_gbps %0d", figure);
+
+    for (int s = 0; s < 4; s++) begin
+      cfg_read(REG_PEAK_FILL + s, value);
+      note($sformatf("stream %0d: peak fill %0d words", s, value[9:0]));
+      if (int'(value[9:0]) > 64) begin
+        fail($sformatf("stream %0d: peak fill %0d in steady state, far above TARGET_FILL", s, value[9:0]));
+      end
+    end
+    drain(10000.0);
+    final_checks();
+  endtask
+
+  // UHBR20 to UHBR13.5 on a sink failure report, with streams that fit
+  task automatic run_fallback_rate();
+    watchdog_ns = 60000.0;
+    bring_up(2'b11);
+    cfg_write(port_reg(0, CDS_BLOCKS), 32'd20);
+    read_expect(port_reg(0, CDS_BLOCKS), 32'd20, 32'hFF, "CDS_BLOCKS");
+    use_stream(0, 0, 30000);
+    use_stream(1, 0, 10000);
+    use_stream(2, 1, 30000);
+    use_stream(3, 1, 30000);
+    #(2000.0);
+    phy_switch_ns[0] = 1500.0;
+    port_step(0, 0, UHBR13, LANES4, 20);
+    read_expect(port_reg(0, FALLBACKS), 32'd1, 32'hFFFF, "FALLBACKS");
+
+    // Lock lost in data mode takes the next step; stream 1 first slows to fit UHBR10
+    stream_mbps[1] = 5000;
+    stream_request(1, 1, 0, 5000);
+    wait_stream(1, 1, 0, share_q16(5000, UHBR13, LANES4), 3000.0);
+    start_source(1, 5);
+    wait_backlog(0, 48, 12000.0);
+    port_step(0, 3, UHBR10, LANES4, 20);
+    read_expect(port_reg(0, FALLBACKS), 32'd2, 32'hFFFF, "FALLBACKS after the loss of lock");
+    drain(10000.0);
+    final_checks();
+  endtask
+
+  // Four to two lanes at UHBR20 with a stream that fits
+  task automatic run_fallback_lanes();
+    watchdog_ns = 60000.0;
+    bring_up(2'b11);
+    cfg_write(port_reg(0, CDS_BLOCKS), 32'd20);
+    use_stream(0, 0, 30000);
+    use_stream(2, 1, 30000);
+    use_stream(3, 1, 30000);
+    #(1500.0);
+    phy_switch_ns[0] = 1500.0;
+    port_step(0, 2, UHBR20, LANES2, 20);
+    read_expect(port_reg(0, FALLBACKS), 32'd0, 32'hFFFF, "FALLBACKS after a change");
+
+    // Down to one lane with a stream slowed to fit, then back up to four
+    stream_mbps[0] = 15000;
+    stream_request(0, 1, 0, 15000);
+    wait_stream(0, 1, 0, share_q16(15000, UHBR20, LANES2), 3000.0);
+    start_source(0, 15);
+    wait_backlog(0, 40, 12000.0);
+    phy_switch_ns[0] = 400.0;
+    port_step(0, 2, UHBR20, LANES1, 20);
+    wait_backlog(0, 40, 12000.0);
+    port_step(0, 2, UHBR20, LANES4, 20);
+    drain(10000.0);
+    final_checks();
+  endtask
+
+  // UHBR13.5 to UHBR10 with a 30 Gbps stream: the tight hold and the longest drain
+  task automatic run_fallback_slow();
+    watchdog_ns = 80000.0;
+    bring_up(2'b11);
+    cfg_write(port_reg(0, CDS_BLOCKS), 32'd20);
+    use_stream(0, 0, 30000);
+    use_stream(2, 1, 30000);
+    #(1000.0);
+    phy_switch_ns[0] = 1500.0;
+    port_step(0, 2, UHBR13, LANES4, 20);
+    wait_backlog(0, 40, 10000.0);
+
+    port_step(0, 1, UHBR10, LANES4, 20);
+    read_expect(port_reg(0, FALLBACKS), 32'd1, 32'hFFFF, "FALLBACKS");
+    wait_backlog(0, 40, 16000.0);
+    drain(10000.0);
+    final_checks();
+  endtask
+
+  // Core reset alone in mid-traffic, then reset values and a new bring-up
+  task automatic run_reset_core();
+    watchdog_ns = 60000.0;
+    bring_up(2'b11);
+    use_stream(0, 0, 15000);
+    use_stream(1, 0, 15000);
+    use_stream(2, 1, 15000);
+    use_stream(3, 1, 15000);
+    cfg_write(REG_TARGET_FILL, 32'd24);
+    #(1500.0);
+
+    // Words in the block and up to two taken after the fall are lost, in one run a stream
+    for (int s = 0; s < 4; s++) begin
+      stream_gaps_allowed[s] = 1;
+      stream_gap_limit[s] = 512 + 2 * 62 + 2;
+    end
+    @(posedge core_clk);
+    #(0.37);
+    core_rst_n = 1'b0;
+    note("core_rst_n asserted in traffic");
+    cycles(3);
+    if (phy0_rate_req !== 1'b0 || phy1_rate_req !== 1'b0) begin
+      fail("phyN_rate_req not low in core reset");
+    end
+    cycles(37);
+    for (int p = 0; p < 2; p++) begin
+      sink_expect_zero[p] = 1;
+      sink_open_headers[p] = 0;
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (sink_zero_checks[p] == 0) begin
+        fail($sformatf("port %0d: lanes never seen in the core reset", p));
+      end
+    end
+    #(0.61);
+    core_rst_n = 1'b1;
+    note("core_rst_n released; the held word is the first access");
+    @(posedge core_clk);
+    if (ing_valid !== 1'b1) begin
+      fail("no word offered in the first cycle after the core reset");
+    end
+
+    // Reset values, read right behind the first word
+    read_expect(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID after core reset");
+    read_expect(REG_STATUS, 32'h0, 32'hF, "STATUS after core reset");
+    read_expect(REG_TARGET_FILL, 32'd16, 32'h3FF, "TARGET_FILL after core reset");
+    read_expect(REG_TAG_DROP, 32'h0, 32'hFFFFFFFF, "TAG_DROP after core reset");
+    for (int s = 0; s < 4; s++) begin
+      read_expect(REG_STREAM_CFG + s, 32'h0, 32'hFFFFFFFF, "STREAM_CFG after core reset");
+      read_expect(REG_STREAM_STAT + s, 32'h0, 32'h3C00, "STREAM_STAT after core reset");
+      read_expect(REG_SHARE + s, 32'h0, 32'h3FFFFF, "SHARE after core reset");
+      read_expect(REG_OVERFLOW + s, 32'h0, 32'hFFFFFFFF, "OVERFLOW after core reset");
+    end
+    for (int p = 0; p < 2; p++) begin
+      read_expect(port_reg(p, PORT_STATUS), 32'h00A, 32'hFFF, "PORT_STATUS after core reset");
+      read_expect(port_reg(p, CDS_BLOCKS), 32'd20, 32'hFF, "CDS_BLOCKS after core reset");
+      read_expect(port_reg(p, PORT_DROPS), 32'h0, 32'hFFFFFFFF, "PORT_DROPS after core reset");
+      read_expect(port_reg(p, FALLBACKS), 32'h0, 32'hFFFF, "FALLBACKS after core reset");
+      read_expect(port_reg(p, PACKETS), 32'h0, 32'hFFFFFFFF, "PACKETS after core reset");
+      for (int r = 0; r < 3; r++) begin
+        read_expect(port_reg(p, PRESETS_R0 + r), 32'h0, 32'h1FFFF, "PRESETS after core reset");
+      end
+    end
+
+    // Buffers keep the words taken since the release; they follow the lost run
+    bring_up(2'b11);
+    for (int s = 0; s < 4; s++) begin
+      add_stream(s, s / 2, 15000);
+    end
+    #(1500.0);
+    drain(10000.0);
+    for (int s = 0; s < 4; s++) begin
+      if (stream_gaps[s] != 1) begin
+        fail($sformatf("stream %0d: %0d lost runs in a core reset, expected one", s, stream_gaps[s]));
+      end
+    end
+    final_checks();
+  endtask
+
+  // Link reset of one port in mid-traffic; port 0 first goes to two lanes so
+  // that it must come back in two. Port 1 also takes a reset inside a switch.
+  task automatic run_reset_link(int port);
+    int other;
+    int lanes;
+    int unsigned cds_before;
+    logic [31:0] status;
+    logic [31:0] drops;
+    int unsigned lost;
+
+    watchdog_ns = 60000.0;
+    other = 1 - port;
+    bring_up(2'b11);
+    use_stream(2 * port, port, 20000);
+    use_stream(2 * port + 1, port, 10000);
+    use_stream(2 * other, other, 30000);
+    use_stream(2 * other + 1, other, 30000);
+    lanes = LANES4;
+    if (port == 0) begin
+      phy_switch_ns[0] = 300.0;
+      #(800.0);
+      port_step(0, 2, UHBR20, LANES2, 40);
+      lanes = LANES2;
+    end
+    #(1200.0);
+
+    for (int s = 2 * port; s < 2 * port + 2; s++) begin
+      stream_gaps_allowed[s] = 1;
+      stream_gap_limit[s] = 2 * 62;
+    end
+    cds_before = sink_cds_episodes[port];
+    sink_reset_step[port] = 0;
+    @(posedge core_clk);
+    #(0.43);
+    if (port == 0) begin
+      lnk0_rst_n = 1'b0;
+    end else begin
+      lnk1_rst_n = 1'b0;
+    end
+    port_resets[port]++;
+    note($sformatf("lnk%0d_rst_n asserted in traffic", port));
+    #(30.0);
+    cfg_read(port_reg(port, PORT_STATUS), status);
+    if (status[7:4] !== 4'd9 || status[9] !== 1'b1 || status[8] !== 1'b0) begin
+      fail($sformatf("port %0d: PORT_STATUS %h in its link reset, expected state 9 and held", port, status));
+    end
+    #(50.0);
+    if (port == 0) begin
+      lnk0_rst_n = 1'b1;
+    end else begin
+      lnk1_rst_n = 1'b1;
+    end
+    cfg_read(port_reg(port, PORT_DROPS), drops);
+    note($sformatf("lnk%0d_rst_n released; PORT_DROPS reads %0d", port, drops));
+    if (sink_zero_checks[port] == 0) begin
+      fail($sformatf("port %0d: lanes never seen in the link reset", port));
+    end
+
+    expect_data_mode(port, UHBR20, lanes, "after the link reset");
+    if (sink_cds_episodes[port] == cds_before) begin
+      fail($sformatf("port %0d: no CDS after the link reset", port));
+    end
+    #(1000.0);
+    drain(10000.0);
+    lost = stream_lost[2 * port] + stream_lost[2 * port + 1];
+    // When the header opening the dropped packet reached the sink, the session
+    // after the reset opens one number later and the loss is exactly PORT_DROPS
+    note($sformatf("port %0d: %0d words lost at the sink, PORT_DROPS %0d, packet number step %0d", port, lost,
+                   drops, sink_reset_step[port]));
+    if (sink_reset_step[port] == 1 && lost != drops) begin
+      fail($sformatf("port %0d: %0d words lost with the last header received, PORT_DROPS reads %0d", port, lost,
+                     drops));
+    end else if (lost < drops || lost > drops + 62) begin
+      fail($sformatf("port %0d: %0d words lost, outside PORT_DROPS %0d to PORT_DROPS + 62", port, lost, drops));
+    end
+    if (sink_reset_step[port] == 0) begin
+      fail($sformatf("port %0d: no data session with a no-packet header after the link reset", port));
+    end
+    read_expect(port_reg(port, PORT_DROPS), drops, 32'hFFFFFFFF, "PORT_DROPS later");
+    cfg_write(port_reg(port, PORT_DROPS), 32'h0);
+    read_expect(port_reg(port, PORT_DROPS), 32'h0, 32'hFFFFFFFF, "PORT_DROPS after its clear");
+
+    // A reset in the PHY switch of a change: the switch ends and nothing is lost
+    if (port == 1) begin
+      for (int s = 0; s < 4; s++) begin
+        stream_gaps_allowed[s] = 0;
+      end
+      use_stream(2, 1, 20000);
+      use_stream(3, 1, 10000);
+      cfg_write(port_reg(1, CDS_BLOCKS), 32'd20);
+      #(1000.0);
+      phy_switch_ns[1] = 1500.0;
+      void'(config_push(0, port_reg(1, PORT_CTRL), {26'h0, 2'(LANES4), 2'(UHBR13), 2'b10}));
+      while (phy1_rate_req !== 1'b1) begin
+        #(5.0);
+      end
+      #(400.0);
+      lnk1_rst_n = 1'b0;
+      port_resets[1]++;
+      note("lnk1_rst_n asserted in the PHY switch");
+      #(80.0);
+      lnk1_rst_n = 1'b1;
+      expect_data_mode(1, UHBR13, LANES4, "after a link reset in the switch");
+      read_expect(port_reg(1, PORT_DROPS), 32'h0, 32'hFFFFFFFF, "PORT_DROPS after a reset in the switch");
+      #(1500.0);
+      drain(10000.0);
+    end
+    final_checks();
+  endtask
+
+  // Register map, reset values, clears, back-pressure on responses
+  task automatic run_config();
+    logic [31:0] model_target;
+    logic [31:0] model_cds[2];
+    logic [31:0] model_cfg[4];
+    int unsigned tickets[$];
+    logic [31:0] expected[$];
+    int unsigned first_ticket;
+    int unsigned taken_before;
+    int choice;
+    int unsigned drops;
+    raw_item_t raw;
+    logic [31:0] value;
+    int addresses[10];
+
+    watchdog_ns = 40000.0;
+    packets_checked[0] = 0;
+    packets_checked[1] = 0;
+
+    // Reset values and unmapped words
+    read_expect(REG_STATUS, 32'h0, 32'hF, "STATUS");
+    read_expect(REG_TARGET_FILL, 32'd16, 32'h3FF, "TARGET_FILL");
+    for (int s = 0; s < 4; s++) begin
+      read_expect(REG_STREAM_CFG + s, 32'h0, 32'hFFFFFFFF, "STREAM_CFG");
+      read_expect(REG_STREAM_STAT + s, 32'h0, 32'h3FFF, "STREAM_STAT");
+      read_expect(REG_PEAK_FILL + s, 32'h0, 32'h3FF, "PEAK_FILL");
+      read_expect(REG_SHARE + s, 32'h0, 32'h3FFFFF, "SHARE");
+    end
+    for (int p = 0; p < 2; p++) begin
+      read_expect(port_reg(p, PORT_CTRL), 32'h0, 32'hFFFFFFFF, "PORT_CTRL (write only)");
+      read_expect(port_reg(p, SINK_STATUS), 32'h0, 32'hFFFFFFFF, "SINK_STATUS (write only)");
+      read_expect(port_reg(p, PORT_STATUS), 32'h00A, 32'hFFF, "PORT_STATUS");
+      read_expect(port_reg(p, CDS_BLOCKS), 32'd20, 32'hFF, "CDS_BLOCKS");
+      read_expect(port_reg(p, PACKETS), 32'h0, 32'hFFFFFFFF, "PACKETS");
+      for (int offset = 'hA; offset < 'h20; offset += 7) begin
+        read_expect(port_reg(p, offset), 32'h0, 32'hFFFFFFFF, "unmapped port offset");
+      end
+    end
+    addresses = '{'h005, 'h00F, 'h024, 'h03F, 'h080, 'h100, 'h3FF, 'h7FF, 'hA5A, 'hFFF};
+    foreach (addresses[i]) begin
+      read_expect(addresses[i], 32'h0, 32'hFFFFFFFF, "unmapped address");
+    end
+
+    // Writes to read-only registers and unmapped addresses change nothing
+    cfg_write(REG_ID, 32'h0);
+    cfg_write(REG_STATUS, 32'hFFFFFFFF);
+    cfg_write(REG_SHARE + 2, 32'h12345);
+    cfg_write(port_reg(1, PORT_STATUS), 32'hFFFFFFFF);
+    cfg_write(port_reg(0, PRESETS_R0 + 2), 32'h1FFFF);
+    cfg_write(port_reg(0, PACKETS), 32'h5);
+    cfg_write('h7FF, 32'hFFFFFFFF);
+    read_expect(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID after a write");
+    read_expect(REG_STATUS, 32'h0, 32'hF, "STATUS after a write");
+    read_expect(REG_SHARE + 2, 32'h0, 32'h3FFFFF, "SHARE after a write");
+    read_expect(port_reg(1, PORT_STATUS), 32'h00A, 32'hFFF, "PORT_STATUS after a write");
+    read_expect(port_reg(0, PRESETS_R0 + 2), 32'h0, 32'h1FFFF, "PRESETS_R2 after a write");
+    read_expect(port_reg(0, PACKETS), 32'h0, 32'hFFFFFFFF, "PACKETS after a write");
+    read_expect('h7FF, 32'h0, 32'hFFFFFFFF, "unmapped address after a write");
+
+    // Write then read at once, in order
+    model_target = 32'h155;
+    model_cds[0] = 32'h5A;
+    model_cds[1] = 32'h21;
+    for (int s = 0; s < 4; s++) begin
+      model_cfg[s] = {16'(1000 * (s + 1)), 14'h0, 1'(s), 1'b0};
+    end
+    void'(config_push(0, REG_TARGET_FILL, model_target));
+    read_expect(REG_TARGET_FILL, model_target, 32'h3FF, "TARGET_FILL written just before");
+    for (int p = 0; p < 2; p++) begin
+      void'(config_push(0, port_reg(p, CDS_BLOCKS), model_cds[p]));
+      read_expect(port_reg(p, CDS_BLOCKS), model_cds[p], 32'hFF, "CDS_BLOCKS written just before");
+    end
+    for (int s = 0; s < 4; s++) begin
+      void'(config_push(0, REG_STREAM_CFG + s, model_cfg[s]));
+      read_expect(REG_STREAM_CFG + s, model_cfg[s], 32'hFFFFFFFF, "STREAM_CFG written just before");
+    end
+
+    // Unknown opcodes and unused tags are counted; a write clears the counters
+    foreach (addresses[i]) begin
+      if (i < 4) begin
+        raw.tag = TAG_CONFIG;
+        raw.data = {4'(i == 0 ? 0 : i == 1 ? 3 : i == 2 ? 7 : 15), 80'h0, 12'(REG_TARGET_FILL), 32'h3FF};
+        raw_queue.push_back(raw);
+      end
+    end
+    for (int i = 0; i < 9; i++) begin
+      raw.tag = 3'(4 + i % 3);
+      raw.data = {next_random(), next_random(), next_random(), next_random()};
+      raw_queue.push_back(raw);
+    end
+    cycles(30);
+    read_expect(REG_BAD_CONFIG, 32'd4, 32'hFFFFFFFF, "BAD_CONFIG");
+    read_expect(REG_TAG_DROP, 32'd9, 32'hFFFFFFFF, "TAG_DROP");
+    read_expect(REG_TARGET_FILL, model_target, 32'h3FF, "TARGET_FILL after unknown opcodes");
+    cfg_write(REG_BAD_CONFIG, 32'h0);
+    cfg_write(REG_TAG_DROP, 32'h0);
+    read_expect(REG_BAD_CONFIG, 32'd0, 32'hFFFFFFFF, "BAD_CONFIG after its clear");
+    read_expect(REG_TAG_DROP, 32'd0, 32'hFFFFFFFF, "TAG_DROP after its clear");
+    raw.tag = TAG_CONFIG;
+    raw.data = {4'h0, 124'h0};
+    raw_queue.push_back(raw);
+    expect_bad_config = 1;
+
+    // Response back-pressure: more reads than the queue holds while rsp_ready is low
+    source.rsp_hold_low = 1;
+    cycles(4);
+    taken_before = responses_taken;
+    first_ticket = reads_issued;
+    addresses = '{REG_ID, REG_TARGET_FILL, REG_PORT_BASE + CDS_BLOCKS, REG_PORT_BASE + 'h20 + CDS_BLOCKS,
+                  REG_STREAM_CFG, REG_STREAM_CFG + 1, REG_STREAM_CFG + 2, REG_STREAM_CFG + 3, 'h7FF, REG_BAD_CONFIG};
+    foreach (addresses[i]) begin
+      tickets.push_back(config_push(1, addresses[i], 32'h0));
+    end
+    expected = '{ID_VALUE, model_target, model_cds[0], model_cds[1], model_cfg[0], model_cfg[1], model_cfg[2],
+                 model_cfg[3], 32'h0, 32'd1};
+    for (int i = 0; i < 3; i++) begin
+      raw.tag = 3'd5;
+      raw.data = {next_random(), next_random(), next_random(), next_random()};
+      raw_queue.push_back(raw);
+    end
+    cycles(200);
+    if (responses_taken != taken_before) begin
+      fail("a response was taken while rsp_ready was low");
+    end
+    if (reads_accepted - first_ticket < 2 || reads_accepted - first_ticket > 4) begin
+      fail($sformatf("%0d reads taken with rsp_ready low, expected 2 to 4", reads_accepted - first_ticket));
+    end
+    if (ing_ready !== 1'b0) begin
+      fail("ing_ready high with reads waiting and the response queue held full");
+    end
+    note($sformatf("rsp_ready low: %0d reads taken, ing_ready %b", reads_accepted - first_ticket, ing_ready));
+    source.rsp_hold_low = 0;
+    source.rsp_random = 1;
+    while (responses_taken < first_ticket + 10) begin
+      @(posedge core_clk);
+    end
+    foreach (tickets[i]) begin
+      if (response_data[tickets[i]] !== expected[i]) begin
+        fail($sformatf("response %0d under back-pressure is %h, expected %h", i, response_data[tickets[i]],
+                       expected[i]));
+      end
+    end
+    tickets.delete();
+    expected.delete();
+
+    // Mixed writes, reads and dropped words with random rsp_ready
+    for (int i = 0; i < 300; i++) begin
+      choice = int'(next_random() % 8);
+      case (choice)
+        0: begin
+          model_target = next_random() & 32'h3FF;
+          void'(config_push(0, REG_TARGET_FILL, model_target));
+        end
+        1: begin
+          value = next_random() & 32'hFF;
+          model_cds[value[0]] = value;
+          void'(config_push(0, port_reg(int'(value[0]), CDS_BLOCKS), value));
+        end
+        2: begin
+          value = next_random() & 32'hFFFF0002;
+          model_cfg[i % 4] = value;
+          void'(config_push(0, REG_STREAM_CFG + i % 4, value));
+        end
+        3: begin
+          raw.tag = 3'(4 + next_random() % 3);
+          raw.data = {next_random(), next_random(), next_random(), next_random()};
+          raw_queue.push_back(raw);
+        end
+        4: begin
+          tickets.push_back(config_push(1, REG_TARGET_FILL, 32'h0));
+          expected.push_back(model_target);
+        end
+        5: begin
+          tickets.push_back(config_push(1, port_reg(i % 2, CDS_BLOCKS), 32'h0));
+          expected.push_back(model_cds[i % 2]);
+        end
+        6: begin
+          tickets.push_back(config_push(1, REG_STREAM_CFG + i % 4, 32'h0));
+          expected.push_back(model_cfg[i % 4]);
+        end
+        default: begin
+          tickets.push_back(config_push(1, REG_ID, 32'h0));
+          expected.push_back(ID_VALUE);
+        end
+      endcase
+      if (next_random() % 4 == 0) begin
+        cycles(1);
+      end
+    end
+    while (responses_taken < reads_issued || raw_queue.size() > 0) begin
+      @(posedge core_clk);
+    end
+    foreach (tickets[i]) begin
+      if ((response_data[tickets[i]] & 32'hFFFF03FF) !== (expected[i] & 32'hFFFF03FF)) begin
+        fail($sformatf("random read %0d returns %h, expected %h", i, response_data[tickets[i]], expected[i]));
+      end
+    end
+    note($sformatf("%0d random reads checked, at most %0d outstanding", tickets.size(), source.outstanding_peak));
+    source.rsp_random = 0;
+    cycles(10);
+    drops = raw_accepted[4] + raw_accepted[5] + raw_accepted[6] - 9;
+    expect_tag_drop = drops;
+    final_checks();
+  endtask
+
+  // Overflow of a disabled stream, a write burst against alternating reads,
+  // and unused tags and opcodes in traffic
+  task automatic run_overflow();
+    logic [31:0] value;
+    raw_item_t raw;
+    int unsigned tag_words;
+
+    watchdog_ns = 60000.0;
+    bring_up(2'b11);
+
+    // A disabled stream keeps 512 words and counts the rest
+    stream_ports[3] = 2'b10;
+    stream_gaps_allowed[3] = 1;
+    stream_gap_limit[3] = 88;
+    source_limit[3] = 600;
+    start_source(3, 128);
+    while (stream_sent[3] < 600) begin
+      @(posedge core_clk);
+    end
+    cycles(20);
+    source_run[3] = 0;
+    source_limit[3] = 0;
+    read_expect(REG_STREAM_STAT + 3, 32'd512, 32'h7FF, "fill of a disabled stream after 600 words");
+    read_expect(REG_OVERFLOW + 3, 32'd88, 32'hFFFFFFFF, "OVERFLOW of a disabled stream after 600 words");
+    read_expect(REG_PEAK_FILL + 3, 32'd512, 32'h3FF, "PEAK_FILL of a full buffer");
+    expect_overflow[3] = 88;
+    use_stream(3, 1, 10000);
+
+    // Back-to-back writes on streams 0 and 1 while port 0 reads both
+    use_stream(0, 0, 30000);
+    use_stream(1, 0, 30000);
+    use_stream(2, 1, 30000);
+    #(1000.0);
+    stream_free_drops[0] = 1;
+    source_run[2] = 0;
+    source_run[3] = 0;
+    source_rate128[0] = 96;
+    source_rate128[1] = 32;
+    note("write burst: one word every core cycle on streams 0 and 1");
+    cycles(2500);
+    source_run[0] = 0;
+    source_rate128[1] = 30;
+    source_run[2] = 1;
+    source_run[3] = 1;
+    cfg_read(REG_OVERFLOW, value);
+    note($sformatf("stream 0: %0d words dropped in the burst", value));
+    if (value == 0) begin
+      fail("stream 0: the burst did not overflow its buffer");
+    end
+    read_expect(REG_PEAK_FILL, 32'd512, 32'h3FF, "PEAK_FILL of stream 0 after the burst");
+    read_expect(REG_OVERFLOW + 1, 32'd0, 32'hFFFFFFFF, "OVERFLOW of stream 1 after the burst");
+
+    // Once stream 0 has drained, a few more of its words show every drop as a gap
+    #(2000.0);
+    read_expect(REG_OVERFLOW, value, 32'hFFFFFFFF, "OVERFLOW of stream 0 after its burst ended");
+    start_source(0, 5);
+
+    // Unused tags and unknown opcodes among stream words
+    tag_words = 0;
+    for (int i = 0; i < 24; i++) begin
+      raw.tag = (i % 8 == 7) ? TAG_CONFIG : 3'(4 + i % 3);
+      raw.data = {next_random(), next_random(), next_random(), next_random()};
+      if (raw.tag == TAG_CONFIG) begin
+        raw.data[127:124] = 4'h3;
+      end else begin
+        tag_words++;
+      end
+      raw_queue.push_back(raw);
+      cycles(int'(next_random() % 20));
+    end
+    cycles(30);
+    read_expect(REG_TAG_DROP, tag_words, 32'hFFFFFFFF, "TAG_DROP in traffic");
+    read_expect(REG_BAD_CONFIG, 32'd3, 32'hFFFFFFFF, "BAD_CONFIG in traffic");
+    cfg_write(REG_TAG_DROP, 32'h0);
+    for (int i = 0; i < 4; i++) begin
+      raw.tag = 3'd6;
+      raw.data = {next_random(), next_random(), next_random(), next_random()};
+      raw_queue.push_back(raw);
+    end
+    expect_tag_drop = 4;
+    expect_bad_config = 3;
+    #(1500.0);
+    drain(12000.0);
+    cfg_read(REG_OVERFLOW, value);
+    expect_overflow[0] = value;
+    final_checks();
+  endtask
+
+  // Moves in traffic, a refused move, and moves away from a stopped port
+  task automatic run_move();
+    logic [31:0] shares[4];
+    logic [31:0] status;
+    realtime limit;
+
+    watchdog_ns = 60000.0;
+    bring_up(2'b11);
+    use_stream(0, 0, 30000);
+    use_stream(1, 0, 15000);
+    use_stream(2, 1, 30000);
+    use_stream(3, 1, 15000);
+    #(1200.0);
+
+    // Stream 1 from port 0 to port 1 in traffic
+    stream_ports[1] = 2'b11;
+    stream_request(1, 1, 1, 15000);
+    wait_stream(1, 1, 1, share_q16(15000, UHBR20, LANES4), 3000.0);
+    stream_ports[1] = 2'b10;
+    note($sformatf("stream 1 moved to port 1 after word %0d", stream_expect[1]));
+    #(800.0);
+
+    // Stream 0 to port 1 would need 74 slots there: refused, nothing changes
+    if (share_q16(30000, UHBR20, LANES4) * 2 + share_q16(15000, UHBR20, LANES4) * 2 <= SHARE_LIMIT) begin
+      fail("bench: the refused move would fit");
+    end
+    for (int s = 0; s < 4; s++) begin
+      cfg_read(REG_SHARE + s, shares[s]);
+    end
+    stream_request(0, 1, 1, 30000);
+    limit = $realtime + 3000.0;
+    forever begin
+      cfg_read(REG_STREAM_STAT, status);
+      if (status[12] === 1'b1) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        give_up($sformatf("stream 0: refused move not reported (STREAM_STAT %h)", status));
+      end
+      #(40.0);
+    end
+    if (status[11] !== 1'b0 || status[10] !== 1'b1 || status[13] !== 1'b0) begin
+      fail($sformatf("stream 0: STREAM_STAT %h after a refused move", status));
+    end
+    read_expect(port_reg(1, PORT_STATUS), 32'h800, 32'h800, "destination PORT_STATUS[11] after a refusal");
+    #(500.0);
+    for (int s = 0; s < 4; s++) begin
+      read_expect(REG_SHARE + s, shares[s], 32'h3FFFFF, "SHARE after a refused move");
+    end
+    read_expect(REG_STREAM_CFG, stream_cfg_value(1, 1, 30000), 32'hFFFFFFFF, "STREAM_CFG after a refusal");
+
+    // An accepted request to port 1 clears its flags
+    stream_mbps[1] = 10000;
+    stream_request(1, 1, 1, 10000);
+    wait_stream(1, 1, 1, share_q16(10000, UHBR20, LANES4), 3000.0);
+    start_source(1, 10);
+    read_expect(REG_STREAM_STAT + 1, 32'h0, 32'h1000, "STREAM_STAT[12] after an accepted request");
+    read_expect(port_reg(1, PORT_STATUS), 32'h0, 32'h800, "PORT_STATUS[11] after an accepted request");
+    stream_mbps[0] = 25000;
+    stream_request(0, 1, 0, 25000);
+    wait_stream(0, 1, 0, share_q16(25000, UHBR20, LANES4), 3000.0);
+    start_source(0, 25);
+    read_expect(REG_STREAM_STAT, 32'h0, 32'h1000, "STREAM_STAT[12] after an accepted request");
+    #(800.0);
+
+    // Port 1 falls back with a PHY that never locks, until no step is left
+    phy_refuse_lock[1] = 1;
+    phy_switch_ns[1] = 300.0;
+    source_run[2] = 0;
+    cfg_write(port_reg(1, PORT_CTRL), 32'h4);
+    wait_port(1, 8, 10000.0, status);
+    if (status[10] !== 1'b1 || status[8] !== 1'b0) begin
+      fail($sformatf("port 1: PORT_STATUS %h when stopped", status));
+    end
+    read_expect(port_reg(1, FALLBACKS), 32'd4, 32'hFFFF, "FALLBACKS of a port that stopped");
+    note("port 1 stopped; its streams move to port 0");
+
+    // Moves away from the stopped port go through at once
+    stream_ports[3] = 2'b11;
+    stream_request(3, 1, 0, 15000);
+    wait_stream(3, 1, 0, share_q16(15000, UHBR20, LANES4), 2000.0);
+    stream_ports[3] = 2'b01;
+    stream_ports[1] = 2'b11;
+    stream_request(1, 1, 0, 10000);
+    wait_stream(1, 1, 0, share_q16(10000, UHBR20, LANES4), 2000.0);
+    stream_ports[1] = 2'b01;
+    stream_ports[2] = 2'b11;
+    stream_mbps[2] = 10000;
+    stream_request(2, 1, 0, 10000);
+    wait_stream(2, 1, 0, share_q16(10000, UHBR20, LANES4), 2000.0);
+    stream_ports[2] = 2'b01;
+    #(1500.0);
+    drain(12000.0);
+    final_checks();
+  endtask
+
+  // Each run is its own process, which keeps the compiled processes small
+  bit bench_started;
+
+  initial begin
+    bench_started = 0;
+    core_rst_n = 1'b0;
+    lnk0_rst_n = 1'b0;
+    lnk1_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    #(0.1);
+    $display("[%0t] run %s, core clock %0.3f ns", $time, test_name, core_period_ns);
+    case (test_name)
+      "workload", "fallback_rate", "fallback_lanes", "fallback_slow", "reset_core", "reset_link0",
+      "reset_link1", "config", "overflow", "move": begin
+        start_bench();
+        bench_started = 1;
+      end
+      default: give_up($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+  task automatic wait_start(string name);
+    wait (bench_started);
+    if (test_name != name) begin
+      wait (0);
+    end
+  endtask
+
+  initial begin
+    wait_start("workload");
+    run_workload();
+    finish_run();
+  end
+
+  initial begin
+    wait_start("fallback_rate");
+    run_fallback_rate();
+    finish_run();
+  end
+
+  initial begin
+    wait_start("fallback_lanes");
+    run_fallback_lanes();
+    finish_run();
+  end
+
+  initial begin
+    wait_start("fallback_slow");
+    run_fallback_slow();
+    finish_run();
+  end
+
+  initial begin
+    wait_start("reset_core");
+    run_reset_core();
+    finish_run();
+  end
+
+  initial begin
+    wait_start("reset_link0");
+    run_reset_link(0);
+    finish_run();
+  end
+
+  initial begin
+    wait_start("reset_link1");
+    run_reset_link(1);
+    finish_run();
+  end
+
+  initial begin
+    wait_start("config");
+    run_config();
+    finish_run();
+  end
+
+  initial begin
+    wait_start("overflow");
+    run_overflow();
+    finish_run();
+  end
+
+  initial begin
+    wait_start("move");
+    run_move();
+    finish_run();
+  end
+
+endmodule

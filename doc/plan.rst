@@ -517,9 +517,10 @@ Both check that no word is lost outside the counted cases, repeated or
 reordered, that no stream is read by two ports, and that nothing deadlocks. They
 run at the smallest sizes at which requests collide (two streams, FIFOs of two
 and three entries, packets of two entries). Both pass: the message model in
-7.5 million states and the pipeline model in 0.6 million, each in under 90 s on
-four threads. The sizes, what is left out and the planted faults are listed
-with the models (Protocol models, in the model folder's README).
+19.2 million states in about 260 s and the pipeline model in 0.6 million in
+under 90 s, on three threads. The sizes, what is left out and the planted
+faults are listed with the models (Protocol models, in the model folder's
+README).
 
 Writing the models settled these rules, which the RTL follows:
 
@@ -529,18 +530,29 @@ Writing the models settled these rules, which the RTL follows:
 * The re-pacer reports the close done only when the closing fill entry is in
   the FIFO and no credit is in use. The sequencer then waits for ``fifo_empty``
   and starts the idle handshake.
-* At most one mode handshake is open per port, and its held data changes only
-  while the request and the synchronized acknowledge are both low.
-  ``phyN_rate_req`` rises only after the idle acknowledge has fallen.
-* Lock is sampled when the synchronized ``phyN_switch_done`` rises. Lock low is
-  a failed switch, and the next lower step is requested at once with the link
-  side still idle. A failure at the last step stops the port. A lock loss in
-  data mode starts the next step as a sink failure does.
+* At most one mode handshake and one rate handshake are open per port. The
+  sequence goes on at each acknowledge's rise while the handshake closes, and
+  the next request of the same handshake waits for the fall. Held data changes
+  only while the request and the synchronized acknowledge are both low.
+* ``phyN_rate_req`` rises on the rise of the idle acknowledge, which the link
+  side gives only once the last block has left the lanes. The idle handshake
+  closes during the switch.
+* Lock is sampled when the synchronized ``phyN_switch_done`` rises. Lock high
+  starts CDS at once. Lock low is a failed switch, and the next lower step is
+  requested as soon as switch done has fallen, with the link side still idle. A
+  failure at the last step stops the port. A lock loss in data mode starts the
+  next step as a sink failure does.
+* The re-pacer resumes on the rise of the CDS acknowledge, once the new shares
+  are loaded, and data mode is requested when the CDS handshake has closed. The
+  link side reads no entry outside data mode, so the FIFO refills behind the
+  CDS blocks and the first data block follows data mode at once. A lock lost
+  before that resume sends idle and the next step without resuming, and one
+  lost after it is taken in data mode.
 * At a port reset the mode handshake is abandoned, but the rate handshake runs
   on to the fall of switch done, because the PHY is not reset with the port.
   After the release the sequencer never relies on the link side's reset state.
   A fallback that had not reached its rate request sends idle again, anything
-  else sends CDS, then data, then resumes.
+  else sends CDS, then resumes and requests data mode.
 * A move is checked on the destination's shares first. The old port confirms a
   release once no word of the stream lies between decision and FIFO write (at
   once if it is closing, held, stopped or in reset), and only then does the new

@@ -32,7 +32,6 @@ type
   end;
 
   mode_t: enum { MODE_IDLE, MODE_DATA, MODE_CDS };
-  phase_t: enum { UP, DOWN };
 
   seq_state_t: enum { SQ_DATA, SQ_HOLD, SQ_DRAIN, SQ_IDLE, SQ_SWITCH, SQ_CDS, SQ_ENTER, SQ_RESET, SQ_STOPPED };
   repacer_state_t: enum { RP_RUN, RP_CLOSE, RP_CLOSE_HEADER, RP_CLOSE_FILL, RP_CLOSED, RP_HELD, RP_RESET };
@@ -43,9 +42,7 @@ type
 
   sequencer_t: record
     state: seq_state_t;
-    phase: phase_t;
     step: step_t;
-    switch_ok: boolean;
     lock_lost: boolean;
     need_switch: boolean;
   end;
@@ -81,7 +78,8 @@ type
     step: step_t;
   end;
 
-  -- core side outputs of the two handshakes, with their held data
+  -- core side outputs of the two handshakes, with their held data; a handshake is
+  -- open from its request's rise until the core sees its acknowledge fall
   handshake_t: record
     mode_req: boolean;
     mode_value: mode_t;
@@ -219,23 +217,31 @@ begin
   endfor;
 end;
 
+function mode_closed(p: port_t): boolean;
+begin
+  return !hs[p].mode_req & !hs[p].ack_seen;
+end;
+
+function rate_closed(p: port_t): boolean;
+begin
+  return !hs[p].rate_req & !hs[p].done_seen;
+end;
+
 procedure raise_mode(p: port_t; value: mode_t; state: seq_state_t);
 begin
-  assert !hs[p].mode_req & !hs[p].ack_seen "mode data changed while the handshake was open";
+  assert mode_closed(p) "mode data changed while the handshake was open";
   hs[p].mode_value := value;
   hs[p].mode_lanes4 := lanes4_at(seq[p].step);
   hs[p].mode_req := true;
   seq[p].state := state;
-  seq[p].phase := UP;
 end;
 
 procedure raise_rate(p: port_t);
 begin
-  assert !hs[p].rate_req & !hs[p].done_seen "rate data changed while the handshake was open";
+  assert rate_closed(p) "rate data changed while the handshake was open";
   hs[p].rate_step := seq[p].step;
   hs[p].rate_req := true;
   seq[p].state := SQ_SWITCH;
-  seq[p].phase := UP;
   seq[p].lock_lost := false;
 end;
 
@@ -244,7 +250,6 @@ begin
   assert !hold_msg[p] & !resume_msg[p] "hold sent over a pending pulse";
   hold_msg[p] := true;
   seq[p].state := SQ_HOLD;
-  undefine seq[p].phase;
 end;
 
 -- a port reset drops what the port has in flight, which must be one run per stream
@@ -490,6 +495,9 @@ ruleset p: port_t do
         error "mode request fell before it was acknowledged";
       endif;
       link[p].ack := false;
+      hs[p].ack_seen := false;
+      undefine hs[p].mode_value;
+      undefine hs[p].mode_lanes4;
     endif;
   end;
 
@@ -569,6 +577,8 @@ ruleset p: port_t do
       endif;
       phy[p].done := false;
       phy[p].state := PHY_READY;
+      hs[p].done_seen := false;
+      undefine hs[p].rate_step;
     endif;
   end;
 
@@ -623,8 +633,9 @@ ruleset p: port_t do
     start_hold(p);
   end;
 
+  -- a lock lost once the re-pacer has resumed is taken in data mode
   rule "sequencer sees lock low after the switch"
-    (seq[p].state = SQ_CDS | seq[p].state = SQ_ENTER) & !phy[p].lock & !seq[p].lock_lost
+    seq[p].state = SQ_CDS & !phy[p].lock & !seq[p].lock_lost
   ==>
   begin
     seq[p].lock_lost := true;
@@ -642,90 +653,93 @@ ruleset p: port_t do
   end;
 
   rule "sequencer sees the FIFO empty"
-    !rst_core[p] & seq[p].state = SQ_DRAIN & fifo[p].count = 0
+    !rst_core[p] & seq[p].state = SQ_DRAIN & fifo[p].count = 0 & mode_closed(p)
   ==>
   begin
     raise_mode(p, MODE_IDLE, SQ_IDLE);
   end;
 
-  rule "sequencer sees mode acknowledge change"
-    !rst_core[p] & link[p].ack != hs[p].ack_seen
+  -- each step goes on at the acknowledge's rise, and the fall only closes the handshake
+  rule "sequencer sees mode acknowledge rise"
+    !rst_core[p] & link[p].ack & !hs[p].ack_seen
   ==>
   begin
-    hs[p].ack_seen := link[p].ack;
-    if seq[p].state != SQ_IDLE & seq[p].state != SQ_CDS & seq[p].state != SQ_ENTER then
-      error "mode acknowledge changed outside a mode handshake";
+    hs[p].ack_seen := true;
+    if !hs[p].mode_req then
+      error "mode acknowledge rose without a request";
     endif;
-    if hs[p].ack_seen then
-      if seq[p].phase != UP then
-        error "mode acknowledge rose twice";
-      endif;
-      hs[p].mode_req := false;
-      seq[p].phase := DOWN;
-    else
-      if seq[p].phase != DOWN then
-        error "mode acknowledge fell before the request";
-      endif;
-      undefine hs[p].mode_value;
-      undefine hs[p].mode_lanes4;
-      if seq[p].state = SQ_IDLE then
-        if seq[p].step = LAST_STEP then
-          seq[p].state := SQ_STOPPED;
-          undefine seq[p].phase;
-        else
-          seq[p].step := seq[p].step + 1;
+    hs[p].mode_req := false;
+    switch seq[p].state
+    case SQ_IDLE:
+      if seq[p].step = LAST_STEP then
+        seq[p].state := SQ_STOPPED;
+      else
+        seq[p].step := seq[p].step + 1;
+        seq[p].state := SQ_SWITCH;
+        if rate_closed(p) then
           raise_rate(p);
         endif;
-      elsif seq[p].lock_lost then
-        raise_mode(p, MODE_IDLE, SQ_IDLE);
-      elsif seq[p].state = SQ_CDS then
-        raise_mode(p, MODE_DATA, SQ_ENTER);
+      endif;
+    case SQ_CDS:
+      if seq[p].lock_lost then
+        seq[p].state := SQ_DRAIN;
       else
         assert !hold_msg[p] & !resume_msg[p] "resume sent over a pending pulse";
         resume_msg[p] := true;
-        seq[p].state := SQ_DATA;
-        undefine seq[p].phase;
+        seq[p].state := SQ_ENTER;
       endif;
-    endif;
+    case SQ_ENTER:
+      seq[p].state := SQ_DATA;
+    else
+      error "mode acknowledge rose outside a mode handshake";
+    endswitch;
+  end;
+
+  rule "sequencer requests CDS"
+    !rst_core[p] & seq[p].state = SQ_CDS & mode_closed(p)
+  ==>
+  begin
+    raise_mode(p, MODE_CDS, SQ_CDS);
+  end;
+
+  rule "sequencer requests data mode"
+    !rst_core[p] & seq[p].state = SQ_ENTER & mode_closed(p)
+  ==>
+  begin
+    raise_mode(p, MODE_DATA, SQ_ENTER);
+  end;
+
+  rule "sequencer requests the rate"
+    !rst_core[p] & seq[p].state = SQ_SWITCH & rate_closed(p)
+  ==>
+  begin
+    raise_rate(p);
   end;
 
   -- the PHY is not reset with the port, so this handshake runs through a port reset
-  rule "sequencer sees switch done change"
-    phy[p].done != hs[p].done_seen
+  rule "sequencer sees switch done rise"
+    phy[p].done & !hs[p].done_seen
   ==>
   begin
-    hs[p].done_seen := phy[p].done;
-    if seq[p].state != SQ_SWITCH then
-      error "switch done changed outside a rate handshake";
+    hs[p].done_seen := true;
+    if !hs[p].rate_req | seq[p].state != SQ_SWITCH then
+      error "switch done rose outside a rate handshake";
     endif;
-    if hs[p].done_seen then
-      if seq[p].phase != UP then
-        error "switch done rose twice";
-      endif;
-      seq[p].switch_ok := phy[p].lock;
-      hs[p].rate_req := false;
-      seq[p].phase := DOWN;
-    else
-      if seq[p].phase != DOWN then
-        error "switch done fell before the request";
-      endif;
-      undefine hs[p].rate_step;
-      if !seq[p].switch_ok then
-        if seq[p].step = LAST_STEP then
-          seq[p].state := SQ_STOPPED;
-          undefine seq[p].phase;
-        else
-          seq[p].step := seq[p].step + 1;
-          raise_rate(p);
-        endif;
-      elsif rst_core[p] then
-        seq[p].state := SQ_RESET;
-        seq[p].need_switch := false;
-        undefine seq[p].phase;
+    hs[p].rate_req := false;
+    if !phy[p].lock then
+      if seq[p].step = LAST_STEP then
+        seq[p].state := SQ_STOPPED;
       else
+        seq[p].step := seq[p].step + 1;
+      endif;
+    elsif rst_core[p] then
+      seq[p].state := SQ_RESET;
+      seq[p].need_switch := false;
+    else
+      seq[p].state := SQ_CDS;
+      if mode_closed(p) then
         raise_mode(p, MODE_CDS, SQ_CDS);
       endif;
-      undefine seq[p].switch_ok;
     endif;
   end;
 
@@ -784,11 +798,9 @@ ruleset p: port_t do
     case SQ_DATA, SQ_CDS, SQ_ENTER:
       seq[p].need_switch := seq[p].lock_lost;
       seq[p].state := SQ_RESET;
-      undefine seq[p].phase;
     case SQ_HOLD, SQ_DRAIN, SQ_IDLE:
       seq[p].need_switch := true;
       seq[p].state := SQ_RESET;
-      undefine seq[p].phase;
     endswitch;
     seq[p].lock_lost := false;
   end;
@@ -878,9 +890,7 @@ startstate
 begin
   for p: port_t do
     seq[p].state := SQ_DATA;
-    undefine seq[p].phase;
     seq[p].step := p;
-    undefine seq[p].switch_ok;
     seq[p].lock_lost := false;
     seq[p].need_switch := false;
 
@@ -1003,3 +1013,12 @@ cover "move released from a held port"
 
 cover "two-lane data after fallback"
   exists p: port_t do link[p].state = LK_DATA & !link[p].lanes4 & link[p].lane_count = 1 endexists;
+
+cover "rate request while the idle handshake closes"
+  exists p: port_t do hs[p].rate_req & hs[p].ack_seen endexists;
+
+cover "CDS request while the rate handshake closes"
+  exists p: port_t do hs[p].mode_req & hs[p].mode_value = MODE_CDS & hs[p].done_seen endexists;
+
+cover "FIFO refilled behind the CDS blocks"
+  exists p: port_t do link[p].state = LK_CDS & fifo[p].count > 0 endexists;

@@ -157,22 +157,23 @@ module pace_state (
             assign active_port[s] = port_active;
 
             read_only_with_word: assert property (
-                @(posedge clk) disable iff (rst) rd_en[s] |-> has_word[s]
+                @(posedge clk) disable iff (rst !== 1'b0) rd_en[s] |-> has_word[s]
             );
         end
     endgenerate
 
-    // Assertions
+    // Assertions judge nothing while rst is unknown, which it is in four-state
+    // simulation until the reset synchronizer has been clocked.
     stream_never_read_by_both_ports: assert property (
-        @(posedge clk) disable iff (rst) (take0 & take1) == 4'd0
+        @(posedge clk) disable iff (rst !== 1'b0) (take0 & take1) == 4'd0
     );
 
     stream_read_only_by_its_port: assert property (
-        @(posedge clk) disable iff (rst) ((take0 & ~member0) | (take1 & ~member1)) == 4'd0
+        @(posedge clk) disable iff (rst !== 1'b0) ((take0 & ~member0) | (take1 & ~member1)) == 4'd0
     );
 
     one_stream_per_slot: assert property (
-        @(posedge clk) disable iff (rst) $onehot0(take0) && $onehot0(take1)
+        @(posedge clk) disable iff (rst !== 1'b0) $onehot0(take0) && $onehot0(take1)
     );
 
 endmodule

@@ -359,17 +359,18 @@ module repacer (
         end
     end
 
-    // Assertions
+    // Assertions judge nothing while rst is unknown, which it is in four-state
+    // simulation until the reset synchronizer has been clocked.
     crossing_fifo_never_overflows: assert property (
-        @(posedge clk) disable iff (rst || port_rst) ent_valid |-> (fifo_free != 4'd0)
+        @(posedge clk) disable iff ((rst !== 1'b0) || (port_rst !== 1'b0)) ent_valid |-> (fifo_free != 4'd0)
     );
 
     credits_within_free_entries: assert property (
-        @(posedge clk) disable iff (rst || port_rst) (issue & first_slot) |-> (entries_in_flight < fifo_free)
+        @(posedge clk) disable iff ((rst !== 1'b0) || (port_rst !== 1'b0)) (issue & first_slot) |-> (entries_in_flight < fifo_free)
     );
 
     no_stream_word_while_held: assert property (
-        @(posedge clk) disable iff (rst) (slot_open & (|taken)) |-> (phase == PHASE_RUN) && !hold
+        @(posedge clk) disable iff (rst !== 1'b0) (slot_open & (|taken)) |-> (phase == PHASE_RUN) && !hold
     );
 
 endmodule

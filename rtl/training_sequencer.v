@@ -4,9 +4,11 @@
 // and stores the settled presets of each rate. In data mode a change or fallback
 // holds the re-pacer, waits for the close and an empty FIFO, idles the framer, and
 // only then switches the PHY with the settled presets of the new rate. A CDS burst
-// at the new rate follows, then data mode, and the hold is released. The mode and
-// PHY handshakes run in their own small engines, one request open at a time; a port
-// reset abandons the mode handshake but lets the PHY handshake run to its end.
+// at the new rate follows. Once it is acknowledged the hold is released, so the
+// re-pacer refills the FIFO while the link side still sends CDS, and data mode is
+// requested. The mode and PHY handshakes run in their own small engines, one request
+// open at a time. Each step goes on at an acknowledge's rise while its engine closes
+// the handshake, and a port reset abandons the mode handshake but not the PHY one.
 module training_sequencer (
     input  wire        clk,
     input  wire        rst,
@@ -151,7 +153,7 @@ module training_sequencer (
     // Mode handshake engine
     reg  [1:0] mode_phase;
     wire       mode_free = (mode_phase == ENGINE_FREE) & ~mode_ack;
-    wire       mode_complete = (mode_phase == ENGINE_DOWN) & ~mode_ack;
+    wire       mode_acked = (mode_phase == ENGINE_UP) & mode_ack;
     wire [7:0] cds_count = (cds_blocks == 8'd0) ? 8'd1 : cds_blocks;
     reg  [1:0] framer_mode;
 
@@ -233,6 +235,7 @@ module training_sequencer (
                 ENGINE_UP: begin
                     if (phy_switch_done) begin
                         phy_rate_req <= 1'b0;
+                        phy_result <= 1'b1;
                         phy_result_ok <= phy_lock;
                         phy_phase <= ENGINE_DOWN;
                     end
@@ -240,7 +243,6 @@ module training_sequencer (
                 default: begin
                     if (~phy_switch_done) begin
                         phy_phase <= ENGINE_FREE;
-                        phy_result <= 1'b1;
                     end
                 end
             endcase
@@ -334,6 +336,8 @@ module training_sequencer (
     reg [1:0] train_lanes;
 
     wire in_data = state == STATE_DATA;
+    wire resumed = (state == STATE_CDS) & (step == 2'd3);
+    wire train_wanted = pending_train | train_again;
     wire take_data_request = in_data & running;
     wire fallback_wanted = pending_fallback | ~phy_lock;
 
@@ -397,10 +401,10 @@ module training_sequencer (
                 end
             end
             STATE_DATA: begin
-                if (take_data_request & ~pending_train & ~pending_change & fallback_wanted) begin
+                if (take_data_request & ~train_wanted & ~pending_change & fallback_wanted) begin
                     fallback_count = step_left;
                     job_ask = step_left;
-                end else if (take_data_request & ~pending_train & pending_change) begin
+                end else if (take_data_request & ~train_wanted & pending_change) begin
                     job_ask = 1'b1;
                 end
             end
@@ -409,7 +413,7 @@ module training_sequencer (
                     mode_start = 1'b1;
                     mode_start_value = MODE_IDLE;
                 end
-                if ((step == 2'd2) & mode_complete & (after_drain == AFTER_TRAIN)) begin
+                if ((step == 2'd2) & mode_acked & (after_drain == AFTER_TRAIN)) begin
                     start_training = 1'b1;
                 end
             end
@@ -430,12 +434,12 @@ module training_sequencer (
                 if (step == 2'd0) begin
                     mode_start = 1'b1;
                     mode_start_value = MODE_CDS;
-                end else if ((step == 2'd2) & ~lock_lost & ~train_again & jobs_settled) begin
-                    mode_start = 1'b1;
-                    mode_start_value = MODE_DATA;
                 end else if ((step == 2'd2) & lock_lost & ~train_again) begin
                     fallback_count = step_left;
                     job_ask = step_left;
+                end else if ((step == 2'd3) & (framer_mode != MODE_DATA)) begin
+                    mode_start = 1'b1;
+                    mode_start_value = MODE_DATA;
                 end
                 if ((step == 2'd2) & train_again) begin
                     start_training = 1'b1;
@@ -508,7 +512,7 @@ module training_sequencer (
                     after_drain <= AFTER_TRAIN;
                 end
             end
-            if ((state == STATE_CDS) & ~phy_lock) begin
+            if ((state == STATE_CDS) & (step != 2'd3) & ~phy_lock) begin
                 lock_lost <= 1'b1;
             end
 
@@ -553,14 +557,14 @@ module training_sequencer (
                             end
                         end else if ((step == 2'd2) & jobs_settled & mode_free) begin
                             step <= 2'd3;
-                        end else if ((step == 2'd3) & mode_complete) begin
+                        end else if ((step == 2'd3) & mode_acked) begin
                             state <= STATE_DATA;
                             step <= 2'd0;
                         end
                     end
                     STATE_DATA: begin
                         if (take_data_request) begin
-                            if (pending_train) begin
+                            if (train_wanted) begin
                                 state <= STATE_DRAIN;
                                 after_drain <= AFTER_TRAIN;
                             end else if (pending_change) begin
@@ -582,7 +586,9 @@ module training_sequencer (
                             step <= 2'd1;
                         end else if ((step == 2'd1) & fifo_empty & mode_free) begin
                             step <= 2'd2;
-                        end else if ((step == 2'd2) & mode_complete) begin
+                        end else if ((step == 2'd2) & mode_acked) begin
+                            // The idle acknowledge rises only once the last block has
+                            // left the lanes, so the PHY request need not wait for its fall.
                             if (after_drain == AFTER_STOP) begin
                                 state <= STATE_STOPPED;
                             end else begin
@@ -610,7 +616,7 @@ module training_sequencer (
                     STATE_CDS: begin
                         if ((step == 2'd0) & mode_free) begin
                             step <= 2'd1;
-                        end else if ((step == 2'd1) & mode_complete) begin
+                        end else if ((step == 2'd1) & mode_acked) begin
                             step <= 2'd2;
                         end else if ((step == 2'd2) & lock_lost) begin
                             state <= STATE_DRAIN;
@@ -619,11 +625,15 @@ module training_sequencer (
                             rate_code <= step_left ? step_rate : rate_code;
                             lane_code <= step_left ? step_lanes : lane_code;
                             lock_lost <= 1'b0;
-                        end else if ((step == 2'd2) & jobs_settled & mode_free) begin
+                        end else if ((step == 2'd2) & jobs_settled) begin
+                            // Resume here: the link side reads no entry before data mode,
+                            // so the FIFO refills behind the CDS blocks. A lock lost from
+                            // now on is taken in data mode.
                             step <= 2'd3;
-                        end else if ((step == 2'd3) & mode_complete) begin
-                            step <= lock_lost ? 2'd2 : 2'd0;
-                            state <= lock_lost ? STATE_CDS : STATE_DATA;
+                            lock_lost <= 1'b0;
+                        end else if ((step == 2'd3) & (framer_mode == MODE_DATA) & mode_acked) begin
+                            state <= STATE_DATA;
+                            step <= 2'd0;
                         end
                     end
                     STATE_STOPPED: begin
@@ -647,7 +657,7 @@ module training_sequencer (
                             end
                             STATE_SWITCH: begin
                                 state <= STATE_SWITCH;
-                                step <= phy_phase == ENGINE_FREE & ~phy_result ? 2'd0 : 2'd1;
+                                step <= (phy_phase == ENGINE_SET) | (phy_phase == ENGINE_UP) | phy_result ? 2'd1 : 2'd0;
                             end
                             default: begin
                                 state <= STATE_CDS;
@@ -713,7 +723,7 @@ module training_sequencer (
     wire held = (state == STATE_DRAIN) | (state == STATE_SWITCH) | (state == STATE_CDS) | (state == STATE_RESET);
     wire stopped = state == STATE_STOPPED;
 
-    assign hold = ~data_mode;
+    assign hold = ~data_mode & ~resumed;
     assign port_status = {20'd0, allocation_refused, stopped, held, data_mode, state, lane_code, rate_code};
 
 endmodule

@@ -86,7 +86,9 @@
       "+test=reset_link1",
       "+test=config",
       "+test=overflow",
-      "+test=move"
+      "+test=move",
+      "+test=training",
+      "+test=steps"
     ]
   },
   "spec": "doc/plan.rst",

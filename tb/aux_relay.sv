@@ -51,6 +51,13 @@ module aux_relay #(
   // those presets, EQ done; a CDS pattern gets CDS done. Each answer follows
   // by the AUX delay, and none is sent once the pattern has ended.
   always @(posedge core_clk) begin
+    // A quiet relay lets the test answer the patterns itself
+    if (aux_quiet[PORT]) begin
+      eq_seen = sink_eq_episodes[PORT];
+      cds_seen = sink_cds_episodes[PORT];
+      eq_step = 0;
+      cds_step = 0;
+    end
     if (sink_eq_episodes[PORT] != eq_seen) begin
       eq_seen = sink_eq_episodes[PORT];
       eq_step = 1;

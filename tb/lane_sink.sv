@@ -78,6 +78,16 @@ module lane_sink #(
     sink_init();
   end
 
+  // The first half of one control block on lanes 0 to count - 1 and zero above
+  function automatic bit on_lanes(logic [65:0] word [4], int count);
+    for (int k = 1; k < 4; k++) begin
+      if (k < count ? word[k] !== word[0] : word[k] !== 66'h0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   function automatic void lane_error(string message);
     fail($sformatf("port %0d: %s", PORT, message));
   endfunction
@@ -245,6 +255,7 @@ module lane_sink #(
         end
       end
       kind = block[0][11:4];
+      sink_block[PORT] = int'(kind);
       case (kind)
         CTRL_IDLE:    filler = '0;
         CTRL_LANE_EQ: filler = {16{8'hAA}};
@@ -283,6 +294,7 @@ module lane_sink #(
     end
 
     // Data block
+    sink_block[PORT] = 0;
     if (fresh) begin
       start_session();
       fresh = 0;
@@ -360,16 +372,30 @@ module lane_sink #(
       end_session("port reset");
       aligned = 0;
       fresh = 1;
+      if (sink_pattern[PORT] == 2) begin
+        sink_pattern[PORT] = 5;
+      end
     end else if (!link_up) begin
-      // The PHY is switching: what is on the lanes never reaches the sink
+      // The PHY is switching: what is on the lanes never reaches the sink. LANE EQ
+      // after it is a new episode for the AUX relay, while CDS goes on through a
+      // switch in training and stays one episode.
       end_session("link down");
       aligned = 0;
       fresh = 1;
+      if (sink_pattern[PORT] == 2) begin
+        sink_pattern[PORT] = 5;
+      end
     end else begin
-      // A mode uses the lanes sent with it: after a lane change the idle blocks
-      // keep the old count, and the new count starts with the first CDS block
+      // A mode uses the lanes sent with it: after a lane change the blocks of the
+      // mode in force keep the old count, and the new count starts with the first
+      // CDS or LANE EQ block sent on exactly the new lanes. Data mode is entered
+      // only from such a CDS, so a data block in the grace is an error.
       if (lane_grace && !(aligned && second_half) && word[0][3:0] === SYNC_CONTROL &&
-          (word[0][11:4] === CTRL_CDS || word[0][11:4] === CTRL_LANE_EQ)) begin
+          (word[0][11:4] === CTRL_CDS || word[0][11:4] === CTRL_LANE_EQ) && on_lanes(word, lanes)) begin
+        lane_grace = 0;
+      end
+      if (lane_grace && !(aligned && second_half) && word[0][3:0] === SYNC_DATA) begin
+        lane_error($sformatf("data block on %0d lanes after the PHY changed to %0d", grace_from, lanes));
         lane_grace = 0;
       end
       if (lane_grace) begin

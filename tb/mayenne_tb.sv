@@ -166,6 +166,7 @@ module mayenne_tb;
   int unsigned port_resets[2];
   bit          packets_checked[2];
   int          stream_mbps[4];
+  bit          step_meddle[2];
 
   // Core clock from +period_ns, scan clock at 10 ns
   initial begin
@@ -331,20 +332,34 @@ module mayenne_tb;
     end
   endtask
 
-  // Bring-up of the given ports at four lanes
-  task automatic bring_up(bit [1:0] ports);
+  // Bring-up of the given ports: each rate takes one PHY handshake, and the one
+  // preset request that the AUX relay makes per rate takes one more. The PHY
+  // takes the first as presets only when it already runs UHBR10 at those lanes.
+  task automatic bring_up_lanes(bit [1:0] ports, int lanes);
+    int unsigned switches[2];
+    int unsigned handshakes[2];
     for (int p = 0; p < 2; p++) begin
+      switches[p] = phy_switches[p];
+      handshakes[p] = phy_preset_handshakes[p];
       if (ports[p]) begin
-        port_ctrl(p, 0, 0, LANES4);
+        port_ctrl(p, 0, 0, lanes);
       end
     end
     for (int p = 0; p < 2; p++) begin
       if (ports[p]) begin
-        expect_data_mode(p, UHBR20, LANES4, "bring-up");
+        expect_data_mode(p, UHBR20, lanes, "bring-up");
         check_presets(p);
-        note($sformatf("port %0d: trained and in data mode at UHBR20 x4", p));
+        if (phy_switches[p] + phy_preset_handshakes[p] - switches[p] - handshakes[p] != 6) begin
+          fail($sformatf("port %0d: bring-up took %0d PHY switches and %0d preset handshakes, expected 6 in all", p,
+                         phy_switches[p] - switches[p], phy_preset_handshakes[p] - handshakes[p]));
+        end
+        note($sformatf("port %0d: trained and in data mode at UHBR20 x%0d", p, lane_total(lanes)));
       end
     end
+  endtask
+
+  task automatic bring_up(bit [1:0] ports);
+    bring_up_lanes(ports, LANES4);
   endtask
 
   task automatic stream_request(int stream, bit enable, int port, int mbps);
@@ -538,6 +553,8 @@ module mayenne_tb;
     port_resets[1] = 0;
     packets_checked[0] = 1;
     packets_checked[1] = 1;
+    step_meddle[0] = 0;
+    step_meddle[1] = 0;
     core_rst_n = 1'b0;
     lnk0_rst_n = 1'b0;
     lnk1_rst_n = 1'b0;
@@ -646,6 +663,14 @@ module mayenne_tb;
       if ($realtime > limit) begin
         give_up($sformatf("port %0d: no closing header after the request", port));
       end
+    end
+
+    // Requests during the hold are ignored: a failure event, a fallback and a change
+    if (step_meddle[port]) begin
+      note($sformatf("port %0d: failure event, fallback and change requested during the hold", port));
+      void'(config_push(0, port_reg(port, SINK_STATUS), 32'h0000_0020));
+      void'(config_push(0, port_reg(port, PORT_CTRL), 32'h4));
+      void'(config_push(0, port_reg(port, PORT_CTRL), {26'h0, 2'(LANES1), 2'(UHBR10), 2'b10}));
     end
     wait_resumed(port, sessions, 10000.0);
     // The bench sees the hold from the trigger to the end of the first data
@@ -852,7 +877,30 @@ module mayenne_tb;
 
   // Core reset alone in mid-traffic, then reset values and a new bring-up
   task automatic run_reset_core();
+    int unsigned index;
+
     watchdog_ns = 60000.0;
+    bring_up(2'b11);
+
+    // A core reset while port 0's change waits for its shares: the ports come
+    // back untrained and train as usual
+    index = config_issued;
+    void'(config_push(0, port_reg(0, PORT_CTRL), {26'h0, 2'(LANES4), 2'(UHBR13), 2'b10}));
+    wait_accepted(index);
+    cycles(30);
+    #(0.37);
+    core_rst_n = 1'b0;
+    note("core_rst_n asserted in a change");
+    cycles(40);
+    for (int p = 0; p < 2; p++) begin
+      sink_expect_zero[p] = 1;
+      sink_open_headers[p] = 0;
+    end
+    #(0.61);
+    core_rst_n = 1'b1;
+    for (int p = 0; p < 2; p++) begin
+      read_expect(port_reg(p, PORT_STATUS), 32'h00A, 32'hFFF, "PORT_STATUS after a core reset in a change");
+    end
     bring_up(2'b11);
     use_stream(0, 0, 15000);
     use_stream(1, 0, 15000);
@@ -1029,7 +1077,9 @@ module mayenne_tb;
       lnk1_rst_n = 1'b0;
       port_resets[1]++;
       note("lnk1_rst_n asserted in the PHY switch");
-      #(80.0);
+      #(30.0);
+      cfg_write(port_reg(1, PORT_DROPS), 32'h0);
+      #(50.0);
       lnk1_rst_n = 1'b1;
       expect_data_mode(1, UHBR13, LANES4, "after a link reset in the switch");
       read_expect(port_reg(1, PORT_DROPS), 32'h0, 32'hFFFFFFFF, "PORT_DROPS after a reset in the switch");
@@ -1269,7 +1319,22 @@ module mayenne_tb;
     read_expect(REG_STREAM_STAT + 3, 32'd512, 32'h7FF, "fill of a disabled stream after 600 words");
     read_expect(REG_OVERFLOW + 3, 32'd88, 32'hFFFFFFFF, "OVERFLOW of a disabled stream after 600 words");
     read_expect(REG_PEAK_FILL + 3, 32'd512, 32'h3FF, "PEAK_FILL of a full buffer");
-    expect_overflow[3] = 88;
+
+    // A clear, then every word dropped after it is counted
+    cfg_write(REG_OVERFLOW + 3, 32'h0);
+    read_expect(REG_OVERFLOW + 3, 32'd0, 32'hFFFFFFFF, "OVERFLOW after its clear");
+    stream_gap_limit[3] = 93;
+    source_limit[3] = 605;
+    start_source(3, 128);
+    while (stream_sent[3] < 605) begin
+      @(posedge core_clk);
+    end
+    cycles(20);
+    source_run[3] = 0;
+    source_limit[3] = 0;
+    read_expect(REG_OVERFLOW + 3, 32'd5, 32'hFFFFFFFF, "OVERFLOW of five words after its clear");
+    read_expect(REG_OVERFLOW + 2, 32'd0, 32'hFFFFFFFF, "OVERFLOW of another stream");
+    expect_overflow[3] = 5;
     use_stream(3, 1, 10000);
 
     // Back-to-back writes on streams 0 and 1 while port 0 reads both
@@ -1428,6 +1493,421 @@ module mayenne_tb;
     final_checks();
   endtask
 
+  // Common tasks of the training and step runs
+
+  task automatic expect_stopped(int port, string what);
+    logic [31:0] status;
+    wait_port(port, 8, 10000.0, status);
+    if (status[10] !== 1'b1 || status[9] !== 1'b0 || status[8] !== 1'b0) begin
+      fail($sformatf("%s: port %0d PORT_STATUS %h when stopped", what, port, status));
+    end
+    cfg_read(REG_STATUS, status);
+    if (status[port] !== 1'b0 || status[2 + port] !== 1'b0) begin
+      fail($sformatf("%s: STATUS %h with port %0d stopped", what, status, port));
+    end
+  endtask
+
+  task automatic expect_state(int port, int state, string what);
+    logic [31:0] status;
+    cfg_read(port_reg(port, PORT_STATUS), status);
+    if (int'(status[7:4]) != state) begin
+      fail($sformatf("%s: port %0d PORT_STATUS %h, expected state %0d", what, port, status, state));
+    end
+  endtask
+
+  task automatic wait_pattern(int port, int pattern, real timeout_ns);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (sink_pattern[port] != pattern) begin
+      #(5.0);
+      if ($realtime > limit) begin
+        give_up($sformatf("port %0d: the sink never saw pattern %0d", port, pattern));
+      end
+    end
+  endtask
+
+  task automatic expect_idle_lanes(int port, string what);
+    #(300.0);
+    for (int i = 0; i < 10; i++) begin
+      if (sink_block[port] != 1) begin
+        fail($sformatf("%s: port %0d lanes carry blocks of kind %0d, not idle blocks", what, port, sink_block[port]));
+        break;
+      end
+      #(20.0);
+    end
+  endtask
+
+  task automatic wait_phy_request(int port, int unsigned handshakes, real timeout_ns);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (phy_switches[port] + phy_preset_handshakes[port] == handshakes) begin
+      #(5.0);
+      if ($realtime > limit) begin
+        give_up($sformatf("port %0d: no PHY handshake within %0.1f us", port, timeout_ns / 1000.0));
+      end
+    end
+  endtask
+
+  task automatic link_reset(int port, real length_ns);
+    @(posedge core_clk);
+    #(0.43);
+    if (port == 0) begin
+      lnk0_rst_n = 1'b0;
+    end else begin
+      lnk1_rst_n = 1'b0;
+    end
+    port_resets[port]++;
+    note($sformatf("lnk%0d_rst_n asserted for %0.0f ns", port, length_ns));
+    #(length_ns);
+    if (port == 0) begin
+      lnk0_rst_n = 1'b1;
+    end else begin
+      lnk1_rst_n = 1'b1;
+    end
+  endtask
+
+  // Data mode at whatever rate PORT_STATUS gives, which the PHY must run
+  task automatic expect_data_mode_legal(int port, string what, output int rate, output int lanes);
+    logic [31:0] status;
+    wait_port(port, 4, 30000.0, status);
+    rate = int'(status[1:0]);
+    lanes = int'(status[3:2]);
+    if (rate == 3 || lanes == 3) begin
+      fail($sformatf("%s: port %0d PORT_STATUS %h holds a reserved code", what, port, status));
+    end
+    expect_data_mode(port, rate, lanes, what);
+  endtask
+
+  // A PORT_CTRL train in data mode: the open packet is closed, then all three
+  // rates are trained again from UHBR10 at the lanes that the word names
+  task automatic retrain(int port, logic [31:0] value, string what);
+    int lanes;
+    int unsigned closings;
+    int unsigned handshakes;
+    logic [31:0] fallbacks;
+    lanes = int'(value[5:4]);
+    closings = sink_closings[port];
+    handshakes = phy_switches[port] + phy_preset_handshakes[port];
+    cfg_read(port_reg(port, FALLBACKS), fallbacks);
+    note($sformatf("port %0d: PORT_CTRL %h in data mode (%s)", port, value, what));
+    cfg_write(port_reg(port, PORT_CTRL), value);
+    wait_phy_request(port, handshakes, 5000.0);
+    if (sink_closings[port] == closings) begin
+      fail($sformatf("%s: port %0d switched the PHY without closing its packet", what, port));
+    end
+    if (phy_request_rate[port] != UHBR10 || phy_request_lanes[port] != lanes) begin
+      fail($sformatf("%s: port %0d training starts with a PHY request of rate %0d lanes %0d", what, port,
+                     phy_request_rate[port], phy_request_lanes[port]));
+    end
+    expect_data_mode(port, UHBR20, lanes, what);
+    check_presets(port);
+    if (phy_switches[port] + phy_preset_handshakes[port] - handshakes != 6) begin
+      fail($sformatf("%s: port %0d training took %0d PHY handshakes, expected 6", what, port,
+                     phy_switches[port] + phy_preset_handshakes[port] - handshakes));
+    end
+    read_expect(port_reg(port, FALLBACKS), fallbacks, 32'hFFFF, $sformatf("FALLBACKS after %s", what));
+  endtask
+
+  // Port reset of a port in traffic, judged as in the link reset runs
+  task automatic reset_in_traffic(int port, int state, string what);
+    logic [31:0] status;
+    logic [31:0] drops;
+    int unsigned lost_before;
+    int unsigned lost;
+    int rate;
+    int lanes;
+    realtime limit;
+    lost_before = 0;
+    for (int s = 0; s < 4; s++) begin
+      if (stream_ports[s] == (2'b01 << port)) begin
+        stream_gaps_allowed[s] = 1;
+        stream_gap_limit[s] = 2 * 62;
+        lost_before += stream_lost[s];
+      end
+    end
+    cfg_write(port_reg(port, PORT_DROPS), 32'h0);
+    limit = $realtime + 5000.0;
+    forever begin
+      cfg_read(port_reg(port, PORT_STATUS), status);
+      if (int'(status[7:4]) == state) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        give_up($sformatf("%s: port %0d never in state %0d (PORT_STATUS %h)", what, port, state, status));
+      end
+    end
+    sink_reset_step[port] = 0;
+    link_reset(port, 60.0);
+    cfg_read(port_reg(port, PORT_DROPS), drops);
+    expect_data_mode_legal(port, what, rate, lanes);
+    #(1000.0);
+    lost = 0;
+    for (int s = 0; s < 4; s++) begin
+      if (stream_ports[s] == (2'b01 << port)) begin
+        stream_gaps_allowed[s] = 0;
+        lost += stream_lost[s];
+      end
+    end
+    lost -= lost_before;
+    note($sformatf("%s: %0d words lost at the sink, PORT_DROPS %0d, data mode at %s x%0d", what, lost, drops,
+                   rate_name(rate), lane_total(lanes)));
+    if (lost < drops || lost > drops + 62) begin
+      fail($sformatf("%s: %0d words lost, outside PORT_DROPS %0d to PORT_DROPS + 62", what, lost, drops));
+    end
+  endtask
+
+  // Training failures and restarts, reserved codes, PORT_CTRL priorities, the end
+  // of the fallback order and port resets in the states that the other runs miss.
+  // Port 0 is tested, port 1 carries the streams that leave it.
+  task automatic run_training();
+    logic [31:0] status;
+    int unsigned handshakes;
+    int unsigned closings;
+    int unsigned episodes;
+    int rate;
+    int lanes;
+
+    watchdog_ns = 90000.0;
+    phy_switch_ns[0] = 200.0;
+
+    // A link reset leaves an untrained port untrained
+    link_reset(0, 60.0);
+    cycles(20);
+    read_expect(port_reg(0, PORT_STATUS), 32'h00A, 32'hFFF, "PORT_STATUS of an untrained port after its link reset");
+    read_expect(port_reg(0, PORT_DROPS), 32'h0, 32'hFFFFFFFF, "PORT_DROPS of an untrained port");
+    bring_up(2'b10);
+
+    // A training switch without lock stops the port
+    phy_refuse_lock[0] = 1;
+    port_ctrl(0, 0, 0, LANES4);
+    expect_stopped(0, "training switch without lock");
+    read_expect(port_reg(0, FALLBACKS), 32'h0, 32'hFFFF, "FALLBACKS after a failed training");
+    phy_refuse_lock[0] = 0;
+
+    // A failure event in LANE EQ stops the port and idles its lanes; CDS done is
+    // not expected in LANE EQ and is ignored
+    aux_quiet[0] = 1;
+    port_ctrl(0, 0, 0, LANES4);
+    wait_pattern(0, 2, 3000.0);
+    cfg_write(port_reg(0, SINK_STATUS), 32'h0000_0010);
+    cycles(30);
+    expect_state(0, 2, "CDS done during LANE EQ");
+    cfg_write(port_reg(0, SINK_STATUS), 32'h0000_0020);
+    expect_stopped(0, "failure event in LANE EQ");
+    expect_idle_lanes(0, "failure event in LANE EQ");
+    read_expect(port_reg(0, PRESETS_R0), 32'h0, 32'h10000, "PRESETS_R0 after a failed LANE EQ");
+
+    // Lock lost in LANE EQ stops the port
+    port_ctrl(0, 0, 0, LANES4);
+    wait_pattern(0, 2, 3000.0);
+    expect_state(0, 2, "LANE EQ before the loss of lock");
+    phy_lock_glitch[0] = 1;
+    expect_stopped(0, "lock lost in LANE EQ");
+
+    // EQ done on three of four lanes asks for presets, EQ done on all four
+    // settles the presets in force, and a failure in training CDS stops the port
+    port_ctrl(0, 0, 0, LANES4);
+    wait_pattern(0, 2, 3000.0);
+    handshakes = phy_switches[0] + phy_preset_handshakes[0];
+    cfg_write(port_reg(0, SINK_STATUS), 32'h5A3C_0007);
+    wait_phy_request(0, handshakes, 2000.0);
+    #(200.0);
+    if (phy_preset_now[0] !== 16'h5A3C || phy_request_rate[0] != UHBR10 || phy_request_lanes[0] != LANES4) begin
+      fail($sformatf("port 0: preset request gave rate %0d lanes %0d presets %h", phy_request_rate[0],
+                     phy_request_lanes[0], phy_preset_now[0]));
+    end
+    expect_state(0, 2, "LANE EQ after a preset request");
+    cfg_write(port_reg(0, SINK_STATUS), 32'h0000_000F);
+    wait_pattern(0, 3, 3000.0);
+    read_expect(port_reg(0, PRESETS_R0), 32'h1_5A3C, 32'h1FFFF, "PRESETS_R0 settled in LANE EQ");
+    read_expect(port_reg(0, PRESETS_R0 + 1), 32'h0, 32'h10000, "PRESETS_R1 before its training");
+    expect_state(0, 3, "training CDS");
+    cfg_write(port_reg(0, SINK_STATUS), 32'h0000_0020);
+    expect_stopped(0, "failure event in training CDS");
+    read_expect(port_reg(0, PRESETS_R0), 32'h1_5A3C, 32'h1FFFF, "PRESETS_R0 of a stopped port");
+    aux_quiet[0] = 0;
+
+    // A train request in training starts again from UHBR10, with its own lanes
+    port_ctrl(0, 0, 0, LANES4);
+    while (phy_rate_now[0] != UHBR13) begin
+      #(2.0);
+    end
+    episodes = sink_eq_episodes[0];
+    while (sink_eq_episodes[0] == episodes || sink_pattern[0] != 3) begin
+      #(2.0);
+    end
+    handshakes = phy_switches[0] + phy_preset_handshakes[0];
+    port_ctrl(0, 0, 0, LANES1);
+    cycles(20);
+    read_expect(port_reg(0, PRESETS_R0), 32'h0, 32'h10000, "PRESETS_R0 once training starts again");
+    wait_phy_request(0, handshakes, 3000.0);
+    if (phy_request_rate[0] != UHBR10 || phy_request_lanes[0] != LANES1) begin
+      fail($sformatf("port 0: restarted training begins with rate %0d lanes %0d", phy_request_rate[0],
+                     phy_request_lanes[0]));
+    end
+    expect_data_mode(0, UHBR20, LANES1, "training started again");
+    check_presets(0);
+
+    // Requests with reserved codes or no command leave both ports in data mode
+    // as they were, and the PHY model fails any request of a reserved code
+    use_stream(0, 0, 5000);
+    #(800.0);
+    for (int p = 0; p < 2; p++) begin
+      closings = sink_closings[p];
+      handshakes = phy_switches[p] + phy_preset_handshakes[p];
+      cfg_write(port_reg(p, PORT_CTRL), {26'h0, 2'd3, 2'(UHBR10), 2'b01});
+      cfg_write(port_reg(p, PORT_CTRL), {26'h0, 2'(LANES2), 2'd3, 2'b10});
+      cfg_write(port_reg(p, PORT_CTRL), {26'h0, 2'd3, 2'(UHBR10), 2'b10});
+      cfg_write(port_reg(p, PORT_CTRL), {26'h0, 2'(LANES2), 2'(UHBR10), 2'b00});
+      #(1500.0);
+      expect_data_mode_legal(p, "requests with reserved codes", rate, lanes);
+      if (sink_closings[p] != closings || phy_switches[p] + phy_preset_handshakes[p] != handshakes) begin
+        fail($sformatf("port %0d: a request with a reserved code or no command moved the port", p));
+      end
+    end
+
+    // Train wins over change and fallback; the lanes come from the word
+    retrain(0, {26'h0, 2'(LANES2), 2'(UHBR13), 3'b111}, "train, change and fallback together");
+
+    // A cleared FALLBACKS counts the next step; with no step left a fallback
+    // closes the packet and stops the port, and a stopped port keeps its streams
+    cfg_write(port_reg(0, FALLBACKS), 32'h0);
+    port_step(0, 2, UHBR10, LANES2, 20);
+    read_expect(port_reg(0, FALLBACKS), 32'h0, 32'hFFFF, "FALLBACKS after a change");
+    port_step(0, 1, UHBR10, LANES1, 20);
+    read_expect(port_reg(0, FALLBACKS), 32'd1, 32'hFFFF, "FALLBACKS counted after its clear");
+    cfg_write(port_reg(0, FALLBACKS), 32'h0);
+    read_expect(port_reg(0, FALLBACKS), 32'h0, 32'hFFFF, "FALLBACKS after its clear");
+    closings = sink_closings[0];
+    cfg_write(port_reg(0, PORT_CTRL), 32'h4);
+    expect_stopped(0, "fallback with no step left");
+    if (sink_closings[0] == closings) begin
+      fail("port 0: stopped without closing its packet");
+    end
+    read_expect(port_reg(0, FALLBACKS), 32'h0, 32'hFFFF, "FALLBACKS after a fallback with no step left");
+    expect_idle_lanes(0, "fallback with no step left");
+
+    // A link reset leaves a stopped port stopped
+    link_reset(0, 60.0);
+    cycles(30);
+    expect_stopped(0, "link reset of a stopped port");
+    #(500.0);
+    expect_state(0, 8, "stopped port after its link reset");
+    stream_ports[0] = 2'b11;
+    stream_request(0, 1, 1, 5000);
+    wait_stream(0, 1, 1, share_q16(5000, UHBR20, LANES4), 3000.0);
+    stream_ports[0] = 2'b10;
+
+    // A link reset in training leaves the port untrained
+    aux_quiet[0] = 1;
+    port_ctrl(0, 0, 0, LANES4);
+    wait_pattern(0, 2, 3000.0);
+    link_reset(0, 60.0);
+    wait_port(0, 0, 3000.0, status);
+    if (status[10] !== 1'b0 || status[9] !== 1'b0) begin
+      fail($sformatf("port 0: PORT_STATUS %h after a link reset in training", status));
+    end
+    aux_quiet[0] = 0;
+    #(200.0);
+    bring_up(2'b01);
+
+    // A link reset in the drain of a change: the port comes back to data mode
+    use_stream(1, 0, 5000);
+    port_step(0, 2, UHBR10, LANES1, 20);
+    void'(config_push(0, port_reg(0, PORT_CTRL), {26'h0, 2'(LANES1), 2'(UHBR13), 2'b10}));
+    reset_in_traffic(0, 5, "link reset in the drain");
+    #(1000.0);
+    drain(12000.0);
+    final_checks();
+  endtask
+
+  // Steps with the streams on the other port than elsewhere, requests and a
+  // loss of lock during the hold, and a train request in a change
+  task automatic run_steps();
+    logic [31:0] status;
+    logic [31:0] fallbacks;
+    int unsigned handshakes;
+
+    watchdog_ns = 80000.0;
+    bring_up(2'b11);
+    use_stream(2, 0, 30000);
+    use_stream(3, 0, 10000);
+    use_stream(0, 1, 20000);
+    use_stream(1, 1, 10000);
+    #(1500.0);
+
+    // Port 0 falls back while a failure, a fallback and a change arrive in the hold
+    step_meddle[0] = 1;
+    port_step(0, 1, UHBR13, LANES4, 20);
+    step_meddle[0] = 0;
+    read_expect(port_reg(0, FALLBACKS), 32'd1, 32'hFFFF, "FALLBACKS after requests in the hold");
+
+    // Port 1 loses lock in the CDS of a step, and takes the next step at once
+    stream_mbps[0] = 10000;
+    stream_request(0, 1, 1, 10000);
+    wait_stream(0, 1, 1, share_q16(10000, UHBR20, LANES4), 3000.0);
+    start_source(0, 10);
+    stream_mbps[1] = 5000;
+    stream_request(1, 1, 1, 5000);
+    wait_stream(1, 1, 1, share_q16(5000, UHBR20, LANES4), 3000.0);
+    start_source(1, 5);
+    wait_backlog(1, 40, 10000.0);
+    cfg_write(port_reg(1, CDS_BLOCKS), 32'd60);
+    cfg_read(port_reg(1, FALLBACKS), fallbacks);
+    cfg_write(port_reg(1, PORT_CTRL), 32'h4);
+    wait_port(1, 7, 5000.0, status);
+    phy_lock_glitch[1] = 1;
+    note("port 1: lock lost in its CDS");
+    expect_data_mode(1, UHBR10, LANES4, "lock lost in CDS");
+    read_expect(port_reg(1, FALLBACKS), fallbacks + 2, 32'hFFFF, "FALLBACKS after a loss of lock in CDS");
+    wait_backlog(1, 40, 10000.0);
+
+    // A train request in the switch of a change: the change ends, then training
+    // starts again from UHBR10 at the lanes of the train request
+    stream_mbps[2] = 6000;
+    stream_request(2, 1, 0, 6000);
+    wait_stream(2, 1, 0, share_q16(6000, UHBR13, LANES4), 3000.0);
+    start_source(2, 6);
+    stream_mbps[3] = 3000;
+    stream_request(3, 1, 0, 3000);
+    wait_stream(3, 1, 0, share_q16(3000, UHBR13, LANES4), 3000.0);
+    start_source(3, 3);
+    wait_backlog(0, 40, 10000.0);
+    cfg_read(port_reg(0, FALLBACKS), fallbacks);
+    phy_switch_ns[0] = 1500.0;
+    cfg_write(port_reg(0, PORT_CTRL), {26'h0, 2'(LANES4), 2'(UHBR20), 2'b10});
+    wait_port(0, 6, 5000.0, status);
+    handshakes = phy_switches[0] + phy_preset_handshakes[0];
+    port_ctrl(0, 0, 0, LANES2);
+    phy_switch_ns[0] = 200.0;
+    wait_phy_request(0, handshakes, 5000.0);
+    if (phy_request_rate[0] != UHBR10 || phy_request_lanes[0] != LANES2) begin
+      fail($sformatf("port 0: training after the change begins with rate %0d lanes %0d", phy_request_rate[0],
+                     phy_request_lanes[0]));
+    end
+    expect_data_mode(0, UHBR20, LANES2, "train request in a change");
+    check_presets(0);
+    read_expect(port_reg(0, FALLBACKS), fallbacks, 32'hFFFF, "FALLBACKS after a train request in a change");
+
+    // The same with the train request in the CDS of the change
+    wait_backlog(0, 40, 10000.0);
+    cfg_write(port_reg(0, CDS_BLOCKS), 32'd100);
+    cfg_write(port_reg(0, PORT_CTRL), {26'h0, 2'(LANES2), 2'(UHBR13), 2'b10});
+    wait_port(0, 7, 5000.0, status);
+    handshakes = phy_switches[0] + phy_preset_handshakes[0];
+    port_ctrl(0, 0, 0, LANES4);
+    wait_phy_request(0, handshakes, 5000.0);
+    if (phy_request_rate[0] != UHBR10 || phy_request_lanes[0] != LANES4) begin
+      fail($sformatf("port 0: training after the CDS begins with rate %0d lanes %0d", phy_request_rate[0],
+                     phy_request_lanes[0]));
+    end
+    expect_data_mode(0, UHBR20, LANES4, "train request in the CDS of a change");
+    check_presets(0);
+    #(1000.0);
+    drain(12000.0);
+    final_checks();
+  endtask
+
   // Each run is its own process, which keeps the compiled processes small
   bit bench_started;
 
@@ -1446,7 +1926,7 @@ module mayenne_tb;
     $display("[%0t] run %s, core clock %0.3f ns", $time, test_name, core_period_ns);
     case (test_name)
       "workload", "fallback_rate", "fallback_lanes", "fallback_slow", "reset_core", "reset_link0",
-      "reset_link1", "config", "overflow", "move": begin
+      "reset_link1", "config", "overflow", "move", "training", "steps": begin
         start_bench();
         bench_started = 1;
       end
@@ -1518,6 +1998,18 @@ module mayenne_tb;
   initial begin
     wait_start("move");
     run_move();
+    finish_run();
+  end
+
+  initial begin
+    wait_start("training");
+    run_training();
+    finish_run();
+  end
+
+  initial begin
+    wait_start("steps");
+    run_steps();
     finish_run();
   end
 

@@ -277,7 +277,8 @@ package mayenne_tb_pkg;
 
   // Sink state read by the AUX relay and the tests
   bit          sink_enable = 0;
-  int          sink_pattern[2];
+  int          sink_pattern[2];           // 0 data, 1 idle, 2 LANE EQ, 3 CDS, 5 LANE EQ cut
+  int          sink_block[2];             // kind of the last block: 0 data, 1 idle, 2 LANE EQ, 3 CDS
   int unsigned sink_eq_episodes[2];
   int unsigned sink_cds_episodes[2];
   int unsigned sink_sessions[2];
@@ -311,6 +312,8 @@ package mayenne_tb_pkg;
   int unsigned phy_preset_handshakes[2];
   real         phy_switch_ns[2];
   real         phy_preset_ns[2];
+  int          phy_request_rate[2];
+  int          phy_request_lanes[2];
   bit          phy_refuse_lock[2];
   bit          phy_lock_glitch[2];
   bit          phy_scaled_clock;
@@ -319,6 +322,7 @@ package mayenne_tb_pkg;
   // AUX relay control
   real         aux_delay_ns;
   bit          aux_report_failure[2];
+  bit          aux_quiet[2];
 
   // Every bench variable starts from here, not from its declaration
   function automatic void bench_init();
@@ -352,6 +356,7 @@ package mayenne_tb_pkg;
     end
     for (int p = 0; p < 2; p++) begin
       sink_pattern[p] = 0;
+      sink_block[p] = 0;
       sink_eq_episodes[p] = 0;
       sink_cds_episodes[p] = 0;
       sink_sessions[p] = 0;
@@ -375,9 +380,12 @@ package mayenne_tb_pkg;
       measure_end_ps[p] = 0;
       phy_switch_ns[p] = 200.0;
       phy_preset_ns[p] = 40.0;
+      phy_request_rate[p] = -1;
+      phy_request_lanes[p] = -1;
       phy_refuse_lock[p] = 0;
       phy_lock_glitch[p] = 0;
       aux_report_failure[p] = 0;
+      aux_quiet[p] = 0;
     end
     measure_packets_wanted = 0;
     sink_enable = 0;

@@ -102,6 +102,8 @@ module phy_model #(
       held_lanes = lane_count;
       held_preset = ffe_preset;
       phy_request_time[PORT] = $realtime;
+      phy_request_rate[PORT] = int'(rate);
+      phy_request_lanes[PORT] = int'(lane_count);
       if ($isunknown({rate, lane_count, ffe_preset}) || rate === 2'd3 || lane_count === 2'd3) begin
         fail($sformatf("port %0d: PHY request with rate %b lanes %b presets %h", PORT, rate, lane_count, ffe_preset));
       end

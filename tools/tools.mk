@@ -12,13 +12,16 @@ layout = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit
 # pins. It refuses paths through a link and inputs in its working folder, so it runs in
 # the real folder with its inputs one level below. Scan is held off by scan_en, the run
 # starts from the three resets, and an x of the RTL may take either value, as in the
-# sign-off RTL check.
+# sign-off RTL check. The stitched chains drive scan_out, which the RTL ties low, so that
+# port is taken off the reference and off a copy of the netlist, where it stays a wire.
 EQUIVALENCE := eqcheck
 define prove_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(SYNTHESIS) ref --top $(TOP) --lib $(SRAM_LIB) -G CDC_FIFO_DEPTH=$(CDC_FIFO_DEPTH) \
+	$(SYNTHESIS) ref --top $(TOP) --lib $(SRAM_LIB) -G CDC_FIFO_DEPTH=$(CDC_FIFO_DEPTH) --remove-port scan_out \
 	    --findings $(1)/in/reference.findings -o $(1)/in/reference.v $(RTL) > $(1)/reference.log 2>&1
-	cp $(2) $(1)/in/netlist.v
+	sed -e '1,/;/{/^ *scan_out,$$/d}' -e 's/^ *output \[19:0\] scan_out;$$/ wire [19:0] scan_out;/' $(2) > $(1)/in/netlist.v
+	sed -n '1,/;/p' $(1)/in/netlist.v | grep -qw scan_out && { echo "scan_out is still a port of the netlist copy" >&2; exit 1; }; \
+	    grep -q '^ wire \[19:0\] scan_out;$$' $(1)/in/netlist.v || { echo "scan_out is not declared in the netlist copy" >&2; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
@@ -43,8 +46,14 @@ define prove_equivalence
 	cd $(1) && $(EQUIVALENCE) --config job.yaml
 endef
 
+# Simulation: poppy runs in four states. Netlists run with the kit's cell models without
+# their specify blocks.
+SIMULATOR := poppy
+simulate_rtl = $(SIMULATOR) sim --threads $(THREADS)
+simulate_netlist = $(SIMULATOR) sim --threads $(THREADS) -nospecify --timescale 1ns/1ps
+
 # The design tools that CI needs on the machine
 tools-present:
-	@for tool in signoff $(SYNTHESIS) $(LAYOUT) $(EQUIVALENCE) verilator; do \
+	@for tool in signoff $(SYNTHESIS) $(LAYOUT) $(EQUIVALENCE) $(SIMULATOR) verilator; do \
 	    command -v $$tool > /dev/null || { echo "$$tool is not installed" >&2; exit 1; }; \
 	done

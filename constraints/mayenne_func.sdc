@@ -14,6 +14,9 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 # Scan clock still: the test controller drives it only in shift mode
 set_case_analysis 0 [get_ports scan_clk]
+# Scan inputs held: only the scan input of each chain's first flop reads them, and
+# scan_en keeps that one off
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source constraints/mayenne_common.sdc
 source /opt/signoff/sdc.tcl
@@ -47,6 +50,12 @@ set_false_path -hold -from [get_ports {phy0_lock phy0_switch_done phy1_lock phy1
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n lnk0_rst_n lnk1_rst_n}]
 # Resets: asynchronous, no hold relation
 set_false_path -hold -from [get_ports {core_rst_n lnk0_rst_n lnk1_rst_n}]
+
+# Scan output: the last flop of a chain drives it, but nothing outside observes it in
+# this mode, so it is only bounded
+set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# Scan output: not observed, no hold relation
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Crossing FIFO write pointers: Gray code from core_clk into the link synchronizers
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_framer*.u_fifo.u_write_sync.stage1*/D}]

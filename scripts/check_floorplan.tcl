@@ -343,16 +343,18 @@ foreach inst [$block getInsts] {
     }
 }
 report [expr {!$plain && [llength $scan_flops]}] "[llength $scan_flops] scan flops, $plain flops left without their scan twin"
-proc source_of {term} {
-    # The port or cell pin that drives a pin through buffers and inverters, and whether it arrives inverted
+proc driver_of {net} {
+    # The input port or cell pin that drives a net through buffers and inverters, and
+    # whether it arrives inverted
     set inverted 0
     for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$term getNet]
         if {$net eq "NULL"} {
             return {}
         }
-        if {[llength [$net getBTerms]]} {
-            return [list [[lindex [$net getBTerms] 0] getName] $inverted]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list [$bterm getName] $inverted]
+            }
         }
         set driver ""
         foreach other [$net getITerms] {
@@ -370,25 +372,166 @@ proc source_of {term} {
         if {$kind eq "INV"} {
             set inverted [expr {!$inverted}]
         }
-        set term [[$driver getInst] findITerm A]
+        set net [[[$driver getInst] findITerm A] getNet]
     }
     return {}
 }
 set off_enable 0
-set stitched 0
 foreach flop $scan_flops {
-    if {[source_of [$flop findITerm SE]] ne {scan_en 0}} {
+    if {[driver_of [[$flop findITerm SE] getNet]] ne {scan_en 0}} {
         incr off_enable
-    }
-    if {[source_of [$flop findITerm SI]] ne [list "[$flop getName]/QN" 0]} {
-        incr stitched
     }
 }
 report [expr {!$off_enable}] "scan enable reaches every scan flop from scan_en ($off_enable do not)"
-if {!$stitched} {
-    puts "NOTE scan chains are not stitched yet: each SI reads its own flop"
-} else {
-    report 0 "$stitched scan flops are stitched, and this check does not trace chains yet"
+
+# Chain targets: twenty chains, each domain's chains by number
+set target_domains {core_clk {0 15} lnk0_clk {16 17} lnk1_clk {18 19}}
+set target_first_stages {*_sync.stage1* *_reset.meta*}
+
+# Clock domain of each scan flop, from the functional clock port that reaches its clock pin
+set domain_of [dict create]
+foreach {clock numbers} $target_domains {
+    set nets [list [[$block findBTerm $clock] getNet]]
+    set visited [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lreplace $nets end end]
+        if {[dict exists $visited $net]} {
+            continue
+        }
+        dict set visited $net 1
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {[string match SDF* [$master getName]]} {
+                if {[[$term getMTerm] getSigType] eq "CLOCK"} {
+                    dict lappend domain_of [$inst getName] $clock
+                }
+            } elseif {![$master isBlock] && ![regexp {^(DFF|DHL|DLL|ICG)} [$master getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+}
+
+# Scheduled offsets, which may only fall along a chain
+source flow/skew_schedule.tcl
+proc offset_of {name} {
+    dict for {group entry} $::skew_groups {
+        foreach pattern [dict get $entry registers] {
+            if {[string match $pattern $name]} {
+                return [dict get $entry offset]
+            }
+        }
+    }
+    return 0
+}
+
+# Each chain traced back from its scan_out through QN to SI, to the scan_in it starts at
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> side number]} {
+        lappend ports $side$number
+    }
+}
+set numbers {}
+foreach {clock range} $target_domains {
+    lassign $range low high
+    for {set number $low} {$number <= $high} {incr number} {
+        lappend numbers $number
+        dict set want_domain $number $clock
+    }
+}
+set expected [lsort [concat [lmap number $numbers {string cat in $number}] [lmap number $numbers {string cat out $number}]]]
+report [expr {[lsort $ports] eq $expected}] "[expr {[llength $ports] / 2}] scan_in and scan_out pairs (target [llength $numbers])"
+
+set on_chain [dict create]
+set lengths [dict create]
+set broken {}
+set wrong_domain {}
+set inverting {}
+set end_on_first_stage {}
+set rising {}
+foreach number $numbers {
+    set port [$block findBTerm scan_out\[$number\]]
+    if {$port eq "NULL"} {
+        lappend broken "scan_out\[$number\] missing"
+        continue
+    }
+    set source [driver_of [$port getNet]]
+    set chain {}
+    set inversions 0
+    while {[llength $source] && [regexp {^(.*)/QN$} [lindex $source 0] -> name]} {
+        set flop [$block findInst $name]
+        if {[dict exists $on_chain $name] || ![string match SDF* [[$flop getMaster] getName]]} {
+            break
+        }
+        dict set on_chain $name $number
+        lappend chain $name
+        incr inversions [expr {1 + [lindex $source 1]}]
+        set source [driver_of [[$flop findITerm SI] getNet]]
+    }
+    set chain [lreverse $chain]
+    if {[lindex $source 0] ne "scan_in\[$number\]"} {
+        lappend broken "chain $number reaches [expr {[llength $source] ? [lindex $source 0] : "nothing"}] after [llength $chain] flops"
+        continue
+    }
+    incr inversions [lindex $source 1]
+    dict set lengths $number [llength $chain]
+    if {$inversions % 2} {
+        lappend inverting $number
+    }
+    foreach name $chain {
+        set clock [expr {[dict exists $domain_of $name] ? [join [dict get $domain_of $name]] : "no clock"}]
+        if {$clock ne [dict get $want_domain $number]} {
+            lappend wrong_domain "$name of chain $number on $clock"
+        }
+    }
+    foreach name [list [lindex $chain 0] [lindex $chain end]] {
+        foreach pattern $target_first_stages {
+            if {[string match $pattern $name]} {
+                lappend end_on_first_stage "chain $number on $name"
+            }
+        }
+    }
+    set previous ""
+    foreach name $chain {
+        set offset [offset_of $name]
+        if {$previous ne "" && $offset > $previous} {
+            lappend rising "chain $number at $name"
+        }
+        set previous $offset
+    }
+}
+proc listed {items} {
+    expr {[llength $items] ? ": [join [lrange $items 0 2] {; }]" : ""}
+}
+report [expr {![llength $broken]}] "every chain runs from its scan_in to its scan_out ([llength $broken] broken[listed $broken])"
+set off_chain [expr {[llength $scan_flops] - [dict size $on_chain]}]
+report [expr {!$off_chain}] "[dict size $on_chain] scan flops on the chains ($off_chain on none)"
+report [expr {![llength $wrong_domain]}] "each chain holds the flops of its own clock domain ([llength $wrong_domain] elsewhere[listed $wrong_domain])"
+report [expr {![llength $inverting]}] "every chain shifts its data uninverted ([llength $inverting] invert[listed $inverting])"
+report [expr {![llength $end_on_first_stage]}] "no chain starts or ends on a synchronizer's first stage ([llength $end_on_first_stage] do[listed $end_on_first_stage])"
+report [expr {![llength $rising]}] "scheduled offsets never rise along a chain ([llength $rising] rise[listed $rising])"
+foreach {clock range} $target_domains {
+    lassign $range low high
+    set counts {}
+    for {set number $low} {$number <= $high} {incr number} {
+        if {[dict exists $lengths $number]} {
+            lappend counts [dict get $lengths $number]
+        }
+    }
+    set counts [lsort -integer $counts]
+    set traced [expr {[llength $counts] ? "[lindex $counts 0] to [lindex $counts end] flops" : "none traced"}]
+    report [expr {[llength $counts] == $high - $low + 1 && [lindex $counts end] - [lindex $counts 0] <= 1}] \
+        "$clock chains $low to $high balanced within one flop ($traced)"
 }
 
 puts "$failures failed"

@@ -25,11 +25,13 @@ TAP_CELL := $(shell echo 'source flow/settings.tcl; puts $$tap_master' | tclsh)
 SIGNOFF_CONFIG := signoff/mayenne.toml
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
-PLACED := $(FLOW_DIR)/7_place
+# The placed design is the stitched one: the clock tree and the checks start from it
+PLACED := $(FLOW_DIR)/7_stitch
 comma := ,
 space := $(subst ,, )
 
 .PHONY: all synth floorplan place ci-flow equivalence early check-floorplan check-floorplan-fault tools-present \
+    scan-sim scan-sim-fault xcheck xcheck-fault \
     model bench signoff ci clean
 .DELETE_ON_ERROR:
 
@@ -65,17 +67,20 @@ $(FLOW_DIR)/5_pdn.odb: $(FLOW_DIR)/4_taps.odb flow/pdn.tcl
 	$(call stage,pdn,$<,$@)
 $(FLOW_DIR)/6_pins.odb: $(FLOW_DIR)/5_pdn.odb flow/pins.tcl
 	$(call stage,pins,$<,$@)
-$(PLACED).odb: $(FLOW_DIR)/6_pins.odb flow/place.tcl
+$(FLOW_DIR)/7_place.odb: $(FLOW_DIR)/6_pins.odb flow/place.tcl
 	$(call stage,place,$<,$@)
-	sed -n '/^Placed timing/,/^Startpoint/p' $(PLACED).log | head -30
-$(PLACED).def $(PLACED).v: $(PLACED).odb
+	sed -n '/^Placed timing/,/^Startpoint/p' $(FLOW_DIR)/7_place.log | head -30
+$(PLACED).odb: $(FLOW_DIR)/7_place.odb flow/stitch.tcl flow/skew_schedule.tcl $(SDC)
+	$(call stage,stitch,$<,$@)
+	sed -n '/^Scan chains/,/^Scan enable/p' $(PLACED).log
+$(PLACED).def $(PLACED).v $(PLACED).chains: $(PLACED).odb
 
 # Clock tree, routing and the final views follow the same pattern
-$(FLOW_DIR)/8_cts.odb: $(PLACED).odb flow/cts.tcl
+$(FLOW_DIR)/8_cts.odb: $(PLACED).odb flow/cts.tcl flow/skew_schedule.tcl flow/corners.tcl
 	$(call stage,cts,$<,$@)
-$(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/8_cts.odb flow/route.tcl
+$(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/8_cts.odb flow/route.tcl flow/corners.tcl
 	$(call stage,route,$<,$@)
-$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_route.odb flow/final.tcl
+$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_route.odb flow/final.tcl flow/gds.py flow/corners.tcl
 	$(call stage,final,$<,$@)
 
 floorplan: $(FLOW_DIR)/6_pins.odb
@@ -116,6 +121,45 @@ check-floorplan-fault: $(PLACED).def
 	    echo "$$fault: refused as it should be"; grep '^FAIL' $(CHECK_DIR)/$$fault.log; \
 	done
 
+# Scan shift through every chain of the stitched netlist
+SCAN_SIM_DIR := $(BUILD)/scan_sim
+scan-sim: $(PLACED).v $(PLACED).chains
+	env SIMULATE="$(simulate_netlist)" python3 scripts/scan_shift_sim.py $(PLACED).v $(PLACED).chains $(SCAN_SIM_DIR)/stitched
+
+# Each case breaks a chain in a copy of the stitched netlist; the shift must refuse it
+SCAN_FAULTS := $(basename $(notdir $(wildcard tests/cases/scan_*.tcl)))
+scan-sim-fault: $(PLACED).def $(PLACED).chains
+	test -n "$(SCAN_FAULTS)"
+	mkdir -p $(SCAN_SIM_DIR)
+	for fault in $(SCAN_FAULTS); do \
+	    env CASE_DEF=$(PLACED).def CASE_OUT=$(SCAN_SIM_DIR)/$$fault.v $(layout) tests/cases/$$fault.tcl \
+	        > $(SCAN_SIM_DIR)/$$fault.build.log 2>&1 || { tail -20 $(SCAN_SIM_DIR)/$$fault.build.log; exit 1; }; \
+	    if env SIMULATE="$(simulate_netlist)" python3 scripts/scan_shift_sim.py $(SCAN_SIM_DIR)/$$fault.v $(PLACED).chains \
+	        $(SCAN_SIM_DIR)/$$fault > $(SCAN_SIM_DIR)/$$fault.log 2>&1; then \
+	        echo "$$fault: the scan shift simulation passed a broken chain"; exit 1; \
+	    fi; \
+	    echo "$$fault: refused as it should be"; grep '^FAIL' $(SCAN_SIM_DIR)/$$fault.log; \
+	done
+
+# Four-state runs of the RTL under the testbench, with the control outputs watched
+XCHECK_DIR := $(BUILD)/xcheck
+xcheck:
+	env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(XCHECK_DIR)/rtl $(RTL)
+
+# Each case patches a copy of the RTL; the four-state check must refuse it
+XCHECK_FAULTS := $(basename $(notdir $(wildcard tests/cases/xcheck_*.patch)))
+xcheck-fault:
+	test -n "$(XCHECK_FAULTS)"
+	for fault in $(XCHECK_FAULTS); do \
+	    rm -rf $(XCHECK_DIR)/$$fault && mkdir -p $(XCHECK_DIR)/$$fault && cp -r rtl $(XCHECK_DIR)/$$fault/ && \
+	        patch -s -p1 -d $(XCHECK_DIR)/$$fault < tests/cases/$$fault.patch || exit 1; \
+	    if env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(XCHECK_DIR)/$$fault/runs --run workload \
+	        $(addprefix $(XCHECK_DIR)/$$fault/,$(RTL)) > $(XCHECK_DIR)/$$fault.log 2>&1; then \
+	        echo "$$fault: the four-state check passed a faulty RTL"; exit 1; \
+	    fi; \
+	    echo "$$fault: refused as it should be"; grep 'XCHECK \[' $(XCHECK_DIR)/$$fault.log | head -4; \
+	done
+
 # Protocol models, run outside CI by their own make include
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
@@ -126,17 +170,19 @@ endif
 
 # Testbench on the RTL, with the lock and design checks
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # Every level from a clean checkout to GDS, then sign-off
 signoff: $(FLOW_DIR)/10_final.odb
-	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory xcheck scan-sim
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # The steps of CI, timed. The steps after the flow need its database, so they are not
 # started again when the flow has failed.
 ci:
 	@passed=0; failed=0; flow=ok; \
-	for step in bench ci-flow equivalence early check-floorplan check-floorplan-fault; do \
+	for step in bench xcheck xcheck-fault ci-flow equivalence early check-floorplan check-floorplan-fault \
+	    scan-sim scan-sim-fault; do \
 	    start=$$(date +%s); \
 	    if [ $$flow != ok ] && [ $$step != bench ]; then result="FAILED (no placed design)"; \
 	    elif $(MAKE) --no-print-directory $$step; then result=passed; \
@@ -149,4 +195,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(CHECK_DIR) $(BUILD)/equivalence $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(CHECK_DIR) $(BUILD)/equivalence $(BUILD)/signoff $(SCAN_SIM_DIR) $(XCHECK_DIR)

@@ -8,18 +8,30 @@ clocks and estimated parasitics, and overflow is then the final density overflow
 of global placement. Hold is first timed after the clock tree and DRC after
 routing, so those columns read n/a before. Area is the design area in um2 with
 the eight SRAMs, and cells are standard cells without the SRAMs and tap cells.
-All rows so far were made at commit ``746ff10``.
+The rows up to the core sweeps were made at commit ``746ff10``, and the back-end
+rows after them on the uncommitted working tree that followed it (``746ff10+``).
+From the clock tree on, timing has propagated clocks, hold is the worst over both
+corners and modes, and overflow is that of global routing. Routed rows give
+timing from extracted parasitics, unless the notes say otherwise, and the router's
+violations as DRC.
 
-=================  =======  =============  =======  =======  ======  ========  =====  ==========  =======  =========================================
-run                commit   stage          WNS      TNS      hold    overflow  DRC    area        cells    notes
-=================  =======  =============  =======  =======  ======  ========  =====  ==========  =======  =========================================
-first-place        746ff10  placed         25.4     0.0      n/a     0.0986    n/a    18,004      37,125   depth 7, main checkout (First placement)
-depth5-bench       746ff10  RTL testbench  n/a      n/a      n/a     n/a       n/a    n/a         n/a      stream_gbps 100, 6 of 10 runs pass (Crossing FIFO depth)
-depth5-place       746ff10  placed         32.6     0.0      n/a     0.0998    n/a    17,572      35,698   depth 5
-depth6-bench       746ff10  RTL testbench  n/a      n/a      n/a     n/a       n/a    n/a         n/a      stream_gbps 120, 8 of 10 runs pass, both fails pending
-depth6-place       746ff10  placed         14.5     0.0      n/a     0.0995    n/a    17,824      36,683   depth 6
-depth7-bench       746ff10  RTL testbench  n/a      n/a      n/a     n/a       n/a    n/a         n/a      stream_gbps 120, 8 of 10 runs pass, both fails pending
-depth7-place       746ff10  placed         25.4     0.0      n/a     0.0986    n/a    18,004      37,125   depth 7, same results as first-place
-depth6-core-sweep  746ff10  RTL testbench  n/a      n/a      n/a     n/a       n/a    n/a         n/a      workload at core 1.05 to 1.3 ns, idle blocks from 1.25 ns
-depth7-core-sweep  746ff10  RTL testbench  n/a      n/a      n/a     n/a       n/a    n/a         n/a      workload at core 1.05 to 1.6 ns, no idle block
-=================  =======  =============  =======  =======  ======  ========  =====  ==========  =======  =========================================
+=================  ========  =============  ====  ===  ====  ========  ===  ======  ======  =============================================================
+run                commit    stage          WNS   TNS  hold  overflow  DRC  area    cells   notes
+=================  ========  =============  ====  ===  ====  ========  ===  ======  ======  =============================================================
+first-place        746ff10   placed         25.4  0.0  n/a   0.0986    n/a  18,004  37,125  depth 7, main checkout (First placement)
+depth5-bench       746ff10   RTL testbench  n/a   n/a  n/a   n/a       n/a  n/a     n/a     stream_gbps 100, 6 of 10 runs pass (Crossing FIFO depth)
+depth5-place       746ff10   placed         32.6  0.0  n/a   0.0998    n/a  17,572  35,698  depth 5
+depth6-bench       746ff10   RTL testbench  n/a   n/a  n/a   n/a       n/a  n/a     n/a     stream_gbps 120, 8 of 10 runs pass, both fails pending
+depth6-place       746ff10   placed         14.5  0.0  n/a   0.0995    n/a  17,824  36,683  depth 6
+depth7-bench       746ff10   RTL testbench  n/a   n/a  n/a   n/a       n/a  n/a     n/a     stream_gbps 120, 8 of 10 runs pass, both fails pending
+depth7-place       746ff10   placed         25.4  0.0  n/a   0.0986    n/a  18,004  37,125  depth 7, same results as first-place
+depth6-core-sweep  746ff10   RTL testbench  n/a   n/a  n/a   n/a       n/a  n/a     n/a     workload at core 1.05 to 1.3 ns, idle blocks from 1.25 ns
+depth7-core-sweep  746ff10   RTL testbench  n/a   n/a  n/a   n/a       n/a  n/a     n/a     workload at core 1.05 to 1.6 ns, no idle block
+cts-leaf           746ff10+  clock tree     18.3  0.0  13.5  n/a       n/a  18,440  41,607  SRAM clocks on leaf nets, 3,857 hold buffers
+cts-sram           746ff10+  clock tree     11.6  0.0  13.3  n/a       n/a  18,399  41,088  SRAM clocks on own buffers (SRAM clocks on the register tree)
+skew-trial         746ff10+  clock tree     1.6   0.0  14.5  n/a       n/a  18,409  41,248  decision group at -30 ps (Skew schedule of the read decision)
+route-func         746ff10+  routed         82.0  0.0  18.8  0         0    18,517  42,305  func mode only, timing at global route
+route-modes        746ff10+  routed         73.3  0.0  20.1  0         0    18,635  43,777  both modes repaired, timing at global route
+route-stitched     746ff10+  signed off     96.9  0.0  12.5  0         0    18,599  43,708  chains stitched, sign-off FAIL (First routed design)
+route-scanclk      746ff10+  signed off     94.9  0.0  10.0  0         0    18,573  43,295  scan_clk port buffered, SIGNOFF PASS
+=================  ========  =============  ====  ===  ====  ========  ===  ======  ======  =============================================================

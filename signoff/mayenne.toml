@@ -93,3 +93,41 @@ scheme = "other"
 from = ["core_rst_n", "lnk0_rst_n", "lnk1_rst_n"]
 modes = ["shift"]
 reason = "in shift mode test_mode holds every synchronized reset released"
+
+# Supply feed for the drop analysis: the chip's bumps, not the whole length of the M9 pins.
+# We take a staggered bump array with 16 um pads, each rail's bumps 50 um apart in rows 50 um
+# apart, and feed every M9 stripe of the rail under a pad at three points across the pad.
+# The bump plan of the chip replaces these points once it is known.
+
+[power]
+sources.VDD = [
+    ["M9", 25.38, 24.0], ["M9", 25.38, 30.0], ["M9", 25.38, 36.0], ["M9", 68.58, 24.0],
+    ["M9", 68.58, 30.0], ["M9", 68.58, 36.0], ["M9", 79.38, 24.0], ["M9", 79.38, 30.0],
+    ["M9", 79.38, 36.0], ["M9", 122.58, 24.0], ["M9", 122.58, 30.0], ["M9", 122.58, 36.0],
+    ["M9", 176.58, 24.0], ["M9", 176.58, 30.0], ["M9", 176.58, 36.0], ["M9", 46.98, 74.0],
+    ["M9", 46.98, 80.0], ["M9", 46.98, 86.0], ["M9", 57.78, 74.0], ["M9", 57.78, 80.0],
+    ["M9", 57.78, 86.0], ["M9", 100.98, 74.0], ["M9", 100.98, 80.0], ["M9", 100.98, 86.0],
+    ["M9", 144.18, 74.0], ["M9", 144.18, 80.0], ["M9", 144.18, 86.0], ["M9", 154.98, 74.0],
+    ["M9", 154.98, 80.0], ["M9", 154.98, 86.0], ["M9", 198.18, 74.0], ["M9", 198.18, 80.0],
+    ["M9", 198.18, 86.0], ["M9", 25.38, 124.0], ["M9", 25.38, 130.0], ["M9", 25.38, 136.0],
+    ["M9", 68.58, 124.0], ["M9", 68.58, 130.0], ["M9", 68.58, 136.0], ["M9", 79.38, 124.0],
+    ["M9", 79.38, 130.0], ["M9", 79.38, 136.0], ["M9", 122.58, 124.0], ["M9", 122.58, 130.0],
+    ["M9", 122.58, 136.0], ["M9", 176.58, 124.0], ["M9", 176.58, 130.0], ["M9", 176.58, 136.0],
+]
+sources.VSS = [
+    ["M9", 52.38, 24.0], ["M9", 52.38, 30.0], ["M9", 52.38, 36.0], ["M9", 95.58, 24.0],
+    ["M9", 95.58, 30.0], ["M9", 95.58, 36.0], ["M9", 106.38, 24.0], ["M9", 106.38, 30.0],
+    ["M9", 106.38, 36.0], ["M9", 149.58, 24.0], ["M9", 149.58, 30.0], ["M9", 149.58, 36.0],
+    ["M9", 192.78, 24.0], ["M9", 192.78, 30.0], ["M9", 192.78, 36.0], ["M9", 203.58, 24.0],
+    ["M9", 203.58, 30.0], ["M9", 203.58, 36.0], ["M9", 19.98, 74.0], ["M9", 19.98, 80.0],
+    ["M9", 19.98, 86.0], ["M9", 30.78, 74.0], ["M9", 30.78, 80.0], ["M9", 30.78, 86.0],
+    ["M9", 73.98, 74.0], ["M9", 73.98, 80.0], ["M9", 73.98, 86.0], ["M9", 117.18, 74.0],
+    ["M9", 117.18, 80.0], ["M9", 117.18, 86.0], ["M9", 127.98, 74.0], ["M9", 127.98, 80.0],
+    ["M9", 127.98, 86.0], ["M9", 171.18, 74.0], ["M9", 171.18, 80.0], ["M9", 171.18, 86.0],
+    ["M9", 181.98, 74.0], ["M9", 181.98, 80.0], ["M9", 181.98, 86.0], ["M9", 52.38, 124.0],
+    ["M9", 52.38, 130.0], ["M9", 52.38, 136.0], ["M9", 95.58, 124.0], ["M9", 95.58, 130.0],
+    ["M9", 95.58, 136.0], ["M9", 106.38, 124.0], ["M9", 106.38, 130.0], ["M9", 106.38, 136.0],
+    ["M9", 149.58, 124.0], ["M9", 149.58, 130.0], ["M9", 149.58, 136.0], ["M9", 192.78, 124.0],
+    ["M9", 192.78, 130.0], ["M9", 192.78, 136.0], ["M9", 203.58, 124.0], ["M9", 203.58, 130.0],
+    ["M9", 203.58, 136.0],
+]

@@ -1,0 +1,267 @@
+# Clock trees, the skew schedule and timing repair in both modes at both corners
+source flow/corners.tcl
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M5-M6
+
+# The platform prices clock wire at the stock flow's 51 ohm/um; our trunks run on M5 and M6.
+set_wire_rc -clock -layer $wire_rc_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins off the net before the tree, so that they get no macro tree of their own
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        set clock_root [$pin getNet]
+        lappend sram_clocks $pin
+        $pin disconnect
+    }
+}
+puts "SRAM clock pins taken off [$clock_root getName]: [llength $sram_clocks]"
+
+# The scan clock port reaches only the three clock muxes, and its case analysis in this
+# mode keeps it from the tree and from port buffering, so it gets its buffer here.
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_clk -buffer_name scan_clk_port -net_name scan_clk_port
+
+# Trees of the core and both link clocks, in LVT buffers. The bound on skew keeps the tree
+# builder from spending skew on data paths, which the schedule alone may do.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -apply_ndr half
+
+# Nets of a buffer tree: reached from the root through buffers and inverters alone
+proc tree_nets {root} {
+    set found [list $root]
+    for {set index 0} {$index < [llength $found]} {incr index} {
+        foreach term [[lindex $found $index] getITerms] {
+            set inst [$term getInst]
+            if {[$term getIoType] ne "INPUT" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+                    lappend found [$out getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term getIoType] eq "OUTPUT"} {
+            return $term
+        }
+    }
+    return NULL
+}
+
+# SRAM clock pins onto the register tree, balanced to the flops. Each pin loads as much as
+# 50 flops, so it gets a buffer of its own beside the nearest ungated leaf buffer, fed from
+# the net that feeds that leaf. A clock gate is no buffer, so its registers are not reached.
+set leaves {}
+foreach net [tree_nets $clock_root] {
+    foreach term [$net getITerms] {
+        if {[regexp {^(SDF|DFF)} [[[$term getInst] getMaster] getName]]} {
+            lappend leaves $net
+            break
+        }
+    }
+}
+foreach pin $sram_clocks {
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach net $leaves {
+        lassign [[driver_of $net] getAvgXY] found leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+            set best_x $leaf_x
+            set best_y $leaf_y
+        }
+    }
+    set leaf_buffer [[driver_of $best] getInst]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    $pin connect $feed
+    set macro [[$pin getInst] getName]
+    insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $macro/clk] \
+        -location [list [expr {$best_x / double($dbu)}] [expr {$best_y / double($dbu)}]] \
+        -buffer_name sram_clock -net_name sram_clock
+    puts [format "%s/clk fed from %s beside leaf buffer %s, %.1f um away" $macro [$feed getName] \
+        [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
+}
+detailed_placement
+
+# The port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+add_shift_mode
+estimate_parasitics -placement
+
+# Clock arrival of each group against the mean of all core_clk registers, at each corner
+source flow/skew_schedule.tcl
+proc group_offsets {groups} {
+    set offsets {}
+    dict for {corner pins} [::clock_arrival::sinks core_clk] {
+        set mean [::clock_arrival::mean $pins]
+        set arrival {}
+        dict for {pin time} $pins {
+            dict set arrival [get_full_name $pin] $time
+        }
+        dict for {name group} $groups {
+            set times {}
+            foreach pattern [dict get $group registers] {
+                foreach pin [get_pins -quiet $pattern/CLK] {
+                    if {[dict exists $arrival [get_full_name $pin]]} {
+                        lappend times [dict get $arrival [get_full_name $pin]]
+                    }
+                }
+            }
+            if {![llength $times]} {
+                error "skew group $name finds no register clocked by core_clk"
+            }
+            dict set offsets $name $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+        }
+    }
+    return $offsets
+}
+
+# Early groups: on each leaf net, the group's registers move to a buffer of their own, like
+# the leaf's driver but fed two levels nearer the root, which takes one stage off their
+# clock path. A group that then lies too early is trimmed by a buffer on its tap nets.
+dict for {name group} $skew_groups {
+    set offset [dict get $group offset]
+    if {abs($offset) > $skew_offset_limit} {
+        error "skew group $name: offset $offset ps lies beyond $skew_offset_limit ps"
+    }
+    if {$offset == 0} {
+        continue
+    }
+    if {$offset > 0} {
+        error "skew group $name: only early offsets are built"
+    }
+    set by_leaf {}
+    foreach pattern [dict get $group registers] {
+        foreach pin [get_pins $pattern/CLK] {
+            set term [$block findITerm [get_full_name $pin]]
+            dict lappend by_leaf [[$term getNet] getName] $term
+        }
+    }
+    set taps {}
+    dict for {leaf terms} $by_leaf {
+        set leaf_buffer [[driver_of [$block findNet $leaf]] getInst]
+        set upper [[driver_of [[$leaf_buffer findITerm A] getNet]] getInst]
+        if {![string match BUF* [[$leaf_buffer getMaster] getName]] || ![string match BUF* [[$upper getMaster] getName]]} {
+            error "skew group $name: leaf $leaf is not fed through two buffers"
+        }
+        set feed [[$upper findITerm A] getNet]
+        set names {}
+        set sum_x 0
+        set sum_y 0
+        foreach term $terms {
+            $term disconnect
+            $term connect $feed
+            lassign [$term getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            lappend names "[[$term getInst] getName]/CLK"
+        }
+        set centre [list [expr {$sum_x / [llength $terms] / double($dbu)}] [expr {$sum_y / [llength $terms] / double($dbu)}]]
+        set tap [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $names] \
+            -location $centre -buffer_name skew_$name -net_name skew_$name]
+        lappend taps $names
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set built [dict get [group_offsets [dict create $name $group]] $name slow]
+    puts [format "Skew group %s: %d registers on %d taps, %.1f ps against %.1f planned" $name \
+        [llength [join [dict values $by_leaf]]] [llength $taps] $built $offset]
+    if {$built < $offset - $skew_offset_tolerance} {
+        foreach names $taps {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $names] \
+                -buffer_name skew_${name}_trim -net_name skew_${name}_trim
+        }
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+
+# SRAM clock pins against the same mean: the timer's arrival, midway between early and late
+proc sram_offsets {pins} {
+    set offsets {}
+    dict for {corner sinks} [::clock_arrival::sinks core_clk] {
+        set times {}
+        foreach pin $pins {
+            set name "[[$pin getInst] getName]/clk"
+            with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $name]]
+            if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                lappend times [expr {($early + $late) / 2}]
+            }
+        }
+        dict set offsets $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [::clock_arrival::mean $sinks]}]
+    }
+    return $offsets
+}
+proc report_schedule {groups sram_pins} {
+    puts "Skew schedule of core_clk: planned and built offsets (ps)"
+    dict for {name corners} [group_offsets $groups] {
+        puts [format "  %-13s planned %5.1f  slow %6.1f  fast %6.1f  %s" $name [dict get $groups $name offset] \
+            [dict get $corners slow] [dict get $corners fast] [dict get $groups $name serves]]
+    }
+    set corners [sram_offsets $sram_pins]
+    puts [format "  %-13s planned %5.1f  slow %6.1f  fast %6.1f  %s" sram_clocks 0 \
+        [dict get $corners slow] [dict get $corners fast] "SRAM clock pins, balanced to the flops"]
+}
+report_schedule $skew_groups $sram_clocks
+
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_clock_latency -digits 1
+report_corners "after the clock tree"
+
+# Setup first, then hold with a margin for routing. Hold repair gives way to setup.
+repair_timing -setup -setup_margin 10
+report_corners "after setup repair"
+set names {}
+foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+}
+repair_timing -hold -hold_margin 10
+set hold_buffers 0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+    if {![dict exists $names [$inst getName]]} {
+        set master [$inst getMaster]
+        incr hold_buffers
+        set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+puts [format "Hold repair: %d buffers, %.1f um2" $hold_buffers $hold_area]
+
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+report_corners "after repair and legalization"
+report_schedule $skew_groups $sram_clocks
+report_clock_skew -setup -digits 1
+report_clock_latency -digits 1
+
+# The scan enable keeps its buffer tree through the repairs
+set scan_nets [tree_nets [$block findNet scan_en]]
+set widest 0
+foreach net $scan_nets {
+    set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
+}
+puts "scan_en: [expr {[llength $scan_nets] - 1}] buffers in its tree, at most $widest loads a net"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -path_group core_clk -fields {fanout slew} -digits 1
+report_design_area
+
+write_db $::env(FLOW_OUT)

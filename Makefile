@@ -172,6 +172,11 @@ endif
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
+# The README's layout picture, drawn from the routed DEF
+picture: $(FLOW_DIR)/10_final.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/10_final.def PICTURE_OUT=doc/layout.png \
+	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
 # Every level from a clean checkout to GDS, then sign-off
 signoff: $(FLOW_DIR)/10_final.odb
 	$(MAKE) --no-print-directory xcheck scan-sim

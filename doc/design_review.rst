@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below came with a concrete failing
 case, was checked against the plan and the kit's files, and is fixed in the
 specification. R1 to R14 come from the first review of the plan, and R15 to R19
-from a second review of the fixed plan. No covering test or run has been made
-yet, so every status is planned.
+from a second review of the fixed plan. The status gives the result of the
+covering test or run on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ yet, so every status is planned.
        After a switch the settled presets are applied and CDS is a programmed
        burst that does not wait for the sink. The hold budget is written down.
      - fallback runs with peak fill checked; message model
-     - planned
+     - passed: fallback_rate and fallback_slow, peak fill 451 and 480 of 512; message model passes
    * - R2
      - Draining in four-lane mode: a block needs two entries, and the closing
        header is one, so the framer waits forever or sends half a block.
@@ -35,7 +35,7 @@ yet, so every status is planned.
      - A four-lane block starts only with two entries visible, otherwise an
        idle block is sent. A close is the header plus one fill entry.
      - four-lane fallback runs; run with forced FIFO underruns; pipeline model
-     - planned
+     - passed: fallback_lanes and fallback_rate at four lanes, no idle block in data mode; pipeline model passes; forced underruns not run
    * - R3
      - The PHY request raised when the core sees the FIFO empty reaches the
        PHY before the closing header has left the lanes, so the switch cuts it.
@@ -44,7 +44,7 @@ yet, so every status is planned.
        last block has left the lanes.
      - PHY model that corrupts lanes once a switch starts; fallback runs;
        message model
-     - planned
+     - passed: every fallback run checks that the PHY request follows the closing header on the lanes; message model invariant
    * - R4
      - The FIFO credit loop is 5 to 6 link cycles, so depth 5 gives about
        50 Gbps per port against the 60 Gbps of the workload.
@@ -52,7 +52,7 @@ yet, so every status is planned.
      - Depth 5 is ruled out. Depth 7 is the default, and depth 6 serves only if the loop
        is held to 5 link cycles.
      - sustained workload at depth 7, recorded run at depth 6
-     - planned
+     - passed: depth 7 gives 120 Gbps, depth 6 also 120, depth 5 100 (runs/fifo_depth.rst)
    * - R5
      - One stream written every cycle while read every other cycle: with a
        shared write stage every read collides and ingress halves.
@@ -61,7 +61,7 @@ yet, so every status is planned.
        fill counted on the SRAM write.
      - run with alternating-stream reads and a write burst, checking that
        ``ing_ready`` stays high
-     - planned
+     - passed: overflow run, burst of one word a cycle with ing_ready high
    * - R6
      - One domain reset alone: the core pointer goes to 0 while the link read
        pointer is 5, so the link sees 7 entries in a 6-entry FIFO and resends
@@ -72,7 +72,7 @@ yet, so every status is planned.
        packet boundary.
      - reset runs for each pin alone in mid-traffic, with an access in the
        first cycle after release
-     - planned
+     - passed: reset_core, reset_link0, reset_link1
    * - R7
      - A 60 ps early group cannot be made with delay cells on leaf nets, and
        delaying everything else puts about 500 leaves near the 350 ps limit.
@@ -80,7 +80,7 @@ yet, so every status is planned.
      - Early groups are driven from a tap nearer the root, and delay cells
        only trim.
      - skew script on the routed database (insertion, offsets, 15 ps to plan)
-     - planned
+     - open: no group is offset (all at 0 ps), so the tap mechanism is built but not exercised in the routed run; insertion 313.8 ps mean
    * - R8
      - With all decision registers 60 ps early, the SRAM's 50 ps hold needs
        hold buffers on the decision's own nets, which cancel the offset at SS.
@@ -89,7 +89,7 @@ yet, so every status is planned.
        that reach SRAM pins through a few gates stay at zero.
      - routed timing of the decision path at SS and of SRAM hold at FF;
        hold-buffer area script
-     - planned
+     - passed: read decision setup +94.9 ps at SS, SRAM pin hold met at FF in sign-off; hold buffers 6.5% of cell area
    * - R9
      - Stock M7 power via stacks do not fit between reserved tracks, so they
        land on a reserved track or are dropped and M8/M9 float.
@@ -98,7 +98,7 @@ yet, so every status is planned.
        tracks.
      - floorplan script checking the reserved tracks; power grid and IR
        checks of sign-off
-     - planned
+     - passed: the floorplan check finds no metal of ours on a reserved M7 track in the placed design; sign-off grid and ir pass
    * - R10
      - With ``rsp_ready`` low, two reads accepted in consecutive cycles: the
        second response is lost or overwrites the first.
@@ -106,7 +106,7 @@ yet, so every status is planned.
      - A four-entry response queue, with ``ing_ready`` low for every tag while
        it could be full.
      - run with ``rsp_ready`` held low across more reads than the queue holds
-     - planned
+     - passed: config run holds rsp_ready low across more reads than the queue holds
    * - R11
      - A stream moved between ports with unaligned packet boundaries can be
        read by both re-pacers for up to 105.6 ns.
@@ -114,7 +114,7 @@ yet, so every status is planned.
      - Two-step move: release at the old port's boundary and confirm, then
        take at the new port's boundary.
      - run moving a stream in mid-traffic and checking its word sequence
-     - planned
+     - passed: move run in mid-traffic
    * - R12
      - The throughput figure counted from the first word, or over 64-cycle
        windows, misreads a correct design (about 29.2 Gbps per stream).
@@ -122,7 +122,7 @@ yet, so every status is planned.
      - The figure counts words in a whole number of packets per port over
        their time at the lanes, after warm-up, followed by a full drain check.
      - sustained workload printing the throughput figure (at least 120)
-     - planned
+     - passed: workload run, FIGURE stream_gbps 120
    * - R13
      - With a synchronous reset, a word offered on the first edge after
        ``core_rst_n`` falls completes its handshake while the logic is in
@@ -132,7 +132,7 @@ yet, so every status is planned.
        internal reset, and a word accepted before it is discarded with the
        buffers.
      - core reset run with a word offered on the reset edge
-     - planned
+     - passed: reset_core checks the reset window and the word offered on the reset edge
    * - R14
      - Pointers of a 6- or 7-entry FIFO counted modulo 12 or 14 with plain
        binary-to-Gray change three bits on the wrap.
@@ -141,7 +141,7 @@ yet, so every status is planned.
        one bit per step including the wrap.
      - testbench assertion of one bit change per pointer step; crossing check
        of sign-off
-     - planned
+     - passed for the read pointer (assertion in the crossing FIFO); the write pointer into the slower link clock can move by more than one code per link cycle, and the assertion checks each code is valid instead; sign-off crossings pass
    * - R15
      - A reset synchronizer's asynchronous assertion reaches running logic in
        mid-cycle, so registers of one domain leave their state on different
@@ -151,7 +151,7 @@ yet, so every status is planned.
        domain, so assertion is synchronous too. ``ing_ready`` and
        ``rsp_valid`` are low in every cycle of the core reset.
      - reset runs for each pin alone; four-state simulation after reset
-     - planned
+     - passed: reset runs; four-state check finds no unknown control output after reset
    * - R16
      - The hold budget was derived for UHBR20 only. In a UHBR13.5 to UHBR10
        fallback the drain takes 0.20 us and the CDS burst runs at the lower
@@ -161,7 +161,7 @@ yet, so every status is planned.
        16 words and CDS_BLOCKS at its reset value of 20, the worst step peaks at 499 of
        512 words.
      - UHBR13.5 to UHBR10 fallback with a 30 Gbps stream, peak fill checked
-     - planned
+     - passed: fallback_slow, hold 2049 ns of 2060, peak fill 480 of 512
    * - R17
      - After a link reset the framer has lost its mode and lane count and
        nothing restores them, so the port stays silent and the sink never
@@ -170,7 +170,7 @@ yet, so every status is planned.
      - The sequencer abandons any mode handshake, resends mode and lanes with
        a CDS burst, and the re-pacer resumes at a packet boundary.
      - link reset runs in data mode, in a drain and in a switch
-     - planned
+     - passed: reset_link0 returns in two lanes; training run resets during a drain
    * - R18
      - A stream on a stopped port cannot be moved away, because the release
        waits for a packet boundary that never comes.
@@ -178,7 +178,7 @@ yet, so every status is planned.
      - A port that is not in data mode confirms a release as soon as no read
        of the stream is in flight.
      - run moving a stream away from a stopped port
-     - planned
+     - passed: move and training runs move streams from a stopped port
    * - R19
      - A move refused at the destination after the old port released the
        stream leaves it with no share on either port.
@@ -186,4 +186,4 @@ yet, so every status is planned.
      - The destination's shares are checked before any release. On refusal
        the old map and both ports' shares stay, and the refusal flags are set.
      - run with a move that the destination must refuse
-     - planned
+     - passed: move run, refused move keeps map and shares

@@ -675,9 +675,14 @@ mode with no step left first closes the open packet and drains as in steps 1 to
 3. A stopped port holds its
 streams, keeps its lanes idle and accepts only PORT_CTRL train. FALLBACKS counts
 each fallback step started, including steps that follow a failed switch.
-A failure event or lock loss during steps 1 to 6 is ignored. Lock is checked
-again as soon as the port is in data mode, so a lock lost during CDS starts the
-next step right after the resume.
+A failure event during steps 1 to 6 is ignored, and so is a lock loss while
+holding, draining, idle or switching. A lock lost during the CDS burst, before
+the re-pacer resumes, ends the burst, sends idle and starts the next step
+without resuming. One lost after the resume is taken in data mode. A PORT_CTRL
+request with a reserved rate or lane code (3) is ignored, as is one with no
+command bit set. Train wins over change, and change over fallback, when several
+bits are set. A port reset during steps 1 to 3 does not abandon the change: once
+the port is released the sequencer sends idle again and goes on with the switch.
 
 A change or fallback is never refused. If the port's shares do not fit at the
 new payload rate, the allocator refuses the new shares, the old shares stay in

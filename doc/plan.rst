@@ -422,9 +422,11 @@ The first schedule has one group:
      - offset
      - path it serves
    * - pacing accumulators and the share registers that feed them
-     - up to 60 ps early
+     - 0 (planned up to 60 ps early)
      - the read decision: accumulator carry, stream choice and address mux
-       to the SRAM pins
+       to the SRAM pins. Placed timing gave it about 100 ps of slack into the
+       SRAM address pins, and a -30 ps trial made setup worse and cost 159
+       hold buffers, so the group is held at 0 until a path needs it
    * - registers that reach an SRAM pin through a few gates (read pointer,
        read enable)
      - 0

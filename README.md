@@ -74,6 +74,9 @@ Open:
   in `signoff/mayenne.toml`), not the chip's.
 - The DRC deck ran on 68 of the die's 336 windows, as the sign-off command draws
   them.
+- Skew outside the offsets, offsets against plan, hold-buffer area and SLVT
+  share are counted in the flow's own reports of run route-scanclk; the
+  project's script that holds them to their limits is not written yet.
 - A `make signoff` from a clean checkout has not been repeated on the last
   commit; the passing run was made on the build folder of the same sources.
 

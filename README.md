@@ -31,7 +31,7 @@ view with a 10% derate, so those paths are estimates.
 | setup, shift, SS / FF | met | +811.8 ps / +906.3 ps | sign-off |
 | hold, func, SS / FF | met | +34.3 ps / +11.7 ps | sign-off |
 | hold, shift, SS / FF | met | +34.3 ps / +10.0 ps | sign-off |
-| core_clk skew outside scheduled offsets | 80 ps | 62.7 ps | sign-off clock skew; every offset is 0 |
+| core_clk skew outside scheduled offsets | 80 ps | 62.7 ps by sign-off's clock skew figure, but 191.4 ps between the earliest and latest core sink in the flow's latency report (run route-scanclk) | open: the measure that the limit means is not settled |
 | core_clk insertion delay | 350 ps | 313.8 ps mean at SS | sign-off; latest register about 361 ps with the 5% late derate (run route-scanclk), see below |
 | scheduled offsets | within ±100 ps | one group, planned at 0 ps | `flow/skew_schedule.tcl`, `runs/skew_schedule.rst` |
 | routed offsets against plan | within 15 ps | -0.6 ps (decision), +2.6 ps (read pointer), +9.1 ps (SRAM clocks) at SS | flow report of run route-scanclk |
@@ -66,6 +66,11 @@ Open:
   planned at 0 ps, not the plan's 60 ps early, because no placed path needs it
   and a -30 ps trial cost setup slack and 159 hold buffers
   (`runs/skew_schedule.rst`).
+- Skew: sign-off's clock skew figure (62.7 ps) is within 80 ps, but the
+  flow's latency report of the routed tree spans 168.8 to 360.1 ps over all
+  core sinks (the earliest a read capture register, the latest a re-pacer
+  register), 191.4 ps. Until the project's own check settles which measure the
+  limit means, the skew target is open.
 - Insertion delay: the mean at SS is 313.8 ps; the latest register with the 5%
   late derate reaches about 361 ps and the SRAM clock pins about 390 ps in the
   tree report. Which of these the 350 ps target means is not settled in the

@@ -31,7 +31,7 @@ comma := ,
 space := $(subst ,, )
 
 .PHONY: all synth floorplan place ci-flow equivalence early check-floorplan check-floorplan-fault tools-present \
-    scan-sim scan-sim-fault xcheck xcheck-fault \
+    scan-sim scan-sim-fault xcheck xcheck-fault check-targets check-targets-fault \
     model bench signoff ci clean
 .DELETE_ON_ERROR:
 
@@ -121,6 +121,43 @@ check-floorplan-fault: $(PLACED).def
 	    echo "$$fault: refused as it should be"; grep '^FAIL' $(CHECK_DIR)/$$fault.log; \
 	done
 
+# The routed design against the targets that sign-off does not measure, at each corner
+FINAL := $(FLOW_DIR)/10_final
+TARGETS_DIR := $(BUILD)/targets
+define check_targets
+	env TARGETS_DEF=$(1) TARGETS_SPEF=$(FINAL).spef TARGETS_SDC=$(FUNC_SDC) TARGETS_SCHEDULE=$(2) \
+	    TARGETS_CORNER=$(3) $(layout) scripts/check_targets.tcl
+endef
+check-targets: $(FINAL).odb scripts/check_targets.tcl flow/skew_schedule.tcl
+	mkdir -p $(TARGETS_DIR)
+	for corner in slow fast; do \
+	    $(call check_targets,$(FINAL).def,flow/skew_schedule.tcl,$$corner) > $(TARGETS_DIR)/$$corner.log 2>&1; \
+	    status=$$?; grep -e '^PASS' -e '^FAIL' -e '^  ' -e '^TARGETS' $(TARGETS_DIR)/$$corner.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+# Each case plants one fault in a copy of the routed DEF, or in the schedule; the check
+# must refuse it
+TARGET_FAULTS := $(basename $(notdir $(wildcard tests/cases/targets_*.tcl)))
+TARGET_SCHEDULE_FAULTS := $(basename $(notdir $(wildcard tests/cases/targets_*.schedule)))
+check-targets-fault: $(FINAL).odb scripts/check_targets.tcl
+	test -n "$(TARGET_FAULTS)" -a -n "$(TARGET_SCHEDULE_FAULTS)"
+	mkdir -p $(TARGETS_DIR)
+	for fault in $(TARGET_FAULTS); do \
+	    env CASE_DEF=$(FINAL).def CASE_OUT=$(TARGETS_DIR)/$$fault.def $(layout) tests/cases/$$fault.tcl \
+	        > $(TARGETS_DIR)/$$fault.build.log 2>&1 || { tail -20 $(TARGETS_DIR)/$$fault.build.log; exit 1; }; \
+	    if $(call check_targets,$(TARGETS_DIR)/$$fault.def,flow/skew_schedule.tcl,slow) > $(TARGETS_DIR)/$$fault.log 2>&1; then \
+	        echo "$$fault: the target check passed a faulty layout"; exit 1; \
+	    fi; \
+	    echo "$$fault: refused as it should be"; grep '^FAIL' $(TARGETS_DIR)/$$fault.log; \
+	done
+	for fault in $(TARGET_SCHEDULE_FAULTS); do \
+	    if $(call check_targets,$(FINAL).def,tests/cases/$$fault.schedule,slow) > $(TARGETS_DIR)/$$fault.log 2>&1; then \
+	        echo "$$fault: the target check passed a faulty schedule"; exit 1; \
+	    fi; \
+	    echo "$$fault: refused as it should be"; grep '^FAIL' $(TARGETS_DIR)/$$fault.log; \
+	done
+
 # Scan shift through every chain of the stitched netlist
 SCAN_SIM_DIR := $(BUILD)/scan_sim
 scan-sim: $(PLACED).v $(PLACED).chains
@@ -179,7 +216,7 @@ picture: $(FLOW_DIR)/10_final.odb flow/picture.tcl
 
 # Every level from a clean checkout to GDS, then sign-off
 signoff: $(FLOW_DIR)/10_final.odb
-	$(MAKE) --no-print-directory xcheck scan-sim
+	$(MAKE) --no-print-directory xcheck scan-sim check-targets
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # The steps of CI, timed. The steps after the flow need its database, so they are not
@@ -187,7 +224,7 @@ signoff: $(FLOW_DIR)/10_final.odb
 ci:
 	@passed=0; failed=0; flow=ok; \
 	for step in bench xcheck xcheck-fault ci-flow equivalence early check-floorplan check-floorplan-fault \
-	    scan-sim scan-sim-fault; do \
+	    scan-sim scan-sim-fault check-targets check-targets-fault; do \
 	    start=$$(date +%s); \
 	    if [ $$flow != ok ] && [ $$step != bench ]; then result="FAILED (no placed design)"; \
 	    elif $(MAKE) --no-print-directory $$step; then result=passed; \

@@ -31,7 +31,7 @@ comma := ,
 space := $(subst ,, )
 
 .PHONY: all synth floorplan place ci-flow equivalence early check-floorplan check-floorplan-fault tools-present \
-    scan-sim scan-sim-fault xcheck xcheck-fault check-targets check-targets-fault \
+    scan-sim scan-sim-fault xcheck xcheck-fault check-targets check-targets-fault views \
     model bench signoff ci clean
 .DELETE_ON_ERROR:
 
@@ -157,6 +157,23 @@ check-targets-fault: $(FINAL).odb scripts/check_targets.tcl
 	    fi; \
 	    echo "$$fault: refused as it should be"; grep '^FAIL' $(TARGETS_DIR)/$$fault.log; \
 	done
+
+# Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, the constraints
+# of both modes, and the skew schedule with its achieved offsets from the target check
+VIEWS_DIR := $(BUILD)/views
+define view
+	env DESIGN_TOP=$(TOP) VIEW_CORNER=$(1) FLOW_IN=$(FINAL).odb VIEW_OUT=$(2) VIEW_LEF=$(VIEWS_DIR)/$(TOP).lef \
+	    $(layout) flow/views.tcl > $(2:.lib=.log) 2>&1 || { tail -20 $(2:.lib=.log); exit 1; }
+endef
+views: $(FINAL).odb flow/views.tcl $(SDC) check-targets
+	mkdir -p $(VIEWS_DIR)
+	$(call view,slow,$(VIEWS_DIR)/$(TOP)_SS.lib)
+	$(call view,fast,$(VIEWS_DIR)/$(TOP)_FF.lib)
+	for view in gds v spef; do cp $(FINAL).$$view $(VIEWS_DIR)/$(TOP).$$view; done
+	cp $(SDC) flow/skew_schedule.tcl $(VIEWS_DIR)/
+	grep -h -e 'skew group' -e 'SRAM clock pins built' -e '^Targets at' $(TARGETS_DIR)/slow.log $(TARGETS_DIR)/fast.log \
+	    > $(VIEWS_DIR)/skew_schedule_achieved.txt
+	ls $(VIEWS_DIR)
 
 # Scan shift through every chain of the stitched netlist
 SCAN_SIM_DIR := $(BUILD)/scan_sim

@@ -10,6 +10,8 @@ routing, so those columns read n/a before. Area is the design area in um2 with
 the eight SRAMs, and cells are standard cells without the SRAMs and tap cells.
 The rows up to the core sweeps were made at commit ``746ff10``, and the back-end
 rows after them on the uncommitted working tree that followed it (``746ff10+``).
+The last row is a clean checkout of its commit, built and signed off by
+``make signoff``.
 From the clock tree on, timing has propagated clocks, hold is the worst over both
 corners and modes, and overflow is that of global routing. Routed rows give
 timing from extracted parasitics, unless the notes say otherwise, and the router's
@@ -34,4 +36,6 @@ route-func         746ff10+  routed         82.0  0.0  18.8  0         0    18,5
 route-modes        746ff10+  routed         73.3  0.0  20.1  0         0    18,635  43,777  both modes repaired, timing at global route
 route-stitched     746ff10+  signed off     96.9  0.0  12.5  0         0    18,599  43,708  chains stitched, sign-off FAIL (First routed design)
 route-scanclk      746ff10+  signed off     94.9  0.0  10.0  0         0    18,573  43,295  scan_clk port buffered, SIGNOFF PASS
+targets-check      e28cb42   target check   n/a   n/a  n/a   n/a       n/a  18,573  43,295  route-scanclk's build, skew 21.6 ps, insertion 331.9 ps (Clock and cell-mix targets)
+release-b4b1f12    b4b1f12   signed off     94.9  0.0  10.0  0         0    18,573  43,295  clean checkout, THREADS=8, SIGNOFF PASS, target check PASS
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  =============================================================

@@ -62,5 +62,9 @@ The target check of the same run (``make check-targets``, slow corner)::
       placed utilization 57.60%: 7336.7 um2 of cells and taps and 11235.8 um2 of SRAM in 32245.2 um2 of core; 43295 cells
     TARGETS PASS
 
+A second run on the same checkout with the release bars (``signoff run
+--release -j 8``, 28 minutes) also ended with SIGNOFF PASS and the same list of
+checks.
+
 The figures behind the README's table are in ``runs/signoff.csv``, which this run
 matched within sign-off's record tolerance (record: 16 of 16 items passed).

@@ -21,7 +21,8 @@ findings). Run records are in `runs/`.
 
 Figures come from the whole sign-off run (`make signoff THREADS=8`) on a clean
 checkout of commit `b4b1f12`, run release-b4b1f12 in `runs/table.rst`, which
-ended with SIGNOFF PASS; sign-off's figures are in `runs/signoff.csv` and its
+ended with SIGNOFF PASS, as did a run with the release bars (`--release`) on the
+same checkout; sign-off's figures are in `runs/signoff.csv` and its
 verdict lines in `runs/release_signoff.rst`. Rows
 marked "target check" come from `make check-targets` (`scripts/check_targets.tcl`)
 in the same run, at SS unless they say otherwise. Timing into and out of the

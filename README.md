@@ -90,6 +90,10 @@ Open:
   them.
 - The Liberty views of `make views` are timed in the functional mode only; the
   scan ports carry no arcs in them.
+- Review finding R2 asks for a testbench run with forced crossing-FIFO
+  underruns in four-lane data mode. That run is not written yet; the four-lane
+  fallback runs and the pipeline model cover the rest of R2
+  (`doc/design_review.rst`).
 - The UHBR13.5 to UHBR10 fallback at 30 Gbps holds the stream for 2,049 of the
   2,060 ns budget, with a peak fill of 480 of 512 words: met, with little
   margin.

@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 52,000 cells as placed; this is a ceiling of twice that.
+# The first size estimate was about 52,000 cells as placed; this is a ceiling of twice that.
 cells = 104000
 
 [limits]
@@ -71,3 +71,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_stream_gbps"
 min = 120.0
+
+# Outline at RTL freeze: 52% utilization at 1.3:1, die 206.66 x 159.84 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 33033.0

@@ -226,10 +226,12 @@ endif
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
-# The README's layout picture, drawn from the routed DEF
-picture: $(FLOW_DIR)/10_final.odb flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/10_final.def PICTURE_OUT=doc/layout.png \
-	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+# The README's picture of the cells by unit, and the routed signal metal, from the routed DEF
+picture: $(FLOW_DIR)/10_final.odb flow/picture.py flow/settings.tcl
+	env QT_QPA_PLATFORM=offscreen openroad -python -no_init -exit flow/picture.py --def $(FLOW_DIR)/10_final.def \
+	    --units doc/layout.png --metal runs/routed_metal.png > $(FLOW_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	sed -n -e '/^ingress /,/^other:/p' -e '/^wrote /p' $(FLOW_DIR)/picture.log
 
 # Every level from a clean checkout to GDS, then sign-off
 signoff: $(FLOW_DIR)/10_final.odb

@@ -32,6 +32,31 @@ write_spef $final.spef
 read_spef $final.spef
 
 report_corners "extracted"
+
+# Clock-gating checks: the setup and hold of each clock gate's enable against its clock,
+# in both functional scenes. A gate whose enable no check reaches stops the stage.
+set gate_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gate_pins [get_pins "[string map {[ \\[ ] \\]} [$inst getName]]/ENA"]
+    }
+}
+foreach scene {slow fast} {
+    set worst {}
+    foreach {check delay} {setup max hold min} {
+        set slacks {}
+        foreach pin $gate_pins {
+            set paths [find_timing_paths -scenes $scene -path_delay $delay -to $pin]
+            if {![llength $paths]} {
+                error "clock gate enable [get_full_name $pin] has no $check check at $scene"
+            }
+            lappend slacks [sta::time_sta_ui [[lindex $paths 0] slack]]
+        }
+        lappend worst [tcl::mathfunc::min {*}$slacks]
+    }
+    puts [format "Clock-gating checks, %s: %d clock gates, setup WNS %.1f ps, hold WNS %.1f ps" $scene \
+        [llength $gate_pins] {*}$worst]
+}
 foreach scene {slow fast shift_slow shift_fast} {
     puts "Worst paths, $scene"
     report_checks -path_delay max -scenes $scene -group_path_count 3 -format end

@@ -1,4 +1,4 @@
-// Integrated clock gate: enable latched while the clock is low
+// Clock gate: the kit's integrated clock gate, with scan enable forcing the clock on
 module clock_gate (
     input  wire clk,
     input  wire en,
@@ -6,14 +6,11 @@ module clock_gate (
     output wire gclk
 );
 
-    reg enable_latched;
-
-    always @(*) begin
-        if (!clk) begin
-            enable_latched = en | test_en;
-        end
-    end
-
-    assign gclk = clk & enable_latched;
+    ICGx2_ASAP7_75t_L u_icg (
+        .CLK  (clk),
+        .ENA  (en),
+        .SE   (test_en),
+        .GCLK (gclk)
+    );
 
 endmodule

@@ -2,6 +2,7 @@
 """Four-state runs of the RTL under the testbench: no control output unknown once reset has acted."""
 
 import argparse
+import glob
 import json
 import os
 import shlex
@@ -25,7 +26,7 @@ def main():
     with open(os.path.join(ROOT, "design.json")) as handle:
         bench = json.load(handle)["bench"]
     files = [os.path.abspath(path) for path in args.rtl]
-    files.append(os.path.join(ROOT, "sim", "fakeram_256x128.v"))
+    files += sorted(glob.glob(os.path.join(ROOT, "sim", "*.v")))
     files += [os.path.join(ROOT, path) for path in bench["files"]]
     files.append(os.path.join(ROOT, "tests", "xcheck_tb.sv"))
     os.makedirs(args.work, exist_ok=True)

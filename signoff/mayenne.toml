@@ -38,13 +38,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are stitched after placement"
 
-# Clock gates
-
-[[allow]]
-what = "latch"
-names = ["*.enable_latched*"]
-reason = "the enable latch of each clock gate, open while its clock is low"
-
 # Crossings
 
 [[crossing]]

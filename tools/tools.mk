@@ -9,7 +9,8 @@ LAYOUT := laypnr
 layout = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit
 
 # Equivalence: eqcheck proves a netlist equal to the RTL, with the SRAMs compared at their
-# pins. It refuses paths through a link and inputs in its working folder, so it runs in
+# pins. The reference reads the sequential LVT library too, for the clock gate cell that
+# the RTL instantiates. It refuses paths through a link and inputs in its working folder, so it runs in
 # the real folder with its inputs one level below. Scan is held off by scan_en, the run
 # starts from the three resets, and an x of the RTL may take either value, as in the
 # sign-off RTL check. The stitched chains drive scan_out, which the RTL ties low, so that
@@ -17,7 +18,7 @@ layout = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit
 EQUIVALENCE := eqcheck
 define prove_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(SYNTHESIS) ref --top $(TOP) --lib $(SRAM_LIB) -G CDC_FIFO_DEPTH=$(CDC_FIFO_DEPTH) --remove-port scan_out \
+	$(SYNTHESIS) ref --top $(TOP) $(foreach lib,$(KIT_LIBS),$(if $(findstring _SEQ_LVT_SS_,$(lib)),--lib $(lib))) --lib $(SRAM_LIB) -G CDC_FIFO_DEPTH=$(CDC_FIFO_DEPTH) --remove-port scan_out \
 	    --findings $(1)/in/reference.findings -o $(1)/in/reference.v $(RTL) > $(1)/reference.log 2>&1
 	sed -e '1,/;/{/^ *scan_out,$$/d}' -e 's/^ *output \[19:0\] scan_out;$$/ wire [19:0] scan_out;/' $(2) > $(1)/in/netlist.v
 	sed -n '1,/;/p' $(1)/in/netlist.v | grep -qw scan_out && { echo "scan_out is still a port of the netlist copy" >&2; exit 1; }; \

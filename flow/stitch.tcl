@@ -48,7 +48,7 @@ proc is_synchronizer {inst} {
 }
 
 # Clock domain of each scan flop: the functional clock port whose tree reaches its clock
-# pin through the test clock mux, buffers and clock gates
+# pin through the test clock mux, buffers and the clock pins of the clock gates
 set domain_of [dict create]
 foreach clock [dict keys $domain_chains] {
     set nets [list [[$block findBTerm $clock] getNet]]
@@ -70,7 +70,8 @@ foreach clock [dict keys $domain_chains] {
                 if {[[$term getMTerm] getSigType] eq "CLOCK"} {
                     dict lappend domain_of $inst $clock
                 }
-            } elseif {![$master isBlock] && ![regexp {^(DFF|DHL|DLL|ICG)} [$master getName]]} {
+            } elseif {![$master isBlock] && ![regexp {^(DFF|DHL|DLL)} [$master getName]]
+                      && (![string match ICG* [$master getName]] || [[$term getMTerm] getSigType] eq "CLOCK")} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend nets [$output getNet]
@@ -130,18 +131,17 @@ proc strip_order {points start_west} {
     return [concat [serpentine $east 1] [serpentine $west 0]]
 }
 
-# Strips of equal count, west to east, go to the chains in the order of their pins
+# Strips of equal count, west to east, go to the chains of the domain in number order.
+# Each chain then runs north on the west half of its strip and back south on the east
+# half, and its pins are placed below its two ends.
 set chains [dict create]
 dict for {clock numbers} $domain_chains {
     set points [lsort -integer -index 0 [dict get $flops $clock]]
     set total [llength $points]
     set count [llength $numbers]
-    set by_pin [lsort -integer -index 1 [lmap number $numbers {
-        list $number [expr {([lindex [pin_centre scan_in\[$number\]] 0] + [lindex [pin_centre scan_out\[$number\]] 0]) / 2}]
-    }]]
     for {set strip 0} {$strip < $count} {incr strip} {
-        set chain [lindex $by_pin $strip 0]
-        set start_west [expr {[lindex [pin_centre scan_in\[$chain\]] 0] <= [lindex [pin_centre scan_out\[$chain\]] 0]}]
+        set chain [lindex $numbers $strip]
+        set start_west 1
         set groups [dict create]
         foreach point [lrange $points [expr {$strip * $total / $count}] [expr {($strip + 1) * $total / $count - 1}]] {
             dict lappend groups [offset_of [lindex $point 2]] $point
@@ -174,6 +174,52 @@ dict for {clock numbers} $domain_chains {
             set order [linsert $order [expr {$step > 0 ? 0 : "end"}] $candidate]
         }
         dict set chains $chain $order
+    }
+}
+
+# Scan pins on the south edge below the ends of their chains, on the pin layer's tracks.
+# Pins that would fall closer than the spacing below move east to the next free place.
+set pin_layer [lindex $pin_ver_layers 0]
+set pin_track [[$block findTrackGrid [[$db getTech] findLayer $pin_layer]] getGridX]
+set pin_spacing [expr {round(1.0 * $dbu)}]
+proc pin_size {name} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+    list [expr {[$box dx] / double($::dbu)}] [expr {[$box dy] / double($::dbu)}]
+}
+proc free_track {x} {
+    set core $::core
+    set index [lsearch -sorted -integer -bisect $::pin_track $x]
+    set index [expr {max(0, $index)}]
+    while {$index < [llength $::pin_track]} {
+        set track [lindex $::pin_track $index]
+        set near 0
+        foreach used $::used_tracks {
+            if {abs($used - $track) < $::pin_spacing} {
+                set near 1
+                break
+            }
+        }
+        if {!$near && $track >= [$core xMin] && $track <= [$core xMax]} {
+            lappend ::used_tracks $track
+            return $track
+        }
+        incr index
+    }
+    error "no free $::pin_layer track on the south edge east of $x"
+}
+set core [$block getCoreArea]
+set used_tracks {}
+foreach name {scan_clk scan_en test_mode} {
+    lappend used_tracks [lindex [pin_centre $name] 0]
+}
+foreach chain [lsort -integer [dict keys $chains]] {
+    set order [dict get $chains $chain]
+    foreach {port flop} [list scan_in\[$chain\] [lindex $order 0] scan_out\[$chain\] [lindex $order end]] {
+        set box [$flop getBBox]
+        set x [free_track [expr {([$box xMin] + [$box xMax]) / 2}]]
+        lassign [pin_size $port] width height
+        place_pin -pin_name $port -layer $pin_layer -location [list [expr {$x / double($dbu)}] [expr {$height / 2}]] \
+            -pin_size [list $width $height] -force_to_die_boundary
     }
 }
 
@@ -308,6 +354,7 @@ set nets [list [list [[$block findBTerm scan_en] getNet] 0]]
 set cells 0
 set widest 0
 set reached 0
+set gates_reached 0
 while {[llength $nets]} {
     lassign [lindex $nets end] net inverted
     set nets [lreplace $nets end end]
@@ -322,12 +369,16 @@ while {[llength $nets]} {
             incr cells
             lappend nets [list [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
         } elseif {[[$term getMTerm] getName] eq "SE" && !$inverted} {
-            incr reached
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                incr gates_reached
+            } else {
+                incr reached
+            }
         }
     }
     set widest [expr {max($widest, $loads)}]
 }
-puts "Scan enable: $cells buffers and inverters, widest net $widest loads, $reached scan flops reached"
+puts "Scan enable: $cells buffers and inverters, widest net $widest loads, $reached scan flops and $gates_reached clock gates reached"
 if {$reached != $stitched} {
     error "scan_en reaches $reached of $stitched scan flops through its tree"
 }

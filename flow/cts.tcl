@@ -27,10 +27,30 @@ puts "SRAM clock pins taken off [$clock_root getName]: [llength $sram_clocks]"
 # mode keeps it from the tree and from port buffering, so it gets its buffer here.
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_clk -buffer_name scan_clk_port -net_name scan_clk_port
 
+# The core clock pin reaches one cell, its test clock mux, which placement puts near the
+# registers' centre. The tree builder then buffers the long way from the west pin to the
+# mux in three stages (about 90 ps) before the tree proper begins. With the mux beside
+# the pin the tree starts there and that way becomes its trunk. The link clocks have no
+# insertion limit, and their muxes stay where placement put them, next to the core mux,
+# so that scan_clk reaches all three trees alike in shift mode.
+set core [$block getCoreArea]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set loads [lsort -unique [lmap term [[[$block findBTerm core_clk] getNet] getITerms] {$term getInst}]]
+if {[llength $loads] != 1} {
+    error "core_clk reaches [llength $loads] cells, not its mux alone"
+}
+set core_mux [lindex $loads 0]
+$core_mux setLocation [$core xMin] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+$core_mux setPlacementStatus PLACED
+detailed_placement
+puts "Core clock mux [$core_mux getName] ([[$core_mux getMaster] getName]) placed beside core_clk"
+
 # Trees of the core and both link clocks, in LVT buffers. The bound on skew keeps the tree
 # builder from spending skew on data paths, which the schedule alone may do.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -apply_ndr half
+# Clock gates are copied to the leaf clusters that they gate, like the buffers there.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -apply_ndr half \
+    -clone_clock_gates
 
 # Nets of a buffer tree: reached from the root through buffers and inverters alone
 proc tree_nets {root} {
@@ -231,7 +251,12 @@ set names {}
 foreach inst [$block getInsts] {
     dict set names [$inst getName] 1
 }
+# Hold repair alone may use the kit's RVT delay cells, which the dont_use list bars
+# elsewhere. They gave a third less hold-buffer area than BUFx2 and BUFx4.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
+set_dont_use $delay_cells
 set hold_buffers 0
 set hold_area 0.0
 foreach inst [$block getInsts] {

@@ -21,7 +21,10 @@ report_corners "after global routing"
 # Repair on the global routes, which then follow the edits
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -4,8 +4,9 @@
 #
 # One corner is loaded at a time (TARGETS_CORNER = slow or fast), with the extracted
 # parasitics of the routed design, so that early and late arrivals are both that corner's.
-# Each sink's insertion delay is taken midway between its early and late clock arrival,
-# which cancels the constraints' symmetric 5% derates; the late arrival is printed beside it.
+# The insertion limit holds for the latest late arrival, with the 5% late derate of the
+# slow corner. Skew and offsets take each sink midway between its early and late arrival,
+# which cancels the symmetric derates, and that nominal insertion is printed beside it.
 # Anything that cannot be measured is a failure.
 #
 # Inputs: TARGETS_DEF (routed DEF), TARGETS_SPEF, TARGETS_SDC, TARGETS_CORNER,
@@ -217,8 +218,9 @@ set latest [lindex $insertions end]
 
 puts [format "  insertion at %d sinks: earliest %.1f, mean %.1f, latest %.1f ps; latest late arrival %.1f ps at %s" \
     $count [lindex $insertions 0] $mean $latest $worst_late $worst_late_pin]
-report [expr {$latest <= $limit_insertion_ps}] \
-    [format "insertion delay %.1f ps at the latest sink (limit %.0f)" $latest $limit_insertion_ps]
+report [expr {$worst_late <= $limit_insertion_ps}] \
+    [format "insertion delay %.1f ps at the latest sink with the late derate, %.1f ps without (limit %.0f)" \
+        $worst_late $latest $limit_insertion_ps]
 report [expr {$last - $first <= $limit_skew_ps}] \
     [format "skew outside scheduled offsets %.1f ps, from %s (%.1f) to %s (%.1f) (limit %.0f)" \
         [expr {$last - $first}] $first_pin $first $last_pin $last $limit_skew_ps]

@@ -1,9 +1,8 @@
-# Hand-off views of the routed block: a Liberty timing model of one corner (VIEW_CORNER =
-# slow or fast) in each run, and with the slow one the abstract LEF (VIEW_LEF). With two corners loaded, a fast view
-# would take slow clock-to-output delays and hide hold misses at the top, so each corner
-# has a session of its own. The views are timed with the functional constraints, but
-# without their port driving cell: a model counts the driver into every arc, and the top
-# gives its own drivers.
+# Liberty timing model of the routed block in one mode at one corner. With two corners
+# loaded, a fast model would take slow clock-to-output delays and hide hold misses at the
+# top, so each corner has a session of its own. The model is timed with the hand-off
+# constraints of its mode and corner, but without their port driving cell: a model counts
+# the driver into every arc, and the top gives its own drivers.
 source flow/settings.tcl
 set corner $::env(VIEW_CORNER)
 switch -- $corner {
@@ -21,37 +20,23 @@ foreach lib $libs {
 }
 read_db $::env(FLOW_IN)
 
-# A run-time copy of the constraints without the port driving cell
-set out_dir [file dirname $::env(VIEW_OUT)]
-set common [open constraints/mayenne_common.sdc]
-set text [read $common]
-close $common
-set kept [regsub -all -line {^set_driving_cell .*$} $text "# driving cell left to the top" text]
-if {$kept != 1} {
-    error "expected one set_driving_cell line in the common constraints, found $kept"
+# Run-time copy of the constraints without the port driving cell
+set file [open $::env(VIEW_SDC)]
+set text [read $file]
+close $file
+set dropped [regsub -all -line {^set_driving_cell .*$} $text "" text]
+if {$dropped == 0} {
+    error "$::env(VIEW_SDC) sets no driving cell"
 }
-set copy [open $out_dir/common_$corner.sdc w]
-puts $copy $text
-close $copy
-set func [open constraints/mayenne_func.sdc]
-set text [read $func]
-close $func
-if {[regsub -all -line {^source constraints/mayenne_common.sdc$} $text "source $out_dir/common_$corner.sdc" text] != 1} {
-    error "the functional constraints do not source the common ones"
-}
-set copy [open $out_dir/func_$corner.sdc w]
-puts $copy $text
-close $copy
+set copy $::env(VIEW_WORK)/[file tail [file rootname $::env(VIEW_OUT)]]_undriven.sdc
+set file [open $copy w]
+puts $file $text
+close $file
 
-set ::clock_tree_built 1
-read_sdc $out_dir/func_$corner.sdc
-set_propagated_clock [all_clocks]
+read_sdc $copy
 read_spef [file rootname $::env(FLOW_IN)].spef
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
 
-set cell $::env(DESIGN_TOP)
-write_timing_model -library_name ${cell}_$corner -cell_name $cell $::env(VIEW_OUT)
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
-}
+set name [file rootname [file tail $::env(VIEW_OUT)]]
+write_timing_model -library_name $name -cell_name $::env(DESIGN_TOP) $::env(VIEW_OUT)

@@ -34,8 +34,9 @@ covering test or run on the current design.
      - critical
      - A four-lane block starts only with two entries visible, otherwise an
        idle block is sent. A close is the header plus one fill entry.
-     - four-lane fallback runs; run with forced FIFO underruns; pipeline model
-     - passed: fallback_lanes and fallback_rate at four lanes, no idle block in data mode; pipeline model passes; forced underruns not run
+     - four-lane fallback runs; underrun phase of the steps run, with the core
+       clock slowed to 2.0, 2.5 and 3.0 ns; pipeline model
+     - passed: fallback_lanes and fallback_rate at four lanes, no idle block in data mode; steps, 37, 54 and 69 idle blocks a port in 1 us at the three clocks, no word lost, and a UHBR20 to UHBR13.5 fallback started in an underrun; steps fails with a block started on one entry (tests/cases/bench_underrun_half_block.patch); pipeline model passes
    * - R3
      - The PHY request raised when the core sees the FIFO empty reaches the
        PHY before the closing header has left the lanes, so the switch cuts it.

@@ -429,10 +429,12 @@ Each stream has a 22-bit pacing accumulator. In every payload slot that its port
 issues, the accumulator adds the stream's share, and a carry out of bit 21 gives
 the stream one credit. A credit lets the stream take a slot if its buffer holds
 a word. A stream with a credit and an empty buffer gives a fill slot. A slot in
-which no stream has a credit is a spare slot, and it goes to a stream whose fill
-is above TARGET_FILL, or is a fill slot when there is none. Which of several
-eligible streams takes one slot is free. The testbench checks only the
-properties that follow, not the order of slots.
+which no stream has a credit is a spare slot, and it goes to the stream with the
+largest fill above TARGET_FILL, or is a fill slot when there is none. Where
+several streams have a credit in one slot, which of them takes it is free. The
+testbench checks the spare-slot rule through the fills of two backlogged streams
+(within 6 words) and otherwise the properties that follow, not the order of
+slots.
 
 Credits come at 62/64 of the stream's rate, because only payload slots advance
 the accumulators, and spare slots make up the rest whenever the fill is above

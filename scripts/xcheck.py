@@ -5,12 +5,61 @@ import argparse
 import glob
 import json
 import os
+import re
 import shlex
 import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RUNS = ["workload", "reset_core", "reset_link0", "reset_link1"]
+RUN_SECONDS = 600
+
+SUMMARY = re.compile(r"XCHECK (\d+) core cycles, (\d+) lnk0 cycles and (\d+) lnk1 cycles checked, (\d+) unknown values$")
+UNKNOWN = re.compile(r"XCHECK \[\d+\] \S+ is unknown$")
+STARTED = re.compile(r"\[\d+\] run (\S+), core clock ")
+
+
+def judge(run, lines, exit_code):
+    """Reasons why one run is not clean, from its log and the simulator's exit code."""
+    reasons = []
+    if exit_code != 0:
+        reasons.append(f"simulator exit {exit_code}")
+
+    started = [match.group(1) for match in map(STARTED.match, lines) if match]
+    if started != [run]:
+        reasons.append(f"runs started: {', '.join(started) or 'none'}")
+
+    # The testbench's verdict: exactly one, and a pass
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    if not verdicts:
+        reasons.append("no bench verdict")
+    elif verdicts != ["BENCH PASS"]:
+        reasons.extend(verdict for verdict in verdicts if verdict != "BENCH PASS")
+        if "BENCH PASS" in verdicts:
+            reasons.append("more than one bench verdict")
+
+    # The watch's own lines: unknown values, one summary and its verdict
+    summaries = []
+    for line in lines:
+        if not line.startswith("XCHECK"):
+            continue
+        match = SUMMARY.match(line)
+        if match:
+            summaries.append([int(group) for group in match.groups()])
+        elif not UNKNOWN.match(line) and line not in ("XCHECK PASS", "XCHECK FAIL"):
+            reasons.append(f"unparsed line: {line}")
+    if len(summaries) != 1:
+        reasons.append(f"{len(summaries)} four-state summaries, expected one")
+    else:
+        core, link0, link1, unknowns = summaries[0]
+        if unknowns:
+            reasons.append(f"{unknowns} unknown values")
+        if min(core, link0, link1) == 0:
+            reasons.append("a clock domain was never checked")
+    watch_verdicts = [line for line in lines if line in ("XCHECK PASS", "XCHECK FAIL")]
+    if watch_verdicts != ["XCHECK PASS"]:
+        reasons.append(f"four-state verdict {' '.join(watch_verdicts) or 'missing'}")
+    return reasons
 
 
 def main():
@@ -22,6 +71,9 @@ def main():
     simulate = shlex.split(os.environ.get("SIMULATE", ""))
     if not simulate:
         sys.exit("FAIL SIMULATE names no simulator command")
+    missing = [path for path in args.rtl if not os.path.isfile(path)]
+    if missing:
+        sys.exit(f"FAIL RTL files missing: {' '.join(missing)}")
 
     with open(os.path.join(ROOT, "design.json")) as handle:
         bench = json.load(handle)["bench"]
@@ -34,25 +86,33 @@ def main():
     with open(file_list, "w") as handle:
         handle.write("\n".join(files) + "\n")
 
+    runs = args.run or RUNS
     failed = 0
-    for run in args.run or RUNS:
+    for run in runs:
         log_path = os.path.join(args.work, f"{run}.log")
         command = simulate + ["-f", file_list, "--top", "xcheck_tb", f"+test={run}"]
         with open(log_path, "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
+            try:
+                exit_code = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT,
+                                           timeout=RUN_SECONDS).returncode
+            except subprocess.TimeoutExpired:
+                exit_code = None
         with open(log_path) as log:
-            lines = log.read().splitlines()
+            lines = [line.rstrip() for line in log]
         for line in lines:
-            if line.startswith("XCHECK [") or (line.startswith("XCHECK ") and "checked" in line):
+            if line.startswith("XCHECK [") or SUMMARY.match(line):
                 print(f"{run}: {line}")
-        bench_verdict = [line for line in lines if line.startswith("BENCH ")]
-        passed = (result.returncode == 0 and "XCHECK PASS" in lines and "XCHECK FAIL" not in lines
-                  and bench_verdict == ["BENCH PASS"])
-        print(f"{run}: {'passed' if passed else 'FAILED'} ({bench_verdict[-1] if bench_verdict else 'no bench verdict'}, "
-              f"simulator exit {result.returncode}, log {log_path})")
-        failed += not passed
+        if exit_code is None:
+            reasons = [f"no end within {RUN_SECONDS} s"]
+        else:
+            reasons = judge(run, lines, exit_code)
+        if reasons:
+            print(f"{run}: FAILED ({'; '.join(reasons)}; log {log_path})")
+        else:
+            print(f"{run}: passed (BENCH PASS, XCHECK PASS, simulator exit 0)")
+        failed += bool(reasons)
 
-    print(f"Four-state check: {len(args.run or RUNS) - failed} runs clean, {failed} not")
+    print(f"Four-state check: {len(runs) - failed} runs clean, {failed} not")
     sys.exit(1 if failed else 0)
 
 

@@ -222,6 +222,9 @@ module mayenne_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors", error_count);
+      // The verdict line comes first, then an error, so that the simulator also
+      // exits with a failure
+      $error("run %s failed with %0d errors", test_name, error_count);
     end
     $finish;
   endtask
@@ -383,6 +386,30 @@ module mayenne_tb;
                           stream, status, value, enable, port, share));
       end
       #(40.0);
+    end
+  endtask
+
+  // A rate change of a stream on its own port is in force from the port's next
+  // packet, whose header carries the allocation-change bit. We allow the
+  // allocator's job, one packet and the way through the FIFO and the lanes.
+  task automatic rate_change(int stream, int port, int mbps);
+    int unsigned changes;
+    realtime start;
+    real packet_ns;
+    real limit_ns;
+    changes = sink_allocation_changes[port];
+    packet_ns = 64.0 * 128.0 * 1000.0 / real'(payload_mbps(phy_rate_now[port], phy_lanes_now[port]));
+    limit_ns = packet_ns + 150.0;
+    stream_request(stream, 1, port, mbps);
+    start = $realtime;
+    while (sink_allocation_changes[port] == changes && $realtime - start <= limit_ns) begin
+      #(1.0);
+    end
+    if (sink_allocation_changes[port] == changes) begin
+      fail($sformatf("stream %0d: rate change to %0d Mbps not in force %0.0f ns after the request (packet %0.0f ns)",
+                     stream, mbps, limit_ns, packet_ns));
+    end else begin
+      note($sformatf("stream %0d: rate change to %0d Mbps in force after %0.0f ns", stream, mbps, $realtime - start));
     end
   endtask
 
@@ -819,7 +846,7 @@ module mayenne_tb;
 
     // Lock lost in data mode takes the next step; stream 1 first slows to fit UHBR10
     stream_mbps[1] = 5000;
-    stream_request(1, 1, 0, 5000);
+    rate_change(1, 0, 5000);
     wait_stream(1, 1, 0, share_q16(5000, UHBR13, LANES4), 3000.0);
     start_source(1, 5);
     wait_backlog(0, 48, 12000.0);
@@ -844,7 +871,7 @@ module mayenne_tb;
 
     // Down to one lane with a stream slowed to fit, then back up to four
     stream_mbps[0] = 15000;
-    stream_request(0, 1, 0, 15000);
+    rate_change(0, 0, 15000);
     wait_stream(0, 1, 0, share_q16(15000, UHBR20, LANES2), 3000.0);
     start_source(0, 15);
     wait_backlog(0, 40, 12000.0);
@@ -1456,7 +1483,7 @@ module mayenne_tb;
     read_expect(REG_STREAM_STAT + 1, 32'h0, 32'h1000, "STREAM_STAT[12] after an accepted request");
     read_expect(port_reg(1, PORT_STATUS), 32'h0, 32'h800, "PORT_STATUS[11] after an accepted request");
     stream_mbps[0] = 25000;
-    stream_request(0, 1, 0, 25000);
+    rate_change(0, 0, 25000);
     wait_stream(0, 1, 0, share_q16(25000, UHBR20, LANES4), 3000.0);
     start_source(0, 25);
     read_expect(REG_STREAM_STAT, 32'h0, 32'h1000, "STREAM_STAT[12] after an accepted request");
@@ -1675,7 +1702,14 @@ module mayenne_tb;
     cycles(20);
     read_expect(port_reg(0, PORT_STATUS), 32'h00A, 32'hFFF, "PORT_STATUS of an untrained port after its link reset");
     read_expect(port_reg(0, PORT_DROPS), 32'h0, 32'hFFFFFFFF, "PORT_DROPS of an untrained port");
+
+    // Port 1 trains with a dip of lock inside its first preset handshake. The
+    // handshake is judged when switch_done rises, and lock is back by then.
+    phy1.preset_lock_dip = 1;
     bring_up(2'b10);
+    if (phy1.preset_lock_dip) begin
+      fail("port 1: no preset handshake in its training to dip lock in");
+    end
 
     // A training switch without lock stops the port
     phy_refuse_lock[0] = 1;
@@ -1818,7 +1852,320 @@ module mayenne_tb;
     reset_in_traffic(0, 5, "link reset in the drain");
     #(1000.0);
     drain(12000.0);
+
+    // Spare slots of port 0 between two backlogs
+    spare_order(0, 3, 2, 300, 207);
+    drain(12000.0);
     final_checks();
+  endtask
+
+  // Spare slots go to the stream with the largest backlog above TARGET_FILL. Two
+  // streams get backlogs far apart while they are disabled, and are then enabled
+  // on the port at a rate so low that nearly all their words leave through spare
+  // slots. The smaller backlog must wait until the larger one has come down to it,
+  // and neither may then fall behind the other. The port is then left at a zero
+  // TARGET_FILL, so that spare slots drain both buffers.
+  task automatic spare_order(int port, int larger, int smaller, int larger_words, int smaller_words);
+    localparam int MARGIN = 6;
+    int streams[2];
+    int words[2];
+    int fills[2];
+    int unsigned tickets[2];
+    int target;
+    int polls;
+    logic [31:0] value;
+    realtime limit;
+
+    streams = '{larger, smaller};
+    words = '{larger_words, smaller_words};
+    cfg_read(REG_TARGET_FILL, value);
+    target = int'(value[9:0]);
+
+    // Backlogs, kept by the disabled streams
+    for (int i = 0; i < 2; i++) begin
+      stream_ports[streams[i]] = 2'b01 << port;
+      source_limit[streams[i]] = stream_sent[streams[i]] + words[i];
+      start_source(streams[i], 128);
+    end
+    limit = $realtime + 5000.0;
+    while (stream_sent[larger] < source_limit[larger] || stream_sent[smaller] < source_limit[smaller]) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        give_up("spare order: backlogs not accepted within 5 us");
+      end
+    end
+    cycles(20);
+    for (int i = 0; i < 2; i++) begin
+      source_run[streams[i]] = 0;
+      source_limit[streams[i]] = 0;
+      read_expect(REG_STREAM_STAT + streams[i], words[i], 32'h7FF, "backlog of a disabled stream");
+    end
+
+    // Both enabled at 200 Mbps, the larger backlog first
+    for (int i = 0; i < 2; i++) begin
+      stream_mbps[streams[i]] = 200;
+      stream_request(streams[i], 1, port, 200);
+    end
+
+    // Both fills read in consecutive cycles, until one is near the target
+    polls = 0;
+    limit = $realtime + 20000.0;
+    forever begin
+      for (int i = 0; i < 2; i++) begin
+        tickets[i] = config_push(1, REG_STREAM_STAT + streams[i], 32'h0);
+      end
+      while (responses_taken <= tickets[1]) begin
+        @(posedge core_clk);
+      end
+      for (int i = 0; i < 2; i++) begin
+        fills[i] = int'(response_data[tickets[i]][9:0]);
+      end
+      if (fills[0] <= target + MARGIN || fills[1] <= target + MARGIN) begin
+        break;
+      end
+      polls++;
+      if (fills[0] - fills[1] > MARGIN && fills[1] < smaller_words - MARGIN) begin
+        fail($sformatf("spare order: stream %0d is down to %0d words while stream %0d still holds %0d", smaller,
+                       fills[1], larger, fills[0]));
+        break;
+      end
+      if (fills[0] < fills[1] - MARGIN) begin
+        fail($sformatf("spare order: stream %0d is down to %0d words while stream %0d still holds %0d", larger,
+                       fills[0], smaller, fills[1]));
+        break;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("spare order: backlogs of %0d and %0d words after 20 us", fills[0], fills[1]));
+        break;
+      end
+      #(50.0);
+    end
+    note($sformatf("spare order: port %0d at %s x%0d, %0d fill pairs read, last %0d and %0d words", port,
+                   rate_name(phy_rate_now[port]), lane_total(phy_lanes_now[port]), polls, fills[0], fills[1]));
+    if (polls < 10) begin
+      fail($sformatf("spare order: only %0d fill pairs read above the target", polls));
+    end
+    cfg_write(REG_TARGET_FILL, 32'h0);
+  endtask
+
+
+  // Core clock period, changed at a rising edge. It must stay below the 3.3 ns
+  // word clock of UHBR20, because the core has to see every step of the read
+  // pointer and the PHY's lock a cycle ahead of its switch done.
+  task automatic set_core_period(real period_ns);
+    @(posedge core_clk);
+    core_period_ns = period_ns;
+    note($sformatf("core clock period now %0.1f ns", period_ns));
+  endtask
+
+  // Idle blocks of a UHBR20 x4 port while the re-pacer, at one slot a core cycle,
+  // writes fewer entries than the two a block time that the lanes take
+  function automatic int starved_blocks(real period_ns, real length_ns);
+    real taken;
+    real written;
+    taken = length_ns / (2.0 * word_clock_ns(UHBR20));
+    written = length_ns / (4.0 * period_ns);
+    return written < taken ? int'(taken - written) : 0;
+  endfunction
+
+  // Both ports at UHBR20 x4 with a slowed core clock: the framers find fewer than
+  // two entries and send idle blocks, and the sink checks every word on the way.
+  // Half the idle blocks that the rates predict must be seen on each port.
+  task automatic starve_links(real period_ns, real length_ns);
+    int unsigned idle_before[2];
+    int unsigned packets_before[2];
+    int unsigned idle;
+    int unsigned packets;
+    int predicted;
+
+    set_core_period(period_ns);
+    for (int p = 0; p < 2; p++) begin
+      idle_before[p] = sink_idle_in_data[p];
+      packets_before[p] = sink_open_headers[p];
+    end
+    #(length_ns);
+    predicted = starved_blocks(period_ns, length_ns);
+    for (int p = 0; p < 2; p++) begin
+      idle = sink_idle_in_data[p] - idle_before[p];
+      packets = sink_open_headers[p] - packets_before[p];
+      note($sformatf("port %0d: %0d idle blocks and %0d packets in %0.0f ns at a %0.1f ns core clock (%0d predicted)",
+                     p, idle, packets, length_ns, period_ns, predicted));
+      if (phy_rate_now[p] != UHBR20 || phy_lanes_now[p] != LANES4) begin
+        fail($sformatf("port %0d: starved at %s x%0d, not UHBR20 x4", p, rate_name(phy_rate_now[p]),
+                       lane_total(phy_lanes_now[p])));
+      end
+      if (int'(idle) < predicted / 2 || predicted == 0) begin
+        fail($sformatf("port %0d: %0d idle blocks at a %0.1f ns core clock, at least %0d expected", p, idle,
+                       period_ns, predicted / 2));
+      end
+      if (packets == 0) begin
+        fail($sformatf("port %0d: no packet opened at a %0.1f ns core clock", p, period_ns));
+      end
+    end
+  endtask
+
+  // Back at the full core clock a port keeps its FIFO ahead of the lanes, so a
+  // run of packets must pass without an idle block
+  task automatic expect_no_underrun(int port, int unsigned packets, real timeout_ns);
+    int unsigned idle_before;
+    int unsigned headers;
+    realtime limit;
+
+    limit = $realtime + timeout_ns;
+    headers = sink_open_headers[port];
+    while (sink_open_headers[port] < headers + 2) begin
+      #(20.0);
+      if ($realtime > limit) begin
+        give_up($sformatf("port %0d: no packet after the core clock returned", port));
+      end
+    end
+    idle_before = sink_idle_in_data[port];
+    headers = sink_open_headers[port];
+    while (sink_open_headers[port] < headers + packets) begin
+      #(20.0);
+      if ($realtime > limit) begin
+        give_up($sformatf("port %0d: %0d packets not seen after the core clock returned", port, packets));
+      end
+    end
+    if (sink_idle_in_data[port] != idle_before) begin
+      fail($sformatf("port %0d: %0d idle blocks in %0d packets at the full core clock", port,
+                     sink_idle_in_data[port] - idle_before, packets));
+    end
+  endtask
+
+  // Fallback of a port whose FIFO underruns, so that the closing header and its
+  // fill entry must leave as one four-lane block through a starved FIFO. The
+  // re-pacer fills the open packet at one slot a core cycle and the handshakes
+  // count core cycles, so the hold budget takes the drain at the slower of the
+  // lanes and the re-pacer (40 entries), and its 0.1 us of handshakes scaled by
+  // the core period. The peak fill is bounded by what the source offers in the hold.
+  task automatic starved_fallback(int port, int new_rate, int new_lanes, int cds_blocks);
+    int old_rate;
+    int old_lanes;
+    int unsigned sessions;
+    int unsigned closings;
+    int unsigned allocations;
+    int unsigned headers;
+    int unsigned idle_before;
+    int unsigned index;
+    int start_fill[4];
+    int bound;
+    realtime start;
+    realtime limit;
+    real drain;
+    real budget;
+    real hold;
+    logic [31:0] value;
+
+    old_rate = phy_rate_now[port];
+    old_lanes = phy_lanes_now[port];
+    drain = 40.0 * 256.0 * 1000.0 / real'(payload_mbps(old_rate, old_lanes));
+    if (80.0 * core_period_ns > drain) begin
+      drain = 80.0 * core_period_ns;
+    end
+    budget = drain + 100.0 * core_period_ns + phy_switch_ns[port] + real'(cds_blocks) * 2.0 * word_clock_ns(new_rate);
+    for (int s = 0; s < 4; s++) begin
+      start_fill[s] = 0;
+      if (stream_ports[s] == (2'b01 << port) && stream_mbps[s] > 0) begin
+        stream_fill(s, start_fill[s]);
+      end
+    end
+    clear_peaks();
+    sessions = sink_sessions[port];
+    closings = sink_closings[port];
+    allocations = sink_allocation_changes[port];
+    note($sformatf("port %0d: fallback from %s x%0d to %s x%0d in an underrun, core clock %0.1f ns, hold budget %0.0f ns",
+                   port, rate_name(old_rate), lane_total(old_lanes), rate_name(new_rate), lane_total(new_lanes),
+                   core_period_ns, budget));
+
+    // Trigger just after a packet opens, as in the other steps
+    headers = sink_open_headers[port];
+    limit = $realtime + 3000.0;
+    while (sink_open_headers[port] == headers) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        give_up($sformatf("port %0d: no packet opened before the fallback", port));
+      end
+    end
+    idle_before = sink_idle_in_data[port];
+    index = config_issued;
+    void'(config_push(0, port_reg(port, PORT_CTRL), 32'h4));
+    wait_accepted(index);
+    start = $realtime;
+
+    limit = $realtime + 5000.0;
+    while (sink_closings[port] == closings) begin
+      #(10.0);
+      if ($realtime > limit) begin
+        give_up($sformatf("port %0d: no closing header after the fallback request", port));
+      end
+    end
+    note($sformatf("port %0d: %0d idle blocks in the drain before the closing header", port,
+                   sink_idle_in_data[port] - idle_before));
+    if (sink_idle_in_data[port] == idle_before) begin
+      fail($sformatf("port %0d: the drain of the fallback ran without an underrun", port));
+    end
+
+    wait_resumed(port, sessions, 10000.0);
+    hold = sink_session_time[port] - start;
+    note($sformatf("port %0d: hold %0.0f ns (budget %0.0f ns)", port, hold, budget));
+    if (hold > budget + 5.0 * core_period_ns + 4.0 + 2.0 * word_clock_ns(new_rate)) begin
+      fail($sformatf("port %0d: hold of %0.0f ns exceeds the budget of %0.0f ns", port, hold, budget));
+    end
+    if (phy_request_time[port] < sink_close_time[port]) begin
+      fail($sformatf("port %0d: PHY request before the closing header left the lanes", port));
+    end
+    expect_data_mode(port, new_rate, new_lanes, "fallback in an underrun");
+    if (sink_allocation_changes[port] == allocations) begin
+      fail($sformatf("port %0d: no allocation-change header after the fallback", port));
+    end
+
+    // Peak fill: the fill at the trigger, 13 words of ripple and the words offered
+    for (int s = 0; s < 4; s++) begin
+      if (stream_ports[s] == (2'b01 << port) && stream_mbps[s] > 0) begin
+        wait_stream(s, 1, port, share_q16(stream_mbps[s], new_rate, new_lanes), 3000.0);
+        cfg_read(REG_PEAK_FILL + s, value);
+        bound = start_fill[s] + 13 + int'(real'(source_rate128[s]) * hold / (128.0 * core_period_ns) + 0.5);
+        note($sformatf("stream %0d: peak fill %0d words in the hold, %0d at its start (bound %0d)", s, value[9:0],
+                       start_fill[s], bound));
+        if (int'(value[9:0]) > bound || value[9:0] == 10'd512) begin
+          fail($sformatf("stream %0d: peak fill %0d in a fallback in an underrun, bound %0d", s, value[9:0], bound));
+        end
+      end
+    end
+  endtask
+
+  // Crossing FIFO underruns at three slowed core clocks, then a fallback of port 0
+  // from UHBR20 to UHBR13.5 that starts in an underrun. At 3.0 ns both rates are
+  // starved. Port 0 goes back to UHBR20 by a change at the full core clock and
+  // FALLBACKS is cleared, so the run goes on as before.
+  task automatic underrun_phase();
+    real full_period;
+    int unsigned idle_before;
+
+    full_period = core_period_ns;
+    starve_links(2.0, 1000.0);
+    starve_links(2.5, 1000.0);
+    starve_links(3.0, 1000.0);
+    set_core_period(full_period);
+    expect_no_underrun(0, 8, 3000.0);
+    expect_no_underrun(1, 8, 3000.0);
+
+    set_core_period(3.0);
+    starved_fallback(0, UHBR13, LANES4, 20);
+    idle_before = sink_idle_in_data[0];
+    #(500.0);
+    note($sformatf("port 0: %0d idle blocks in 500 ns at UHBR13.5 x4", sink_idle_in_data[0] - idle_before));
+    if (sink_idle_in_data[0] == idle_before) begin
+      fail("port 0: no underrun at UHBR13.5 x4 with a 3.0 ns core clock");
+    end
+    read_expect(port_reg(0, FALLBACKS), 32'd1, 32'hFFFF, "FALLBACKS after a fallback in an underrun");
+    set_core_period(full_period);
+    cfg_write(port_reg(0, FALLBACKS), 32'h0);
+    wait_backlog(0, 40, 10000.0);
+    port_step(0, 2, UHBR20, LANES4, 20);
+    wait_backlog(0, 40, 10000.0);
+    expect_no_underrun(0, 4, 3000.0);
   endtask
 
   // Steps with the streams on the other port than elsewhere, requests and a
@@ -1835,6 +2182,9 @@ module mayenne_tb;
     use_stream(0, 1, 20000);
     use_stream(1, 1, 10000);
     #(1500.0);
+
+    // Crossing FIFO underruns
+    underrun_phase();
 
     // Port 0 falls back while a failure, a fallback and a change arrive in the hold
     step_meddle[0] = 1;

@@ -23,6 +23,7 @@ module phy_model #(
   logic [1:0]  held_rate;
   logic [1:0]  held_lanes;
   logic [15:0] held_preset;
+  bit          preset_lock_dip;
 
   initial begin
     half_ns = 1.65;
@@ -31,6 +32,7 @@ module phy_model #(
     held_rate = 2'd2;
     held_lanes = 2'd2;
     held_preset = '0;
+    preset_lock_dip = 0;
     lock = 1'b0;
     switch_done = 1'b0;
     link_up = 1'b0;
@@ -113,7 +115,20 @@ module phy_model #(
       if (presets_only) begin
         // Same rate and lanes: new presets only, lock and link stay up
         phy_preset_handshakes[PORT]++;
-        #(phy_preset_ns[PORT]);
+        if (preset_lock_dip) begin
+          // Lock dips in the first half of the handshake and is back long before
+          // switch_done, which is where the block judges the handshake
+          preset_lock_dip = 0;
+          #(phy_preset_ns[PORT] / 4.0);
+          note($sformatf("port %0d: PHY drops lock for %0.0f ns inside a preset handshake", PORT,
+                         phy_preset_ns[PORT] / 4.0));
+          lock = 1'b0;
+          #(phy_preset_ns[PORT] / 4.0);
+          lock = 1'b1;
+          #(phy_preset_ns[PORT] / 2.0);
+        end else begin
+          #(phy_preset_ns[PORT]);
+        end
         phy_preset_now[PORT] = held_preset;
         if (rate_req === 1'b1) begin
           switch_done = 1'b1;

@@ -31,7 +31,8 @@ comma := ,
 space := $(subst ,, )
 
 .PHONY: all synth floorplan place ci-flow equivalence early check-floorplan check-floorplan-fault tools-present \
-    scan-sim scan-sim-fault xcheck xcheck-fault check-targets check-targets-fault views \
+    scan-sim scan-sim-fault xcheck xcheck-fault check-targets check-targets-fault views views-fault check-lef check-lef-fault \
+    handover handover-fault bench-fault \
     model bench signoff ci clean
 .DELETE_ON_ERROR:
 
@@ -158,22 +159,95 @@ check-targets-fault: $(FINAL).odb scripts/check_targets.tcl
 	    echo "$$fault: refused as it should be"; grep '^FAIL' $(TARGETS_DIR)/$$fault.log; \
 	done
 
-# Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, the constraints
-# of both modes, and the skew schedule with its achieved offsets from the target check
+# Hand-off views: abstract LEF, and for each mode at SS and FF a Liberty model and
+# standalone constraints, then GDS, netlist and SPEF of the same routed design, the skew
+# schedule with its achieved offsets, and the checksums of them all
 VIEWS_DIR := $(BUILD)/views
-define view
-	env DESIGN_TOP=$(TOP) VIEW_CORNER=$(1) FLOW_IN=$(FINAL).odb VIEW_OUT=$(2) VIEW_LEF=$(VIEWS_DIR)/$(TOP).lef \
-	    $(layout) flow/views.tcl > $(2:.lib=.log) 2>&1 || { tail -20 $(2:.lib=.log); exit 1; }
+VIEWS_WORK := $(BUILD)/views_work
+LEF_VIEW := $(VIEWS_DIR)/$(TOP).lef
+VIEW_FILES := $(TOP).lef $(TOP).gds $(TOP).v $(TOP).spef $(TOP)_skew_schedule.rst \
+    $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP)_$(mode)_$(corner).lib $(TOP)_$(mode)_$(corner).sdc))
+
+$(LEF_VIEW): $(FINAL).odb flow/abstract.tcl $(SETTINGS)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	env FLOW_IN=$(FINAL).odb VIEW_LEF=$@ VIEW_WORK=$(VIEWS_WORK) $(layout) flow/abstract.tcl \
+	    > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
+	grep '^M7:' $(VIEWS_WORK)/abstract.log
+
+# The abstract against the routed database: every reserved M7 track open, our M7 metal
+# covered, the other layers blocked and the ports as pins
+define check_lef
+	env CHECK_LEF=$(1) CHECK_DB=$(FINAL).odb $(layout) scripts/check_lef.tcl
 endef
-views: $(FINAL).odb flow/views.tcl $(SDC) check-targets
-	mkdir -p $(VIEWS_DIR)
-	$(call view,slow,$(VIEWS_DIR)/$(TOP)_SS.lib)
-	$(call view,fast,$(VIEWS_DIR)/$(TOP)_FF.lib)
+check-lef: $(LEF_VIEW) scripts/check_lef.tcl
+	$(call check_lef,$(LEF_VIEW)) > $(VIEWS_WORK)/check_lef.log 2>&1; \
+	    status=$$?; grep -e '^PASS' -e '^FAIL' -e '^  ' -e '^LEF' $(VIEWS_WORK)/check_lef.log; \
+	    test $$status -eq 0
+
+# Each case writes a faulty copy of the abstract; the check must refuse it with its own
+# verdict, not by stopping
+LEF_FAULTS := $(basename $(notdir $(wildcard tests/cases/lef_*.tcl)))
+check-lef-fault: $(LEF_VIEW) scripts/check_lef.tcl
+	test -n "$(LEF_FAULTS)"
+	for fault in $(LEF_FAULTS); do \
+	    env CASE_LEF=$(LEF_VIEW) CASE_DB=$(FINAL).odb CASE_OUT=$(VIEWS_WORK)/$$fault.lef $(layout) tests/cases/$$fault.tcl \
+	        > $(VIEWS_WORK)/$$fault.build.log 2>&1 || { tail -20 $(VIEWS_WORK)/$$fault.build.log; exit 1; }; \
+	    if $(call check_lef,$(VIEWS_WORK)/$$fault.lef) > $(VIEWS_WORK)/$$fault.log 2>&1; then \
+	        echo "$$fault: the LEF check passed a faulty abstract"; exit 1; \
+	    fi; \
+	    grep -q '^LEF FAIL' $(VIEWS_WORK)/$$fault.log || { echo "$$fault: the LEF check stopped without a verdict"; \
+	        tail -5 $(VIEWS_WORK)/$$fault.log; exit 1; }; \
+	    echo "$$fault: refused as it should be"; grep -e '^FAIL' -e '^  ' $(VIEWS_WORK)/$$fault.log; \
+	done
+
+# One mode at one corner: the constraints written from the routed session, read back into
+# a clean session of the netlist and compared, then the timing model from them
+define view
+	env VIEW_MODE=$(1) VIEW_CORNER=$(2) FLOW_IN=$(FINAL).odb VIEW_SDC=$(VIEWS_DIR)/$(TOP)_$(1)_$(3).sdc \
+	    VIEW_SLACKS=$(VIEWS_WORK)/$(1)_$(3).slacks VIEW_WORK=$(VIEWS_WORK) $(layout) flow/views_sdc.tcl \
+	    > $(VIEWS_WORK)/sdc_$(1)_$(3).log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$(1)_$(3).log; exit 1; }
+	grep -e '^Routed session' -e '^Port' $(VIEWS_WORK)/sdc_$(1)_$(3).log
+	env CHECK_SDC=$(VIEWS_DIR)/$(TOP)_$(1)_$(3).sdc CHECK_SLACKS=$(VIEWS_WORK)/$(1)_$(3).slacks \
+	    CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v CHECK_SPEF=$(VIEWS_DIR)/$(TOP).spef CHECK_CORNER=$(2) CHECK_TOP=$(TOP) \
+	    $(layout) scripts/check_sdc.tcl \
+	    > $(VIEWS_WORK)/readback_$(1)_$(3).log 2>&1; \
+	    status=$$?; grep -e '^Read back' -e '^PASS' -e '^FAIL' -e '^  ' -e '^SDC' $(VIEWS_WORK)/readback_$(1)_$(3).log; \
+	    test $$status -eq 0
+	env DESIGN_TOP=$(TOP) VIEW_CORNER=$(2) FLOW_IN=$(FINAL).odb VIEW_SDC=$(VIEWS_DIR)/$(TOP)_$(1)_$(3).sdc \
+	    VIEW_OUT=$(VIEWS_DIR)/$(TOP)_$(1)_$(3).lib VIEW_WORK=$(VIEWS_WORK) $(layout) flow/views.tcl \
+	    > $(VIEWS_WORK)/model_$(1)_$(3).log 2>&1 || { tail -20 $(VIEWS_WORK)/model_$(1)_$(3).log; exit 1; }
+endef
+views: check-targets check-lef $(FINAL).odb flow/views.tcl flow/views_sdc.tcl scripts/check_sdc.tcl \
+    flow/skew_schedule_view.tcl flow/skew_schedule.tcl $(SDC)
+	find $(VIEWS_DIR) -maxdepth 1 -type f ! -name $(TOP).lef -delete
 	for view in gds v spef; do cp $(FINAL).$$view $(VIEWS_DIR)/$(TOP).$$view; done
-	cp $(SDC) flow/skew_schedule.tcl $(VIEWS_DIR)/
-	grep -h -e 'skew group' -e 'SRAM clock pins built' -e '^Targets at' $(TARGETS_DIR)/slow.log $(TARGETS_DIR)/fast.log \
-	    > $(VIEWS_DIR)/skew_schedule_achieved.txt
-	ls $(VIEWS_DIR)
+	$(call view,func,slow,SS)
+	$(call view,func,fast,FF)
+	$(call view,shift,slow,SS)
+	$(call view,shift,fast,FF)
+	env SCHEDULE_FILE=flow/skew_schedule.tcl TARGETS_SLOW=$(TARGETS_DIR)/slow.log TARGETS_FAST=$(TARGETS_DIR)/fast.log \
+	    PORTS_SLOW=$(VIEWS_WORK)/sdc_func_SS.log PORTS_FAST=$(VIEWS_WORK)/sdc_func_FF.log \
+	    SCHEDULE_OUT=$(VIEWS_DIR)/$(TOP)_skew_schedule.rst tclsh flow/skew_schedule_view.tcl
+	cd $(VIEWS_DIR) && sha256sum $(VIEW_FILES) > SHA256SUMS
+	test $$(ls $(VIEWS_DIR) | wc -l) -eq $$(( $(words $(VIEW_FILES)) + 1 ))
+	ls -l $(VIEWS_DIR)
+
+# Each case spoils a copy of the functional constraints at SS; the read-back must refuse it
+SDC_FAULTS := $(basename $(notdir $(wildcard tests/cases/sdc_*.tcl)))
+views-fault: $(VIEWS_DIR)/$(TOP)_func_SS.sdc $(VIEWS_WORK)/func_SS.slacks $(VIEWS_DIR)/$(TOP).v scripts/check_sdc.tcl
+	test -n "$(SDC_FAULTS)"
+	for fault in $(SDC_FAULTS); do \
+	    env CASE_SDC=$(VIEWS_DIR)/$(TOP)_func_SS.sdc CASE_OUT=$(VIEWS_WORK)/$$fault.sdc $(layout) tests/cases/$$fault.tcl \
+	        > $(VIEWS_WORK)/$$fault.build.log 2>&1 || { tail -20 $(VIEWS_WORK)/$$fault.build.log; exit 1; }; \
+	    if env CHECK_SDC=$(VIEWS_WORK)/$$fault.sdc CHECK_SLACKS=$(VIEWS_WORK)/func_SS.slacks \
+	        CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v CHECK_SPEF=$(VIEWS_DIR)/$(TOP).spef CHECK_CORNER=slow CHECK_TOP=$(TOP) \
+	        $(layout) scripts/check_sdc.tcl > $(VIEWS_WORK)/$$fault.log 2>&1; then \
+	        echo "$$fault: the read-back passed faulty constraints"; exit 1; \
+	    fi; \
+	    grep -q '^SDC FAIL' $(VIEWS_WORK)/$$fault.log || { echo "$$fault: the read-back stopped without a verdict"; \
+	        tail -5 $(VIEWS_WORK)/$$fault.log; exit 1; }; \
+	    echo "$$fault: refused as it should be"; grep -e '^FAIL' -e '^  ' $(VIEWS_WORK)/$$fault.log; \
+	done
 
 # Scan shift through every chain of the stitched netlist
 SCAN_SIM_DIR := $(BUILD)/scan_sim
@@ -200,18 +274,73 @@ XCHECK_DIR := $(BUILD)/xcheck
 xcheck:
 	env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(XCHECK_DIR)/rtl $(RTL)
 
-# Each case patches a copy of the RTL; the four-state check must refuse it
+# Each case patches a copy of the RTL; the four-state check must refuse it, and the
+# refusal must come from a judged run rather than from a script that stopped early
 XCHECK_FAULTS := $(basename $(notdir $(wildcard tests/cases/xcheck_*.patch)))
 xcheck-fault:
 	test -n "$(XCHECK_FAULTS)"
 	for fault in $(XCHECK_FAULTS); do \
 	    rm -rf $(XCHECK_DIR)/$$fault && mkdir -p $(XCHECK_DIR)/$$fault && cp -r rtl $(XCHECK_DIR)/$$fault/ && \
 	        patch -s -p1 -d $(XCHECK_DIR)/$$fault < tests/cases/$$fault.patch || exit 1; \
+	    if diff -rq rtl $(XCHECK_DIR)/$$fault/rtl > /dev/null; then \
+	        echo "$$fault: the patch changes nothing"; exit 1; \
+	    fi; \
 	    if env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(XCHECK_DIR)/$$fault/runs --run workload \
 	        $(addprefix $(XCHECK_DIR)/$$fault/,$(RTL)) > $(XCHECK_DIR)/$$fault.log 2>&1; then \
 	        echo "$$fault: the four-state check passed a faulty RTL"; exit 1; \
 	    fi; \
-	    echo "$$fault: refused as it should be"; grep 'XCHECK \[' $(XCHECK_DIR)/$$fault.log | head -4; \
+	    if ! grep -q '^workload: FAILED (' $(XCHECK_DIR)/$$fault.log || \
+	        ! grep -q '^Four-state check: 0 runs clean, 1 not$$' $(XCHECK_DIR)/$$fault.log; then \
+	        echo "$$fault: the four-state check ended without judging the run"; tail -5 $(XCHECK_DIR)/$$fault.log; exit 1; \
+	    fi; \
+	    echo "$$fault: refused as it should be"; \
+	    grep -e 'XCHECK \[' $(XCHECK_DIR)/$$fault.log | head -4; grep '^workload: FAILED' $(XCHECK_DIR)/$$fault.log; \
+	done
+
+# Rate and lane fallbacks of the testbench on the routed netlist, every stream word counted
+HANDOVER_DIR := $(BUILD)/handover
+handover: $(FINAL).v
+	env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(FINAL).v $(HANDOVER_DIR)/routed
+
+# Each case edits a copy of the routed netlist; the handover test must refuse it
+HANDOVER_FAULTS := $(basename $(notdir $(wildcard tests/cases/handover_*.sed)))
+handover-fault: $(FINAL).v
+	test -n "$(HANDOVER_FAULTS)"
+	mkdir -p $(HANDOVER_DIR)
+	for fault in $(HANDOVER_FAULTS); do \
+	    sed -f tests/cases/$$fault.sed $(FINAL).v > $(HANDOVER_DIR)/$$fault.v || exit 1; \
+	    changed=$$(diff $(FINAL).v $(HANDOVER_DIR)/$$fault.v | grep -c '^>'); \
+	    test "$$changed" -ge 1 || { echo "$$fault: the case changed nothing in the netlist"; exit 1; }; \
+	    diff $(FINAL).v $(HANDOVER_DIR)/$$fault.v | grep '^[<>]'; \
+	    if env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(HANDOVER_DIR)/$$fault.v \
+	        $(HANDOVER_DIR)/$$fault --run fallback_rate > $(HANDOVER_DIR)/$$fault.log 2>&1; then \
+	        echo "$$fault: the handover test passed a faulty netlist"; exit 1; \
+	    fi; \
+	    grep -q 'FAIL stream [0-9]: [0-9]* accepted' $(HANDOVER_DIR)/$$fault.log \
+	        || { echo "$$fault: refused, but no stream count shows the fault"; tail -20 $(HANDOVER_DIR)/$$fault.log; exit 1; }; \
+	    echo "$$fault: refused as it should be"; grep -e 'FAIL' $(HANDOVER_DIR)/$$fault.log | head -8; \
+	done
+
+# Each case patches a copy of the RTL with a fault that one testbench run must catch: the
+# run that the patch names on its "Run:" line must end in BENCH FAIL
+BENCH_FAULTS := $(basename $(notdir $(wildcard tests/cases/bench_*.patch)))
+bench-fault:
+	test -n "$(BENCH_FAULTS)"
+	for fault in $(BENCH_FAULTS); do \
+	    run=$$(sed -n 's/^Run: //p' tests/cases/$$fault.patch); \
+	    test -n "$$run" || { echo "$$fault: the patch names no run"; exit 1; }; \
+	    rm -rf $(XCHECK_DIR)/$$fault && mkdir -p $(XCHECK_DIR)/$$fault && cp -r rtl $(XCHECK_DIR)/$$fault/ && \
+	        patch -s -p1 -d $(XCHECK_DIR)/$$fault < tests/cases/$$fault.patch || exit 1; \
+	    if diff -rq rtl $(XCHECK_DIR)/$$fault/rtl > /dev/null; then \
+	        echo "$$fault: the patch changes nothing"; exit 1; \
+	    fi; \
+	    if env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(XCHECK_DIR)/$$fault/runs --run $$run \
+	        $(addprefix $(XCHECK_DIR)/$$fault/,$(RTL)) > $(XCHECK_DIR)/$$fault.log 2>&1; then \
+	        echo "$$fault: run $$run passed a faulty RTL"; exit 1; \
+	    fi; \
+	    grep -q "^$$run: FAILED (.*BENCH FAIL" $(XCHECK_DIR)/$$fault.log || \
+	        { echo "$$fault: run $$run ended without a failing verdict"; tail -5 $(XCHECK_DIR)/$$fault.log; exit 1; }; \
+	    echo "$$fault: refused as it should be"; grep "^$$run: FAILED" $(XCHECK_DIR)/$$fault.log; \
 	done
 
 # Protocol models, run outside CI by their own make include
@@ -242,8 +371,9 @@ signoff: $(FLOW_DIR)/10_final.odb
 # started again when the flow has failed.
 ci:
 	@passed=0; failed=0; flow=ok; \
-	for step in bench xcheck xcheck-fault ci-flow equivalence early check-floorplan check-floorplan-fault \
-	    scan-sim scan-sim-fault check-targets check-targets-fault; do \
+	for step in bench xcheck xcheck-fault bench-fault ci-flow equivalence early check-floorplan check-floorplan-fault \
+	    scan-sim scan-sim-fault check-targets check-targets-fault views check-lef-fault views-fault \
+	    handover handover-fault; do \
 	    start=$$(date +%s); \
 	    if [ $$flow != ok ] && [ $$step != bench ]; then result="FAILED (no placed design)"; \
 	    elif $(MAKE) --no-print-directory $$step; then result=passed; \
@@ -256,4 +386,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(CHECK_DIR) $(BUILD)/equivalence $(BUILD)/signoff $(SCAN_SIM_DIR) $(XCHECK_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(CHECK_DIR) $(BUILD)/equivalence $(BUILD)/signoff $(SCAN_SIM_DIR) $(XCHECK_DIR) $(HANDOVER_DIR)

@@ -10,8 +10,8 @@ blocks, and a training sequencer that trains the link and falls back to a lower
 rate or lane count without losing or repeating a stream word.
 
 The block is one flat level in ASAP7 with eight ``fakeram_256x128`` macros,
-closed at 1.0 GHz on ``core_clk`` with a scheduled clock skew. We plan about
-37,500 cells from synthesis and about 52,000 as placed. What is seen at the
+closed at 1.0 GHz on ``core_clk`` with a scheduled clock skew. It synthesizes
+to about 33,700 cells and places to about 46,300 (see Planned size). What is seen at the
 ports and registers is given in *Mayenne-LTC interface*, and this document
 describes how the block is built to meet it.
 
@@ -105,12 +105,48 @@ synthesis.
        ``clock_mux``
      - 500
 
-The FIFO storage dominates the framers. One entry costs about 1,300 cells over
-both ports (256 flops per port plus its share of the read mux), so depth 7
-rather than 6 adds about 1,300 cells. Clock trees, repair, hold buffers and scan
-take the synthesized 37,500 to about 52,000 as placed. If the placed count ends
-far from the plan, the planned figure is corrected, and nothing is added or cut
-to reach it.
+The FIFO storage dominates the framers. The first plan took one entry at about
+1,300 cells over both ports and the clock trees, repair, hold buffers and scan at
+about 14,500 cells, which gave about 37,500 cells from synthesis and 52,000 as
+placed. Both figures were high, and the planned size is corrected below from
+the block as built. Nothing was added or cut to reach either figure.
+
+Planned size
+~~~~~~~~~~~~
+
+With ``CDC_FIFO_DEPTH`` at its largest legal value (7) and every unit at full
+function, the block synthesizes to 33,679 cells and places to 46,282 cells
+(clock trees, clock gate copies, hold and repair buffers and port buffers
+included). The counts below are from the routed block. Logic that synthesis
+merged across units is given to the unit of the register that it feeds, as
+``make picture`` does, so the split between units is approximate.
+
+=====================================  ==========  ==========
+part                                   first plan  as placed
+=====================================  ==========  ==========
+``ingress``                            1,500       208
+``config_regs``                        1,500       2,599
+``stream_channel`` (4)                 6,000       5,021
+``pace_state``                         2,000       1,468
+``slot_allocator``                     1,500       1,948
+``repacer`` (2)                        4,000       4,685
+``training_sequencer`` (2)             2,500       1,672
+``port_framer`` core side (2)          9,000       4,319
+``port_framer`` link side (2)          9,000       11,598
+wrappers, resets, synchronizers        500         58
+clock trees and clock gates            \-          637
+hold buffers                           \-          8,723
+repair and port buffers                \-          3,375
+total                                  52,000      46,282
+=====================================  ==========  ==========
+
+The framers' FIFO read mux is counted on the link side, where its output
+registers are. One FIFO entry costs about 500 cells over both ports (256 flops a
+port and its share of the read mux), not 1,300, because the storage flops need
+no logic in front of them beyond the gated clock. The tree, hold and repair
+cells came to about 12,700 rather than 14,500. Of the 8,723 hold cells about
+5,500 sit on scan hops, mostly between FIFO entries that different clock gates
+drive. The planned size of the block is therefore about 46,300 cells as placed.
 
 Stream buffers
 ~~~~~~~~~~~~~~
@@ -408,9 +444,32 @@ Clock tree and skew schedule
 The core tree is built from LVT clock buffers on M5 and M6, with a non-default
 rule on the trunks. The kit's record for a tree of this size is about 300 ps of
 insertion at the slow corner, so the tree plus any late offset must stay within
-the 350 ps limit. The SRAM clock pins are taken off the tree while it is built
-and joined to the register tree afterwards, so they are balanced to the flops
-and not clocked early on a tree of their own.
+the 350 ps limit, which holds for the latest sink with the 5% late derate. The
+SRAM clock pins are taken off the tree while it is built and joined to the
+register tree afterwards, so they are balanced to the flops and not clocked
+early on a tree of their own.
+
+The core clock's test mux is placed beside the ``core_clk`` pin on the west
+edge, and the tree starts at its output. Left to placement, the mux sat at the
+registers' centre and the tree builder spent three buffer stages (about 90 ps)
+on the single long net from the pin to it. The link clocks have no insertion
+limit, and their muxes stay next to each other near the centre, so that
+``scan_clk`` reaches the link trees alike in shift mode.
+
+Clock gates are the kit's integrated clock gate (``ICGx2_ASAP7_75t_L`` behind
+``clock_gate``), with the test enable on ``scan_en``. The tree builder copies a
+gate to the leaf clusters it drives where that balances the tree better, so the
+26 gates of the RTL stand as 109 gates in the routed block. The enable of every
+gate has its clock-gating setup and hold checks in the timing reports at both
+corners.
+
+Hold repair may use the kit's RVT delay cells (``HB1xp67`` to ``HB4xp67``),
+which the flow bars from every other use. For the same hold they take about
+40% less area than the BUFx2 and BUFx4 that repair used before.
+
+As routed, the latest core sink is clocked at 334.9 ps at the slow corner with
+the late derate, 307.5 ps without it, and the core sinks lie within 27.1 ps of
+each other outside the scheduled offsets (15.5 ps at the fast corner).
 
 The first schedule has one group:
 
@@ -454,7 +513,11 @@ The block has twenty scan chains: sixteen on ``core_clk`` and two on each link
 clock. Chains are balanced in length within each domain. Within a domain the
 flops are stitched in descending order of scheduled offset, so no scan hop
 captures later than it launches and the early group adds no hold on the shift
-path. Chains are stitched by location after a first global placement.
+path. Chains are stitched by location after a first global placement. Each
+domain's flops are cut into strips of equal count from west to east, one for
+each of its chains in number order. A chain runs north on the west half of its
+strip and back south on the east half, and its two pins are then placed on the
+south edge below its first and last flop.
 ``scan_out`` is driven low in the RTL until the chains are stitched. In shift
 mode ``test_mode`` selects ``scan_clk`` at every root and holds every internal
 reset released.

@@ -82,9 +82,9 @@ covering test or run on the current design.
        only trim.
      - skew script on the routed database (insertion, offsets, 15 ps to plan)
      - passed: target check (make check-targets) on the routed design, latest
-       insertion 331.9 ps at SS, both groups within 2.6 ps of their plan of
-       0 ps; no group is offset, so the tap mechanism is built but not
-       exercised
+       insertion 334.9 ps at SS with the late derate (307.5 ps without), both
+       groups within 3.0 ps of their plan of 0 ps; no group is offset, so the
+       tap mechanism is built but not exercised
    * - R8
      - With all decision registers 60 ps early, the SRAM's 50 ps hold needs
        hold buffers on the decision's own nets, which cancel the offset at SS.
@@ -93,8 +93,9 @@ covering test or run on the current design.
        that reach SRAM pins through a few gates stay at zero.
      - routed timing of the decision path at SS and of SRAM hold at FF;
        hold-buffer area script
-     - passed: read decision setup +94.9 ps at SS, SRAM pin hold met at FF in
-       sign-off; target check: hold buffers 6.47% of cell area
+     - passed: core setup +65.5 ps at SS and SRAM pin hold met at FF in the
+       routed timing and sign-off; target check: hold buffers 8.55% of cell
+       area
    * - R9
      - Stock M7 power via stacks do not fit between reserved tracks, so they
        land on a reserved track or are dropped and M8/M9 float.

@@ -1,11 +1,18 @@
 Mayenne-LTC integration notes
 =============================
 
-The hub has one instance of Mayenne-LTC, serving both downstream ports. The MST
-demux sits beside its west edge, the two PHYs face its east edge and the test
-controller reaches its south edge. These notes say what the chip level must
-provide and what the block's users must do. The ports, registers and outcomes
-are specified in *Mayenne-LTC interface*.
+The hub has one instance of Mayenne-LTC, serving both downstream ports. The
+block is 206.658 um wide and 159.84 um high. The MST demux sits beside its west
+edge, the two PHYs face its east edge and the test controller reaches its south
+edge. These notes say what the chip level must provide, what it may assume and
+what the block's users must do. The ports, registers and outcomes are specified
+in *Mayenne-LTC interface*.
+
+Figures are from the release run (see *Runs*), timed from the routed block
+with its extracted parasitics. The SRAM has a typical timing view only, and its
+clock pins are sinks of ``core_clk`` and ``scan_clk``. Every measured figure of
+those two clocks (insertion, resolved port delays, slack) therefore rests in
+part on that view and is an estimate, marked "est." below.
 
 Clocks
 ------
@@ -30,6 +37,224 @@ during a rate switch, and it must do so without glitches, because the block's
 link domain keeps running through the switch. The port sends only idle blocks
 while ``phyN_rate_req`` is high, so the lanes' content during the switch does not
 matter.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The top balances its clocks against these arrivals, measured from the clock pin
+to every sink. Per-corner figures are without derates. The last column is the
+earliest early and the latest late arrival over both corners, with the 5% cell
+and net derates applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 27 27 32
+
+   * - clock
+     - SS: mean (earliest to latest), ps
+     - FF: mean (earliest to latest), ps
+     - both corners, derated, ps
+   * - ``core_clk``
+     - 289.1 (280.4 to 307.5), est.
+     - 180.0 (173.1 to 188.6), est.
+     - 157.8 to 334.9, est.
+   * - ``lnk0_clk``
+     - not measured
+     - not measured
+     - 146.1 to 298.9
+   * - ``lnk1_clk``
+     - not measured
+     - not measured
+     - 140.4 to 279.6
+   * - ``scan_clk`` (shift)
+     - 317.5, est.
+     - 200.1, est.
+     - 125.5 to 387.6, est.
+
+``core_clk`` has 9092 sinks and ``scan_clk`` 10748 in shift mode. The latest
+``core_clk`` and ``scan_clk`` sinks are SRAM clock pins. With the late derate
+the latest ``core_clk`` sink is at 334.9 ps at SS and 204.0 ps at FF, within
+the 350 ps insertion limit. The timing models carry each clock's minimum and
+maximum insertion per corner, so a timer that reads them sees the link clocks'
+figures for its own corner.
+
+The registers behind the ingress and response ports sit close to the mean,
+which is what their port budgets count from:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - registers
+     - SS, from the mean (ps)
+     - FF, from the mean (ps)
+   * - 266 behind ``ing_*`` and ``rsp_*``
+     - -3.6 (-7.3 to -1.5), est.
+     - -1.1 (-6.1 to 3.0), est.
+   * - 839 behind the functional pins, shift
+     - -39.4 (-75.8 to 14.8), est.
+     - -29.6 (-56.6 to 12.7), est.
+
+Negative is early. The second row is ``scan_clk`` in shift mode, measured from
+its own mean arrival.
+
+Port timing
+-----------
+
+Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R``. The lanes see
+10 fF and every other output 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 14 36
+
+   * - interface
+     - ports
+     - clock
+     - budget
+   * - ingress, response
+     - ``ing_*``, ``rsp_*``
+     - ``core_clk``
+     - 450 ps of input and output delay, minimum 0, counted from the mean
+       arrival of ``core_clk`` at the registers
+   * - lanes
+     - ``tx0_*``, ``tx1_*``
+     - ``lnkN_clk``
+     - 1.3 ns of output delay, minimum 0, against the ``lnkN_clk`` pin
+   * - PHY control
+     - ``phyN_rate_req``, ``phyN_rate``, ``phyN_lane_count``,
+       ``phyN_ffe_preset``
+     - none
+     - at most 1000 ps from register to pin, clock latency ignored, no hold
+       check
+   * - PHY status
+     - ``phyN_lock``, ``phyN_switch_done``
+     - none
+     - at most 1000 ps from pin to the first synchronizer flop, clock latency
+       ignored, no hold check
+   * - resets
+     - ``core_rst_n``, ``lnk0_rst_n``, ``lnk1_rst_n``
+     - none
+     - at most 1000 ps from pin to the reset synchronizers, no hold check, in
+       both modes
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - ``scan_clk``
+     - 2.0 ns of input and output delay, minimum 0, against the ``scan_clk``
+       pin (in functional mode ``scan_out`` is only bounded like the PHY
+       control outputs)
+   * - functional pins in shift
+     - ``ing_*``, ``rsp_*``, ``tx*``, ``phy*``
+     - ``scan_clk``
+     - 2.0 ns, minimum 0, counted from the mean arrival of ``scan_clk`` at the
+       registers
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The block's own constraints count the ``core_clk`` port budgets from the mean
+arrival at the registers, so that a skew offset never moves a port. They do so
+through a reference register whose arrival is close to the mean. The hand-off
+files ``mayenne_<mode>_<corner>.sdc`` replace that reference with numbers. The
+reference's late arrival is added to the maximum input delay and its early
+arrival to the minimum, and the early arrival is subtracted from the maximum
+output delay and the late one from the minimum. For example, at SS the 450 ps
+input budget becomes 450 + 317.81 = 767.81 ps of input delay against the
+``core_clk`` edge at the pin. The files name no internal pin and source no other
+file. The lane and scan pin delays stay as they are, against the clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 26 26
+
+   * - file
+     - reference arrival, early and late (ps)
+     - input delay, max and min (ps)
+     - output delay, max and min (ps)
+   * - ``mayenne_func_SS.sdc``
+     - 263.00, 317.81
+     - 767.81, 263.00
+     - 187.00, -317.81
+   * - ``mayenne_func_FF.sdc``
+     - 164.44, 195.34
+     - 645.34, 164.44
+     - 285.56, -195.34
+   * - ``mayenne_shift_SS.sdc``
+     - 291.11, 369.00
+     - 2369.00, 291.11
+     - 1708.89, -369.00
+   * - ``mayenne_shift_FF.sdc``
+     - 185.78, 237.29
+     - 2237.29, 185.78
+     - 1814.22, -237.29
+
+All these numbers are estimates. In shift mode they apply to the functional
+pins on ``scan_clk``.
+
+Each file is read back into a clean session of the hand-off netlist and SPEF and
+compared with the session that wrote it. Every input and internal endpoint
+agrees within 0.1 ps, and the worst slacks are the same. The output ports read
+back more pessimistic, because a plain number cannot carry the clock
+reconvergence credit that the writing session gave between the launching
+register and the reference register. None reads back more optimistic.
+
+==========  ================  ==============  ==============  ===========================
+mode        corner            setup WNS (ps)  hold WNS (ps)   output ports, pessimism
+==========  ================  ==============  ==============  ===========================
+func        SS                65.5, est.      35.7, est.      34, up to 28.9 ps
+func        FF                283.4, est.     9.6, est.       34, up to 17.1 ps
+shift       SS                803.5, est.     35.7, est.      604, up to 60.6 ps
+shift       FF                903.4, est.     9.6, est.       604, up to 42.2 ps
+==========  ================  ==============  ==============  ===========================
+
+Timing models
+~~~~~~~~~~~~~
+
+``mayenne_<mode>_<corner>.lib`` model the block from its ports, with SS at
+0.63 V and 100 C and FF at 0.77 V and 0 C. They leave out:
+
+* arcs on ``test_mode`` and ``scan_en`` in either mode, and on the other mode's
+  clocks and scan pins (in func none on ``scan_clk`` or ``scan_in``, in shift
+  none on ``core_clk``, ``lnk0_clk`` or ``lnk1_clk``), so capture with
+  ``scan_en`` switching is not timed;
+* the bounds on the PHY control outputs and on ``scan_out`` (1000 ps maximum
+  delay ignoring clock latency, no hold check), because the model writer drops
+  exceptions given with ``-to``;
+* the 1000 ps bounds from the resets and from ``phyN_lock`` and
+  ``phyN_switch_done``, which become ordinary setup checks against the
+  receiving clocks, with no hold check;
+* the on-chip variation derates;
+* internal paths, the crossing exceptions and power data.
+
+The ``core_clk`` and ``scan_clk`` arcs are estimates. The top must carry beside the models:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - func
+     - shift
+   * - case analysis
+     - ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` at 0
+     - ``test_mode`` and ``scan_en`` at 1, and ``core_clk``, ``lnk0_clk`` and
+       ``lnk1_clk`` at 0
+   * - clocks
+     - ``core_clk`` at 1.000 ns, ``lnk0_clk`` and ``lnk1_clk`` at 3.300 ns,
+       with the top's own uncertainty
+     - ``scan_clk`` at 10.0 ns, with the top's own uncertainty
+   * - derates
+     - 0.95 early and 1.05 late on cells and nets
+     - as func
+   * - bounded ports
+     - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold``
+       to the PHY control outputs and ``scan_out``, and from the PHY status
+       inputs and the resets
+     - both from the resets
+   * - drivers and loads
+     - the top's own, in place of the drivers and loads that the block assumed
+       (see Port timing) and that the hand-off constraints still carry
+     - as func
 
 Resets
 ------
@@ -67,56 +292,141 @@ synchronizers on ``core_clk`` inside the block. The PHY must:
 A loss of lock shorter than two core cycles may go unseen. A longer one in data
 mode starts the next fallback step.
 
-Routing and power
------------------
+Pins and routing
+----------------
+
+The LEF abstract has the die outline and 792 pins. Signal pins lie on the edges
+below, measured from the block's south-west corner in the N orientation.
+
+=====  ====================================  =====  ======  ========================
+edge   ports                                 pins   layers  position (um)
+=====  ====================================  =====  ======  ========================
+west   ``core_clk``, ``core_rst_n``          2      M6      y 42.4 and 42.5
+west   ``rsp_*``, then ``ing_*``             167    M4, M6  y 60.3 to 118.2
+east   ``tx0_*``, ``phy0_*``, ``lnk0_*``     289    M4, M6  y 6.3 to 54.3
+east   ``tx1_*``, ``phy1_*``, ``lnk1_*``     289    M4, M6  y 80.0 to 98.8
+south  ``scan_*``, ``test_mode``             43     M5      x 25.5 to 199.0
+=====  ====================================  =====  ======  ========================
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 stripes, 19 for each rail,
+1.6 um wide and 10.8 um apart, with ``VDD`` at x = 3.78 um and ``VSS`` at
+x = 9.18 um plus multiples of 10.8 um.
 
 Every third M7 track across the block, counted from the first M7 track of the
-block's die, is free of the block's metal, power vias included. These tracks
-are for the upstream receiver's bus, and the LEF abstract shows them free. The
-block must be placed on
-the chip's M7 track grid (an x offset that is a multiple of 64 nm) so that its
-free tracks fall on chip tracks, and the bus must use only those tracks. The
-block routes nothing on M8 or M9 except power.
+die, is free of the block's metal, power vias included. These 1077 tracks are
+for the upstream receiver's bus. The first M7 track lies 0.016 um from the west
+edge and the tracks are 0.064 um apart, so the free tracks are at
+x = 0.016 + 0.192k um. The LEF covers each of the other 2152 M7 tracks with an
+obstruction one wire (32 nm) wide over the full height, and blocks M1 to M6, M8
+and M9 over the whole die. The top can therefore route over the block only on
+the free M7 tracks, at the minimum width, and no signal on M8 or M9. The block
+must be placed on the chip's M7 track grid (an x offset that is a multiple of
+64 nm) so that its free tracks fall on chip tracks.
 
-The supply pins ``VDD`` and ``VSS`` are stripes of the block's M9 mesh (1.6 um
-wide at a 10.8 um pitch). The chip's grid should connect to every M9 stripe. The
-block's static IR drop limit of 2% per rail (12.6 mV at 0.63 V) is its own
-share, counted from its M9 pins, with each SRAM at 4 mW. The chip's grid drop
-adds to it, so the chip must keep its own drop within what remains of its total
-budget.
+Supply feed
+-----------
 
-Hand-off views
---------------
+The block's static IR drop was analysed with each rail fed at an assumed bump
+array rather than along the whole length of its M9 pins. The array is staggered,
+with 16 um pads in rows 50 um apart, and each rail's bumps 50 um apart along a
+row. Each M9 stripe of a rail that lies under one of the rail's pads was fed at
+three points across the pad, 6 um apart.
 
-======================  ===================================================
-view                    content
-======================  ===================================================
-GDS                     the routed block with the SRAM macros merged
-LEF                     abstract with pins, obstructions and the free M7
-                        tracks
-Liberty, SS and FF      timing abstracts of the block at the slow corner
-                        (0.63 V, 100 C) and the fast corner
-netlist                 the routed Verilog netlist, scan stitched
-SPEF                    extracted parasitics of the routed block
-SDC                     the block's constraints by mode (functional, shift)
-skew schedule           each scheduled group with its planned and achieved
-                        offset and the path it serves
-======================  ===================================================
+===================  ========================  ========================
+row, y (um)          ``VDD`` pads, x (um)      ``VSS`` pads, x (um)
+===================  ========================  ========================
+30                   25, 75, 125, 175          50, 100, 150, 200
+80                   50, 100, 150, 200         25, 75, 125, 175
+130                  25, 75, 125, 175          50, 100, 150, 200
+===================  ========================  ========================
 
-The SRAM's timing is from a typical view only, so every figure in the views
-that depends on it is an estimate.
+The chip must feed each rail's M9 stripes at least this densely, and it counts
+its own drop down to those points in its budget. The drop limit of the block is
+2% per rail (12.6 mV at 0.63 V), with each SRAM taken at 4 mW. Once the chip's
+bump plan is known, it replaces this array in the analysis.
+
+IR drop figures: see the release run record.
 
 Scan
 ----
 
-The block has twenty scan chains. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. Chains 0 to 15 are on ``core_clk``, chains 16 and 17 on
-``lnk0_clk`` and chains 18 and 19 on ``lnk1_clk``, and all of them shift on
-``scan_clk`` in shift mode. To shift, the test controller sets ``test_mode`` =
-1 and ``scan_en`` = 1 and clocks ``scan_clk`` at up to 100 MHz. ``scan_in`` and
-``scan_out`` are timed with 2.0 ns of input and output delay against
-``scan_clk`` at the pin. Only shift is a timed mode, and functional mode needs
-``test_mode`` = 0 and ``scan_en`` = 0.
+The block has twenty scan chains, 10730 flops in all. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``, and its two pins are placed on the south edge
+below its first and last flop. To shift, the test controller sets ``test_mode``
+= 1 and ``scan_en`` = 1 and clocks ``scan_clk`` at up to 100 MHz, and every
+chain then shifts on ``scan_clk``. Shift is the only timed test mode, and
+functional mode needs ``test_mode`` = 0 and ``scan_en`` = 0.
+
+=====  ============  =====  ===============  ================
+chain  domain        flops  ``scan_in`` x    ``scan_out`` x
+=====  ============  =====  ===============  ================
+0      ``core_clk``  567    25.5             34.3
+1      ``core_clk``  567    53.8             67.0
+2      ``core_clk``  568    73.8             74.8
+3      ``core_clk``  567    78.2             81.6
+4      ``core_clk``  567    85.5             91.8
+5      ``core_clk``  568    103.0            116.6
+6      ``core_clk``  567    122.5            127.1
+7      ``core_clk``  568    128.1            130.7
+8      ``core_clk``  567    131.7            132.9
+9      ``core_clk``  567    135.0            138.8
+10     ``core_clk``  568    142.6            144.2
+11     ``core_clk``  567    147.9            150.1
+12     ``core_clk``  567    154.0            157.4
+13     ``core_clk``  568    158.8            163.3
+14     ``core_clk``  567    169.6            173.1
+15     ``core_clk``  568    175.7            187.4
+16     ``lnk0_clk``  413    174.1            176.7
+17     ``lnk0_clk``  413    183.1            194.2
+18     ``lnk1_clk``  413    177.8            178.8
+19     ``lnk1_clk``  413    197.1            199.0
+=====  ============  =====  ===============  ================
+
+Positions are in um from the west edge. The chains of each domain run from west
+to east in number order, so the pins of chains 14 to 19 interleave near the east
+end. ``test_mode`` is at x = 124.7 um, ``scan_clk`` at 126.1 um and ``scan_en``
+at 129.7 um.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the routed block. It first runs the target
+check and the LEF check against the routed database, and reads back every
+constraint file before it writes the timing model from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - content
+   * - ``mayenne.lef``
+     - abstract with pins, obstructions and the free M7 tracks
+   * - ``mayenne.gds``
+     - the routed block with the SRAM macros merged
+   * - ``mayenne.v``
+     - the routed netlist, scan stitched
+   * - ``mayenne.spef``
+     - extracted parasitics of the routed block
+   * - ``mayenne_func_SS.lib``, ``mayenne_func_FF.lib``,
+       ``mayenne_shift_SS.lib``, ``mayenne_shift_FF.lib``
+     - timing models by mode, at the slow corner (SS) and the fast corner (FF)
+   * - ``mayenne_func_SS.sdc``, ``mayenne_func_FF.sdc``,
+       ``mayenne_shift_SS.sdc``, ``mayenne_shift_FF.sdc``
+     - standalone constraints by mode and corner, with the port delays
+       resolved to numbers
+   * - ``mayenne_skew_schedule.rst``
+     - each skew group with its planned and built offset and the path it serves
+   * - ``SHA256SUMS``
+     - checksums of all the files above
+
+No skew group is offset in this release. In placed timing the read decision
+had about 100 ps of setup slack into the SRAM address pins, and a trial at
+-30 ps made setup worse and cost 159 more hold buffers, so both groups are
+planned at 0 ps. Their built offsets are the residue of a balanced tree (-2.7 ps
+at SS and -3.0 ps at FF for the decision group, -0.6 ps at both corners for the
+read pointer group). The skew schedule view gives the details and the
+trial's figures.
 
 What the block's users must do
 ------------------------------

@@ -17,9 +17,9 @@ corners and modes, and overflow is that of global routing. Routed rows give
 timing from extracted parasitics, unless the notes say otherwise, and the router's
 violations as DRC.
 
-=================  ========  =============  ====  ===  ====  ========  ===  ======  ======  =============================================================
+=================  ========  =============  ====  ===  ====  ========  ===  ======  ======  =================================================================================================================
 run                commit    stage          WNS   TNS  hold  overflow  DRC  area    cells   notes
-=================  ========  =============  ====  ===  ====  ========  ===  ======  ======  =============================================================
+=================  ========  =============  ====  ===  ====  ========  ===  ======  ======  =================================================================================================================
 first-place        746ff10   placed         25.4  0.0  n/a   0.0986    n/a  18,004  37,125  depth 7, main checkout (First placement)
 depth5-bench       746ff10   RTL testbench  n/a   n/a  n/a   n/a       n/a  n/a     n/a     stream_gbps 100, 6 of 10 runs pass (Crossing FIFO depth)
 depth5-place       746ff10   placed         32.6  0.0  n/a   0.0998    n/a  17,572  35,698  depth 5
@@ -38,4 +38,10 @@ route-stitched     746ff10+  signed off     96.9  0.0  12.5  0         0    18,5
 route-scanclk      746ff10+  signed off     94.9  0.0  10.0  0         0    18,573  43,295  scan_clk port buffered, SIGNOFF PASS
 targets-check      e28cb42   target check   n/a   n/a  n/a   n/a       n/a  18,573  43,295  route-scanclk's build, skew 21.6 ps, insertion 331.9 ps (Clock and cell-mix targets)
 release-b4b1f12    b4b1f12   signed off     94.9  0.0  10.0  0         0    18,573  43,295  clean checkout, THREADS=8, SIGNOFF PASS, target check PASS
-=================  ========  =============  ====  ===  ====  ========  ===  ======  ======  =============================================================
+icg-rootnets       d431038+  clock tree     n/a   n/a  n/a   n/a       n/a  n/a     n/a     trees on the mux outputs only, gated nets left bare, latest gated sink 556.5 ps (Clock gates and insertion delay)
+icg-mux-centre     d431038+  routed         54.1  0.0  11.9  0         0    18,951  47,045  integrated clock gates copied to leaves, insertion 377.2 ps late-derated, hold cells 10.02%
+icg-hb             d431038+  routed         73.0  0.0  11.6  0         0    18,643  44,531  as icg-mux-centre with delay cells for hold, hold cells 6.19% (Delay cells for hold repair)
+icg-muxes-at-pins  d431038+  routed         18.4  0.0  12.5  0         0    18,736  45,852  all three clock muxes beside their pins, insertion 334.1 ps, hold cells 8.31%
+scan-pins-old      d431038+  routed         56.6  0.0  9.9   0         0    18,833  46,381  as icg-core-mux with the old scan pins, 5,579 hold cells on scan inputs (Scan pins at the chain ends)
+icg-core-mux       d431038+  routed         65.5  0.0  9.6   0         0    18,750  46,282  core mux beside its pin, insertion 334.9 ps, hold cells 8.55%, kept
+=================  ========  =============  ====  ===  ====  ========  ===  ======  ======  =================================================================================================================

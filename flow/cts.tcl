@@ -80,8 +80,9 @@ proc driver_of {net} {
 }
 
 # SRAM clock pins onto the register tree, balanced to the flops. Each pin loads as much as
-# 50 flops, so it gets a buffer of its own beside the nearest ungated leaf buffer, fed from
-# the net that feeds that leaf. A clock gate is no buffer, so its registers are not reached.
+# 50 flops, so it gets a BUFx12f of its own beside the nearest ungated leaf buffer, fed from
+# the net that feeds that leaf. A copy of the leaf's own buffer clocked the pins 14 ps late.
+# A clock gate is no buffer, so its registers are not reached.
 set leaves {}
 foreach net [tree_nets $clock_root] {
     foreach term [$net getITerms] {
@@ -108,7 +109,7 @@ foreach pin $sram_clocks {
     set feed [[$leaf_buffer findITerm A] getNet]
     $pin connect $feed
     set macro [[$pin getInst] getName]
-    insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $macro/clk] \
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $macro/clk] \
         -location [list [expr {$best_x / double($dbu)}] [expr {$best_y / double($dbu)}]] \
         -buffer_name sram_clock -net_name sram_clock
     puts [format "%s/clk fed from %s beside leaf buffer %s, %.1f um away" $macro [$feed getName] \

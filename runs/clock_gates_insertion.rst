@@ -62,15 +62,16 @@ Figures are from the target check on each run's routed design at SS. Setup WNS
 is the functional mode at SS and hold buffers are the target check's share of
 standard-cell area.
 
-=================  ==============================================  ============  =======  =====  ==========
-run                clock tree                                      late-derated  nominal  setup  hold cells
-=================  ==============================================  ============  =======  =====  ==========
-icg-rootnets       trees on the mux outputs only (-clk_nets)       556.5 (CTS)   n/a      n/a    n/a
-icg-mux-centre     mux at the centre, gates copied                 377.2         348.6    +54.1  10.02%
-icg-hb             as icg-mux-centre, delay cells for hold         375.5         346.9    +73.0  6.19%
-icg-muxes-at-pins  all three muxes beside their pins, delay cells  334.1         306.6    +18.4  8.31%
-icg-core-mux       core mux beside its pin, link muxes at centre   334.9         307.5    +65.5  8.55%
-=================  ==============================================  ============  =======  =====  ==========
+=================  ===============================================  ============  =======  =====  ==========
+run                clock tree                                       late-derated  nominal  setup  hold cells
+=================  ===============================================  ============  =======  =====  ==========
+icg-rootnets       trees on the mux outputs only (-clk_nets)        556.5 (CTS)   n/a      n/a    n/a
+icg-mux-centre     mux at the centre, gates copied                  377.2         348.6    +54.1  10.02%
+icg-hb             as icg-mux-centre, delay cells for hold          375.5         346.9    +73.0  6.19%
+icg-muxes-at-pins  all three muxes beside their pins, delay cells   334.1         306.6    +18.4  8.31%
+icg-core-mux       core mux beside its pin, link muxes at centre    334.9         307.5    +65.5  8.55%
+sram-buffer        as icg-core-mux, BUFx12f at each SRAM clock pin  326.5         299.4    +85.1  8.39%
+=================  ===============================================  ============  =======  =====  ==========
 
 The clock gates alone made the tree later (icg-mux-centre against the 360.1 ps
 of release-b4b1f12): the ungated branches gain levels to match the gated ones.
@@ -87,16 +88,23 @@ the west and east edges from the south pin. Setup fell to +18.4 ps on the
 ingress inputs. We kept icg-core-mux: only the core mux moves, and the link
 muxes stay together near the centre.
 
+The latest sinks of icg-core-mux were the SRAM clock pins, 13.8 ps later than the
+mean against a 15 ps tolerance. Each pin had a copy of its neighbouring leaf
+buffer (BUFx6f), which drives the pin's load, as much as 50 flops, slowly. A
+BUFx12f in its place (sram-buffer) brings the pins to +5.7 ps, the latest sink
+to 326.5 ps late-derated and the skew outside offsets to 17.5 ps. We kept it.
+
 Outcome
 -------
 
-Release build, target check::
+Build of commit with the BUFx12f at the SRAM clock pins, target check at SS::
 
-    PASS insertion delay 334.9 ps at the latest sink with the late derate, 307.5 ps without (limit 350)
-    PASS skew outside scheduled offsets 27.1 ps, from u_channel0.stage_odd_data[103]$_DFFE_PP_/CLK (280.4) to u_channel3.u_bank_even.u_macro/clk (307.5) (limit 80)
-    PASS hold buffers 628.8 of 7356.0 um2 standard-cell area, 8.55% (limit 10%)
+    PASS insertion delay 326.5 ps at the latest sink with the late derate, 299.4 ps without (limit 350)
+    PASS skew outside scheduled offsets 17.5 ps, from u_pacing.u_allocator.config_rate[2][5]$_DFFE_PP_/CLK (281.9) to u_channel3.u_bank_even.u_macro/clk (299.4) (limit 80)
+    PASS SRAM clock pins built at 5.7 ps against 0 planned (tolerance 15)
+    PASS hold buffers 620.8 of 7400.3 um2 standard-cell area, 8.39% (limit 10%)
 
-The hold-buffer share rose from 6.47% to 8.55%. Most of the new hold cells sit
+The hold-buffer share rose from 6.47% to 8.39%. Most of the new hold cells sit
 on scan hops between FIFO entries, whose flops lie interleaved bit by bit but
 hang under different clock gates, so every such hop crosses two gate subtrees
 and their on-chip variation (*Scan pins at the chain ends* has the count). A

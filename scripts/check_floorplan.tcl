@@ -389,6 +389,7 @@ set target_domains {core_clk {0 15} lnk0_clk {16 17} lnk1_clk {18 19}}
 set target_first_stages {*_sync.stage1* *_reset.meta*}
 
 # Clock domain of each scan flop, from the functional clock port that reaches its clock pin
+# through buffers, the test clock mux and the clock pins of the clock gates
 set domain_of [dict create]
 foreach {clock numbers} $target_domains {
     set nets [list [[$block findBTerm $clock] getNet]]
@@ -410,7 +411,8 @@ foreach {clock numbers} $target_domains {
                 if {[[$term getMTerm] getSigType] eq "CLOCK"} {
                     dict lappend domain_of [$inst getName] $clock
                 }
-            } elseif {![$master isBlock] && ![regexp {^(DFF|DHL|DLL|ICG)} [$master getName]]} {
+            } elseif {![$master isBlock] && ![regexp {^(DFF|DHL|DLL)} [$master getName]]
+                      && (![string match ICG* [$master getName]] || [[$term getMTerm] getSigType] eq "CLOCK")} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend nets [$output getNet]

@@ -82,8 +82,8 @@ covering test or run on the current design.
        only trim.
      - skew script on the routed database (insertion, offsets, 15 ps to plan)
      - passed: target check (make check-targets) on the routed design, latest
-       insertion 334.9 ps at SS with the late derate (307.5 ps without), both
-       groups within 3.0 ps of their plan of 0 ps; no group is offset, so the
+       insertion 326.5 ps at SS with the late derate (299.4 ps without), both
+       groups within 2.4 ps of their plan of 0 ps; no group is offset, so the
        tap mechanism is built but not exercised
    * - R8
      - With all decision registers 60 ps early, the SRAM's 50 ps hold needs
@@ -93,8 +93,8 @@ covering test or run on the current design.
        that reach SRAM pins through a few gates stay at zero.
      - routed timing of the decision path at SS and of SRAM hold at FF;
        hold-buffer area script
-     - passed: core setup +65.5 ps at SS and SRAM pin hold met at FF in the
-       routed timing and sign-off; target check: hold buffers 8.55% of cell
+     - passed: core setup +85.1 ps at SS and SRAM pin hold met at FF in the
+       routed timing and sign-off; target check: hold buffers 8.39% of cell
        area
    * - R9
      - Stock M7 power via stacks do not fit between reserved tracks, so they

@@ -115,7 +115,7 @@ Planned size
 ~~~~~~~~~~~~
 
 With ``CDC_FIFO_DEPTH`` at its largest legal value (7) and every unit at full
-function, the block synthesizes to 33,679 cells and places to 46,282 cells
+function, the block synthesizes to 33,671 cells and places to 46,282 cells
 (clock trees, clock gate copies, hold and repair buffers and port buffers
 included). The counts below are from the routed block. Logic that synthesis
 merged across units is given to the unit of the register that it feeds, as
@@ -124,18 +124,18 @@ merged across units is given to the unit of the register that it feeds, as
 =====================================  ==========  ==========
 part                                   first plan  as placed
 =====================================  ==========  ==========
-``ingress``                            1,500       208
-``config_regs``                        1,500       2,599
-``stream_channel`` (4)                 6,000       5,021
-``pace_state``                         2,000       1,468
-``slot_allocator``                     1,500       1,948
-``repacer`` (2)                        4,000       4,685
-``training_sequencer`` (2)             2,500       1,672
-``port_framer`` core side (2)          9,000       4,319
-``port_framer`` link side (2)          9,000       11,598
-wrappers, resets, synchronizers        500         58
+``ingress``                            1,500       205
+``config_regs``                        1,500       2,597
+``stream_channel`` (4)                 6,000       5,067
+``pace_state``                         2,000       1,444
+``slot_allocator``                     1,500       1,952
+``repacer`` (2)                        4,000       4,701
+``training_sequencer`` (2)             2,500       1,674
+``port_framer`` core side (2)          9,000       4,325
+``port_framer`` link side (2)          9,000       11,599
+wrappers, resets, synchronizers        500         29
 clock trees and clock gates            \-          637
-hold buffers                           \-          8,723
+hold buffers                           \-          8,677
 repair and port buffers                \-          3,375
 total                                  52,000      46,282
 =====================================  ==========  ==========
@@ -144,8 +144,8 @@ The framers' FIFO read mux is counted on the link side, where its output
 registers are. One FIFO entry costs about 500 cells over both ports (256 flops a
 port and its share of the read mux), not 1,300, because the storage flops need
 no logic in front of them beyond the gated clock. The tree, hold and repair
-cells came to about 12,700 rather than 14,500. Of the 8,723 hold cells about
-5,500 sit on scan hops, mostly between FIFO entries that different clock gates
+cells came to about 12,700 rather than 14,500. Of the 8,677 hold cells about
+5,400 sit on scan hops, mostly between FIFO entries that different clock gates
 drive. The planned size of the block is therefore about 46,300 cells as placed.
 
 Stream buffers
@@ -368,6 +368,11 @@ from the first synthesis area. The standard cells alone then sit at about 30%
 of the area left to them, which leaves room for the wide buses out of the SRAM
 row and for the hold buffers.
 
+The first synthesis gave 5,531 um2 of standard cells, so the frozen core is
+204.50 by 157.68 um (32,245 um2) in a die of 206.66 by 159.84 um (33,032 um2),
+which the limits hold as the outline of RTL freeze. As routed, cells, taps and
+SRAMs fill 58.3% of the core.
+
 SRAM row
 ~~~~~~~~
 
@@ -467,9 +472,13 @@ Hold repair may use the kit's RVT delay cells (``HB1xp67`` to ``HB4xp67``),
 which the flow bars from every other use. For the same hold they take about
 40% less area than the BUFx2 and BUFx4 that repair used before.
 
-As routed, the latest core sink is clocked at 334.9 ps at the slow corner with
-the late derate, 307.5 ps without it, and the core sinks lie within 27.1 ps of
-each other outside the scheduled offsets (15.5 ps at the fast corner).
+Each SRAM clock pin gets a BUFx12f of its own beside the nearest ungated leaf
+buffer, fed from the net that feeds that leaf. A copy of the leaf buffer
+(BUFx6f) clocked the pins 14 ps late against the 15 ps tolerance.
+
+As routed, the latest core sink is clocked at 326.5 ps at the slow corner with
+the late derate, 299.4 ps without it, and the core sinks lie within 17.5 ps of
+each other outside the scheduled offsets (15.3 ps at the fast corner).
 
 The first schedule has one group:
 

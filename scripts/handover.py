@@ -15,21 +15,25 @@ from scan_shift_sim import write_cell_models
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# Streams that each run drives, and the data sessions that port 0 must open: the
-# bring-up and one more for each step
+# Streams that each run drives, the data sessions that port 0 must open (the
+# bring-up and one more for each step) and the steps that must be in the log
 RUNS = {
     "fallback_rate": {"streams": [0, 1, 2, 3], "sessions": 3,
-                      "step": "port 0: fallback from UHBR20 x4 to UHBR13.5 x4"},
-    "fallback_lanes": {"streams": [0, 2, 3], "sessions": 4,
-                       "step": "port 0: change from UHBR20 x4 to UHBR20 x2"},
+                      "steps": [("fallback", "UHBR20 x4", "UHBR13.5 x4")]},
+    "fallback_lanes": {"streams": [0, 2, 3], "sessions": 6,
+                       "steps": [("change", "UHBR20 x4", "UHBR20 x2"), ("fallback", "UHBR10 x4", "UHBR10 x2")]},
 }
 
 STAMP = r"^\[\d+\] "
-STREAM = re.compile(STAMP + r"stream (\d): (\d+) words accepted, (\d+) delivered, (\d+) lost, (\d+) gaps$")
+STREAM = re.compile(STAMP + r"stream (\d): (\d+) words accepted, (\d+) delivered, (\d+) lost, (\d+) gaps, "
+                    r"(\d+) repeated$")
 PEAK = re.compile(STAMP + r"stream (\d): peak fill (\d+) words in the hold, (\d+) at its start \(bound (\d+)\)$")
 PORT = re.compile(STAMP + r"port (\d): (\d+) sessions \((\d+) cut\), (\d+) packets, (\d+) closing headers, "
                   r"(\d+) idle blocks in data mode$")
 PHY = re.compile(STAMP + r"port (\d): (\d+) PHY switches, (\d+) preset handshakes, (\d+) lane cycles checked zero in reset$")
+STEP = re.compile(STAMP + r"port (\d): (fallback|change) from (\S+ x\d) to (\S+ x\d), hold budget (\d+) ns$")
+HOLD = re.compile(STAMP + r"port (\d): lanes idle from the closing header for (\d+) ns, hold (\d+) ns "
+                  r"\(budget (\d+) ns\)$")
 CHECKED = re.compile(STAMP + r"(\d+) words checked at the sinks, (\d+) errors$")
 WATCH = re.compile(r"^XCHECK (\d+) core cycles, (\d+) lnk0 cycles and (\d+) lnk1 cycles checked, (\d+) unknown values$")
 
@@ -40,14 +44,20 @@ COUNT_WORDS = [
     (" sessions (", PORT),
     ("PHY switches", PHY),
     ("words checked at the sinks", CHECKED),
+    (", hold budget ", STEP),
+    ("lanes idle from the closing header", HOLD),
     ("cycles checked, ", WATCH),
 ]
 
 
 def parse(lines):
     found = {"streams": {}, "peaks": [], "ports": {}, "phy": {}, "checked": None, "watch": None,
-             "errors": [], "unparsed": [], "verdicts": [], "watch_verdicts": [], "notes": []}
+             "errors": [], "unparsed": [], "verdicts": [], "watch_verdicts": [], "steps": []}
     for line in lines:
+        # The bench's error lines can quote a count line's words
+        if re.match(STAMP + "ERROR ", line):
+            found["errors"].append(line)
+            continue
         for word, pattern in COUNT_WORDS:
             if word not in line:
                 continue
@@ -55,13 +65,28 @@ def parse(lines):
             if not match:
                 found["unparsed"].append(line)
                 break
+            # A step opens a record that its hold and peak fill lines complete
+            if pattern is STEP:
+                port, kind, source, target, budget = match.groups()
+                found["steps"].append({"port": int(port), "kind": kind, "from": source, "to": target,
+                                       "budget": int(budget), "hold": None, "peaks": []})
+                break
             numbers = [int(group) for group in match.groups()]
             if pattern is STREAM:
                 if numbers[0] in found["streams"]:
                     found["unparsed"].append(line)
-                found["streams"][numbers[0]] = dict(zip(["accepted", "delivered", "lost", "gaps"], numbers[1:]))
+                found["streams"][numbers[0]] = dict(zip(["accepted", "delivered", "lost", "gaps", "repeated"],
+                                                        numbers[1:]))
+            elif pattern is HOLD:
+                if not found["steps"] or found["steps"][-1]["hold"] is not None:
+                    found["unparsed"].append(line)
+                else:
+                    found["steps"][-1]["hold"] = dict(zip(["port", "idle", "hold", "budget"], numbers))
             elif pattern is PEAK:
-                found["peaks"].append(dict(zip(["stream", "peak", "start", "bound"], numbers)))
+                peak = dict(zip(["stream", "peak", "start", "bound"], numbers))
+                found["peaks"].append(peak)
+                if found["steps"]:
+                    found["steps"][-1]["peaks"].append(peak)
             elif pattern is PORT:
                 found["ports"][numbers[0]] = dict(zip(["sessions", "cut", "packets", "closings", "idle"], numbers[1:]))
             elif pattern is PHY:
@@ -71,17 +96,17 @@ def parse(lines):
             else:
                 found["watch"] = dict(zip(["core", "lnk0", "lnk1", "unknown"], numbers))
             break
-        if re.match(STAMP + "ERROR ", line):
-            found["errors"].append(line)
         if line.startswith("BENCH "):
             found["verdicts"].append(line)
         if line in ("XCHECK PASS", "XCHECK FAIL"):
             found["watch_verdicts"].append(line)
         if line.startswith("XCHECK ["):
             found["errors"].append(line)
-        if re.match(STAMP + r"port 0: (fallback|change) from ", line):
-            found["notes"].append(re.sub(STAMP, "", line))
     return found
+
+
+def step_name(step):
+    return f"port {step['port']}: {step['kind']} from {step['from']} to {step['to']}"
 
 
 def judge(run, found, exit_code, timed_out):
@@ -110,9 +135,9 @@ def judge(run, found, exit_code, timed_out):
         if counts is None:
             problems.append(f"stream {stream}: no count line")
             continue
-        if counts["lost"] or counts["gaps"] or counts["accepted"] != counts["delivered"]:
+        if counts["lost"] or counts["gaps"] or counts["repeated"] or counts["accepted"] != counts["delivered"]:
             problems.append(f"stream {stream}: {counts['accepted']} accepted, {counts['delivered']} delivered, "
-                            f"{counts['lost']} lost, {counts['gaps']} gaps")
+                            f"{counts['lost']} lost, {counts['gaps']} gaps, {counts['repeated']} repeated")
         if stream in RUNS[run]["streams"] and counts["accepted"] == 0:
             problems.append(f"stream {stream}: no words carried")
     for port in range(2):
@@ -120,8 +145,22 @@ def judge(run, found, exit_code, timed_out):
             problems.append(f"port {port}: no count line")
     if found["ports"].get(0, {}).get("sessions", 0) < RUNS[run]["sessions"]:
         problems.append(f"port 0: fewer than {RUNS[run]['sessions']} data sessions")
-    if not any(note.startswith(RUNS[run]["step"]) for note in found["notes"]):
-        problems.append(f"no step '{RUNS[run]['step']}' in the log")
+    # Each wanted step must have resumed, with a peak fill inside its bound for every stream
+    for kind, source, target in RUNS[run]["steps"]:
+        wanted = f"port 0: {kind} from {source} to {target}"
+        steps = [step for step in found["steps"] if step_name(step) == wanted]
+        if not steps:
+            problems.append(f"no step '{wanted}' in the log")
+            continue
+        for step in steps:
+            if step["hold"] is None:
+                problems.append(f"{wanted}: no hold reported")
+            if not step["peaks"]:
+                problems.append(f"{wanted}: no peak fill reported")
+            for peak in step["peaks"]:
+                if peak["peak"] > peak["bound"]:
+                    problems.append(f"{wanted}: stream {peak['stream']} peak fill {peak['peak']} "
+                                    f"above its bound {peak['bound']}")
     if not found["peaks"]:
         problems.append("no peak fill reported")
 
@@ -192,16 +231,18 @@ def main():
         for stream in sorted(found["streams"]):
             counts = found["streams"][stream]
             print(f"{run}: stream {stream}: {counts['accepted']} words accepted, {counts['delivered']} delivered, "
-                  f"{counts['lost']} lost, {counts['gaps']} gaps")
-        for peak in found["peaks"]:
-            print(f"{run}: stream {peak['stream']}: peak fill {peak['peak']} words in a hold "
-                  f"(start {peak['start']}, bound {peak['bound']})")
+                  f"{counts['lost']} lost, {counts['gaps']} gaps, {counts['repeated']} repeated")
+        for step in found["steps"]:
+            hold = step["hold"]
+            held = f"hold {hold['hold']} ns" if hold else "no hold reported"
+            print(f"{run}: {step_name(step)}, {held} (budget {step['budget']} ns)")
+            for peak in step["peaks"]:
+                print(f"{run}:   stream {peak['stream']}: peak fill {peak['peak']} words in the hold "
+                      f"(start {peak['start']}, bound {peak['bound']})")
         for port in sorted(found["ports"]):
             counts = found["ports"][port]
             print(f"{run}: port {port}: {counts['sessions']} sessions ({counts['cut']} cut), {counts['packets']} packets, "
                   f"{counts['closings']} closing headers, {counts['idle']} idle blocks in data mode")
-        for note in found["notes"]:
-            print(f"{run}: {note}")
         if found["watch"]:
             watch = found["watch"]
             print(f"{run}: outputs watched for {watch['core']} core, {watch['lnk0']} lnk0 and {watch['lnk1']} lnk1 "

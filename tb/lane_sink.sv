@@ -44,6 +44,15 @@ module lane_sink #(
   int          grace_from;
   bit          lane_grace;
 
+  // Repeated stream words, and the runs of words that the scoreboard skipped as lost
+  typedef struct {
+    int unsigned first;
+    int unsigned last;
+  } skip_run_t;
+
+  int unsigned repeated [4];
+  skip_run_t   skipped [4][$];
+
   function automatic void sink_init();
     aligned = 0;
     second_half = 0;
@@ -76,6 +85,9 @@ module lane_sink #(
 
   initial begin
     sink_init();
+    for (int s = 0; s < 4; s++) begin
+      repeated[s] = 0;
+    end
   end
 
   // The first half of one control block on lanes 0 to count - 1 and zero above
@@ -86,6 +98,37 @@ module lane_sink #(
       end
     end
     return 1;
+  endfunction
+
+  function automatic bit was_skipped(int stream, int unsigned number);
+    foreach (skipped[stream][k]) begin
+      if (number >= skipped[stream][k].first && number <= skipped[stream][k].last) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A stream word numbered below the next one expected, and not skipped as lost,
+  // was delivered before. The scoreboard rejects it as out of order, so we count
+  // it here for the summary. A word that one port skipped and the other delivers
+  // late would count as repeated too.
+  function automatic void take_slot(int owner, logic [127:0] word);
+    int unsigned number;
+    int unsigned expected;
+    if (owner > 3) begin
+      deliver(PORT, owner, word);
+      return;
+    end
+    number = word[119:88];
+    expected = stream_expect[owner];
+    if (number < expected && word === stream_word(owner, number) && !was_skipped(owner, number)) begin
+      repeated[owner]++;
+    end
+    deliver(PORT, owner, word);
+    if (number > expected && stream_expect[owner] == number + 1) begin
+      skipped[owner].push_back('{first: expected, last: number - 1});
+    end
   endfunction
 
   function automatic void lane_error(string message);
@@ -168,7 +211,7 @@ module lane_sink #(
           lane_error($sformatf("first header of a session gives owner %0d to slot %0d", owner, k + 2));
         end
       end else begin
-        deliver(PORT, int'(owner), slots[k]);
+        take_slot(int'(owner), slots[k]);
         if (owner < 3'd4) begin
           words++;
         end

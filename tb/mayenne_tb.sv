@@ -488,9 +488,14 @@ module mayenne_tb;
   // End of run: every word accounted for and the counters as expected
   task automatic final_checks();
     logic [31:0] value;
+    int unsigned repeated;
     for (int s = 0; s < 4; s++) begin
-      $display("[%0t] stream %0d: %0d words accepted, %0d delivered, %0d lost, %0d gaps",
-               $time, s, stream_sent[s], stream_delivered[s], stream_lost[s], stream_gaps[s]);
+      repeated = sink0.repeated[s] + sink1.repeated[s];
+      $display("[%0t] stream %0d: %0d words accepted, %0d delivered, %0d lost, %0d gaps, %0d repeated",
+               $time, s, stream_sent[s], stream_delivered[s], stream_lost[s], stream_gaps[s], repeated);
+      if (repeated != 0) begin
+        fail($sformatf("stream %0d: %0d words delivered more than once", s, repeated));
+      end
       if (stream_expect[s] != stream_sent[s]) begin
         fail($sformatf("stream %0d: %0d words accepted, the sink accounted for %0d", s, stream_sent[s],
                        stream_expect[s]));
@@ -640,6 +645,7 @@ module mayenne_tb;
     int total_early;
     int total_late;
     int start_fill[4];
+    string kind;
 
     old_rate = phy_rate_now[port];
     old_lanes = phy_lanes_now[port];
@@ -654,9 +660,14 @@ module mayenne_tb;
       end
     end
     clear_peaks();
-    note($sformatf("port %0d: %s from %s x%0d to %s x%0d, hold budget %0.0f ns", port,
-                   how == 2 ? "change" : "fallback", rate_name(old_rate), lane_total(old_lanes),
-                   rate_name(new_rate), lane_total(new_lanes), budget));
+
+    // A string variable, because Verilator pads the shorter literal of a conditional
+    kind = "fallback";
+    if (how == 2) begin
+      kind = "change";
+    end
+    note($sformatf("port %0d: %s from %s x%0d to %s x%0d, hold budget %0.0f ns", port, kind,
+                   rate_name(old_rate), lane_total(old_lanes), rate_name(new_rate), lane_total(new_lanes), budget));
 
     // Trigger just after a packet opens at the sink, so that nearly a whole
     // packet is left to drain: the case that the hold budget is written for
@@ -856,7 +867,8 @@ module mayenne_tb;
     final_checks();
   endtask
 
-  // Four to two lanes at UHBR20 with a stream that fits
+  // Four to two lanes at UHBR20 with a stream that fits, then the same at UHBR10
+  // as a fallback that the sink's failure report starts
   task automatic run_fallback_lanes();
     watchdog_ns = 60000.0;
     bring_up(2'b11);
@@ -879,6 +891,16 @@ module mayenne_tb;
     port_step(0, 2, UHBR20, LANES1, 20);
     wait_backlog(0, 40, 12000.0);
     port_step(0, 2, UHBR20, LANES4, 20);
+
+    // No rate step is left at UHBR10, so a failure takes the lanes from four to two.
+    // 15 Gbps needs 49.5 of the 62 slots at UHBR10 x2.
+    wait_backlog(0, 40, 12000.0);
+    port_step(0, 2, UHBR10, LANES4, 20);
+    read_expect(port_reg(0, FALLBACKS), 32'd0, 32'hFFFF, "FALLBACKS after the change to UHBR10");
+    wait_backlog(0, 40, 12000.0);
+    phy_switch_ns[0] = 1500.0;
+    port_step(0, 0, UHBR10, LANES2, 20);
+    read_expect(port_reg(0, FALLBACKS), 32'd1, 32'hFFFF, "FALLBACKS after the lane fallback");
     drain(10000.0);
     final_checks();
   endtask

@@ -269,6 +269,15 @@ foreach inst [$block getInsts] {
 }
 puts [format "Hold repair: %d buffers, %.1f um2" $hold_buffers $hold_area]
 
+# Timing repair sizes every cell for slack and area. The scan enable is a constant in both
+# modes, so its tree has no slew in the timer and repair shrank its drivers past the slew
+# limit (an INVx1 on 84 um of wire). Slew and capacitance are repaired after it, with the
+# scan enable let go for the moment so that its tree is seen.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 detailed_placement
 check_placement
 global_connect

@@ -25,6 +25,9 @@ set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $delay_cells
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
 check_placement

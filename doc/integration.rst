@@ -8,11 +8,11 @@ edge. These notes say what the chip level must provide, what it may assume and
 what the block's users must do. The ports, registers and outcomes are specified
 in *Mayenne-LTC interface*.
 
-Figures are from the release run (see *Runs*), timed from the routed block
-with its extracted parasitics. The SRAM has a typical timing view only, and its
-clock pins are sinks of ``core_clk`` and ``scan_clk``. Every measured figure of
-those two clocks (insertion, resolved port delays, slack) therefore rests in
-part on that view and is an estimate, marked "est." below.
+Figures are from the release run, release-1.0 (see *Runs*), timed from the
+routed block with its extracted parasitics. The SRAM has a typical timing view
+only, and its clock pins are sinks of ``core_clk`` and ``scan_clk``. Every
+measured figure of those two clocks (insertion, resolved port delays, slack)
+therefore rests in part on that view and is an estimate, marked "est." below.
 
 Clocks
 ------
@@ -55,25 +55,26 @@ and net derates applied.
      - FF: mean (earliest to latest), ps
      - both corners, derated, ps
    * - ``core_clk``
-     - 289.1 (280.4 to 307.5), est.
-     - 180.0 (173.1 to 188.6), est.
-     - 157.8 to 334.9, est.
+     - 289.9 (281.9 to 299.3), est.
+     - 180.3 (173.3 to 187.5), est.
+     - 157.8 to 326.5, est.
    * - ``lnk0_clk``
      - not measured
      - not measured
-     - 146.1 to 298.9
+     - 145.4 to 298.3
    * - ``lnk1_clk``
      - not measured
      - not measured
-     - 140.4 to 279.6
+     - 140.3 to 280.0
    * - ``scan_clk`` (shift)
-     - 317.5, est.
-     - 200.1, est.
-     - 125.5 to 387.6, est.
+     - 319.0, est.
+     - 200.8, est.
+     - 125.5 to 380.3, est.
 
 ``core_clk`` has 9092 sinks and ``scan_clk`` 10748 in shift mode. The latest
-``core_clk`` and ``scan_clk`` sinks are SRAM clock pins. With the late derate
-the latest ``core_clk`` sink is at 334.9 ps at SS and 204.0 ps at FF, within
+``core_clk`` sink at SS and the latest ``scan_clk`` sink are SRAM clock pins;
+at FF the latest ``core_clk`` sink is a register. With the late derate
+the latest ``core_clk`` sink is at 326.5 ps at SS and 204.4 ps at FF, within
 the 350 ps insertion limit. The timing models carry each clock's minimum and
 maximum insertion per corner, so a timer that reads them sees the link clocks'
 figures for its own corner.
@@ -89,11 +90,11 @@ which is what their port budgets count from:
      - SS, from the mean (ps)
      - FF, from the mean (ps)
    * - 266 behind ``ing_*`` and ``rsp_*``
-     - -3.6 (-7.3 to -1.5), est.
-     - -1.1 (-6.1 to 3.0), est.
+     - -2.2 (-5.9 to 0.3), est.
+     - 0.1 (-6.3 to 4.2), est.
    * - 839 behind the functional pins, shift
-     - -39.4 (-75.8 to 14.8), est.
-     - -29.6 (-56.6 to 12.7), est.
+     - -39.5 (-76.9 to 17.6), est.
+     - -29.4 (-57.4 to 14.7), est.
 
 Negative is early. The second row is ``scan_clk`` in shift mode, measured from
 its own mean arrival.
@@ -159,7 +160,7 @@ files ``mayenne_<mode>_<corner>.sdc`` replace that reference with numbers. The
 reference's late arrival is added to the maximum input delay and its early
 arrival to the minimum, and the early arrival is subtracted from the maximum
 output delay and the late one from the minimum. For example, at SS the 450 ps
-input budget becomes 450 + 317.81 = 767.81 ps of input delay against the
+input budget becomes 450 + 319.05 = 769.05 ps of input delay against the
 ``core_clk`` edge at the pin. The files name no internal pin and source no other
 file. The lane and scan pin delays stay as they are, against the clock pin.
 
@@ -172,21 +173,21 @@ file. The lane and scan pin delays stay as they are, against the clock pin.
      - input delay, max and min (ps)
      - output delay, max and min (ps)
    * - ``mayenne_func_SS.sdc``
-     - 263.00, 317.81
-     - 767.81, 263.00
-     - 187.00, -317.81
+     - 264.06, 319.05
+     - 769.05, 264.06
+     - 185.94, -319.05
    * - ``mayenne_func_FF.sdc``
-     - 164.44, 195.34
-     - 645.34, 164.44
-     - 285.56, -195.34
+     - 165.34, 196.39
+     - 646.39, 165.34
+     - 284.66, -196.39
    * - ``mayenne_shift_SS.sdc``
-     - 291.11, 369.00
-     - 2369.00, 291.11
-     - 1708.89, -369.00
+     - 293.00, 371.31
+     - 2371.31, 293.00
+     - 1707.00, -371.31
    * - ``mayenne_shift_FF.sdc``
-     - 185.78, 237.29
-     - 2237.29, 185.78
-     - 1814.22, -237.29
+     - 180.71, 232.87
+     - 2232.87, 180.71
+     - 1819.29, -232.87
 
 All these numbers are estimates. In shift mode they apply to the functional
 pins on ``scan_clk``.
@@ -201,10 +202,10 @@ register and the reference register. None reads back more optimistic.
 ==========  ================  ==============  ==============  ===========================
 mode        corner            setup WNS (ps)  hold WNS (ps)   output ports, pessimism
 ==========  ================  ==============  ==============  ===========================
-func        SS                65.5, est.      35.7, est.      34, up to 28.9 ps
-func        FF                283.4, est.     9.6, est.       34, up to 17.1 ps
-shift       SS                803.5, est.     35.7, est.      604, up to 60.6 ps
-shift       FF                903.4, est.     9.6, est.       604, up to 42.2 ps
+func        SS                78.2, est.      34.9, est.      34, up to 29.0 ps
+func        FF                281.5, est.     12.2, est.      34, up to 17.2 ps
+shift       SS                715.7, est.     34.9, est.      604, up to 61.0 ps
+shift       FF                861.7, est.     12.2, est.      604, up to 40.8 ps
 ==========  ================  ==============  ==============  ===========================
 
 Timing models
@@ -345,7 +346,18 @@ its own drop down to those points in its budget. The drop limit of the block is
 2% per rail (12.6 mV at 0.63 V), with each SRAM taken at 4 mW. Once the chip's
 bump plan is known, it replaces this array in the analysis.
 
-IR drop figures: see the release run record.
+The release run's static analysis, with each rail fed only at these points,
+gives the worst drops below.
+
+======  =================  =========================
+rail    worst drop         share of the 2% limit
+======  =================  =========================
+VDD     1.46%, 10.2 mV     73%
+VSS     1.76%, 12.3 mV     88%
+======  =================  =========================
+
+The percentages are of the 0.70 V supply the analysis ran at, where 2% is
+14.0 mV.
 
 Scan
 ----
@@ -423,9 +435,9 @@ constraint file before it writes the timing model from it.
 No skew group is offset in this release. In placed timing the read decision
 had about 100 ps of setup slack into the SRAM address pins, and a trial at
 -30 ps made setup worse and cost 159 more hold buffers, so both groups are
-planned at 0 ps. Their built offsets are the residue of a balanced tree (-2.7 ps
-at SS and -3.0 ps at FF for the decision group, -0.6 ps at both corners for the
-read pointer group). The skew schedule view gives the details and the
+planned at 0 ps. Their built offsets are the residue of a balanced tree (-2.2 ps
+at SS and -2.5 ps at FF for the decision group, 1.1 ps at SS and 0.7 ps at FF
+for the read pointer group). The skew schedule view gives the details and the
 trial's figures.
 
 What the block's users must do

@@ -8,8 +8,8 @@ mayenne,exceptions,31
 mayenne,hold_slack_ns,0.010121
 mayenne,max_delays_ns,1
 mayenne,period_ns,1
-mayenne,power_mw,68.6752
+mayenne,power_mw,68.8207
 mayenne,setup_slack_ns,0.083806
-mayenne,synth_cells,33773
-mayenne,timed_endpoints,47068
-mayenne,wire_length_um,345514
+mayenne,synth_cells,33671
+mayenne,timed_endpoints,46600
+mayenne,wire_length_um,360045

@@ -17,9 +17,9 @@ corners and modes, and overflow is that of global routing. Routed rows give
 timing from extracted parasitics, unless the notes say otherwise, and the router's
 violations as DRC.
 
-=================  ========  =============  ====  ===  ====  ========  ===  ======  ======  =================================================================================================================
+=================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================
 run                commit    stage          WNS   TNS  hold  overflow  DRC  area    cells   notes
-=================  ========  =============  ====  ===  ====  ========  ===  ======  ======  =================================================================================================================
+=================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================
 first-place        746ff10   placed         25.4  0.0  n/a   0.0986    n/a  18,004  37,125  depth 7, main checkout (First placement)
 depth5-bench       746ff10   RTL testbench  n/a   n/a  n/a   n/a       n/a  n/a     n/a     stream_gbps 100, 6 of 10 runs pass (Crossing FIFO depth)
 depth5-place       746ff10   placed         32.6  0.0  n/a   0.0998    n/a  17,572  35,698  depth 5
@@ -44,4 +44,6 @@ icg-hb             d431038+  routed         73.0  0.0  11.6  0         0    18,6
 icg-muxes-at-pins  d431038+  routed         18.4  0.0  12.5  0         0    18,736  45,852  all three clock muxes beside their pins, insertion 334.1 ps, hold cells 8.31%
 scan-pins-old      d431038+  routed         56.6  0.0  9.9   0         0    18,833  46,381  as icg-core-mux with the old scan pins, 5,579 hold cells on scan inputs (Scan pins at the chain ends)
 icg-core-mux       d431038+  routed         65.5  0.0  9.6   0         0    18,750  46,282  core mux beside its pin, insertion 334.9 ps, hold cells 8.55%, kept
-=================  ========  =============  ====  ===  ====  ========  ===  ======  ======  =================================================================================================================
+sram-buffer        968af8f   routed         85.1  0.0  12.5  0         0    18,794  46,282  BUFx12f at the SRAM clock pins, insertion 326.5 ps, skew 17.5 ps; electrical fails on the scan enable (Slew on the scan enable tree)
+scan-en-slew       39f0d74   routed         83.7  0.0  12.2  0         0    18,797  46,327  repair_design with scan_en let go, electrical passes
+=================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

@@ -46,4 +46,6 @@ scan-pins-old      d431038+  routed         56.6  0.0  9.9   0         0    18,8
 icg-core-mux       d431038+  routed         65.5  0.0  9.6   0         0    18,750  46,282  core mux beside its pin, insertion 334.9 ps, hold cells 8.55%, kept
 sram-buffer        968af8f   routed         85.1  0.0  12.5  0         0    18,794  46,282  BUFx12f at the SRAM clock pins, insertion 326.5 ps, skew 17.5 ps; electrical fails on the scan enable (Slew on the scan enable tree)
 scan-en-slew       39f0d74   routed         83.7  0.0  12.2  0         0    18,797  46,327  repair_design with scan_en let go, electrical passes
+release-39f0d74    39f0d74   signed off     83.8  0.0  10.1  0         0    18,797  46,327  clean checkout, THREADS=8, SIGNOFF FAIL on the record check alone (recorded wire length), signoff.csv renewed from it
+release-1.0        930c2a1   signed off     83.8  0.0  10.1  0         0    18,797  46,327  clean checkout, THREADS=8, SIGNOFF PASS, target check, views and handover PASS (Release 1.0 from a clean checkout)
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

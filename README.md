@@ -20,17 +20,19 @@ findings). Run records are in `runs/`, with the routed metal in
 
 ## Release 1.0
 
-Release 1.0 is commit `RELEASE_COMMIT`. Its figures come from run release-1.0:
+Release 1.0 is commit `930c2a1`. Its figures come from run release-1.0:
 `make signoff THREADS=8` on a clean checkout of that commit, which rebuilt the
 block from the RTL to GDS, ran the four-state check, the scan shift simulation
 and the target check, and ended with SIGNOFF PASS; `make views` and
 `make handover` then ran on the same checkout. Sign-off's verdict lines, the
-target check's lines and the view checksums are in `runs/release_signoff.rst`,
-and sign-off's recorded figures in `runs/signoff.csv`.
+target check's lines, the view checksums, the LEF check, the constraint read-back
+and the handover counts are in `runs/release_1_0.rst`, and sign-off's recorded
+figures in `runs/signoff.csv`. The commits after it change only the records
+and documents.
 
 ## Targets and results
 
-All figures are from run release-1.0 on commit `RELEASE_COMMIT`. Rows marked
+All figures are from run release-1.0 on commit `930c2a1`. Rows marked
 "target check" come from `make check-targets` (`scripts/check_targets.tcl`) in
 that run, at SS unless they say otherwise. Timing into and out of the SRAMs
 rests on the macro's typical-only view with a 10% derate, so those paths are
@@ -135,7 +137,7 @@ check with its fault cases, the scan shift simulation with its fault case, the
 flow on through the clock tree and routing to the target check with its fault
 cases, the hand-off views with the LEF check and the constraint read-back and
 their fault cases, and the handover test with its fault cases. It took
-CI_MINUTES minutes on a clean checkout of commit `RELEASE_COMMIT`.
+17 minutes on a clean checkout of commit `39f0d74`, with an empty HOME.
 
 `make signoff` rebuilds the block from the RTL to GDS and runs the four-state
 check, the scan shift simulation, the target check and the whole sign-off.

@@ -54,6 +54,12 @@ Verdict lines, as printed::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS mayenne: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+A second sign-off on the same checkout with the release bars
+(``signoff run signoff/mayenne.toml --release -j 8``, beside ``make views`` and
+a CI run) ended the same way::
+
+    SIGNOFF PASS mayenne: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The four-state check and the scan shift simulation of the same run::
 
     Four-state check: 4 runs clean, 0 not

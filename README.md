@@ -23,7 +23,8 @@ findings). Run records are in `runs/`, with the routed metal in
 Release 1.0 is commit `930c2a1`. Its figures come from run release-1.0:
 `make signoff THREADS=8` on a clean checkout of that commit, which rebuilt the
 block from the RTL to GDS, ran the four-state check, the scan shift simulation
-and the target check, and ended with SIGNOFF PASS; `make views` and
+and the target check, and ended with SIGNOFF PASS, as did a run with the
+release bars (`--release`) on the same checkout; `make views` and
 `make handover` then ran on the same checkout. Sign-off's verdict lines, the
 target check's lines, the view checksums, the LEF check, the constraint read-back
 and the handover counts are in `runs/release_1_0.rst`, and sign-off's recorded
@@ -137,7 +138,8 @@ check with its fault cases, the scan shift simulation with its fault case, the
 flow on through the clock tree and routing to the target check with its fault
 cases, the hand-off views with the LEF check and the constraint read-back and
 their fault cases, and the handover test with its fault cases. It took
-17 minutes on a clean checkout of commit `39f0d74`, with an empty HOME.
+17 minutes on a clean checkout of commit `39f0d74`, with an empty HOME,
+and 24 minutes on commit `7ff0caa` beside a sign-off run.
 
 `make signoff` rebuilds the block from the RTL to GDS and runs the four-state
 check, the scan shift simulation, the target check and the whole sign-off.

@@ -301,7 +301,8 @@ Port registers
 ~~~~~~~~~~~~~~
 
 Port p has a block of registers at 0x040 + 0x20 * p (0x040 for port 0, 0x060
-for port 1). Offsets 0x0A to 0x1F are unmapped.
+for port 1). Offsets 0x0B to 0x1F are unmapped. LAST_FALLBACK (0x0A) is new in
+release 1.1; in release 1.0 offset 0x0A is unmapped and reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +359,12 @@ for port 1). Offsets 0x0A to 0x1F are unmapped.
      - PACKETS
      - RO
      - transport packets opened (32 bits)
+   * - 0x0A
+     - LAST_FALLBACK
+     - RO
+     - release 1.1: [1:0] cause of the last fallback step, [3:2] rate code and
+       [5:4] lane code in force before that step, [6] more than one step;
+       write clears
 
 PORT_STATUS[1:0] and [3:2] give the rate and lanes at which the port carries
 data, or will carry it once the change or fallback in progress ends. Their reset
@@ -368,6 +375,38 @@ streams in their buffers to resume them later, which is in sequencer states 5,
 headers that open a packet as they are written into the crossing FIFO.
 PRESETS_Rn is cleared by a core reset and by the start of a training, and is
 kept across port resets.
+
+LAST_FALLBACK (release 1.1) tells firmware why the port took its last fallback
+step. It is written by every step that FALLBACKS counts, in the same cycle, and
+holds:
+
+======  ===========================================================================
+bits    content
+======  ===========================================================================
+[1:0]   cause: 0 no step since the last clear or core reset, 1 PORT_CTRL fallback,
+        2 a SINK_STATUS failure event, 3 loss of PHY lock
+[3:2]   rate code in force before the step
+[5:4]   lane code in force before the step
+[6]     set when more than one step was taken since the last clear or core reset
+======  ===========================================================================
+
+A step taken in data mode records PORT_CTRL fallback if such a request is
+waiting, else a failure event if one is waiting, else loss of lock. When several
+are waiting, which table of *Where requests meet* says give one step, the lowest
+of these codes is recorded. A step that follows a switch whose
+``phyN_switch_done`` arrived without lock, and a step started by a lock lost
+during the CDS burst, record loss of lock. The rate and lane codes are those of
+the link that the step leaves: for a step after a failed switch, the rate and
+lanes that the failed switch tried. For example, a port at UHBR20 x4 that gets
+a failure event and then fails its switch to UHBR13.5 x4 reads 0x67 after the
+second step (cause 3, rate 2'd1, lanes 2'd2, [6] set), and FALLBACKS reads 2.
+
+A fallback request with no step left takes no step, so it changes neither
+FALLBACKS nor LAST_FALLBACK. A clearing write sets the register to 0, except
+that a step in the cycle in which the clear takes effect is recorded after the
+clear: the register then holds that step with [6] clear, as FALLBACKS reads 1.
+A core reset clears LAST_FALLBACK. A port reset keeps it, and no step is
+recorded while the port's reset is asserted. The start of a training keeps it.
 
 The sequencer state in PORT_STATUS[7:4] uses these codes:
 
@@ -797,6 +836,8 @@ Where requests meet
      - The value before or after the update is returned, which is free.
    * - clearing write and counted event in one cycle
      - The counter reads 1 afterwards.
+   * - clearing write to LAST_FALLBACK and a fallback step in one cycle
+     - The step is recorded after the clear, with [6] clear (release 1.1).
    * - two STREAM_CFG writes to one stream in progress
      - served in order, the last value written wins
    * - requests of both ports and port events at the allocator
@@ -856,7 +897,8 @@ asserted, its lanes send zero from the third link edge on.
      - continues to its end
    * - registers and counters
      - all at reset values, ports untrained
-     - kept; PORT_DROPS of port N counts the discarded words
+     - kept; PORT_DROPS of port N counts the discarded words; LAST_FALLBACK
+       and FALLBACKS of port N are kept and count no step during the reset
    * - after release
      - ports untrained, streams disabled; the first word accepted is handled
        normally, and a first read returns reset values (ID reads 32'h4D4C5443)

@@ -32,7 +32,7 @@ space := $(subst ,, )
 
 .PHONY: all synth floorplan place ci-flow equivalence early check-floorplan check-floorplan-fault tools-present \
     scan-sim scan-sim-fault xcheck xcheck-fault check-targets check-targets-fault views views-fault check-lef check-lef-fault \
-    handover handover-fault bench-fault \
+    handover handover-fault bench-fault eco-source eco-bench eco-xcheck \
     model bench signoff ci clean
 .DELETE_ON_ERROR:
 
@@ -361,6 +361,36 @@ picture: $(FLOW_DIR)/10_final.odb flow/picture.py flow/settings.tcl
 	    --units doc/layout.png --metal runs/routed_metal.png > $(FLOW_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 	sed -n -e '/^ingress /,/^other:/p' -e '/^wrote /p' $(FLOW_DIR)/picture.log
+
+# Release 1.1: the first functional ECO on the routed database of release 1.0
+# The patches in eco/ apply to a copy of the RTL and the testbench; rtl/ and tb/ stay as
+# released. The copy's design file names the patched sources.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_CONFIG := signoff/mayenne_eco1.toml
+ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+
+$(ECO_DIR)/design.json: design.json $(ECO_PATCHES) $(RTL) $(wildcard tb/*)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; \
+	    design = json.load(open("design.json")); \
+	    design["files"] = ["$(ECO_SRC)/" + name for name in design["files"]]; \
+	    design["bench"]["files"] = ["$(ECO_SRC)/" + name for name in design["bench"]["files"]]; \
+	    json.dump(design, open("$@", "w"), indent=2)'
+$(ECO_RTL): $(ECO_DIR)/design.json
+
+eco-source: $(ECO_DIR)/design.json
+
+# The patched testbench on the patched RTL, with the lock and design checks
+eco-bench: $(ECO_DIR)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out $(ECO_DIR)/bench
+
+# Four-state runs of the patched RTL under the patched testbench
+eco-xcheck: $(ECO_DIR)/design.json
+	env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(XCHECK_DIR)/eco --design $(ECO_DIR)/design.json $(ECO_RTL)
 
 # Every level from a clean checkout to GDS, then sign-off
 signoff: $(FLOW_DIR)/10_final.odb

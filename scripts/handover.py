@@ -178,6 +178,7 @@ def main():
     parser.add_argument("work", help="folder for the cell models, file list and logs")
     parser.add_argument("--run", action="append", choices=sorted(RUNS), help="testbench run (default: both)")
     parser.add_argument("--limit", type=int, default=3600, help="seconds allowed for each run")
+    parser.add_argument("--design", default="design.json", help="design file that names the testbench")
     args = parser.parse_args()
     simulate = shlex.split(os.environ.get("SIMULATE", ""))
     if not simulate:
@@ -193,7 +194,7 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     models = os.path.abspath(os.path.join(args.work, "cells.v"))
     write_cell_models(models)
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, args.design)) as handle:
         bench = json.load(handle)["bench"]
     files = [models, os.path.join(ROOT, "sim", "fakeram_256x128.v"), os.path.abspath(args.netlist)]
     files += [os.path.join(ROOT, path) for path in bench["files"]]

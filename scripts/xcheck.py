@@ -67,6 +67,7 @@ def main():
     parser.add_argument("work", help="folder for the file list and the logs")
     parser.add_argument("rtl", nargs="+", help="RTL files, in the order of design.json")
     parser.add_argument("--run", action="append", help="testbench run (default: %s)" % ", ".join(RUNS))
+    parser.add_argument("--design", default="design.json", help="design file that names the testbench")
     args = parser.parse_args()
     simulate = shlex.split(os.environ.get("SIMULATE", ""))
     if not simulate:
@@ -75,7 +76,7 @@ def main():
     if missing:
         sys.exit(f"FAIL RTL files missing: {' '.join(missing)}")
 
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, args.design)) as handle:
         bench = json.load(handle)["bench"]
     files = [os.path.abspath(path) for path in args.rtl]
     files += sorted(glob.glob(os.path.join(ROOT, "sim", "*.v")))

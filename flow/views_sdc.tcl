@@ -17,11 +17,14 @@ foreach lib $libs {
 }
 read_db $::env(FLOW_IN)
 
-# Committed constraints with the port budgets from the mean clock arrival
+# Committed constraints with the port budgets from the mean clock arrival. The SPEF goes
+# in first, because at_mean_arrival picks its reference register from the arrivals that
+# the session has when the constraints are read, and without parasitics those are the
+# arrivals of a clock tree with no wires.
+read_spef [file rootname $::env(FLOW_IN)].spef
 set ::clock_tree_built 1
 read_sdc constraints/mayenne_$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef [file rootname $::env(FLOW_IN)].spef
 
 # Worst slack at every endpoint, which the read-back compares against
 set slacks [open $::env(VIEW_SLACKS) w]

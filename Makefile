@@ -32,7 +32,7 @@ space := $(subst ,, )
 
 .PHONY: all synth floorplan place ci-flow equivalence early check-floorplan check-floorplan-fault tools-present \
     scan-sim scan-sim-fault xcheck xcheck-fault check-targets check-targets-fault views views-fault check-lef check-lef-fault \
-    handover handover-fault bench-fault eco-source eco-bench eco-xcheck \
+    handover handover-fault bench-fault eco-source eco-bench eco-xcheck eco-synth eco-equivalence eco-flow eco-scan-sim eco-check-targets \
     model bench signoff ci clean
 .DELETE_ON_ERROR:
 
@@ -126,7 +126,7 @@ check-floorplan-fault: $(PLACED).def
 FINAL := $(FLOW_DIR)/10_final
 TARGETS_DIR := $(BUILD)/targets
 define check_targets
-	env TARGETS_DEF=$(1) TARGETS_SPEF=$(FINAL).spef TARGETS_SDC=$(FUNC_SDC) TARGETS_SCHEDULE=$(2) \
+	env TARGETS_DEF=$(1) TARGETS_SPEF=$(or $(4),$(FINAL).spef) TARGETS_SDC=$(FUNC_SDC) TARGETS_SCHEDULE=$(2) \
 	    TARGETS_CORNER=$(3) $(layout) scripts/check_targets.tcl
 endef
 check-targets: $(FINAL).odb scripts/check_targets.tcl flow/skew_schedule.tcl
@@ -371,16 +371,23 @@ ECO_CONFIG := signoff/mayenne_eco1.toml
 ECO_PATCHES := $(wildcard eco/*.patch)
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 
-$(ECO_DIR)/design.json: design.json $(ECO_PATCHES) $(RTL) $(wildcard tb/*)
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+$(ECO_SRC)/rtl.stamp: $(RTL) eco/rtl.patch
+	rm -rf $(ECO_SRC)/rtl && mkdir -p $(ECO_SRC)
+	cp -r rtl $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch
+	touch $@
+$(ECO_SRC)/tb.stamp: $(wildcard tb/*) $(wildcard eco/bench.patch)
+	rm -rf $(ECO_SRC)/tb && mkdir -p $(ECO_SRC)
+	cp -r tb $(ECO_SRC)/
+	if [ -f eco/bench.patch ]; then patch -s -p1 -d $(ECO_SRC) < eco/bench.patch; fi
+	touch $@
+$(ECO_DIR)/design.json: design.json $(ECO_SRC)/rtl.stamp $(ECO_SRC)/tb.stamp
 	python3 -c 'import json, sys; \
 	    design = json.load(open("design.json")); \
 	    design["files"] = ["$(ECO_SRC)/" + name for name in design["files"]]; \
 	    design["bench"]["files"] = ["$(ECO_SRC)/" + name for name in design["bench"]["files"]]; \
 	    json.dump(design, open("$@", "w"), indent=2)'
-$(ECO_RTL): $(ECO_DIR)/design.json
+$(ECO_RTL): $(ECO_SRC)/rtl.stamp
 
 eco-source: $(ECO_DIR)/design.json
 
@@ -388,14 +395,68 @@ eco-source: $(ECO_DIR)/design.json
 eco-bench: $(ECO_DIR)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out $(ECO_DIR)/bench
 
+# The patched RTL with the release's synthesis settings, proved equal to the patched RTL
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+
+$(ECO_NETLIST): $(ECO_SRC)/rtl.stamp $(SDC) tools/synth.tcl $(SETTINGS) design.json
+	mkdir -p $(ECO_SYNTH_DIR)
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	env DESIGN_TOP=$(TOP) DESIGN_RTL="$(ECO_RTL)" CDC_FIFO_DEPTH=$(CDC_FIFO_DEPTH) SYNTH_SDC=$(FUNC_SDC) \
+	    SYNTH_OUT=$(ECO_SYNTH_DIR) THREADS=$(THREADS) $(synthesize) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -A4 -e '^cells ' -e '^Threshold' $(ECO_SYNTH_DIR)/synth.log
+
+eco-synth: $(ECO_NETLIST)
+
+eco-equivalence: $(ECO_NETLIST)
+	$(call prove_equivalence,$(realpath $(BUILD))/eco/equivalence,$(ECO_NETLIST),$(ECO_RTL),$(ECO_SYNTH_DIR))
+
+# The changed registers' fan-in cones, copied from the patched netlist into the routed
+# release database, placed and routed incrementally, then the final views as for the release
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_CONES := $(ECO_FLOW)/cones.tcl
+ECO_FINAL := $(ECO_FLOW)/12_final
+
+$(ECO_CONES): $(NETLIST) $(ECO_NETLIST) flow/eco_cones.py
+	mkdir -p $(ECO_FLOW)
+	python3 flow/eco_cones.py --released $(NETLIST) --patched $(ECO_NETLIST) $(addprefix --liberty ,$(KIT_LIBS)) \
+	    --out $@ > $(ECO_FLOW)/cones.log 2>&1 || { cat $(ECO_FLOW)/cones.log; exit 1; }
+	grep -e '^ECO cones' -e '^Bounds' $(ECO_FLOW)/cones.log
+$(ECO_FLOW)/11_eco.odb: export ECO_CONES := $(ECO_CONES)
+$(ECO_FLOW)/11_eco.odb: export ECO_PREFIX := eco1_
+$(ECO_FLOW)/11_eco.odb: $(FINAL).odb $(ECO_CONES) flow/eco.tcl flow/corners.tcl
+	$(call stage,eco,$(FINAL).odb,$@)
+	grep -e '^Swept' -e '^Placed' -e '^Nets rerouted' -e '^  [a-z_]* *[a-z]* WNS' -e 'cells, ' $(ECO_FLOW)/11_eco.log
+$(ECO_FINAL).odb: $(ECO_FLOW)/11_eco.odb flow/final.tcl flow/gds.py flow/corners.tcl
+	$(call stage,final,$<,$@)
+$(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).spef $(ECO_FINAL).gds: $(ECO_FINAL).odb
+
+eco-flow: $(ECO_FINAL).odb
+
+# The ECO database's own checks: scan shift through every chain of its netlist, and the
+# targets that sign-off does not measure
+eco-scan-sim: $(ECO_FINAL).v $(PLACED).chains
+	env SIMULATE="$(simulate_netlist)" python3 scripts/scan_shift_sim.py $(ECO_FINAL).v $(PLACED).chains $(SCAN_SIM_DIR)/eco
+
+eco-check-targets: $(ECO_FINAL).odb scripts/check_targets.tcl flow/skew_schedule.tcl
+	mkdir -p $(TARGETS_DIR)/eco
+	for corner in slow fast; do \
+	    $(call check_targets,$(ECO_FINAL).def,flow/skew_schedule.tcl,$$corner,$(ECO_FINAL).spef) > $(TARGETS_DIR)/eco/$$corner.log 2>&1; \
+	    status=$$?; grep -e '^PASS' -e '^FAIL' -e '^  ' -e '^TARGETS' $(TARGETS_DIR)/eco/$$corner.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
 # Four-state runs of the patched RTL under the patched testbench
 eco-xcheck: $(ECO_DIR)/design.json
 	env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(XCHECK_DIR)/eco --design $(ECO_DIR)/design.json $(ECO_RTL)
 
 # Every level from a clean checkout to GDS, then sign-off
-signoff: $(FLOW_DIR)/10_final.odb
+signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb
 	$(MAKE) --no-print-directory xcheck scan-sim check-targets
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory eco-xcheck eco-scan-sim eco-check-targets
+	signoff run $(ECO_CONFIG) -j $(THREADS)
 
 # The steps of CI, timed. The steps after the flow need its database, so they are not
 # started again when the flow has failed.

@@ -124,3 +124,42 @@ sources.VSS = [
     ["M9", 192.78, 130.0], ["M9", 192.78, 136.0], ["M9", 203.58, 124.0], ["M9", 203.58, 130.0],
     ["M9", 203.58, 136.0],
 ]
+
+# The ECO against the routed release database
+
+[frozen]
+start = "build/flow/10_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+    "u_config.last_fallback_clear*", "u_pacing.g_port*.u_sequencer.last_fallback*",
+    "u_pacing.g_port*.u_sequencer.pending_control*", "u_pacing.g_port*.u_sequencer.pending_failure*",
+    "_37377_", "_38374_", "_38378_", "_38379_", "_38385_", "_38386_", "_38394_", "_38400_",
+    "_38401_", "_38402_", "_38403_", "_38404_", "_38405_", "_38406_", "_38407_", "_38408_",
+    "_38409_", "_38410_", "_38411_", "_38412_", "_38413_", "_38414_", "_38415_", "_38416_",
+    "_38417_", "_38418_", "_38419_", "_38420_", "_38421_", "_38422_", "_38423_", "_38424_",
+    "_38425_", "_38426_", "_38427_", "_38428_", "_38429_", "_38430_", "_38431_", "_38432_",
+    "_38433_", "_38434_", "_38435_", "_38436_", "_38437_", "_38438_", "_38439_", "_38440_",
+    "_38441_", "_38442_", "_38443_", "_38444_", "_38445_", "_38446_", "_38447_", "_38448_",
+    "_38449_", "_38450_", "_38451_", "_38452_", "_38453_", "_38454_", "_38455_", "_38456_"
+]
+reason = "The new registers of LAST_FALLBACK join the core clock's existing leaves, and the gates listed by name are the released read-mux cones of port_selected[6:0], which the copied cones replace and which then drove nothing"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Bounds from the patched cones (flow/eco_cones.py, printed by make): the copied cells and
+# new registers, the released cones of the changed registers, and the nets on both with
+# one clock leaf for each new register
+
+[[goal]]
+figure = "cells_added"
+max = 277
+
+[[goal]]
+figure = "cells_removed"
+max = 116
+
+[[goal]]
+figure = "nets_rerouted"
+max = 714

@@ -15,15 +15,17 @@ layout = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit
 # starts from the three resets, and an x of the RTL may take either value, as in the
 # sign-off RTL check. The stitched chains drive scan_out, which the RTL ties low, so that
 # port is taken off the reference and off a copy of the netlist, where it stays a wire.
+# Arguments: work folder, netlist, and optionally the RTL files and the synthesis folder
+# whose stages guide the proof (the release's by default).
 EQUIVALENCE := eqcheck
 define prove_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTHESIS) ref --top $(TOP) $(foreach lib,$(KIT_LIBS),$(if $(findstring _SEQ_LVT_SS_,$(lib)),--lib $(lib))) --lib $(SRAM_LIB) -G CDC_FIFO_DEPTH=$(CDC_FIFO_DEPTH) --remove-port scan_out \
-	    --findings $(1)/in/reference.findings -o $(1)/in/reference.v $(RTL) > $(1)/reference.log 2>&1
-	sed -e '1,/;/{/^ *scan_out,$$/d}' -e 's/^ *output \[19:0\] scan_out;$$/ wire [19:0] scan_out;/' $(2) > $(1)/in/netlist.v
+	    --findings $(1)/in/reference.findings -o $(1)/in/reference.v $(or $(3),$(RTL)) > $(1)/reference.log 2>&1
+	sed -e '1,/;/{/^ *scan_out,$$/d;s/, scan_out);$$/);/}' -e 's/^ *output \[19:0\] scan_out;$$/ wire [19:0] scan_out;/' $(2) > $(1)/in/netlist.v
 	sed -n '1,/;/p' $(1)/in/netlist.v | grep -qw scan_out && { echo "scan_out is still a port of the netlist copy" >&2; exit 1; }; \
 	    grep -q '^ wire \[19:0\] scan_out;$$' $(1)/in/netlist.v || { echo "scan_out is not declared in the netlist copy" >&2; exit 1; }
-	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	cp -r $(or $(4),$(SYNTH_DIR))/stages $(1)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \

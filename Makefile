@@ -32,7 +32,7 @@ space := $(subst ,, )
 
 .PHONY: all synth floorplan place ci-flow equivalence early check-floorplan check-floorplan-fault tools-present \
     scan-sim scan-sim-fault xcheck xcheck-fault check-targets check-targets-fault views views-fault check-lef check-lef-fault \
-    handover handover-fault bench-fault eco-source eco-bench eco-xcheck eco-synth eco-equivalence eco-flow eco-scan-sim eco-check-targets \
+    handover handover-fault bench-fault eco-source eco-bench eco-xcheck eco-synth eco-equivalence eco-flow eco-scan-sim eco-check-targets eco-handover eco-views \
     model bench signoff ci clean
 .DELETE_ON_ERROR:
 
@@ -447,6 +447,22 @@ eco-check-targets: $(ECO_FINAL).odb scripts/check_targets.tcl flow/skew_schedule
 	    test $$status -eq 0 || exit 1; \
 	done
 
+# Hand-off views of the ECO database, made and checked as the release's, and its LEF
+# compared with the release's byte for byte
+eco-views: $(ECO_FINAL).odb $(LEF_VIEW)
+	$(MAKE) --no-print-directory views FINAL=$(ECO_FINAL) VIEWS_DIR=$(ECO_DIR)/views VIEWS_WORK=$(ECO_DIR)/views_work \
+	    TARGETS_DIR=$(TARGETS_DIR)/eco
+	if cmp -s $(LEF_VIEW) $(ECO_DIR)/views/$(TOP).lef; then echo "LEF: equal to the release's"; \
+	else echo "LEF: differs from the release's"; diff $(LEF_VIEW) $(ECO_DIR)/views/$(TOP).lef | head -20; fi
+
+# Rate and lane fallbacks of the patched testbench on the ECO netlist, with three seeds
+ECO_SEEDS := 1 2 3
+eco-handover: $(ECO_FINAL).v $(ECO_DIR)/design.json
+	for seed in $(ECO_SEEDS); do \
+	    env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(ECO_FINAL).v $(HANDOVER_DIR)/eco_seed$$seed \
+	        --design $(ECO_DIR)/design.json --seed $$seed || exit 1; \
+	done
+
 # Four-state runs of the patched RTL under the patched testbench
 eco-xcheck: $(ECO_DIR)/design.json
 	env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(XCHECK_DIR)/eco --design $(ECO_DIR)/design.json $(ECO_RTL)
@@ -462,7 +478,7 @@ signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb
 # started again when the flow has failed.
 ci:
 	@passed=0; failed=0; flow=ok; \
-	for step in bench xcheck xcheck-fault bench-fault ci-flow equivalence early check-floorplan check-floorplan-fault \
+	for step in bench eco-bench xcheck xcheck-fault bench-fault ci-flow equivalence early check-floorplan check-floorplan-fault \
 	    scan-sim scan-sim-fault check-targets check-targets-fault views check-lef-fault views-fault \
 	    handover handover-fault; do \
 	    start=$$(date +%s); \

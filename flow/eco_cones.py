@@ -251,11 +251,46 @@ def main():
     old_nets |= {resolve(released[name]["pins"]["D"]) for name in changed}
     bound_nets = len(new_nets) + len(old_nets) + len(new_registers)
 
+    # Test cost of new registers outside the scan chains: copied cells whose outputs reach no
+    # released register and no output port are observed only through the new registers
+    loads = {}
+    for name, data in patched.items():
+        for pin, net in data["pins"].items():
+            if pin.split("[")[0] not in outputs[data["cell"]]:
+                loads.setdefault(resolve(net), []).append(name)
+    output_nets = {resolve(net) for net, direction in ports.items() if direction == "output"}
+    hidden = []
+    for name in cells:
+        stack = [name]
+        seen = set()
+        observed = False
+        while stack and not observed:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for pin, net in patched[current]["pins"].items():
+                if pin.split("[")[0] not in outputs[patched[current]["cell"]]:
+                    continue
+                net = resolve(net)
+                if net in output_nets:
+                    observed = True
+                for load in loads.get(net, []):
+                    if load in registers and load not in new_registers:
+                        observed = True
+                    elif load not in registers and not is_boundary(patched, load):
+                        stack.append(load)
+        if not observed:
+            hidden.append(name)
+    hidden_pins = sum(len(patched[name]["pins"]) for name in hidden) + sum(len(patched[name]["pins"]) for name in new_registers)
+
     print(f"ECO cones: {len(new_registers)} new registers, {len(changed)} changed registers, "
           f"{len(cells)} combinational cells copied")
     print(f"Bounds: cells_added {len(cells) + len(new_registers)}, cells_removed {len(released_cells)}, "
           f"nets_rerouted {bound_nets} ({len(new_nets)} nets of the new cones, {len(old_nets)} of the released "
           f"cones, {len(new_registers)} clock leaves)")
+    print(f"Observed only through the new registers: {len(hidden)} copied cells and the {len(new_registers)} "
+          f"new registers, {hidden_pins} pins, {2 * hidden_pins} stuck-at faults")
     for name in changed:
         print(f"  changed {name}: {len(cones[name][0])} cells in its cone")
     for name in new_registers:

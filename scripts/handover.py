@@ -179,6 +179,7 @@ def main():
     parser.add_argument("--run", action="append", choices=sorted(RUNS), help="testbench run (default: both)")
     parser.add_argument("--limit", type=int, default=3600, help="seconds allowed for each run")
     parser.add_argument("--design", default="design.json", help="design file that names the testbench")
+    parser.add_argument("--seed", type=int, help="testbench seed (default: the testbench's own)")
     args = parser.parse_args()
     simulate = shlex.split(os.environ.get("SIMULATE", ""))
     if not simulate:
@@ -189,6 +190,7 @@ def main():
     with open(args.netlist, "rb") as handle:
         digest = hashlib.sha256(handle.read()).hexdigest()
     print(f"netlist {args.netlist} sha256 {digest}")
+    print(f"testbench seed {'default' if args.seed is None else args.seed}")
 
     # Cell models, then the SRAM model, the netlist, the bench and the output watch
     os.makedirs(args.work, exist_ok=True)
@@ -208,6 +210,8 @@ def main():
     for run in runs:
         log_path = os.path.join(args.work, f"{run}.log")
         command = simulate + ["-f", file_list, "--top", "xcheck_tb", f"+test={run}", "+period_ns=1.0"]
+        if args.seed is not None:
+            command.append(f"+seed={args.seed}")
         start = time.monotonic()
         timed_out = False
         with open(log_path, "w") as log:

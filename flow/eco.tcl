@@ -30,8 +30,8 @@ proc holds_state {inst} {
     expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|TAPCELL)} [$master getName]]}
 }
 
-# Release figures before any edit
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Release figures before any edit, on the release's extracted parasitics
+read_spef [file rootname $::env(FLOW_IN)].spef
 report_corners "release database"
 
 # Fill comes out first; the new cells take its place and the gaps are filled again at the end.

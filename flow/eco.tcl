@@ -17,8 +17,14 @@ set handle [open $::env(ECO_CONES)]
 set cones [lindex [read $handle] 0]
 close $handle
 
+# Hierarchical names keep their brackets escaped in the database, as the netlist reader
+# stores them; a bare bracket in a DEF component name reads as a bus index downstream
+proc db_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 proc find_inst {name} {
-    set inst [$::block findInst $name]
+    set inst [$::block findInst [db_name $name]]
     if {$inst eq "NULL"} {
         error "instance $name is not in the database"
     }
@@ -136,7 +142,7 @@ foreach cell [dict get $cones cells] {
 }
 set new_registers {}
 foreach register [dict get $cones new_registers] {
-    set inst [odb::dbInst_create $block [eco_master [dict get $register cell]] [dict get $register name]]
+    set inst [odb::dbInst_create $block [eco_master [dict get $register cell]] [db_name [dict get $register name]]]
     lappend new_insts $inst
     lappend new_registers [list $inst [dict get $register clock_peers]]
     dict for {pin reference} [dict get $register pins] {

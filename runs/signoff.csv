@@ -13,3 +13,17 @@ mayenne,setup_slack_ns,0.083806
 mayenne,synth_cells,33671
 mayenne,timed_endpoints,46600
 mayenne,wire_length_um,360045
+mayenne_eco1,bench_stream_gbps,120
+mayenne_eco1,cell_area_um2,7424.66
+mayenne_eco1,core_area_um2,32245.2
+mayenne_eco1,die_area_um2,33032.2
+mayenne_eco1,excepted_endpoints,1348
+mayenne_eco1,exceptions,31
+mayenne_eco1,hold_slack_ns,0.010111
+mayenne_eco1,max_delays_ns,1
+mayenne_eco1,period_ns,1
+mayenne_eco1,power_mw,68.8539
+mayenne_eco1,setup_slack_ns,0.082834
+mayenne_eco1,synth_cells,33737
+mayenne_eco1,timed_endpoints,46640
+mayenne_eco1,wire_length_um,361601

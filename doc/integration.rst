@@ -14,6 +14,18 @@ only, and its clock pins are sinks of ``core_clk`` and ``scan_clk``. Every
 measured figure of those two clocks (insertion, resolved port delays, slack)
 therefore rests in part on that view and is an estimate, marked "est." below.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only register per port, LAST_FALLBACK (port offset
+0x0A), and changes nothing else at the ports. It was made as an ECO on the
+routed database of release 1.0: the ports, pin shapes and order, the outline,
+the clock tree and the place of every released cell are kept, and the ECO's
+sign-off holds them so (*Runs*, First functional ECO). Its views come from
+``make eco-views`` into ``build/eco/views``, with the same files and checks as
+below. The figures of this document are those of release 1.0 unless a
+sentence names release 1.1; the ECO moved setup and hold by less than 1 ps.
+
 Clocks
 ------
 
@@ -460,7 +472,9 @@ a port is brought up in this order:
 #. Read PORT_STATUS until bit 8 (data mode) is set. The streams then flow.
 
 In data mode the AUX relay writes SINK_STATUS with bit 5 set when the sink
-reports a link failure, and the port falls back by itself. A stream is moved by
+reports a link failure, and the port falls back by itself. From release 1.1,
+LAST_FALLBACK tells why the last step was taken and from which rate and lanes,
+and a write to it clears it for the next one. A stream is moved by
 writing its STREAM_CFG with the new port, after which STREAM_STAT[13] stays set
 until the move ends. A port that shows PORT_STATUS[10] (stopped) has no lower
 step left and must be trained again with PORT_CTRL train, and its streams can

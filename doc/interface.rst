@@ -720,8 +720,10 @@ A failure event during steps 1 to 6 is ignored, and so is a lock loss while
 holding, draining, idle or switching. A lock lost during the CDS burst, before
 the re-pacer resumes, ends the burst, sends idle and starts the next step
 without resuming. One lost after the resume is taken in data mode. A PORT_CTRL
-request with a reserved rate or lane code (3) is ignored, as is one with no
-command bit set. Train wins over change, and change over fallback, when several
+request with a reserved code (3) in a field that its command uses is ignored,
+as is one with no command bit set. Train uses only the lane code, so a train
+request is taken whatever its rate field holds (0x2F trains four lanes), and
+fallback uses neither field. Train wins over change, and change over fallback, when several
 bits are set. A port reset during steps 1 to 3 does not abandon the change: once
 the port is released the sequencer sends idle again and goes on with the switch.
 

@@ -1,8 +1,7 @@
-diff --git a/tb/mayenne_tb.sv b/tb/mayenne_tb.sv
-index 332d6f6..8009265 100644
+diff -ru a/tb/mayenne_tb.sv b/tb/mayenne_tb.sv
 --- a/tb/mayenne_tb.sv
 +++ b/tb/mayenne_tb.sv
-@@ -154,7 +154,38 @@ module mayenne_tb;
+@@ -154,7 +154,38 @@
    aux_relay #(.PORT(0)) aux0 (.core_clk(core_clk));
    aux_relay #(.PORT(1)) aux1 (.core_clk(core_clk));
  
@@ -41,7 +40,7 @@ index 332d6f6..8009265 100644
    string       test_name;
    real         watchdog_ns;
    logic [31:0] random_state;
-@@ -167,6 +198,8 @@ module mayenne_tb;
+@@ -167,6 +198,8 @@
    bit          packets_checked[2];
    int          stream_mbps[4];
    bit          step_meddle[2];
@@ -50,11 +49,10 @@ index 332d6f6..8009265 100644
  
    // Core clock from +period_ns, scan clock at 10 ns
    initial begin
-@@ -179,6 +212,14 @@ module mayenne_tb;
-     end
+@@ -180,6 +213,14 @@
    end
  
-+  initial begin
+   initial begin
 +    core_cycle = 0;
 +    forever begin
 +      @(posedge core_clk);
@@ -62,10 +60,28 @@ index 332d6f6..8009265 100644
 +    end
 +  end
 +
-   initial begin
++  initial begin
      scan_clk = 1'b0;
      forever begin
-@@ -335,6 +376,84 @@ module mayenne_tb;
+       #(5.0) scan_clk = ~scan_clk;
+@@ -200,6 +241,16 @@
+ 
+   // Configuration access and waits
+ 
++  // Extra wait before a fallback run's first step: none without +seed, else up to
++  // 63 ns, so that seeds start the steps at other points of the packet
++  function automatic real seed_delay_ns();
++    int unsigned seed;
++    if (!$value$plusargs("seed=%d", seed)) begin
++      return 0.0;
++    end
++    return real'((seed * 37) % 64);
++  endfunction
++
+   function automatic logic [31:0] next_random();
+     random_state = random_state ^ (random_state << 13);
+     random_state = random_state ^ (random_state >> 17);
+@@ -335,6 +386,84 @@
      end
    endtask
  
@@ -150,7 +166,7 @@ index 332d6f6..8009265 100644
    // Bring-up of the given ports: each rate takes one PHY handshake, and the one
    // preset request that the AUX relay makes per rate takes one more. The PHY
    // takes the first as presets only when it already runs UHBR10 at those lanes.
-@@ -513,6 +632,7 @@ module mayenne_tb;
+@@ -513,6 +642,7 @@
                 $time, p, sink_sessions[p], sink_aborted[p], sink_open_headers[p], sink_closings[p], sink_idle_in_data[p]);
        $display("[%0t] port %0d: %0d PHY switches, %0d preset handshakes, %0d lane cycles checked zero in reset",
                 $time, p, phy_switches[p], phy_preset_handshakes[p], sink_zero_checks[p]);
@@ -158,7 +174,7 @@ index 332d6f6..8009265 100644
        if (packets_checked[p]) begin
          cfg_read(port_reg(p, PACKETS), value);
          if (value < sink_open_headers[p] || value > sink_open_headers[p] + 2 + port_resets[p]) begin
-@@ -725,6 +845,7 @@ module mayenne_tb;
+@@ -725,6 +855,7 @@
      end
  
      expect_data_mode(port, new_rate, new_lanes, "after the step");
@@ -166,7 +182,7 @@ index 332d6f6..8009265 100644
      if (sink_allocation_changes[port] == allocations) begin
        fail($sformatf("port %0d: no allocation-change header after the step", port));
      end
-@@ -792,6 +913,410 @@ module mayenne_tb;
+@@ -792,6 +923,410 @@
      note($sformatf("port %0d: backlog down to %0d words after %0.1f us", port, total, ($realtime - start) / 1000.0));
    endtask
  
@@ -577,7 +593,12 @@ index 332d6f6..8009265 100644
    // Sustained workload: four 30 Gbps streams, two a port, UHBR20 x4
    task automatic run_workload();
      longint milli;
-@@ -854,6 +1379,7 @@ module mayenne_tb;
+@@ -850,10 +1385,11 @@
+     use_stream(1, 0, 10000);
+     use_stream(2, 1, 30000);
+     use_stream(3, 1, 30000);
+-    #(2000.0);
++    #(2000.0 + seed_delay_ns());
      phy_switch_ns[0] = 1500.0;
      port_step(0, 0, UHBR13, LANES4, 20);
      read_expect(port_reg(0, FALLBACKS), 32'd1, 32'hFFFF, "FALLBACKS");
@@ -585,7 +606,7 @@ index 332d6f6..8009265 100644
  
      // Lock lost in data mode takes the next step; stream 1 first slows to fit UHBR10
      stream_mbps[1] = 5000;
-@@ -863,6 +1389,7 @@ module mayenne_tb;
+@@ -863,6 +1399,7 @@
      wait_backlog(0, 48, 12000.0);
      port_step(0, 3, UHBR10, LANES4, 20);
      read_expect(port_reg(0, FALLBACKS), 32'd2, 32'hFFFF, "FALLBACKS after the loss of lock");
@@ -593,7 +614,16 @@ index 332d6f6..8009265 100644
      drain(10000.0);
      final_checks();
    endtask
-@@ -897,10 +1424,12 @@ module mayenne_tb;
+@@ -876,7 +1413,7 @@
+     use_stream(0, 0, 30000);
+     use_stream(2, 1, 30000);
+     use_stream(3, 1, 30000);
+-    #(1500.0);
++    #(1500.0 + seed_delay_ns());
+     phy_switch_ns[0] = 1500.0;
+     port_step(0, 2, UHBR20, LANES2, 20);
+     read_expect(port_reg(0, FALLBACKS), 32'd0, 32'hFFFF, "FALLBACKS after a change");
+@@ -897,10 +1434,12 @@
      wait_backlog(0, 40, 12000.0);
      port_step(0, 2, UHBR10, LANES4, 20);
      read_expect(port_reg(0, FALLBACKS), 32'd0, 32'hFFFF, "FALLBACKS after the change to UHBR10");
@@ -606,7 +636,7 @@ index 332d6f6..8009265 100644
      drain(10000.0);
      final_checks();
    endtask
-@@ -919,6 +1448,7 @@ module mayenne_tb;
+@@ -919,6 +1458,7 @@
  
      port_step(0, 1, UHBR10, LANES4, 20);
      read_expect(port_reg(0, FALLBACKS), 32'd1, 32'hFFFF, "FALLBACKS");
@@ -614,7 +644,7 @@ index 332d6f6..8009265 100644
      wait_backlog(0, 40, 16000.0);
      drain(10000.0);
      final_checks();
-@@ -927,6 +1457,7 @@ module mayenne_tb;
+@@ -927,6 +1467,7 @@
    // Core reset alone in mid-traffic, then reset values and a new bring-up
    task automatic run_reset_core();
      int unsigned index;
@@ -622,7 +652,7 @@ index 332d6f6..8009265 100644
  
      watchdog_ns = 60000.0;
      bring_up(2'b11);
-@@ -958,6 +1489,13 @@ module mayenne_tb;
+@@ -958,6 +1499,13 @@
      cfg_write(REG_TARGET_FILL, 32'd24);
      #(1500.0);
  
@@ -636,7 +666,7 @@ index 332d6f6..8009265 100644
      // Words in the block and up to two taken after the fall are lost, in one run a stream
      for (int s = 0; s < 4; s++) begin
        stream_gaps_allowed[s] = 1;
-@@ -988,9 +1526,15 @@ module mayenne_tb;
+@@ -988,9 +1536,15 @@
      if (ing_valid !== 1'b1) begin
        fail("no word offered in the first cycle after the core reset");
      end
@@ -652,7 +682,7 @@ index 332d6f6..8009265 100644
      read_expect(REG_STATUS, 32'h0, 32'hF, "STATUS after core reset");
      read_expect(REG_TARGET_FILL, 32'd16, 32'h3FF, "TARGET_FILL after core reset");
      read_expect(REG_TAG_DROP, 32'h0, 32'hFFFFFFFF, "TAG_DROP after core reset");
-@@ -1035,10 +1579,20 @@ module mayenne_tb;
+@@ -1035,10 +1589,20 @@
      logic [31:0] status;
      logic [31:0] drops;
      int unsigned lost;
@@ -673,7 +703,7 @@ index 332d6f6..8009265 100644
      use_stream(2 * port, port, 20000);
      use_stream(2 * port + 1, port, 10000);
      use_stream(2 * other, other, 30000);
-@@ -1072,19 +1626,35 @@ module mayenne_tb;
+@@ -1072,19 +1636,35 @@
      if (status[7:4] !== 4'd9 || status[9] !== 1'b1 || status[8] !== 1'b0) begin
        fail($sformatf("port %0d: PORT_STATUS %h in its link reset, expected state 9 and held", port, status));
      end
@@ -709,7 +739,7 @@ index 332d6f6..8009265 100644
      if (sink_cds_episodes[port] == cds_before) begin
        fail($sformatf("port %0d: no CDS after the link reset", port));
      end
-@@ -1153,7 +1723,7 @@ module mayenne_tb;
+@@ -1153,7 +1733,7 @@
      logic [31:0] value;
      int addresses[10];
  
@@ -718,7 +748,7 @@ index 332d6f6..8009265 100644
      packets_checked[0] = 0;
      packets_checked[1] = 0;
  
-@@ -1172,7 +1742,8 @@ module mayenne_tb;
+@@ -1172,7 +1752,8 @@
        read_expect(port_reg(p, PORT_STATUS), 32'h00A, 32'hFFF, "PORT_STATUS");
        read_expect(port_reg(p, CDS_BLOCKS), 32'd20, 32'hFF, "CDS_BLOCKS");
        read_expect(port_reg(p, PACKETS), 32'h0, 32'hFFFFFFFF, "PACKETS");
@@ -728,7 +758,7 @@ index 332d6f6..8009265 100644
          read_expect(port_reg(p, offset), 32'h0, 32'hFFFFFFFF, "unmapped port offset");
        end
      end
-@@ -1340,6 +1911,7 @@ module mayenne_tb;
+@@ -1340,6 +1921,7 @@
      cycles(10);
      drops = raw_accepted[4] + raw_accepted[5] + raw_accepted[6] - 9;
      expect_tag_drop = drops;
@@ -736,7 +766,7 @@ index 332d6f6..8009265 100644
      final_checks();
    endtask
  
-@@ -1521,6 +2093,7 @@ module mayenne_tb;
+@@ -1521,6 +2103,7 @@
        fail($sformatf("port 1: PORT_STATUS %h when stopped", status));
      end
      read_expect(port_reg(1, FALLBACKS), 32'd4, 32'hFFFF, "FALLBACKS of a port that stopped");
@@ -744,7 +774,7 @@ index 332d6f6..8009265 100644
      note("port 1 stopped; its streams move to port 0");
  
      // Moves away from the stopped port go through at once
-@@ -1634,12 +2207,16 @@ module mayenne_tb;
+@@ -1634,12 +2217,16 @@
      int unsigned closings;
      int unsigned handshakes;
      logic [31:0] fallbacks;
@@ -761,7 +791,7 @@ index 332d6f6..8009265 100644
      wait_phy_request(port, handshakes, 5000.0);
      if (sink_closings[port] == closings) begin
        fail($sformatf("%s: port %0d switched the PHY without closing its packet", what, port));
-@@ -1655,6 +2232,8 @@ module mayenne_tb;
+@@ -1655,6 +2242,8 @@
                       phy_switches[port] + phy_preset_handshakes[port] - handshakes));
      end
      read_expect(port_reg(port, FALLBACKS), fallbacks, 32'hFFFF, $sformatf("FALLBACKS after %s", what));
@@ -770,7 +800,7 @@ index 332d6f6..8009265 100644
    endtask
  
    // Port reset of a port in traffic, judged as in the link reset runs
-@@ -1832,6 +2411,7 @@ module mayenne_tb;
+@@ -1832,6 +2421,7 @@
      read_expect(port_reg(0, FALLBACKS), 32'h0, 32'hFFFF, "FALLBACKS after a change");
      port_step(0, 1, UHBR10, LANES1, 20);
      read_expect(port_reg(0, FALLBACKS), 32'd1, 32'hFFFF, "FALLBACKS counted after its clear");
@@ -778,7 +808,7 @@ index 332d6f6..8009265 100644
      cfg_write(port_reg(0, FALLBACKS), 32'h0);
      read_expect(port_reg(0, FALLBACKS), 32'h0, 32'hFFFF, "FALLBACKS after its clear");
      closings = sink_closings[0];
-@@ -1841,6 +2421,7 @@ module mayenne_tb;
+@@ -1841,6 +2431,7 @@
        fail("port 0: stopped without closing its packet");
      end
      read_expect(port_reg(0, FALLBACKS), 32'h0, 32'hFFFF, "FALLBACKS after a fallback with no step left");
@@ -786,7 +816,7 @@ index 332d6f6..8009265 100644
      expect_idle_lanes(0, "fallback with no step left");
  
      // A link reset leaves a stopped port stopped
-@@ -1866,6 +2447,7 @@ module mayenne_tb;
+@@ -1866,6 +2457,7 @@
      aux_quiet[0] = 0;
      #(200.0);
      bring_up(2'b01);
@@ -794,7 +824,7 @@ index 332d6f6..8009265 100644
  
      // A link reset in the drain of a change: the port comes back to data mode
      use_stream(1, 0, 5000);
-@@ -2213,6 +2795,7 @@ module mayenne_tb;
+@@ -2213,6 +2805,7 @@
      port_step(0, 1, UHBR13, LANES4, 20);
      step_meddle[0] = 0;
      read_expect(port_reg(0, FALLBACKS), 32'd1, 32'hFFFF, "FALLBACKS after requests in the hold");
@@ -802,7 +832,7 @@ index 332d6f6..8009265 100644
  
      // Port 1 loses lock in the CDS of a step, and takes the next step at once
      stream_mbps[0] = 10000;
-@@ -2232,6 +2815,7 @@ module mayenne_tb;
+@@ -2232,6 +2825,7 @@
      note("port 1: lock lost in its CDS");
      expect_data_mode(1, UHBR10, LANES4, "lock lost in CDS");
      read_expect(port_reg(1, FALLBACKS), fallbacks + 2, 32'hFFFF, "FALLBACKS after a loss of lock in CDS");
@@ -810,7 +840,7 @@ index 332d6f6..8009265 100644
      wait_backlog(1, 40, 10000.0);
  
      // A train request in the switch of a change: the change ends, then training
-@@ -2260,6 +2844,7 @@ module mayenne_tb;
+@@ -2260,6 +2854,7 @@
      expect_data_mode(0, UHBR20, LANES2, "train request in a change");
      check_presets(0);
      read_expect(port_reg(0, FALLBACKS), fallbacks, 32'hFFFF, "FALLBACKS after a train request in a change");
@@ -818,7 +848,7 @@ index 332d6f6..8009265 100644
  
      // The same with the train request in the CDS of the change
      wait_backlog(0, 40, 10000.0);
-@@ -2275,6 +2860,7 @@ module mayenne_tb;
+@@ -2275,6 +2870,7 @@
      end
      expect_data_mode(0, UHBR20, LANES4, "train request in the CDS of a change");
      check_presets(0);
@@ -826,7 +856,7 @@ index 332d6f6..8009265 100644
      #(1000.0);
      drain(12000.0);
      final_checks();
-@@ -2386,3 +2972,355 @@ module mayenne_tb;
+@@ -2386,3 +2982,355 @@
    end
  
  endmodule
@@ -1182,11 +1212,10 @@ index 332d6f6..8009265 100644
 +  endfunction
 +
 +endmodule
-diff --git a/tb/mayenne_tb_pkg.sv b/tb/mayenne_tb_pkg.sv
-index 61878a3..1db29b1 100644
+diff -ru a/tb/mayenne_tb_pkg.sv b/tb/mayenne_tb_pkg.sv
 --- a/tb/mayenne_tb_pkg.sv
 +++ b/tb/mayenne_tb_pkg.sv
-@@ -24,6 +24,7 @@ package mayenne_tb_pkg;
+@@ -24,6 +24,7 @@
    localparam int FALLBACKS   = 'h5;
    localparam int PRESETS_R0  = 'h6;
    localparam int PACKETS     = 'h9;
@@ -1194,7 +1223,7 @@ index 61878a3..1db29b1 100644
  
    localparam logic [31:0] ID_VALUE = 32'h4D4C5443;
  
-@@ -55,6 +56,26 @@ package mayenne_tb_pkg;
+@@ -55,6 +56,26 @@
      return REG_PORT_BASE + 'h20 * port + offset;
    endfunction
  
@@ -1221,14 +1250,33 @@ index 61878a3..1db29b1 100644
    function automatic int lane_total(int lanes);
      return 1 << lanes;
    endfunction
-diff --git a/tb/phy_model.sv b/tb/phy_model.sv
-index 15f7dc1..8006661 100644
+diff -ru a/tb/phy_model.sv b/tb/phy_model.sv
 --- a/tb/phy_model.sv
 +++ b/tb/phy_model.sv
-@@ -85,6 +85,30 @@ module phy_model #(
-     end
+@@ -46,9 +46,16 @@
+     phy_request_time[PORT] = 0;
    end
  
+-  // Word clock: the period follows the rate unless the run keeps it at UHBR20
++  // Word clock: the period follows the rate unless the run keeps it at UHBR20.
++  // A +seed moves its first edge within one UHBR20 period, so that seeds put the
++  // link clocks at other phases against the core clock.
+   initial begin
+-    #(START_NS);
++    int unsigned seed;
++    if ($value$plusargs("seed=%d", seed)) begin
++      #(START_NS + real'((seed * 977 + PORT * 331) % 3300) / 1000.0);
++    end else begin
++      #(START_NS);
++    end
+     forever begin
+       #(half_ns) lnk_clk = ~lnk_clk;
+     end
+@@ -84,6 +91,30 @@
+       end
+     end
+   end
++
 +  // Lock dropped by a test at a chosen moment, without holding up the test
 +  bit  drop_request;
 +  real drop_ns;
@@ -1252,7 +1300,6 @@ index 15f7dc1..8006661 100644
 +      end
 +    end
 +  end
-+
+ 
    initial begin
      bit presets_only;
-     #(1.0);

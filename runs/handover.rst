@@ -121,3 +121,45 @@ Not checked
   reads come from the same run, and it does not rebuild ``10_final.v``.
 - The lane fallback carries a 15 Gbps stream, not the largest that fits UHBR10
   x2.
+
+Release 1.1, three seeds
+------------------------
+
+Run release-1.1 ran ``make eco-handover`` on the ECO netlist
+(``build/eco/flow/12_final.v``, sha256
+``03746d2f0805d3e61cd3e11397912d8623d1cc09867aba27936a8cea7fe8c27d``) with the
+patched testbench of release 1.1 and seeds 1, 2 and 3. A seed moves each link
+clock's first edge within one UHBR20 period and starts the first step of the
+run up to 63 ns later, so the steps meet the packet and the crossing FIFO at
+other phases. Every stream word was delivered, with no loss, gap or repeat, in
+all six runs; stream 1 is idle in fallback_lanes. The holds (ns):
+
+==============  ===========================  ==============  ==============  ==============  ======
+run             step or stream               seed 1          seed 2          seed 3          budget
+==============  ===========================  ==============  ==============  ==============  ======
+fallback_rate   stream 0 delivered           3079 words      3075 words      3079 words      
+fallback_rate   stream 1 delivered           744 words       743 words       743 words       
+fallback_rate   stream 2 delivered           3036 words      3032 words      3036 words      
+fallback_rate   stream 3 delivered           3009 words      3005 words      3008 words      
+fallback_rate   UHBR20 x4 to UHBR13.5 x4     1901 ns         1900 ns         1901 ns         1928 ns
+fallback_rate   UHBR13.5 x4 to UHBR10 x4     2060 ns         2050 ns         2060 ns         2060 ns
+fallback_lanes  stream 0 delivered           2929 words      2941 words      2929 words      
+fallback_lanes  stream 1 delivered           0 words         0 words         0 words         
+fallback_lanes  stream 2 delivered           4588 words      4611 words      4600 words      
+fallback_lanes  stream 3 delivered           4573 words      4596 words      4572 words      
+fallback_lanes  UHBR20 x4 to UHBR20 x2       1825 ns         1826 ns         1825 ns         1864 ns
+fallback_lanes  UHBR20 x2 to UHBR20 x1       836 ns          836 ns          836 ns          896 ns
+fallback_lanes  UHBR20 x1 to UHBR20 x4       1053 ns         1054 ns         1053 ns         1160 ns
+fallback_lanes  UHBR20 x4 to UHBR10 x4       905 ns          893 ns          905 ns          896 ns
+fallback_lanes  UHBR10 x4 to UHBR10 x2       2108 ns         2108 ns         2108 ns         2128 ns
+==============  ===========================  ==============  ==============  ==============  ======
+
+The UHBR13.5 x4 to UHBR10 x4 step held its stream for the whole 2,060 ns
+budget with seeds 1 and 3, against 2,051 ns in the one case of release 1.0,
+and the peak fill reached 486 of 512 words, so these runs pass at the
+budget's edge. The testbench allows the budget plus five core cycles, 4 ns and
+two word clocks of the new rate (about 22 ns here), and the fill bound is the
+buffer's 512 words. The change from UHBR20 x4 to UHBR10 x4 held 893 to 905 ns
+against a nominal 896 ns, within the same allowance (922 ns). A first ``make eco-handover`` on commit
+``3cb1984``, before the testbench drew anything from the seed, gave one case
+three times; it is kept in the table of runs as release-1.1-a.

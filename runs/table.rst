@@ -11,7 +11,8 @@ the eight SRAMs, and cells are standard cells without the SRAMs and tap cells.
 The rows up to the core sweeps were made at commit ``746ff10``, and the back-end
 rows after them on the uncommitted working tree that followed it (``746ff10+``).
 The last row is a clean checkout of its commit, built and signed off by
-``make signoff``.
+``make signoff``. Rows from eco1-first on time the ECO database of release
+1.1, whose cells include the release's.
 From the clock tree on, timing has propagated clocks, hold is the worst over both
 corners and modes, and overflow is that of global routing. Routed rows give
 timing from extracted parasitics, unless the notes say otherwise, and the router's
@@ -48,4 +49,8 @@ sram-buffer        968af8f   routed         85.1  0.0  12.5  0         0    18,7
 scan-en-slew       39f0d74   routed         83.7  0.0  12.2  0         0    18,797  46,327  repair_design with scan_en let go, electrical passes
 release-39f0d74    39f0d74   signed off     83.8  0.0  10.1  0         0    18,797  46,327  clean checkout, THREADS=8, SIGNOFF FAIL on the record check alone (recorded wire length), signoff.csv renewed from it
 release-1.0        930c2a1   signed off     83.8  0.0  10.1  0         0    18,797  46,327  clean checkout, THREADS=8, SIGNOFF PASS, target check, views and handover PASS (Release 1.0 from a clean checkout)
+eco1-first         9e878c9+  ECO, routed    82.9  0.0  10.1  0         0    18,818  46,540  development build of the ECO, SIGNOFF FAIL on parasitics, power and IR: new registers named without escaped brackets (First functional ECO)
+eco1-names         b551ad8   ECO, routed    82.8  0.0  10.1  0         0    18,818  46,540  escaped names, parasitics, power, IR, frozen and slack PASS, ECO figures recorded in signoff.csv
+release-1.1-a      3cb1984   signed off     82.8  0.0  10.1  0         0    18,818  46,540  clean checkout, THREADS=8, SIGNOFF PASS for both configurations; handover seeds gave one case three times
+release-1.1        b911238   signed off     82.8  0.0  10.1  0         0    18,818  46,540  clean checkout, THREADS=8, SIGNOFF PASS for the block and the ECO, target check, ECO views and three-seed handover PASS (Release 1.1 from a clean checkout)
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

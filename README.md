@@ -18,6 +18,78 @@ clocking, `interface.rst` for everything seen at the ports and registers,
 findings). Run records are in `runs/`, with the routed metal in
 `runs/routed_metal.png`.
 
+## Release 1.1
+
+Release 1.1 adds one read-only register to each port, LAST_FALLBACK at port
+offset 0x0A, which gives the cause of the last fallback step (PORT_CTRL
+fallback, a sink failure report or loss of PHY lock), the rate and lanes that it
+left, and whether more than one step was taken since the last clear
+(`doc/interface.rst`, Port registers). Nothing else at the ports or registers
+changes.
+
+It is an ECO on the routed database of release 1.0, not a new layout. The RTL
+(`rtl/`), testbench (`tb/`) and flow scripts of release 1.0 are unchanged, so
+`make` still rebuilds release 1.0 exactly (the clean run below rebuilt its
+routed DEF and netlist bit for bit). The change lives in two patches,
+`eco/rtl.patch` and `eco/bench.patch`, which `make` applies to a copy in
+`build/eco/src`. The copy is synthesized with the release's settings and proved
+equal to the patched RTL, then `flow/eco_cones.py` takes the fan-in cones of
+the changed registers from the patched netlist and `flow/eco.tcl` copies them
+into `build/flow/10_final.odb`: 277 cells added, 64 dead gates of the old read
+mux removed, no released cell moved, 576 nets routed again. The 20 new
+registers sit on existing `core_clk` leaves and stay out of the scan chains,
+which costs 494 of about 268,000 stuck-at faults (`runs/eco_1.rst`). The ECO
+has its own sign-off configuration, `signoff/mayenne_eco1.toml`, with the same
+limits, a `[frozen]` table that holds ports, pins, pin order, outline, clock
+tree and placement against the release database, and goals on the frozen
+figures.
+
+Release 1.1 is commit `b911238`. Its figures come from run release-1.1:
+`make signoff THREADS=8` on a clean checkout of that commit, which rebuilt
+release 1.0 and the ECO, ran the four-state check, the scan shift simulation
+and the target check on both databases, and ended with SIGNOFF PASS for both
+`signoff/mayenne.toml` and `signoff/mayenne_eco1.toml`. `make eco-views` and
+`make eco-handover` then ran on the same checkout. The verdict lines, target
+check, view checksums and handover counts are in `runs/release_1_1.rst`, and
+the ECO's own record in `runs/eco_1.rst`.
+
+| target | limit | release 1.1 | release 1.0 | source |
+|---|---|---|---|---|
+| setup, func, SS / FF | met | +82.8 ps / +286.5 ps | +83.8 ps / +286.9 ps | sign-off |
+| setup, shift, SS / FF | met | +7125.3 ps / +7606.5 ps | +7125.3 ps / +7606.5 ps | sign-off |
+| hold, func and shift, SS / FF | met | +32.8 ps / +10.1 ps | +32.8 ps / +10.1 ps | sign-off |
+| output setup at SS, worst port (`ing_ready`) | met within the 450 ps budget | +176.8 ps | +182.7 ps | sign-off |
+| core_clk skew outside scheduled offsets | 80 ps | 17.5 ps at SS, 14.2 ps at FF, over 9,112 core sinks | 17.5 ps, 14.2 ps, over 9,092 | target check |
+| core_clk insertion delay | 350 ps | 326.6 ps late-derated, 299.4 ps nominal (SS) | 326.5 ps, 299.3 ps | target check |
+| routed offsets against plan | within 15 ps | -2.3, +1.1, +5.6 ps at SS | -2.2, +1.1, +5.7 ps | target check |
+| hold buffers | 10% of cell area | 8.36% | 8.39% | target check |
+| SLVT cells | 35% of cells | 2.50% (1,165 of 46,540) | 2.50% (1,157 of 46,327) | target check |
+| static IR drop, VDD / VSS | 2% per rail | 1.46% / 1.76% | 1.46% / 1.76% | sign-off |
+| DRC, LVS | no error beyond a stock block's | 0 router violations, 0 judged markers, LVS clean | the same | sign-off |
+| die area | at most 33,033 um2 | 33,032 um2 | 33,032 um2 | sign-off goal |
+| cells moved (ECO) | 0 | 0 | | sign-off goal on `[frozen]` |
+| cells added / removed (ECO) | at most 277 / 116, from the patched cones | 277 / 64 | | sign-off goals on `[frozen]` |
+| nets rerouted (ECO) | at most 714, from the patched cones | 576 | | sign-off goal on `[frozen]` |
+| no control output unknown after reset | none | none in the four runs | none | four-state check |
+| sustained stream throughput | at least 120 Gbps | 120 | 120 | sign-off bench |
+| no stream word lost or repeated in fallbacks | none | none, three seeds of both fallback runs on the ECO netlist | none, one seed | handover test |
+| coverage, lines / branches | 90% | 99.4% / 98.1% | 99.2% / 97.9% | sign-off |
+| mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | sign-off |
+| cells as placed | about 46,300 | 46,540 | 46,327 | sign-off |
+
+The ECO's checks that run only in `make signoff` are its layout, final views,
+scan shift simulation, target check and whole sign-off. CI applies the two
+patches and runs the ECO's bench with the patched testbench on the patched RTL
+(`make eco-bench`). `make eco-xcheck`, `make eco-equivalence`, `make eco-views`
+and `make eco-handover` run the four-state check, the proof of the patched
+netlist, the hand-off views and the handover test of release 1.1 on their own.
+
+`make signoff` builds and signs off release 1.0 first, exactly as before, and
+then the ECO. To build release 1.0 alone, run `make build/flow/10_final.odb`,
+then `make xcheck scan-sim check-targets` and `signoff run
+signoff/mayenne.toml`; `make views` and `make handover` give its hand-off.
+The tag `release-1.0` marks its commit.
+
 ## Release 1.0
 
 Release 1.0 is commit `930c2a1`. Its figures come from run release-1.0:
@@ -28,10 +100,9 @@ release bars (`--release`) on the same checkout; `make views` and
 `make handover` then ran on the same checkout. Sign-off's verdict lines, the
 target check's lines, the view checksums, the LEF check, the constraint read-back
 and the handover counts are in `runs/release_1_0.rst`, and sign-off's recorded
-figures in `runs/signoff.csv`. The commits after it change only the records
-and documents.
+figures in `runs/signoff.csv`.
 
-## Targets and results
+## Targets and results of release 1.0
 
 All figures are from run release-1.0 on commit `930c2a1`. Rows marked
 "target check" come from `make check-targets` (`scripts/check_targets.tcl`) in
@@ -42,7 +113,7 @@ estimates. The block is one flat level, so there is no hierarchy to time across.
 | target | limit | result | source |
 |---|---|---|---|
 | setup, func, SS / FF | met | +83.8 ps / +286.9 ps | sign-off |
-| setup, shift, SS / FF | met | +721.2 ps / +863.9 ps | sign-off |
+| setup, shift, SS / FF | met | +7125.3 ps / +7606.5 ps | sign-off |
 | hold, func, SS / FF | met | +32.8 ps / +10.1 ps | sign-off |
 | hold, shift, SS / FF | met | +32.8 ps / +10.1 ps | sign-off |
 | core_clk skew outside scheduled offsets | 80 ps | 17.5 ps at SS, 14.2 ps at FF, over all 9,092 core sinks | target check |
@@ -60,6 +131,11 @@ estimates. The block is one flat level, so there is no hierarchy to time across.
 | coverage, lines / branches | 90% | 99.2% / 97.9% | sign-off |
 | mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | sign-off, survivors in `runs/mutants.rst` |
 | cells as placed | about 46,300 (corrected from 52,000) | 46,327 | sign-off; see below |
+
+The shift setup row of release 1.0 gave +721.2 ps and +863.9 ps until release
+1.1. Those were sign-off's recovery slacks of `lnk1_rst_n` in functional mode,
+read from the wrong row of its report; its shift setup slacks are the figures
+above, on the 10 ns `scan_clk`.
 
 Sign-off also reports a clock skew figure of 98.5 ps, which its report does not
 break down, and a clock latency of 318.8 ps, the mean arrival of `scan_clk` in
@@ -94,8 +170,13 @@ functional and shift modes, the floorplan, power grid with the M7 reservation,
 scan stitching of twenty chains with their pins at the chain ends, clock trees
 with integrated clock gates, routing, GDS, the target check, the hand-off
 views with their own checks, the handover test on the routed netlist, and the
-whole sign-off run from a clean checkout, which passed. Every review finding of
-`doc/design_review.rst` has its test or run.
+whole sign-off run from a clean checkout, which passed for release 1.0 and for
+the ECO of release 1.1. Every review finding of `doc/design_review.rst` has its
+test or run. The views' functional setup at SS read 5.6 ps below sign-off's in
+release 1.0 because their constraint writer read the SPEF after the SDC, and so
+took its port reference register from a clock tree without wires; that is
+fixed, and the 3.0 ps that remain come from the two timers and extractions
+(`runs/views_setup_difference.rst`). Sign-off's figure is the one to trust.
 
 Open, and noticed:
 
@@ -110,27 +191,35 @@ Open, and noticed:
 - Most hold cells on scan inputs (4,376 of 5,432) sit before FIFO entry flops,
   where each hop crosses two clock gate subtrees (`runs/scan_pins.rst`). An
   order of each chain by clock gate was not tried.
-- Five mutants survive (`runs/mutants.rst`): four change no output in any run,
-  one adds a few cycles after a core reset.
-- The handover test's fallbacks start from a sink failure report (UHBR20 to
-  UHBR13.5, and UHBR10 four to two lanes) or a loss of lock (UHBR13.5 to
-  UHBR10), but its runs use one seed and cells without delays.
-- The UHBR13.5 to UHBR10 fallback at 30 Gbps holds the stream for 2,051 of the
-  2,060 ns budget, with a peak fill of 483 of 512 words: met, with little
-  margin.
-- The hand-off constraints read back output ports up to 61.0 ps more
-  pessimistic than the routed session in shift mode (29.0 ps in functional
-  mode), because a resolved number cannot carry reconvergence credit. The
-  session that writes them reads functional setup at SS as +78.2 ps, 5.6 ps
-  below sign-off's +83.8 ps.
+- Five mutants survive (`runs/mutants.rst`), the same five in release 1.1:
+  four change no output in any run, one adds a few cycles after a core reset.
+- The 20 registers that release 1.1 adds are outside the scan chains, so 494
+  stuck-at faults are observed only through them, and no ATPG has run on
+  either release (`runs/eco_1.rst`, Scan).
+- The testbench of release 1.1 cannot tell the priority of a PORT_CTRL fallback
+  over a waiting failure event, because the two never wait together at the
+  ports; a fault that swaps them passes. One of its sweep checks was calibrated
+  after the patched sequencer had been read for a fault test
+  (`runs/eco_1.rst`).
+- The handover test runs cells without delays. Its three seeds move the link
+  clocks' phase and the first step's start, not the traffic.
+- The UHBR13.5 to UHBR10 fallback at 30 Gbps holds the stream for up to 2,060
+  of the 2,060 ns budget (seeds 1 and 3 of the handover test on the netlist of
+  release 1.1), with a peak fill of 486 of 512 words: met, at the limit of the
+  budget but with 26 words left in the buffer.
+- The hand-off constraints read back output ports up to 65.6 ps more
+  pessimistic than the routed session in shift mode at SS (allowed 75.3 ps),
+  and 36.0 ps in functional mode, because a resolved number cannot carry
+  reconvergence credit.
 - The requested change from UHBR20 x4 to UHBR10 x4 that precedes the lane
-  fallback holds the stream 905 ns against a nominal 896 ns budget, within
-  the testbench's allowance of 922 ns.
+  fallback holds the stream up to 905 ns against a nominal 896 ns budget,
+  within the testbench's allowance of 922 ns.
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci`: the bench with
-coverage and mutants, the four-state check of the RTL with its fault cases and
+coverage and mutants, the bench of release 1.1 (the patched testbench on the
+patched RTL), the four-state check of the RTL with its fault cases and
 the testbench fault case, synthesis and the flow through global placement and
 scan stitching with its constraint and supply checks, equivalence of the
 stitched netlist with the RTL, sign-off's early checks, the floorplan and chain
@@ -138,15 +227,20 @@ check with its fault cases, the scan shift simulation with its fault case, the
 flow on through the clock tree and routing to the target check with its fault
 cases, the hand-off views with the LEF check and the constraint read-back and
 their fault cases, and the handover test with its fault cases. It took
-17 minutes on a clean checkout of commit `39f0d74`, with an empty HOME,
-and 24 minutes on commit `7ff0caa` beside a sign-off run.
+19 minutes on a clean checkout of commit `b911238` with an empty HOME (19 of 19 steps),
+beside a sign-off run.
 
 `make signoff` rebuilds the block from the RTL to GDS and runs the four-state
-check, the scan shift simulation, the target check and the whole sign-off.
+check, the scan shift simulation, the target check and the whole sign-off,
+then does the same for the ECO of release 1.1 (patched synthesis, ECO stage,
+final views, then `signoff/mayenne_eco1.toml`). It took 61 minutes with
+`THREADS=8`.
 `make views` writes the hand-off views into `build/views`: GDS, abstract LEF,
 timing models and stand-alone constraints for each mode at SS and FF, netlist,
 SPEF, the skew schedule with its achieved offsets and a checksum list.
 `make handover` runs the two fallback runs on the routed netlist.
+`make eco-views` and `make eco-handover` do the same for release 1.1, into
+`build/eco/views`, and run the handover test with seeds 1, 2 and 3.
 `make model` runs the protocol models (Debian package `rumur`). `make picture`
 redraws `doc/layout.png` and `runs/routed_metal.png` from the routed DEF.
 

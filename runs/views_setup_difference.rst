@@ -11,7 +11,7 @@ cells and nets), the 30 ps setup uncertainty, case analysis, the driving cell
 and the port loads are the same, and the path has no reconvergence credit in
 either. The term that differs is the launch. The input delay of ``ing_data``
 counts from the late clock arrival at a reference register, which sign-off's
-helper ``at_mean_arrival`` picks as the register nearest the mean clock arrival
+procedure ``at_mean_arrival`` picks as the register nearest the mean clock arrival
 of ``core_clk``.
 
 Cause
@@ -21,7 +21,7 @@ Cause
 tool times no wires until ``read_spef`` brings them, so ``at_mean_arrival``
 measured a clock tree without wire delay (mean arrival 210.5 ps instead of
 289.9 ps) and picked ``u_channel2.stage_odd_data[0]$_DFFE_PP_/CLK``. Once the
-parasitics are in, that register sits 1.6 ps past the helper's mean and its late
+parasitics are in, that register sits 1.6 ps past that procedure's mean and its late
 arrival is 319.05 ps. (The writer prints 1.7 ps, because its own mean counts a
 slightly different set of sinks, the SRAM clock pins among them.) Sign-off reads
 its SPEF before the SDC and picked

@@ -16,8 +16,9 @@ The RTL patch adds, per port, two registers that remember which requests are
 waiting in data mode (PORT_CTRL fallback, SINK_STATUS failure) and the seven
 bits of LAST_FALLBACK in the training sequencer, and one clear request per port
 in the register block, whose read mux gets offset 0x0A. No other register
-changes its next-state function. Synthesis of the patched RTL gave 33,745
-cells against the release's 33,671, with 10,760 registers against 10,740; the
+changes its next-state function. Synthesis of the patched RTL gave 33,737
+cells against the release's 33,671 (sign-off's synth_cells), with 10,760
+registers against 10,740; the
 registers of both netlists match by name, fate and polarity except the 20 new
 ones.
 
@@ -137,13 +138,13 @@ reference register, which sign-off picks nearest the mean arrival of
 extracted timing (``flow/final.tcl``) read the same before and after, +83.7 ps
 setup and +12.2 ps hold at FF, with shift setup at FF 0.1 ps apart.
 
-The paths that the ECO built, from sign-off's endpoint slacks:
+The paths that the ECO built, from sign-off's endpoint slacks in the same run:
 
 =============================================  ===================  ===================
 endpoint                                       setup at SS          hold at FF
 =============================================  ===================  ===================
 ``port_selected[6:0]``, D                      +208.8 before,       +35.8 before,
-                                               +277.6 after         +35.8 after
+                                               +277.6 after         +37.8 after
 new registers, D                               +334.7               +24.7
 ``rsp_ready`` into the response queue          +87.5 before,        n/a
                                                +86.5 after

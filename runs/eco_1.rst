@@ -155,7 +155,8 @@ output budget is 450 ps. The ECO changes no cell on it: the queue's head
 register ``entry[0]`` drives ``rsp_data`` directly, and the copied read mux
 feeds ``port_selected``, two register stages ahead. The worst response-side
 endpoint is the queue's pop logic from ``rsp_ready``, 1.0 ps lower than
-before, because one copied cell now sits beside it. The new cones met timing
+before. ``rsp_ready`` is an input with a budget too, so it moved with the
+reference register as the worst path did. The new cones met timing
 without repair, so the ECO stage runs no timing repair and adds no buffer.
 
 What failed on the way
@@ -169,12 +170,11 @@ What failed on the way
   nets, and its power and IR checks stopped, "net ...last_fallback\\[3\\]...
   not found". The new registers had been created under their plain names
   (``u_pacing.g_port[0]...``), while the released ones keep the netlist
-  reader's escaped brackets (``u_pacing.g_port\[0\]...``). Sign-off's own
-  extraction, reading the DEF, then split the plain names at the brackets and
-  lost the pins of the new registers' nets. The new registers now take escaped
-  names; parasitics, power and IR then passed. The flow's own extraction and
-  the target check had not seen it, because both read the database's names
-  as written.
+  reader's escaped brackets (``u_pacing.g_port\[0\]...``). In the DEF the
+  plain names read as bus bits, and sign-off's extraction and power analysis
+  did not join those instances' pins to their nets. The new registers now take
+  escaped names; parasitics, power and IR then passed. Neither the flow's own
+  extraction nor the target check had reported it.
 - The first report of the release's timing in the ECO stage was taken before
   any parasitics were read (the layout tool times no wires until read_spef),
   so it was not the release's timing. The stage now reads the release's SPEF

@@ -471,7 +471,7 @@ eco-xcheck: $(ECO_DIR)/design.json
 signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb
 	$(MAKE) --no-print-directory xcheck scan-sim check-targets
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) --no-print-directory eco-xcheck eco-scan-sim eco-check-targets
+	$(MAKE) --no-print-directory eco-xcheck eco-equivalence eco-scan-sim eco-check-targets
 	signoff run $(ECO_CONFIG) -j $(THREADS)
 
 # The steps of CI, timed. The steps after the flow need its database, so they are not

@@ -8,8 +8,10 @@ then applied the two patches of ``eco/``, synthesized the patched RTL, ran the
 ECO stage and the final views on the release database, and signed off the
 ECO database. It took 60 minutes, and both sign-offs ended with SIGNOFF PASS.
 The routed DEF and netlist of release 1.0 came out bit for bit equal to those
-of run release-1.0. ``make eco-views`` and ``make eco-handover`` then ran on
-the same checkout. The ECO itself is described in
+of run release-1.0. ``make eco-views``, ``make eco-handover`` and
+``make eco-equivalence`` then ran on the same checkout; the proof of the
+patched netlist against the patched RTL ended "Verdict: EQUIVALENT (exit 0)"
+in 18 s, and ``make signoff`` runs it from the next commit on. The ECO itself is described in
 ``runs/eco_1.rst``.
 
 An earlier clean run on commit ``3cb1984`` (release-1.1-a in the table of

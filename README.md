@@ -59,7 +59,7 @@ the ECO's own record in `runs/eco_1.rst`.
 | setup, shift, SS / FF | met | +7125.3 ps / +7606.5 ps | +7125.3 ps / +7606.5 ps | sign-off |
 | hold, func and shift, SS / FF | met | +32.8 ps / +10.1 ps | +32.8 ps / +10.1 ps | sign-off |
 | output setup at SS, worst port (`ing_ready`) | met within the 450 ps budget | +176.8 ps | +182.7 ps | sign-off |
-| core_clk skew outside scheduled offsets | 80 ps | 17.5 ps at SS, 14.2 ps at FF, over 9,112 core sinks | 17.5 ps, 14.2 ps, over 9,092 | target check |
+| core_clk skew outside scheduled offsets | 80 ps | 17.5 ps at SS, 13.9 ps at FF, over 9,112 core sinks | 17.5 ps, 14.2 ps, over 9,092 | target check |
 | core_clk insertion delay | 350 ps | 326.6 ps late-derated, 299.4 ps nominal (SS) | 326.5 ps, 299.3 ps | target check |
 | routed offsets against plan | within 15 ps | -2.3, +1.1, +5.6 ps at SS | -2.2, +1.1, +5.7 ps | target check |
 | hold buffers | 10% of cell area | 8.36% | 8.39% | target check |
@@ -77,12 +77,13 @@ the ECO's own record in `runs/eco_1.rst`.
 | mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | sign-off |
 | cells as placed | about 46,300 | 46,540 | 46,327 | sign-off |
 
-The ECO's checks that run only in `make signoff` are its layout, final views,
-scan shift simulation, target check and whole sign-off. CI applies the two
-patches and runs the ECO's bench with the patched testbench on the patched RTL
-(`make eco-bench`). `make eco-xcheck`, `make eco-equivalence`, `make eco-views`
-and `make eco-handover` run the four-state check, the proof of the patched
-netlist, the hand-off views and the handover test of release 1.1 on their own.
+Of the ECO, CI runs only the bench (`make eco-bench`): it applies the two
+patches and runs the patched testbench on the patched RTL. The patched
+synthesis and its proof, the ECO stage and final views, the four-state check,
+the scan shift simulation, the target check and the whole sign-off of the ECO
+run only in `make signoff` (the proof, `make eco-equivalence`, ran beside
+run release-1.1 on the same checkout and joined `make signoff` after it).
+`make eco-views` and `make eco-handover` build the hand-off of release 1.1.
 
 `make signoff` builds and signs off release 1.0 first, exactly as before, and
 then the ECO. To build release 1.0 alone, run `make build/flow/10_final.odb`,

@@ -24,7 +24,7 @@ the clock tree and the place of every released cell are kept, and the ECO's
 sign-off holds them so (*Runs*, First functional ECO). Its views come from
 ``make eco-views`` into ``build/eco/views``, with the same files and checks as
 below. The figures of this document are those of release 1.0 unless a
-sentence names release 1.1; the ECO moved setup and hold by less than 1 ps.
+sentence names release 1.1; the ECO moved setup and hold by 1.0 ps at most.
 
 Clocks
 ------

@@ -391,9 +391,9 @@ bits    content
 ======  ===========================================================================
 
 A step taken in data mode records PORT_CTRL fallback if such a request is
-waiting, else a failure event if one is waiting, else loss of lock. When several
-are waiting, which table of *Where requests meet* says give one step, the lowest
-of these codes is recorded. A step that follows a switch whose
+waiting, else a failure event if one is waiting, else loss of lock. Causes that
+wait together give one step (*Where requests meet*), which records the lowest
+of their codes. A step that follows a switch whose
 ``phyN_switch_done`` arrived without lock, and a step started by a lock lost
 during the CDS burst, record loss of lock. The rate and lane codes are those of
 the link that the step leaves: for a step after a failed switch, the rate and
@@ -404,7 +404,8 @@ second step (cause 3, rate 2'd1, lanes 2'd2, [6] set), and FALLBACKS reads 2.
 A fallback request with no step left takes no step, so it changes neither
 FALLBACKS nor LAST_FALLBACK. A clearing write sets the register to 0, except
 that a step in the cycle in which the clear takes effect is recorded after the
-clear: the register then holds that step with [6] clear, as FALLBACKS reads 1.
+clear: the register then holds that step with [6] clear, just as FALLBACKS
+then reads 1.
 A core reset clears LAST_FALLBACK. A port reset keeps it, and no step is
 recorded while the port's reset is asserted. The start of a training keeps it.
 

@@ -7,6 +7,9 @@ include tools/tools.mk
 
 TOP := mayenne
 CDC_FIFO_DEPTH ?= 7
+# Synthesis and the layout stages run at a fixed thread count, since their results follow
+# it and the releases were built so. THREADS sets the share of sign-off and the simulator.
+LAYOUT_THREADS := 8
 THREADS ?= 4
 
 BUILD := build
@@ -17,8 +20,12 @@ CHECK_DIR := $(BUILD)/checks
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/mayenne_func.sdc
 SHIFT_SDC := constraints/mayenne_shift.sdc
-SDC := $(FUNC_SDC) $(SHIFT_SDC) constraints/mayenne_common.sdc
-SETTINGS := flow/settings.tcl flow/load.tcl
+SDC := $(sort $(FUNC_SDC) $(SHIFT_SDC) constraints/mayenne_func.sdc constraints/mayenne_shift.sdc constraints/mayenne_common.sdc)
+# A speed grade sets its own constraints, schedule, settings and design file (see below)
+SCHEDULE := flow/skew_schedule.tcl
+GRADE_SETTINGS :=
+DESIGN := design.json
+SETTINGS := flow/settings.tcl flow/load.tcl $(GRADE_SETTINGS)
 KIT_LIBS := $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
 SRAM_LIB := $(lastword $(KIT_LIBS))
 TAP_CELL := $(shell echo 'source flow/settings.tcl; puts $$tap_master' | tclsh)
@@ -45,14 +52,15 @@ $(NETLIST): $(RTL) $(SDC) tools/synth.tcl $(SETTINGS) design.json
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	env DESIGN_TOP=$(TOP) DESIGN_RTL="$(RTL)" CDC_FIFO_DEPTH=$(CDC_FIFO_DEPTH) SYNTH_SDC=$(FUNC_SDC) \
-	    SYNTH_OUT=$(SYNTH_DIR) THREADS=$(THREADS) $(synthesize) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) SYNTH_OUT=$(SYNTH_DIR) THREADS=$(LAYOUT_THREADS) $(synthesize) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -A4 -e '^cells ' -e '^Threshold' $(SYNTH_DIR)/synth.log
 
 # Layout stages: each reads the database of the one before and saves its own
 define stage
 	mkdir -p $(FLOW_DIR)
-	env DESIGN_TOP=$(TOP) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_IN=$(2) FLOW_OUT=$(3) \
+	env DESIGN_TOP=$(TOP) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
+	    FLOW_SCHEDULE=$(SCHEDULE) FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) FLOW_IN=$(2) FLOW_OUT=$(3) \
 	    $(layout) flow/$(1).tcl > $(3:.odb=.log) 2>&1 || { tail -40 $(3:.odb=.log); exit 1; }
 endef
 
@@ -71,13 +79,13 @@ $(FLOW_DIR)/6_pins.odb: $(FLOW_DIR)/5_pdn.odb flow/pins.tcl
 $(FLOW_DIR)/7_place.odb: $(FLOW_DIR)/6_pins.odb flow/place.tcl
 	$(call stage,place,$<,$@)
 	sed -n '/^Placed timing/,/^Startpoint/p' $(FLOW_DIR)/7_place.log | head -30
-$(PLACED).odb: $(FLOW_DIR)/7_place.odb flow/stitch.tcl flow/skew_schedule.tcl $(SDC)
+$(PLACED).odb: $(FLOW_DIR)/7_place.odb flow/stitch.tcl $(SCHEDULE) $(SDC)
 	$(call stage,stitch,$<,$@)
 	sed -n '/^Scan chains/,/^Scan enable/p' $(PLACED).log
 $(PLACED).def $(PLACED).v $(PLACED).chains: $(PLACED).odb
 
 # Clock tree, routing and the final views follow the same pattern
-$(FLOW_DIR)/8_cts.odb: $(PLACED).odb flow/cts.tcl flow/skew_schedule.tcl flow/corners.tcl
+$(FLOW_DIR)/8_cts.odb: $(PLACED).odb flow/cts.tcl $(SCHEDULE) flow/corners.tcl
 	$(call stage,cts,$<,$@)
 $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/8_cts.odb flow/route.tcl flow/corners.tcl
 	$(call stage,route,$<,$@)
@@ -90,7 +98,7 @@ place: $(PLACED).odb
 
 # The placed design against both modes' constraints, its macros and supplies
 $(FLOW_DIR)/checks_%.txt: $(PLACED).odb flow/checks.tcl $(SDC)
-	env FLOW_IN=$(PLACED).odb FLOW_SDC=constraints/mayenne_$*.sdc FLOW_OUT=$@ \
+	env FLOW_IN=$(PLACED).odb FLOW_SDC=$(if $(filter func,$*),$(FUNC_SDC),$(SHIFT_SDC)) FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) FLOW_OUT=$@ \
 	    $(layout) flow/checks.tcl > $(@:.txt=.log) 2>&1 || { grep -A60 FAULT $(@:.txt=.log) | head -60; exit 1; }
 	grep 'Placed design clean' $(@:.txt=.log) > $@
 
@@ -129,10 +137,10 @@ define check_targets
 	env TARGETS_DEF=$(1) TARGETS_SPEF=$(or $(4),$(FINAL).spef) TARGETS_SDC=$(FUNC_SDC) TARGETS_SCHEDULE=$(2) \
 	    TARGETS_CORNER=$(3) $(layout) scripts/check_targets.tcl
 endef
-check-targets: $(FINAL).odb scripts/check_targets.tcl flow/skew_schedule.tcl
+check-targets: $(FINAL).odb scripts/check_targets.tcl $(SCHEDULE)
 	mkdir -p $(TARGETS_DIR)
 	for corner in slow fast; do \
-	    $(call check_targets,$(FINAL).def,flow/skew_schedule.tcl,$$corner) > $(TARGETS_DIR)/$$corner.log 2>&1; \
+	    $(call check_targets,$(FINAL).def,$(SCHEDULE),$$corner) > $(TARGETS_DIR)/$$corner.log 2>&1; \
 	    status=$$?; grep -e '^PASS' -e '^FAIL' -e '^  ' -e '^TARGETS' $(TARGETS_DIR)/$$corner.log; \
 	    test $$status -eq 0 || exit 1; \
 	done
@@ -147,7 +155,7 @@ check-targets-fault: $(FINAL).odb scripts/check_targets.tcl
 	for fault in $(TARGET_FAULTS); do \
 	    env CASE_DEF=$(FINAL).def CASE_OUT=$(TARGETS_DIR)/$$fault.def $(layout) tests/cases/$$fault.tcl \
 	        > $(TARGETS_DIR)/$$fault.build.log 2>&1 || { tail -20 $(TARGETS_DIR)/$$fault.build.log; exit 1; }; \
-	    if $(call check_targets,$(TARGETS_DIR)/$$fault.def,flow/skew_schedule.tcl,slow) > $(TARGETS_DIR)/$$fault.log 2>&1; then \
+	    if $(call check_targets,$(TARGETS_DIR)/$$fault.def,$(SCHEDULE),slow) > $(TARGETS_DIR)/$$fault.log 2>&1; then \
 	        echo "$$fault: the target check passed a faulty layout"; exit 1; \
 	    fi; \
 	    echo "$$fault: refused as it should be"; grep '^FAIL' $(TARGETS_DIR)/$$fault.log; \
@@ -204,6 +212,7 @@ check-lef-fault: $(LEF_VIEW) scripts/check_lef.tcl
 # a clean session of the netlist and compared, then the timing model from them
 define view
 	env VIEW_MODE=$(1) VIEW_CORNER=$(2) FLOW_IN=$(FINAL).odb VIEW_SDC=$(VIEWS_DIR)/$(TOP)_$(1)_$(3).sdc \
+	    VIEW_CONSTRAINTS=$(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC)) \
 	    VIEW_SLACKS=$(VIEWS_WORK)/$(1)_$(3).slacks VIEW_WORK=$(VIEWS_WORK) $(layout) flow/views_sdc.tcl \
 	    > $(VIEWS_WORK)/sdc_$(1)_$(3).log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$(1)_$(3).log; exit 1; }
 	grep -e '^Routed session' -e '^Port' $(VIEWS_WORK)/sdc_$(1)_$(3).log
@@ -218,14 +227,14 @@ define view
 	    > $(VIEWS_WORK)/model_$(1)_$(3).log 2>&1 || { tail -20 $(VIEWS_WORK)/model_$(1)_$(3).log; exit 1; }
 endef
 views: check-targets check-lef $(FINAL).odb flow/views.tcl flow/views_sdc.tcl scripts/check_sdc.tcl \
-    flow/skew_schedule_view.tcl flow/skew_schedule.tcl $(SDC)
+    flow/skew_schedule_view.tcl $(SCHEDULE) $(SDC)
 	find $(VIEWS_DIR) -maxdepth 1 -type f ! -name $(TOP).lef -delete
 	for view in gds v spef; do cp $(FINAL).$$view $(VIEWS_DIR)/$(TOP).$$view; done
 	$(call view,func,slow,SS)
 	$(call view,func,fast,FF)
 	$(call view,shift,slow,SS)
 	$(call view,shift,fast,FF)
-	env SCHEDULE_FILE=flow/skew_schedule.tcl TARGETS_SLOW=$(TARGETS_DIR)/slow.log TARGETS_FAST=$(TARGETS_DIR)/fast.log \
+	env SCHEDULE_FILE=$(SCHEDULE) TARGETS_SLOW=$(TARGETS_DIR)/slow.log TARGETS_FAST=$(TARGETS_DIR)/fast.log \
 	    PORTS_SLOW=$(VIEWS_WORK)/sdc_func_SS.log PORTS_FAST=$(VIEWS_WORK)/sdc_func_FF.log \
 	    SCHEDULE_OUT=$(VIEWS_DIR)/$(TOP)_skew_schedule.rst tclsh flow/skew_schedule_view.tcl
 	cd $(VIEWS_DIR) && sha256sum $(VIEW_FILES) > SHA256SUMS
@@ -272,7 +281,7 @@ scan-sim-fault: $(PLACED).def $(PLACED).chains
 # Four-state runs of the RTL under the testbench, with the control outputs watched
 XCHECK_DIR := $(BUILD)/xcheck
 xcheck:
-	env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(XCHECK_DIR)/rtl $(RTL)
+	env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(XCHECK_DIR)/rtl --design $(DESIGN) $(RTL)
 
 # Each case patches a copy of the RTL; the four-state check must refuse it, and the
 # refusal must come from a judged run rather than from a script that stopped early
@@ -300,7 +309,7 @@ xcheck-fault:
 # Rate and lane fallbacks of the testbench on the routed netlist, every stream word counted
 HANDOVER_DIR := $(BUILD)/handover
 handover: $(FINAL).v
-	env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(FINAL).v $(HANDOVER_DIR)/routed
+	env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(FINAL).v $(HANDOVER_DIR)/routed --design $(DESIGN)
 
 # Each case edits a copy of the routed netlist; the handover test must refuse it
 HANDOVER_FAULTS := $(basename $(notdir $(wildcard tests/cases/handover_*.sed)))
@@ -403,7 +412,7 @@ $(ECO_NETLIST): $(ECO_SRC)/rtl.stamp $(SDC) tools/synth.tcl $(SETTINGS) design.j
 	mkdir -p $(ECO_SYNTH_DIR)
 	rm -rf $(ECO_SYNTH_DIR)/stages
 	env DESIGN_TOP=$(TOP) DESIGN_RTL="$(ECO_RTL)" CDC_FIFO_DEPTH=$(CDC_FIFO_DEPTH) SYNTH_SDC=$(FUNC_SDC) \
-	    SYNTH_OUT=$(ECO_SYNTH_DIR) THREADS=$(THREADS) $(synthesize) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    SYNTH_OUT=$(ECO_SYNTH_DIR) THREADS=$(LAYOUT_THREADS) $(synthesize) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	grep -A4 -e '^cells ' -e '^Threshold' $(ECO_SYNTH_DIR)/synth.log
 
@@ -425,7 +434,11 @@ $(ECO_CONES): $(NETLIST) $(ECO_NETLIST) flow/eco_cones.py
 	grep -e '^ECO cones' -e '^Bounds' $(ECO_FLOW)/cones.log
 $(ECO_FLOW)/11_eco.odb: export ECO_CONES := $(ECO_CONES)
 $(ECO_FLOW)/11_eco.odb: export ECO_PREFIX := eco1_
-$(ECO_FLOW)/11_eco.odb: $(FINAL).odb $(ECO_CONES) flow/eco.tcl flow/corners.tcl
+# The gates that sign-off's frozen table lets go by name
+$(ECO_FLOW)/11_eco.odb: export ECO_SWEPT_LISTED = $(shell python3 -c 'import re, tomllib; \
+    frozen = tomllib.load(open("$(ECO_CONFIG)", "rb"))["frozen"]; \
+    print(" ".join(name for name in frozen["except"] if re.fullmatch(r"_[0-9]+_", name)))')
+$(ECO_FLOW)/11_eco.odb: $(FINAL).odb $(ECO_CONES) flow/eco.tcl flow/corners.tcl $(ECO_CONFIG)
 	$(call stage,eco,$(FINAL).odb,$@)
 	grep -e '^Swept' -e '^Placed' -e '^Nets rerouted' -e '^  [a-z_]* *[a-z]* WNS' -e 'cells, ' $(ECO_FLOW)/11_eco.log
 $(ECO_FINAL).odb: $(ECO_FLOW)/11_eco.odb flow/final.tcl flow/gds.py flow/corners.tcl
@@ -467,12 +480,57 @@ eco-handover: $(ECO_FINAL).v $(ECO_DIR)/design.json
 eco-xcheck: $(ECO_DIR)/design.json
 	env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(XCHECK_DIR)/eco --design $(ECO_DIR)/design.json $(ECO_RTL)
 
+# Release 1.2: the 1.1 GHz grade of release 1.1. The patched RTL is synthesized afresh at
+# the grade's period and laid out by the block's stages in a folder of its own, with the
+# grade's constraints, skew schedule and settings. Each grade target runs this Makefile
+# again with those in place of the block's.
+GRADE := mayenne_1100
+GRADE_DIR := $(BUILD)/$(GRADE)
+GRADE_CONFIG := signoff/$(GRADE).toml
+GRADE_PERIOD_NS := 0.909
+GRADE_DESIGN := $(GRADE_DIR)/design.json
+GRADE_FINAL := $(GRADE_DIR)/flow/10_final
+grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL="$(ECO_RTL)" \
+    FUNC_SDC=constraints/$(GRADE)_func.sdc SHIFT_SDC=constraints/$(GRADE)_shift.sdc \
+    SCHEDULE=flow/$(GRADE)_skew_schedule.tcl GRADE_SETTINGS=flow/$(GRADE)_settings.tcl \
+    DESIGN=$(GRADE_DESIGN) SIGNOFF_CONFIG=$(GRADE_CONFIG)
+
+# The patched design file with the grade's core period, which the testbench runs at
+$(GRADE_DESIGN): $(ECO_DIR)/design.json
+	mkdir -p $(GRADE_DIR)
+	python3 -c 'import json; \
+	    design = json.load(open("$(ECO_DIR)/design.json")); \
+	    design["clocks"][0].update(period_ns=$(GRADE_PERIOD_NS), target_ns=$(GRADE_PERIOD_NS)); \
+	    design["flow"]["sdc"] = ["constraints/$(GRADE)_func.sdc"]; \
+	    json.dump(design, open("$@", "w"), indent=2)'
+
+GRADE_STEPS := synth ci-flow equivalence early check-floorplan scan-sim check-targets views xcheck picture
+.PHONY: grade-flow grade-bench grade-handover $(addprefix grade-,$(GRADE_STEPS))
+$(addprefix grade-,$(GRADE_STEPS)): grade-%: $(GRADE_DESIGN) $(ECO_SRC)/rtl.stamp
+	$(grade_make) $*
+
+grade-flow: $(GRADE_DESIGN) $(ECO_SRC)/rtl.stamp
+	$(grade_make) $(GRADE_FINAL).odb
+
+# The locked testbench at the grade's period, with the lock and design checks
+grade-bench: $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(THREADS) --out $(GRADE_DIR)/bench
+
+# Rate and lane fallbacks on the grade's routed netlist, with three seeds
+grade-handover: $(GRADE_DESIGN) grade-flow
+	for seed in $(ECO_SEEDS); do \
+	    env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(GRADE_FINAL).v $(HANDOVER_DIR)/$(GRADE)_seed$$seed \
+	        --design $(GRADE_DESIGN) --seed $$seed || exit 1; \
+	done
+
 # Every level from a clean checkout to GDS, then sign-off
-signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb
+signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow
 	$(MAKE) --no-print-directory xcheck scan-sim check-targets
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory eco-xcheck eco-equivalence eco-scan-sim eco-check-targets
 	signoff run $(ECO_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory grade-xcheck grade-equivalence grade-scan-sim grade-check-targets
+	signoff run $(GRADE_CONFIG) -j $(THREADS)
 
 # The steps of CI, timed. The steps after the flow need its database, so they are not
 # started again when the flow has failed.

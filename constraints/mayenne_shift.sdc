@@ -1,5 +1,10 @@
 # Scan shift mode (ps, fF)
 
+# Core period, which bounds the reset pins here too: a speed grade's own file sets it
+if {![info exists core_period]} {
+    set core_period 1000
+}
+
 # Clock
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]
@@ -30,6 +35,6 @@ set_output_delay {*}$scan_outside -max 2000 [get_ports {ing_ready rsp_valid rsp_
 set_output_delay {*}$scan_outside -min 0 [get_ports {ing_ready rsp_valid rsp_data[*] tx0_* tx1_* phy0_rate_req phy0_rate[*] phy0_lane_count[*] phy0_ffe_preset[*] phy1_rate_req phy1_rate[*] phy1_lane_count[*] phy1_ffe_preset[*]}]
 
 # Resets: asynchronous assertion into the reset synchronizers, whose outputs test mode holds released
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n lnk0_rst_n lnk1_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n lnk0_rst_n lnk1_rst_n}]
 # Resets: asynchronous, no hold relation
 set_false_path -hold -from [get_ports {core_rst_n lnk0_rst_n lnk1_rst_n}]

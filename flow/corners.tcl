@@ -27,7 +27,7 @@ proc add_shift_mode {} {
     set_mode shift
     define_scene shift_slow -mode shift -liberty $::slow_libs
     define_scene shift_fast -mode shift -liberty $::fast_libs
-    read_sdc -mode shift constraints/mayenne_shift.sdc
+    read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
     set_propagated_clock [all_clocks]
     set_mode func
 }

@@ -125,7 +125,7 @@ add_shift_mode
 estimate_parasitics -placement
 
 # Clock arrival of each group against the mean of all core_clk registers, at each corner
-source flow/skew_schedule.tcl
+source $::env(FLOW_SCHEDULE)
 proc group_offsets {groups} {
     set offsets {}
     dict for {corner pins} [::clock_arrival::sinks core_clk] {

@@ -89,6 +89,18 @@ foreach cell $swept {
     puts "  swept [lindex $cell 0] ([lindex $cell 1])"
 }
 
+# Sign-off's frozen table names the swept gates, which the release database's build fixed.
+# A database built otherwise sweeps other names, and the stage stops rather than pass it on.
+set swept_names [lsort [lmap cell $swept { lindex $cell 0 }]]
+set listed_names [lsort $::env(ECO_SWEPT_LISTED)]
+if {$swept_names ne $listed_names} {
+    set unlisted [lmap name $swept_names { if {$name in $listed_names} continue; set name }]
+    set unswept [lmap name $listed_names { if {$name in $swept_names} continue; set name }]
+    error "the swept gates differ from the except list of the ECO's sign-off configuration:\
+        swept but not listed: [join $unlisted { }]; listed but not swept: [join $unswept { }]"
+}
+puts "Swept gates equal the except list of the ECO's sign-off configuration"
+
 # New cells and registers, and the nets between them
 set new_insts {}
 set net_of [dict create]

@@ -87,3 +87,8 @@ set wire_rc_layer M5
 
 # Timing judged at placement
 set placed_core_wns_goal -50.0
+
+# A speed grade's own settings, over the block's
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}

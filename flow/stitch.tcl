@@ -18,7 +18,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # Scheduled clock offsets of the skew groups (ps, negative is early). Within a domain the
 # flops are stitched in descending order of offset, so no scan hop captures later than it
 # launches. Registers outside every group stay at zero.
-source flow/skew_schedule.tcl
+source $::env(FLOW_SCHEDULE)
 set offset_groups {}
 dict for {group entry} $skew_groups {
     foreach pattern [dict get $entry registers] {

@@ -23,7 +23,7 @@ read_db $::env(FLOW_IN)
 # arrivals of a clock tree with no wires.
 read_spef [file rootname $::env(FLOW_IN)].spef
 set ::clock_tree_built 1
-read_sdc constraints/mayenne_$mode.sdc
+read_sdc $::env(VIEW_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 
 # Worst slack at every endpoint, which the read-back compares against

@@ -197,7 +197,9 @@ def main():
     models = os.path.abspath(os.path.join(args.work, "cells.v"))
     write_cell_models(models)
     with open(os.path.join(ROOT, args.design)) as handle:
-        bench = json.load(handle)["bench"]
+        design = json.load(handle)
+    bench = design["bench"]
+    period_ns = design["clocks"][0]["period_ns"]
     files = [models, os.path.join(ROOT, "sim", "fakeram_256x128.v"), os.path.abspath(args.netlist)]
     files += [os.path.join(ROOT, path) for path in bench["files"]]
     files.append(os.path.join(ROOT, "tests", "xcheck_tb.sv"))
@@ -209,7 +211,7 @@ def main():
     runs = args.run or sorted(RUNS, reverse=True)
     for run in runs:
         log_path = os.path.join(args.work, f"{run}.log")
-        command = simulate + ["-f", file_list, "--top", "xcheck_tb", f"+test={run}", "+period_ns=1.0"]
+        command = simulate + ["-f", file_list, "--top", "xcheck_tb", f"+test={run}", f"+period_ns={period_ns}"]
         if args.seed is not None:
             command.append(f"+seed={args.seed}")
         start = time.monotonic()

@@ -77,7 +77,9 @@ def main():
         sys.exit(f"FAIL RTL files missing: {' '.join(missing)}")
 
     with open(os.path.join(ROOT, args.design)) as handle:
-        bench = json.load(handle)["bench"]
+        design = json.load(handle)
+    bench = design["bench"]
+    period_ns = design["clocks"][0]["period_ns"]
     files = [os.path.abspath(path) for path in args.rtl]
     files += sorted(glob.glob(os.path.join(ROOT, "sim", "*.v")))
     files += [os.path.join(ROOT, path) for path in bench["files"]]
@@ -91,7 +93,7 @@ def main():
     failed = 0
     for run in runs:
         log_path = os.path.join(args.work, f"{run}.log")
-        command = simulate + ["-f", file_list, "--top", "xcheck_tb", f"+test={run}"]
+        command = simulate + ["-f", file_list, "--top", "xcheck_tb", f"+test={run}", f"+period_ns={period_ns}"]
         with open(log_path, "w") as log:
             try:
                 exit_code = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT,

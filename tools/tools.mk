@@ -4,9 +4,10 @@
 SYNTHESIS := gatesyn
 synthesize = $(SYNTHESIS) tools/synth.tcl
 
-# Layout stages and their checks: laypnr runs each Tcl script to its end
+# Layout stages and their checks: laypnr runs each Tcl script to its end, at the fixed
+# thread count of the layout stages
 LAYOUT := laypnr
-layout = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit
+layout = $(LAYOUT) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 
 # Equivalence: eqcheck proves a netlist equal to the RTL, with the SRAMs compared at their
 # pins. The reference reads the sequential LVT library too, for the clock gate cell that

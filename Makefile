@@ -490,9 +490,12 @@ GRADE_CONFIG := signoff/$(GRADE).toml
 GRADE_PERIOD_NS := 0.909
 GRADE_DESIGN := $(GRADE_DIR)/design.json
 GRADE_FINAL := $(GRADE_DIR)/flow/10_final
+GRADE_SCHEDULE := flow/$(GRADE)_skew_schedule.tcl
+GRADE_SHIFT_SDC := constraints/$(GRADE)_shift.sdc
+GRADE_SETTINGS_FILE := flow/$(GRADE)_settings.tcl
 grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL="$(ECO_RTL)" \
-    FUNC_SDC=constraints/$(GRADE)_func.sdc SHIFT_SDC=constraints/$(GRADE)_shift.sdc \
-    SCHEDULE=flow/$(GRADE)_skew_schedule.tcl GRADE_SETTINGS=flow/$(GRADE)_settings.tcl \
+    FUNC_SDC=constraints/$(GRADE)_func.sdc SHIFT_SDC=$(GRADE_SHIFT_SDC) \
+    SCHEDULE=$(GRADE_SCHEDULE) GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) \
     DESIGN=$(GRADE_DESIGN) SIGNOFF_CONFIG=$(GRADE_CONFIG)
 
 # The patched design file with the grade's core period, which the testbench runs at

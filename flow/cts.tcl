@@ -79,6 +79,26 @@ proc driver_of {net} {
     return NULL
 }
 
+# The core clock pin drives its test mux directly where the settings ask for it. The tree
+# builder gives the short net from the pin to the mux two buffers of its own (about 45 ps
+# at SS) ahead of the tree proper, and the mux beside the pin needs neither.
+if {$clock_pin_drives_mux} {
+    set pin_net [[$block findBTerm core_clk] getNet]
+    set pin_buffers {}
+    foreach net [lrange [tree_nets $pin_net] 1 end] {
+        lappend pin_buffers [[[driver_of $net] getInst] getName]
+    }
+    if {![llength $pin_buffers]} {
+        error "core_clk has no buffer between its pin and its mux"
+    }
+    remove_buffers {*}$pin_buffers
+    set loads [lsort -unique [lmap term [$pin_net getITerms] { [$term getInst] getName }]]
+    if {$loads ne [list [$core_mux getName]]} {
+        error "core_clk reaches $loads after its buffers were removed, not its mux alone"
+    }
+    puts "Core clock pin drives [$core_mux getName] directly: [join $pin_buffers {, }] removed"
+}
+
 # SRAM clock pins onto the register tree, balanced to the flops. Each pin loads as much as
 # 50 flops, so it gets a BUFx12f of its own beside the nearest ungated leaf buffer, fed from
 # the net that feeds that leaf. A copy of the leaf's own buffer clocked the pins 14 ps late.
@@ -152,9 +172,11 @@ proc group_offsets {groups} {
     return $offsets
 }
 
-# Early groups: on each leaf net, the group's registers move to a buffer of their own, like
-# the leaf's driver but fed two levels nearer the root, which takes one stage off their
-# clock path. A group that then lies too early is trimmed by a buffer on its tap nets.
+# Offset groups. On each leaf net the group's registers move to a buffer of their own, like
+# the leaf's driver. An early group's buffer is fed two levels nearer the root, which takes
+# one stage off their clock path, and a group that then lies too early is trimmed by a
+# BUFx2 on its tap nets. A late group's buffer hangs on the leaf net itself, one stage more,
+# and a group that then lies too early gets a second stage of BUFx2.
 dict for {name group} $skew_groups {
     set offset [dict get $group offset]
     if {abs($offset) > $skew_offset_limit} {
@@ -162,9 +184,6 @@ dict for {name group} $skew_groups {
     }
     if {$offset == 0} {
         continue
-    }
-    if {$offset > 0} {
-        error "skew group $name: only early offsets are built"
     }
     set by_leaf {}
     foreach pattern [dict get $group registers] {
@@ -176,11 +195,18 @@ dict for {name group} $skew_groups {
     set taps {}
     dict for {leaf terms} $by_leaf {
         set leaf_buffer [[driver_of [$block findNet $leaf]] getInst]
-        set upper [[driver_of [[$leaf_buffer findITerm A] getNet]] getInst]
-        if {![string match BUF* [[$leaf_buffer getMaster] getName]] || ![string match BUF* [[$upper getMaster] getName]]} {
-            error "skew group $name: leaf $leaf is not fed through two buffers"
+        if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+            error "skew group $name: leaf $leaf is not driven by a buffer"
         }
-        set feed [[$upper findITerm A] getNet]
+        if {$offset < 0} {
+            set upper [[driver_of [[$leaf_buffer findITerm A] getNet]] getInst]
+            if {![string match BUF* [[$upper getMaster] getName]]} {
+                error "skew group $name: leaf $leaf is not fed through two buffers"
+            }
+            set feed [[$upper findITerm A] getNet]
+        } else {
+            set feed [$block findNet $leaf]
+        }
         set names {}
         set sum_x 0
         set sum_y 0
@@ -202,13 +228,15 @@ dict for {name group} $skew_groups {
     set built [dict get [group_offsets [dict create $name $group]] $name slow]
     puts [format "Skew group %s: %d registers on %d taps, %.1f ps against %.1f planned" $name \
         [llength [join [dict values $by_leaf]]] [llength $taps] $built $offset]
-    if {$built < $offset - $skew_offset_tolerance} {
+    if {$built < $offset - $skew_offset_tolerance || ($offset > 0 && $built < $offset - $skew_offset_tolerance / 2)} {
         foreach names $taps {
             insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $names] \
                 -buffer_name skew_${name}_trim -net_name skew_${name}_trim
         }
         detailed_placement
         estimate_parasitics -placement
+        set built [dict get [group_offsets [dict create $name $group]] $name slow]
+        puts [format "Skew group %s trimmed: %.1f ps against %.1f planned" $name $built $offset]
     }
 }
 
@@ -231,11 +259,13 @@ proc sram_offsets {pins} {
 proc report_schedule {groups sram_pins} {
     puts "Skew schedule of core_clk: planned and built offsets (ps)"
     dict for {name corners} [group_offsets $groups] {
-        puts [format "  %-13s planned %5.1f  slow %6.1f  fast %6.1f  %s" $name [dict get $groups $name offset] \
-            [dict get $corners slow] [dict get $corners fast] [dict get $groups $name serves]]
+        set group [dict get $groups $name]
+        set fast_plan [expr {[dict exists $group offset_fast] ? [dict get $group offset_fast] : [dict get $group offset]}]
+        puts [format "  %-13s planned %5.1f / %5.1f  slow %6.1f  fast %6.1f  %s" $name [dict get $group offset] \
+            $fast_plan [dict get $corners slow] [dict get $corners fast] [dict get $group serves]]
     }
     set corners [sram_offsets $sram_pins]
-    puts [format "  %-13s planned %5.1f  slow %6.1f  fast %6.1f  %s" sram_clocks 0 \
+    puts [format "  %-13s planned %5.1f / %5.1f  slow %6.1f  fast %6.1f  %s" sram_clocks 0 0 \
         [dict get $corners slow] [dict get $corners fast] "SRAM clock pins, balanced to the flops"]
 }
 report_schedule $skew_groups $sram_clocks
@@ -256,6 +286,59 @@ foreach inst [$block getInsts] {
 # elsewhere. They gave a third less hold-buffer area than BUFx2 and BUFx4.
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
 unset_dont_use $delay_cells
+
+# SRAM inputs first, where the settings ask for it. A hold miss at an address or enable pin
+# comes from a short branch (read pointer or write stage into the pin's mux), while the read
+# decision reaches the same pin through the mux select. A delay cell at the pin would sit on
+# both, so each one goes on the input of the short path that has the most setup slack.
+# Pins with setup slack to spare (the write data) are left to hold repair.
+if {$sram_hold_on_short_side} {
+    set inserted 0
+    set unmended {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal] || [[$term getMTerm] getName] eq "clk" || [$term getNet] eq "NULL"} {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/[[$term getMTerm] getName]"]
+            set pin_setup [get_property $pin slack_max]
+            if {![string is double -strict $pin_setup] || $pin_setup >= $sram_hold_setup_reserve} {
+                continue
+            }
+            for {set round 0} {$round < $sram_hold_rounds} {incr round} {
+                set path_end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
+                if {$path_end eq "" || [get_property $path_end slack] >= $sram_hold_margin} {
+                    break
+                }
+                set best ""
+                set best_slack ""
+                foreach point [get_property $path_end points] {
+                    set load [get_property $point pin]
+                    if {[get_property $load is_port] || [get_property $load direction] ne "input"} {
+                        continue
+                    }
+                    set setup [get_property $load slack_max]
+                    if {[string is double -strict $setup] && ($best eq "" || $setup > $best_slack)} {
+                        set best $load
+                        set best_slack $setup
+                    }
+                }
+                if {$best eq "" || $best_slack < $sram_hold_setup_reserve} {
+                    lappend unmended [get_full_name $pin]
+                    break
+                }
+                insert_buffer -buffer_cell $sram_hold_cell -load_pins $best -buffer_name sram_hold -net_name sram_hold
+                incr inserted
+            }
+        }
+    }
+    puts "SRAM inputs: $inserted delay cells on short branches, [llength $unmended] pins left to hold repair"
+    report_corners "after SRAM hold on the short side"
+}
+
 repair_timing -hold -hold_margin 10
 set_dont_use $delay_cells
 set hold_buffers 0

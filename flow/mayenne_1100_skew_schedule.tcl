@@ -1,21 +1,23 @@
-# Skew schedule of core_clk: each group's clock offset from the mean register arrival
-# (ps, negative is early), the registers it holds and the path it serves
+# Skew schedule of core_clk in the 1.1 GHz grade: each group's clock offset from the mean
+# register arrival (ps, negative is early) at SS, and at FF where a buffer stage gives less,
+# the registers it holds and the path it serves
 
-# With balanced clocks, placed timing at the slow corner leaves the read decision about
-# 100 ps of setup slack from the accumulators to the SRAM address pins and 180 ps into the
-# accumulators. After the tree, hold buffers on the address nets (the SRAM's 50 ps hold)
-# set that path, and a trial at -30 ps ended 10 ps worse there after repair, with more hold
-# buffers. No path needs the early clock, so the group is planned at 0.
+# One buffer stage of the leaf tree is about 15 ps at SS and 7 ps at FF on the early side,
+# and a leaf buffer of the same size hung below the leaf adds about 21 ps at SS and 12 ps
+# at FF. Both groups are built from one stage, and the offsets below are what that stage
+# gave in the trial layouts.
 set skew_groups {
     decision {
-        offset 0
+        offset -15
+        offset_fast -7
         registers {u_pacing.u_pace.g_stream*.pace_accumulator* u_pacing.u_pace.g_stream*.share_active*}
-        serves "read decision: accumulator carry, stream choice and address mux into the SRAM address pins"
+        serves "read decision: accumulator carry, stream choice and address mux into the SRAM address and enable pins, and the read pointer increment"
     }
-    read_pointer {
-        offset 0
-        registers {u_pacing.u_pace.g_stream*.read_pointer* u_pacing.u_pace.g_stream*.read_last*}
-        serves "read address and enable, a few gates before the SRAM pins with their 50 ps hold"
+    short_to_sram {
+        offset 20
+        offset_fast 11
+        registers {u_pacing.u_pace.g_stream*.read_pointer* u_channel*.stage_even_row* u_channel*.stage_odd_row* u_channel*.loaded_* u_channel*.staged_*}
+        serves "short paths into the SRAM address and enable pins (read pointer, write stage row and valid), against the SRAM's 50 ps hold"
     }
 }
 

@@ -85,6 +85,16 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set place_density 0.62
 set wire_rc_layer M5
 
+# Clock pin to its test mux: buffered by the tree builder in the block
+set clock_pin_drives_mux 0
+
+# Hold at the SRAM inputs: off in the block, where hold repair places every delay cell
+set sram_hold_on_short_side 0
+set sram_hold_cell HB1xp67_ASAP7_75t_R
+set sram_hold_margin 10.0
+set sram_hold_rounds 4
+set sram_hold_setup_reserve 150.0
+
 # Timing judged at placement
 set placed_core_wns_goal -50.0
 

@@ -28,9 +28,11 @@ foreach {corner targets ports} {SS TARGETS_SLOW PORTS_SLOW FF TARGETS_FAST PORTS
         lassign [figure $text "^PASS skew group $name holds (\\d+) registers\$" "the size of group $name at $corner"] count
         lassign [figure $text "^PASS skew group $name built at (-?\[0-9.\]+) ps against (-?\[0-9.\]+) planned" \
             "the offset of group $name at $corner"] built planned
-        if {$planned != [dict get $group offset]} {
-            error "group $name was checked against $planned ps at $corner, but the schedule plans [dict get $group offset]"
+        set plan [expr {$corner eq "FF" && [dict exists $group offset_fast] ? [dict get $group offset_fast] : [dict get $group offset]}]
+        if {$planned != $plan} {
+            error "group $name was checked against $planned ps at $corner, but the schedule plans $plan"
         }
+        dict set measured $name plan_$corner $plan
         dict set measured $name $corner $built
         dict set measured $name count $count
     }
@@ -78,13 +80,13 @@ puts $out ""
 puts $out "Groups"
 puts $out "------"
 puts $out ""
-set widths {14 8 9 9 9}
+set widths {14 11 9 11 9 9}
 puts $out [rule $widths]
-puts $out [row {group planned "built SS" "built FF" registers} $widths]
+puts $out [row {group "planned SS" "built SS" "planned FF" "built FF" registers} $widths]
 puts $out [rule $widths]
 dict for {name group} $skew_groups {
-    puts $out [row [list $name "[dict get $group offset] ps" "[dict get $measured $name SS] ps" \
-        "[dict get $measured $name FF] ps" [dict get $measured $name count]] $widths]
+    puts $out [row [list $name "[dict get $measured $name plan_SS] ps" "[dict get $measured $name SS] ps" \
+        "[dict get $measured $name plan_FF] ps" "[dict get $measured $name FF] ps" [dict get $measured $name count]] $widths]
 }
 puts $out [rule $widths]
 puts $out ""

@@ -147,14 +147,21 @@ if {[dict size $sinks] < 1000} {
     finish
 }
 
-# Planned offset of each sink: the group it belongs to, else zero
+# Planned offset of each sink at this corner: the group it belongs to, else zero. A group
+# plans its offset at SS, and at FF too where that differs (offset_fast).
+proc planned_offset {group} {
+    if {$::corner eq "fast" && [dict exists $group offset_fast]} {
+        return [dict get $group offset_fast]
+    }
+    return [dict get $group offset]
+}
 set planned {}
 dict for {name group} $skew_groups {
     if {![dict exists $group offset] || ![dict exists $group registers] || ![dict exists $group serves]} {
         report 0 "skew group $name lacks its offset, registers or the path it serves"
         continue
     }
-    set offset [dict get $group offset]
+    set offset [planned_offset $group]
     report [expr {abs($offset) <= $limit_offset_ps}] \
         [format "skew group %s planned at %.1f ps (limit +/-%.0f)" $name $offset $limit_offset_ps]
     set members 0
@@ -237,7 +244,7 @@ dict for {name group} $skew_groups {
         continue
     }
     set built [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
-    set offset [dict get $group offset]
+    set offset [planned_offset $group]
     report [expr {abs($built - $offset) <= $limit_offset_tolerance_ps}] \
         [format "skew group %s built at %.1f ps against %.1f planned (tolerance %.0f): %s" \
             $name $built $offset $limit_offset_tolerance_ps [dict get $group serves]]

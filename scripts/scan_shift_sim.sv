@@ -10,16 +10,26 @@ module scan_shift_sim;
     logic [19:0] scan_in;
     wire  [19:0] scan_out;
 
+    // Functional inputs take new random values before and after every shift edge. The
+    // tester holds them while the chains shift, and scan_en keeps every scan flop on its
+    // scan input, so the chains must shift the same whatever they carry. This backs the
+    // hold exception on these pins in shift mode.
+    logic         ing_valid;
+    logic [2:0]   ing_tag;
+    logic [127:0] ing_data;
+    logic         rsp_ready;
+    logic [3:0]   phy_status;
+
     // Shift mode: test_mode puts scan_clk on every tree and holds the resets released
     mayenne dut (
         .core_clk         (1'b0),
         .core_rst_n       (1'b1),
-        .ing_valid        (1'b0),
+        .ing_valid        (ing_valid),
         .ing_ready        (),
-        .ing_tag          (3'd0),
-        .ing_data         (128'd0),
+        .ing_tag          (ing_tag),
+        .ing_data         (ing_data),
         .rsp_valid        (),
-        .rsp_ready        (1'b0),
+        .rsp_ready        (rsp_ready),
         .rsp_data         (),
         .lnk0_clk         (1'b0),
         .lnk1_clk         (1'b0),
@@ -37,14 +47,14 @@ module scan_shift_sim;
         .phy0_rate        (),
         .phy0_lane_count  (),
         .phy0_ffe_preset  (),
-        .phy0_lock        (1'b0),
-        .phy0_switch_done (1'b0),
+        .phy0_lock        (phy_status[0]),
+        .phy0_switch_done (phy_status[1]),
         .phy1_rate_req    (),
         .phy1_rate        (),
         .phy1_lane_count  (),
         .phy1_ffe_preset  (),
-        .phy1_lock        (1'b0),
-        .phy1_switch_done (1'b0),
+        .phy1_lock        (phy_status[2]),
+        .phy1_switch_done (phy_status[3]),
         .scan_clk         (scan_clk),
         .scan_en          (1'b1),
         .test_mode        (1'b1),
@@ -62,11 +72,21 @@ module scan_shift_sim;
     logic        expected;
     int          failures;
 
+    task automatic scramble_inputs();
+        ing_valid = 1'($urandom);
+        ing_tag = 3'($urandom);
+        ing_data = {$urandom, $urandom, $urandom, $urandom};
+        rsp_ready = 1'($urandom);
+        phy_status = 4'($urandom);
+    endtask
+
     // One scan clock: new data, rising edge, then scan_out is read before the next change
     task automatic shift(input logic [19:0] data, output logic [19:0] out);
         scan_in = data;
+        scramble_inputs();
         #2.5 scan_clk = 1'b1;
-        #5.0 out = scan_out;
+        #0.5 scramble_inputs();
+        #4.5 out = scan_out;
         scan_clk = 1'b0;
         #2.5;
     endtask
@@ -83,6 +103,7 @@ module scan_shift_sim;
         end
         scan_clk = 1'b0;
         scan_in = '0;
+        scramble_inputs();
 
         // Flush: zeros through every flop, so each chain starts known
         repeat (longest + 4) begin

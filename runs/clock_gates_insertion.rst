@@ -85,14 +85,14 @@ of the mux go. The latest sink moves 40 ps earlier. Moving the link muxes to
 their east pins as well (icg-muxes-at-pins) gains nothing for the core tree
 and parts the three roots in shift mode, where ``scan_clk`` now had to reach
 the west and east edges from the south pin. Setup fell to +18.4 ps on the
-ingress inputs. We kept icg-core-mux: only the core mux moves, and the link
+ingress inputs. icg-core-mux was kept: only the core mux moves, and the link
 muxes stay together near the centre.
 
 The latest sinks of icg-core-mux were the SRAM clock pins, 13.8 ps later than the
 mean against a 15 ps tolerance. Each pin had a copy of its neighbouring leaf
 buffer (BUFx6f), which drives the pin's load, as much as 50 flops, slowly. A
 BUFx12f in its place (sram-buffer) brings the pins to +5.7 ps, the latest sink
-to 326.5 ps late-derated and the skew outside offsets to 17.5 ps. We kept it.
+to 326.5 ps late-derated and the skew outside offsets to 17.5 ps. The flow keeps it.
 
 Outcome
 -------

@@ -3,8 +3,8 @@ First functional ECO: LAST_FALLBACK
 
 Release 1.1 adds one read-only register to each port block, LAST_FALLBACK at
 offset 0x0A, which tells firmware the cause of the last fallback step and the
-rate and lanes that it left (*Mayenne-LTC interface*, Port registers). We made
-it as an ECO on the routed database of release 1.0. The released RTL, testbench
+rate and lanes that it left (*Mayenne-LTC interface*, Port registers). It is
+an ECO on the routed database of release 1.0. The released RTL, testbench
 and scripts are unchanged, so ``make`` still rebuilds release 1.0 exactly.
 The change is two patches, ``eco/rtl.patch`` and ``eco/bench.patch``, which
 ``make`` applies to a copy in ``build/eco/src``. The copy is synthesized with

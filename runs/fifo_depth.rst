@@ -8,10 +8,10 @@ depth 6 usable only if the loop stays at 5 link cycles. The choice between 6 and
 7 is made by the sustained workload of the testbench, which must reach
 ``stream_gbps`` 120, and then by the placed cell count nearest 52,000.
 
-The testbench cannot override parameters, so we ran each depth in its own clone
+The testbench cannot override parameters, so each depth ran in its own clone
 of the repository at commit ``746ff10`` (``build/depth/d5`` to ``d7``), with the
 default of ``CDC_FIFO_DEPTH`` in ``rtl/mayenne.v`` set to the depth. In each
-clone we ran all ten testbench runs in Verilator through sign-off (``signoff run
+clone all ten testbench runs went through sign-off's Verilator bench (``signoff run
 signoff/mayenne.toml --only bench --out build/bench``), then ``make place
 CDC_FIFO_DEPTH=N THREADS=2``. Synthesis takes the depth from make, and the
 register counts confirm that it did: each FIFO has 256 registers per entry plus
@@ -80,8 +80,8 @@ Loop margin
 -----------
 
 The RTL simulation crosses the pointers with no delay, so the runs at 1.0 ns
-cannot tell how close depth 6 is to the edge. We ran the workload binary of each
-clone again with a slower core clock (``+period_ns``) and the link clocks
+cannot tell how close depth 6 is to the edge. The workload binary of each clone
+ran again with a slower core clock (``+period_ns``) and the link clocks
 unchanged. This stretches the core part of the loop, eight or nine core cycles
 from the read pointer's synchronizer to the FIFO write. The source slows with
 the core, so the figure falls for a correct design, and the idle blocks are the
@@ -106,7 +106,7 @@ where the core's slot rate (0.625 slots per ns) nears what four lanes take
 Decision
 --------
 
-We keep depth 7, the default. Depths 6 and 7 both reach the goal of 120 Gbps,
+Depth 7, the default, stays. Depths 6 and 7 both reach the goal of 120 Gbps,
 and depth 7 is the nearer to 52,000 placed cells. Depth 7 also keeps its rate
 when the loop is stretched by more than twice what depth 6 can take. Its cost is
 442 placed cells and 0.6 points of utilization. The planned figures (52,000 placed

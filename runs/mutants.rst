@@ -3,9 +3,9 @@ Surviving mutants of the testbench
 
 Sign-off's mutant check draws 30 mutants over all modules, of which 26 must be
 caught, and 20 in control logic, of which 14 must be caught. On the sources of
-commit ``528253b`` the testbench caught 26 and 16, exactly at the first bar. We
-looked at each of the eight survivors, gave the testbench three new checks, and
-ran the check again on the changed testbench. Both runs used
+commit ``528253b`` the testbench caught 26 and 16, exactly at the first bar. Each
+of the eight survivors was read, the testbench got three new checks, and the
+check ran again on the changed testbench. Both runs used
 ``signoff run signoff/mayenne.toml --only design,bench,mutants -j 4`` with its
 own output folder (runs mutants-before and mutants-after).
 
@@ -126,9 +126,9 @@ rest of the design.
   and no flag that the first job of the next training does not set anyway, but it
   holds the allocator for a few core cycles, so a stream request right after the
   reset is answered that much later. The interface sets no latency for a share
-  job, so we found no rule for a test to hold.
+  job, so there is no rule for a test to hold.
 
-For all five we also ran every testbench run with the mutated and the unmutated
+For all five, every testbench run also ran with the mutated and the unmutated
 netlist side by side, driven by the same testbench, and compared every output of
 the top at each edge of the three clocks, from an all-zeros and an all-ones start.
 No output differed in any of the 12 runs. The same comparison shows 480,332

@@ -4,8 +4,8 @@ Skew schedule of the read decision
 The plan clocks the pacing accumulators and the share registers that feed them
 (``pace_accumulator`` and ``share_active`` under ``u_pacing.u_pace``, 176
 registers) up to about 60 ps early, to give the accumulator carry more room. The
-decision logic met timing at synthesis without that, so we first read the
-placed paths and then built the offset once to see what it buys.
+decision logic met timing at synthesis without that, so the placed paths were
+read first and the offset was then built once to see what it buys.
 
 Placed paths
 ------------

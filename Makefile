@@ -37,7 +37,7 @@ PLACED := $(FLOW_DIR)/7_stitch
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all synth floorplan place ci-flow equivalence early check-floorplan check-floorplan-fault tools-present \
+.PHONY: all synth floorplan place paths ci-flow equivalence early check-floorplan check-floorplan-fault tools-present \
     scan-sim scan-sim-fault xcheck xcheck-fault check-targets check-targets-fault views views-fault check-lef check-lef-fault \
     handover handover-fault bench-fault eco-source eco-bench eco-xcheck eco-synth eco-equivalence eco-flow eco-scan-sim eco-check-targets eco-handover eco-views \
     model bench signoff ci clean
@@ -166,6 +166,11 @@ check-targets-fault: $(FINAL).odb scripts/check_targets.tcl
 	    fi; \
 	    echo "$$fault: refused as it should be"; grep '^FAIL' $(TARGETS_DIR)/$$fault.log; \
 	done
+
+# Worst setup endpoints of the routed design by class, at SS with the flow's extraction
+paths: $(FINAL).odb scripts/paths_by_class.tcl
+	env PATHS_DB=$(FINAL).odb PATHS_SPEF=$(FINAL).spef PATHS_SDC=$(FUNC_SDC) PATHS_CORNER=slow \
+	    $(layout) scripts/paths_by_class.tcl | sed -n '/^Worst/,$$p'
 
 # Hand-off views: abstract LEF, and for each mode at SS and FF a Liberty model and
 # standalone constraints, then GDS, netlist and SPEF of the same routed design, the skew
@@ -507,13 +512,20 @@ $(GRADE_DESIGN): $(ECO_DIR)/design.json
 	    design["flow"]["sdc"] = ["constraints/$(GRADE)_func.sdc"]; \
 	    json.dump(design, open("$@", "w"), indent=2)'
 
-GRADE_STEPS := synth ci-flow equivalence early check-floorplan scan-sim check-targets views xcheck picture
-.PHONY: grade-flow grade-bench grade-handover $(addprefix grade-,$(GRADE_STEPS))
+GRADE_STEPS := synth ci-flow equivalence early check-floorplan scan-sim check-targets xcheck picture paths
+.PHONY: grade-flow grade-bench grade-handover grade-views $(addprefix grade-,$(GRADE_STEPS))
 $(addprefix grade-,$(GRADE_STEPS)): grade-%: $(GRADE_DESIGN) $(ECO_SRC)/rtl.stamp
 	$(grade_make) $*
 
 grade-flow: $(GRADE_DESIGN) $(ECO_SRC)/rtl.stamp
 	$(grade_make) $(GRADE_FINAL).odb
+
+# Hand-off views of the grade, made and checked as the release's, and its LEF compared with
+# release 1.1's byte for byte
+grade-views: $(GRADE_DESIGN) grade-flow eco-views
+	$(grade_make) views
+	if cmp -s $(ECO_DIR)/views/$(TOP).lef $(GRADE_DIR)/views/$(TOP).lef; then echo "LEF: equal to release 1.1's"; \
+	else echo "LEF: differs from release 1.1's"; diff $(ECO_DIR)/views/$(TOP).lef $(GRADE_DIR)/views/$(TOP).lef | head -20; fi
 
 # The locked testbench at the grade's period, with the lock and design checks
 grade-bench: $(GRADE_DESIGN)

@@ -27,10 +27,13 @@ set_output_delay -clock scan_clk -max 2000 [get_ports {scan_out[*]}]
 set_output_delay -clock scan_clk -min 0 [get_ports {scan_out[*]}]
 
 # Functional pins, held by the tester while it shifts and timed like the scan pins, but
-# against the mean arrival of scan_clk at the registers
+# against the mean arrival of scan_clk at the registers. A speed grade may take the
+# inputs as held instead (functional_inputs_held) and bound them in its own file.
 set scan_outside [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_outside -max 2000 [get_ports {ing_valid ing_tag[*] ing_data[*] rsp_ready phy0_lock phy0_switch_done phy1_lock phy1_switch_done}]
-set_input_delay {*}$scan_outside -min 0 [get_ports {ing_valid ing_tag[*] ing_data[*] rsp_ready phy0_lock phy0_switch_done phy1_lock phy1_switch_done}]
+if {![info exists functional_inputs_held]} {
+    set_input_delay {*}$scan_outside -max 2000 [get_ports {ing_valid ing_tag[*] ing_data[*] rsp_ready phy0_lock phy0_switch_done phy1_lock phy1_switch_done}]
+    set_input_delay {*}$scan_outside -min 0 [get_ports {ing_valid ing_tag[*] ing_data[*] rsp_ready phy0_lock phy0_switch_done phy1_lock phy1_switch_done}]
+}
 set_output_delay {*}$scan_outside -max 2000 [get_ports {ing_ready rsp_valid rsp_data[*] tx0_* tx1_* phy0_rate_req phy0_rate[*] phy0_lane_count[*] phy0_ffe_preset[*] phy1_rate_req phy1_rate[*] phy1_lane_count[*] phy1_ffe_preset[*]}]
 set_output_delay {*}$scan_outside -min 0 [get_ports {ing_ready rsp_valid rsp_data[*] tx0_* tx1_* phy0_rate_req phy0_rate[*] phy0_lane_count[*] phy0_ffe_preset[*] phy1_rate_req phy1_rate[*] phy1_lane_count[*] phy1_ffe_preset[*]}]
 

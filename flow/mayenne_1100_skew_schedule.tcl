@@ -2,14 +2,13 @@
 # register arrival (ps, negative is early) at SS, and at FF where a buffer stage gives less,
 # the registers it holds and the path it serves
 
-# One buffer stage of the leaf tree is about 15 ps at SS and 7 ps at FF on the early side,
-# and a leaf buffer of the same size hung below the leaf adds about 21 ps at SS and 12 ps
-# at FF. Both groups are built from one stage, and the offsets below are what that stage
-# gave in the trial layouts.
+# A leaf buffer of the same size hung below the leaf adds about 21 ps at SS and 12 ps at
+# FF, and the late group is built from that one stage. One stage off the early side gave
+# the decision 15 ps at SS and 7 ps at FF in the trial layouts, which moved its paths by
+# less than repair moves them from one layout to the next, so the decision stays at zero.
 set skew_groups {
     decision {
-        offset -15
-        offset_fast -7
+        offset 0
         registers {u_pacing.u_pace.g_stream*.pace_accumulator* u_pacing.u_pace.g_stream*.share_active*}
         serves "read decision: accumulator carry, stream choice and address mux into the SRAM address and enable pins, and the read pointer increment"
     }

@@ -73,8 +73,12 @@ puts $out "Offsets are given against the mean clock arrival of all core_clk sink
 puts $out "SRAM clock pins), each sink taken midway between its early and late arrival, at each"
 puts $out "corner of the routed block with its extracted parasitics. Negative is early. The port"
 puts $out "budgets of the constraints count from the same mean, so a group offset never moves"
-puts $out "a port. No group is offset in this release: every group is planned at 0 ps, and the"
-puts $out "built offsets below are the residue of a balanced tree."
+if {[info exists schedule_summary]} {
+    puts $out "a port. [string trim $schedule_summary]"
+} else {
+    puts $out "a port. No group is offset in this release: every group is planned at 0 ps, and the"
+    puts $out "built offsets below are the residue of a balanced tree."
+}
 puts $out ""
 
 puts $out "Groups"
@@ -129,34 +133,41 @@ foreach corner {SS FF} {
 }
 puts $out ""
 
-puts $out "Why no group is offset"
-puts $out "----------------------"
-puts $out ""
-puts $out "The plan clocked the read decision's registers up to about 60 ps early to give the"
-puts $out "accumulator carry more room. In placed timing the decision had about 100 ps of setup"
-puts $out "slack into the SRAM address pins and 180 ps into the accumulators, so no path needed"
-puts $out "the early clock. After the clock tree the worst setup path was still the decision into"
-puts $out "the SRAM address pins, set by the hold buffers that the SRAM's 50 ps hold puts on the"
-puts $out "address nets, which the read pointer's short paths share. A trial built the decision"
-puts $out "group at -30 ps (run record \"Skew schedule of the read decision\", section Trial). Its"
-puts $out "figures come from the trial's own layouts, before this release, beside a balanced run:"
-puts $out ""
-set widths {26 17 17}
-puts $out [rule $widths]
-puts $out [row {figure "offset 0" "offset -30 ps"} $widths]
-puts $out [rule $widths]
-puts $out [row {"built offset (SS, FF)" "-2.1, -1.4 ps" "-30.2, -17.2 ps"} $widths]
-puts $out [row {"setup WNS (SS)" "+11.6 ps" "+1.6 ps"} $widths]
-puts $out [row {"hold WNS (SS, FF)" "+32.9, +13.3 ps" "+35.0, +14.5 ps"} $widths]
-puts $out [row {"hold buffers" "3,343" "3,502"} $widths]
-puts $out [row {"hold buffer area" "288.7 um2" "301.0 um2"} $widths]
-puts $out [rule $widths]
-puts $out ""
-puts $out "The early clock did not reach the decision path. Setup repair spent the gained slack"
-puts $out "on cell area and hold repair put its buffers on the same address nets, so the path"
-puts $out "ended 10 ps worse with 159 more hold buffers, and every offset also takes hold margin"
-puts $out "from the short paths out of the group. Both groups are therefore planned at 0 ps. The"
-puts $out "clock tree stage still builds an early group whenever the schedule gives one. Note"
-puts $out "that an offset built from one buffer stage comes out at a little over half of its"
-puts $out "slow-corner value at FF."
+if {[info exists schedule_reasons]} {
+    puts $out "Why these groups"
+    puts $out "----------------"
+    puts $out ""
+    puts $out [string trim $schedule_reasons]
+} else {
+    puts $out "Why no group is offset"
+    puts $out "----------------------"
+    puts $out ""
+    puts $out "The plan clocked the read decision's registers up to about 60 ps early to give the"
+    puts $out "accumulator carry more room. In placed timing the decision had about 100 ps of setup"
+    puts $out "slack into the SRAM address pins and 180 ps into the accumulators, so no path needed"
+    puts $out "the early clock. After the clock tree the worst setup path was still the decision into"
+    puts $out "the SRAM address pins, set by the hold buffers that the SRAM's 50 ps hold puts on the"
+    puts $out "address nets, which the read pointer's short paths share. A trial built the decision"
+    puts $out "group at -30 ps (run record \"Skew schedule of the read decision\", section Trial). Its"
+    puts $out "figures come from the trial's own layouts, before this release, beside a balanced run:"
+    puts $out ""
+    set widths {26 17 17}
+    puts $out [rule $widths]
+    puts $out [row {figure "offset 0" "offset -30 ps"} $widths]
+    puts $out [rule $widths]
+    puts $out [row {"built offset (SS, FF)" "-2.1, -1.4 ps" "-30.2, -17.2 ps"} $widths]
+    puts $out [row {"setup WNS (SS)" "+11.6 ps" "+1.6 ps"} $widths]
+    puts $out [row {"hold WNS (SS, FF)" "+32.9, +13.3 ps" "+35.0, +14.5 ps"} $widths]
+    puts $out [row {"hold buffers" "3,343" "3,502"} $widths]
+    puts $out [row {"hold buffer area" "288.7 um2" "301.0 um2"} $widths]
+    puts $out [rule $widths]
+    puts $out ""
+    puts $out "The early clock did not reach the decision path. Setup repair spent the gained slack"
+    puts $out "on cell area and hold repair put its buffers on the same address nets, so the path"
+    puts $out "ended 10 ps worse with 159 more hold buffers, and every offset also takes hold margin"
+    puts $out "from the short paths out of the group. Both groups are therefore planned at 0 ps. The"
+    puts $out "clock tree stage still builds an early group whenever the schedule gives one. Note"
+    puts $out "that an offset built from one buffer stage comes out at a little over half of its"
+    puts $out "slow-corner value at FF."
+}
 close $out

@@ -16,13 +16,14 @@ sdc = ["constraints/mayenne_1100_func.sdc"]
 name = "shift"
 sdc = ["constraints/mayenne_1100_shift.sdc"]
 
-# Functional pins while the chains shift: the tester holds and observes them on
-# scan_clk, with the budget of the scan pins against the registers' mean clock arrival
+# Functional outputs while the chains shift: the tester observes them on scan_clk, with the
+# budget of the scan pins against the registers' mean clock arrival. The functional inputs
+# are held and bounded as asynchronous pins in this grade's shift constraints.
 
 [[timing.port]]
-name = ["ing_*", "rsp_*", "tx0_*", "tx1_*", "phy0_*", "phy1_*"]
+name = ["ing_ready", "rsp_valid", "rsp_data*", "tx0_*", "tx1_*", "phy0_rate*", "phy0_lane_count*", "phy0_ffe_preset*",
+    "phy1_rate*", "phy1_lane_count*", "phy1_ffe_preset*"]
 modes = ["shift"]
-input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # Memories

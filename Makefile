@@ -25,6 +25,7 @@ SDC := $(sort $(FUNC_SDC) $(SHIFT_SDC) constraints/mayenne_func.sdc constraints/
 SCHEDULE := flow/skew_schedule.tcl
 GRADE_SETTINGS :=
 DESIGN := design.json
+PINS_FROM :=
 SETTINGS := flow/settings.tcl flow/load.tcl $(GRADE_SETTINGS)
 KIT_LIBS := $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
 SRAM_LIB := $(lastword $(KIT_LIBS))
@@ -60,7 +61,7 @@ $(NETLIST): $(RTL) $(SDC) tools/synth.tcl $(SETTINGS) design.json
 define stage
 	mkdir -p $(FLOW_DIR)
 	env DESIGN_TOP=$(TOP) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
-	    FLOW_SCHEDULE=$(SCHEDULE) FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) FLOW_IN=$(2) FLOW_OUT=$(3) \
+	    FLOW_SCHEDULE=$(SCHEDULE) FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) FLOW_PINS_FROM=$(PINS_FROM) FLOW_IN=$(2) FLOW_OUT=$(3) \
 	    $(layout) flow/$(1).tcl > $(3:.odb=.log) 2>&1 || { tail -40 $(3:.odb=.log); exit 1; }
 endef
 
@@ -74,7 +75,7 @@ $(FLOW_DIR)/4_taps.odb: $(FLOW_DIR)/3_macros.odb flow/taps.tcl
 	$(call stage,taps,$<,$@)
 $(FLOW_DIR)/5_pdn.odb: $(FLOW_DIR)/4_taps.odb flow/pdn.tcl
 	$(call stage,pdn,$<,$@)
-$(FLOW_DIR)/6_pins.odb: $(FLOW_DIR)/5_pdn.odb flow/pins.tcl
+$(FLOW_DIR)/6_pins.odb: $(FLOW_DIR)/5_pdn.odb flow/pins.tcl $(PINS_FROM)
 	$(call stage,pins,$<,$@)
 $(FLOW_DIR)/7_place.odb: $(FLOW_DIR)/6_pins.odb flow/place.tcl
 	$(call stage,place,$<,$@)
@@ -112,9 +113,9 @@ equivalence: $(PLACED).v $(NETLIST)
 early: $(PLACED).def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
 
-check-floorplan: $(PLACED).def
+check-floorplan: $(PLACED).def scripts/check_floorplan.tcl $(SCHEDULE)
 	mkdir -p $(CHECK_DIR)
-	env CHECK_DEF=$(PLACED).def $(layout) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_DIR)/floorplan.log | grep -v '^read\|^\[INFO'; \
+	env CHECK_DEF=$(PLACED).def CHECK_SCHEDULE=$(SCHEDULE) $(layout) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_DIR)/floorplan.log | grep -v '^read\|^\[INFO'; \
 	    test $${PIPESTATUS[0]} -eq 0
 
 # Each case plants one fault in a copy of the placed DEF; the check must refuse it
@@ -124,7 +125,7 @@ check-floorplan-fault: $(PLACED).def
 	for fault in $(FLOORPLAN_FAULTS); do \
 	    env CASE_DEF=$(PLACED).def CASE_OUT=$(CHECK_DIR)/$$fault.def $(layout) tests/cases/$$fault.tcl \
 	        > $(CHECK_DIR)/$$fault.build.log 2>&1 || { tail -20 $(CHECK_DIR)/$$fault.build.log; exit 1; }; \
-	    if env CHECK_DEF=$(CHECK_DIR)/$$fault.def $(layout) scripts/check_floorplan.tcl > $(CHECK_DIR)/$$fault.log 2>&1; then \
+	    if env CHECK_DEF=$(CHECK_DIR)/$$fault.def CHECK_SCHEDULE=$(SCHEDULE) $(layout) scripts/check_floorplan.tcl > $(CHECK_DIR)/$$fault.log 2>&1; then \
 	        echo "$$fault: the floorplan check passed a faulty layout"; exit 1; \
 	    fi; \
 	    echo "$$fault: refused as it should be"; grep '^FAIL' $(CHECK_DIR)/$$fault.log; \
@@ -501,7 +502,7 @@ GRADE_SETTINGS_FILE := flow/$(GRADE)_settings.tcl
 grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL="$(ECO_RTL)" \
     FUNC_SDC=constraints/$(GRADE)_func.sdc SHIFT_SDC=$(GRADE_SHIFT_SDC) \
     SCHEDULE=$(GRADE_SCHEDULE) GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) \
-    DESIGN=$(GRADE_DESIGN) SIGNOFF_CONFIG=$(GRADE_CONFIG)
+    DESIGN=$(GRADE_DESIGN) SIGNOFF_CONFIG=$(GRADE_CONFIG) PINS_FROM=$(FLOW_DIR)/10_final.def
 
 # The patched design file with the grade's core period, which the testbench runs at
 $(GRADE_DESIGN): $(ECO_DIR)/design.json
@@ -513,11 +514,11 @@ $(GRADE_DESIGN): $(ECO_DIR)/design.json
 	    json.dump(design, open("$@", "w"), indent=2)'
 
 GRADE_STEPS := synth ci-flow equivalence early check-floorplan scan-sim check-targets xcheck picture paths
-.PHONY: grade-flow grade-bench grade-handover grade-views $(addprefix grade-,$(GRADE_STEPS))
-$(addprefix grade-,$(GRADE_STEPS)): grade-%: $(GRADE_DESIGN) $(ECO_SRC)/rtl.stamp
+.PHONY: grade-flow grade-bench grade-bench-paced grade-handover grade-views $(addprefix grade-,$(GRADE_STEPS))
+$(addprefix grade-,$(GRADE_STEPS)): grade-%: $(GRADE_DESIGN) $(ECO_SRC)/rtl.stamp $(FLOW_DIR)/10_final.odb
 	$(grade_make) $*
 
-grade-flow: $(GRADE_DESIGN) $(ECO_SRC)/rtl.stamp
+grade-flow: $(GRADE_DESIGN) $(ECO_SRC)/rtl.stamp $(FLOW_DIR)/10_final.odb
 	$(grade_make) $(GRADE_FINAL).odb
 
 # Hand-off views of the grade, made and checked as the release's, and its LEF compared with
@@ -530,6 +531,23 @@ grade-views: $(GRADE_DESIGN) grade-flow eco-views
 # The locked testbench at the grade's period, with the lock and design checks
 grade-bench: $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(THREADS) --out $(GRADE_DIR)/bench
+
+# The fallback runs at the grade's period with the testbench's sources paced in time. The
+# locked testbench paces each source in core cycles, so at 909 ps its 30 Gbps streams run
+# at 33 Gbps. This copy of the patched testbench shows what the design does with streams
+# within the specification; the locked runs stand as they are.
+GRADE_PACED := $(GRADE_DIR)/paced
+GRADE_PACED_RUNS := fallback_rate fallback_lanes fallback_slow
+grade-bench-paced: $(GRADE_DESIGN) tests/cases/bench_sources_paced_in_time.patch
+	rm -rf $(GRADE_PACED) && mkdir -p $(GRADE_PACED)
+	cp -r $(ECO_SRC)/tb $(GRADE_PACED)/
+	patch -s -p1 -d $(GRADE_PACED) < tests/cases/bench_sources_paced_in_time.patch
+	python3 -c 'import json; \
+	    design = json.load(open("$(GRADE_DESIGN)")); \
+	    design["bench"]["files"] = [name.replace("$(ECO_SRC)/tb/", "$(GRADE_PACED)/tb/") for name in design["bench"]["files"]]; \
+	    json.dump(design, open("$(GRADE_PACED)/design.json", "w"), indent=2)'
+	env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(GRADE_PACED)/runs --design $(GRADE_PACED)/design.json \
+	    $(addprefix --run ,$(GRADE_PACED_RUNS)) $(ECO_RTL)
 
 # Rate and lane fallbacks on the grade's routed netlist, with three seeds
 grade-handover: $(GRADE_DESIGN) grade-flow
@@ -553,9 +571,9 @@ ci:
 	@passed=0; failed=0; flow=ok; \
 	for step in bench eco-bench xcheck xcheck-fault bench-fault ci-flow equivalence early check-floorplan check-floorplan-fault \
 	    scan-sim scan-sim-fault check-targets check-targets-fault views check-lef-fault views-fault \
-	    handover handover-fault; do \
+	    handover handover-fault grade-bench grade-ci-flow grade-early grade-check-floorplan; do \
 	    start=$$(date +%s); \
-	    if [ $$flow != ok ] && [ $$step != bench ]; then result="FAILED (no placed design)"; \
+	    if [ $$flow != ok ] && [ $$step != bench ] && [ $${step#grade-} = $$step ]; then result="FAILED (no placed design)"; \
 	    elif $(MAKE) --no-print-directory $$step; then result=passed; \
 	    else result=FAILED; fi; \
 	    if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \

@@ -47,10 +47,15 @@ puts "Core clock mux [$core_mux getName] ([[$core_mux getMaster] getName]) place
 
 # Trees of the core and both link clocks, in LVT buffers. The bound on skew keeps the tree
 # builder from spending skew on data paths, which the schedule alone may do.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # Clock gates are copied to the leaf clusters that they gate, like the buffers there.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -apply_ndr half \
-    -clone_clock_gates
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew 30 -apply_ndr half \
+    -clone_clock_gates {*}$clock_tree_options
+
+proc pin_centre_of {port} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
 
 # Nets of a buffer tree: reached from the root through buffers and inverters alone
 proc tree_nets {root} {
@@ -79,9 +84,10 @@ proc driver_of {net} {
     return NULL
 }
 
-# The core clock pin drives its test mux directly where the settings ask for it. The tree
-# builder gives the short net from the pin to the mux two buffers of its own (about 45 ps
-# at SS) ahead of the tree proper, and the mux beside the pin needs neither.
+# The core clock pin reaches its test mux through one small buffer where the settings ask
+# for it. The tree builder gives the short net from the pin to the mux a root and a leaf
+# buffer of its own (about 45 ps at SS) ahead of the tree proper, and the mux beside the
+# pin needs neither. Sign-off wants a buffer between a port and logic, so one stays.
 if {$clock_pin_drives_mux} {
     set pin_net [[$block findBTerm core_clk] getNet]
     set pin_buffers {}
@@ -96,7 +102,11 @@ if {$clock_pin_drives_mux} {
     if {$loads ne [list [$core_mux getName]]} {
         error "core_clk reaches $loads after its buffers were removed, not its mux alone"
     }
-    puts "Core clock pin drives [$core_mux getName] directly: [join $pin_buffers {, }] removed"
+    lassign [pin_centre_of core_clk] pin_x pin_y
+    insert_buffer -buffer_cell $clock_pin_buffer -net [$pin_net getName] -location [list $pin_x $pin_y] \
+        -buffer_name core_clk_pin -net_name core_clk_pin
+    detailed_placement
+    puts "Core clock pin drives [$core_mux getName] through one $clock_pin_buffer: [join $pin_buffers {, }] removed"
 }
 
 # SRAM clock pins onto the register tree, balanced to the flops. Each pin loads as much as

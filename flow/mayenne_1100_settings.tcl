@@ -4,6 +4,13 @@
 # decision's path through the address mux
 set sram_hold_on_short_side 1
 
-# The core clock pin drives its test mux, which sits beside it, without the tree builder's
-# two buffers, so that the late group stays within the insertion limit
+# The core clock pin drives its test mux, which sits beside it, through one small buffer
+# in place of the tree builder's two, so that the late group stays within the insertion
+# limit
 set clock_pin_drives_mux 1
+
+# The tree may use BUFx16f and BUFx24 below its root, and a BUFx24 at the root. With the
+# block's list up to BUFx12f the tree builder took one more level on this placement and
+# the latest sink came 23 ps later (365 against 342 ps right after the tree).
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L

@@ -85,8 +85,14 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set place_density 0.62
 set wire_rc_layer M5
 
+# Clock trees in LVT buffers
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_tree_options {}
+
 # Clock pin to its test mux: buffered by the tree builder in the block
 set clock_pin_drives_mux 0
+set clock_pin_buffer BUFx4_ASAP7_75t_L
 
 # Hold at the SRAM inputs: off in the block, where hold repair places every delay cell
 set sram_hold_on_short_side 0

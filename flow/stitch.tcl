@@ -212,7 +212,8 @@ set used_tracks {}
 foreach name {scan_clk scan_en test_mode} {
     lappend used_tracks [lindex [pin_centre $name] 0]
 }
-foreach chain [lsort -integer [dict keys $chains]] {
+# A speed grade keeps the scan pins that it took from the released layout
+foreach chain [expr {$::env(FLOW_PINS_FROM) eq "" ? [lsort -integer [dict keys $chains]] : {}}] {
     set order [dict get $chains $chain]
     foreach {port flop} [list scan_in\[$chain\] [lindex $order 0] scan_out\[$chain\] [lindex $order end]] {
         set box [$flop getBBox]

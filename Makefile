@@ -514,7 +514,7 @@ $(GRADE_DESIGN): $(ECO_DIR)/design.json
 	    json.dump(design, open("$@", "w"), indent=2)'
 
 GRADE_STEPS := synth ci-flow equivalence early check-floorplan scan-sim check-targets xcheck picture paths
-.PHONY: grade-flow grade-bench grade-bench-paced grade-handover grade-views $(addprefix grade-,$(GRADE_STEPS))
+.PHONY: grade-flow grade-bench grade-bench-paced grade-handover grade-handover-paced grade-views $(addprefix grade-,$(GRADE_STEPS))
 $(addprefix grade-,$(GRADE_STEPS)): grade-%: $(GRADE_DESIGN) $(ECO_SRC)/rtl.stamp $(FLOW_DIR)/10_final.odb
 	$(grade_make) $*
 
@@ -549,11 +549,17 @@ grade-bench-paced: $(GRADE_DESIGN) tests/cases/bench_sources_paced_in_time.patch
 	env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(GRADE_PACED)/runs --design $(GRADE_PACED)/design.json \
 	    $(addprefix --run ,$(GRADE_PACED_RUNS)) $(ECO_RTL)
 
-# Rate and lane fallbacks on the grade's routed netlist, with three seeds
+# Rate and lane fallbacks on the grade's routed netlist, with three seeds: under the locked
+# testbench, and under the copy with its sources paced in time
 grade-handover: $(GRADE_DESIGN) grade-flow
-	for seed in $(ECO_SEEDS); do \
+	failed=0; for seed in $(ECO_SEEDS); do \
 	    env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(GRADE_FINAL).v $(HANDOVER_DIR)/$(GRADE)_seed$$seed \
-	        --design $(GRADE_DESIGN) --seed $$seed || exit 1; \
+	        --design $(GRADE_DESIGN) --seed $$seed || failed=1; \
+	done; test $$failed -eq 0
+grade-handover-paced: grade-bench-paced grade-flow
+	for seed in $(ECO_SEEDS); do \
+	    env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(GRADE_FINAL).v $(HANDOVER_DIR)/$(GRADE)_paced_seed$$seed \
+	        --design $(GRADE_PACED)/design.json --seed $$seed || exit 1; \
 	done
 
 # Every level from a clean checkout to GDS, then sign-off

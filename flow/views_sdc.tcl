@@ -95,8 +95,17 @@ if {![dict size $references]} {
 # offset from the mean of all sinks of that clock, as the skew schedule counts it
 foreach key [dict keys $references] {
     lassign $key clock reference
-    set inputs [get_ports [dict keys [dict get $budgeted $clock input]]]
-    set outputs [get_ports [dict keys [dict get $budgeted $clock output]]]
+    set inputs {}
+    set outputs {}
+    set port_cells {}
+    if {[dict exists $budgeted $clock input]} {
+        set inputs [get_ports [dict keys [dict get $budgeted $clock input]]]
+        set port_cells [get_fanout -flat -endpoints_only -only_cells -from $inputs]
+    }
+    if {[dict exists $budgeted $clock output]} {
+        set outputs [get_ports [dict keys [dict get $budgeted $clock output]]]
+        lappend port_cells {*}[get_fanin -flat -startpoints_only -only_cells -to $outputs]
+    }
     set sinks {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         dict set sinks [get_full_name [get_cells -of_objects $pin]] [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
@@ -109,8 +118,7 @@ foreach key [dict keys $references] {
     }
     set mean [expr {[tcl::mathop::+ {*}[dict values $sinks]] / [dict size $sinks]}]
     set port_registers {}
-    foreach cell [concat [get_fanout -flat -endpoints_only -only_cells -from $inputs] \
-        [get_fanin -flat -startpoints_only -only_cells -to $outputs]] {
+    foreach cell $port_cells {
         if {[get_full_name $cell] ne ""} {
             dict set port_registers [get_full_name $cell] 1
         }

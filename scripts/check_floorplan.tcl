@@ -424,7 +424,7 @@ foreach {clock numbers} $target_domains {
 }
 
 # Scheduled offsets, which may only fall along a chain
-source flow/skew_schedule.tcl
+source $::env(CHECK_SCHEDULE)
 proc offset_of {name} {
     dict for {group entry} $::skew_groups {
         foreach pattern [dict get $entry registers] {

@@ -639,6 +639,176 @@ Writing the models settled these rules, which the RTL follows:
 
 Each planted fault and each reachability case of the models is a testbench case.
 
+Speed grade at 1.1 GHz
+----------------------
+
+Release 1.2 is a faster grade of release 1.1, a drop-in for the hub top. It has the
+same function (``rtl/`` with ``eco/rtl.patch``), synthesized afresh with ``core_clk``
+at 909 ps, on the same outline, pins, pin order and reserved M7 tracks. Its level is
+``mayenne_1100``, built in ``build/mayenne_1100`` by the block's stages with the
+grade's own files:
+
+=======================================  ==================================================
+file                                     what it sets
+=======================================  ==================================================
+``constraints/mayenne_1100_func.sdc``    the functional constraints at a 909 ps core period,
+                                         so the crossing bounds of one core period follow
+``constraints/mayenne_1100_shift.sdc``   the shift constraints, with the functional inputs
+                                         held (see below)
+``flow/mayenne_1100_settings.tcl``       SRAM hold on the short branches, one buffer at the
+                                         core clock pin, larger clock buffers
+``flow/mayenne_1100_skew_schedule.tcl``  the grade's skew schedule
+``signoff/mayenne_1100.toml``            sign-off, with the pins and outline frozen against
+                                         release 1.1
+=======================================  ==================================================
+
+Everything else is the block's: link clocks timed at 303 MHz, ``scan_clk`` at
+100 MHz, the same uncertainties and corners, and the 450 ps budgets on ``ing_*`` and
+``rsp_*``, which are the demux's and do not shrink with the period. An input path
+therefore keeps 909 - 450 - 30 = 429 ps less its register's setup time, 20 ps less
+than at 1.0 GHz by share but 91 ps less in time. The pins are copied from the
+released layout rather than placed, and the stitch stage keeps the scan pins among them.
+
+Paths at 909 ps before the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's routed database, timed at 909 ps with its sign-off parasitics
+(``scripts/paths_by_class.tcl``, the worst 400 endpoints of each clock), fails only
+on its inputs:
+
+==============================  =========  ============================================
+class                           worst      worst path
+==============================  =========  ============================================
+input ports                     -11.3 ps   ``ing_data[16]`` to ``u_ingress.word_data``,
+                                           357 ps, three delay cells
+output ports                    +59.3 ps   core reset to ``ing_ready``
+into SRAM pins                  +14.0 ps   accumulator to ``addr_in``, 709 ps, one
+                                           delay cell at the pin
+register to register (decision) +50.1 ps   ``read_last`` to ``fill``
+crossings                       +309.6 ps  FIFO read pointer into its synchronizer
+other register to register      +25.1 ps   repacer ``packets`` counter
+==============================  =========  ============================================
+
+The west-edge input needs 357 ps because of three ``HB4xp67`` delay cells of 107 to
+113 ps each at SS. They were placed by hold repair for shift mode, where the
+functional inputs were timed against the mean ``scan_clk`` arrival with a minimum delay
+of 0. At the clock tree stage, with estimated wires, that check asked for 95 to 102 ps
+at FF (functional mode: 40 ps). The routed block needs 58 ps in shift mode and 40 ps in
+functional mode. A delay cell is three times slower at SS than at FF, so 110 ps of hold
+at FF cost 330 ps of setup at SS.
+
+The SRAM address pins are driven by each bank's address mux. Its data inputs come from
+the read pointer and the write stage row a gate or two away, and the read decision
+arrives through the select. The SRAM's 50 ps hold fails on the short branches, and hold
+repair puts its delay cell at the pin (``HB3xp67``, 122 ps at SS on the worst path),
+which the decision's path then crosses too.
+
+Levers
+~~~~~~
+
+Each lever was judged on layouts of the grade's own netlist that differ in it alone
+(run record *1.1 GHz speed grade*). Slacks are at SS from the flow's extraction, which
+stood 6 to 8 ps below sign-off's in the runs that were signed off.
+
+=======================================  ===============  ==========================================  ====
+lever                                    serves           what it bought                              kept
+=======================================  ===============  ==========================================  ====
+synthesis at 909 ps                      every class      placed with ideal clocks at +23.9 ps;       yes
+                                                          signed off at +21.4 ps with the block's
+                                                          flow alone
+functional inputs held in shift mode     input ports      input class +14.3 to +48.3 ps, 286 fewer     yes
+                                                          hold cells
+SRAM hold on the short branches          into SRAM pins   SRAM class +49.2 to +70.0 ps                 yes
+late group on the short paths into       into SRAM pins,  SRAM class +38.9 to +77.8 ps, short-branch   yes
+the SRAM pins (+20 ps SS, +11 ps FF)     decision         cells 127 to 40, hold cells 7,635 to 7,061
+early decision group (-15 ps SS,         decision         +32 ps in one pair, -9 ps in another         no
+-7 ps FF)
+one buffer at the core clock pin         insertion        mux output at 68.5 ps, not 87.7              yes
+BUFx16f and BUFx24 in the tree           insertion        latest sink 365 to 342 ps after the tree     yes
+SLVT on critical cones                   every class      not needed: repair used 2.7% SLVT            no
+decision placed beside the SRAM pins     into SRAM pins   not tried: wires are 12 to 16 ps of the      no
+                                                          640 ps path, the rest is cells
+=======================================  ===============  ==========================================  ====
+
+With the functional inputs held, the grade's shift mode no longer times them against
+``scan_clk``. The tester holds them while the chains shift, and ``scan_en`` keeps every
+scan flop on its scan input, so their only endpoints there are scan flop D pins that
+nothing captures. They are bounded like asynchronous pins by one core period, with no
+hold relation. The scan shift simulation changes them at random around every shift
+edge, and every chain must still shift true (a fault case ties one flop's scan enable
+low, and the simulation refuses it).
+
+Release 1.2, timed the same way as release 1.1 above, has no class within 70 ps:
+
+==============================  =========  =========
+class                           1.1        1.2
+==============================  =========  =========
+input ports                     -11.3 ps   +71.3 ps
+output ports                    +59.3 ps   +127.6 ps
+into SRAM pins                  +14.0 ps   +87.6 ps
+register to register (decision) +50.1 ps   +115.8 ps
+crossings                       +309.6 ps  +268.2 ps
+other register to register      +25.1 ps   +82.8 ps
+==============================  =========  =========
+
+The worst input is now ``rsp_ready`` into the configuration registers, with one delay
+cell. The worst path into the SRAM pins still ends in one ``HB1xp67`` at the pin (78 ps
+at SS). Hold repair at global route put it there, because the router pads endpoints
+that meet hold narrowly, and the pin met it by less than that padding.
+
+The early decision group was dropped because its effect was smaller than the spread of
+repair between layouts. The late group is the grade's skew schedule:
+
+=================  ===========  ===========  ================================================
+group              SS           FF           path it serves
+=================  ===========  ===========  ================================================
+``short_to_sram``  +20 ps       +11 ps       read pointer, write stage row and valid into
+                                             the SRAM address and enable pins (116 registers)
+``decision``       0            0            the read decision, listed at zero
+=================  ===========  ===========  ================================================
+
+A late group is one leaf buffer more on each of its leaf nets, and an early group one
+stage less. One stage comes out at a little over half at FF, so a group may plan its FF
+offset apart from its SS one. Every offset adds to insertion, and the late group's
+members are the latest sinks of the grade. The tree builder's buffers on the net from
+the core clock pin to its mux (49 ps) are replaced by one BUFx4 (26 ps), since the mux
+sits beside the pin and sign-off wants one buffer between a port and logic. The tree
+also got one level more than needed with buffers up to BUFx12f, so the grade allows
+BUFx16f and BUFx24 above the leaves. Between layouts that differ only in their skew
+groups or hold repair, the tree builder's mean insertion moved by up to 40 ps, and the
+cause was not found.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the block's. At 1.0 GHz the drop was 1.46% on VDD and 1.76% on VSS, of which
+the SRAMs' current is most: of 68.9 mW, 54.7 mW was macro power. At 1.1 GHz the cells'
+power grows by the clock rate and the SRAMs' by less, so the drop grows by less than
+10%. Release 1.2 reads 71.6 mW, 56.8 mW of it in the SRAMs, and a drop of 1.53% on VDD
+and 1.74% on VSS. Both rest on the assumed bump plan and on the testbench's workload,
+whose streams run 10% fast at this period (below), so they are high rather than low. SLVT leakage is small here, since
+repair used 2.7% SLVT.
+
+What the testbench covers at 1.1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off runs the locked testbench with ``+period_ns=0.909``. Nine of its twelve runs
+pass, among them the workload, whose figure is 132 Gbps. The testbench paces each
+source in core cycles (30 words every 128 for 30 Gbps), so at 909 ps every stream runs
+at 33 Gbps, 10% over the specification, and the workload figure is high by the same
+share. The three fallback runs check their peak fill against bounds in nanoseconds at
+the nominal rate, and they fail: the first step peaks at 494 words against a bound of
+480, and the UHBR13.5 to UHBR10 hold overfills stream 0 and loses words. With a copy of
+the testbench whose sources are paced in time (``make grade-bench-paced``), the three
+runs pass at 909 ps on the RTL (peaks of 451 and 483 words), and the handover test on
+the grade's netlist passes with them. Coverage and mutants need every run to pass, so
+they stand open for the grade too; the same RTL and testbench pass both at 1.0 ns.
+
+The runs cover the function at the grade's clock ratio: the core at 1.1 GHz against
+links at 303, 204.5 and 151.5 MHz, the crossing FIFO's credit loop, holds and drains
+counted in core cycles, and resets. They do not cover timing, which sign-off's static
+analysis does, nor streams at exactly 30 Gbps under the locked pacing.
+
 Verification
 ------------
 

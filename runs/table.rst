@@ -12,7 +12,11 @@ The rows up to the core sweeps were made at commit ``746ff10``, and the back-end
 rows after them on the uncommitted working tree that followed it (``746ff10+``).
 The last row is a clean checkout of its commit, built and signed off by
 ``make signoff``. Rows from eco1-first on time the ECO database of release
-1.1, whose cells include the release's.
+1.1, whose cells include the release's. Rows from grade-base on are layouts of the
+1.1 GHz grade at 909 ps, with WNS from the flow's extraction and sign-off's in the
+notes where it ran. Their overflow is the tracks over capacity that global routing left
+on its last pass, which the detailed router cleared (DRC 0). Release 1.1's layout left
+20 such tracks, which the rows above give as 0.
 From the clock tree on, timing has propagated clocks, hold is the worst over both
 corners and modes, and overflow is that of global routing. Routed rows give
 timing from extracted parasitics, unless the notes say otherwise, and the router's
@@ -53,4 +57,16 @@ eco1-first         9e878c9+  ECO, routed    82.9  0.0  10.1  0         0    18,8
 eco1-names         b551ad8   ECO, routed    82.8  0.0  10.1  0         0    18,818  46,540  escaped names, parasitics, power, IR, frozen and slack PASS, ECO figures recorded in signoff.csv
 release-1.1-a      3cb1984   signed off     82.8  0.0  10.1  0         0    18,818  46,540  clean checkout, THREADS=8, SIGNOFF PASS for both configurations; handover seeds gave one case three times
 release-1.1        b911238   signed off     82.8  0.0  10.1  0         0    18,818  46,540  clean checkout, THREADS=8, SIGNOFF PASS for the block and the ECO, target check, ECO views and three-seed handover PASS (Release 1.1 from a clean checkout)
+grade-base         9b5add2   routed         15.4  0.0  14.0  n/a       0    n/a     47,572  1.1 GHz grade, synthesis at 909 ps and the block's flow; sign-off timing +21.4 ps (1.1 GHz speed grade)
+shift-held         45aadde+  routed         46.9  0.0  13.4  10        0    18,863  47,206  functional inputs held in shift mode, insertion 374.5 ps late-derated
+short-branch       45aadde+  routed         42.0  0.0  13.8  15        0    18,872  47,334  SRAM hold on the short branches, 133 short-branch cells
+late-20            45aadde+  routed         35.1  0.0  12.8  11        0    18,834  46,881  late group +20 ps, 46 short-branch cells, insertion 353.6 ps
+early-15           45aadde+  routed         78.8  0.0  12.5  8         0    18,849  46,930  decision group -15 ps, insertion 361.6 ps
+pointer-only       45aadde+  routed         73.0  0.0  13.2  14        0    18,907  47,328  late group on the read pointer alone, insertion 391.0 ps
+pin-direct         45aadde+  routed         50.5  0.0  12.4  21        0    18,837  46,820  core clock pin straight to its mux, insertion 316.4 ps
+no-decision        45aadde+  signed off     71.4  0.0  12.2  16        0    18,791  45,364  decision group at 0; sign-off +79.5 ps, FAIL on pins and the clock pin's buffer
+no-late            45aadde+  routed         17.0  0.0  13.0  16        0    18,860  47,235  late group at 0, 125 short-branch cells
+no-groups          107d368   routed         28.7  0.0  13.0  9         0    18,865  47,222  both groups at 0, 127 short-branch cells
+pins-copied        107d368+  routed         66.4  0.0  12.0  22        0    18,691  44,890  release pins, BUFx4 at the clock pin, insertion 359.3 ps
+release-1.2-dev    d11ab8b   signed off     69.6  0.0  8.8   24        0    18,661  44,589  BUFx16f and BUFx24 in the tree, insertion 341.1 ps; SIGNOFF OPEN on the locked fallback runs (sign-off +76.0 ps)
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

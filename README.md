@@ -9,6 +9,8 @@ clock. It trains both ports at UHBR10, UHBR13.5 and UHBR20 at bring-up and
 falls back in rate or lane count without losing or repeating a stream word. The
 block is one flat level (`mayenne`) in ASAP7 at 1.0 GHz, with eight
 `fakeram_256x128` SRAMs, two asynchronous link clocks and a scan shift mode.
+Release 1.2 is a 1.1 GHz grade of the same block (`mayenne_1100`), a drop-in on
+the same outline and pins.
 
 ![Placed and routed block: cells coloured by unit, the SRAM row along the north edge, the framers at the east edge](doc/layout.png)
 
@@ -17,6 +19,92 @@ clocking, `interface.rst` for everything seen at the ports and registers,
 `integration.rst` for chip integration, `design_review.rst` for the review
 findings). Run records are in `runs/`, with the routed metal in
 `runs/routed_metal.png`.
+
+## Release 1.2: the 1.1 GHz grade
+
+Release 1.2 is release 1.1 with `core_clk` at 909 ps. It has the same function
+(`rtl/` with `eco/rtl.patch`), synthesized afresh at the grade's period, on the
+same outline, pins, pin order and reserved M7 tracks, and its LEF is byte-equal to
+release 1.1's. The port budgets of 450 ps on `ing_*` and `rsp_*` stay as they are,
+and the crossing bounds follow the period. The grade is built by the block's
+stages in `build/mayenne_1100` with its own files: `constraints/mayenne_1100_*.sdc`,
+`flow/mayenne_1100_settings.tcl`, `flow/mayenne_1100_skew_schedule.tcl` and
+`signoff/mayenne_1100.toml`, whose `[frozen]` table holds ports, pins, pin order
+and outline against release 1.1. The plan is in `doc/plan.rst` (Speed grade at
+1.1 GHz) and the trials in `runs/grade_1100.rst`.
+
+What the grade changes against the block's flow:
+
+- Shift mode takes the functional inputs as held by the tester and bounds them
+  like asynchronous pins, so shift-mode hold repair no longer puts two or three
+  delay cells on each ingress input. The scan shift simulation now changes those
+  inputs at random around every shift edge and still checks every chain.
+- Hold at the SRAM address and enable pins goes on the short branch into the
+  address mux (read pointer, write stage) rather than at the pin, off the read
+  decision's path.
+- The skew schedule clocks the 116 registers of those short branches one buffer
+  stage late (+21.0 ps at SS, +9.6 ps at FF, planned +20 and +11). Against the
+  same layout without it, the worst path into the SRAM pins went from +38.9 to
+  +77.8 ps and hold cells from 7,635 to 7,061. An early decision group moved its
+  paths by less than repair does between layouts and stays at 0 ps.
+- The core clock pin reaches its mux through one BUFx4 in place of the tree
+  builder's two buffers, and the tree may use BUFx16f and BUFx24, which keeps the
+  late group within the 350 ps insertion limit.
+
+**Release 1.2 is not signed off.** Its sign-off ends SIGNOFF OPEN: 25 checks pass,
+and bench, gate simulation, coverage and mutants stand open in `signoff/pending`.
+The locked testbench paces each source in core cycles (30 words every 128 cycles for
+30 Gbps), so at 909 ps every stream runs at 33 Gbps, 10% over the specification. Its
+three fallback runs then overfill the hold against their own bounds in nanoseconds and
+fail, on the RTL and both netlists, and coverage and mutants need every run to pass.
+With a copy of the testbench whose sources are paced in time
+(`tests/cases/bench_sources_paced_in_time.patch`), the three runs pass at 909 ps on
+the RTL (`make grade-bench-paced`), and the handover test passes on the grade's
+netlist with seeds 1, 2 and 3 (`make grade-handover-paced`). Under the locked
+testbench the handover test fails for the same reason (`make grade-handover`).
+The testbench is locked for the grade, so these stay open.
+
+Release 1.2 is commit `d11ab8b`. Its figures come from the sign-off of that commit's
+layout (`signoff run signoff/mayenne_1100.toml --record`, 25 minutes at `-j 8`) and
+the grade's target check, which a clean-checkout `make signoff` of the same commit
+rebuilds (see `runs/grade_1100.rst`, Sign-off of release 1.2).
+
+| target | limit | release 1.2 (909 ps) | release 1.1 (1000 ps) | source |
+|---|---|---|---|---|
+| setup, func, SS / FF | met | +76.0 ps / +226.2 ps | +82.8 ps / +286.5 ps | sign-off |
+| setup, shift, SS / FF | met | +604.4 ps / +736.0 ps (functional inputs' 909 ps bound) | +7125.3 ps / +7606.5 ps | sign-off |
+| hold, func, SS / FF | met | +26.4 ps / +9.2 ps | +32.8 ps / +10.1 ps | sign-off |
+| hold, shift, SS / FF | met | +26.4 ps / +10.2 ps | +32.8 ps / +10.1 ps | sign-off |
+| core_clk skew outside scheduled offsets | 80 ps | 15.4 ps at SS, 15.2 ps at FF | 17.5 ps, 13.9 ps | target check |
+| core_clk insertion delay | 350 ps | 341.1 ps late-derated, 313.1 ps nominal (SS) | 326.6 ps, 299.4 ps | target check |
+| scheduled offsets | within ±100 ps | +20 ps SS / +11 ps FF (short paths into the SRAM pins), decision at 0 | both groups at 0 | skew schedule |
+| routed offsets against plan | within 15 ps | +21.0 / +9.6 ps (late group), -1.6 / -3.8 ps (decision), +4.3 / +0.9 ps (SRAM clock pins) at SS / FF | -2.3, +1.1, +5.6 ps at SS | target check |
+| hold buffers | 10% of cell area | 7.11% (516.5 of 7,267.1 um2) | 8.36% | target check |
+| SLVT cells | 35% of cells | 2.70% (1,203 of 44,589) | 2.50% (1,165 of 46,540) | target check |
+| static IR drop, VDD / VSS | 2% per rail | 1.53% / 1.74% | 1.46% / 1.76% | sign-off |
+| power, workload run at TT | | 71.6 mW (56.8 in the SRAMs, 3.8 clock, 1.06 leakage) | 68.9 mW (54.7, 3.5, 1.06) | sign-off |
+| DRC, LVS | no error beyond a stock block's | 0 router violations, 0 judged markers, LVS clean | the same | sign-off |
+| pins, pin order, outline | as release 1.1 | unchanged; LEF byte-equal | | sign-off `[frozen]`, `make grade-views` |
+| no control output unknown after reset | none | none in the four runs at 909 ps | none | four-state check |
+| sustained stream throughput | at least 120 Gbps | 132 (sources at 33 Gbps, see above) | 120 | sign-off bench |
+| testbench runs at the grade's period | all pass | 9 of 12; the three fallback runs are open | 12 of 12 | sign-off bench |
+| no stream word lost or repeated in fallbacks | none | none with sources paced in time, three seeds; 24 words lost with the locked pacing | none, three seeds | handover test |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | not run: open with the fallback runs | 99.4% / 98.1%; 27 of 30, 18 of 20 | sign-off |
+| cells as placed, cell area | about 46,300 | 44,589, 7,267 um2 | 46,540, 7,425 um2 | sign-off |
+
+What of the grade runs where: CI runs the grade's bench at 909 ps
+(`make grade-bench`, which ends SIGNOFF OPEN with the three fallback runs on the
+open list), its synthesis and flow through placement and stitching with the
+constraint checks, sign-off's early checks and the floorplan check. The rest of the flow, the equivalence proof,
+four-state check, scan shift simulation, target check and whole sign-off of the grade
+run only in `make signoff`; `make grade-views`, `make grade-handover-paced` and
+`make grade-handover` build and test its hand-off into `build/mayenne_1100/views`.
+
+Releases 1.0 and 1.1 are still built exactly as before: `make signoff` rebuilds
+release 1.0, then the ECO of release 1.1, then the grade, and a clean checkout of
+this commit rebuilt the routed DEFs and netlists of both earlier releases bit for
+bit. The layout stages and synthesis run at a fixed eight threads whatever
+`THREADS` is, so that this holds at any `-j`.
 
 ## Release 1.1
 
@@ -181,10 +269,25 @@ fixed, and the 3.0 ps that remain come from the two timers and extractions
 
 Open, and noticed:
 
-- No skew group is offset. The schedule holds the read decision at 0 ps rather
-  than the plan's up to 60 ps early, because no placed path needs it and a
-  -30 ps trial cost setup slack and hold buffers (`runs/skew_schedule.rst`).
-  The tap mechanism in `flow/cts.tcl` is therefore not exercised.
+- Release 1.2 is not signed off: the locked testbench's three fallback runs
+  fail at 909 ps because its sources run at 33 Gbps there, and coverage, mutants
+  and gate simulation stand open with them (`signoff/pending`). The design passes
+  those runs with the sources paced in time, which is a diagnosis beside the
+  locked runs, not a replacement for them.
+- Releases 1.0 and 1.1 offset no skew group; the read decision stays at 0 ps
+  there, because no placed path needs it (`runs/skew_schedule.rst`). Release 1.2
+  offsets one late group. A second early stage for the decision was not tried.
+- The latest sink of release 1.2 is 341.1 ps against the 350 ps insertion limit.
+  Between layouts that differ only in skew groups or hold repair, the tree
+  builder's mean insertion moved between 261 and 333 ps, one level more or less,
+  and the cause was not found (`runs/grade_1100.rst`).
+- The grade's router pads endpoints that meet hold narrowly at global route, and
+  put one delay cell back at an SRAM address pin on the worst path into the SRAMs
+  (78 ps at SS, with 87.6 ps of slack left).
+- The grade's power and IR drop come from the workload run with 33 Gbps streams,
+  so they are high by up to that share of the cells' power.
+- The grade's shift mode bounds the functional inputs as held pins; the block's
+  shift mode still times them against `scan_clk`.
 - The IR drop rests on an assumed bump feed (`doc/integration.rst`, Supply
   feed), not the chip's.
 - The DRC deck judged the windows that the sign-off command draws, not the
@@ -196,7 +299,8 @@ Open, and noticed:
   four change no output in any run, one adds a few cycles after a core reset.
 - The 20 registers that release 1.1 adds are outside the scan chains, so 494
   stuck-at faults are observed only through them, and no ATPG has run on
-  either release (`runs/eco_1.rst`, Scan).
+  either release (`runs/eco_1.rst`, Scan). Release 1.2, laid out afresh, has
+  them on its chains (10,750 scan flops).
 - The testbench of release 1.1 cannot tell the priority of a PORT_CTRL fallback
   over a waiting failure event, because the two never wait together at the
   ports; a fault that swaps them passes. One of its sweep checks was calibrated

@@ -26,6 +26,32 @@ sign-off holds them so (*Runs*, First functional ECO). Its views come from
 below. The figures of this document are those of release 1.0 unless a
 sentence names release 1.1; the ECO moved setup and hold by 1.0 ps at most.
 
+Release 1.2 (1.1 GHz grade)
+---------------------------
+
+Release 1.2 is the same function as release 1.1 with ``core_clk`` at 909 ps. It is a
+drop-in: the ports, pin shapes, pin order, outline and reserved M7 tracks are release
+1.1's, and its LEF is byte-equal to release 1.1's. Its views come from
+``make grade-views`` into ``build/mayenne_1100/views``, with the same files and checks
+as below, and its constraints are ``constraints/mayenne_1100_func.sdc`` and
+``constraints/mayenne_1100_shift.sdc``. The port budgets are unchanged (450 ps on
+``ing_*`` and ``rsp_*``, 1.3 ns on the lanes), and the crossing and PHY bounds are one
+core period, 909 ps. The chip level must differ from release 1.1 in three ways:
+
+* In shift mode the tester must hold every functional input (``ing_*``, ``rsp_ready``
+  and the PHY status pins) steady while the chains shift. The grade bounds those pins
+  like asynchronous pins in that mode, with no hold check against ``scan_clk``.
+* ``core_clk`` reaches the registers 288 ps after its pin on average at SS (341 ps at
+  the latest sink with the late derate) and 186 ps at FF, against 299 ps and 326.6 ps
+  in release 1.1. The timing views carry these latencies.
+* Power on the workload is 71.6 mW at TT, against 68.9 mW, and the static drop with the
+  assumed bump feed below is 1.53% on VDD and 1.74% on VSS.
+
+Release 1.2 is not signed off: the locked testbench's fallback runs fail at 909 ps
+because its sources then run at 33 Gbps (*Runs*, 1.1 GHz speed grade). The figures of
+the rest of this document are those of release 1.0 unless a sentence names another
+release.
+
 Clocks
 ------
 

@@ -85,6 +85,15 @@ The stage's own list had 471 nets whose pins changed; sign-off also counts
 the nets of the swept gates, which are gone, and any net whose wires the
 router touched while it cleared its violations.
 
+The except list names the swept gates as the release database built them, and a
+database built at another thread count sweeps gates of other names. The layout stages
+now run at a fixed eight threads, and the ECO stage compares the gates it sweeps with
+the except list of ``signoff/mayenne_eco1.toml`` and stops when they differ. Run with
+a list of three names in place of the 64, it stopped with "the swept gates differ from
+the except list of the ECO's sign-off configuration: swept but not listed: _38378_
+_38379_ ...", and with the real list it printed "Swept gates equal the except list" and
+rebuilt the ECO database bit for bit.
+
 Scan
 ----
 

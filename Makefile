@@ -371,9 +371,11 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # The README's picture of the cells by unit, and the routed signal metal, from the routed DEF
+PICTURE_UNITS := doc/layout.png
+PICTURE_METAL := runs/routed_metal.png
 picture: $(FLOW_DIR)/10_final.odb flow/picture.py flow/settings.tcl
 	env QT_QPA_PLATFORM=offscreen openroad -python -no_init -exit flow/picture.py --def $(FLOW_DIR)/10_final.def \
-	    --units doc/layout.png --metal runs/routed_metal.png > $(FLOW_DIR)/picture.log 2>&1 \
+	    --units $(PICTURE_UNITS) --metal $(PICTURE_METAL) > $(FLOW_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 	sed -n -e '/^ingress /,/^other:/p' -e '/^wrote /p' $(FLOW_DIR)/picture.log
 
@@ -502,7 +504,8 @@ GRADE_SETTINGS_FILE := flow/$(GRADE)_settings.tcl
 grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL="$(ECO_RTL)" \
     FUNC_SDC=constraints/$(GRADE)_func.sdc SHIFT_SDC=$(GRADE_SHIFT_SDC) \
     SCHEDULE=$(GRADE_SCHEDULE) GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) \
-    DESIGN=$(GRADE_DESIGN) SIGNOFF_CONFIG=$(GRADE_CONFIG) PINS_FROM=$(FLOW_DIR)/10_final.def
+    DESIGN=$(GRADE_DESIGN) SIGNOFF_CONFIG=$(GRADE_CONFIG) PINS_FROM=$(FLOW_DIR)/10_final.def \
+    PICTURE_UNITS=runs/grade_1100_layout.png PICTURE_METAL=runs/grade_1100_metal.png
 
 # The patched design file with the grade's core period, which the testbench runs at
 $(GRADE_DESIGN): $(ECO_DIR)/design.json

@@ -541,10 +541,10 @@ grade-bench: $(GRADE_DESIGN)
 # within the specification; the locked runs stand as they are.
 GRADE_PACED := $(GRADE_DIR)/paced
 GRADE_PACED_RUNS := fallback_rate fallback_lanes fallback_slow
-grade-bench-paced: $(GRADE_DESIGN) tests/cases/bench_sources_paced_in_time.patch
+grade-bench-paced: $(GRADE_DESIGN) tests/cases/testbench_sources_paced_in_time.patch
 	rm -rf $(GRADE_PACED) && mkdir -p $(GRADE_PACED)
 	cp -r $(ECO_SRC)/tb $(GRADE_PACED)/
-	patch -s -p1 -d $(GRADE_PACED) < tests/cases/bench_sources_paced_in_time.patch
+	patch -s -p1 -d $(GRADE_PACED) < tests/cases/testbench_sources_paced_in_time.patch
 	python3 -c 'import json; \
 	    design = json.load(open("$(GRADE_DESIGN)")); \
 	    design["bench"]["files"] = [name.replace("$(ECO_SRC)/tb/", "$(GRADE_PACED)/tb/") for name in design["bench"]["files"]]; \

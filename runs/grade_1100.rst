@@ -109,7 +109,7 @@ What failed or was left unchecked
 * The locked testbench paces its sources in core cycles, so at 909 ps each 30 Gbps
   stream runs at 33 Gbps. Its three fallback runs fail under sign-off and on both
   netlists, and coverage and mutants cannot run for the grade. With the sources paced in
-  time (``tests/cases/bench_sources_paced_in_time.patch``, ``make grade-bench-paced``)
+  time (``tests/cases/testbench_sources_paced_in_time.patch``, ``make grade-bench-paced``)
   the three runs pass on the RTL, and the handover test passes on the grade's netlist
   with seeds 1, 2 and 3 (``make grade-handover-paced``). The locked runs stay as they
   are, listed in ``signoff/pending``.

@@ -58,7 +58,7 @@ The locked testbench paces each source in core cycles (30 words every 128 cycles
 three fallback runs then overfill the hold against their own bounds in nanoseconds and
 fail, on the RTL and both netlists, and coverage and mutants need every run to pass.
 With a copy of the testbench whose sources are paced in time
-(`tests/cases/bench_sources_paced_in_time.patch`), the three runs pass at 909 ps on
+(`tests/cases/testbench_sources_paced_in_time.patch`), the three runs pass at 909 ps on
 the RTL (`make grade-bench-paced`), and the handover test passes on the grade's
 netlist with seeds 1, 2 and 3 (`make grade-handover-paced`). Under the locked
 testbench the handover test fails for the same reason (`make grade-handover`).

@@ -31,11 +31,39 @@ foreach query $unmatched {
     lappend faults "constraint matches nothing: $query"
 }
 
-# Every endpoint is timed, every register clocked
+# Every endpoint is timed, every register clocked. The timer lists as unconstrained an
+# endpoint whose only startpoints are ports bounded by set_max_delay, with no clock (the
+# grade's held inputs in shift mode); such an endpoint still has a timed path and a slack.
+# Every other line of the report is a fault.
 set report [file rootname $::env(FLOW_OUT)].setup.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
-if {[file size $report]} {
-    lappend faults "timing setup is not clean, see $report"
+set file [open $report]
+set lines [split [string trimright [read $file] "\n"] "\n"]
+close $file
+set bounded 0
+set untimed {}
+set section ""
+foreach line $lines {
+    if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
+        set section unconstrained
+    } elseif {$section eq "unconstrained" && [regexp {^  (\S+)$} $line -> name]} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        set path_end [expr {[llength $pin] == 1 ? [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0] : ""}]
+        if {$path_end ne "" && [string is double -strict [get_property $path_end slack]]} {
+            incr bounded
+        } else {
+            lappend untimed $name
+        }
+    } elseif {$line ne ""} {
+        set section other
+        lappend untimed $line
+    }
+}
+if {[llength $untimed]} {
+    lappend faults "timing setup is not clean ([llength $untimed] lines, first: [lindex $untimed 0]), see $report"
+}
+if {$bounded} {
+    puts "Endpoints timed by set_max_delay alone, with no clock at their start: $bounded"
 }
 
 # Macros placed, inside the core, unturned but for the row's two orientations, apart

@@ -94,6 +94,14 @@ by one BUFx4 and allowing BUFx16f and BUFx24 in the tree brought the latest sink
 sign-off's electrical check refused it ("1 ports meet logic with no buffer or pad
 between: core_clk").
 
+Placed-design check. With the inputs bounded by ``set_max_delay`` and no clock, the
+timer's setup report in CI listed their 135 endpoints as unconstrained, although each
+has a max-delay path with a slack (``ing_data[0]`` into ``u_ingress.word_data[0]``:
+17.3 ps against 870.3 ps). ``flow/checks.tcl`` now asks the timer for a path to each
+endpoint that the report lists and fails on any without one. Run with the grade's shift
+constraints less the bound, it failed on all 135 ("timing setup is not clean (135 lines,
+first: u_ingress.word_data[0]$_DFF_P_/D)").
+
 Pins. The first grade layouts placed their own pins, and sign-off's frozen check found
 724 pin changes against release 1.1. The pins stage now copies every signal pin from the
 release's routed DEF, and the stitch stage keeps the scan pins.
@@ -101,7 +109,33 @@ release's routed DEF, and the stitch stage keeps the scan pins.
 Sign-off of release 1.2
 -----------------------
 
-TODO
+Run release-1.2 was ``make signoff THREADS=8`` on a clean checkout of commit
+``83499a3`` (90 minutes). It rebuilt the routed DEFs and netlists of releases 1.0 and
+1.1 bit for bit against run release-1.1, and the grade's routed DEF equalled that of
+the development build. The verdict lines::
+
+    SIGNOFF PASS mayenne: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mayenne_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN mayenne_1100 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+
+On the grade the four-state check passed its four runs, eqcheck gave EQUIVALENT, the
+scan shift simulation passed all 20 chains (10,750 flops) and the target check passed
+at both corners::
+
+    PASS insertion delay 341.1 ps at the latest sink with the late derate, 313.1 ps without (limit 350)
+    PASS skew outside scheduled offsets 15.4 ps ... (limit 80)
+    PASS skew group short_to_sram built at 21.0 ps against 20.0 planned (tolerance 15)
+    PASS hold buffers 516.5 of 7267.1 um2 standard-cell area, 7.11% (limit 10%)
+    PASS SLVT 1203 of 44589 cells, 2.70% (limit 35%)
+
+Sign-off's figures: setup +76.0 ps at SS and +226.2 ps at FF, hold +26.4 ps at SS and
++9.2 ps at FF, 71.6 mW on the workload, drop 1.53% on VDD and 1.74% on VSS, 44,589
+cells. No port register lies more than 6.1 ps from the mean, so no
+``[[timing.offset]]`` entry is needed. On the same checkout ``make grade-views`` passed
+the LEF check and all eight read-backs, with the LEF byte-equal to release 1.1's;
+``make grade-bench-paced`` passed its three runs; ``make grade-handover-paced`` passed
+both runs with seeds 1, 2 and 3 with no word lost or repeated; ``make grade-handover``
+failed both runs with every seed, as listed open.
 
 What failed or was left unchecked
 ---------------------------------

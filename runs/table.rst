@@ -69,4 +69,5 @@ no-late            45aadde+  routed         17.0  0.0  13.0  16        0    18,8
 no-groups          107d368   routed         28.7  0.0  13.0  9         0    18,865  47,222  both groups at 0, 127 short-branch cells
 pins-copied        107d368+  routed         66.4  0.0  12.0  22        0    18,691  44,890  release pins, BUFx4 at the clock pin, insertion 359.3 ps
 release-1.2-dev    d11ab8b   signed off     69.6  0.0  8.8   24        0    18,661  44,589  BUFx16f and BUFx24 in the tree, insertion 341.1 ps; SIGNOFF OPEN on the locked fallback runs (sign-off +76.0 ps)
+release-1.2        83499a3   signed off     69.6  0.0  8.8   24        0    18,661  44,589  clean checkout, THREADS=8, SIGNOFF OPEN on the locked fallback runs (sign-off +76.0 ps), releases 1.0 and 1.1 PASS and bit for bit, target check, views and paced handover PASS
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

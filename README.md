@@ -64,10 +64,15 @@ netlist with seeds 1, 2 and 3 (`make grade-handover-paced`). Under the locked
 testbench the handover test fails for the same reason (`make grade-handover`).
 The testbench is locked for the grade, so these stay open.
 
-Release 1.2 is commit `d11ab8b`. Its figures come from the sign-off of that commit's
-layout (`signoff run signoff/mayenne_1100.toml --record`, 25 minutes at `-j 8`) and
-the grade's target check, which a clean-checkout `make signoff` of the same commit
-rebuilds (see `runs/grade_1100.rst`, Sign-off of release 1.2).
+Release 1.2 is commit `83499a3`. Its figures come from run release-1.2:
+`make signoff THREADS=8` on a clean checkout of that commit (90 minutes), which
+rebuilt releases 1.0 and 1.1 bit for bit and ended SIGNOFF PASS for
+`signoff/mayenne.toml` and `signoff/mayenne_eco1.toml` and SIGNOFF OPEN for
+`signoff/mayenne_1100.toml`, with the four-state check, the scan shift simulation
+and the target check passing on all three databases and the grade's proof
+EQUIVALENT. `make grade-views`, `make grade-bench-paced`, `make grade-handover-paced`
+and `make grade-handover` then ran on the same checkout (`runs/grade_1100.rst`,
+Sign-off of release 1.2).
 
 | target | limit | release 1.2 (909 ps) | release 1.1 (1000 ps) | source |
 |---|---|---|---|---|
@@ -331,15 +336,16 @@ stitched netlist with the RTL, sign-off's early checks, the floorplan and chain
 check with its fault cases, the scan shift simulation with its fault case, the
 flow on through the clock tree and routing to the target check with its fault
 cases, the hand-off views with the LEF check and the constraint read-back and
-their fault cases, and the handover test with its fault cases. It took
-19 minutes on a clean checkout of commit `b911238` with an empty HOME (19 of 19 steps),
-beside a sign-off run.
+their fault cases, the handover test with its fault cases, and of the 1.1 GHz
+grade its bench, its flow through stitching with the constraint checks, sign-off's
+early checks and the floorplan check. It took 26 minutes on a clean checkout of commit
+`83499a3` with an empty HOME (23 of 23 steps), beside a sign-off run.
 
 `make signoff` rebuilds the block from the RTL to GDS and runs the four-state
 check, the scan shift simulation, the target check and the whole sign-off,
 then does the same for the ECO of release 1.1 (patched synthesis, ECO stage,
-final views, then `signoff/mayenne_eco1.toml`). It took 61 minutes with
-`THREADS=8`.
+final views, then `signoff/mayenne_eco1.toml`) and for the 1.1 GHz grade
+(`signoff/mayenne_1100.toml`). It took 90 minutes with `THREADS=8`.
 `make views` writes the hand-off views into `build/views`: GDS, abstract LEF,
 timing models and stand-alone constraints for each mode at SS and FF, netlist,
 SPEF, the skew schedule with its achieved offsets and a checksum list.

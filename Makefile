@@ -619,22 +619,49 @@ signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow
 	$(MAKE) --no-print-directory grade-xcheck grade-equivalence grade-scan-sim grade-check-targets
 	signoff run $(GRADE_CONFIG) -j $(THREADS)
 
-# The steps of CI, timed. The steps after the flow need its database, so they are not
-# started again when the flow has failed.
+# The steps of CI, timed, in lanes that run side by side: the simulations; the flow through
+# placement and its checks, then the routed block's target check; sign-off's early checks
+# once the placed design exists; and, once the block is routed, its views and handover
+# test beside the grade's flow (which takes its pins from the routed block). A step that
+# needs the placed design is not started when the flow has failed. Each step's output is
+# printed when every lane has ended.
+CI_DIR := $(BUILD)/ci
+CI_SIMULATION := bench eco-bench grade-bench xcheck xcheck-fault bench-fault
+CI_RELEASE := equivalence check-floorplan check-floorplan-fault scan-sim scan-sim-fault check-targets check-targets-fault
+CI_VIEWS := views check-lef-fault views-fault handover handover-fault
+CI_GRADE := grade-ci-flow grade-early grade-check-floorplan
+CI_STEPS := $(CI_SIMULATION) ci-flow early $(CI_RELEASE) $(CI_VIEWS) $(CI_GRADE)
+define ci_lane
+for step in $(1); do \
+    start=$$(date +%s); \
+    if [ $(2) = placed ] && [ -f $(CI_DIR)/flow-failed ]; then result="FAILED (no placed design)"; \
+    elif $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then result=passed; \
+    else result=FAILED; if [ $$step = ci-flow ]; then touch $(CI_DIR)/flow-failed; fi; fi; \
+    echo "$$result in $$(( $$(date +%s) - start )) s" > $(CI_DIR)/$$step.result; \
+    echo "ci: $$step $$result"; \
+done
+endef
 ci:
-	@passed=0; failed=0; flow=ok; \
-	for step in bench eco-bench xcheck xcheck-fault bench-fault ci-flow equivalence early check-floorplan check-floorplan-fault \
-	    scan-sim scan-sim-fault check-targets check-targets-fault views check-lef-fault views-fault \
-	    handover handover-fault grade-bench grade-ci-flow grade-early grade-check-floorplan; do \
-	    start=$$(date +%s); \
-	    if [ $$flow != ok ] && [ $$step != bench ] && [ $${step#grade-} = $$step ]; then result="FAILED (no placed design)"; \
-	    elif $(MAKE) --no-print-directory $$step; then result=passed; \
-	    else result=FAILED; fi; \
-	    if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	    if [ $$step = ci-flow ] && [ "$$result" != passed ]; then flow=failed; fi; \
-	    echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory $(ECO_DIR)/design.json $(GRADE_DESIGN) > $(CI_DIR)/sources.log 2>&1 \
+	    || { cat $(CI_DIR)/sources.log; exit 1; }
+	@start=$$(date +%s); \
+	( $(call ci_lane,$(CI_SIMULATION),any) ) & \
+	( $(call ci_lane,ci-flow,any); \
+	  ( $(call ci_lane,early,placed) ) & \
+	  $(call ci_lane,$(CI_RELEASE),placed); \
+	  ( $(call ci_lane,$(CI_VIEWS),placed) ) & \
+	  $(call ci_lane,$(CI_GRADE),any); \
+	  wait ) & \
+	wait; \
+	for step in $(CI_STEPS); do echo "==== $$step"; cat $(CI_DIR)/$$step.log; done; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if [ -f $(CI_DIR)/$$step.result ]; then result=$$(cat $(CI_DIR)/$$step.result); else result="FAILED (not started)"; fi; \
+	    case "$$result" in passed*) passed=$$((passed + 1));; *) failed=$$((failed + 1));; esac; \
+	    echo "ci: $$step $$result"; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed, in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
 clean:

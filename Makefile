@@ -550,9 +550,9 @@ paced_config = sed 's|^design = .*|design = "$(2)/design.json"|' $(1) > $(2)/$(b
 $(PACED_DIR)/stamp: $(wildcard tb/*) eco/bench.patch $(PACED_PATCH) $(ECO_DIR)/design.json $(GRADE_DESIGN)
 	rm -rf $(PACED_DIR) && mkdir -p $(PACED_DIR)/block $(PACED_DIR)/eco $(PACED_DIR)/grade
 	cp -r tb $(PACED_DIR)/block/
-	patch -s -p1 --fuzz=0 -d $(PACED_DIR)/block < $(PACED_PATCH)
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(PACED_DIR)/block < $(PACED_PATCH)
 	cp -r $(PACED_DIR)/block/tb $(PACED_DIR)/eco/
-	patch -s -p1 --fuzz=0 -d $(PACED_DIR)/eco < eco/bench.patch
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(PACED_DIR)/eco < eco/bench.patch
 	cp -r $(PACED_DIR)/eco/tb $(PACED_DIR)/grade/
 	$(call paced_design,design.json,$(PACED_DIR)/block)
 	$(call paced_design,$(ECO_DIR)/design.json,$(PACED_DIR)/eco)

@@ -676,18 +676,18 @@ Release 1.1's routed database, timed at 909 ps with its sign-off parasitics
 (``scripts/paths_by_class.tcl``, the worst 400 endpoints of each clock), fails only
 on its inputs:
 
-==============================  =========  ============================================
-class                           worst      worst path
-==============================  =========  ============================================
-input ports                     -11.3 ps   ``ing_data[16]`` to ``u_ingress.word_data``,
-                                           357 ps, three delay cells
-output ports                    +59.3 ps   core reset to ``ing_ready``
-into SRAM pins                  +14.0 ps   accumulator to ``addr_in``, 709 ps, one
-                                           delay cell at the pin
-register to register (decision) +50.1 ps   ``read_last`` to ``fill``
-crossings                       +309.6 ps  FIFO read pointer into its synchronizer
-other register to register      +25.1 ps   repacer ``packets`` counter
-==============================  =========  ============================================
+================================  =========  ============================================
+class                             worst      worst path
+================================  =========  ============================================
+input ports                       -11.3 ps   ``ing_data[16]`` to ``u_ingress.word_data``,
+                                             357 ps, three delay cells
+output ports                      +59.3 ps   core reset to ``ing_ready``
+into SRAM pins                    +14.0 ps   accumulator to ``addr_in``, 709 ps, one
+                                             delay cell at the pin
+register to register (decision)   +50.1 ps   ``read_last`` to ``fill``
+crossings                         +309.6 ps  FIFO read pointer into its synchronizer
+other register to register        +25.1 ps   repacer ``packets`` counter
+================================  =========  ============================================
 
 The west-edge input needs 357 ps because of three ``HB4xp67`` delay cells of 107 to
 113 ps each at SS. They were placed by hold repair for shift mode, where the
@@ -740,16 +740,16 @@ low, and the simulation refuses it).
 
 Release 1.2, timed the same way as release 1.1 above, has no class within 70 ps:
 
-==============================  =========  =========
-class                           1.1        1.2
-==============================  =========  =========
-input ports                     -11.3 ps   +71.3 ps
-output ports                    +59.3 ps   +127.6 ps
-into SRAM pins                  +14.0 ps   +87.6 ps
-register to register (decision) +50.1 ps   +115.8 ps
-crossings                       +309.6 ps  +268.2 ps
-other register to register      +25.1 ps   +82.8 ps
-==============================  =========  =========
+================================  =========  =========
+class                             1.1        1.2
+================================  =========  =========
+input ports                       -11.3 ps   +71.3 ps
+output ports                      +59.3 ps   +127.6 ps
+into SRAM pins                    +14.0 ps   +87.6 ps
+register to register (decision)   +50.1 ps   +115.8 ps
+crossings                         +309.6 ps  +268.2 ps
+other register to register        +25.1 ps   +82.8 ps
+================================  =========  =========
 
 The worst input is now ``rsp_ready`` into the configuration registers, with one delay
 cell. The worst path into the SRAM pins still ends in one ``HB1xp67`` at the pin (78 ps
@@ -793,21 +793,23 @@ What the testbench covers at 1.1 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off runs the locked testbench with ``+period_ns=0.909``. Nine of its twelve runs
-pass, among them the workload, whose figure is 132 Gbps. The testbench paces each
-source in core cycles (30 words every 128 for 30 Gbps), so at 909 ps every stream runs
-at 33 Gbps, 10% over the specification, and the workload figure is high by the same
-share. The three fallback runs check their peak fill against bounds in nanoseconds at
-the nominal rate, and they fail: the first step peaks at 494 words against a bound of
-480, and the UHBR13.5 to UHBR10 hold overfills stream 0 and loses words. With a copy of
-the testbench whose sources are paced in time (``make grade-bench-paced``), the three
-runs pass at 909 ps on the RTL (peaks of 451 and 483 words), and the handover test on
-the grade's netlist passes with them. Coverage and mutants need every run to pass, so
-they stand open for the grade too; the same RTL and testbench pass both at 1.0 ns.
+pass, among them the workload, whose figure is 132 Gbps. The locked testbench paces
+each source in core cycles (30 words every 128 for 30 Gbps), so at 909 ps every stream
+runs at 33 Gbps, 10% over the specification, and the workload figure is high by the
+same share. The three fallback runs check their peak fill against bounds in nanoseconds
+at the nominal rate, and they fail: the first step peaks at 494 words against a bound
+of 480, and the UHBR13.5 to UHBR10 hold overfills stream 0 and loses words. Coverage
+and mutants need every run to pass, so they stand open for the grade too.
+
+Under the correction of the source pacing (see Verification), all twelve runs pass at
+909 ps on the patched RTL, the workload reads 120 Gbps, the first step peaks at 450 of
+480 words, and coverage and mutants reach the figures of release 1.1. The handover test
+passes on the grade's netlist with it (``runs/testbench_pacing.rst``).
 
 The runs cover the function at the grade's clock ratio: the core at 1.1 GHz against
 links at 303, 204.5 and 151.5 MHz, the crossing FIFO's credit loop, holds and drains
 counted in core cycles, and resets. They do not cover timing, which sign-off's static
-analysis does, nor streams at exactly 30 Gbps under the locked pacing.
+analysis does.
 
 Verification
 ------------
@@ -827,3 +829,15 @@ packet headers and checks each stream's word sequence. The runs are:
 * configuration reads and writes with response back-pressure;
 * buffer overflow, unused tags, a stream moved between ports in mid-traffic, a
   move away from a stopped port and a refused move.
+
+Stream sources count core cycles. A source of R Gbps must offer R x P words every 128
+core cycles at a nominal period of P ns (30 words at 1.0 ns, 27.27 at 909 ps), where P
+is the ``+period_ns`` that the run starts with. The locked testbench offers R words at
+any period, which is right only at 1.0 ns, and the correction in
+``tests/cases/testbench_sources_paced_in_time.patch`` scales the count by P. The steps
+run slows the core clock to 2.0, 2.5 and 3.0 ns on purpose so that the crossing FIFO
+underruns. There the sources keep their words per core cycle, because the phase is
+written to starve the lanes, not to flood ingress, and the peak-fill bound of its
+fallback counts the source's words per core cycle over the hold. The write burst of the
+overflow run offers one word every core cycle at any period, since it tests
+back-to-back writes rather than a rate. At 1.0 ns the correction changes no run's log.

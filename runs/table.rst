@@ -70,4 +70,8 @@ no-groups          107d368   routed         28.7  0.0  13.0  9         0    18,8
 pins-copied        107d368+  routed         66.4  0.0  12.0  22        0    18,691  44,890  release pins, BUFx4 at the clock pin, insertion 359.3 ps
 release-1.2-dev    d11ab8b   signed off     69.6  0.0  8.8   24        0    18,661  44,589  BUFx16f and BUFx24 in the tree, insertion 341.1 ps; SIGNOFF OPEN on the locked fallback runs (sign-off +76.0 ps)
 release-1.2        83499a3   signed off     69.6  0.0  8.8   24        0    18,661  44,589  clean checkout, THREADS=8, SIGNOFF OPEN on the locked fallback runs (sign-off +76.0 ps), releases 1.0 and 1.1 PASS and bit for bit, target check, views and paced handover PASS
+paced-off-nominal  d86c31c   RTL testbench  n/a   n/a  n/a   n/a       n/a  n/a     n/a     bench-paced-compare with a copy of the pacing correction whose sources run 1% fast: 22 of 24 logs differ, as they must (Testbench source pacing)
+paced-compare      fdbb91c   RTL testbench  n/a   n/a  n/a   n/a       n/a  n/a     n/a     pacing correction at 1.0 ns on releases 1.0 and 1.1: 24 of 24 logs the same as under the locked testbench (Testbench source pacing)
+grade-paced-bench  fdbb91c   RTL testbench  n/a   n/a  n/a   n/a       n/a  n/a     n/a     grade at 909 ps under the pacing correction: 12 of 12 runs, stream_gbps 120 (119.675), lines 99.58%, branches 98.28%, mutants 27 of 30 and 18 of 20
+grade-paced-hand   fdbb91c   handover test  n/a   n/a  n/a   n/a       n/a  n/a     n/a     grade's routed netlist under the pacing correction, seeds 1, 2 and 3: both fallback runs pass, no word lost or repeated
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

@@ -8,3 +8,4 @@ Mayenne-LTC
    interface
    integration
    design_review
+   release_notes

@@ -118,7 +118,7 @@ the development build. The verdict lines::
     SIGNOFF PASS mayenne_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF OPEN mayenne_1100 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
 
-On the grade the four-state check passed its four runs, eqcheck gave EQUIVALENT, the
+On the grade the four-state check passed its four runs, the equivalence proof gave EQUIVALENT, the
 scan shift simulation passed all 20 chains (10,750 flops) and the target check passed
 at both corners::
 

@@ -1,0 +1,242 @@
+Release notes
+=============
+
+Mayenne-LTC has three releases on one outline and one set of pins. Release 1.0 is the
+block at 1.0 GHz, release 1.1 adds one register per port by an ECO on the routed
+database of release 1.0, and release 1.2 is a 1.1 GHz grade of release 1.1. Each
+release is a commit whose figures come from ``make signoff THREADS=8`` on a clean
+checkout of it. The README gives the targets against the results of all three.
+
+Together the releases close the RTL at full size with its testbench (twelve runs, forced
+underruns in the steps run), the protocol models (``make model``), constraints for the
+functional and shift modes, the floorplan, the power grid with the M7 reservation, scan
+stitching of twenty chains with their pins at the chain ends, clock trees with
+integrated clock gates, routing, GDS, the target check, the hand-off views with their
+own checks, the handover test on the routed netlist, and the whole sign-off run from a
+clean checkout, which passed for release 1.0 and for the ECO of release 1.1. Every
+review finding of *Mayenne-LTC design review* has its test or run.
+
+Release 1.2: the 1.1 GHz grade
+------------------------------
+
+Release 1.2 is release 1.1 with ``core_clk`` at 909 ps. It has the same function
+(``rtl/`` with ``eco/rtl.patch``), synthesized afresh at the grade's period, on the
+same outline, pins, pin order and reserved M7 tracks, and its LEF is byte-equal to
+release 1.1's. The port budgets of 450 ps on ``ing_*`` and ``rsp_*`` stay as they are,
+and the crossing bounds follow the period. The plan is in *Mayenne-LTC specification*
+(Speed grade at 1.1 GHz) and the trials in ``runs/grade_1100.rst``.
+
+The grade is built by the block's stages in ``build/mayenne_1100`` with its own files:
+
+- ``constraints/mayenne_1100_*.sdc``
+- ``flow/mayenne_1100_settings.tcl``
+- ``flow/mayenne_1100_skew_schedule.tcl``
+- ``signoff/mayenne_1100.toml``, whose ``[frozen]`` table holds ports, pins, pin order
+  and outline against release 1.1
+
+Against the block's flow, the grade changes four things.
+
+- Shift mode takes the functional inputs as held by the tester and bounds them like
+  asynchronous pins, so shift-mode hold repair no longer puts two or three delay cells
+  on each ingress input. The scan shift simulation now changes those inputs at random
+  around every shift edge and still checks every chain.
+- Hold at the SRAM address and enable pins goes on the short branch into the address
+  mux (read pointer, write stage) rather than at the pin, off the read decision's path.
+- The skew schedule clocks the 116 registers of those short branches one buffer stage
+  late (+21.0 ps at SS, +9.6 ps at FF, planned +20 and +11). Against the same layout
+  without it, the worst path into the SRAM pins went from +38.9 to +77.8 ps and hold
+  cells from 7,635 to 7,061. An early decision group moved its paths by less than
+  repair does between layouts and stays at 0 ps.
+- The core clock pin reaches its mux through one BUFx4 in place of the tree builder's
+  two buffers, and the tree may use BUFx16f and BUFx24, which keeps the late group
+  within the 350 ps insertion limit.
+
+Release 1.2 is not signed off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Its sign-off ends SIGNOFF OPEN with 26 checks passing, and the bench, gate simulation,
+coverage and mutants stand open in ``signoff/pending``. The locked testbench paces each
+source in core cycles (30 words every 128 cycles for 30 Gbps), so at 909 ps every stream
+runs at 33 Gbps, 10% over the specification. Its three fallback runs then overfill the
+hold against their own bounds in nanoseconds and fail, on the RTL and both netlists, and
+coverage and mutants need every run to pass. Under the locked testbench the handover test
+fails for the same reason (``make grade-handover``).
+
+A correction of the testbench, ``tests/cases/testbench_sources_paced_in_time.patch``
+(commit ``fdbb91c``), scales each source by the nominal core period and keeps the slowed
+phases of the steps run at their words per core cycle. At 1.0 ns it leaves the logs of
+all twelve runs of releases 1.0 and 1.1 unchanged (``make bench-paced-compare``). At
+909 ps all twelve runs pass on the patched RTL, with 99.58% of lines, 98.28% of branches,
+27 of 30 and 18 of 20 mutants and a workload of 119.675 Gbps (``make grade-bench-paced``),
+and the handover test passes on the grade's netlist with seeds 1, 2 and 3
+(``make grade-handover-paced``). The record is ``runs/testbench_pacing.rst``. The
+testbench stays locked for the grade, so these rows stay open until it is renewed from
+the correction.
+
+Run release-1.2
+~~~~~~~~~~~~~~~
+
+Release 1.2 is commit ``83499a3``. Its figures come from run release-1.2,
+``make signoff THREADS=8`` on a clean checkout of that commit (90 minutes). The run
+rebuilt releases 1.0 and 1.1 bit for bit and ended SIGNOFF PASS for
+``signoff/mayenne.toml`` and ``signoff/mayenne_eco1.toml`` and SIGNOFF OPEN for
+``signoff/mayenne_1100.toml``. The four-state check, the scan shift simulation and the
+target check passed on all three databases, and the grade's proof was EQUIVALENT.
+``make grade-views``, ``make grade-bench-paced``, ``make grade-handover-paced`` and
+``make grade-handover`` then ran on the same checkout (``runs/grade_1100.rst``, Sign-off
+of release 1.2).
+
+Releases 1.0 and 1.1 are still built exactly as before. ``make signoff`` rebuilds
+release 1.0, then the ECO of release 1.1, then the grade, and the clean checkout of
+``83499a3`` rebuilt the routed DEFs and netlists of both earlier releases bit for bit.
+Synthesis and the layout stages run at a fixed eight threads whatever ``THREADS`` is,
+so that this holds at any ``-j``.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only register to each port, LAST_FALLBACK at port offset
+0x0A. It gives the cause of the last fallback step (PORT_CTRL fallback, a sink failure
+report or loss of PHY lock), the rate and lanes that the step left, and whether more
+than one step was taken since the last clear (*Mayenne-LTC interface*, Port registers).
+Nothing else at the ports or registers changes.
+
+The ECO
+~~~~~~~
+
+Release 1.1 is an ECO on the routed database of release 1.0, not a new layout. The RTL
+(``rtl/``), testbench (``tb/``) and flow scripts of release 1.0 are unchanged, so
+``make`` still rebuilds release 1.0 exactly, and run release-1.1 rebuilt its routed DEF
+and netlist bit for bit. The change lives in two patches, ``eco/rtl.patch`` and
+``eco/bench.patch``, which ``make`` applies to a copy in ``build/eco/src``.
+
+The copy is synthesized with the release's settings and proved equal to the patched
+RTL. Then ``flow/eco_cones.py`` takes the fan-in cones of the changed registers from the
+patched netlist, and ``flow/eco.tcl`` copies them into ``build/flow/10_final.odb``
+(``make eco-flow``). The stage added 277 cells, removed 64 dead gates of the old read
+mux, moved no released cell and routed 576 nets again. The 20 new registers sit on
+existing ``core_clk`` leaves and stay out of the scan chains, which costs 494 of about
+268,000 stuck-at faults (``runs/eco_1.rst``).
+
+The ECO has its own sign-off configuration, ``signoff/mayenne_eco1.toml``, with the same
+limits as the block. Its ``[frozen]`` table holds ports, pins, pin order, outline, clock
+tree and placement against the release database, and it sets goals on the frozen
+figures. The ECO's own figures, and the output setup that it moved, are these:
+
+==============================================  ============================  ===========  ===========  ==============================
+target                                          limit                         release 1.0  release 1.1  source
+==============================================  ============================  ===========  ===========  ==============================
+output setup at SS, worst port (``ing_ready``)  met within the 450 ps budget  +182.7 ps    +176.8 ps    sign-off
+cells moved                                     0                             n/a          0            sign-off goal on ``[frozen]``
+cells added / removed                           at most 277 / 116,            n/a          277 / 64     sign-off goals on ``[frozen]``
+                                                from the patched cones
+nets rerouted                                   at most 714,                  n/a          576          sign-off goal on ``[frozen]``
+                                                from the patched cones
+==============================================  ============================  ===========  ===========  ==============================
+
+Of the ECO, CI runs only the bench (``make eco-bench``), which applies the two patches
+and runs the patched testbench on the patched RTL. The proof of the patched synthesis
+(``make eco-equivalence``) ran beside run release-1.1 on the same checkout and joined
+``make signoff`` from the next commit on.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The hand-off views' functional setup at SS read 5.6 ps below sign-off's in release 1.0,
+because their constraint writer read the SPEF after the SDC and so took its port
+reference register from a clock tree without wires. Since release 1.1 the writer reads
+the parasitics first, and the 3.0 ps that remain come from the two timers and
+extractions (``runs/views_setup_difference.rst``). Sign-off's figure is the one to
+trust.
+
+Run release-1.1
+~~~~~~~~~~~~~~~
+
+Release 1.1 is commit ``b911238``. Its figures come from run release-1.1,
+``make signoff THREADS=8`` on a clean checkout of that commit. The run rebuilt release
+1.0 and the ECO, ran the four-state check, the scan shift simulation and the target
+check on both databases, and ended with SIGNOFF PASS for both ``signoff/mayenne.toml``
+and ``signoff/mayenne_eco1.toml``. ``make eco-views`` and ``make eco-handover`` then ran
+on the same checkout. The verdict lines, target check, view checksums and handover
+counts are in ``runs/release_1_1.rst``, and the ECO's own record is in
+``runs/eco_1.rst``.
+
+Release 1.0
+-----------
+
+Release 1.0 is the block at 1.0 GHz, and the tag ``release-1.0`` marks its commit. It is
+built with ``make build/flow/10_final.odb``, checked with
+``make xcheck scan-sim check-targets`` and signed off with
+``signoff run signoff/mayenne.toml``. ``make views`` and ``make handover`` give its
+hand-off.
+
+Run release-1.0
+~~~~~~~~~~~~~~~
+
+Release 1.0 is commit ``930c2a1``. Its figures come from run release-1.0,
+``make signoff THREADS=8`` on a clean checkout of that commit. The run rebuilt the block
+from the RTL to GDS, ran the four-state check, the scan shift simulation and the target
+check, and ended with SIGNOFF PASS, as did a run with the release bars (``--release``)
+on the same checkout. ``make views`` and ``make handover`` then ran on the same
+checkout. Sign-off's verdict lines, the target check's lines, the view checksums, the
+LEF check, the constraint read-back and the handover counts are in
+``runs/release_1_0.rst``, and sign-off's recorded figures in ``runs/signoff.csv``.
+
+Every figure of release 1.0 comes from this run. The target check's figures come from
+``make check-targets`` (``scripts/check_targets.tcl``) in it, at SS unless they say
+otherwise. A few rows of release 1.0 carry more detail than the README's table:
+
+===============================================================================  =======================  ======================================  ==================================
+target                                                                           limit                    result                                  source
+===============================================================================  =======================  ======================================  ==================================
+die area (outline of the RTL freeze)                                             at most 33,033 um2       33,032 um2                              sign-off goal
+static IR drop, VDD / VSS                                                        2% per rail              1.46% / 1.76%                           sign-off, with the assumed bump
+                                                                                                                                                  feed in *Mayenne-LTC integration*
+sustained stream throughput                                                      at least 120 Gbps        120 (``bench_stream_gbps``)             sign-off bench, workload run
+no stream word lost or repeated across UHBR20 to UHBR13.5 and four to two lanes  none                     none on the routed netlist, with a      handover test (``make handover``,
+                                                                                                          four-to-two lane fallback started by a  ``runs/handover.rst``)
+                                                                                                          sink failure report, peak fill 449 and
+                                                                                                          256 words in those holds
+no control output unknown after reset                                            none                     none in the four runs                   four-state check (``make xcheck``)
+mutants, all / control                                                           26 of 30 / 14 of 20      27 of 30 / 18 of 20                     sign-off, survivors in
+                                                                                                                                                  ``runs/mutants.rst``
+cells as placed                                                                  about 46,300             46,327                                  sign-off, see Outline and size
+                                                                                 (corrected from 52,000)
+===============================================================================  =======================  ======================================  ==================================
+
+Corrections and other figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift setup row of release 1.0 gave +721.2 ps and +863.9 ps until release 1.1.
+Those were sign-off's recovery slacks of ``lnk1_rst_n`` in functional mode, read from
+the wrong row of its report. Its shift setup slacks are +7125.3 ps and +7606.5 ps, on
+the 10 ns ``scan_clk``.
+
+Sign-off also reports a clock skew figure of 98.5 ps, which its report does not break
+down, and a clock latency of 318.8 ps, the mean arrival of ``scan_clk`` in shift mode at
+SS. The specification's measures, skew outside the scheduled offsets and insertion on
+``core_clk``, are the target check's.
+
+Outline and size
+~~~~~~~~~~~~~~~~
+
+The die is 206.66 x 159.84 um (33,032 um2) and the core 204.50 x 157.68 um
+(32,245 um2), sized at 52% utilization from the first synthesis and 58.3% as routed.
+The crossing FIFO depth (``CDC_FIFO_DEPTH``) is 7. The first plan put the block at about
+52,000 cells as placed. With the depth at its largest legal value and every unit at full
+function it synthesizes to 33,671 cells and places to 46,327, because a FIFO entry costs
+about 500 cells rather than 1,300 and the tree, hold and repair cells came to about
+12,700 rather than 14,500. The planned size in *Mayenne-LTC specification* (Planned
+size) is corrected to about 46,300. Nothing was padded or cut.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL (``rtl/``, with the simulation models in ``sim/``) was frozen at commit
+``b4b1f12``. It changed once after that, in commit ``a8009a6``, and is frozen again
+there. ``clock_gate`` now instantiates the kit's integrated clock gate
+(``ICGx2_ASAP7_75t_L``, test enable on ``scan_en``) in place of a latch and an AND gate
+that placement could pull apart, repair could resize and the tree builder did not see as
+a gate (``runs/clock_gates_insertion.rst``). From here on an RTL change needs a reason
+from a report, a review finding or a failing test.
+

@@ -87,8 +87,9 @@ gives from one layout to the next, so the group stays at zero.
 
 Insertion delay. With the late group the latest sink is one of its members. The tree
 builder's mean insertion moved between 261 and 333 ps in layouts that differed only in
-skew groups or shift constraints, by one tree level more or less, and the cause was not
-found. Replacing the tree builder's two buffers between the core clock pin and its mux
+skew groups or shift constraints, by one tree level more or less. The cause was not
+found here; ``runs/clock_insertion_spread.rst`` finds it later in these trial layouts (a
+0.1 um move of one sink flips the tree's level count). Replacing the tree builder's two buffers between the core clock pin and its mux
 by one BUFx4 and allowing BUFx16f and BUFx24 in the tree brought the latest sink to
 341.1 ps with 8.9 ps to spare. A first version drove the mux straight from the pin, and
 sign-off's electrical check refused it ("1 ports meet logic with no buffer or pad
@@ -150,4 +151,5 @@ What failed or was left unchecked
 * A second stage early for the decision group, SLVT on chosen cones and a fence for the
   decision beside the SRAM pins were not tried. Wires are 12 to 16 ps of the 640 ps path
   into the SRAM pins.
-* The cause of the tree builder's 40 ps spread of insertion was not found.
+* The cause of the tree builder's 40 ps spread of insertion was not found in these
+  trials. It is in ``runs/clock_insertion_spread.rst``.

@@ -74,4 +74,5 @@ paced-off-nominal  d86c31c   RTL testbench  n/a   n/a  n/a   n/a       n/a  n/a 
 paced-compare      fdbb91c   RTL testbench  n/a   n/a  n/a   n/a       n/a  n/a     n/a     pacing correction at 1.0 ns on releases 1.0 and 1.1: 24 of 24 logs the same as under the locked testbench (Testbench source pacing)
 grade-paced-bench  fdbb91c   RTL testbench  n/a   n/a  n/a   n/a       n/a  n/a     n/a     grade at 909 ps under the pacing correction: 12 of 12 runs, stream_gbps 120 (119.675), lines 99.58%, branches 98.28%, mutants 27 of 30 and 18 of 20
 grade-paced-hand   fdbb91c   handover test  n/a   n/a  n/a   n/a       n/a  n/a     n/a     grade's routed netlist under the pacing correction, seeds 1, 2 and 3: both fallback runs pass, no word lost or repeated
+insertion-spread   57c635e   clock tree     n/a   n/a  n/a   n/a       n/a  n/a     n/a     tree builder re-run on the grade trials' stitched databases: a 0.1 um move of one sink flips 10 and 11 levels (latest 361.6 against 391.0 ps); best of three builds proposed (Clock insertion spread of the 1.1 GHz grade)
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

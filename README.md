@@ -122,9 +122,11 @@ What the releases closed is listed in `doc/release_notes.rst`. Still open:
   (`runs/testbench_pacing.rst`).
 - Releases 1.0 and 1.1 offset no skew group, as no placed path needs it (`runs/skew_schedule.rst`).
   Release 1.2 offsets one late group. A second early stage for the decision was not tried.
-- Release 1.2's latest sink is 341.1 ps against the 350 ps limit. The tree builder's mean insertion moved
-  between 261 and 333 ps (one level more or less) between layouts that differ only in skew groups or hold
-  repair, and the cause was not found (`runs/grade_1100.rst`).
+- Release 1.2's latest sink is 341.1 ps against the 350 ps limit, and only exact repetition of its
+  layout holds it there. The tree builder's level count flips on a 0.1 um move of one sink among 9,104,
+  which any change before the tree can cause, and a flip costs 11 to 37 ps at the latest sink. A tree
+  stage that builds three trees and keeps the earliest is proposed, not made
+  (`runs/clock_insertion_spread.rst`).
 - The grade's router pads endpoints that meet hold narrowly at global route, and put one delay cell back
   at an SRAM address pin on the worst path into the SRAMs (78 ps at SS, with 87.6 ps of slack left).
 - The grade's power and IR drop come from the workload run with 33 Gbps streams, so they are high by up

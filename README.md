@@ -87,9 +87,9 @@ and mutants), and `make grade-handover-paced` the handover test.
 
 ## Continuous integration
 
-The test command is `bash .ci/run`, which runs `make ci`. It took 26 minutes on a clean
-checkout of commit `83499a3` with an empty HOME (23 of 23 steps), when its steps ran one after
-another. The steps now run in four lanes side by
+The test command is `bash .ci/run`, which runs `make ci`. It took 9 minutes (518 s) on a clean
+checkout of commit `57c635e` with an empty HOME, 23 of 23 steps passing, against 26 minutes on
+commit `83499a3` when the steps ran one after another. The steps run in four lanes side by
 side: the simulations; the flow through placement with its checks, then routing and the target
 check; sign-off's early checks once the block is placed; and, once it is routed, the hand-off views
 and handover test beside the grade's flow, which takes its pins from the routed block. Each step's

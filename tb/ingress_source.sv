@@ -23,7 +23,7 @@ module ingress_source (
   int          held_kind;
   int          held_stream;
   bit          held_read;
-  int          pacing[4];
+  real         pacing[4];
   int unsigned pending[4];
   int unsigned next_sequence[4];
   int          last_stream;
@@ -196,7 +196,7 @@ module ingress_source (
     end
     collect_response();
 
-    // Stream pacing: rate128 words every 128 cycles (30 Gbps is 30)
+    // Stream pacing: source_rate128 words every 128 core cycles
     for (int s = 0; s < 4; s++) begin
       if (source_run[s]) begin
         pacing[s] += source_rate128[s];

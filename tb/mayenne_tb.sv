@@ -173,6 +173,7 @@ module mayenne_tb;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 1.0;
     end
+    nominal_period_ns = core_period_ns;
     core_clk = 1'b0;
     forever begin
       #(core_period_ns / 2.0) core_clk = ~core_clk;
@@ -423,8 +424,10 @@ module mayenne_tb;
     wait_stream(stream, 1, port, share_q16(mbps, rate, lanes), 5000.0);
   endtask
 
+  // A stream of rate128 Gbps is rate128 words every 128 ns. The source counts core
+  // cycles, so the rate is scaled by the nominal period given as +period_ns.
   task automatic start_source(int stream, int rate128);
-    source_rate128[stream] = rate128;
+    source_rate128[stream] = real'(rate128) * nominal_period_ns;
     source_run[stream] = 1;
   endtask
 
@@ -1399,9 +1402,15 @@ module mayenne_tb;
     note("write burst: one word every core cycle on streams 0 and 1");
     cycles(2500);
     source_run[0] = 0;
-    source_rate128[1] = 30;
+    source_rate128[1] = 30.0 * nominal_period_ns;
     source_run[2] = 1;
     source_run[3] = 1;
+
+    // Words of stream 0 that the source made in the burst but ingress has not taken
+    // yet belong to the burst, and the read below would otherwise overtake them
+    while (source.pending[0] != 0) begin
+      @(posedge core_clk);
+    end
     cfg_read(REG_OVERFLOW, value);
     note($sformatf("stream 0: %0d words dropped in the burst", value));
     if (value == 0) begin
@@ -1973,7 +1982,9 @@ module mayenne_tb;
 
   // Core clock period, changed at a rising edge. It must stay below the 3.3 ns
   // word clock of UHBR20, because the core has to see every step of the read
-  // pointer and the PHY's lock a cycle ahead of its switch done.
+  // pointer and the PHY's lock a cycle ahead of its switch done. The sources keep
+  // their words per core cycle, so a slowed core is starved at the lanes and not
+  // flooded at ingress, and the underrun bounds count the source's words per cycle.
   task automatic set_core_period(real period_ns);
     @(posedge core_clk);
     core_period_ns = period_ns;

@@ -209,7 +209,8 @@ package mayenne_tb_pkg;
 
   // Stream source control
   bit          source_run[4];
-  int          source_rate128[4];
+  real         source_rate128[4];
+  real         nominal_period_ns;
   int unsigned source_limit[4];
   int unsigned stream_sent[4];
 

@@ -41,7 +41,7 @@ space := $(subst ,, )
 .PHONY: all synth floorplan place paths ci-flow equivalence early check-floorplan check-floorplan-fault tools-present \
     scan-sim scan-sim-fault xcheck xcheck-fault check-targets check-targets-fault views views-fault check-lef check-lef-fault \
     handover handover-fault bench-fault eco-source eco-bench eco-xcheck eco-synth eco-equivalence eco-flow eco-scan-sim eco-check-targets eco-handover eco-views \
-    model bench bench-paced-compare signoff ci clean
+    model bench signoff ci clean
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -393,10 +393,10 @@ $(ECO_SRC)/rtl.stamp: $(RTL) eco/rtl.patch
 	cp -r rtl $(ECO_SRC)/
 	patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch
 	touch $@
-$(ECO_SRC)/tb.stamp: $(wildcard tb/*) $(wildcard eco/bench.patch)
+$(ECO_SRC)/tb.stamp: $(wildcard tb/*) eco/bench.patch
 	rm -rf $(ECO_SRC)/tb && mkdir -p $(ECO_SRC)
 	cp -r tb $(ECO_SRC)/
-	if [ -f eco/bench.patch ]; then patch -s -p1 -d $(ECO_SRC) < eco/bench.patch; fi
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < eco/bench.patch
 	touch $@
 $(ECO_DIR)/design.json: design.json $(ECO_SRC)/rtl.stamp $(ECO_SRC)/tb.stamp
 	python3 -c 'import json, sys; \
@@ -517,7 +517,7 @@ $(GRADE_DESIGN): $(ECO_DIR)/design.json
 	    json.dump(design, open("$@", "w"), indent=2)'
 
 GRADE_STEPS := synth ci-flow equivalence early check-floorplan scan-sim check-targets xcheck picture paths
-.PHONY: grade-flow grade-bench grade-bench-paced grade-handover grade-handover-paced grade-views $(addprefix grade-,$(GRADE_STEPS))
+.PHONY: grade-flow grade-bench grade-handover grade-views $(addprefix grade-,$(GRADE_STEPS))
 $(addprefix grade-,$(GRADE_STEPS)): grade-%: $(GRADE_DESIGN) $(ECO_SRC)/rtl.stamp $(FLOW_DIR)/10_final.odb
 	$(grade_make) $*
 
@@ -535,80 +535,12 @@ grade-views: $(GRADE_DESIGN) grade-flow eco-views
 grade-bench: $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(THREADS) --out $(GRADE_DIR)/bench
 
-# The testbench with its sources paced at their stated rate at any core period, as a patch
-# on copies of tb/: one for release 1.0, one with eco/bench.patch on top (applied without
-# fuzz) for release 1.1 and the grade. Each copy gets a design file and a sign-off
-# configuration of its own that name it; tb/ and the released configurations stay as they are.
-PACED_PATCH := tests/cases/testbench_sources_paced_in_time.patch
-PACED_DIR := $(BUILD)/paced
-paced_design = python3 -c 'import json; \
-    design = json.load(open("$(1)")); \
-    design["bench"]["files"] = ["$(2)/tb/" + name.split("tb/")[-1] for name in design["bench"]["files"]]; \
-    json.dump(design, open("$(2)/design.json", "w"), indent=2)'
-paced_config = sed 's|^design = .*|design = "$(2)/design.json"|' $(1) > $(2)/$(basename $(notdir $(1)))_paced.toml
-
-$(PACED_DIR)/stamp: $(wildcard tb/*) eco/bench.patch $(PACED_PATCH) $(ECO_DIR)/design.json $(GRADE_DESIGN)
-	rm -rf $(PACED_DIR) && mkdir -p $(PACED_DIR)/block $(PACED_DIR)/eco $(PACED_DIR)/grade
-	cp -r tb $(PACED_DIR)/block/
-	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(PACED_DIR)/block < $(PACED_PATCH)
-	cp -r $(PACED_DIR)/block/tb $(PACED_DIR)/eco/
-	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(PACED_DIR)/eco < eco/bench.patch
-	cp -r $(PACED_DIR)/eco/tb $(PACED_DIR)/grade/
-	$(call paced_design,design.json,$(PACED_DIR)/block)
-	$(call paced_design,$(ECO_DIR)/design.json,$(PACED_DIR)/eco)
-	$(call paced_design,$(GRADE_DESIGN),$(PACED_DIR)/grade)
-	$(call paced_config,$(SIGNOFF_CONFIG),$(PACED_DIR)/block)
-	$(call paced_config,$(ECO_CONFIG),$(PACED_DIR)/eco)
-	$(call paced_config,$(GRADE_CONFIG),$(PACED_DIR)/grade)
-	touch $@
-
-# At 1.0 ns the correction must leave every run's log as it is, on release 1.0's RTL and on
-# the patched RTL: each of the twelve logs is compared with its file paths and line numbers,
-# and the simulator's wall and processor times, taken out. PACED_PATCH can name another
-# correction to compare.
-PACED_COMPARE := $(PACED_DIR)/compare
-PACED_RUNS := $(patsubst +test=%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))'))
-bench-paced-compare: $(PACED_DIR)/stamp $(ECO_DIR)/design.json
-	rm -rf $(PACED_COMPARE) && mkdir -p $(PACED_COMPARE)
-	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(THREADS) --out $(PACED_COMPARE)/block_locked > $(PACED_COMPARE)/block_locked.txt & \
-	signoff run $(PACED_DIR)/block/mayenne_paced.toml --only design,bench -j $(THREADS) --out $(PACED_COMPARE)/block_paced > $(PACED_COMPARE)/block_paced.txt & \
-	signoff run $(ECO_CONFIG) --only design,bench -j $(THREADS) --out $(PACED_COMPARE)/eco_locked > $(PACED_COMPARE)/eco_locked.txt & \
-	signoff run $(PACED_DIR)/eco/mayenne_eco1_paced.toml --only design,bench -j $(THREADS) --out $(PACED_COMPARE)/eco_paced > $(PACED_COMPARE)/eco_paced.txt & \
-	wait
-	differs=0; for level in block eco; do \
-	    for run in $(PACED_RUNS); do \
-	        for tb in locked paced; do \
-	            log=$(PACED_COMPARE)/$${level}_$$tb/bench/run.test=$$run.log; \
-	            test -s $$log || { echo "$$level $$run: no log under the $$tb testbench"; differs=1; continue 2; }; \
-	            sed -E -e 's|[^ :]*/tb/([a-z_]+\.sv)(:[0-9]+)?|\1|g' -e 's/; walltime .*//' -e '/^- Verilator: cpu /d' $$log > $(PACED_COMPARE)/$${level}_$$tb.$$run.txt; \
-	        done; \
-	        if cmp -s $(PACED_COMPARE)/$${level}_locked.$$run.txt $(PACED_COMPARE)/$${level}_paced.$$run.txt; then \
-	            echo "$$level $$run: same log, $$(wc -l < $(PACED_COMPARE)/$${level}_locked.$$run.txt) lines"; \
-	        else \
-	            echo "$$level $$run: logs differ"; differs=1; \
-	            diff $(PACED_COMPARE)/$${level}_locked.$$run.txt $(PACED_COMPARE)/$${level}_paced.$$run.txt | head -6; \
-	        fi; \
-	    done; \
-	done; test $$differs -eq 0
-
-# The grade's runs at 909 ps under the correction. GRADE_PACED_CHECKS=design,bench,coverage,mutants
-# adds the coverage and mutant figures (about 30 minutes more).
-GRADE_PACED_CHECKS := design,bench
-grade-bench-paced: $(PACED_DIR)/stamp
-	signoff run $(PACED_DIR)/grade/$(GRADE)_paced.toml --only $(GRADE_PACED_CHECKS) -j $(THREADS) --out $(GRADE_DIR)/paced_bench
-
-# Rate and lane fallbacks on the grade's routed netlist, with three seeds: under the locked
-# testbench, and under the copy with its sources paced in time
+# Rate and lane fallbacks on the grade's routed netlist, with three seeds
 grade-handover: $(GRADE_DESIGN) grade-flow
 	failed=0; for seed in $(ECO_SEEDS); do \
 	    env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(GRADE_FINAL).v $(HANDOVER_DIR)/$(GRADE)_seed$$seed \
 	        --design $(GRADE_DESIGN) --seed $$seed || failed=1; \
 	done; test $$failed -eq 0
-grade-handover-paced: $(PACED_DIR)/stamp grade-flow
-	for seed in $(ECO_SEEDS); do \
-	    env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(GRADE_FINAL).v $(HANDOVER_DIR)/$(GRADE)_paced_seed$$seed \
-	        --design $(PACED_DIR)/grade/design.json --seed $$seed || exit 1; \
-	done
 
 # Every level from a clean checkout to GDS, then sign-off
 signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow

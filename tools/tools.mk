@@ -5,9 +5,10 @@ SYNTHESIS := gatesyn
 synthesize = $(SYNTHESIS) tools/synth.tcl
 
 # Layout stages and their checks: laypnr runs each Tcl script to its end, at the fixed
-# thread count of the layout stages
+# thread count of the layout stages. A stage that tries several builds and takes them back
+# finds laypnr's trial commands behind the procedures of FLOW_TRIAL_PROCS.
 LAYOUT := laypnr
-layout = $(LAYOUT) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
+layout = env FLOW_TRIAL_PROCS=tools/trial.tcl $(LAYOUT) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 
 # Equivalence: eqcheck proves a netlist equal to the RTL, with the SRAMs compared at their
 # pins. The reference reads the sequential LVT library too, for the clock gate cell that

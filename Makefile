@@ -39,7 +39,7 @@ comma := ,
 space := $(subst ,, )
 
 .PHONY: all synth floorplan place paths ci-flow equivalence early check-floorplan check-floorplan-fault tools-present \
-    scan-sim scan-sim-fault xcheck xcheck-fault check-targets check-targets-fault views views-fault check-lef check-lef-fault \
+    scan-sim scan-sim-fault xcheck xcheck-fault check-targets check-targets-fault tree-budget-fault tree-nudge views views-fault check-lef check-lef-fault \
     handover handover-fault bench-fault eco-source eco-bench eco-xcheck eco-synth eco-equivalence eco-flow eco-scan-sim eco-check-targets eco-handover eco-views \
     model bench signoff ci clean
 .DELETE_ON_ERROR:
@@ -57,12 +57,14 @@ $(NETLIST): $(RTL) $(SDC) tools/synth.tcl $(SETTINGS) design.json
 	    || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -A4 -e '^cells ' -e '^Threshold' $(SYNTH_DIR)/synth.log
 
-# Layout stages: each reads the database of the one before and saves its own
+# Layout stages: each reads the database of the one before and saves its own. A fourth
+# argument names other settings for the grade.
+stage_run = env DESIGN_TOP=$(TOP) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
+    FLOW_SCHEDULE=$(SCHEDULE) FLOW_GRADE_SETTINGS=$(or $(4),$(GRADE_SETTINGS)) FLOW_PINS_FROM=$(PINS_FROM) FLOW_IN=$(2) FLOW_OUT=$(3) \
+    $(layout) flow/$(1).tcl > $(3:.odb=.log) 2>&1
 define stage
 	mkdir -p $(FLOW_DIR)
-	env DESIGN_TOP=$(TOP) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
-	    FLOW_SCHEDULE=$(SCHEDULE) FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) FLOW_PINS_FROM=$(PINS_FROM) FLOW_IN=$(2) FLOW_OUT=$(3) \
-	    $(layout) flow/$(1).tcl > $(3:.odb=.log) 2>&1 || { tail -40 $(3:.odb=.log); exit 1; }
+	$(call stage_run,$(1),$(2),$(3)) || { tail -40 $(3:.odb=.log); exit 1; }
 endef
 
 $(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(SETTINGS) $(SDC)
@@ -167,6 +169,30 @@ check-targets-fault: $(FINAL).odb scripts/check_targets.tcl
 	    fi; \
 	    echo "$$fault: refused as it should be"; grep '^FAIL' $(TARGETS_DIR)/$$fault.log; \
 	done
+
+# The grade's tree stage must stop when the kept tree passes its budget: its settings with
+# the budget at the routed limit, below any tree of its placement
+TREE_BUDGET_FAULT := tests/cases/tree_budget_too_low.tcl
+tree-budget-fault: $(PLACED).odb flow/cts.tcl $(TREE_BUDGET_FAULT)
+	mkdir -p $(CHECK_DIR)
+	if $(call stage_run,cts,$(PLACED).odb,$(CHECK_DIR)/tree_budget_too_low.odb,$(TREE_BUDGET_FAULT)); then \
+	    echo "tree_budget_too_low: the tree stage kept a tree over its budget"; exit 1; \
+	fi
+	grep -q 'passes the budget' $(CHECK_DIR)/tree_budget_too_low.log \
+	    || { echo "tree_budget_too_low: the tree stage stopped for another reason"; tail -5 $(CHECK_DIR)/tree_budget_too_low.log; exit 1; }
+	echo "tree_budget_too_low: stopped as it should be"
+	grep -e '^Core tree' -e 'passes the budget' $(CHECK_DIR)/tree_budget_too_low.log
+
+# The tree stage on the placement with one register moved two sites, which flips the tree
+# builder's own clustering in the grade to one level more
+TREE_NUDGE_DIR := $(CHECK_DIR)/tree_nudged
+tree-nudge: $(PLACED).odb flow/cts.tcl tests/cases/tree_nudged_register.tcl
+	mkdir -p $(TREE_NUDGE_DIR)
+	env FLOW_IN=$(PLACED).odb FLOW_OUT=$(TREE_NUDGE_DIR)/7_stitch.odb $(layout) tests/cases/tree_nudged_register.tcl \
+	    > $(TREE_NUDGE_DIR)/7_stitch.log 2>&1 || { tail -20 $(TREE_NUDGE_DIR)/7_stitch.log; exit 1; }
+	$(call stage_run,cts,$(TREE_NUDGE_DIR)/7_stitch.odb,$(TREE_NUDGE_DIR)/8_cts.odb) || { tail -40 $(TREE_NUDGE_DIR)/8_cts.log; exit 1; }
+	grep 'moved from' $(TREE_NUDGE_DIR)/7_stitch.log
+	grep '^Core tree' $(TREE_NUDGE_DIR)/8_cts.log
 
 # Worst setup endpoints of the routed design by class, at SS with the flow's extraction
 paths: $(FINAL).odb scripts/paths_by_class.tcl
@@ -516,7 +542,7 @@ $(GRADE_DESIGN): $(ECO_DIR)/design.json
 	    design["flow"]["sdc"] = ["constraints/$(GRADE)_func.sdc"]; \
 	    json.dump(design, open("$@", "w"), indent=2)'
 
-GRADE_STEPS := synth ci-flow equivalence early check-floorplan scan-sim check-targets xcheck picture paths
+GRADE_STEPS := synth ci-flow equivalence early check-floorplan tree-budget-fault tree-nudge scan-sim check-targets xcheck picture paths
 .PHONY: grade-flow grade-bench grade-handover grade-views $(addprefix grade-,$(GRADE_STEPS))
 $(addprefix grade-,$(GRADE_STEPS)): grade-%: $(GRADE_DESIGN) $(ECO_SRC)/rtl.stamp $(FLOW_DIR)/10_final.odb
 	$(grade_make) $*
@@ -561,7 +587,7 @@ CI_DIR := $(BUILD)/ci
 CI_SIMULATION := bench eco-bench grade-bench xcheck xcheck-fault bench-fault
 CI_RELEASE := equivalence check-floorplan check-floorplan-fault scan-sim scan-sim-fault check-targets check-targets-fault
 CI_VIEWS := views check-lef-fault views-fault handover handover-fault
-CI_GRADE := grade-ci-flow grade-early grade-check-floorplan
+CI_GRADE := grade-ci-flow grade-early grade-check-floorplan grade-tree-budget-fault
 CI_STEPS := $(CI_SIMULATION) ci-flow early $(CI_RELEASE) $(CI_VIEWS) $(CI_GRADE)
 define ci_lane
 for step in $(1); do \

@@ -48,8 +48,97 @@ puts "Core clock mux [$core_mux getName] ([[$core_mux getMaster] getName]) place
 # Trees of the core and both link clocks, in LVT buffers. The bound on skew keeps the tree
 # builder from spending skew on data paths, which the schedule alone may do.
 # Clock gates are copied to the leaf clusters that they gate, like the buffers there.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew 30 -apply_ndr half \
-    -clone_clock_gates {*}$clock_tree_options
+proc build_trees {clustering} {
+    clock_tree_synthesis -buf_list $::clock_buffers -root_buf $::clock_root_buffer -max_skew 30 -apply_ndr half \
+        -clone_clock_gates {*}$::clock_tree_options {*}$clustering
+}
+
+# Latest late arrival at a core_clk register, with placement parasitics, and the most
+# cells (buffers, the test mux and clock gates) between the core_clk pin and a register
+proc latest_core_arrival {} {
+    estimate_parasitics -placement
+    set latest 0.0
+    foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $late]} {
+            error "no clock arrival at [get_full_name $pin] after the tree"
+        }
+        set latest [expr {max($latest, $late)}]
+    }
+    return $latest
+}
+proc tree_levels {} {
+    set level 0
+    set nets [list [[[ord::get_db_block] findBTerm core_clk] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach term [$net getITerms] {
+                set inst [$term getInst]
+                if {[$term getIoType] ne "INPUT" || ([$inst getName] ne $::core_mux_name
+                        && ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]])} {
+                    continue
+                }
+                foreach out [$inst getITerms] {
+                    if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                    }
+                }
+            }
+        }
+        if {[llength $next]} {
+            incr level
+        }
+        set nets $next
+    }
+    return $level
+}
+
+# A 0.1 um move of one sink can flip the tree builder between level counts, 11 to 37 ps
+# apart at the latest sink. Where the settings list several clusterings or a budget, each
+# tree is built as a trial, measured and taken back, and the one with the earliest latest
+# sink is built again and kept. The kept tree is not timed again, because parasitics
+# estimated at this point change the repairs that follow. It must repeat its trial's
+# buffer and level counts, and its trial's latest sink must stay within the budget, or
+# the stage stops here rather than at sign-off.
+proc instance_count {} {
+    llength [[ord::get_db_block] getInsts]
+}
+if {[llength $tree_clusterings] > 1 || $tree_latest_budget ne ""} {
+    source $::env(FLOW_TRIAL_PROCS)
+    set core_mux_name [$core_mux getName]
+    set before [instance_count]
+    set best_latest ""
+    foreach clustering $tree_clusterings {
+        trial_begin
+        build_trees $clustering
+        set latest [latest_core_arrival]
+        set levels [tree_levels]
+        set added [expr {[instance_count] - $before}]
+        trial_undo
+        puts [format "Core tree with clustering {%s}: %d levels, %d cells added, latest sink %.1f ps" \
+            $clustering $levels $added $latest]
+        if {$best_latest eq "" || $latest < $best_latest} {
+            set best $clustering
+            set best_latest $latest
+            set best_levels $levels
+            set best_added $added
+        }
+    }
+    build_trees $best
+    set levels [tree_levels]
+    set added [expr {[instance_count] - $before}]
+    puts [format "Core tree kept: clustering {%s}, %d levels, %d cells added, latest sink %.1f ps in its trial (budget %s ps)" \
+        $best $levels $added $best_latest $tree_latest_budget]
+    if {$levels != $best_levels || $added != $best_added} {
+        error "the kept tree has $levels levels and $added cells, not the $best_levels and $best_added of its trial"
+    }
+    if {$tree_latest_budget ne "" && $best_latest > $tree_latest_budget} {
+        error [format "latest core sink %.1f ps after the tree passes the budget of %.1f ps" $best_latest $tree_latest_budget]
+    }
+} else {
+    build_trees [lindex $tree_clusterings 0]
+}
 
 proc pin_centre_of {port} {
     set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]

@@ -90,6 +90,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_tree_options {}
 
+# Sink clusterings of the core tree: one build with the tree builder's own in the block.
+# A budget (ps) on the latest sink after the tree stops the stage when passed.
+set tree_clusterings {{}}
+set tree_latest_budget ""
+
 # Clock pin to its test mux: buffered by the tree builder in the block
 set clock_pin_drives_mux 0
 set clock_pin_buffer BUFx4_ASAP7_75t_L

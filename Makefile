@@ -149,7 +149,7 @@ check-targets: $(FINAL).odb scripts/check_targets.tcl $(SCHEDULE)
 	done
 
 # Each case plants one fault in a copy of the routed DEF, or in the schedule; the check
-# must refuse it
+# must refuse it with its verdict, not stop on an error
 TARGET_FAULTS := $(basename $(notdir $(wildcard tests/cases/targets_*.tcl)))
 TARGET_SCHEDULE_FAULTS := $(basename $(notdir $(wildcard tests/cases/targets_*.schedule)))
 check-targets-fault: $(FINAL).odb scripts/check_targets.tcl
@@ -161,12 +161,16 @@ check-targets-fault: $(FINAL).odb scripts/check_targets.tcl
 	    if $(call check_targets,$(TARGETS_DIR)/$$fault.def,$(SCHEDULE),slow) > $(TARGETS_DIR)/$$fault.log 2>&1; then \
 	        echo "$$fault: the target check passed a faulty layout"; exit 1; \
 	    fi; \
-	    echo "$$fault: refused as it should be"; grep '^FAIL' $(TARGETS_DIR)/$$fault.log; \
+	    grep -q '^TARGETS FAIL' $(TARGETS_DIR)/$$fault.log || { echo "$$fault: the target check stopped without a verdict"; \
+	        tail -5 $(TARGETS_DIR)/$$fault.log; exit 1; }; \
+	    echo "$$fault: refused as it should be"; grep -e '^FAIL' -e '^  drivers without a net' $(TARGETS_DIR)/$$fault.log; \
 	done
 	for fault in $(TARGET_SCHEDULE_FAULTS); do \
 	    if $(call check_targets,$(FINAL).def,tests/cases/$$fault.schedule,slow) > $(TARGETS_DIR)/$$fault.log 2>&1; then \
 	        echo "$$fault: the target check passed a faulty schedule"; exit 1; \
 	    fi; \
+	    grep -q '^TARGETS FAIL' $(TARGETS_DIR)/$$fault.log || { echo "$$fault: the target check stopped without a verdict"; \
+	        tail -5 $(TARGETS_DIR)/$$fault.log; exit 1; }; \
 	    echo "$$fault: refused as it should be"; grep '^FAIL' $(TARGETS_DIR)/$$fault.log; \
 	done
 

@@ -83,7 +83,8 @@ puts "Targets at the $corner corner, [llength [$block getInsts]] instances from 
 
 # Every net with a driver and a load must carry extracted parasitics. The timer also lists
 # drivers whose net has no load (unused outputs such as a full adder's carry), which have
-# no wire to extract.
+# no wire to extract, and output pins that the layout leaves without a net. Those drive
+# no sink, so they are counted and passed over.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     report 0 "parasitic annotation report not understood: [string range $annotation 0 200]"
@@ -91,6 +92,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
 }
 set unannotated 0
 set unloaded 0
+set netless 0
 set driver_lines [lrange [split [lindex [regexp -inline {unannotated drivers\.(.*?)Found} $annotation] 1] "\n"] 0 end]
 foreach line $driver_lines {
     set driver [string trim $line]
@@ -108,6 +110,13 @@ foreach line $driver_lines {
     } else {
         set net [$term getNet]
     }
+    if {$net eq "NULL"} {
+        incr netless
+        if {$netless <= 5} {
+            puts "  driver $driver has no net"
+        }
+        continue
+    }
     set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
     if {$loads > 0} {
         incr unannotated
@@ -118,7 +127,8 @@ foreach line $driver_lines {
         incr unloaded
     }
 }
-report [expr {$unannotated + $unloaded == $listed}] "parasitic annotation: $listed drivers listed, [expr {$unannotated + $unloaded}] read"
+puts "  drivers without a net: $netless"
+report [expr {$unannotated + $unloaded + $netless == $listed}] "parasitic annotation: $listed drivers listed, [expr {$unannotated + $unloaded + $netless}] read"
 report [expr {$unannotated == 0}] "parasitics: $unannotated loaded nets without extracted parasitics ($unloaded drivers without a load)"
 
 # Skew schedule: each group's planned offset and register patterns

@@ -13,7 +13,7 @@ mayenne,setup_slack_ns,0.083806
 mayenne,synth_cells,33671
 mayenne,timed_endpoints,46600
 mayenne,wire_length_um,360045
-mayenne_1100,bench_stream_gbps,132
+mayenne_1100,bench_stream_gbps,120
 mayenne_1100,cell_area_um2,7267.12
 mayenne_1100,core_area_um2,32245.2
 mayenne_1100,die_area_um2,33032.2
@@ -22,7 +22,7 @@ mayenne_1100,exceptions,33
 mayenne_1100,hold_slack_ns,0.009234
 mayenne_1100,max_delays_ns,0.909
 mayenne_1100,period_ns,0.909
-mayenne_1100,power_mw,71.595
+mayenne_1100,power_mw,71.4769
 mayenne_1100,setup_slack_ns,0.076035
 mayenne_1100,synth_cells,33630
 mayenne_1100,timed_endpoints,46692

@@ -774,9 +774,29 @@ members are the latest sinks of the grade. The tree builder's buffers on the net
 the core clock pin to its mux (49 ps) are replaced by one BUFx4 (26 ps), since the mux
 sits beside the pin and sign-off wants one buffer between a port and logic. The tree
 also got one level more than needed with buffers up to BUFx12f, so the grade allows
-BUFx16f and BUFx24 above the leaves. Between layouts that differ only in their skew
-groups or hold repair, the tree builder's mean insertion moved by up to 40 ps, and the
-cause was not found.
+BUFx16f and BUFx24 above the leaves.
+
+Between layouts that differ only in their skew groups, the tree builder's mean insertion
+moved by up to 40 ps. The tree builder flips between level counts on a move of 0.1 um of
+one sink among 9,104, and the schedule caused such a move through the scan order
+(``runs/clock_insertion_spread.rst``). A flip costs 11 to 37 ps at the latest sink,
+more than the grade's margin. The grade's tree stage therefore builds the core tree
+three times from the same placement, with the tree builder's own sink clustering and
+with clusters of 40 and 64 sinks. Each build is timed with placement parasitics and
+taken back, and the one with the earliest latest sink is built again and kept. The
+kept tree must repeat its trial's level and cell counts. It is not timed a second time,
+because an estimate of parasitics at that point changes the repairs that follow.
+
+The stage stops when the kept tree's latest sink, with the late derate, passes a
+budget. Release 1.2's latest sink came down from 362.7 ps after the tree to 341.1 ps
+routed, a step of 21.6 ps through the pin buffer, the late group's taps, repair and
+routing. The budget is the 350 ps limit plus that step, 371.6 ps. A tree over it would
+miss the limit after routing if the step held, so the stage fails there and not at
+sign-off. The step was measured once, so a tree just inside the budget can still miss
+the limit, and the target check stays the judge. On release 1.2's placement the stage
+keeps the released tree at 362.7 ps. On a placement with one register moved two sites,
+where the own clustering flips to 372.9 ps, it keeps the 40-sink tree at 366.8 ps
+(``runs/grade_tree_stage.rst``).
 
 Power grid
 ~~~~~~~~~~
@@ -832,12 +852,13 @@ packet headers and checks each stream's word sequence. The runs are:
 
 Stream sources count core cycles. A source of R Gbps must offer R x P words every 128
 core cycles at a nominal period of P ns (30 words at 1.0 ns, 27.27 at 909 ps), where P
-is the ``+period_ns`` that the run starts with. The locked testbench offers R words at
-any period, which is right only at 1.0 ns, and the correction in
-``tests/cases/testbench_sources_paced_in_time.patch`` scales the count by P. The steps
+is the ``+period_ns`` that the run starts with. The testbench offered R words at any
+period until release 1.2, which is right only at 1.0 ns, and it now scales the count by P
+(``runs/testbench_pacing.rst``). The steps
 run slows the core clock to 2.0, 2.5 and 3.0 ns on purpose so that the crossing FIFO
 underruns. There the sources keep their words per core cycle, because the phase is
 written to starve the lanes, not to flood ingress, and the peak-fill bound of its
 fallback counts the source's words per core cycle over the hold. The write burst of the
 overflow run offers one word every core cycle at any period, since it tests
-back-to-back writes rather than a rate. At 1.0 ns the correction changes no run's log.
+back-to-back writes rather than a rate. At 1.0 ns the change leaves every run's log as
+it was.

@@ -7,7 +7,8 @@ picoseconds between layouts that differed only in their skew schedule or shift
 constraints, and the cause was not found (``runs/grade_1100.rst``). This record
 finds it in the trial layouts themselves (``build/trial_b`` to ``build/trial_n``)
 and in re-runs of the tree builder on their stitched databases. The grade's flow
-was not changed, and the fix below is only proposed.
+was not changed here, and the fix below was only proposed. It has since been built
+into the grade's tree stage with a budget (``runs/grade_tree_stage.rst``).
 
 Runs
 ----
@@ -236,6 +237,7 @@ What was not checked
   fast corner and the link clock trees were not looked at.
 * The tree re-runs used four threads, not the flow's eight. They repeated the trial
   logs on the four databases compared, and no others were checked.
-* The target check stops with a Tcl error on no-groups' routed DEF, where a driver
+* The target check stopped with a Tcl error on no-groups' routed DEF, where a driver
   pin that it lists has no net. No-groups' figures come from a copy of the check
-  that passes over such a pin. The project's check was not changed.
+  that passes over such a pin. The project's check now counts such pins and passes
+  over them (``runs/release_1_2_1.rst``).

@@ -5,9 +5,15 @@ The testbench's stream sources count core cycles. A source started at R Gbps off
 words every 128 core cycles, which is R Gbps only at 1.0 ns. Sign-off runs the grade at
 ``+period_ns=0.909``, so there every 30 Gbps stream offered 33 Gbps, and the three
 fallback runs overfilled their holds against bounds that are written in nanoseconds
-(release-1.2, ``signoff/pending``). The testbench in ``tb/`` stays as it is for every
-release, so the correction is a patch, ``tests/cases/testbench_sources_paced_in_time.patch``,
-that make applies to copies of it.
+(release-1.2, ``signoff/pending``). The testbench in ``tb/`` stayed as it was for every
+release, so the correction was a patch, ``tests/cases/testbench_sources_paced_in_time.patch``,
+that make applied to copies of it.
+
+The testbench in ``tb/`` has since been renewed from this correction, and the patch,
+its copies in ``build/paced`` and the make targets named below were retired with it.
+The patch can be read at commit ``fdbb91c``. This record keeps the figures that
+justified the renewal. Release 1.2.1 is signed off under the renewed testbench
+(``runs/release_1_2_1.rst``).
 
 The first diagnosis
 -------------------

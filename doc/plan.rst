@@ -804,27 +804,24 @@ Power grid
 The grid is the block's. At 1.0 GHz the drop was 1.46% on VDD and 1.76% on VSS, of which
 the SRAMs' current is most: of 68.9 mW, 54.7 mW was macro power. At 1.1 GHz the cells'
 power grows by the clock rate and the SRAMs' by less, so the drop grows by less than
-10%. Release 1.2 reads 71.6 mW, 56.8 mW of it in the SRAMs, and a drop of 1.53% on VDD
-and 1.74% on VSS. Both rest on the assumed bump plan and on the testbench's workload,
-whose streams run 10% fast at this period (below), so they are high rather than low. SLVT leakage is small here, since
+10%. Release 1.2.1 reads 71.5 mW, 56.8 mW of it in the SRAMs, and a drop of 1.53% on
+VDD and 1.72% on VSS. Both rest on the assumed bump plan and on the testbench's workload
+of four 30 Gbps streams. Release 1.2 measured them with 33 Gbps streams and read 71.6 mW
+and 1.74% on VSS, little more, since the SRAMs' share does not follow the stream rate.
+Sign-off adds 4 mW to each SRAM and charges its clock pin on every cycle. SLVT leakage is small here, since
 repair used 2.7% SLVT.
 
 What the testbench covers at 1.1 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off runs the locked testbench with ``+period_ns=0.909``. Nine of its twelve runs
-pass, among them the workload, whose figure is 132 Gbps. The locked testbench paces
-each source in core cycles (30 words every 128 for 30 Gbps), so at 909 ps every stream
-runs at 33 Gbps, 10% over the specification, and the workload figure is high by the
-same share. The three fallback runs check their peak fill against bounds in nanoseconds
-at the nominal rate, and they fail: the first step peaks at 494 words against a bound
-of 480, and the UHBR13.5 to UHBR10 hold overfills stream 0 and loses words. Coverage
-and mutants need every run to pass, so they stand open for the grade too.
-
-Under the correction of the source pacing (see Verification), all twelve runs pass at
-909 ps on the patched RTL, the workload reads 120 Gbps, the first step peaks at 450 of
-480 words, and coverage and mutants reach the figures of release 1.1. The handover test
-passes on the grade's netlist with it (``runs/testbench_pacing.rst``).
+Sign-off runs the testbench with ``+period_ns=0.909``, and all twelve runs pass on the
+patched RTL and on both netlists. The sources are paced by that nominal period, so the
+four streams offer 30 Gbps each as at 1.0 ns, and the workload reads 120 Gbps (119.675).
+The first fallback step peaks at 450 of its 480 words. Until release 1.2 the testbench
+paced its sources in core cycles, so at 909 ps every stream ran at 33 Gbps and the
+three fallback runs overfilled their holds (``runs/testbench_pacing.rst``). Coverage
+reaches 99.6% of lines and 98.3% of branches, and the mutant check catches 27 of 30 and
+18 of 20, the same five survivors as release 1.1.
 
 The runs cover the function at the grade's clock ratio: the core at 1.1 GHz against
 links at 303, 204.5 and 151.5 MHz, the crossing FIFO's credit loop, holds and drains

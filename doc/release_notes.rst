@@ -1,11 +1,12 @@
 Release notes
 =============
 
-Mayenne-LTC has three releases on one outline and one set of pins. Release 1.0 is the
+Mayenne-LTC has four releases on one outline and one set of pins. Release 1.0 is the
 block at 1.0 GHz, release 1.1 adds one register per port by an ECO on the routed
-database of release 1.0, and release 1.2 is a 1.1 GHz grade of release 1.1. Each
-release is a commit whose figures come from ``make signoff THREADS=8`` on a clean
-checkout of it. The README gives the targets against the results of all three.
+database of release 1.0, and release 1.2 is a 1.1 GHz grade of release 1.1. Release
+1.2.1 signs off the grade's unchanged layout under a renewed testbench. Each release is
+a commit whose figures come from ``make signoff THREADS=8`` on a clean checkout of it.
+The README gives the targets against the results of 1.0, 1.1 and 1.2.1.
 
 Together the releases close the RTL at full size with its testbench (twelve runs, forced
 underruns in the steps run), the protocol models (``make model``), constraints for the
@@ -15,6 +16,52 @@ integrated clock gates, routing, GDS, the target check, the hand-off views with 
 own checks, the handover test on the routed netlist, and the whole sign-off run from a
 clean checkout, which passed for release 1.0 and for the ECO of release 1.1. Every
 review finding of *Mayenne-LTC design review* has its test or run.
+
+Release 1.2.1: the grade signed off
+-----------------------------------
+
+Release 1.2.1 has release 1.2's routed layout, byte for byte in its DEF and netlist,
+and ends SIGNOFF PASS where release 1.2 stood open. Three things changed.
+
+- The testbench in ``tb/`` is renewed. Each source offers R x P words every 128 core
+  cycles for R Gbps at the nominal period P of the run, where it offered R words at
+  any period before. At 909 ps the 30 Gbps streams therefore run at 30 Gbps, not
+  33 Gbps, and the three fallback runs pass against their bounds. The overflow run now
+  reads its drop count once the source has handed over its last words. At 1.0 ns the
+  change leaves the logs of all twelve runs of releases 1.0 and 1.1 as they were
+  (``runs/testbench_pacing.rst``). ``eco/bench.patch`` applies on top with offsets only,
+  and make now applies it without fuzz.
+- The grade's tree stage builds the core tree three times, with the tree builder's own
+  sink clustering and with clusters of 40 and 64 sinks, takes each build back after
+  timing it, and keeps the earliest. It stops when the kept tree's latest sink passes
+  371.6 ps, the 350 ps limit plus the 21.6 ps that release 1.2 gained from tree to
+  routed layout. A 0.1 um move of one sink had been enough to flip the tree builder by
+  a level, which costs 11 to 37 ps and is more than the grade's margin. On release 1.2's
+  placement the stage keeps the released tree (362.7 ps after the tree), so the layout
+  is unchanged. On a placement where one moved register flips the own clustering to
+  372.9 ps it keeps a 366.8 ps tree (``runs/grade_tree_stage.rst``).
+- The target check counts a driver pin that the layout leaves without a net and passes
+  over it, where it stopped with a Tcl error before. Each of its fault cases must end
+  in the check's own verdict, and a new case puts such a pin beside a late clock leaf,
+  which the check still refuses.
+
+The grade's figures that move are those of the workload: 120 Gbps (119.675) in place of
+132, and 71.5 mW in place of 71.6 mW, with a drop of 1.53% on VDD and 1.72% on VSS in
+place of 1.53% and 1.74%. The SRAMs take 56.8 mW of it either way, since sign-off adds
+4 mW to each and their clock pins are charged on every cycle, so the stream rate moves
+only the cells' share.
+
+Run release-1.2.1
+~~~~~~~~~~~~~~~~~
+
+Release 1.2.1 is commit ``317eff4``. Its figures come from run release-1.2.1,
+``make signoff THREADS=8`` on a clean checkout of that commit (93 minutes), which ended
+SIGNOFF PASS for all three configurations and rebuilt the routed DEF and netlist of
+releases 1.0, 1.1 and 1.2 bit for bit. The grade passed its twelve runs, gate
+simulation on both netlists, coverage (99.58% of lines, 98.28% of branches) and mutants
+(27 of 30, 18 of 20), and its four-state check, scan shift simulation, proof and target
+check. ``make grade-handover`` then passed both fallback runs with seeds 1, 2 and 3, and
+``make grade-views`` wrote a LEF equal to release 1.1's (``runs/release_1_2_1.rst``).
 
 Release 1.2: the 1.1 GHz grade
 ------------------------------
@@ -51,8 +98,8 @@ Against the block's flow, the grade changes four things.
   two buffers, and the tree may use BUFx16f and BUFx24, which keeps the late group
   within the 350 ps insertion limit.
 
-Release 1.2 is not signed off
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.2 was not signed off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Its sign-off ends SIGNOFF OPEN with 26 checks passing, and the bench, gate simulation,
 coverage and mutants stand open in ``signoff/pending``. The locked testbench paces each
@@ -69,9 +116,8 @@ all twelve runs of releases 1.0 and 1.1 unchanged (``make bench-paced-compare``)
 909 ps all twelve runs pass on the patched RTL, with 99.58% of lines, 98.28% of branches,
 27 of 30 and 18 of 20 mutants and a workload of 119.675 Gbps (``make grade-bench-paced``),
 and the handover test passes on the grade's netlist with seeds 1, 2 and 3
-(``make grade-handover-paced``). The record is ``runs/testbench_pacing.rst``. The
-testbench stays locked for the grade, so these rows stay open until it is renewed from
-the correction.
+(``make grade-handover-paced``, a target since retired). The record is
+``runs/testbench_pacing.rst``. Release 1.2.1 renewed the testbench from the correction.
 
 Run release-1.2
 ~~~~~~~~~~~~~~~

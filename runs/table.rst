@@ -75,4 +75,10 @@ paced-compare      fdbb91c   RTL testbench  n/a   n/a  n/a   n/a       n/a  n/a 
 grade-paced-bench  fdbb91c   RTL testbench  n/a   n/a  n/a   n/a       n/a  n/a     n/a     grade at 909 ps under the pacing correction: 12 of 12 runs, stream_gbps 120 (119.675), lines 99.58%, branches 98.28%, mutants 27 of 30 and 18 of 20
 grade-paced-hand   fdbb91c   handover test  n/a   n/a  n/a   n/a       n/a  n/a     n/a     grade's routed netlist under the pacing correction, seeds 1, 2 and 3: both fallback runs pass, no word lost or repeated
 insertion-spread   57c635e   clock tree     n/a   n/a  n/a   n/a       n/a  n/a     n/a     tree builder re-run on the grade trials' stitched databases: a 0.1 um move of one sink flips 10 and 11 levels (latest 361.6 against 391.0 ps); best of three builds proposed (Clock insertion spread of the 1.1 GHz grade)
+tree-rel12         922026f   clock tree     n/a   n/a  n/a   n/a       n/a  n/a     n/a     grade's tree stage on release 1.2's placement: own 362.7 (9 levels), 40 366.8, 64 370.4 ps; own kept, DEF after the stage and routed DEF equal to release 1.2's (Grade tree stage)
+tree-nudged        922026f   clock tree     n/a   n/a  n/a   n/a       n/a  n/a     n/a     one register moved two sites: own 372.9 ps (10 levels), 40-sink tree kept at 366.8 ps within the 371.6 ps budget; survey of eight registers, one flip (Grade tree stage)
+tree-budget-fault  922026f   clock tree     n/a   n/a  n/a   n/a       n/a  n/a     n/a     budget at 350 ps: the stage stops after its three trials, 362.7 ps passes the budget (Grade tree stage)
+targets-netless    7cc1853   target check   n/a   n/a  n/a   n/a       n/a  n/a     n/a     no-groups' routed DEF: one adder output without a net counted and passed over, verdict TARGETS FAIL on the planned group it lacks; the new fault case fails with its verdict, the earlier check stopped on a Tcl error
+grade-record       7cc1853   signed off     69.6  0.0  8.8   24        0    18,661  44,589  grade's release layout under the renewed testbench, signoff --record: SIGNOFF PASS, 29 checks, 120 Gbps, 71.48 mW, signoff.csv renewed
+release-1.2.1      317eff4   signed off     69.6  0.0  8.8   24        0    18,661  44,589  clean checkout, THREADS=8, 93 minutes: SIGNOFF PASS on all three levels, every routed DEF and netlist bit for bit, grade 12 of 12 runs at 909 ps, 120 Gbps, handover seeds 1 to 3 clean, views and LEF equal to 1.1 (Release 1.2.1)
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

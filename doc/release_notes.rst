@@ -116,8 +116,8 @@ all twelve runs of releases 1.0 and 1.1 unchanged (``make bench-paced-compare``)
 909 ps all twelve runs pass on the patched RTL, with 99.58% of lines, 98.28% of branches,
 27 of 30 and 18 of 20 mutants and a workload of 119.675 Gbps (``make grade-bench-paced``),
 and the handover test passes on the grade's netlist with seeds 1, 2 and 3
-(``make grade-handover-paced``, a target since retired). The record is
-``runs/testbench_pacing.rst``. Release 1.2.1 renewed the testbench from the correction.
+(``make grade-handover-paced``). The record is ``runs/testbench_pacing.rst``. Release
+1.2.1 renewed the testbench from the correction and retired the patch and these targets.
 
 Run release-1.2
 ~~~~~~~~~~~~~~~

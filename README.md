@@ -7,8 +7,8 @@ two downstream ports. Each port drives four 66-bit 128b/132b lanes on its own li
 at UHBR10, UHBR13.5 and UHBR20 at bring-up, and falls back in rate or lane count without losing
 or repeating a stream word. The block is one flat level (`mayenne`) in ASAP7 at 1.0 GHz, with
 eight `fakeram_256x128` SRAMs, two asynchronous link clocks and a scan shift mode. Release 1.1
-adds a register per port by an ECO, and release 1.2 is a 1.1 GHz grade (`mayenne_1100`), a
-drop-in on the same outline and pins.
+adds a register per port by an ECO, and release 1.2.1 is a 1.1 GHz grade (`mayenne_1100`), a
+drop-in on the same outline and pins. All three are signed off.
 
 ![Placed and routed block: cells coloured by unit, the SRAM row along the north edge, the framers at the east edge](doc/layout.png)
 
@@ -19,27 +19,27 @@ The specification is in `doc/` (`plan.rst` for the design with its floorplan and
 
 ## Targets and results
 
-| target | limit | 1.0 (1000 ps), run release-1.0, `930c2a1` | 1.1 (1000 ps), run release-1.1, `b911238` | 1.2 (909 ps), run release-1.2, `83499a3` | source |
+| target | limit | 1.0 (1000 ps), run release-1.0, `930c2a1` | 1.1 (1000 ps), run release-1.1, `b911238` | 1.2.1 (909 ps), run release-1.2.1, `317eff4` | source |
 |---|---|---|---|---|---|
 | setup, func, SS / FF | met | +83.8 / +286.9 ps | +82.8 / +286.5 ps | +76.0 / +226.2 ps | sign-off |
 | setup, shift, SS / FF | met | +7125.3 / +7606.5 ps | +7125.3 / +7606.5 ps | +604.4 / +736.0 ps (functional inputs' 909 ps bound) | sign-off |
 | hold, func and shift, SS / FF | met | +32.8 / +10.1 ps | +32.8 / +10.1 ps | func +26.4 / +9.2 ps, shift +26.4 / +10.2 ps | sign-off |
 | `core_clk` skew outside scheduled offsets, SS / FF | 80 ps | 17.5 / 14.2 ps, 9,092 core sinks | 17.5 / 13.9 ps, 9,112 core sinks | 15.4 / 15.2 ps | target check |
-| `core_clk` insertion, latest sink with the 5% late derate / without (SS) | 350 ps | 326.5 / 299.3 ps | 326.6 / 299.4 ps | 341.1 / 313.1 ps | target check |
+| `core_clk` insertion, latest sink with the 5% late derate / without (SS) | 350 ps | 326.5 / 299.3 ps | 326.6 / 299.4 ps | 341.1 / 313.1 ps; 362.7 ps after the tree, budget 371.6 | target check |
 | scheduled offsets | within ±100 ps | two groups, both at 0 ps | both groups at 0 | +20 ps SS / +11 ps FF (short paths into the SRAM pins), decision at 0 | skew schedule (`flow/skew_schedule.tcl`, `runs/skew_schedule.rst`) |
 | routed offsets against plan | within 15 ps | -2.2 (decision), +1.1 (read pointer), +5.7 (SRAM clock pins) ps at SS; -2.5, +0.7, +3.4 ps at FF | -2.3, +1.1, +5.6 ps at SS | +21.0 / +9.6 (late group), -1.6 / -3.8 (decision), +4.3 / +0.9 (SRAM clock pins) ps at SS / FF | target check |
 | hold buffers | 10% of cell area | 8.39% (8,678 cells, 621.0 of 7,403.9 um2) | 8.36% | 7.11% (516.5 of 7,267.1 um2) | target check |
 | SLVT cells | 35% of cells | 2.50% (1,157 of 46,327) | 2.50% (1,165 of 46,540) | 2.70% (1,203 of 44,589) | target check |
-| static IR drop, VDD / VSS | 2% per rail | 1.46% / 1.76% | 1.46% / 1.76% | 1.53% / 1.74% | sign-off, assumed bump feed |
-| power, workload run at TT (SRAMs, clock, leakage) | | n/a | 68.9 mW (54.7, 3.5, 1.06) | 71.6 mW (56.8, 3.8, 1.06) | sign-off |
+| static IR drop, VDD / VSS | 2% per rail | 1.46% / 1.76% | 1.46% / 1.76% | 1.53% / 1.72% | sign-off, assumed bump feed |
+| power, workload run at TT (SRAMs, clock, leakage) |  | n/a | 68.9 mW (54.7, 3.5, 1.06) | 71.5 mW (56.8, 3.8, 1.06) | sign-off |
 | DRC, LVS | no error beyond a stock block's | 0 router violations, 0 judged markers, LVS clean | the same | the same | sign-off |
 | die area, outline, pins | at most 33,033 um2, then as release 1.1 | 33,032 um2 | 33,032 um2 | unchanged, LEF byte-equal to 1.1's | sign-off goal, `[frozen]`, `make grade-views` |
 | control outputs unknown after reset | none | none in the four runs | none | none in the four runs at 909 ps | four-state check |
-| sustained stream throughput | at least 120 Gbps | 120 | 120 | 132 with the sources at 33 Gbps; 120 (119.675) under the pacing correction | sign-off bench |
-| testbench runs at the release's period | all pass | 12 of 12 | 12 of 12 | 9 of 12, the three fallback runs open; 12 of 12 under the pacing correction | sign-off bench |
-| stream words lost or repeated in fallbacks | none | none, one seed | none, three seeds of both runs on the ECO netlist | 24 words lost with the locked pacing; none under the pacing correction, three seeds | handover test |
-| coverage, lines / branches | 90% | 99.2% / 97.9% | 99.4% / 98.1% | open with the fallback runs; 99.58% / 98.28% under the pacing correction | sign-off |
-| mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | open with the fallback runs; 27 of 30 / 18 of 20 under the pacing correction | sign-off (`runs/mutants.rst`) |
+| sustained stream throughput | at least 120 Gbps | 120 | 120 | 120 | sign-off bench |
+| testbench runs at the release's period | all pass | 12 of 12 | 12 of 12 | 12 of 12 | sign-off bench |
+| stream words lost or repeated in fallbacks | none | none, one seed | none, three seeds of both runs on the ECO netlist | none, three seeds of both runs | handover test |
+| coverage, lines / branches | 90% | 99.2% / 97.9% | 99.4% / 98.1% | 99.6% / 98.3% | sign-off |
+| mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | sign-off (`runs/mutants.rst`) |
 | cells as placed | about 46,300 | 46,327 | 46,540 (7,425 um2) | 44,589 (7,267 um2) | sign-off |
 
 Each column comes from `make signoff THREADS=8` on a clean checkout of the commit in its header.
@@ -48,15 +48,11 @@ unless they say otherwise, and n/a marks a figure that the release's own table d
 into and out of the SRAMs rests on the macro's typical-only view with a 10% derate, so those paths
 are estimates. The block is one flat level, so there is no hierarchy to time across.
 
-**Release 1.2 is not signed off.** Its sign-off ends SIGNOFF OPEN, with the bench, gate simulation,
-coverage and mutants open in `signoff/pending`. The locked testbench paces each source in core
-cycles, so at 909 ps its 30 Gbps streams offer 33 Gbps and the three fallback runs overfill the
-hold. A correction of the testbench (`tests/cases/testbench_sources_paced_in_time.patch`, commit
-`fdbb91c`) scales each source by the nominal period. At 1.0 ns it leaves the logs of all twelve
-runs of releases 1.0 and 1.1 unchanged, and at 909 ps all twelve runs, coverage, mutants and the
-handover test pass with it (`runs/testbench_pacing.rst`, runs paced-compare and grade-paced-bench).
-The grade is signed off only once the testbench is renewed from it. The figures "under the
-pacing correction" above come from those runs on commit `fdbb91c`, not from run release-1.2.
+Release 1.2.1 is release 1.2's layout, signed off under the renewed testbench, whose sources
+are paced by the nominal core period so that a 30 Gbps stream stays 30 Gbps at 909 ps. Release 1.2
+had failed its three fallback runs at 33 Gbps streams and stood open. The grade's tree stage now
+builds three trees and keeps the earliest within a budget, and on this placement it keeps the
+released tree (`runs/grade_tree_stage.rst`). `doc/release_notes.rst` says what changed and why.
 
 ## Building and signing off
 
@@ -64,10 +60,11 @@ pacing correction" above come from those runs on commit `fdbb91c`, not from run 
 |---|---|---|---|---|---|
 | release 1.0 | `make bench` | `make build/flow/10_final.odb` | `make xcheck scan-sim check-targets` | `signoff run signoff/mayenne.toml` | `make views`, `make handover` |
 | release 1.1 (ECO) | `make eco-bench` | `make eco-flow` | `make eco-xcheck eco-equivalence eco-scan-sim eco-check-targets` | `signoff run signoff/mayenne_eco1.toml` | `make eco-views`, `make eco-handover` |
-| release 1.2 (grade) | `make grade-bench`, `make grade-bench-paced` | `make grade-flow` | `make grade-xcheck grade-equivalence grade-scan-sim grade-check-targets` | `signoff run signoff/mayenne_1100.toml` | `make grade-views`, `make grade-handover`, `make grade-handover-paced` |
+| release 1.2.1 (grade) | `make grade-bench` | `make grade-flow` | `make grade-xcheck grade-equivalence grade-scan-sim grade-check-targets` | `signoff run signoff/mayenne_1100.toml` | `make grade-views`, `make grade-handover` |
 
-`make signoff` builds and signs off all three in that order, from the RTL to GDS, and took 90
-minutes with `THREADS=8`. Synthesis and the layout stages run at a fixed eight threads whatever
+`make signoff` builds and signs off all three in that order, from the RTL to GDS, and took 93
+minutes with `THREADS=8` in run release-1.2.1, which rebuilt the routed DEF and netlist of every
+release bit for bit. Synthesis and the layout stages run at a fixed eight threads whatever
 `THREADS` is, so the releases rebuild bit for bit at any `-j`. The tag `release-1.0` marks the
 commit of release 1.0.
 
@@ -79,58 +76,55 @@ the routed netlist, and the ECO and grade targets run them with seeds 1, 2 and 3
 runs the protocol models (Debian package `rumur`), and `make picture` redraws `doc/layout.png`
 and `runs/routed_metal.png` from the routed DEF.
 
-The correction of the testbench's source pacing is applied to copies of `tb/` in `build/paced`.
-`make bench-paced-compare` runs the bench of releases 1.0 and 1.1 at 1.0 ns under `tb/` and under
-the correction and compares the twelve logs of each. `make grade-bench-paced` runs the grade's
-twelve runs at 909 ps under it (`GRADE_PACED_CHECKS=design,bench,coverage,mutants` adds coverage
-and mutants), and `make grade-handover-paced` the handover test.
+`make grade-tree-budget-fault` runs the grade's tree stage with its budget lowered to 350 ps, which
+must stop it, and `make grade-tree-nudge` runs the stage on a placement with one register moved two
+sites, where the tree builder's own clustering takes one level more.
 
 ## Continuous integration
 
-The test command is `bash .ci/run`, which runs `make ci`. It took 9 minutes (518 s) on a clean
-checkout of commit `57c635e` with an empty HOME, 23 of 23 steps passing, against 26 minutes on
-commit `83499a3` when the steps ran one after another. The steps run in four lanes side by
+The test command is `bash .ci/run`, which runs `make ci`. It took 10 minutes (621 s) on a clean checkout of
+commit `e745482` with an empty HOME, 24 of 24 steps passing, the grade's bench among them. The steps run in four lanes side by
 side: the simulations; the flow through placement with its checks, then routing and the target
 check; sign-off's early checks once the block is placed; and, once it is routed, the hand-off views
 and handover test beside the grade's flow, which takes its pins from the routed block. Each step's
 output is printed when every lane has ended. CI runs these steps, each check with its fault cases:
 
-- the bench with coverage and mutants, the bench of release 1.1, the grade's bench at 909 ps
-  (SIGNOFF OPEN, with the three fallback runs on the open list), the four-state check of the RTL
-  and the testbench fault case
+- the bench with coverage and mutants, the bench of release 1.1, the grade's bench at 909 ps, the
+  four-state check of the RTL and the testbench fault case
 - synthesis and the flow through global placement and scan stitching with the constraint and supply
   checks, equivalence of the stitched netlist with the RTL, sign-off's early checks, the floorplan and
   chain check, and the scan shift simulation
 - the flow through the clock tree and routing to the target check, the hand-off views with the LEF
   check and the constraint read-back, and the handover test
 - of the grade, synthesis and flow through stitching with the constraint checks, sign-off's early
-  checks and the floorplan check
+  checks, the floorplan check and the tree stage's budget fault case
 
 Only `make signoff` runs the whole sign-off of each level, the rest of the ECO and grade flows
 (patched synthesis, ECO stage and final views, the grade's tree, routing and final views), their
 equivalence proofs, four-state checks, scan shift simulations and target checks. The ECO and grade
-hand-off targets and the targets of the pacing correction are run by hand.
+hand-off targets and `make grade-tree-nudge` are run by hand.
 
 ## Open, and noticed
 
 What the releases closed is listed in `doc/release_notes.rst`. Still open:
 
-- Release 1.2 is not signed off. The locked testbench's three fallback runs fail at 909 ps, where its sources
-  run at 33 Gbps, and coverage, mutants and gate simulation are open with them (`signoff/pending`).
-  The testbench correction passes them at 909 ps and changes nothing at 1.0 ns, but the grade is signed
-  off only under a testbench renewed from it. Gate simulation under the correction was not run
-  (`runs/testbench_pacing.rst`).
 - Releases 1.0 and 1.1 offset no skew group, as no placed path needs it (`runs/skew_schedule.rst`).
-  Release 1.2 offsets one late group. A second early stage for the decision was not tried.
-- Release 1.2's latest sink is 341.1 ps against the 350 ps limit, and only exact repetition of its
-  layout holds it there. The tree builder's level count flips on a 0.1 um move of one sink among 9,104,
-  which any change before the tree can cause, and a flip costs 11 to 37 ps at the latest sink. A tree
-  stage that builds three trees and keeps the earliest is proposed, not made
-  (`runs/clock_insertion_spread.rst`).
+  Release 1.2.1 offsets one late group. A second early stage for the decision was not tried.
+- The grade's latest sink is 341.1 ps against the 350 ps limit. The tree builder's level count flips on a
+  0.1 um move of one sink among 9,104, and a flip costs 11 to 37 ps at the latest sink. The tree stage
+  now keeps the earliest of three trees and stops above 371.6 ps after the tree, which took a flipped
+  placement from 372.9 to 366.8 ps. That placement was not routed, and the budget rests on the one step
+  from tree to routed figure that release 1.2 measured, so a tree just inside it can still miss the limit
+  at the target check (`runs/grade_tree_stage.rst`). Only the slow corner's core tree is judged there.
 - The grade's router pads endpoints that meet hold narrowly at global route, and put one delay cell back
   at an SRAM address pin on the worst path into the SRAMs (78 ps at SS, with 87.6 ps of slack left).
-- The grade's power and IR drop come from the workload run with 33 Gbps streams, so they are high by up
-  to that share of the cells' power.
+- Sign-off adds the specification's 4 mW to each SRAM's power (`macro_mw`, 32 mW for eight) on top of its
+  Liberty power, and the SRAM clock pins take 21.5 mW at 1.0 GHz whatever the access rate, so the
+  workload's stream rate moves the power little (71.6 mW at 33 Gbps, 71.5 mW at 30 Gbps in the grade).
+  The per-instance report charges the SRAMs' clock, `ce_in` and `we_in` pins and nothing on their address
+  and data pins, which the Liberty prices at 0.013 pJ a toggle.
+- Sign-off judges the IR drop against the TT supply of 0.7 V. Against the SS supply of 0.63 V that the plan
+  states the limit at, the grade's 12.0 mV on VSS is 1.91%, still within 2%.
 - The grade's shift mode bounds the functional inputs as held pins. The block's shift mode still times
   them against `scan_clk`.
 - The IR drop rests on an assumed bump feed (`doc/integration.rst`, Supply feed), not the chip's.

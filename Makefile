@@ -628,3 +628,31 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(CHECK_DIR) $(BUILD)/equivalence $(BUILD)/signoff $(SCAN_SIM_DIR) $(XCHECK_DIR) $(HANDOVER_DIR)
+
+# Power recovery level: release 1.1's patched RTL with each SRAM's clock gated by its
+# access, synthesized afresh and laid out at the block's period by the block's stages, with
+# release 1.1's pins and outline, in a folder of its own
+LP := mayenne_lp
+LP_DIR := $(BUILD)/$(LP)
+LP_SRC := $(LP_DIR)/src
+LP_PATCH := eco/lp.patch
+LP_RTL := $(addprefix $(LP_SRC)/,$(RTL))
+LP_SETTINGS_FILE := flow/$(LP)_settings.tcl
+LP_PINS_FROM := $(ECO_FINAL).def
+lp_make = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL="$(LP_RTL)" GRADE_SETTINGS=$(LP_SETTINGS_FILE) \
+    PINS_FROM=$(LP_PINS_FROM)
+
+$(LP_SRC)/rtl.stamp: $(ECO_SRC)/rtl.stamp $(LP_PATCH)
+	rm -rf $(LP_SRC)/rtl && mkdir -p $(LP_SRC)
+	cp -r $(ECO_SRC)/rtl $(LP_SRC)/
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(LP_SRC) < $(LP_PATCH)
+	touch $@
+
+.PHONY: lp-source lp-place lp-cts
+lp-source: $(LP_SRC)/rtl.stamp
+
+lp-place: $(LP_SRC)/rtl.stamp
+	$(lp_make) place
+
+lp-cts: $(LP_SRC)/rtl.stamp
+	$(lp_make) $(LP_DIR)/flow/8_cts.odb

@@ -11,17 +11,37 @@ set_wire_rc -clock -layer $wire_rc_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM clock pins off the net before the tree, so that they get no macro tree of their own
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term getIoType] eq "OUTPUT"} {
+            return $term
+        }
+    }
+    return NULL
+}
+
+# SRAM clock pins off the net before the tree, so that they get no macro tree of their own.
+# Where each SRAM has its own clock gate, the gate's clock pin comes off instead and the
+# gate keeps driving the macro.
 set sram_clocks {}
+set sram_branches {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set pin [$inst findITerm clk]
-        set clock_root [$pin getNet]
         lappend sram_clocks $pin
+        if {$sram_clock_gates} {
+            set gate [[driver_of [$pin getNet]] getInst]
+            if {![string match ICG* [[$gate getMaster] getName]] || [llength [[$pin getNet] getITerms]] != 2} {
+                error "[$inst getName]/clk is not driven by a clock gate of its own"
+            }
+            set pin [$gate findITerm CLK]
+        }
+        set clock_root [$pin getNet]
+        lappend sram_branches $pin
         $pin disconnect
     }
 }
-puts "SRAM clock pins taken off [$clock_root getName]: [llength $sram_clocks]"
+puts "SRAM clock [expr {$sram_clock_gates ? {gates} : {pins}}] taken off [$clock_root getName]: [llength $sram_branches]"
 
 # The scan clock port reaches only the three clock muxes, and its case analysis in this
 # mode keeps it from the tree and from port buffering, so it gets its buffer here.
@@ -164,15 +184,6 @@ proc tree_nets {root} {
     }
     return $found
 }
-proc driver_of {net} {
-    foreach term [$net getITerms] {
-        if {[$term getIoType] eq "OUTPUT"} {
-            return $term
-        }
-    }
-    return NULL
-}
-
 # The core clock pin reaches its test mux through one small buffer where the settings ask
 # for it. The tree builder gives the short net from the pin to the mux a root and a leaf
 # buffer of its own (about 45 ps at SS) ahead of the tree proper, and the mux beside the
@@ -201,7 +212,8 @@ if {$clock_pin_drives_mux} {
 # SRAM clock pins onto the register tree, balanced to the flops. Each pin loads as much as
 # 50 flops, so it gets a BUFx12f of its own beside the nearest ungated leaf buffer, fed from
 # the net that feeds that leaf. A copy of the leaf's own buffer clocked the pins 14 ps late.
-# A clock gate is no buffer, so its registers are not reached.
+# A clock gate is no buffer, so its registers are not reached. An SRAM clock gate takes the
+# place of that BUFx12f, resized to drive the macro pin and its wire.
 set leaves {}
 foreach net [tree_nets $clock_root] {
     foreach term [$net getITerms] {
@@ -211,8 +223,9 @@ foreach net [tree_nets $clock_root] {
         }
     }
 }
-foreach pin $sram_clocks {
-    lassign [$pin getAvgXY] found x y
+set sram_gates {}
+foreach macro_pin $sram_clocks pin $sram_branches {
+    lassign [$macro_pin getAvgXY] found x y
     set best ""
     foreach net $leaves {
         lassign [[driver_of $net] getAvgXY] found leaf_x leaf_y
@@ -227,10 +240,18 @@ foreach pin $sram_clocks {
     set leaf_buffer [[driver_of $best] getInst]
     set feed [[$leaf_buffer findITerm A] getNet]
     $pin connect $feed
-    set macro [[$pin getInst] getName]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $macro/clk] \
-        -location [list [expr {$best_x / double($dbu)}] [expr {$best_y / double($dbu)}]] \
-        -buffer_name sram_clock -net_name sram_clock
+    set macro [[$macro_pin getInst] getName]
+    if {$sram_clock_gates} {
+        set gate [$pin getInst]
+        $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate_cell]
+        $gate setLocation $best_x $best_y
+        $gate setPlacementStatus PLACED
+        lappend sram_gates [$gate getName]
+    } else {
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $macro/clk] \
+            -location [list [expr {$best_x / double($dbu)}] [expr {$best_y / double($dbu)}]] \
+            -buffer_name sram_clock -net_name sram_clock
+    }
     puts [format "%s/clk fed from %s beside leaf buffer %s, %.1f um away" $macro [$feed getName] \
         [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
 }
@@ -369,6 +390,26 @@ proc report_schedule {groups sram_pins} {
 }
 report_schedule $skew_groups $sram_clocks
 
+# Clock-gating setup and hold at each SRAM gate's enable, at both corners
+proc report_sram_gates {gates} {
+    if {![llength $gates]} {
+        return
+    }
+    puts "SRAM clock gates: enable slack (ps), setup and hold at the slow and the fast corner"
+    foreach gate $gates {
+        set slacks {}
+        foreach scene {slow fast} {
+            foreach delay {max min} {
+                set path [lindex [find_timing_paths -scenes $scene -path_delay $delay -to [get_pins $gate/ENA] -group_path_count 1] 0]
+                lappend slacks [expr {$path eq "" ? "none" : [format %.1f [sta::time_sta_ui [$path slack]]]}]
+            }
+        }
+        puts [format "  %-38s %-22s setup %7s / %7s  hold %7s / %7s" $gate \
+            [[[[ord::get_db_block] findInst $gate] getMaster] getName] {*}[lmap {i} {0 2 1 3} {lindex $slacks $i}]]
+    }
+}
+report_sram_gates $sram_gates
+
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 report_clock_latency -digits 1
@@ -466,6 +507,7 @@ global_connect
 estimate_parasitics -placement
 report_corners "after repair and legalization"
 report_schedule $skew_groups $sram_clocks
+report_sram_gates $sram_gates
 report_clock_skew -setup -digits 1
 report_clock_latency -digits 1
 

@@ -95,6 +95,10 @@ set clock_tree_options {}
 set tree_clusterings {{}}
 set tree_latest_budget ""
 
+# SRAM clock gates: off in the block, whose SRAM clocks run ungated
+set sram_clock_gates 0
+set sram_clock_gate_cell ""
+
 # Clock pin to its test mux: buffered by the tree builder in the block
 set clock_pin_drives_mux 0
 set clock_pin_buffer BUFx4_ASAP7_75t_L

@@ -80,6 +80,10 @@ and `runs/routed_metal.png` from the routed DEF.
 must stop it, and `make grade-tree-nudge` runs the stage on a placement with one register moved two
 sites, where the tree builder's own clustering takes one level more.
 
+A power recovery level, `mayenne_lp`, gates each SRAM's clock by its access (`eco/lp.patch` on a
+copy of release 1.1's RTL). So far `make lp-place` and `make lp-cts` build it through the clock tree
+stage with release 1.1's pins, and it is neither routed nor signed off (`runs/power_recovery.rst`).
+
 ## Continuous integration
 
 The test command is `bash .ci/run`, which runs `make ci`. It took 10 minutes (621 s) on a clean checkout of
@@ -107,6 +111,10 @@ hand-off targets and `make grade-tree-nudge` are run by hand.
 ## Open, and noticed
 
 What the releases closed is listed in `doc/release_notes.rst`. Still open:
+
+- The power recovery level is built only through the clock tree, in a trial at four layout threads. Its
+  estimate is about 50.9 mW against the goal of 55.0 mW, but its latest core sink came at 362 to 365 ps
+  after the tree, and its routing, sign-off configuration, review and documents are still to do.
 
 - Releases 1.0 and 1.1 offset no skew group, as no placed path needs it (`runs/skew_schedule.rst`).
   Release 1.2.1 offsets one late group. A second early stage for the decision was not tried.

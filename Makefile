@@ -651,8 +651,8 @@ $(LP_SRC)/rtl.stamp: $(ECO_SRC)/rtl.stamp $(LP_PATCH)
 .PHONY: lp-source lp-place lp-cts
 lp-source: $(LP_SRC)/rtl.stamp
 
-lp-place: $(LP_SRC)/rtl.stamp
+lp-place: $(LP_SRC)/rtl.stamp $(ECO_FINAL).odb
 	$(lp_make) place
 
-lp-cts: $(LP_SRC)/rtl.stamp
+lp-cts: $(LP_SRC)/rtl.stamp $(ECO_FINAL).odb
 	$(lp_make) $(LP_DIR)/flow/8_cts.odb

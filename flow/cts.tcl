@@ -148,8 +148,8 @@ if {[llength $tree_clusterings] > 1 || $tree_latest_budget ne ""} {
     build_trees $best
     set levels [tree_levels]
     set added [expr {[instance_count] - $before}]
-    puts [format "Core tree kept: clustering {%s}, %d levels, %d cells added, latest sink %.1f ps in its trial (budget %s ps)" \
-        $best $levels $added $best_latest $tree_latest_budget]
+    puts [format "Core tree kept: clustering {%s}, %d levels, %d cells added, latest sink %.1f ps in its trial (%s)" \
+        $best $levels $added $best_latest [expr {$tree_latest_budget eq "" ? "no budget" : "budget $tree_latest_budget ps"}]]
     if {$levels != $best_levels || $added != $best_added} {
         error "the kept tree has $levels levels and $added cells, not the $best_levels and $best_added of its trial"
     }

@@ -377,6 +377,27 @@ right after the tree. Routing will take part of that margin, so the enable is ju
 again at global route, and a late offset on the gate clocks is the planned remedy if
 it runs short. Option B stays the fallback if option A's enable cannot be closed.
 
+Run lp-cts-8 then built option A from a clean checkout with ``make lp-cts`` at the
+flow's eight threads, with the ICGx8DC and the grade's tree settings now in
+``flow/mayenne_lp_settings.tcl``. The tree stage kept the tree builder's own clustering
+(11 levels, latest sink 368.0 ps after the tree, against 402.6 and 380.4 ps for 40 and 64
+sinks). After its repairs, with placement parasitics::
+
+    SRAM clock gates: enable setup +93.1 to +130.9 ps at SS, +475.3 to +497.3 ps at FF;
+                      hold +238.0 ps or more at SS, +113.4 ps or more at FF
+    slow  setup WNS +7.0 ps, hold WNS +26.3 ps; fast hold WNS +12.2 ps; shift met
+    sram_clocks   planned 0 / 0   built +17.1 ps at SS, +8.8 ps at FF
+    hold repair: 6,787 buffers, 526.6 um2; 44,869 cells, 7,412.7 um2, 1.6% SLVT
+
+The SRAM clock pins lie 2.1 ps past the 15 ps tolerance at SS at this stage. In release
+1.0 and in the grade they came only 1.8 and 2.4 ps earlier routed than after the tree
+stage, so routing alone may not bring them within it. A planned offset for the SRAM
+clock pins, with the path it serves, or a gate branch that clocks them earlier is the
+remedy. The
+latest sink is 18 ps over the insertion limit before routing, where the grade's came
+21.6 ps down from tree to routed layout. Both are the next things to close, at global
+route.
+
 The trial's flow is in the repository: ``eco/lp.patch`` (option A on
 ``stream_channel.v``), ``flow/mayenne_lp_settings.tcl`` and the switch in
 ``flow/cts.tcl`` that takes each SRAM gate's clock pin off the root before the tree and

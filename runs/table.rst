@@ -83,4 +83,5 @@ grade-record       7cc1853   signed off     69.6  0.0  8.8   24        0    18,6
 release-1.2.1      317eff4   signed off     69.6  0.0  8.8   24        0    18,661  44,589  clean checkout, THREADS=8, 93 minutes: SIGNOFF PASS on all three levels, every routed DEF and netlist bit for bit, grade 12 of 12 runs at 909 ps, 120 Gbps, handover seeds 1 to 3 clean, views and LEF equal to 1.1 (Release 1.2.1)
 lp-trial-a         317eff4+  clock tree     7.0   0.0  n/a   n/a       n/a  n/a     n/a     power recovery trial, SRAM clocks gated by ce, ICGx8DC, grade tree, four threads: gate enables +93.1 ps at SS, SRAM pins +17.1 ps, latest sink 362 to 365 ps after the tree; est. 50.9 mW (Power recovery)
 lp-trial-b         317eff4+  clock tree     2.3   0.0  n/a   n/a       n/a  n/a     n/a     the same with an enable a cycle early from registers: enables +417.4 ps, SRAM pins +12.6 ps, duty 0.228, est. 52.1 mW; option A kept (Power recovery)
+lp-cts-8           7f27b17+  clock tree     7.0   0.0  12.2  n/a       n/a  n/a     44,869  power recovery level, option A with the grade's tree settings, clean checkout at eight threads: enables +93.1 ps at SS, SRAM pins +17.1 ps, latest sink 368.0 ps after the tree, 7.1% hold buffers (Power recovery)
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

@@ -112,9 +112,10 @@ hand-off targets and `make grade-tree-nudge` are run by hand.
 
 What the releases closed is listed in `doc/release_notes.rst`. Still open:
 
-- The power recovery level is built only through the clock tree, in a trial at four layout threads. Its
-  estimate is about 50.9 mW against the goal of 55.0 mW, but its latest core sink came at 362 to 365 ps
-  after the tree, and its routing, sign-off configuration, review and documents are still to do.
+- The power recovery level is built only through the clock tree stage. Its estimate is about 50.9 mW
+  against the goal of 55.0 mW, but its latest core sink came at 368.0 ps after the tree and its SRAM clock
+  pins at +17.1 ps, and its routing, sign-off configuration, review and documents are still to do
+  (run lp-cts-8).
 
 - Releases 1.0 and 1.1 offset no skew group, as no placed path needs it (`runs/skew_schedule.rst`).
   Release 1.2.1 offsets one late group. A second early stage for the decision was not tried.

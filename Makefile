@@ -648,7 +648,7 @@ $(LP_SRC)/rtl.stamp: $(ECO_SRC)/rtl.stamp $(LP_PATCH)
 	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(LP_SRC) < $(LP_PATCH)
 	touch $@
 
-.PHONY: lp-source lp-place lp-cts
+.PHONY: lp-source lp-place lp-cts lp-flow lp-check-targets
 lp-source: $(LP_SRC)/rtl.stamp
 
 lp-place: $(LP_SRC)/rtl.stamp $(ECO_FINAL).odb
@@ -656,3 +656,9 @@ lp-place: $(LP_SRC)/rtl.stamp $(ECO_FINAL).odb
 
 lp-cts: $(LP_SRC)/rtl.stamp $(ECO_FINAL).odb
 	$(lp_make) $(LP_DIR)/flow/8_cts.odb
+
+lp-flow: $(LP_SRC)/rtl.stamp $(ECO_FINAL).odb
+	$(lp_make) $(LP_DIR)/flow/10_final.odb
+
+lp-check-targets: lp-flow
+	$(lp_make) check-targets

@@ -398,6 +398,30 @@ latest sink is 18 ps over the insertion limit before routing, where the grade's 
 21.6 ps down from tree to routed layout. Both are the next things to close, at global
 route.
 
+Run lp-route-8 went on from the same checkout through routing and the final stage
+(``make lp-check-targets``), at eight threads and with no ECO stage. Routing left no
+router or antenna violations, and the flow's extraction read:
+
+=========================================  ===================  ===================
+figure                                     SS                   FF
+=========================================  ===================  ===================
+setup WNS, functional / shift              +71.8 / +714.1 ps    +288.2 / +856.6 ps
+hold WNS, both modes                       +32.5 ps             +11.2 ps
+clock-gating setup / hold, 150 gates       +113.3 / +188.7 ps   +494.3 / +95.2 ps
+latest sink, with the late derate          345.5 ps             216.2 ps
+skew outside scheduled offsets             28.5 ps              17.8 ps
+SRAM clock pins against plan 0             +14.3 ps             +6.9 ps
+hold buffers                               8.49% (639.6 um2)    the same
+SLVT                                       2.14% (1,003 of      the same
+                                           46,835 cells)
+=========================================  ===================  ===================
+
+The target check passed at both corners, and the gate enables kept their margin through
+routing. The latest sink (an SRAM clock pin) and the SRAM clock pins' offset pass with
+4.5 ps and 0.7 ps to spare, which is too little to rely on, so the SRAM branch is still
+to be planned with an offset or a faster gate. The level has not been through sign-off,
+power, the ECO stage or the other checks.
+
 The trial's flow is in the repository: ``eco/lp.patch`` (option A on
 ``stream_channel.v``), ``flow/mayenne_lp_settings.tcl`` and the switch in
 ``flow/cts.tcl`` that takes each SRAM gate's clock pin off the root before the tree and
@@ -405,7 +429,7 @@ hangs it where the BUFx12f went. With the switch off, the tree stage gave databa
 release 1.0 and of the grade that are byte-equal to run release-1.2.1's, at eight
 threads. Option B's patch and its proof were kept outside the repository.
 
-Not yet done: routing and routed offsets, the ECO stage, sign-off power and IR drop,
+Not yet done: the ECO stage, sign-off of the routed level with its power and IR drop,
 equivalence, the scan shift simulation, the handover test, the level's sign-off
 configuration, the review of the change, and the plan's and interface's text. The
 placed figures above come from four layout threads, not the flow's eight.

@@ -84,4 +84,5 @@ release-1.2.1      317eff4   signed off     69.6  0.0  8.8   24        0    18,6
 lp-trial-a         317eff4+  clock tree     7.0   0.0  n/a   n/a       n/a  n/a     n/a     power recovery trial, SRAM clocks gated by ce, ICGx8DC, grade tree, four threads: gate enables +93.1 ps at SS, SRAM pins +17.1 ps, latest sink 362 to 365 ps after the tree; est. 50.9 mW (Power recovery)
 lp-trial-b         317eff4+  clock tree     2.3   0.0  n/a   n/a       n/a  n/a     n/a     the same with an enable a cycle early from registers: enables +417.4 ps, SRAM pins +12.6 ps, duty 0.228, est. 52.1 mW; option A kept (Power recovery)
 lp-cts-8           7f27b17+  clock tree     7.0   0.0  12.2  n/a       n/a  n/a     44,869  power recovery level, option A with the grade's tree settings, clean checkout at eight threads: enables +93.1 ps at SS, SRAM pins +17.1 ps, latest sink 368.0 ps after the tree, 7.1% hold buffers (Power recovery)
+lp-route-8         4584031+  routed         71.8  0.0  11.2  n/a       0    n/a     46,835  power recovery level routed at eight threads: target check PASS, latest sink 345.5 ps, SRAM pins +14.3 ps, gate setup +113.3 ps, hold buffers 8.49%; not signed off (Power recovery)
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

@@ -81,8 +81,9 @@ must stop it, and `make grade-tree-nudge` runs the stage on a placement with one
 sites, where the tree builder's own clustering takes one level more.
 
 A power recovery level, `mayenne_lp`, gates each SRAM's clock by its access (`eco/lp.patch` on a
-copy of release 1.1's RTL). So far `make lp-place` and `make lp-cts` build it through the clock tree
-stage with release 1.1's pins, and it is neither routed nor signed off (`runs/power_recovery.rst`).
+copy of release 1.1's RTL). `make lp-place` and `make lp-cts` build it through the clock tree stage
+with release 1.1's pins, and `make lp-flow` and `make lp-check-targets` route it and check its
+targets. It is not signed off (`runs/power_recovery.rst`).
 
 ## Continuous integration
 
@@ -112,10 +113,10 @@ hand-off targets and `make grade-tree-nudge` are run by hand.
 
 What the releases closed is listed in `doc/release_notes.rst`. Still open:
 
-- The power recovery level is built only through the clock tree stage. Its estimate is about 50.9 mW
-  against the goal of 55.0 mW, but its latest core sink came at 368.0 ps after the tree and its SRAM clock
-  pins at +17.1 ps, and its routing, sign-off configuration, review and documents are still to do
-  (run lp-cts-8).
+- The power recovery level is routed with its target check passing, but not signed off. Its estimate is
+  about 50.9 mW against the goal of 55.0 mW. Its latest sink (345.5 ps) and SRAM clock pins (+14.3 ps
+  against plan) pass with little to spare, and its sign-off configuration, ECO stage, review and documents
+  are still to do (run lp-route-8).
 
 - Releases 1.0 and 1.1 offset no skew group, as no placed path needs it (`runs/skew_schedule.rst`).
   Release 1.2.1 offsets one late group. A second early stage for the decision was not tried.

@@ -24,6 +24,8 @@ SDC := $(sort $(FUNC_SDC) $(SHIFT_SDC) constraints/mayenne_func.sdc constraints/
 # A speed grade sets its own constraints, schedule, settings and design file (see below)
 SCHEDULE := flow/skew_schedule.tcl
 GRADE_SETTINGS :=
+# Check files that a level adds to its RTL, for simulation only
+RTL_CHECKS :=
 DESIGN := design.json
 PINS_FROM :=
 SETTINGS := flow/settings.tcl flow/load.tcl $(GRADE_SETTINGS)
@@ -317,7 +319,7 @@ scan-sim-fault: $(PLACED).def $(PLACED).chains
 # Four-state runs of the RTL under the testbench, with the control outputs watched
 XCHECK_DIR := $(BUILD)/xcheck
 xcheck:
-	env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(XCHECK_DIR)/rtl --design $(DESIGN) $(RTL)
+	env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(XCHECK_DIR)/rtl --design $(DESIGN) $(RTL) $(RTL_CHECKS)
 
 # Each case patches a copy of the RTL; the four-state check must refuse it, and the
 # refusal must come from a judged run rather than from a script that stopped early
@@ -631,16 +633,23 @@ clean:
 
 # Power recovery level: release 1.1's patched RTL with each SRAM's clock gated by its
 # access, synthesized afresh and laid out at the block's period by the block's stages, with
-# release 1.1's pins and outline, in a folder of its own
+# release 1.1's pins and outline, in a folder of its own. The pins are read from release
+# 1.0's routed layout, whose PINS section release 1.1 kept unchanged, so that CI can place
+# the level without building the ECO.
 LP := mayenne_lp
 LP_DIR := $(BUILD)/$(LP)
 LP_SRC := $(LP_DIR)/src
 LP_PATCH := eco/lp.patch
 LP_RTL := $(addprefix $(LP_SRC)/,$(RTL))
 LP_SETTINGS_FILE := flow/$(LP)_settings.tcl
-LP_PINS_FROM := $(ECO_FINAL).def
+LP_PINS_FROM := $(FLOW_DIR)/10_final.def
+LP_CONFIG := signoff/$(LP).toml
+LP_DESIGN := $(LP_DIR)/design.json
+LP_CHECKS := rtl/sram_clock_check.sv
+LP_FINAL := $(LP_DIR)/flow/10_final
 lp_make = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL="$(LP_RTL)" GRADE_SETTINGS=$(LP_SETTINGS_FILE) \
-    PINS_FROM=$(LP_PINS_FROM)
+    PINS_FROM=$(LP_PINS_FROM) DESIGN=$(LP_DESIGN) RTL_CHECKS=$(LP_CHECKS) SIGNOFF_CONFIG=$(LP_CONFIG) \
+    PICTURE_UNITS=runs/lp_layout.png PICTURE_METAL=runs/lp_metal.png
 
 $(LP_SRC)/rtl.stamp: $(ECO_SRC)/rtl.stamp $(LP_PATCH)
 	rm -rf $(LP_SRC)/rtl && mkdir -p $(LP_SRC)
@@ -648,17 +657,63 @@ $(LP_SRC)/rtl.stamp: $(ECO_SRC)/rtl.stamp $(LP_PATCH)
 	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(LP_SRC) < $(LP_PATCH)
 	touch $@
 
-.PHONY: lp-source lp-place lp-cts lp-flow lp-check-targets
-lp-source: $(LP_SRC)/rtl.stamp
+# The patched design file, with the SRAM clock check added to the level's RTL for simulation
+$(LP_DESIGN): $(ECO_DIR)/design.json $(LP_SRC)/rtl.stamp $(LP_CHECKS)
+	python3 -c 'import json; \
+	    design = json.load(open("$(ECO_DIR)/design.json")); \
+	    design["files"] = [name.replace("$(ECO_SRC)/", "$(LP_SRC)/") for name in design["files"]]; \
+	    design["files"] += "$(LP_CHECKS)".split(); \
+	    json.dump(design, open("$@", "w"), indent=2)'
 
-lp-place: $(LP_SRC)/rtl.stamp $(ECO_FINAL).odb
+LP_STEPS := synth ci-flow equivalence early check-floorplan scan-sim check-targets xcheck picture paths
+.PHONY: lp-source lp-place lp-cts lp-flow lp-views lp-handover lp-bench lp-clock-check-fault $(addprefix lp-,$(LP_STEPS))
+lp-source: $(LP_DESIGN)
+
+$(addprefix lp-,$(LP_STEPS)): lp-%: $(LP_DESIGN) $(LP_SRC)/rtl.stamp $(LP_PINS_FROM:.def=.odb)
+	$(lp_make) $*
+
+# The testbench with the SRAM clock check on the level's RTL, with the lock and design checks
+lp-bench: $(LP_DESIGN)
+	signoff run $(LP_CONFIG) --only lock,design,bench -j $(THREADS) --out $(LP_DIR)/bench
+
+# Each case patches a copy of the level's RTL with a gate that is open in the wrong cycles;
+# the workload run must fail on the SRAM clock check itself
+LP_CHECK_DIR := $(LP_DIR)/clock_check
+LP_CHECK_FAULTS := $(basename $(notdir $(wildcard tests/cases/lp_gate_*.patch)))
+lp-clock-check-fault: $(LP_DESIGN)
+	test -n "$(LP_CHECK_FAULTS)"
+	for fault in $(LP_CHECK_FAULTS); do \
+	    rm -rf $(LP_CHECK_DIR)/$$fault && mkdir -p $(LP_CHECK_DIR)/$$fault && cp -r $(LP_SRC)/rtl $(LP_CHECK_DIR)/$$fault/ && \
+	        patch -s -p1 --fuzz=0 -d $(LP_CHECK_DIR)/$$fault < tests/cases/$$fault.patch || exit 1; \
+	    if env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(LP_CHECK_DIR)/$$fault/runs --run workload \
+	        --design $(LP_DESIGN) $(addprefix $(LP_CHECK_DIR)/$$fault/,$(RTL)) $(LP_CHECKS) > $(LP_CHECK_DIR)/$$fault.log 2>&1; then \
+	        echo "$$fault: the SRAM clock check passed a faulty gate"; exit 1; \
+	    fi; \
+	    grep -q 'SRAM clock check: ' $(LP_CHECK_DIR)/$$fault/runs/workload.log \
+	        || { echo "$$fault: refused, but not by the SRAM clock check"; tail -5 $(LP_CHECK_DIR)/$$fault.log; exit 1; }; \
+	    echo "$$fault: refused as it should be"; grep -m2 'SRAM clock check: ' $(LP_CHECK_DIR)/$$fault/runs/workload.log; \
+	done
+
+lp-place: $(LP_DESIGN) $(LP_PINS_FROM:.def=.odb)
 	$(lp_make) place
 
-lp-cts: $(LP_SRC)/rtl.stamp $(ECO_FINAL).odb
+lp-cts: $(LP_DESIGN) $(LP_PINS_FROM:.def=.odb)
 	$(lp_make) $(LP_DIR)/flow/8_cts.odb
 
-lp-flow: $(LP_SRC)/rtl.stamp $(ECO_FINAL).odb
-	$(lp_make) $(LP_DIR)/flow/10_final.odb
+lp-flow: $(LP_DESIGN) $(LP_PINS_FROM:.def=.odb)
+	$(lp_make) $(LP_FINAL).odb
 
-lp-check-targets: lp-flow
-	$(lp_make) check-targets
+# Hand-off views of the level, made and checked as the release's, and its LEF compared with
+# release 1.1's byte for byte
+lp-views: lp-flow eco-views
+	$(lp_make) views
+	if cmp -s $(ECO_DIR)/views/$(TOP).lef $(LP_DIR)/views/$(TOP).lef; then echo "LEF: equal to release 1.1's"; \
+	else echo "LEF: differs from release 1.1's"; diff $(ECO_DIR)/views/$(TOP).lef $(LP_DIR)/views/$(TOP).lef | head -20; exit 1; fi
+
+# Rate and lane fallbacks on the level's routed netlist, with three seeds
+lp-handover: lp-flow
+	failed=0; for seed in $(ECO_SEEDS); do \
+	    env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(LP_FINAL).v $(HANDOVER_DIR)/$(LP)_seed$$seed \
+	        --design $(LP_DESIGN) --seed $$seed || failed=1; \
+	done; test $$failed -eq 0
+

@@ -212,8 +212,9 @@ if {$clock_pin_drives_mux} {
 # SRAM clock pins onto the register tree, balanced to the flops. Each pin loads as much as
 # 50 flops, so it gets a BUFx12f of its own beside the nearest ungated leaf buffer, fed from
 # the net that feeds that leaf. A copy of the leaf's own buffer clocked the pins 14 ps late.
-# A clock gate is no buffer, so its registers are not reached. An SRAM clock gate takes the
-# place of that BUFx12f, resized to drive the macro pin and its wire.
+# A clock gate is no buffer, so its registers are not reached. An SRAM clock gate is placed
+# where that BUFx12f would go, resized to drive the macro pin and its wire, and fed from the
+# leaf's net or, one level up, from the net that feeds the leaf buffer's driver.
 set leaves {}
 foreach net [tree_nets $clock_root] {
     foreach term [$net getITerms] {
@@ -239,6 +240,13 @@ foreach macro_pin $sram_clocks pin $sram_branches {
     }
     set leaf_buffer [[driver_of $best] getInst]
     set feed [[$leaf_buffer findITerm A] getNet]
+    if {$sram_clock_gates && $sram_clock_gate_feed eq "upper"} {
+        set upper [[driver_of $feed] getInst]
+        if {![string match BUF* [[$upper getMaster] getName]]} {
+            error "leaf buffer [$leaf_buffer getName] is not fed through a buffer"
+        }
+        set feed [[$upper findITerm A] getNet]
+    }
     $pin connect $feed
     set macro [[$macro_pin getInst] getName]
     if {$sram_clock_gates} {

@@ -98,6 +98,7 @@ set tree_latest_budget ""
 # SRAM clock gates: off in the block, whose SRAM clocks run ungated
 set sram_clock_gates 0
 set sram_clock_gate_cell ""
+set sram_clock_gate_feed leaf
 
 # Clock pin to its test mux: buffered by the tree builder in the block
 set clock_pin_drives_mux 0

@@ -593,7 +593,7 @@ signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow
 # needs the placed design is not started when the flow has failed. Each step's output is
 # printed when every lane has ended.
 CI_DIR := $(BUILD)/ci
-CI_SIMULATION := bench eco-bench grade-bench lp-bench xcheck xcheck-fault bench-fault lp-clock-check-fault
+CI_SIMULATION := bench eco-bench grade-bench lp-bench xcheck xcheck-fault bench-fault lp-clock-check-fault lp-read-window-fault
 CI_RELEASE := equivalence check-floorplan check-floorplan-fault scan-sim scan-sim-fault check-targets check-targets-fault
 CI_VIEWS := views check-lef-fault views-fault handover handover-fault
 CI_GRADE := grade-ci-flow grade-early grade-check-floorplan grade-tree-budget-fault lp-ci-flow lp-early lp-check-floorplan
@@ -649,9 +649,11 @@ LP_PINS_FROM := $(FLOW_DIR)/10_final.def
 LP_CONFIG := signoff/$(LP).toml
 LP_DESIGN := $(LP_DIR)/design.json
 LP_CHECKS := rtl/sram_clock_check.sv
+# The SRAM read window: for the four-state runs only, on the RTL and the routed netlist
+LP_WATCH := sim/sram_read_window.sv
 LP_FINAL := $(LP_DIR)/flow/10_final
 lp_make = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL="$(LP_RTL)" GRADE_SETTINGS=$(LP_SETTINGS_FILE) \
-    PINS_FROM=$(LP_PINS_FROM) DESIGN=$(LP_DESIGN) RTL_CHECKS=$(LP_CHECKS) SIGNOFF_CONFIG=$(LP_CONFIG) \
+    PINS_FROM=$(LP_PINS_FROM) DESIGN=$(LP_DESIGN) RTL_CHECKS="$(LP_CHECKS) $(LP_WATCH)" SIGNOFF_CONFIG=$(LP_CONFIG) \
     PICTURE_UNITS=runs/lp_layout.png PICTURE_METAL=runs/lp_metal.png
 
 $(LP_SRC)/rtl.stamp: $(ECO_SRC)/rtl.stamp $(LP_PATCH)
@@ -669,7 +671,7 @@ $(LP_DESIGN): $(ECO_DIR)/design.json $(LP_SRC)/rtl.stamp $(LP_CHECKS)
 	    json.dump(design, open("$@", "w"), indent=2)'
 
 LP_STEPS := synth ci-flow equivalence early check-floorplan scan-sim check-targets xcheck picture paths
-.PHONY: lp-source lp-place lp-cts lp-flow lp-views lp-handover lp-bench lp-clock-check-fault $(addprefix lp-,$(LP_STEPS))
+.PHONY: lp-source lp-place lp-cts lp-flow lp-views lp-handover lp-bench lp-clock-check-fault lp-read-window-fault $(addprefix lp-,$(LP_STEPS))
 lp-source: $(LP_DESIGN)
 
 $(addprefix lp-,$(LP_STEPS)): lp-%: $(LP_DESIGN) $(LP_SRC)/rtl.stamp $(LP_PINS_FROM:.def=.odb)
@@ -697,6 +699,30 @@ lp-clock-check-fault: $(LP_DESIGN)
 	    echo "$$fault: refused as it should be"; grep -m2 'SRAM clock check: ' $(LP_CHECK_DIR)/$$fault/runs/workload.log; \
 	done
 
+# Each case patches a copy of the level's RTL so that it uses read data that only a gated
+# macro holds; the named four-state run must fail with the read window and pass without it
+LP_WINDOW_FAULTS := $(basename $(notdir $(wildcard tests/cases/lp_window_*.patch)))
+lp-read-window-fault: $(LP_DESIGN)
+	test -n "$(LP_WINDOW_FAULTS)"
+	for fault in $(LP_WINDOW_FAULTS); do \
+	    run=$$(sed -n 's/^Run: //p' tests/cases/$$fault.patch); \
+	    test -n "$$run" || { echo "$$fault: the patch names no run"; exit 1; }; \
+	    rm -rf $(LP_CHECK_DIR)/$$fault && mkdir -p $(LP_CHECK_DIR)/$$fault && cp -r $(LP_SRC)/rtl $(LP_CHECK_DIR)/$$fault/ && \
+	        patch -s -p1 --fuzz=0 -d $(LP_CHECK_DIR)/$$fault < tests/cases/$$fault.patch || exit 1; \
+	    rtl="$(addprefix $(LP_CHECK_DIR)/$$fault/,$(RTL)) $(LP_CHECKS)"; \
+	    env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(LP_CHECK_DIR)/$$fault/plain --run $$run --design $(LP_DESIGN) \
+	        $$rtl > $(LP_CHECK_DIR)/$$fault.plain.log 2>&1 \
+	        || { echo "$$fault: run $$run fails without the read window, so the case shows nothing"; tail -3 $(LP_CHECK_DIR)/$$fault.plain.log; exit 1; }; \
+	    if env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(LP_CHECK_DIR)/$$fault/watched --run $$run --design $(LP_DESIGN) \
+	        $$rtl $(LP_WATCH) > $(LP_CHECK_DIR)/$$fault.log 2>&1; then \
+	        echo "$$fault: the read window passed a design that uses held read data"; exit 1; \
+	    fi; \
+	    grep -q "^$$run: FAILED (.*BENCH FAIL" $(LP_CHECK_DIR)/$$fault.log \
+	        || { echo "$$fault: run $$run ended without a failing verdict"; tail -5 $(LP_CHECK_DIR)/$$fault.log; exit 1; }; \
+	    echo "$$fault: refused as it should be"; grep "^$$run: FAILED" $(LP_CHECK_DIR)/$$fault.log; \
+	    grep -h '^SRAM WINDOW' $(LP_CHECK_DIR)/$$fault/watched/$$run.log | head -2; \
+	done
+
 lp-place: $(LP_DESIGN) $(LP_PINS_FROM:.def=.odb)
 	$(lp_make) place
 
@@ -717,6 +743,6 @@ lp-views: lp-flow eco-views
 lp-handover: lp-flow
 	failed=0; for seed in $(ECO_SEEDS); do \
 	    env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(LP_FINAL).v $(HANDOVER_DIR)/$(LP)_seed$$seed \
-	        --design $(LP_DESIGN) --seed $$seed || failed=1; \
+	        --design $(LP_DESIGN) --seed $$seed --watch $(LP_WATCH) || failed=1; \
 	done; test $$failed -eq 0
 

@@ -180,6 +180,7 @@ def main():
     parser.add_argument("--limit", type=int, default=3600, help="seconds allowed for each run")
     parser.add_argument("--design", default="design.json", help="design file that names the testbench")
     parser.add_argument("--seed", type=int, help="testbench seed (default: the testbench's own)")
+    parser.add_argument("--watch", action="append", default=[], help="a further check file for the runs")
     args = parser.parse_args()
     simulate = shlex.split(os.environ.get("SIMULATE", ""))
     if not simulate:
@@ -203,6 +204,7 @@ def main():
     files = [models, os.path.join(ROOT, "sim", "fakeram_256x128.v"), os.path.abspath(args.netlist)]
     files += [os.path.join(ROOT, path) for path in bench["files"]]
     files.append(os.path.join(ROOT, "tests", "xcheck_tb.sv"))
+    files += [os.path.abspath(path) for path in args.watch]
     file_list = os.path.join(args.work, "files.f")
     with open(file_list, "w") as handle:
         handle.write("\n".join(files) + "\n")

@@ -97,6 +97,14 @@ $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/8_cts.odb flow/route.tcl flow/corners.tcl
 $(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_route.odb flow/final.tcl flow/gds.py flow/corners.tcl
 	$(call stage,final,$<,$@)
 
+# A level that closes its last violations by ECO on the routed database, then its views
+$(FLOW_DIR)/11_repair.odb: $(FLOW_DIR)/10_final.odb flow/repair.tcl flow/corners.tcl
+	$(call stage,repair,$<,$@)
+	grep -e '^Repair changed' -e '^Nets rerouted' $(FLOW_DIR)/11_repair.log
+$(FLOW_DIR)/12_final.odb: $(FLOW_DIR)/11_repair.odb flow/final.tcl flow/gds.py flow/corners.tcl
+	$(call stage,final,$<,$@)
+$(FLOW_DIR)/12_final.def $(FLOW_DIR)/12_final.v $(FLOW_DIR)/12_final.spef $(FLOW_DIR)/12_final.gds: $(FLOW_DIR)/12_final.odb
+
 floorplan: $(FLOW_DIR)/6_pins.odb
 
 place: $(PLACED).odb
@@ -405,8 +413,8 @@ bench:
 # The README's picture of the cells by unit, and the routed signal metal, from the routed DEF
 PICTURE_UNITS := doc/layout.png
 PICTURE_METAL := runs/routed_metal.png
-picture: $(FLOW_DIR)/10_final.odb flow/picture.py flow/settings.tcl
-	env QT_QPA_PLATFORM=offscreen openroad -python -no_init -exit flow/picture.py --def $(FLOW_DIR)/10_final.def \
+picture: $(FINAL).odb flow/picture.py flow/settings.tcl
+	env QT_QPA_PLATFORM=offscreen openroad -python -no_init -exit flow/picture.py --def $(FINAL).def \
 	    --units $(PICTURE_UNITS) --metal $(PICTURE_METAL) > $(FLOW_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 	sed -n -e '/^ingress /,/^other:/p' -e '/^wrote /p' $(FLOW_DIR)/picture.log
@@ -651,10 +659,10 @@ LP_DESIGN := $(LP_DIR)/design.json
 LP_CHECKS := rtl/sram_clock_check.sv
 # The SRAM read window: for the four-state runs only, on the RTL and the routed netlist
 LP_WATCH := sim/sram_read_window.sv
-LP_FINAL := $(LP_DIR)/flow/10_final
+LP_FINAL := $(LP_DIR)/flow/12_final
 lp_make = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL="$(LP_RTL)" GRADE_SETTINGS=$(LP_SETTINGS_FILE) \
     PINS_FROM=$(LP_PINS_FROM) DESIGN=$(LP_DESIGN) RTL_CHECKS="$(LP_CHECKS) $(LP_WATCH)" SIGNOFF_CONFIG=$(LP_CONFIG) \
-    PICTURE_UNITS=runs/lp_layout.png PICTURE_METAL=runs/lp_metal.png
+    FINAL=$(LP_FINAL) PICTURE_UNITS=runs/lp_layout.png PICTURE_METAL=runs/lp_metal.png
 
 $(LP_SRC)/rtl.stamp: $(ECO_SRC)/rtl.stamp $(LP_PATCH)
 	rm -rf $(LP_SRC)/rtl && mkdir -p $(LP_SRC)

@@ -3,8 +3,8 @@ design = "build/mayenne_lp/design.json"
 
 [files]
 synth = "build/mayenne_lp/synth/mayenne.v"
-def = "build/mayenne_lp/flow/10_final.def"
-gds = "build/mayenne_lp/flow/10_final.gds"
+def = "build/mayenne_lp/flow/12_final.def"
+gds = "build/mayenne_lp/flow/12_final.gds"
 
 # Modes
 

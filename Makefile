@@ -601,7 +601,7 @@ signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow
 # needs the placed design is not started when the flow has failed. Each step's output is
 # printed when every lane has ended.
 CI_DIR := $(BUILD)/ci
-CI_SIMULATION := bench eco-bench grade-bench lp-bench xcheck xcheck-fault bench-fault lp-clock-check-fault lp-read-window-fault
+CI_SIMULATION := bench eco-bench grade-bench lp-bench xcheck xcheck-fault bench-fault lp-clock-check-fault lp-read-window-fault lp-handover-fault
 CI_RELEASE := equivalence check-floorplan check-floorplan-fault scan-sim scan-sim-fault check-targets check-targets-fault
 CI_VIEWS := views check-lef-fault views-fault handover handover-fault
 CI_GRADE := grade-ci-flow grade-early grade-check-floorplan grade-tree-budget-fault lp-ci-flow lp-early lp-check-floorplan
@@ -679,7 +679,7 @@ $(LP_DESIGN): $(ECO_DIR)/design.json $(LP_SRC)/rtl.stamp $(LP_CHECKS)
 	    json.dump(design, open("$@", "w"), indent=2)'
 
 LP_STEPS := synth ci-flow equivalence early check-floorplan scan-sim check-targets xcheck picture paths
-.PHONY: lp-source lp-place lp-cts lp-flow lp-views lp-handover lp-bench lp-clock-check-fault lp-read-window-fault $(addprefix lp-,$(LP_STEPS))
+.PHONY: lp-source lp-place lp-cts lp-flow lp-views lp-handover lp-bench lp-clock-check-fault lp-read-window-fault lp-handover-fault $(addprefix lp-,$(LP_STEPS))
 lp-source: $(LP_DESIGN)
 
 $(addprefix lp-,$(LP_STEPS)): lp-%: $(LP_DESIGN) $(LP_SRC)/rtl.stamp $(LP_PINS_FROM:.def=.odb)
@@ -705,6 +705,24 @@ lp-clock-check-fault: $(LP_DESIGN)
 	    grep -q 'SRAM clock check: ' $(LP_CHECK_DIR)/$$fault/runs/workload.log \
 	        || { echo "$$fault: refused, but not by the SRAM clock check"; tail -5 $(LP_CHECK_DIR)/$$fault.log; exit 1; }; \
 	    echo "$$fault: refused as it should be"; grep -m2 'SRAM clock check: ' $(LP_CHECK_DIR)/$$fault/runs/workload.log; \
+	done
+
+# Each case edits a copy of the level's routed netlist so that an SRAM clock gate is open
+# in the wrong cycles; the read window must refuse it in a fallback run
+LP_NETLIST_FAULTS := $(basename $(notdir $(wildcard tests/cases/lp_netlist_*.sed)))
+lp-handover-fault: lp-flow
+	test -n "$(LP_NETLIST_FAULTS)"
+	mkdir -p $(LP_CHECK_DIR)
+	for fault in $(LP_NETLIST_FAULTS); do \
+	    sed -f tests/cases/$$fault.sed $(LP_FINAL).v > $(LP_CHECK_DIR)/$$fault.v || exit 1; \
+	    diff $(LP_FINAL).v $(LP_CHECK_DIR)/$$fault.v | grep '^[<>]' || { echo "$$fault: the case changed nothing in the netlist"; exit 1; }; \
+	    if env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(LP_CHECK_DIR)/$$fault.v $(LP_CHECK_DIR)/$$fault \
+	        --design $(LP_DESIGN) --run fallback_rate --watch $(LP_WATCH) > $(LP_CHECK_DIR)/$$fault.log 2>&1; then \
+	        echo "$$fault: the read window passed a faulty netlist"; exit 1; \
+	    fi; \
+	    grep -q 'SRAM .* clocked at .* without an access' $(LP_CHECK_DIR)/$$fault/fallback_rate.log \
+	        || { echo "$$fault: refused, but not by the read window"; tail -5 $(LP_CHECK_DIR)/$$fault.log; exit 1; }; \
+	    echo "$$fault: refused as it should be"; grep -h '^SRAM WINDOW' $(LP_CHECK_DIR)/$$fault/fallback_rate.log | grep -v ' 0 errors' | head -2; \
 	done
 
 # Each case patches a copy of the level's RTL so that it uses read data that only a gated

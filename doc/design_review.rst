@@ -5,8 +5,11 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below came with a concrete failing
 case, was checked against the plan and the kit's files, and is fixed in the
 specification. R1 to R14 come from the first review of the plan, and R15 to R19
-from a second review of the fixed plan. The status gives the result of the
-covering test or run on the current design.
+from a second review of the fixed plan. R20 to R29 come from an independent
+review of release 1.3's SRAM clock gating (level ``mayenne_lp``), made with the
+requirements, the plan and the change alone, which worked each failing case
+through the RTL, the constraints and the routed layout of run lp-route-8. The
+status gives the result of the covering test or run on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +196,125 @@ covering test or run on the current design.
        the old map and both ports' shares stay, and the refusal flags are set.
      - run with a move that the destination must refuse
      - passed: move run, refused move keeps map and shares
+
+Review of the SRAM clock gating
+-------------------------------
+
+Release 1.3 gates each SRAM's clock by its access and each write stage's clock by
+its load. The review found no functional fault. Two findings showed checks that
+the change had blinded (R25, R26), and one a clock branch with too little margin
+(R28). The status gives the result on the signed-off layout of run lp-record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R20
+     - The read decision now ends at the gate's enable, whose clock pin lies
+       ahead of the SRAM's and whose setup (95.6 ps at SS) exceeds the SRAM's
+       50 ps. At SS with the derates the enable must still meet it, in both
+       modes.
+     - none
+     - No design change. The timer treats the enable as a clock-gating check
+       at the gate's own clock pin, with the early derate on that clock, the
+       late derate on the data and the 30 ps uncertainty. In shift mode the
+       test enable holds the gate open.
+     - clock-gating report of the final stage at SS and FF; sign-off slack
+     - passed: +65.4 ps setup at SS, +66.6 ps hold at FF over all 204 gates
+   * - R21
+     - Shift mode holds ``scan_en`` at 1, and the timer then drops every check
+       behind an ICG, so the eight SRAMs join the 1,536 gated scan flops whose
+       shift hold is not timed.
+     - minor
+     - No design change. The same scan hops are timed in the functional scenes
+       on the same tree below the test mux, and the SRAM contents do not matter
+       in shift. Shift hold behind the gates rests on the functional scenes.
+     - functional hold at FF; scan shift simulation of the stitched netlist
+     - passed in functional mode; not timed in shift mode
+   * - R22
+     - ``even_ce`` changes while the clock is high, ``scan_en`` changes in
+       mid-cycle, or a link-clock path reaches the enable, and the gated clock
+       glitches.
+     - none
+     - No design change. The enable comes from ``core_clk`` registers alone, and
+       both inputs pass a latch that is open only while the clock is low.
+       ``scan_en`` is static, as for the 26 gates of release 1.0.
+     - standalone timing of the paths into the eight enables by launching clock
+     - passed: 8 paths from ``core_clk``, none from a link clock (run lp-route-8)
+   * - R23
+     - In shift the gates are forced open and the SRAMs take garbage on every
+       ``scan_clk`` edge. In capture the SRAM clock follows ``ce``.
+     - none
+     - No design change. No SRAM or gate sits on a chain, and the read capture
+       flops shift through their forced-open gates. Capture is not a mode of
+       the plan.
+     - scan shift simulation of the stitched netlist
+     - passed: 10,750 flops in 20 chains
+   * - R24
+     - Core reset asserts or releases in mid-traffic while a gate is closed, or
+       ``ce`` is 1 in the first cycle after release with the latch unknown.
+     - none
+     - No design change. The gate opens exactly with release 1.1's ``ce``, so a
+       staged write is dropped at reset as before, and ``ce`` cannot be 1 in
+       the first cycle after release, since the stages and ``read_issued`` are
+       reset.
+     - reset runs with the SRAM clock check and the read window
+     - passed: reset_core, reset_link0 and reset_link1 in the four-state check
+   * - R25
+     - With the clock gated, an idle cycle leaves ``rd_out`` holding the last
+       read. A design that takes read data a cycle late where the bank stays
+       idle passes every testbench and four-state run, where release 1.1's
+       model made it fail at once.
+     - major
+     - No RTL change, since the design uses ``rd_out`` only in the cycle after
+       its read. The four-state runs add the SRAM read window
+       (``sim/sram_read_window.sv``), which marks ``rd_out`` unknown from the
+       first core edge that leaves the macro unclocked until its next edge.
+       The macro model stays as the macro behaves.
+     - four-state check and handover test with the read window; fault case
+       ``lp_window_read_relies_on_hold.patch``
+     - passed on the level; the fault passes without the window and fails
+       with it (6,859 errors)
+   * - R26
+     - A gate that never closes loses the whole saving but passes the testbench
+       and the four-state check on the RTL and on the routed netlist.
+     - major
+     - No design change. The SRAM clock check (``rtl/sram_clock_check.sv``,
+       bound into each stream channel by the level's design file) and the read
+       window both require each bank to be clocked exactly in its access
+       cycles.
+     - fault cases ``lp_gate_always_open.patch``,
+       ``lp_gate_misses_writes.patch`` and ``lp_netlist_gate_open.sed``
+     - passed on the level; every fault is refused by a check
+   * - R27
+     - The gate delay on the SRAM branch lengthens hold at FF on the short
+       ingress-write and read-pointer paths into the SRAM pins, against the 10%
+       hold-buffer budget.
+     - none
+     - No design change. The gate replaces a tree buffer level, so the SRAM
+       pins are clocked where release 1.1 had them.
+     - target check; hold by path class at FF
+     - passed: SRAM input hold +18.7 ps at FF, hold buffers 8.59%
+   * - R28
+     - The latest sink is an SRAM clock pin at 345.5 ps against 350 ps, and the
+       SRAM pins lie 14.3 ps late against the 15 ps tolerance. A tree that
+       flips one level breaks both.
+     - major
+     - The gate hangs one tree level nearer the root, in place of a tree
+       buffer, as an ICGx4DC.
+     - target check at SS and FF
+     - passed: SRAM pins +0.2 ps (SS) and -3.9 ps (FF), latest sink 330.2 ps
+   * - R29
+     - The write-stage data and row registers (1,088 flops) are clocked in
+       every cycle, but load in about 9% of them.
+     - minor
+     - They are clocked through ``clock_gate`` by ``load_even`` and
+       ``load_odd``, as the read capture registers already are.
+     - sign-off power of the level
+     - passed: 49.4 mW against 51.5 mW without the stage gates

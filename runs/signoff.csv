@@ -41,3 +41,17 @@ mayenne_eco1,setup_slack_ns,0.082834
 mayenne_eco1,synth_cells,33737
 mayenne_eco1,timed_endpoints,46640
 mayenne_eco1,wire_length_um,361601
+mayenne_lp,bench_stream_gbps,120
+mayenne_lp,cell_area_um2,7281.98
+mayenne_lp,core_area_um2,32245.2
+mayenne_lp,die_area_um2,33032.2
+mayenne_lp,excepted_endpoints,1342
+mayenne_lp,exceptions,31
+mayenne_lp,hold_slack_ns,0.012262
+mayenne_lp,max_delays_ns,1
+mayenne_lp,period_ns,1
+mayenne_lp,power_mw,49.3982
+mayenne_lp,setup_slack_ns,0.064194
+mayenne_lp,synth_cells,32634
+mayenne_lp,timed_endpoints,46870
+mayenne_lp,wire_length_um,355842

@@ -448,6 +448,12 @@ every other cycle and its stage never needs a second word. A word is never read
 out of the stage, because a read only targets words already written into an
 SRAM. None of this is visible at the ports except that ``ing_ready`` stays high.
 
+In release 1.3 a bank is clocked only in the cycles in which it is read or
+written, and a write stage only in the cycles in which it loads. While
+``scan_en`` is high every bank and stage is clocked on each edge, and the banks
+take whatever the chains shift past their pins, as in the earlier releases. None
+of this is visible at the ports either.
+
 Shares and pacing
 -----------------
 

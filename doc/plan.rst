@@ -828,6 +828,78 @@ links at 303, 204.5 and 151.5 MHz, the crossing FIFO's credit loop, holds and dr
 counted in core cycles, and resets. They do not cover timing, which sign-off's static
 analysis does.
 
+Power recovery at 1.0 GHz
+-------------------------
+
+Release 1.3 is release 1.1 with the SRAM clocks gated, a drop-in for the hub top with
+the same function, outline, pins and pin order. Its level is ``mayenne_lp``, built in
+``build/mayenne_lp`` by the block's stages at 1.0 GHz, with release 1.1's RTL and
+``eco/lp.patch`` on it, the block's constraints and skew schedule, and the settings of
+``flow/mayenne_lp_settings.tcl``. Sign-off (``signoff/mayenne_lp.toml``) freezes the
+ports, pins, pin order and outline against release 1.1 and bounds ``power_mw`` at
+55.0 mW on the workload, 20% under release 1.1's 68.85 mW.
+
+Most of release 1.1's power was the SRAMs': 32 mW that sign-off adds as the
+specification's 4 mW per macro, and 21.5 mW on the eight clock pins, which the
+Liberty charges 2.69 pJ per cycle whether ``ce_in`` is high or not. On the workload
+a bank is read or written in about one cycle of six, so the clock pin is where the
+power can be recovered. The breakdown and the trial are in
+``runs/power_recovery.rst``.
+
+Each bank's clock passes a ``clock_gate`` whose enable is the bank's own ``ce``
+(``read_even | stage_even_valid``), with the test enable on ``scan_en`` as for the
+other gates. The gate is open in exactly the access cycles by construction, so the
+read decision stays one cycle and ends at the gate's enable, which must meet the
+gate's setup at its own clock pin. A registered enable one cycle early was tried as
+well. It had about 400 ps of slack but needed new flops in five files and a proof,
+and it left the gate open in 23% of cycles against 17%. Each write stage's data and
+row registers are clocked through a ``clock_gate`` by their load, as the read
+capture registers already are. A 30 Gbps stream loads each of its two stages in
+about one cycle of eight, and the stage registers reloaded their own value in the
+others.
+
+The tree stage takes each SRAM gate off the root before the tree is built and hangs
+it in place of a tree buffer level: on the net that feeds the nearest ungated leaf
+buffer's driver, placed beside that leaf. An ICGx4DC there clocks the SRAM pins
+where the block's BUFx12f beside the leaf did. The skew schedule is unchanged, with
+the SRAM clock pins planned at 0. The first layout hung an ICGx8DC beside the leaf
+in place of the BUFx12f, which put the SRAM pins 14.3 ps late and made them the
+latest sinks at 345.5 ps.
+
+=======================================  ===================  ===================
+routed figure                            SS                   FF
+=======================================  ===================  ===================
+SRAM clock pins against plan 0           +0.2 ps              -3.9 ps
+latest sink, with the late derate        330.2 ps             214.2 ps
+skew outside scheduled offsets           19.2 ps              19.3 ps
+gate enables, setup / hold (204 gates)   +65.4 / +141.0 ps    +459.7 / +66.6 ps
+SRAM input hold                                               +18.7 ps
+hold buffers                             8.59% of cell area
+=======================================  ===================  ===================
+
+Two checks of the level guard the gating, because neither the testbench nor the
+SRAM model sees it. With the clock gated, an idle cycle gives the macro no edge, so
+its read data holds where release 1.1's model went unknown, and a stale read would
+pass the four-state check. ``rtl/sram_clock_check.sv``, which the level's design
+file adds to its RTL, requires each bank to be clocked exactly in the cycles that
+its ``ce`` asks for, or while ``scan_en`` holds the gate open. The SRAM read window
+(``sim/sram_read_window.sv``) is added to the four-state runs on the RTL and on the
+routed netlist. It marks a macro's read data unknown from the first core edge that
+leaves the macro unclocked, and checks its clock against ``ce_in`` as well.
+
+In shift mode ``scan_en`` holds every gate open, and the timer then sets no check
+behind the gates, so shift hold on the hops through the gated registers rests on
+the functional scenes, which time the same tree. ``scan_en`` is static, since a
+change while a clock is high would pass the gate's latch in mid-cycle.
+
+The routed database goes through an ECO stage (``flow/repair.tcl``) before its
+final views. The scan enable and test mode are constants in both modes, so the timer
+computes no slew on their trees and the flow's repairs pass them over. The stage
+repairs on the extracted parasitics with both lifted, places the changed cells alone
+and routes their nets again. On the first routed layout it resized or added 3 cells
+on the scan enable tree, where sign-off had found 28 pins over the 0.32 ns slew
+limit. On the released layout it found nothing to change.
+
 Verification
 ------------
 

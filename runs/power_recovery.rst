@@ -5,9 +5,9 @@ Each of the eight ``fakeram_256x128`` macros takes the core clock on every
 cycle, although a stream buffer bank is read or written on only a fraction of
 them. The planned change gates each SRAM's clock with its own access, so that
 the clock pin toggles only in cycles where ``ce_in`` is high. This record starts
-from release 1.1 as signed off at 1.0 GHz, and so far it covers the power
-breakdown and a placed trial of two enables. The level is not routed or signed
-off yet.
+from release 1.1 as signed off at 1.0 GHz. It covers the power breakdown, a
+placed trial of two enables, the routed level, the clock branch, the ECO stage
+and the level as signed off in run lp-record (SIGNOFF PASS, 49.40 mW).
 
 Where the power goes
 --------------------
@@ -433,3 +433,111 @@ Not yet done: the ECO stage, sign-off of the routed level with its power and IR 
 equivalence, the scan shift simulation, the handover test, the level's sign-off
 configuration, the review of the change, and the plan's and interface's text. The
 placed figures above come from four layout threads, not the flow's eight.
+
+The SRAM clock branch
+---------------------
+
+The gate beside the leaf adds its own delay to the branch that the BUFx12f took, and
+an ICGx8DC is slower than the buffer by about 14 ps at SS. We moved each gate one
+level up, in place of a tree buffer level: fed from the net that drives the leaf
+buffer's own driver, and still placed beside the leaf. The tree stage alone, on the
+same stitched database at eight threads, then gave these offsets of the SRAM clock
+pins against the mean of the core registers (runs lp-tree-upper and lp-tree-4dc):
+
+==========================  ================  ================  =====================
+gate                        SS                FF                worst enable, before
+                                                                repair
+==========================  ================  ================  =====================
+ICGx8DC beside the leaf     +17.1 ps          +8.9 ps           +10.1 ps
+ICGx8DC one level up        -12.5 ps          -9.5 ps           -24.2 ps
+ICGx5p33DC one level up     -5.7 ps           -7.1 ps           -24.0 ps
+ICGx4DC one level up        +2.4 ps           -3.6 ps           -24.0 ps
+RVT ICGx8DC one level up    -0.6 ps           -5.5 ps           -55.5 ps
+==========================  ================  ================  =====================
+
+Routing moved the pins 2 to 3 ps earlier in both earlier layouts, so the ICGx4DC one
+level up was taken. Routed (run lp-route-4dc) it put the pins at +0.1 ps (SS) and
+-5.2 ps (FF), and the latest sink became a register at 341.5 ps. The enables, a tree
+level earlier, kept +83.3 ps after the stage's repairs, and the hold buffers fell
+from 8.49% to 8.09%, since the SRAM inputs now have a little more hold at FF.
+
+The ECO stage
+-------------
+
+Sign-off of lp-route-4dc failed one check (run lp-signoff-1)::
+
+    FAIL  electrical   9 of 13 items passed, 167 s
+            fail slew/func/SS: 28 pins over; worst _37467_/B1 0.4803 ns (at most 0.32), _36072_/A 0.4733 ns (at most 0.32)
+
+The pins hang on an INVx1 of the scan enable tree (``rebuffer2770``), which drives
+17 loads over about 165 um of wire. The flow's timer reads 104 ps there with the
+constraints loaded and 476 to 509 ps without them. The scan enable is a constant in
+both modes, so no slew is propagated on its tree. The route stage's repair lifts the
+case analysis in the functional mode and still left this net. The shift mode, which
+holds the scan enable at 1, is the likely reason, and that was not checked further.
+The same cause was met once in release 1.0 (``runs/scan_enable_slew.rst``).
+
+``flow/repair.tcl`` is now the level's ECO stage on the routed database. It reads the
+extracted parasitics, lifts the case analysis on ``scan_en`` and ``test_mode`` in the
+functional mode alone, runs the repair, legalizes the changed cells with every other
+cell locked, and routes their nets again before the final stage writes ``12_final``.
+On lp-route-4dc it resized ``rebuffer2770`` and added two buffers, rerouted five nets,
+and sign-off's electrical check passed 13 of 13 (run lp-repair). Setup at SS went from
++75.0 to +65.6 ps with the flow's routes. On the released layout the stage found
+nothing to change.
+
+Write stages
+------------
+
+The review (``doc/design_review.rst``, R29) found the write stages' data and row
+registers, 1,088 flops, clocked in every cycle while they load in about 9% of the
+workload's cycles. Their share of the cells' power was the largest of any register
+group: 1.22 mW for the 1,024 data flops, against 0.19 mW for the 1,024 read capture
+flops, which already had gates. The stages now take their clock through a
+``clock_gate`` enabled by the load. That also takes the 1,024 load muxes out, 964
+cells in all. Sign-off power went from 51.55 to 49.40 mW (runs lp-signoff-1 and
+lp-record), sequential power from 6.93 to 5.78 mW and clock power from 3.91 to
+3.19 mW.
+
+Address and write data were left as they are. The SRAMs' write data are the stage
+registers, which now hold still between loads, and sign-off's power charges nothing
+on the address and data pins (see above), so no further saving there could be shown.
+
+The level as signed off
+-----------------------
+
+Run lp-record signed off the level with ``signoff run signoff/mayenne_lp.toml -j 8
+--record``: SIGNOFF PASS, 29 checks passed, and antenna, rebuilt, levels, faults and
+record not applicable. Power by class, on the same workload and corner as above:
+
+==========================  =============  =============  =============
+key                         release 1.1    release 1.3    change
+==========================  =============  =============  =============
+``power_mw``                68.854         49.398         -19.456
+``macro_power_mw``          54.652         36.806         -17.846
+``clock_power_mw``          3.534          3.186          -0.348
+``sequential_power_mw``     6.836          5.778          -1.058
+``combinational_power_mw``  3.832          3.628          -0.204
+``internal_power_mw``       30.532         11.541         -18.991
+``switching_power_mw``      5.267          4.798          -0.469
+``leakage_power_mw``        1.055          1.060          +0.005
+IR drop, VDD / VSS          1.46 / 1.76%   1.24 / 1.30%
+==========================  =============  =============  =============
+
+``power_mw`` is 28.3% below release 1.1's, against the goal of 55.0 mW (20%). Of the
+36.81 mW left in the SRAMs, 32.00 mW is the flat ``macro_mw``, which no gating can
+touch, 1.03 mW their leakage and 3.75 mW their internal power. That is almost all
+clock pin, at 2.69 pJ a cycle in about 17% of cycles, which is the access duty.
+
+Other figures of lp-record: setup +64.2 ps and hold +12.3 ps by sign-off, 120 Gbps on
+the workload, coverage 99.4% of lines and 98.1% of branches (the SRAM clock check
+included), mutants 27 of 30 and 18 of 20 with release 1.1's five survivors, 32,634
+cells after synthesis and 45,546 as placed. The target check, the four-state check
+with the read window, the scan shift simulation (10,750 flops in 20 chains), the
+equivalence proof and the handover test with seeds 1 to 3 and the read window passed
+on the same layout.
+
+Not checked: the address and data pin power that sign-off leaves out, glitch power,
+and power in the fallback runs and with streams stopped, where the gates would save
+more. The shift-mode hold of the hops through gated registers rests on the functional
+scenes (R21).

@@ -85,4 +85,11 @@ lp-trial-a         317eff4+  clock tree     7.0   0.0  n/a   n/a       n/a  n/a 
 lp-trial-b         317eff4+  clock tree     2.3   0.0  n/a   n/a       n/a  n/a     n/a     the same with an enable a cycle early from registers: enables +417.4 ps, SRAM pins +12.6 ps, duty 0.228, est. 52.1 mW; option A kept (Power recovery)
 lp-cts-8           7f27b17+  clock tree     7.0   0.0  12.2  n/a       n/a  n/a     44,869  power recovery level, option A with the grade's tree settings, clean checkout at eight threads: enables +93.1 ps at SS, SRAM pins +17.1 ps, latest sink 368.0 ps after the tree, 7.1% hold buffers (Power recovery)
 lp-route-8         4584031+  routed         71.8  0.0  11.2  n/a       0    n/a     46,835  power recovery level routed at eight threads: target check PASS, latest sink 345.5 ps, SRAM pins +14.3 ps, gate setup +113.3 ps, hold buffers 8.49%; not signed off (Power recovery)
+lp-tree-upper      5277ff0+  clock tree     4.0   0.0  12.3  n/a       n/a  n/a     n/a     SRAM gate (ICGx8DC) fed one tree level up: SRAM pins -12.5 ps at SS and -9.5 ps at FF after the tree, against +17.1 and +8.9 beside the leaf (Power recovery)
+lp-tree-4dc        5277ff0+  clock tree     4.0   0.0  12.2  n/a       n/a  n/a     n/a     the same with an ICGx4DC: +2.4 and -3.6 ps; ICGx5p33DC gave -5.7 and -7.1, an RVT ICGx8DC -0.6 and -5.5 with its enables 31 ps worse (Power recovery)
+lp-route-4dc       5277ff0   routed         75.0  0.0  11.4  n/a       0    18,728  46,510  ICGx4DC one level up, routed: SRAM pins +0.1 and -5.2 ps, latest sink 341.5 ps, hold buffers 8.09%, gate setup +83.3 ps (Power recovery)
+lp-signoff-1       b70614c   signed off     75.0  0.0  11.4  n/a       0    18,728  46,510  lp-route-4dc under sign-off: FAIL electrical only, 28 pins on the scan enable tree over the 0.32 ns slew limit (worst 0.480 ns); 51.55 mW (Power recovery)
+lp-repair          afc8870   routed         65.6  0.0  14.1  n/a       0    n/a     n/a     ECO stage on lp-route-4dc with the scan enable and test mode lifted: 3 cells changed, 5 nets rerouted; sign-off electrical 13 of 13 (Power recovery)
+lp-stage           2d79725+  routed         52.8  0.0  12.2  n/a       0    18,518  45,546  write stages clocked by their loads: 49.40 mW against 51.55 mW, gate setup +65.4 ps, ECO stage found nothing to change (Power recovery)
+lp-record          1272251   signed off     52.8  0.0  12.2  n/a       0    18,518  45,546  the level's layout, signoff --record: SIGNOFF PASS, 29 checks, 49.40 mW (macro 36.81, clock 3.19), IR 1.30%, 120 Gbps, SRAM pins +0.2 ps, latest sink 330.2 ps (Power recovery)
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

@@ -42,15 +42,37 @@ core period, 909 ps. The chip level must differ from release 1.1 in three ways:
   and the PHY status pins) steady while the chains shift. The grade bounds those pins
   like asynchronous pins in that mode, with no hold check against ``scan_clk``.
 * ``core_clk`` reaches the registers 288 ps after its pin on average at SS (341 ps at
-  the latest sink with the late derate) and 186 ps at FF, against 299 ps and 326.6 ps
+  the latest sink with the late derate) and 186 ps at FF, against 290 ps and 326.6 ps
   in release 1.1. The timing views carry these latencies.
 * Power on the workload is 71.6 mW at TT, against 68.9 mW, and the static drop with the
   assumed bump feed below is 1.53% on VDD and 1.74% on VSS.
 
-Release 1.2 is not signed off: the locked testbench's fallback runs fail at 909 ps
-because its sources then run at 33 Gbps (*Runs*, 1.1 GHz speed grade). The figures of
-the rest of this document are those of release 1.0 unless a sentence names another
-release.
+Release 1.2 was not signed off, because the testbench's fallback runs failed at 909 ps
+when its sources ran at 33 Gbps. Release 1.2.1 is release 1.2's layout, signed off under
+the renewed testbench, with 71.5 mW on the workload and a drop of 1.53% on VDD and
+1.72% on VSS.
+
+Release 1.3 (SRAM clocks gated)
+-------------------------------
+
+Release 1.3 is the same function as release 1.1 at 1.0 GHz, with each SRAM's clock
+gated by its access and each write stage's by its load. It is a drop-in: the ports, pin
+shapes, pin order, outline and reserved M7 tracks are release 1.1's, and its LEF is
+byte-equal to release 1.1's. Its views come from ``make lp-views`` into
+``build/mayenne_lp/views``, with the same files and checks as below, and its
+constraints are the block's. The chip level sees two differences:
+
+* Power on the workload is 49.4 mW at TT, against 68.9 mW, and the static drop with the
+  assumed bump feed below is 1.24% on VDD and 1.30% on VSS.
+* ``core_clk`` reaches the registers 289.9 ps after its pin on average at SS (330.2 ps
+  at the latest sink with the late derate) and 185.5 ps at FF, against 290.0, 326.6 and
+  180.4 ps in release 1.1. The timing views carry these latencies.
+
+``scan_en`` must still change only while the clocks are stopped, since it opens the
+SRAM clock gates as it opens the others.
+
+The figures of the rest of this document are those of release 1.0 unless a sentence
+names another release.
 
 Clocks
 ------

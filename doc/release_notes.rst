@@ -1,12 +1,13 @@
 Release notes
 =============
 
-Mayenne-LTC has four releases on one outline and one set of pins. Release 1.0 is the
+Mayenne-LTC has five releases on one outline and one set of pins. Release 1.0 is the
 block at 1.0 GHz, release 1.1 adds one register per port by an ECO on the routed
 database of release 1.0, and release 1.2 is a 1.1 GHz grade of release 1.1. Release
-1.2.1 signs off the grade's unchanged layout under a renewed testbench. Each release is
+1.2.1 signs off the grade's unchanged layout under a renewed testbench. Release 1.3 is
+release 1.1 at 1.0 GHz with its SRAM clocks gated, for 28% less power. Each release is
 a commit whose figures come from ``make signoff THREADS=8`` on a clean checkout of it.
-The README gives the targets against the results of 1.0, 1.1 and 1.2.1.
+The README gives the targets against the results of 1.0, 1.1, 1.2.1 and 1.3.
 
 Together the releases close the RTL at full size with its testbench (twelve runs, forced
 underruns in the steps run), the protocol models (``make model``), constraints for the
@@ -16,6 +17,59 @@ integrated clock gates, routing, GDS, the target check, the hand-off views with 
 own checks, the handover test on the routed netlist, and the whole sign-off run from a
 clean checkout, which passed for release 1.0 and for the ECO of release 1.1. Every
 review finding of *Mayenne-LTC design review* has its test or run.
+
+Release 1.3: SRAM clocks gated
+------------------------------
+
+Release 1.3 (level ``mayenne_lp``) has release 1.1's function, ports, pins and outline,
+and its abstract LEF is byte-equal to release 1.1's. It is synthesized afresh from
+release 1.1's RTL with ``eco/lp.patch`` and laid out at 1.0 GHz by the block's stages.
+
+- Each SRAM's clock passes a ``clock_gate`` enabled by the bank's own ``ce``, with the
+  test enable on ``scan_en``. The read decision stays one cycle, ending at the gate's
+  enable, and the gate is open in exactly the access cycles.
+- Each write stage's data and row registers are clocked through a ``clock_gate`` by
+  their load.
+- The tree stage hangs each SRAM gate, an ICGx4DC, in place of a tree buffer level, so
+  that the SRAM clock pins keep their planned offset of 0 (+0.2 ps at SS, -3.9 ps at FF).
+- An ECO stage on the routed database (``flow/repair.tcl``) repairs slew on the scan
+  enable and test mode trees, which the timer cannot see while case analysis holds
+  them. The level signs off its ``12_final``.
+- The level's design file adds ``rtl/sram_clock_check.sv``, which requires each bank to
+  be clocked exactly in its access cycles. The four-state runs and the handover test add
+  ``sim/sram_read_window.sv``, which marks a gated macro's held read data unknown.
+
+Power on the sign-off workload is 49.40 mW against release 1.1's 68.85 mW, and the
+goal was 55.0 mW at most:
+
+==========================  =============  =============
+key                         release 1.1    release 1.3
+==========================  =============  =============
+``power_mw``                68.854         49.398
+``macro_power_mw``          54.652         36.806
+``clock_power_mw``          3.534          3.186
+``sequential_power_mw``     6.836          5.778
+``combinational_power_mw``  3.832          3.628
+``leakage_power_mw``        1.055          1.060
+==========================  =============  =============
+
+The SRAM gates took 17.3 mW of it and the stage gates 2.1 mW. The 32 mW that sign-off adds
+flat for the SRAMs stays. An independent review of the change found no functional fault,
+and its ten findings are in *Mayenne-LTC design review* with their tests (R20 to R29).
+The record is ``runs/power_recovery.rst``.
+
+Run release-1.3
+~~~~~~~~~~~~~~~
+
+Release 1.3 is commit ``5d39b13``. Its figures come from run
+release-1.3, ``make signoff THREADS=8`` on a clean checkout of that commit (65 minutes),
+which built all four levels from the RTL to GDS and ended SIGNOFF PASS for each: the
+block with 29 checks, releases 1.1, 1.2.1 and 1.3 with 30. The routed DEF and netlist of
+releases 1.0, 1.1 and 1.2 came out bit for bit as released, and those of release 1.3 as
+in run lp-record. On release 1.3 the four-state check with the SRAM read window, the
+scan shift simulation and the target check at SS and FF passed, and the proof was
+EQUIVALENT. ``make lp-views`` and ``make lp-handover`` ran on the same checkout
+(``runs/release_1_3.rst``).
 
 Release 1.2.1: the grade signed off
 -----------------------------------

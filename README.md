@@ -7,40 +7,42 @@ two downstream ports. Each port drives four 66-bit 128b/132b lanes on its own li
 at UHBR10, UHBR13.5 and UHBR20 at bring-up, and falls back in rate or lane count without losing
 or repeating a stream word. The block is one flat level (`mayenne`) in ASAP7 at 1.0 GHz, with
 eight `fakeram_256x128` SRAMs, two asynchronous link clocks and a scan shift mode. Release 1.1
-adds a register per port by an ECO, and release 1.2.1 is a 1.1 GHz grade (`mayenne_1100`), a
-drop-in on the same outline and pins. All three are signed off.
+adds a register per port by an ECO, release 1.2.1 is a 1.1 GHz grade (`mayenne_1100`), and release
+1.3 (`mayenne_lp`) gates the SRAM clocks by their accesses for 28% less power, both drop-ins on the
+same outline and pins. All four are signed off.
 
 ![Placed and routed block: cells coloured by unit, the SRAM row along the north edge, the framers at the east edge](doc/layout.png)
 
 The specification is in `doc/` (`plan.rst` for the design with its floorplan and clocking,
 `interface.rst` for the ports and registers, `integration.rst` for chip integration,
 `design_review.rst` for the review findings), and the history of each release in
-`doc/release_notes.rst`. Run records are in `runs/`, with the routed metal in `runs/routed_metal.png`.
+`doc/release_notes.rst`. Run records are in `runs/`, with the routed metal in `runs/routed_metal.png`
+and release 1.3's layout in `runs/lp_layout.png`.
 
 ## Targets and results
 
-| target | limit | 1.0 (1000 ps), run release-1.0, `930c2a1` | 1.1 (1000 ps), run release-1.1, `b911238` | 1.2.1 (909 ps), run release-1.2.1, `317eff4` | source |
-|---|---|---|---|---|---|
-| setup, func, SS / FF | met | +83.8 / +286.9 ps | +82.8 / +286.5 ps | +76.0 / +226.2 ps | sign-off |
-| setup, shift, SS / FF | met | +7125.3 / +7606.5 ps | +7125.3 / +7606.5 ps | +604.4 / +736.0 ps (functional inputs' 909 ps bound) | sign-off |
-| hold, func and shift, SS / FF | met | +32.8 / +10.1 ps | +32.8 / +10.1 ps | func +26.4 / +9.2 ps, shift +26.4 / +10.2 ps | sign-off |
-| `core_clk` skew outside scheduled offsets, SS / FF | 80 ps | 17.5 / 14.2 ps, 9,092 core sinks | 17.5 / 13.9 ps, 9,112 core sinks | 15.4 / 15.2 ps | target check |
-| `core_clk` insertion, latest sink with the 5% late derate / without (SS) | 350 ps | 326.5 / 299.3 ps | 326.6 / 299.4 ps | 341.1 / 313.1 ps; 362.7 ps after the tree, budget 371.6 | target check |
-| scheduled offsets | within ±100 ps | two groups, both at 0 ps | both groups at 0 | +20 ps SS / +11 ps FF (short paths into the SRAM pins), decision at 0 | skew schedule (`flow/skew_schedule.tcl`, `runs/skew_schedule.rst`) |
-| routed offsets against plan | within 15 ps | -2.2 (decision), +1.1 (read pointer), +5.7 (SRAM clock pins) ps at SS; -2.5, +0.7, +3.4 ps at FF | -2.3, +1.1, +5.6 ps at SS | +21.0 / +9.6 (late group), -1.6 / -3.8 (decision), +4.3 / +0.9 (SRAM clock pins) ps at SS / FF | target check |
-| hold buffers | 10% of cell area | 8.39% (8,678 cells, 621.0 of 7,403.9 um2) | 8.36% | 7.11% (516.5 of 7,267.1 um2) | target check |
-| SLVT cells | 35% of cells | 2.50% (1,157 of 46,327) | 2.50% (1,165 of 46,540) | 2.70% (1,203 of 44,589) | target check |
-| static IR drop, VDD / VSS | 2% per rail | 1.46% / 1.76% | 1.46% / 1.76% | 1.53% / 1.72% | sign-off, assumed bump feed |
-| power, workload run at TT (SRAMs, clock, leakage) |  | n/a | 68.9 mW (54.7, 3.5, 1.06) | 71.5 mW (56.8, 3.8, 1.06) | sign-off |
-| DRC, LVS | no error beyond a stock block's | 0 router violations, 0 judged markers, LVS clean | the same | the same | sign-off |
-| die area, outline, pins | at most 33,033 um2, then as release 1.1 | 33,032 um2 | 33,032 um2 | unchanged, LEF byte-equal to 1.1's | sign-off goal, `[frozen]`, `make grade-views` |
-| control outputs unknown after reset | none | none in the four runs | none | none in the four runs at 909 ps | four-state check |
-| sustained stream throughput | at least 120 Gbps | 120 | 120 | 120 | sign-off bench |
-| testbench runs at the release's period | all pass | 12 of 12 | 12 of 12 | 12 of 12 | sign-off bench |
-| stream words lost or repeated in fallbacks | none | none, one seed | none, three seeds of both runs on the ECO netlist | none, three seeds of both runs | handover test |
-| coverage, lines / branches | 90% | 99.2% / 97.9% | 99.4% / 98.1% | 99.6% / 98.3% | sign-off |
-| mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | sign-off (`runs/mutants.rst`) |
-| cells as placed | about 46,300 | 46,327 | 46,540 (7,425 um2) | 44,589 (7,267 um2) | sign-off |
+| target | limit | 1.0 (1000 ps), run release-1.0, `930c2a1` | 1.1 (1000 ps), run release-1.1, `b911238` | 1.2.1 (909 ps), run release-1.2.1, `317eff4` | 1.3 (1000 ps), run release-1.3, `5d39b13` | source |
+|---|---|---|---|---|---|---|
+| setup, func, SS / FF | met | +83.8 / +286.9 ps | +82.8 / +286.5 ps | +76.0 / +226.2 ps | +64.2 / +279.5 ps | sign-off |
+| setup, shift, SS / FF | met | +7125.3 / +7606.5 ps | +7125.3 / +7606.5 ps | +604.4 / +736.0 ps (functional inputs' 909 ps bound) | +7096.2 / +7596.6 ps | sign-off |
+| hold, func and shift, SS / FF | met | +32.8 / +10.1 ps | +32.8 / +10.1 ps | func +26.4 / +9.2 ps, shift +26.4 / +10.2 ps | +35.2 / +12.3 ps | sign-off |
+| `core_clk` skew outside scheduled offsets, SS / FF | 80 ps | 17.5 / 14.2 ps, 9,092 core sinks | 17.5 / 13.9 ps, 9,112 core sinks | 15.4 / 15.2 ps | 19.2 / 19.3 ps | target check |
+| `core_clk` insertion, latest sink with the 5% late derate / without (SS) | 350 ps | 326.5 / 299.3 ps | 326.6 / 299.4 ps | 341.1 / 313.1 ps; 362.7 ps after the tree, budget 371.6 | 330.2 / 300.9 ps | target check |
+| scheduled offsets | within ±100 ps | two groups, both at 0 ps | both groups at 0 | +20 ps SS / +11 ps FF (short paths into the SRAM pins), decision at 0 | both groups at 0 | skew schedule (`flow/skew_schedule.tcl`, `runs/skew_schedule.rst`) |
+| routed offsets against plan | within 15 ps | -2.2 (decision), +1.1 (read pointer), +5.7 (SRAM clock pins) ps at SS; -2.5, +0.7, +3.4 ps at FF | -2.3, +1.1, +5.6 ps at SS | +21.0 / +9.6 (late group), -1.6 / -3.8 (decision), +4.3 / +0.9 (SRAM clock pins) ps at SS / FF | +1.4, +5.6, +0.2 ps at SS; -1.4, +4.1, -3.9 ps at FF | target check |
+| hold buffers | 10% of cell area | 8.39% (8,678 cells, 621.0 of 7,403.9 um2) | 8.36% | 7.11% (516.5 of 7,267.1 um2) | 8.59% (625.4 of 7,282.0 um2) | target check |
+| SLVT cells | 35% of cells | 2.50% (1,157 of 46,327) | 2.50% (1,165 of 46,540) | 2.70% (1,203 of 44,589) | 3.05% (1,389 of 45,546) | target check |
+| static IR drop, VDD / VSS | 2% per rail | 1.46% / 1.76% | 1.46% / 1.76% | 1.53% / 1.72% | 1.24% / 1.30% | sign-off, assumed bump feed |
+| power, workload run at TT (SRAMs, clock, leakage) |  | n/a | 68.9 mW (54.7, 3.5, 1.06) | 71.5 mW (56.8, 3.8, 1.06) | 49.4 mW (36.8, 3.2, 1.06), goal at most 55.0 | sign-off |
+| DRC, LVS | no error beyond a stock block's | 0 router violations, 0 judged markers, LVS clean | the same | the same | the same | sign-off |
+| die area, outline, pins | at most 33,033 um2, then as release 1.1 | 33,032 um2 | 33,032 um2 | unchanged, LEF byte-equal to 1.1's | unchanged, LEF byte-equal to 1.1's | sign-off goal, `[frozen]`, `make grade-views`, `make lp-views` |
+| control outputs unknown after reset | none | none in the four runs | none | none in the four runs at 909 ps | none in the four runs, with the SRAM read window | four-state check |
+| sustained stream throughput | at least 120 Gbps | 120 | 120 | 120 | 120 | sign-off bench |
+| testbench runs at the release's period | all pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | sign-off bench |
+| stream words lost or repeated in fallbacks | none | none, one seed | none, three seeds of both runs on the ECO netlist | none, three seeds of both runs | none, three seeds of both runs, with the SRAM read window | handover test |
+| coverage, lines / branches | 90% | 99.2% / 97.9% | 99.4% / 98.1% | 99.6% / 98.3% | 99.4% / 98.1% | sign-off |
+| mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | sign-off (`runs/mutants.rst`) |
+| cells as placed | about 46,300 | 46,327 | 46,540 (7,425 um2) | 44,589 (7,267 um2) | 45,546 (7,282 um2) | sign-off |
 
 Each column comes from `make signoff THREADS=8` on a clean checkout of the commit in its header.
 "Target check" rows come from `make check-targets` (`scripts/check_targets.tcl`) in that run, at SS
@@ -52,7 +54,19 @@ Release 1.2.1 is release 1.2's layout, signed off under the renewed testbench, w
 are paced by the nominal core period so that a 30 Gbps stream stays 30 Gbps at 909 ps. Release 1.2
 had failed its three fallback runs at 33 Gbps streams and stood open. The grade's tree stage now
 builds three trees and keeps the earliest within a budget, and on this placement it keeps the
-released tree (`runs/grade_tree_stage.rst`). `doc/release_notes.rst` says what changed and why.
+released tree (`runs/grade_tree_stage.rst`).
+
+Release 1.3 is release 1.1 with each SRAM's clock gated by its access and each write stage's
+clock by its load, laid out afresh at 1.0 GHz on the same outline and pins. Of release 1.1's
+68.9 mW, 21.5 mW was the SRAM clock pins, which the Liberty charges on every cycle, and 32 mW is
+the 4 mW per SRAM that sign-off adds flat. Gating the SRAM clocks brought 51.5 mW, and gating the
+write stages 49.4 mW. Each SRAM gate stands in place of a tree buffer level, which puts the SRAM
+clock pins where release 1.1 had them. An ECO stage on the routed database repairs the slew on the
+scan enable tree, which the timer cannot see while the pin is held by case analysis. Two checks of
+the level's own guard the gating: a check bound into the RTL that each bank is clocked exactly
+when it is accessed, and an SRAM read window in the four-state runs that marks a gated macro's held
+data unknown (`runs/power_recovery.rst`, `doc/design_review.rst` R20 to R29).
+`doc/release_notes.rst` says what changed and why.
 
 ## Building and signing off
 
@@ -61,18 +75,20 @@ released tree (`runs/grade_tree_stage.rst`). `doc/release_notes.rst` says what c
 | release 1.0 | `make bench` | `make build/flow/10_final.odb` | `make xcheck scan-sim check-targets` | `signoff run signoff/mayenne.toml` | `make views`, `make handover` |
 | release 1.1 (ECO) | `make eco-bench` | `make eco-flow` | `make eco-xcheck eco-equivalence eco-scan-sim eco-check-targets` | `signoff run signoff/mayenne_eco1.toml` | `make eco-views`, `make eco-handover` |
 | release 1.2.1 (grade) | `make grade-bench` | `make grade-flow` | `make grade-xcheck grade-equivalence grade-scan-sim grade-check-targets` | `signoff run signoff/mayenne_1100.toml` | `make grade-views`, `make grade-handover` |
+| release 1.3 (power recovery) | `make lp-bench` | `make lp-flow` | `make lp-xcheck lp-equivalence lp-scan-sim lp-check-targets` | `signoff run signoff/mayenne_lp.toml` | `make lp-views`, `make lp-handover` |
 
-`make signoff` builds and signs off all three in that order, from the RTL to GDS, and took 93
-minutes with `THREADS=8` in run release-1.2.1, which rebuilt the routed DEF and netlist of every
-release bit for bit. Synthesis and the layout stages run at a fixed eight threads whatever
-`THREADS` is, so the releases rebuild bit for bit at any `-j`. The tag `release-1.0` marks the
-commit of release 1.0.
+`make signoff` builds and signs off all four in that order, from the RTL to GDS, and took 65
+minutes with `THREADS=8` in run release-1.3, which rebuilt the routed DEF and netlist of every
+earlier release bit for bit (`runs/release_1_3.rst`). Synthesis and the layout stages run at a
+fixed eight threads whatever `THREADS` is, so the releases rebuild bit for bit at any `-j`. The commit of
+each release is named in the header of its column above.
 
 `make views` writes the hand-off views into `build/views`: GDS, abstract LEF, timing models and
 stand-alone constraints for each mode at SS and FF, netlist, SPEF, the skew schedule with its
-achieved offsets and a checksum list. `make eco-views` and `make grade-views` write theirs into
-`build/eco/views` and `build/mayenne_1100/views`. `make handover` runs the two fallback runs on
-the routed netlist, and the ECO and grade targets run them with seeds 1, 2 and 3. `make model`
+achieved offsets and a checksum list. `make eco-views`, `make grade-views` and `make lp-views` write theirs into
+`build/eco/views`, `build/mayenne_1100/views` and `build/mayenne_lp/views`. `make handover` runs the
+two fallback runs on the routed netlist, and the targets of the later releases run them with seeds 1,
+2 and 3. `make model`
 runs the protocol models (Debian package `rumur`), and `make picture` redraws `doc/layout.png`
 and `runs/routed_metal.png` from the routed DEF.
 
@@ -80,10 +96,11 @@ and `runs/routed_metal.png` from the routed DEF.
 must stop it, and `make grade-tree-nudge` runs the stage on a placement with one register moved two
 sites, where the tree builder's own clustering takes one level more.
 
-A power recovery level, `mayenne_lp`, gates each SRAM's clock by its access (`eco/lp.patch` on a
-copy of release 1.1's RTL). `make lp-place` and `make lp-cts` build it through the clock tree stage
-with release 1.1's pins, and `make lp-flow` and `make lp-check-targets` route it and check its
-targets. It is not signed off (`runs/power_recovery.rst`).
+Release 1.3's RTL is `eco/lp.patch` on a copy of release 1.1's, and its design file adds the SRAM
+clock check (`rtl/sram_clock_check.sv`) for simulation. `make lp-clock-check-fault`,
+`make lp-read-window-fault` and `make lp-handover-fault` plant faulty gates or a design that uses
+held read data, which the two checks must refuse, and `make lp-picture` redraws `runs/lp_layout.png`
+and `runs/lp_metal.png`.
 
 ## Continuous integration
 
@@ -113,11 +130,14 @@ hand-off targets and `make grade-tree-nudge` are run by hand.
 
 What the releases closed is listed in `doc/release_notes.rst`. Still open:
 
-- The power recovery level is routed with its target check passing, but not signed off. Its estimate is
-  about 50.9 mW against the goal of 55.0 mW. Its latest sink (345.5 ps) and SRAM clock pins (+14.3 ps
-  against plan) pass with little to spare, and its sign-off configuration, ECO stage, review and documents
-  are still to do (run lp-route-8).
-
+- Release 1.3's power was judged on the sign-off workload alone. Fallbacks and stopped streams, where the
+  gates save more, were not measured, nor the SRAMs' address and data pins, which sign-off does not charge.
+  Its shift-mode hold through the gated registers is not timed, because the timer sets no check behind a
+  gate held open, and rests on the functional scenes over the same tree (R21).
+- Release 1.3's ECO stage changed nothing on the released layout. It was seen to repair the scan enable
+  tree only on an earlier layout of the level (run lp-repair).
+- Release 1.3's early enable option (a registered enable one cycle ahead, with its k-induction proof) was
+  kept outside the repository and is no longer at hand. Its figures stay in `runs/power_recovery.rst`.
 - Releases 1.0 and 1.1 offset no skew group, as no placed path needs it (`runs/skew_schedule.rst`).
   Release 1.2.1 offsets one late group. A second early stage for the decision was not tried.
 - The grade's latest sink is 341.1 ps against the 350 ps limit. The tree builder's level count flips on a

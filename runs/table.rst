@@ -92,4 +92,5 @@ lp-signoff-1       b70614c   signed off     75.0  0.0  11.4  n/a       0    18,7
 lp-repair          afc8870   routed         65.6  0.0  14.1  n/a       0    n/a     n/a     ECO stage on lp-route-4dc with the scan enable and test mode lifted: 3 cells changed, 5 nets rerouted; sign-off electrical 13 of 13 (Power recovery)
 lp-stage           2d79725+  routed         52.8  0.0  12.2  n/a       0    18,518  45,546  write stages clocked by their loads: 49.40 mW against 51.55 mW, gate setup +65.4 ps, ECO stage found nothing to change (Power recovery)
 lp-record          1272251   signed off     52.8  0.0  12.2  n/a       0    18,518  45,546  the level's layout, signoff --record: SIGNOFF PASS, 29 checks, 49.40 mW (macro 36.81, clock 3.19), IR 1.30%, 120 Gbps, SRAM pins +0.2 ps, latest sink 330.2 ps (Power recovery)
+release-1.3        5d39b13   signed off     52.8  0.0  12.2  n/a       0    18,518  45,546  clean checkout, THREADS=8, 65 minutes: SIGNOFF PASS on all four levels, releases 1.0 to 1.2 bit for bit, release 1.3 as lp-record: 49.40 mW, LEF equal to 1.1's, handover seeds 1 to 3 clean with the read window (Release 1.3)
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

@@ -104,27 +104,29 @@ and `runs/lp_metal.png`.
 
 ## Continuous integration
 
-The test command is `bash .ci/run`, which runs `make ci`. It took 10 minutes (621 s) on a clean checkout of
-commit `e745482` with an empty HOME, 24 of 24 steps passing, the grade's bench among them. The steps run in four lanes side by
-side: the simulations; the flow through placement with its checks, then routing and the target
-check; sign-off's early checks once the block is placed; and, once it is routed, the hand-off views
-and handover test beside the grade's flow, which takes its pins from the routed block. Each step's
-output is printed when every lane has ended. CI runs these steps, each check with its fault cases:
+The test command is `bash .ci/run`, which runs `make ci`. It took 7 minutes (437 s) on a clean checkout of
+commit `95f3453` with an empty HOME, 30 of 30 steps passing. The steps run in four lanes side by side:
+the simulations; the flow through placement with its checks, then routing and the target check;
+sign-off's early checks once the block is placed; and, once it is routed, the hand-off views and
+handover test beside the flows of the grade and of release 1.3 through placement, which take their
+pins from the routed block. Each step's output is printed when every lane has ended. CI runs these
+steps, each check with its fault cases:
 
-- the bench with coverage and mutants, the bench of release 1.1, the grade's bench at 909 ps, the
-  four-state check of the RTL and the testbench fault case
+- the bench with coverage and mutants, the benches of releases 1.1, 1.2.1 and 1.3, the four-state
+  check of the RTL and the testbench fault case, and the fault cases of release 1.3's SRAM clock
+  check and SRAM read window
 - synthesis and the flow through global placement and scan stitching with the constraint and supply
   checks, equivalence of the stitched netlist with the RTL, sign-off's early checks, the floorplan and
   chain check, and the scan shift simulation
 - the flow through the clock tree and routing to the target check, the hand-off views with the LEF
   check and the constraint read-back, and the handover test
-- of the grade, synthesis and flow through stitching with the constraint checks, sign-off's early
-  checks, the floorplan check and the tree stage's budget fault case
+- of the grade and of release 1.3, synthesis and flow through stitching with the constraint checks,
+  sign-off's early checks and the floorplan check, and the grade's tree stage budget fault case
 
-Only `make signoff` runs the whole sign-off of each level, the rest of the ECO and grade flows
-(patched synthesis, ECO stage and final views, the grade's tree, routing and final views), their
-equivalence proofs, four-state checks, scan shift simulations and target checks. The ECO and grade
-hand-off targets and `make grade-tree-nudge` are run by hand.
+Only `make signoff` runs the whole sign-off of each level, the rest of the later releases' flows
+(patched synthesis, ECO stages and final views, the trees, routing), their equivalence proofs,
+four-state checks, scan shift simulations and target checks. The hand-off targets of the later
+releases, `make lp-handover-fault` and `make grade-tree-nudge` are run by hand.
 
 ## Open, and noticed
 

@@ -245,8 +245,9 @@ the change had blinded (R25, R26), and one a clock branch with too little margin
      - No design change. The enable comes from ``core_clk`` registers alone, and
        both inputs pass a latch that is open only while the clock is low.
        ``scan_en`` is static, as for the 26 gates of release 1.0.
-     - standalone timing of the paths into the eight enables by launching clock
-     - passed: 8 paths from ``core_clk``, none from a link clock (run lp-route-8)
+     - fan-in of the eight enables by launching clock, on the routed layout
+     - passed: 320 start registers, all on ``core_clk``, no port and no link
+       clock
    * - R23
      - In shift the gates are forced open and the SRAMs take garbage on every
        ``scan_clk`` edge. In capture the SRAM clock follows ``ce``.

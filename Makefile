@@ -28,6 +28,8 @@ GRADE_SETTINGS :=
 RTL_CHECKS :=
 DESIGN := design.json
 PINS_FROM :=
+# A level with spare cells places them between the pins and placement
+PLACE_FROM = $(FLOW_DIR)/6_pins.odb
 SETTINGS := flow/settings.tcl flow/load.tcl $(GRADE_SETTINGS)
 KIT_LIBS := $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
 SRAM_LIB := $(lastword $(KIT_LIBS))
@@ -81,7 +83,10 @@ $(FLOW_DIR)/5_pdn.odb: $(FLOW_DIR)/4_taps.odb flow/pdn.tcl
 	$(call stage,pdn,$<,$@)
 $(FLOW_DIR)/6_pins.odb: $(FLOW_DIR)/5_pdn.odb flow/pins.tcl $(PINS_FROM)
 	$(call stage,pins,$<,$@)
-$(FLOW_DIR)/7_place.odb: $(FLOW_DIR)/6_pins.odb flow/place.tcl
+$(FLOW_DIR)/6_spares.odb: $(FLOW_DIR)/6_pins.odb flow/spares.tcl
+	$(call stage,spares,$<,$@)
+	grep '^Spare cells' $(FLOW_DIR)/6_spares.log
+$(FLOW_DIR)/7_place.odb: $(PLACE_FROM) flow/place.tcl
 	$(call stage,place,$<,$@)
 	sed -n '/^Placed timing/,/^Startpoint/p' $(FLOW_DIR)/7_place.log | head -30
 $(PLACED).odb: $(FLOW_DIR)/7_place.odb flow/stitch.tcl $(SCHEDULE) $(SDC)
@@ -127,17 +132,19 @@ early: $(PLACED).def
 
 check-floorplan: $(PLACED).def scripts/check_floorplan.tcl $(SCHEDULE)
 	mkdir -p $(CHECK_DIR)
-	env CHECK_DEF=$(PLACED).def CHECK_SCHEDULE=$(SCHEDULE) $(layout) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_DIR)/floorplan.log | grep -v '^read\|^\[INFO'; \
+	env CHECK_DEF=$(PLACED).def CHECK_SCHEDULE=$(SCHEDULE) FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) $(layout) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_DIR)/floorplan.log | grep -v '^read\|^\[INFO'; \
 	    test $${PIPESTATUS[0]} -eq 0
 
 # Each case plants one fault in a copy of the placed DEF; the check must refuse it
-FLOORPLAN_FAULTS := $(basename $(notdir $(wildcard tests/cases/floorplan_*.tcl)))
+FLOORPLAN_FAULTS = $(basename $(notdir $(wildcard tests/cases/floorplan_*.tcl)))
+# Cases that need spare cells, for a level that has them
+SPARE_FAULTS := $(basename $(notdir $(wildcard tests/cases/spares_*.tcl)))
 check-floorplan-fault: $(PLACED).def
 	mkdir -p $(CHECK_DIR)
 	for fault in $(FLOORPLAN_FAULTS); do \
 	    env CASE_DEF=$(PLACED).def CASE_OUT=$(CHECK_DIR)/$$fault.def $(layout) tests/cases/$$fault.tcl \
 	        > $(CHECK_DIR)/$$fault.build.log 2>&1 || { tail -20 $(CHECK_DIR)/$$fault.build.log; exit 1; }; \
-	    if env CHECK_DEF=$(CHECK_DIR)/$$fault.def CHECK_SCHEDULE=$(SCHEDULE) $(layout) scripts/check_floorplan.tcl > $(CHECK_DIR)/$$fault.log 2>&1; then \
+	    if env CHECK_DEF=$(CHECK_DIR)/$$fault.def CHECK_SCHEDULE=$(SCHEDULE) FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) $(layout) scripts/check_floorplan.tcl > $(CHECK_DIR)/$$fault.log 2>&1; then \
 	        echo "$$fault: the floorplan check passed a faulty layout"; exit 1; \
 	    fi; \
 	    echo "$$fault: refused as it should be"; grep '^FAIL' $(CHECK_DIR)/$$fault.log; \
@@ -772,3 +779,42 @@ lp-handover: lp-flow
 	        --design $(LP_DESIGN) --seed $$seed --watch $(LP_WATCH) || failed=1; \
 	done; test $$failed -eq 0
 
+
+# Compact derivative: release 1.3's RTL on a smaller outline with spare cells, laid out
+# afresh by the block's stages in a folder of its own. Its pins keep the release's edges
+# and order at new places, read from release 1.0's routed layout, whose PINS section
+# releases 1.1 and 1.3 kept unchanged.
+COMPACT := mayenne_compact
+COMPACT_DIR := $(BUILD)/$(COMPACT)
+COMPACT_SETTINGS_FILE := flow/$(COMPACT)_settings.tcl
+COMPACT_CONFIG := signoff/$(COMPACT).toml
+COMPACT_FINAL := $(COMPACT_DIR)/flow/12_final
+compact_make = $(MAKE) --no-print-directory BUILD=$(COMPACT_DIR) RTL="$(LP_RTL)" GRADE_SETTINGS=$(COMPACT_SETTINGS_FILE) \
+    PINS_FROM=$(LP_PINS_FROM) DESIGN=$(LP_DESIGN) RTL_CHECKS="$(LP_CHECKS) $(LP_WATCH)" SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
+    FINAL=$(COMPACT_FINAL) PLACE_FROM=$(COMPACT_DIR)/flow/6_spares.odb FLOORPLAN_FAULTS="$(FLOORPLAN_FAULTS) $(SPARE_FAULTS)" \
+    PICTURE_UNITS=runs/compact_layout.png PICTURE_METAL=runs/compact_metal.png
+
+COMPACT_STEPS := synth ci-flow equivalence early check-floorplan check-floorplan-fault scan-sim check-targets xcheck picture paths
+.PHONY: compact-place compact-flow compact-views compact-handover compact-bench $(addprefix compact-,$(COMPACT_STEPS))
+$(addprefix compact-,$(COMPACT_STEPS)): compact-%: $(LP_DESIGN) $(LP_SRC)/rtl.stamp $(LP_PINS_FROM:.def=.odb)
+	$(compact_make) $*
+
+compact-bench: $(LP_DESIGN)
+	signoff run $(COMPACT_CONFIG) --only lock,design,bench -j $(THREADS) --out $(COMPACT_DIR)/bench
+
+compact-place: $(LP_DESIGN) $(LP_PINS_FROM:.def=.odb)
+	$(compact_make) place
+
+compact-flow: $(LP_DESIGN) $(LP_PINS_FROM:.def=.odb)
+	$(compact_make) $(COMPACT_FINAL).odb
+
+# Hand-off views of the level, made and checked as the release's
+compact-views: compact-flow
+	$(compact_make) views
+
+# Rate and lane fallbacks on the level's routed netlist, with three seeds and the read window
+compact-handover: compact-flow
+	failed=0; for seed in $(ECO_SEEDS); do \
+	    env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(COMPACT_FINAL).v $(HANDOVER_DIR)/$(COMPACT)_seed$$seed \
+	        --design $(LP_DESIGN) --seed $$seed --watch $(LP_WATCH) || failed=1; \
+	done; test $$failed -eq 0

@@ -10,6 +10,13 @@ set core_area [expr {($first_cell_area + $sram_area) / $start_utilization}]
 set rows [expr {$row_multiple * round(sqrt($core_area / $aspect_ratio) / $row_height / $row_multiple)}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {round($core_area / $core_height / $site_width)}]
+
+# A derivative on a smaller outline gives its rows and sites outright
+if {[info exists core_rows]} {
+    set rows $core_rows
+    set core_height [expr {$rows * $row_height}]
+    set sites $core_sites
+}
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -25,10 +25,26 @@ if {[llength $channels] != 4} {
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
+# Channels set to fill take the whole core width, so that no strip of rows narrower than
+# a strap pitch is left between the row and the core's edge
+if {$channel_width eq "fill"} {
+    set channel_width [expr {floor(($core_width - 8 * $sram_width) / 4 * $dbu) / double($dbu)}]
+}
 set pair_width [expr {2 * $sram_width + $channel_width}]
 set row_width [expr {4 * $pair_width}]
 set row_left [expr {round(($core_left + ($core_width - $row_width) / 2) * $dbu) / double($dbu)}]
+if {$sram_row_align eq "west"} {
+    set row_left $core_left
+}
 set row_bottom [expr {$core_top - $sram_height}]
+
+# A row at mid-height leaves logic on both sides of it, and its channels open at both ends.
+# Its bottom is the lowest place on the pin grid at or above the middle.
+if {$sram_row_place eq "middle"} {
+    set core_bottom [expr {[$core yMin] / double($dbu)}]
+    set middle [expr {($core_bottom + $core_top - $sram_height) / 2}]
+    set row_bottom [expr {$macro_pin_offset + ceil(($middle - $macro_pin_offset) / $macro_pin_grid) * $macro_pin_grid}]
+}
 
 # The mirrored pins fall on the M4 tracks only if the row's bottom does.
 set steps [expr {($row_bottom - $macro_pin_offset) / $macro_pin_grid}]
@@ -46,6 +62,7 @@ foreach channel $channels {
     place_macro -macro_name $west -location [list $x $row_bottom] -orientation R180 -exact
     place_macro -macro_name $east -location [list [expr {$x + $sram_width + $channel_width}] $row_bottom] -orientation MX -exact
     puts [format "%s: %s R180 and %s MX at x = %.3f um" $channel $west $east $x]
+
     set x [expr {$x + $pair_width}]
 }
 

@@ -39,6 +39,9 @@ set row_multiple 8
 set sram_width 16.72
 set sram_height 84.0
 set channel_width 14.04
+set sram_row_place north
+set sram_row_align centre
+set channel_rows 1
 set macro_halo 1.08
 set macro_pin_grid 0.048
 set macro_pin_offset 0.024
@@ -47,6 +50,9 @@ set macro_pin_offset 0.024
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5}
 set pin_corner_avoidance 2.0
+# Pins copied from the release keep their places unless a derivative remaps them
+set pin_remap 0
+set pin_band_margin 1.0
 set west_pins {ing_* rsp_* core_clk core_rst_n}
 set east_port0_pins {tx0_* phy0_* lnk0_*}
 set east_port1_pins {tx1_* phy1_* lnk1_*}
@@ -79,7 +85,16 @@ set m7_reserved_phase 0
 set stack_cut_pitch 0.080
 
 # Scan
+# Chains run through the flops in order of place, or gate by gate
+set scan_order_by_gate 0
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Spare cells: none in the block. A level that has them sets the mix of a cluster (master,
+# count, name), its tie and the grid pitches (um), and places them before placement.
+set spare_mix {}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_pitch_x 11.7
+set spare_pitch_y 12.06
 
 # Global placement
 set place_density 0.62

@@ -88,7 +88,7 @@ foreach clock [dict keys $domain_chains] {
     dict set flops $clock {}
 }
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     if {![dict exists $domain_of $inst] || [llength [dict get $domain_of $inst]] != 1} {
@@ -131,6 +131,40 @@ proc strip_order {points start_west} {
     return [concat [serpentine $east 1] [serpentine $west 0]]
 }
 
+# Flops by the clock gate that drives them, or by the tree for ungated flops. Each gate's
+# flops run together, gates in the strip's order of their centres, so that most scan
+# hops launch and capture on one gated branch.
+proc gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+            return [[$term getInst] getName]
+        }
+    }
+    return ""
+}
+proc gate_order {points start_west} {
+    set by_gate [dict create]
+    foreach point $points {
+        dict lappend by_gate [gate_of [lindex $point 2]] $point
+    }
+    set centres {}
+    dict for {gate members} $by_gate {
+        set x 0
+        set y 0
+        foreach point $members {
+            incr x [lindex $point 0]
+            incr y [lindex $point 1]
+        }
+        lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] $gate]
+    }
+    set order {}
+    foreach centre [strip_order $centres $start_west] {
+        lappend order {*}[serpentine [dict get $by_gate [lindex $centre 2]] 1]
+    }
+    return $order
+}
+
 # Strips of equal count, west to east, go to the chains of the domain in number order.
 # Each chain then runs north on the west half of its strip and back south on the east
 # half, and its pins are placed below its two ends.
@@ -148,7 +182,11 @@ dict for {clock numbers} $domain_chains {
         }
         set order {}
         foreach offset [lsort -integer -decreasing [dict keys $groups]] {
-            lappend order {*}[lmap point [strip_order [dict get $groups $offset] $start_west] {lindex $point 2}]
+            if {$scan_order_by_gate} {
+                lappend order {*}[lmap point [gate_order [dict get $groups $offset] $start_west] {lindex $point 2}]
+            } else {
+                lappend order {*}[lmap point [strip_order [dict get $groups $offset] $start_west] {lindex $point 2}]
+            }
         }
 
         # A synchronizer flop at an end trades places with the nearest plain flop of
@@ -366,7 +404,7 @@ while {[llength $nets]} {
         }
         incr loads
         set inst [$term getInst]
-        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] -> kind]} {
+        if {[regexp {^(?:CK)?(BUF|HB|INV)} [[$inst getMaster] getName] -> kind]} {
             incr cells
             lappend nets [list [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
         } elseif {[[$term getMTerm] getName] eq "SE" && !$inverted} {

@@ -1,10 +1,12 @@
 # Well taps and row ends; rows are cut around the SRAMs with the keep-out halo
 source flow/load.tcl
 
+# Channels kept for routing hold no rows: the halo across them covers half a channel
+set halo_x [expr {$channel_rows ? $macro_halo : $channel_width / 2.0 + $site_width}]
 tapcell -distance $tap_distance \
     -tapcell_master $tap_master \
     -endcap_master $tap_master \
-    -halo_width_x $macro_halo \
+    -halo_width_x $halo_x \
     -halo_width_y $macro_halo
 
 # Every row piece must hold a tap, or its cells have no well tie

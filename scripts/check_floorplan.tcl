@@ -34,6 +34,9 @@ proc overlaps {a b} {
     lassign $b bx1 by1 bx2 by2
     expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}
 }
+proc listed {items} {
+    expr {[llength $items] ? ": [join [lrange $items 0 2] {; }]" : ""}
+}
 proc box_of {object} {
     list [$object xMin] [$object yMin] [$object xMax] [$object yMax]
 }
@@ -42,8 +45,13 @@ proc box_of {object} {
 report [expr {$max_route_layer eq $target_top_layer}] "signal routing ends at $max_route_layer (target $target_top_layer)"
 report [expr {$power_layers eq $target_power_layers}] "power mesh on $power_layers (target $target_power_layers)"
 report [expr {$m7_reserved_every == $target_reserved_every}] "one M7 track in $m7_reserved_every reserved (target one in $target_reserved_every)"
-report [expr {$start_utilization == $target_utilization && $aspect_ratio == $target_aspect}] \
-    "outline sized at [expr {100 * $start_utilization}]% and $aspect_ratio:1 (target [expr {100 * $target_utilization}]% and $target_aspect:1)"
+# A derivative gives its outline outright, under its die area goal
+set derivative [info exists core_rows]
+set target_die_area 28000.0
+if {!$derivative} {
+    report [expr {$start_utilization == $target_utilization && $aspect_ratio == $target_aspect}] \
+        "outline sized at [expr {100 * $start_utilization}]% and $aspect_ratio:1 (target [expr {100 * $target_utilization}]% and $target_aspect:1)"
+}
 
 # Outline
 set core_width [um [$core dx]]
@@ -52,10 +60,16 @@ set core_area [expr {$core_width * $core_height}]
 set aspect [expr {$core_width / $core_height}]
 report [expr {abs($aspect - $target_aspect) <= 0.02 * $target_aspect}] \
     [format "core %.2f x %.2f um, %.0f um2, %.3f:1 wider east-west (target %.1f:1)" $core_width $core_height $core_area $aspect $target_aspect]
-set sized [expr {($first_cell_area + $sram_area) / $core_area}]
-report [expr {abs($sized - $target_utilization) <= 0.005}] \
-    [format "starting utilization %.1f%% from %.0f um2 of cells and %.0f um2 of SRAM (target %.0f%%)" \
-        [expr {100 * $sized}] $first_cell_area $sram_area [expr {100 * $target_utilization}]]
+if {$derivative} {
+    set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+    report [expr {$die_area <= $target_die_area}] \
+        [format "die %.3f x %.3f um, %.0f um2 (at most %.0f um2)" [um [$die dx]] [um [$die dy]] $die_area $target_die_area]
+} else {
+    set sized [expr {($first_cell_area + $sram_area) / $core_area}]
+    report [expr {abs($sized - $target_utilization) <= 0.005}] \
+        [format "starting utilization %.1f%% from %.0f um2 of cells and %.0f um2 of SRAM (target %.0f%%)" \
+            [expr {100 * $sized}] $first_cell_area $sram_area [expr {100 * $target_utilization}]]
+}
 
 # Utilization as placed
 set cell_area 0
@@ -102,6 +116,9 @@ foreach entry [lsort -integer -index 0 $order] {
         "$channel: west bank [$west getOrient], east bank [$east getOrient] (target R180 and MX)"
     report [expr {[$west_box yMax] == [$core yMax] && [$east_box yMax] == [$core yMax]}] "$channel: both banks flush with the core's north edge"
     set gap [um [expr {[$east_box xMin] - [$west_box xMax]}]]
+    if {$channel_width eq "fill"} {
+        set channel_width [expr {floor(($core_width - 8 * $sram_width) / 4 * $dbu) / double($dbu)}]
+    }
     report [expr {abs($gap - $channel_width) < 0.001}] [format "%s: channel %.2f um wide (setting %.2f)" $channel $gap $channel_width]
     # Pins face the channel, address and control at its bottom
     set west_pin [[$west findITerm addr_in\[0\]] getBBox]
@@ -159,6 +176,7 @@ proc port_edge {bterm} {
 }
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set sides [list west $west_pins east $east_port0_pins east $east_port1_pins south $south_pins]
+set east_heights [dict create 0 {} 1 {}]
 set misplaced {}
 set counted 0
 foreach bterm [$block getBTerms] {
@@ -183,10 +201,21 @@ foreach bterm [$block getBTerms] {
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     if {$want eq "" || $edges ne $want} {
         lappend misplaced "$name on [expr {$edges eq "" ? "no edge" : $edges}], not [expr {$want eq "" ? "any" : $want}]"
-    } elseif {($port eq "0" && $y >= $middle) || ($port eq "1" && $y < $middle)} {
+    } elseif {!$pin_remap && (($port eq "0" && $y >= $middle) || ($port eq "1" && $y < $middle))} {
         lappend misplaced "$name in the wrong half of the east edge for port $port"
     } elseif {[llength [lindex $layers 0]] != 1 || [lindex $layers 0 0] ni $target_pin_layers} {
         lappend misplaced "$name on [join $layers], not on [join $target_pin_layers]"
+    }
+    if {$port ne ""} {
+        dict lappend east_heights $port $y
+    }
+}
+# Remapped pins keep the two ports apart: port 0 wholly below port 1
+if {$pin_remap} {
+    set port0_top [tcl::mathfunc::max {*}[dict get $east_heights 0]]
+    set port1_bottom [tcl::mathfunc::min {*}[dict get $east_heights 1]]
+    if {$port0_top >= $port1_bottom} {
+        lappend misplaced "port 0's pins reach [um $port0_top] um, above port 1's lowest at [um $port1_bottom] um"
     }
 }
 report [expr {![llength $misplaced]}] "$counted signal pins on their edges and layers[expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 4] {; }]" : ""}]"
@@ -331,6 +360,119 @@ foreach name {VDD VSS} {
 }
 report [expr {$straps && !$under}] "$straps M5 straps, $under of them under a reserved M7 track"
 
+# Spare cells: clusters of the planned mix, fixed, inputs on their own tie, outputs open,
+# about 2% of the function cells' area, and a cluster near every register
+set target_spare_share {0.015 0.025}
+set target_spare_reach 16.0
+if {[llength $spare_mix]} {
+    set want [dict create tie 1]
+    foreach {master count kind} $spare_mix {
+        dict set want $master $count
+    }
+    dict set want $spare_tie 1
+    dict unset want tie
+    set clusters [dict create]
+    set function_area 0.0
+    set spare_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getName] eq $tap_master} {
+            continue
+        }
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[regexp {^(spare_r\d+_c\d+)_} [$inst getName] -> cluster]} {
+            dict lappend clusters $cluster $inst
+            set spare_area [expr {$spare_area + $area}]
+        } else {
+            set function_area [expr {$function_area + $area}]
+        }
+    }
+    set wrong_mix {}
+    set loose {}
+    set centres {}
+    dict for {cluster cells} $clusters {
+        set mix [dict create]
+        set tie_net ""
+        foreach inst $cells {
+            dict incr mix [[$inst getMaster] getName]
+            if {[[$inst getMaster] getName] eq $spare_tie} {
+                foreach term [$inst getITerms] {
+                    if {[$term isOutputSignal]} {
+                        set tie_net [$term getNet]
+                    }
+                }
+            }
+        }
+        if {[lsort -stride 2 [dict get $mix]] ne [lsort -stride 2 [dict get $want]]} {
+            lappend wrong_mix "$cluster holds [dict get $mix]"
+        }
+        set x1 ""
+        foreach inst $cells {
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+                lappend loose "[$inst getName] is [$inst getPlacementStatus]"
+            }
+            foreach term [$inst getITerms] {
+                if {[[$term getMTerm] getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                set net [$term getNet]
+                if {[$term isInputSignal] && ($net eq "NULL" || $net ne $tie_net)} {
+                    lappend loose "[$inst getName]/[[$term getMTerm] getName] is not on its cluster's tie"
+                } elseif {[$term isOutputSignal] && [[$inst getMaster] getName] ne $spare_tie && $net ne "NULL"} {
+                    lappend loose "[$inst getName]/[[$term getMTerm] getName] drives [$net getName]"
+                }
+            }
+            set box [$inst getBBox]
+            if {$x1 eq ""} {
+                lassign [box_of $box] x1 y1 x2 y2
+            } else {
+                set x1 [expr {min($x1, [$box xMin])}]
+                set y1 [expr {min($y1, [$box yMin])}]
+                set x2 [expr {max($x2, [$box xMax])}]
+                set y2 [expr {max($y2, [$box yMax])}]
+            }
+        }
+        lappend centres [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+    }
+    set share [expr {$function_area > 0 ? $spare_area / $function_area : 0}]
+    report [expr {[dict size $clusters] && $share >= [lindex $target_spare_share 0] && $share <= [lindex $target_spare_share 1]}] \
+        [format "%d spare clusters, %.1f um2, %.2f%% of %.0f um2 of function cells (target %.1f%% to %.1f%%)" [dict size $clusters] \
+            $spare_area [expr {100 * $share}] $function_area [expr {100 * [lindex $target_spare_share 0]}] [expr {100 * [lindex $target_spare_share 1]}]]
+    report [expr {![llength $wrong_mix]}] "every spare cluster holds the planned mix ([llength $wrong_mix] differ[listed $wrong_mix])"
+    report [expr {![llength $loose]}] "spare cells fixed, inputs tied, outputs open ([llength $loose] not[listed $loose])"
+
+    # Registers against the nearest cluster centre, in Manhattan distance
+    set farthest 0
+    set far_name ""
+    set reach [expr {round($target_spare_reach * $dbu)}]
+    set beyond 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        foreach centre $centres {
+            set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest eq "" || $nearest > $reach} {
+            incr beyond
+        }
+        if {$nearest ne "" && $nearest > $farthest} {
+            set farthest $nearest
+            set far_name [$inst getName]
+        }
+    }
+    report [expr {[llength $centres] && !$beyond}] \
+        [format "every register within %.1f um of a spare cluster (farthest %.1f um, %s; %d beyond)" \
+            $target_spare_reach [um $farthest] $far_name $beyond]
+}
+
 # Scan: every flop with a scan twin swapped, scan enable on every scan flop
 set plain 0
 set scan_flops {}
@@ -338,7 +480,7 @@ foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[regexp {^(DFF\w+)_ASAP7} $name -> kind] && [dict exists $scan_twins $kind]} {
         incr plain
-    } elseif {[string match SDF* $name]} {
+    } elseif {[string match SDF* $name] && ![string match spare_* [$inst getName]]} {
         lappend scan_flops $inst
     }
 }
@@ -511,9 +653,6 @@ foreach number $numbers {
         }
         set previous $offset
     }
-}
-proc listed {items} {
-    expr {[llength $items] ? ": [join [lrange $items 0 2] {; }]" : ""}
 }
 report [expr {![llength $broken]}] "every chain runs from its scan_in to its scan_out ([llength $broken] broken[listed $broken])"
 set off_chain [expr {[llength $scan_flops] - [dict size $on_chain]}]

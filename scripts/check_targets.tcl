@@ -269,8 +269,13 @@ set sram_built [expr {[tcl::mathop::+ {*}$sram_times] / [llength $sram_times] - 
 report [expr {abs($sram_built) <= $limit_offset_tolerance_ps}] \
     [format "SRAM clock pins built at %.1f ps against 0 planned (tolerance %.0f)" $sram_built $limit_offset_tolerance_ps]
 
-# Cell mix: standard cells without the macros, taps and fill. Hold buffers are the ones
-# that hold repair names hold<number>.
+# Cell mix: standard cells without the macros, taps, fill and spare cells. Hold buffers are
+# the ones that hold repair names hold<number>. Spare cells are counted apart and are in
+# neither ratio.
+set spare_cells 0
+set spare_area 0.0
+set spare_clusters [dict create]
+set tap_area 0.0
 set cells 0
 set cell_area 0.0
 set slvt 0
@@ -290,6 +295,13 @@ foreach inst [$block getInsts] {
     }
     set placed_area [expr {$placed_area + $area}]
     if {[$master getType] eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + $area}]
+        continue
+    }
+    if {[regexp {^(spare_r\d+_c\d+)_} [$inst getName] -> cluster]} {
+        incr spare_cells
+        set spare_area [expr {$spare_area + $area}]
+        dict incr spare_clusters $cluster
         continue
     }
     incr cells
@@ -317,5 +329,8 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 puts [format "  placed utilization %.2f%%: %.1f um2 of cells and taps and %.1f um2 of SRAM in %.1f um2 of core; %d cells" \
     [expr {100.0 * ($placed_area + $macro_area) / $core_area}] $placed_area $macro_area $core_area $cells]
+puts [format "  spare cells: %d in %d clusters, %.1f um2, outside both ratios" $spare_cells [dict size $spare_clusters] $spare_area]
+puts [format "  area by class: SRAM %.1f, function cells %.1f, hold buffers %.1f, spare cells %.1f, taps %.1f um2" \
+    $macro_area [expr {$cell_area - $hold_area}] $hold_area $spare_area $tap_area]
 
 finish

@@ -391,7 +391,8 @@ tracks for those 280 signals, and 1,360 um2 for the ``stream_channel`` logic of
 about 1,500 cells, with the read capture at the top beside the read data pins.
 The row then spans 8 x 16.72 + 4 x 16.2 = 199 um of the 215 um core width. The
 channel width is confirmed from pin access and the congestion map of the first
-placement.
+placement. As built on the frozen outline, the channels are 14.04 um and the row
+spans 189.92 um of the 204.50 um core.
 
 Logic
 ~~~~~
@@ -887,10 +888,11 @@ its ``ce`` asks for, or while ``scan_en`` holds the gate open. The SRAM read win
 routed netlist. It marks a macro's read data unknown from the first core edge that
 leaves the macro unclocked, and checks its clock against ``ce_in`` as well.
 
-In shift mode ``scan_en`` holds every gate open, and the timer then sets no check
-behind the gates, so shift hold on the hops through the gated registers rests on
-the functional scenes, which time the same tree. ``scan_en`` is static, since a
-change while a clock is high would pass the gate's latch in mid-cycle.
+In shift mode ``scan_en`` holds every gate open, and the timer passes ``scan_clk``
+through each gate to the registers and macros behind it, so shift hold on the hops
+through the gated registers is timed like any other (design review R21).
+``scan_en`` is static, since a change while a clock is high would pass the gate's
+latch in mid-cycle.
 
 The routed database goes through an ECO stage (``flow/repair.tcl``) before its
 final views. The scan enable and test mode are constants in both modes, so the timer
@@ -899,6 +901,120 @@ repairs on the extracted parasitics with both lifted, places the changed cells a
 and routes their nets again. On the first routed layout it resized or added 3 cells
 on the scan enable tree, where sign-off had found 28 pins over the 0.32 ns slew
 limit. On the released layout it found nothing to change.
+
+Compact derivative
+------------------
+
+Release 1.4 (``mayenne_compact``) is release 1.3 on an outline 15% smaller, for a
+hub top that needs the area. The RTL, testbench, ports, pin edges and pin order,
+corners, routing layers, reserved M7 tracks and every target stay as in release
+1.3. The die must be at most 28,000 um2. The level also carries spare cells for
+metal-only changes, which no earlier release has.
+
+Outline
+~~~~~~~
+
+At 1.3:1 a 28,000 um2 die is 190.8 by 146.8 um. The rows still come in multiples
+of eight so that the SRAM pins stay on their M4 grid. 536 rows give a core 144.72
+um tall and a die 146.88 um tall, and 3,468 sites give a core 187.27 um wide. The
+die is then 189.43 by 146.88 um (27,824 um2, 1.29:1). 544 rows would need a die
+over 28,000 um2 at that ratio. Cells, taps and SRAMs fill 68.2% of the core as
+routed, against 58.3% in release 1.3.
+
+SRAM row
+~~~~~~~~
+
+A macro is 84 um tall, and two of them take 168 um, more than the core's 144.72.
+Any two macros therefore overlap in height wherever they stand, so all eight must
+sit side by side, and the 187.27 um core width leaves 187.27 - 8 x 16.72 =
+53.51 um for channels and margins together. Release 1.3's row (four 14.04 um
+channels, 189.92 um) no longer fits. Three placed floorplans were tried, each
+taken through routing (``runs/compact.rst``):
+
+=====  ===========================================================  ========  =========  ===========  ============  =============
+trial  arrangement                                                  placed    first      overflow     wire          routed setup
+                                                                    WNS (SS)  overflow   left (GR)    (GR)          SS / hold FF
+=====  ===========================================================  ========  =========  ===========  ============  =============
+A      north row, four 13.378 um channels, flush with both ends     +19.6 ps  15,966     60 tracks    429,047 um    +70.0 / +12.4
+B      north row, four 10.0 um channels without rows, logic         -62.8 ps  28,674     111 tracks   548,985 um    +63.5 / -3.0
+       below, row flush west
+C      row at mid-height, four 13.378 um channels, logic on both    +19.9 ps  3,211      4 tracks     423,783 um    +49.1 / +15.2
+       sides
+=====  ===========================================================  ========  =========  ===========  ============  =============
+
+The trials ran at four threads; release 1.3 for comparison had 20,421 tracks of
+first overflow and 447,790 um of wire. Trial B starves the logic below the row, so
+its read paths stretch (28% more wire) and placement misses setup by 63 ps. Trial
+C routes most easily, because its channels open at both ends, but it parts the
+port 1 framer from port 0 across the row, puts the port 1 lane pins on the north
+half of the east edge and leaves the worst setup slack. Trial A keeps the
+release's data flow from west to east, with ingress at the west edge, the
+channels in the row and the re-pacers and framers below it, and has the best
+timing. It is the chosen floorplan. Its channels are 13.378 um, the row fills
+the core from edge to edge, and no strip of rows is left between the row and the
+core's edge (a strip narrower than a strap pitch made the grid builder add straps
+there that had no free M7 track above them).
+
+A 13.378 um channel has about 278 M5 tracks, less about 15 under its straps, 209
+M7 tracks of which 139 are free, and 371 M3 tracks. The signals that the plan
+sends down a channel are about 280 (write bus, read bus, address and control),
+and its two macros have 2 x 267 signal pins on M4 along the channel's sides. As
+placed, the placer also draws some re-pacer select logic into the channels, and
+385 to 946 nets leave a channel (channel 0 to 3). The router completed them with
+no violation.
+
+Pins
+~~~~
+
+The pins keep their edges and their order along each edge, at new places. The
+flow reads release 1.0's routed pins, which releases 1.1 and 1.3 kept, and spreads
+each edge's pins in order over the heights that no SRAM blocks (3.1 to 60.8 um on
+the west and east edges) or over the core's width on the south edge. Each pin
+lands on a track of its layer, two tracks from the last pin of that layer. The
+east edge's 578 pins (344 on M4 at 96 nm, 234 on M6 at 128 nm) need 37.0 um when
+packed and get 57.7 um, and port 0 stays wholly below port 1.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps its layers, widths and pitches, re-laid over the new core. The
+assumed bump feed keeps its pitch (16 um pads, each rail's bumps 50 um apart in
+rows 50 um apart) and is re-laid on the new M9 stripes by ``scripts/bump_feed.py``,
+which gives release 1.3's table from release 1.3's DEF. Static IR drop stays
+within 2% per rail, 12.6 mV at 0.63 V and 14 mV at sign-off's 0.7 V.
+
+Spare cells
+~~~~~~~~~~~
+
+A small metal-only fix of control logic needs a gate or two and an inverter, now
+and then an AND-OR, a parity bit or a retimed bit. A cluster therefore holds two
+NAND2, two NOR2, two inverters, a buffer, an AOI21, an OAI21, an XOR2 and a scan
+flop (SDFHx1), 11 cells and a tie of 1.31 um2 in a 4.86 um strip of one row. At
+2% of about 7,200 um2 of standard cells that gives about 110 clusters. They stand
+on a grid of 15 columns by 11 rows (12.48 by 13.16 um) over the core. A grid
+point on an SRAM moves into the nearest channel within half a pitch, or is
+dropped. That leaves 111 clusters (1,332 cells, 145.7 um2), and every register is
+within 16 um of a cluster centre (12.8 um at most as placed).
+
+The spare stage (``flow/spares.tcl``) places them by query after the pins and
+before global placement, fixed and marked do-not-touch, so no repair step moves
+or removes them. Every input, the flop's clock included, is tied low through the
+cluster's own tie cell, and every output is open. A cell is named
+``spare_rRR_cCC_<kind><n>`` (row and column of the grid, then ``nand2_0``,
+``flop_0`` and so on), so an ECO finds the nearest cluster by name and place.
+The spare flops are on no scan chain. The target check counts the spare cells
+apart and leaves them out of the hold-buffer and SLVT ratios.
+
+Scan chains by clock gate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 most hold cells sat on scan hops before FIFO entry flops, where a
+hop crosses between two clock gates' subtrees. The compact level stitches each
+strip gate by gate: the flops of one gate run together, and the gates follow in
+the strip's order of their centres. On the chosen floorplan, built at eight
+threads with and without it, hold buffers fell from 8,398 cells (588.0 um2, 8.11%
+of the standard-cell area) to 3,689 (310.5 um2, 4.43%), and the scan wire grew
+from 19,872 um to 38,260 um.
 
 Verification
 ------------

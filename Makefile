@@ -220,6 +220,22 @@ paths: $(FINAL).odb scripts/paths_by_class.tcl
 	env PATHS_DB=$(FINAL).odb PATHS_SPEF=$(FINAL).spef PATHS_SDC=$(FUNC_SDC) PATHS_CORNER=slow \
 	    $(layout) scripts/paths_by_class.tcl | sed -n '/^Worst/,$$p'
 
+# Scan hops behind clock gates on the routed database, with the hold slack on their scan
+# inputs at FF in both modes
+gated-scan-hops: $(FINAL).odb $(PLACED).chains scripts/gated_scan_hops.tcl
+	mkdir -p $(CHECK_DIR)
+	env HOPS_DB=$(FINAL).odb HOPS_SPEF=$(FINAL).spef HOPS_CHAINS=$(PLACED).chains HOPS_FUNC_SDC=$(FUNC_SDC) \
+	    HOPS_SHIFT_SDC=$(SHIFT_SDC) $(layout) scripts/gated_scan_hops.tcl > $(CHECK_DIR)/gated_scan_hops.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/gated_scan_hops.log; exit 1; }
+	grep -e '^Scan hops' -e '^Clock gates' -e '^Gated' -e '^Worst' -e '^Sinks' $(CHECK_DIR)/gated_scan_hops.log
+
+# One clock gate and three scan flops in shift mode: which hold checks the timer keeps
+# with the gate held open by scan_en, and with it shut
+shift-hold-gate: scripts/shift_hold_gate.tcl tests/cases/shift_hold_gate.v tests/cases/shift_hold_gate.sdc
+	mkdir -p $(CHECK_DIR)
+	$(layout) scripts/shift_hold_gate.tcl > $(CHECK_DIR)/shift_hold_gate.log 2>&1 || { tail -20 $(CHECK_DIR)/shift_hold_gate.log; exit 1; }
+	sed -n '/^variant/,/^Hold slacks/p' $(CHECK_DIR)/shift_hold_gate.log
+
 # Hand-off views: abstract LEF, and for each mode at SS and FF a Liberty model and
 # standalone constraints, then GDS, netlist and SPEF of the same routed design, the skew
 # schedule with its achieved offsets, and the checksums of them all
@@ -685,7 +701,7 @@ $(LP_DESIGN): $(ECO_DIR)/design.json $(LP_SRC)/rtl.stamp $(LP_CHECKS)
 	    design["files"] += "$(LP_CHECKS)".split(); \
 	    json.dump(design, open("$@", "w"), indent=2)'
 
-LP_STEPS := synth ci-flow equivalence early check-floorplan scan-sim check-targets xcheck picture paths
+LP_STEPS := synth ci-flow equivalence early check-floorplan scan-sim check-targets xcheck picture paths gated-scan-hops
 .PHONY: lp-source lp-place lp-cts lp-flow lp-views lp-handover lp-bench lp-clock-check-fault lp-read-window-fault lp-handover-fault $(addprefix lp-,$(LP_STEPS))
 lp-source: $(LP_DESIGN)
 
@@ -794,7 +810,7 @@ compact_make = $(MAKE) --no-print-directory BUILD=$(COMPACT_DIR) RTL="$(LP_RTL)"
     FINAL=$(COMPACT_FINAL) PLACE_FROM=$(COMPACT_DIR)/flow/6_spares.odb FLOORPLAN_FAULTS="$(FLOORPLAN_FAULTS) $(SPARE_FAULTS)" \
     PICTURE_UNITS=runs/compact_layout.png PICTURE_METAL=runs/compact_metal.png
 
-COMPACT_STEPS := synth ci-flow equivalence early check-floorplan check-floorplan-fault scan-sim check-targets xcheck picture paths
+COMPACT_STEPS := synth ci-flow equivalence early check-floorplan check-floorplan-fault scan-sim check-targets xcheck picture paths gated-scan-hops
 .PHONY: compact-place compact-flow compact-views compact-handover compact-bench $(addprefix compact-,$(COMPACT_STEPS))
 $(addprefix compact-,$(COMPACT_STEPS)): compact-%: $(LP_DESIGN) $(LP_SRC)/rtl.stamp $(LP_PINS_FROM:.def=.odb)
 	$(compact_make) $*

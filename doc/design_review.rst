@@ -231,12 +231,18 @@ the change had blinded (R25, R26), and one a clock branch with too little margin
      - Shift mode holds ``scan_en`` at 1, and the timer then drops every check
        behind an ICG, so the eight SRAMs join the 1,536 gated scan flops whose
        shift hold is not timed.
-     - minor
-     - No design change. The same scan hops are timed in the functional scenes
-       on the same tree below the test mux, and the SRAM contents do not matter
-       in shift. Shift hold behind the gates rests on the functional scenes.
-     - functional hold at FF; scan shift simulation of the stitched netlist
-     - passed in functional mode; not timed in shift mode
+     - none
+     - No change. The claim does not hold. The kit's ICG gives ``GCLK`` only as a
+       state function of its latch, so the timer never takes ``GCLK`` as a
+       constant, and ``scan_en`` at 1 turns off only the ``!ENA*!SE`` arc from
+       ``CLK`` to ``GCLK``. ``scan_clk`` reaches every register and macro behind
+       the gates, and their shift hold is timed. Only a gate with both enables
+       at 0 stops the clock, which shift never has.
+     - ``make shift-hold-gate`` (one gate, three scan flops, six variants);
+       ``make lp-gated-scan-hops`` and ``make compact-gated-scan-hops``
+     - passed: release 1.3 has 6,406 of 10,730 scan hops behind a gate, all
+       timed, worst hold +12.2 ps at FF in both modes; the eight gated SRAMs'
+       inputs +18.7 ps. The compact level +13.7 ps and +17.4 ps
    * - R22
      - ``even_ce`` changes while the clock is high, ``scan_en`` changes in
        mid-cycle, or a link-clock path reaches the enable, and the gated clock

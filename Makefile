@@ -606,7 +606,7 @@ grade-handover: $(GRADE_DESIGN) grade-flow
 	done; test $$failed -eq 0
 
 # Every level from a clean checkout to GDS, then sign-off
-signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow
+signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow compact-flow
 	$(MAKE) --no-print-directory xcheck scan-sim check-targets
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory eco-xcheck eco-equivalence eco-scan-sim eco-check-targets
@@ -615,20 +615,23 @@ signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow
 	signoff run $(GRADE_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory lp-xcheck lp-equivalence lp-scan-sim lp-check-targets
 	signoff run $(LP_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory compact-xcheck compact-equivalence compact-scan-sim compact-check-targets
+	signoff run $(COMPACT_CONFIG) -j $(THREADS)
 
 # The steps of CI, timed, in lanes that run side by side: the simulations; the flow through
 # placement and its checks, then the routed block's target check; sign-off's early checks
 # once the placed design exists; and, once the block is routed, its views and handover
-# test beside the flows of the grade and the power recovery level through placement
-# (which take their pins from the routed block). A step that
+# test beside the flows of the grade, the power recovery level and the compact level
+# through placement (which take their pins from the routed block). A step that
 # needs the placed design is not started when the flow has failed. Each step's output is
 # printed when every lane has ended.
 CI_DIR := $(BUILD)/ci
 CI_SIMULATION := bench eco-bench grade-bench lp-bench xcheck xcheck-fault bench-fault lp-clock-check-fault lp-read-window-fault
-CI_RELEASE := equivalence check-floorplan check-floorplan-fault scan-sim scan-sim-fault check-targets check-targets-fault
+CI_RELEASE := equivalence check-floorplan check-floorplan-fault scan-sim scan-sim-fault check-targets check-targets-fault shift-hold-gate
 CI_VIEWS := views check-lef-fault views-fault handover handover-fault
 CI_GRADE := grade-ci-flow grade-early grade-check-floorplan grade-tree-budget-fault lp-ci-flow lp-early lp-check-floorplan
-CI_STEPS := $(CI_SIMULATION) ci-flow early $(CI_RELEASE) $(CI_VIEWS) $(CI_GRADE)
+CI_COMPACT := compact-ci-flow compact-early compact-check-floorplan compact-check-floorplan-fault
+CI_STEPS := $(CI_SIMULATION) ci-flow early $(CI_RELEASE) $(CI_VIEWS) $(CI_GRADE) $(CI_COMPACT)
 define ci_lane
 for step in $(1); do \
     start=$$(date +%s); \
@@ -649,6 +652,7 @@ ci:
 	  ( $(call ci_lane,early,placed) ) & \
 	  $(call ci_lane,$(CI_RELEASE),placed); \
 	  ( $(call ci_lane,$(CI_VIEWS),placed) ) & \
+	  ( $(call ci_lane,$(CI_COMPACT),any) ) & \
 	  $(call ci_lane,$(CI_GRADE),any); \
 	  wait ) & \
 	wait; \

@@ -58,6 +58,7 @@ UNITS = [
     ("clock", "clock tree and gates", None, "#000000"),
     ("hold", "hold buffers", r"hold\d+$", "#8a8a8a"),
     ("repair", "repair buffers", r"(rebuffer|load_slew|input|output|clkgate_enable)\d+$", "#c4c4c4"),
+    ("spare", "spare cells", r"spare_r\d+_c\d+_", "#ff00ff"),
     ("other", "resets, synchronizers, scan", None, "#d9b38c"),
 ]
 BUFFER_CLASSES = ("hold", "repair")
@@ -155,7 +156,7 @@ for key, title, _, _ in UNITS:
 others = collections.Counter(re.sub(r"[\[.\d].*$", "", name_of(cells[inst_id]))
                              for inst_id, key in drawn.items() if key == "other")
 print("other:", ", ".join(f"{prefix} {count}" for prefix, count in others.most_common(8)))
-missing = [title for key, title, _, _ in UNITS if key not in ("clock", "hold", "repair", "other") and not counts[key]]
+missing = [title for key, title, _, _ in UNITS if key not in ("clock", "hold", "repair", "other", "spare") and not counts[key]]
 if missing:
     raise SystemExit(f"no cells found for {', '.join(missing)}")
 
@@ -253,6 +254,8 @@ PIN_GROUPS = [
     ("east_port1_pins", "port 1 lanes and PHY", "#2f7f3f"),
     ("south_pins", "scan", "#202020"),
 ]
+# A label longer than its pins' span takes its first two words
+LABEL_CHARACTER = 0.6
 pin_patterns = [tcl(f"set {variable}").split() for variable, _, _ in PIN_GROUPS]
 pin_marks = [picture.layer(color) for _, _, color in PIN_GROUPS]
 pin_labels = [picture.layer(color, "text") for _, _, color in PIN_GROUPS]
@@ -292,9 +295,15 @@ for (group, edge), points in extents.items():
         "south": (middle_x, die.yMin() / 1000 - gap),
         "north": (middle_x, die.yMax() / 1000 + gap),
     }[edge]
-    picture.label(pin_labels[group], PIN_GROUPS[group][1], *position, 2.8, rotate=edge in ("west", "east"))
+    text = PIN_GROUPS[group][1]
+    span = (max(y for _, y in points) - min(y for _, y in points)) / 1000 if edge in ("west", "east") else \
+        (max(x for x, _ in points) - min(x for x, _ in points)) / 1000
+    if len(text) * LABEL_CHARACTER * 2.8 > span:
+        text = " ".join(text.split()[:2])
+    picture.label(pin_labels[group], text, *position, 2.8, rotate=edge in ("west", "east"))
 
-bottom = picture.legend([(title, color) for _, title, _, color in UNITS], 3, die.yMin() / 1000 - 2 * gap)
+legend = [(title, color) for key, title, _, color in UNITS if key != "spare" or counts[key]]
+bottom = picture.legend(legend, 3, die.yMin() / 1000 - 2 * gap)
 frame = kdb.DBox(die.xMin() / 1000 - 2 * gap, bottom - 1.0, die.xMax() / 1000 + 2 * gap, die.yMax() / 1000 + 2.0)
 picture.save(args.units, frame, args.width)
 

@@ -89,7 +89,7 @@ for {set row 0} {$row < $rows} {incr row} {
         }
         lassign $place left bottom orient
         set prefix [format "spare_r%02d_c%02d" $row $column]
-        set tie_net [odb::dbNet_create $block ${prefix}_tie]
+        set tie_net [odb::dbNet_create $block ${prefix}_low]
         set x $left
         foreach master $masters kind $kinds {
             set inst [odb::dbInst_create $block $master ${prefix}_$kind]

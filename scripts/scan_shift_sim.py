@@ -61,10 +61,15 @@ def main():
     if not simulate:
         sys.exit("FAIL SIMULATE names no simulator command")
 
-    # Chains as stitched, against the scan flops of the netlist
+    # Chains as stitched, against the scan flops of the netlist. Spare flops, whose clock
+    # is tied off, belong to no chain.
     lengths, clocks = read_chains(args.chains)
     with open(args.netlist) as handle:
-        scan_flops = len(re.findall(r"^\s*SDF\w+\s", handle.read(), re.M))
+        instances = re.findall(r"^\s*SDF\w+\s+\\?(\S+)", handle.read(), re.M)
+    spares = sum(1 for name in instances if re.match(r"spare_r\d+_c\d+_", name))
+    scan_flops = len(instances) - spares
+    if spares:
+        print(f"{spares} spare flops left out of the chains")
     problems = []
     if sorted(lengths) != list(range(TARGET_CHAINS)):
         problems.append(f"chain list holds chains {sorted(lengths)}")

@@ -34,7 +34,8 @@ foreach query $unmatched {
 # Every endpoint is timed, every register clocked. The timer lists as unconstrained an
 # endpoint whose only startpoints are ports bounded by set_max_delay, with no clock (the
 # grade's held inputs in shift mode); such an endpoint still has a timed path and a slack.
-# Every other line of the report is a fault.
+# Spare flops, whose clock is tied off, are the only unclocked registers allowed. Every
+# other line of the report is a fault.
 set report [file rootname $::env(FLOW_OUT)].setup.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
 set file [open $report]
@@ -43,9 +44,14 @@ close $file
 set bounded 0
 set untimed {}
 set section ""
+set spare_clocks 0
 foreach line $lines {
     if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
         set section unconstrained
+    } elseif {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} {
+        set section unclocked
+    } elseif {$section eq "unclocked" && [regexp {^  spare_r\d+_c\d+_flop_\d+/CLK$} $line]} {
+        incr spare_clocks
     } elseif {$section eq "unconstrained" && [regexp {^  (\S+)$} $line -> name]} {
         set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
         set path_end [expr {[llength $pin] == 1 ? [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0] : ""}]
@@ -58,6 +64,9 @@ foreach line $lines {
         set section other
         lappend untimed $line
     }
+}
+if {$spare_clocks} {
+    puts "Spare flops with their clock tied off: $spare_clocks"
 }
 if {[llength $untimed]} {
     lappend faults "timing setup is not clean ([llength $untimed] lines, first: [lindex $untimed 0]), see $report"

@@ -8,8 +8,11 @@ specification. R1 to R14 come from the first review of the plan, and R15 to R19
 from a second review of the fixed plan. R20 to R29 come from an independent
 review of release 1.3's SRAM clock gating (level ``mayenne_lp``), made with the
 requirements, the plan and the change alone, which worked each failing case
-through the RTL, the constraints and the routed layout of run lp-route-8. The
-status gives the result of the covering test or run on the current design.
+through the RTL, the constraints and the routed layout of run lp-route-8. R30
+to R38 come from an independent review of the compact derivative (level
+``mayenne_compact``), made with the requirements, the plan and the compact
+floorplan alone, which worked each case through its routed layout. The status
+gives the result of the covering test or run on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +328,91 @@ the change had blinded (R25, R26), and one a clock branch with too little margin
        ``load_odd``, as the read capture registers already are.
      - sign-off power of the level
      - passed: 49.4 mW against 51.5 mW without the stage gates
+   * - R30
+     - Channel 2 of the compact level has 946 nets that leave it, 2,976 cells and
+       2 x 267 M4 pins on its sides, against about 774 vertical tracks at its
+       mouth (M3 371, M5 about 263, free M7 140), so at least 172 nets leave over
+       the macros. Global routing leaves 29 tracks of overflow at the closed north
+       ends of channels 1 and 2.
+     - none
+     - No design change. The plan compares the nets with the tracks, not with the
+       280 planned signals.
+     - global and detailed route of the level; nets leaving each channel
+     - passed: 0 router violations, 0 DRC
+   * - R31
+     - Read decision at SS on the compact level: the worst path, from a pacing
+       accumulator to ``u_channel2.u_bank_odd`` ``addr_in[0]``, has 25 gates and
+       ends in a 155 ps hold buffer. The farthest macros and the read data path
+       from ``rd_out`` through capture to the re-pacer select.
+     - none
+     - No design change. Slacks at SRAM pins rest on the typical SRAM view.
+     - routed timing with extracted parasitics at SS
+     - passed: +69.5 ps decision (+80.5 and +101.8 ps at the farthest macros),
+       +659.6 ps into capture, +300.7 ps into the re-pacer
+   * - R32
+     - The compact level's 578 east pins: the plan gave a band of 57.7 um and a
+       packed height of 37.0 um, while the pins stand from 3.08 to 58.77 um and
+       need 33.0 um on M4 and 30.0 um on M6 alone.
+     - minor
+     - The plan gives the built span of each port and says that 37.0 um is the
+       packing in order across both layers.
+     - floorplan check (edges, layers, port 0 below port 1); lane output timing
+     - passed: lanes +1089.8 ps setup at SS, +310.7 ps hold at FF
+   * - R33
+     - Hold at FF on the compact level's gated SRAM branches: 1,104 SRAM input
+       pins and the registers behind the stage and capture gates, in both modes,
+       against the 10% hold-buffer budget. 1,508 of the 3,689 hold buffers stand
+       in the SRAM row's height.
+     - none
+     - No design change.
+     - routed timing at FF in both modes; target check
+     - passed: SRAM inputs +17.4 ps, gated D +24.2 ps, SI +16.4 ps; hold buffers
+       4.43%
+   * - R34
+     - Static drop on the compact grid: the re-laid bump table feeds VSS at 15
+       pads instead of 19, and the west SRAM (x 1.08 to 17.80 um) lies west of the
+       nearest fed VSS stripe (x 19.98 um). Solved alike with release 1.3, VSS
+       rises by 59%, which scaled from release 1.3's 1.30% gives about 2.06%.
+     - major
+     - None needed if sign-off's static drop stays within 2%. Otherwise more VSS
+       feed over the west SRAM.
+     - sign-off static IR drop of the level
+     - passed: VDD 1.12% (7.81 mV), VSS 1.33% (9.28 mV) at 0.7 V; 1.24% and
+       1.47% of 0.63 V
+   * - R35
+     - A metal-only fix at the east end of each framer: for
+       ``u_framer0.u_encoder1.lane_data[45]`` the spare flop of ``spare_r01_c13``
+       is 8.7 um away, a sink of its clock leaf 3.5 um from that flop and a scan
+       enable pin 0.4 um away. The spare flop's clock, data, scan enable and scan
+       input share the cluster's tie-low net, and no cluster has a tie-high.
+     - none
+     - No design change. A fix cuts the flop's clock and scan input off the tie
+       and leaves its scan enable on it. A constant 1 comes from a spare inverter
+       on the tie.
+     - spare reach in the floorplan check; distances on the routed DEF
+     - passed: every register within 12.99 um of a cluster centre (limit 16 um)
+   * - R36
+     - Scan chains stitched gate by gate: scan wire 36,154 um against 19,872 um,
+       the longest hop 134.3 um down channel 0, and 526 of 10,730 hops that still
+       cross between clock subtrees. 48 synchronizer flops are on chains.
+     - none
+     - No design change.
+     - floorplan check (chains, ends, offsets); scan shift simulation; FF hold
+     - passed: no synchronizer at a chain end, no spare flop on a chain, scan
+       input hold +13.7 ps at FF; 10,750 flops shifted in 20 chains
+   * - R37
+     - The plan's trial table cited a run record that did not exist, so the
+       choice of floorplan A had no record.
+     - minor
+     - ``runs/compact.rst`` records the three trials with their placement, route
+       and timing lines.
+     - run record
+     - closed
+   * - R38
+     - The compact configuration recorded power without release 1.3's 55.0 mW
+       bar. Under equal activity the compact level's clock power is 18% higher,
+       so a regression would pass unseen.
+     - minor
+     - ``power_mw`` keeps its 55.0 mW maximum in the level's configuration.
+     - sign-off power goal of the level
+     - passed: 49.64 mW on the sign-off workload (at most 55.0)

@@ -960,8 +960,9 @@ M7 tracks of which 139 are free, and 371 M3 tracks. The signals that the plan
 sends down a channel are about 280 (write bus, read bus, address and control),
 and its two macros have 2 x 267 signal pins on M4 along the channel's sides. As
 placed, the placer also draws some re-pacer select logic into the channels, and
-385 to 946 nets leave a channel (channel 0 to 3). The router completed them with
-no violation.
+385 to 946 nets leave a channel (channel 0 to 3). Channel 2's 946 exceed the
+about 774 vertical tracks at its mouth, so some of its nets leave over the macros
+on M5 to M7. The router completed them all with no violation.
 
 Pins
 ~~~~
@@ -972,7 +973,8 @@ each edge's pins in order over the heights that no SRAM blocks (3.1 to 60.8 um o
 the west and east edges) or over the core's width on the south edge. Each pin
 lands on a track of its layer, two tracks from the last pin of that layer. The
 east edge's 578 pins (344 on M4 at 96 nm, 234 on M6 at 128 nm) need 37.0 um when
-packed and get 57.7 um, and port 0 stays wholly below port 1.
+packed in their order (33.0 um for the M4 pins alone), and stand from 3.08 to
+58.77 um. Port 0 stays wholly below port 1 (3.08 to 32.41 um and 37.60 to 58.77 um).
 
 Power grid
 ~~~~~~~~~~
@@ -1002,6 +1004,8 @@ or removes them. Every input, the flop's clock included, is tied low through the
 cluster's own tie cell, and every output is open. A cell is named
 ``spare_rRR_cCC_<kind><n>`` (row and column of the grid, then ``nand2_0``,
 ``flop_0`` and so on), so an ECO finds the nearest cluster by name and place.
+A fix that uses the flop cuts its clock and scan input off the tie and leaves its
+scan enable on it, and a constant 1 comes from a spare inverter on the tie.
 The spare flops are on no scan chain. The target check counts the spare cells
 apart and leaves them out of the hold-buffer and SLVT ratios.
 

@@ -130,10 +130,12 @@ start = "build/mayenne_lp/flow/12_final.def"
 keep = ["ports", "pin_order"]
 reason = "the compact derivative keeps release 1.3's ports and pin order, on a smaller outline with new pin places"
 
-# Power on the sign-off workload, recorded
+# Power on the sign-off workload: release 1.3's bar of 55.0 mW, with the macro and clock
+# shares recorded
 
 [[goal]]
 figure = "power_mw"
+max = 55.0
 
 [[goal]]
 figure = "macro_power_mw"

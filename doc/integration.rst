@@ -71,6 +71,49 @@ constraints are the block's. The chip level sees two differences:
 ``scan_en`` must still change only while the clocks are stopped, since it opens the
 SRAM clock gates as it opens the others.
 
+Release 1.4 (compact derivative)
+--------------------------------
+
+Release 1.4 (level ``mayenne_compact``) has release 1.3's function, RTL, ports and
+constraints on a smaller outline, and carries spare cells for metal-only changes. It
+is not a drop-in. The die is 189.432 by 146.880 um (27,824 um2) against 206.658 by
+159.840 um, and every pin has a new place. Each pin keeps its edge, its layer and its
+order along the edge, so the top keeps its routing order to the block and only the
+pins' coordinates move:
+
+=====  ====================================  =====  ======  ========================
+edge   ports                                 pins   layers  position (um)
+=====  ====================================  =====  ======  ========================
+west   ``core_clk``, ``core_rst_n``          2      M6      y 3.09 and 3.28
+west   ``rsp_*``, then ``ing_*``             167    M4, M6  y 13.26 to 58.76
+east   ``tx0_*``, ``phy0_*``, ``lnk0_*``     289    M4, M6  y 3.08 to 32.41
+east   ``tx1_*``, ``phy1_*``, ``lnk1_*``     289    M4, M6  y 37.60 to 58.77
+south  ``scan_*``, ``test_mode``             43     M5      x 3.04 to 184.33
+=====  ====================================  =====  ======  ========================
+
+The west and east pins all lie below the SRAM row, which fills the north 84 um of the
+core from edge to edge. The supply pins are 18 ``VDD`` and 17 ``VSS`` M9 stripes at
+the same pitch and offsets as before (``VDD`` at x = 3.78 um and ``VSS`` at 9.18 um
+plus multiples of 10.8 um). Every third M7 track is still free, 987 of them, at
+x = 0.016 + 0.192k um.
+
+Its views come from ``make compact-views`` into ``build/mayenne_compact/views``, with
+the same files and checks as below. All of them change: the GDS, the LEF (new size and
+pin places), the netlist and SPEF (new layout, with 1,332 spare cells), the timing
+models and the skew schedule with its achieved offsets. The constraints files are
+the block's. The chip level also sees:
+
+* ``core_clk`` reaches the registers 298.7 ps after its pin on average at SS (337.6 ps
+  at the latest sink with the late derate) and 189.6 ps at FF.
+* Power on the workload is 49.6 mW at TT. With the assumed bump feed re-laid on the
+  new stripes (the same pads at 25 um steps, of which the die now holds four ``VDD``
+  and three ``VSS`` pads in the rows at y = 30 and 130 um and three and four in the
+  row at y = 80 um), the static drop is 1.12% on ``VDD`` and 1.33% on ``VSS`` at
+  0.70 V (7.8 and 9.3 mV, or 1.24% and 1.47% of 0.63 V).
+* The spare cells (``spare_rRR_cCC_<kind><n>``) have their inputs tied low and their
+  outputs open, and their flops are on no scan chain. A metal-only ECO takes them by
+  name.
+
 The figures of the rest of this document are those of release 1.0 unless a sentence
 names another release.
 

@@ -1,13 +1,15 @@
 Release notes
 =============
 
-Mayenne-LTC has five releases on one outline and one set of pins. Release 1.0 is the
-block at 1.0 GHz, release 1.1 adds one register per port by an ECO on the routed
-database of release 1.0, and release 1.2 is a 1.1 GHz grade of release 1.1. Release
-1.2.1 signs off the grade's unchanged layout under a renewed testbench. Release 1.3 is
-release 1.1 at 1.0 GHz with its SRAM clocks gated, for 28% less power. Each release is
-a commit whose figures come from ``make signoff THREADS=8`` on a clean checkout of it.
-The README gives the targets against the results of 1.0, 1.1, 1.2.1 and 1.3.
+Mayenne-LTC has six releases. Release 1.0 is the block at 1.0 GHz, release 1.1 adds
+one register per port by an ECO on the routed database of release 1.0, and release 1.2
+is a 1.1 GHz grade of release 1.1. Release 1.2.1 signs off the grade's unchanged layout
+under a renewed testbench. Release 1.3 is release 1.1 at 1.0 GHz with its SRAM clocks
+gated, for 28% less power. These five share one outline and one set of pins. Release
+1.4 is release 1.3 on a 16% smaller die, with the same pin edges and order at new
+places, and with spare cells. Each release is a commit whose figures come from ``make
+signoff THREADS=8`` on a clean checkout of it. The README gives the targets against the
+results of 1.0, 1.1, 1.2.1, 1.3 and 1.4.
 
 Together the releases close the RTL at full size with its testbench (twelve runs, forced
 underruns in the steps run), the protocol models (``make model``), constraints for the
@@ -17,6 +19,37 @@ integrated clock gates, routing, GDS, the target check, the hand-off views with 
 own checks, the handover test on the routed netlist, and the whole sign-off run from a
 clean checkout, which passed for release 1.0 and for the ECO of release 1.1. Every
 review finding of *Mayenne-LTC design review* has its test or run.
+
+Release 1.4: compact derivative
+-------------------------------
+
+Release 1.4 (level ``mayenne_compact``) is release 1.3's RTL and testbench on a die of
+189.432 by 146.880 um (27,824 um2, against the goal of at most 28,000 um2 and release
+1.3's 33,032 um2). It is synthesized afresh and laid out at 1.0 GHz by the block's
+stages with settings of its own (``flow/mayenne_compact_settings.tcl``).
+
+- The eight SRAMs still form one north row of four facing pairs, now with 13.378 um
+  channels and flush with both ends of the core. Of three placed trials it kept the
+  data flow and gave the best setup slack (``runs/compact.rst``).
+- The pins keep release 1.3's edges, layers and order, spread below the SRAM row on
+  the west and east edges and across the south edge. The sign-off configuration
+  freezes the ports and the pin order.
+- 111 clusters of spare cells (1,332 cells, 145.7 um2, 2.1% of the standard-cell area)
+  stand on a grid over the core, placed by ``flow/spares.tcl`` before global
+  placement, fixed and tied low, with every register within 16 um of a cluster. The
+  floorplan check holds their share, mix and reach, with two fault cases.
+- The scan chains are stitched clock gate by clock gate, which took the hold buffers
+  from 8,398 cells (8.11% of the cell area) to 3,689 (4.43%) on the same floorplan.
+- The bump feed of the drop analysis is re-laid on the new M9 stripes at the same
+  pitch by ``scripts/bump_feed.py``.
+
+Sign-off passes with power at 49.64 mW (release 1.3's bar of 55.0 mW kept), static
+drop of 1.12% on ``VDD`` and 1.33% on ``VSS``, setup +68.1 ps and hold +13.3 ps at
+their worst corners. Cells as placed are 40,319 without the spare cells, 13% under the
+planned 46,300, because the chains need fewer hold buffers. An independent review of
+the floorplan found no functional or timing fault, and its nine findings are in
+*Mayenne-LTC design review* (R30 to R38). It also showed that shift hold behind the
+clock gates is timed in every release, which corrects R21 (``runs/shift_hold_gates.rst``).
 
 Release 1.3: SRAM clocks gated
 ------------------------------

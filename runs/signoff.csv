@@ -27,6 +27,20 @@ mayenne_1100,setup_slack_ns,0.076035
 mayenne_1100,synth_cells,33630
 mayenne_1100,timed_endpoints,46692
 mayenne_1100,wire_length_um,345229
+mayenne_compact,bench_stream_gbps,120
+mayenne_compact,cell_area_um2,7148.81
+mayenne_compact,core_area_um2,27102
+mayenne_compact,die_area_um2,27823.8
+mayenne_compact,excepted_endpoints,1342
+mayenne_compact,exceptions,31
+mayenne_compact,hold_slack_ns,0.013281
+mayenne_compact,max_delays_ns,1
+mayenne_compact,period_ns,1
+mayenne_compact,power_mw,49.6389
+mayenne_compact,setup_slack_ns,0.068074
+mayenne_compact,synth_cells,32634
+mayenne_compact,timed_endpoints,46832
+mayenne_compact,wire_length_um,351339
 mayenne_eco1,bench_stream_gbps,120
 mayenne_eco1,cell_area_um2,7424.66
 mayenne_eco1,core_area_um2,32245.2

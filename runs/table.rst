@@ -93,4 +93,9 @@ lp-repair          afc8870   routed         65.6  0.0  14.1  n/a       0    n/a 
 lp-stage           2d79725+  routed         52.8  0.0  12.2  n/a       0    18,518  45,546  write stages clocked by their loads: 49.40 mW against 51.55 mW, gate setup +65.4 ps, ECO stage found nothing to change (Power recovery)
 lp-record          1272251   signed off     52.8  0.0  12.2  n/a       0    18,518  45,546  the level's layout, signoff --record: SIGNOFF PASS, 29 checks, 49.40 mW (macro 36.81, clock 3.19), IR 1.30%, 120 Gbps, SRAM pins +0.2 ps, latest sink 330.2 ps (Power recovery)
 release-1.3        5d39b13   signed off     52.8  0.0  12.2  n/a       0    18,518  45,546  clean checkout, THREADS=8, 65 minutes: SIGNOFF PASS on all four levels, releases 1.0 to 1.2 bit for bit, release 1.3 as lp-record: 49.40 mW, LEF equal to 1.1's, handover seeds 1 to 3 clean with the read window (Release 1.3)
+compact-a          571ec05+  routed         70.0  0.0  12.4  60        0    18,678  n/a     trial A at four threads: north row, four 13.378 um channels flush at both ends; placed WNS +19.6 ps, first route overflow 15,966 tracks (Compact derivative)
+compact-b          571ec05+  routed         63.5  0.0  -3.0  111       0    18,619  n/a     trial B: four 10.0 um channels without rows, row flush west; placed WNS -62.8 ps, 548,985 um of wire, three FF hold violations (Compact derivative)
+compact-c          571ec05+  routed         49.1  0.0  15.2  4         0    18,704  n/a     trial C: row at mid-height, channels open at both ends; placed WNS +19.9 ps, first route overflow 3,211 tracks, port 1 framer above the row (Compact derivative)
+compact-by-place   264a0dc+  routed         42.6  0.0  13.6  n/a       0    18,737  44,848  trial A at eight threads with chains by place: 8,398 hold buffers (8.11%), scan wire 19,872 um (Compact derivative)
+compact-record     7fe7593   signed off     57.2  0.0  13.7  n/a       0    18,494  40,319  chains by clock gate: 3,689 hold buffers (4.43%), 1,332 spare cells besides; signoff --record: SIGNOFF PASS, 49.64 mW, IR 1.33%, setup +68.1 ps, die 27,824 um2 (Compact derivative)
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

@@ -25,6 +25,10 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# Spare cells (spare_r*_c*_*) need no [[allow]]: their outputs have no net, so the structure
+# check finds no constant output, unread input or undriven net among them, and an allow that
+# matches no finding fails. Their flops' tied-off clocks are left to the flow's own check.
+
 # Memories
 
 [[macro]]

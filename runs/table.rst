@@ -98,4 +98,5 @@ compact-b          571ec05+  routed         63.5  0.0  -3.0  111       0    18,6
 compact-c          571ec05+  routed         49.1  0.0  15.2  4         0    18,704  n/a     trial C: row at mid-height, channels open at both ends; placed WNS +19.9 ps, first route overflow 3,211 tracks, port 1 framer above the row (Compact derivative)
 compact-by-place   264a0dc+  routed         42.6  0.0  13.6  n/a       0    18,737  44,848  trial A at eight threads with chains by place: 8,398 hold buffers (8.11%), scan wire 19,872 um (Compact derivative)
 compact-record     7fe7593   signed off     57.2  0.0  13.7  n/a       0    18,494  40,319  chains by clock gate: 3,689 hold buffers (4.43%), 1,332 spare cells besides; signoff --record: SIGNOFF PASS, 49.64 mW, IR 1.33%, setup +68.1 ps, die 27,824 um2 (Compact derivative)
+release-1.4        3cfb425   signed off     57.2  0.0  13.7  n/a       0    18,494  40,319  clean checkout, THREADS=8, 94 minutes: SIGNOFF PASS on all five levels, releases 1.0 to 1.3 bit for bit, release 1.4 as compact-record: 49.64 mW, die 27,824 um2, handover seeds 1 to 3 clean with the read window (Release 1.4)
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

@@ -9,40 +9,41 @@ or repeating a stream word. The block is one flat level (`mayenne`) in ASAP7 at 
 eight `fakeram_256x128` SRAMs, two asynchronous link clocks and a scan shift mode. Release 1.1
 adds a register per port by an ECO, release 1.2.1 is a 1.1 GHz grade (`mayenne_1100`), and release
 1.3 (`mayenne_lp`) gates the SRAM clocks by their accesses for 28% less power, both drop-ins on the
-same outline and pins. All four are signed off.
+same outline and pins. Release 1.4 (`mayenne_compact`) is release 1.3 on a 16% smaller die with the
+same pin edges and order, and with spare cells for metal-only changes. All five are signed off.
 
 ![Placed and routed block: cells coloured by unit, the SRAM row along the north edge, the framers at the east edge](doc/layout.png)
 
 The specification is in `doc/` (`plan.rst` for the design with its floorplan and clocking,
 `interface.rst` for the ports and registers, `integration.rst` for chip integration,
 `design_review.rst` for the review findings), and the history of each release in
-`doc/release_notes.rst`. Run records are in `runs/`, with the routed metal in `runs/routed_metal.png`
-and release 1.3's layout in `runs/lp_layout.png`.
+`doc/release_notes.rst`. Run records are in `runs/`, with the routed metal in `runs/routed_metal.png`,
+release 1.3's layout in `runs/lp_layout.png` and release 1.4's in `runs/compact_layout.png`.
 
 ## Targets and results
 
-| target | limit | 1.0 (1000 ps), run release-1.0, `930c2a1` | 1.1 (1000 ps), run release-1.1, `b911238` | 1.2.1 (909 ps), run release-1.2.1, `317eff4` | 1.3 (1000 ps), run release-1.3, `5d39b13` | source |
-|---|---|---|---|---|---|---|
-| setup, func, SS / FF | met | +83.8 / +286.9 ps | +82.8 / +286.5 ps | +76.0 / +226.2 ps | +64.2 / +279.5 ps | sign-off |
-| setup, shift, SS / FF | met | +7125.3 / +7606.5 ps | +7125.3 / +7606.5 ps | +604.4 / +736.0 ps (functional inputs' 909 ps bound) | +7096.2 / +7596.6 ps | sign-off |
-| hold, func and shift, SS / FF | met | +32.8 / +10.1 ps | +32.8 / +10.1 ps | func +26.4 / +9.2 ps, shift +26.4 / +10.2 ps | +35.2 / +12.3 ps | sign-off |
-| `core_clk` skew outside scheduled offsets, SS / FF | 80 ps | 17.5 / 14.2 ps, 9,092 core sinks | 17.5 / 13.9 ps, 9,112 core sinks | 15.4 / 15.2 ps | 19.2 / 19.3 ps | target check |
-| `core_clk` insertion, latest sink with the 5% late derate / without (SS) | 350 ps | 326.5 / 299.3 ps | 326.6 / 299.4 ps | 341.1 / 313.1 ps; 362.7 ps after the tree, budget 371.6 | 330.2 / 300.9 ps | target check |
-| scheduled offsets | within ±100 ps | two groups, both at 0 ps | both groups at 0 | +20 ps SS / +11 ps FF (short paths into the SRAM pins), decision at 0 | both groups at 0 | skew schedule (`flow/skew_schedule.tcl`, `runs/skew_schedule.rst`) |
-| routed offsets against plan | within 15 ps | -2.2 (decision), +1.1 (read pointer), +5.7 (SRAM clock pins) ps at SS; -2.5, +0.7, +3.4 ps at FF | -2.3, +1.1, +5.6 ps at SS | +21.0 / +9.6 (late group), -1.6 / -3.8 (decision), +4.3 / +0.9 (SRAM clock pins) ps at SS / FF | +1.4, +5.6, +0.2 ps at SS; -1.4, +4.1, -3.9 ps at FF | target check |
-| hold buffers | 10% of cell area | 8.39% (8,678 cells, 621.0 of 7,403.9 um2) | 8.36% | 7.11% (516.5 of 7,267.1 um2) | 8.59% (625.4 of 7,282.0 um2) | target check |
-| SLVT cells | 35% of cells | 2.50% (1,157 of 46,327) | 2.50% (1,165 of 46,540) | 2.70% (1,203 of 44,589) | 3.05% (1,389 of 45,546) | target check |
-| static IR drop, VDD / VSS | 2% per rail | 1.46% / 1.76% | 1.46% / 1.76% | 1.53% / 1.72% | 1.24% / 1.30% | sign-off, assumed bump feed |
-| power, workload run at TT (SRAMs, clock, leakage) |  | n/a | 68.9 mW (54.7, 3.5, 1.06) | 71.5 mW (56.8, 3.8, 1.06) | 49.4 mW (36.8, 3.2, 1.06), goal at most 55.0 | sign-off |
-| DRC, LVS | no error beyond a stock block's | 0 router violations, 0 judged markers, LVS clean | the same | the same | the same | sign-off |
-| die area, outline, pins | at most 33,033 um2, then as release 1.1 | 33,032 um2 | 33,032 um2 | unchanged, LEF byte-equal to 1.1's | unchanged, LEF byte-equal to 1.1's | sign-off goal, `[frozen]`, `make grade-views`, `make lp-views` |
-| control outputs unknown after reset | none | none in the four runs | none | none in the four runs at 909 ps | none in the four runs, with the SRAM read window | four-state check |
-| sustained stream throughput | at least 120 Gbps | 120 | 120 | 120 | 120 | sign-off bench |
-| testbench runs at the release's period | all pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | sign-off bench |
-| stream words lost or repeated in fallbacks | none | none, one seed | none, three seeds of both runs on the ECO netlist | none, three seeds of both runs | none, three seeds of both runs, with the SRAM read window | handover test |
-| coverage, lines / branches | 90% | 99.2% / 97.9% | 99.4% / 98.1% | 99.6% / 98.3% | 99.4% / 98.1% | sign-off |
-| mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | sign-off (`runs/mutants.rst`) |
-| cells as placed | about 46,300 | 46,327 | 46,540 (7,425 um2) | 44,589 (7,267 um2) | 45,546 (7,282 um2) | sign-off |
+| target | limit | 1.0 (1000 ps), run release-1.0, `930c2a1` | 1.1 (1000 ps), run release-1.1, `b911238` | 1.2.1 (909 ps), run release-1.2.1, `317eff4` | 1.3 (1000 ps), run release-1.3, `5d39b13` | 1.4 (1000 ps), run release-1.4, `3cfb425` | source |
+|---|---|---|---|---|---|---|---|
+| setup, func, SS / FF | met | +83.8 / +286.9 ps | +82.8 / +286.5 ps | +76.0 / +226.2 ps | +64.2 / +279.5 ps | +68.1 / +281.0 ps | sign-off |
+| setup, shift, SS / FF | met | +7125.3 / +7606.5 ps | +7125.3 / +7606.5 ps | +604.4 / +736.0 ps (functional inputs' 909 ps bound) | +7096.2 / +7596.6 ps | +7172.3 / +7624.1 ps | sign-off |
+| hold, func and shift, SS / FF | met | +32.8 / +10.1 ps | +32.8 / +10.1 ps | func +26.4 / +9.2 ps, shift +26.4 / +10.2 ps | +35.2 / +12.3 ps | +38.2 / +13.3 ps | sign-off |
+| `core_clk` skew outside scheduled offsets, SS / FF | 80 ps | 17.5 / 14.2 ps, 9,092 core sinks | 17.5 / 13.9 ps, 9,112 core sinks | 15.4 / 15.2 ps | 19.2 / 19.3 ps | 19.5 / 15.6 ps | target check |
+| `core_clk` insertion, latest sink with the 5% late derate / without (SS) | 350 ps | 326.5 / 299.3 ps | 326.6 / 299.4 ps | 341.1 / 313.1 ps; 362.7 ps after the tree, budget 371.6 | 330.2 / 300.9 ps | 337.6 / 309.1 ps | target check |
+| scheduled offsets | within ±100 ps | two groups, both at 0 ps | both groups at 0 | +20 ps SS / +11 ps FF (short paths into the SRAM pins), decision at 0 | both groups at 0 | both groups at 0 | skew schedule (`flow/skew_schedule.tcl`, `runs/skew_schedule.rst`) |
+| routed offsets against plan | within 15 ps | -2.2 (decision), +1.1 (read pointer), +5.7 (SRAM clock pins) ps at SS; -2.5, +0.7, +3.4 ps at FF | -2.3, +1.1, +5.6 ps at SS | +21.0 / +9.6 (late group), -1.6 / -3.8 (decision), +4.3 / +0.9 (SRAM clock pins) ps at SS / FF | +1.4, +5.6, +0.2 ps at SS; -1.4, +4.1, -3.9 ps at FF | +0.0, +5.6, +2.5 ps at SS; -0.9, +3.0, -3.1 ps at FF | target check |
+| hold buffers | 10% of cell area | 8.39% (8,678 cells, 621.0 of 7,403.9 um2) | 8.36% | 7.11% (516.5 of 7,267.1 um2) | 8.59% (625.4 of 7,282.0 um2) | 4.43% (3,689 cells, 310.5 of 7,003.2 um2, spare cells left out) | target check |
+| SLVT cells | 35% of cells | 2.50% (1,157 of 46,327) | 2.50% (1,165 of 46,540) | 2.70% (1,203 of 44,589) | 3.05% (1,389 of 45,546) | 4.44% (1,792 of 40,319, spare cells left out) | target check |
+| static IR drop, VDD / VSS | 2% per rail | 1.46% / 1.76% | 1.46% / 1.76% | 1.53% / 1.72% | 1.24% / 1.30% | 1.12% / 1.33% | sign-off, assumed bump feed |
+| power, workload run at TT (SRAMs, clock, leakage) |  | n/a | 68.9 mW (54.7, 3.5, 1.06) | 71.5 mW (56.8, 3.8, 1.06) | 49.4 mW (36.8, 3.2, 1.06), goal at most 55.0 | 49.6 mW (36.8, 3.4, 1.06), at most 55.0 | sign-off |
+| DRC, LVS | no error beyond a stock block's | 0 router violations, 0 judged markers, LVS clean | the same | the same | the same | the same | sign-off |
+| die area, outline, pins | at most 33,033 um2, then as release 1.1 | 33,032 um2 | 33,032 um2 | unchanged, LEF byte-equal to 1.1's | unchanged, LEF byte-equal to 1.1's | 27,824 um2 against at most 28,000; pin edges and order as release 1.3, new places | sign-off goal, `[frozen]`, `make grade-views`, `make lp-views` |
+| control outputs unknown after reset | none | none in the four runs | none | none in the four runs at 909 ps | none in the four runs, with the SRAM read window | none in the four runs, with the SRAM read window | four-state check |
+| sustained stream throughput | at least 120 Gbps | 120 | 120 | 120 | 120 | 120 | sign-off bench |
+| testbench runs at the release's period | all pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | sign-off bench |
+| stream words lost or repeated in fallbacks | none | none, one seed | none, three seeds of both runs on the ECO netlist | none, three seeds of both runs | none, three seeds of both runs, with the SRAM read window | none, three seeds of both runs, with the SRAM read window | handover test |
+| coverage, lines / branches | 90% | 99.2% / 97.9% | 99.4% / 98.1% | 99.6% / 98.3% | 99.4% / 98.1% | 99.4% / 98.1% | sign-off |
+| mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | sign-off (`runs/mutants.rst`) |
+| cells as placed | about 46,300 | 46,327 | 46,540 (7,425 um2) | 44,589 (7,267 um2) | 45,546 (7,282 um2) | 40,319 (7,003 um2) and 1,332 spare cells (146 um2) | sign-off |
 
 Each column comes from `make signoff THREADS=8` on a clean checkout of the commit in its header.
 "Target check" rows come from `make check-targets` (`scripts/check_targets.tcl`) in that run, at SS
@@ -66,7 +67,16 @@ scan enable tree, which the timer cannot see while the pin is held by case analy
 the level's own guard the gating: a check bound into the RTL that each bank is clocked exactly
 when it is accessed, and an SRAM read window in the four-state runs that marks a gated macro's held
 data unknown (`runs/power_recovery.rst`, `doc/design_review.rst` R20 to R29).
-`doc/release_notes.rst` says what changed and why.
+
+Release 1.4 puts release 1.3's RTL on a die of 189.43 by 146.88 um (27,824 um2, goal at most
+28,000). The eight SRAMs cannot stack in 144.72 um of core height, so they stay one north row with
+four 13.378 um channels, chosen from three placed trials (`runs/compact.rst`). The pins keep their
+edges, layers and order at new places below the SRAM row, and the sign-off configuration freezes
+the ports and the pin order. 111 clusters of spare cells (1,332 cells, 2.1% of the cell area) stand
+on a grid over the core, fixed and tied low, with every register within 16 um of one. The chains
+are stitched clock gate by clock gate, which halves the hold buffers. It is not a drop-in for the
+earlier releases (`doc/integration.rst`), and an independent review of the floorplan is R30 to R38
+of `doc/design_review.rst`. `doc/release_notes.rst` says what changed and why.
 
 ## Building and signing off
 
@@ -76,17 +86,19 @@ data unknown (`runs/power_recovery.rst`, `doc/design_review.rst` R20 to R29).
 | release 1.1 (ECO) | `make eco-bench` | `make eco-flow` | `make eco-xcheck eco-equivalence eco-scan-sim eco-check-targets` | `signoff run signoff/mayenne_eco1.toml` | `make eco-views`, `make eco-handover` |
 | release 1.2.1 (grade) | `make grade-bench` | `make grade-flow` | `make grade-xcheck grade-equivalence grade-scan-sim grade-check-targets` | `signoff run signoff/mayenne_1100.toml` | `make grade-views`, `make grade-handover` |
 | release 1.3 (power recovery) | `make lp-bench` | `make lp-flow` | `make lp-xcheck lp-equivalence lp-scan-sim lp-check-targets` | `signoff run signoff/mayenne_lp.toml` | `make lp-views`, `make lp-handover` |
+| release 1.4 (compact) | `make compact-bench` | `make compact-flow` | `make compact-xcheck compact-equivalence compact-scan-sim compact-check-targets` | `signoff run signoff/mayenne_compact.toml` | `make compact-views`, `make compact-handover` |
 
-`make signoff` builds and signs off all four in that order, from the RTL to GDS, and took 65
-minutes with `THREADS=8` in run release-1.3, which rebuilt the routed DEF and netlist of every
-earlier release bit for bit (`runs/release_1_3.rst`). Synthesis and the layout stages run at a
+`make signoff` builds and signs off all five in that order, from the RTL to GDS, and took 94
+minutes with `THREADS=8` in run release-1.4, which rebuilt the routed DEF and netlist of every
+earlier release bit for bit (`runs/release_1_4.rst`). Synthesis and the layout stages run at a
 fixed eight threads whatever `THREADS` is, so the releases rebuild bit for bit at any `-j`. The commit of
 each release is named in the header of its column above.
 
 `make views` writes the hand-off views into `build/views`: GDS, abstract LEF, timing models and
 stand-alone constraints for each mode at SS and FF, netlist, SPEF, the skew schedule with its
-achieved offsets and a checksum list. `make eco-views`, `make grade-views` and `make lp-views` write theirs into
-`build/eco/views`, `build/mayenne_1100/views` and `build/mayenne_lp/views`. `make handover` runs the
+achieved offsets and a checksum list. `make eco-views`, `make grade-views`, `make lp-views` and
+`make compact-views` write theirs into `build/eco/views`, `build/mayenne_1100/views`,
+`build/mayenne_lp/views` and `build/mayenne_compact/views`. `make handover` runs the
 two fallback runs on the routed netlist, and the targets of the later releases run them with seeds 1,
 2 and 3. `make model`
 runs the protocol models (Debian package `rumur`), and `make picture` redraws `doc/layout.png`
@@ -102,14 +114,21 @@ clock check (`rtl/sram_clock_check.sv`) for simulation. `make lp-clock-check-fau
 held read data, which the two checks must refuse, and `make lp-picture` redraws `runs/lp_layout.png`
 and `runs/lp_metal.png`.
 
+Release 1.4's flow adds a spare cell stage (`flow/spares.tcl`) between the pins and placement, and
+`make compact-check-floorplan-fault` runs the floorplan check's fault cases on it, two of which take
+spare cells away. `make shift-hold-gate` times one clock gate and three scan flops in shift mode, and
+`make lp-gated-scan-hops` and `make compact-gated-scan-hops` give the hold slack of every scan hop
+behind a gate (`runs/shift_hold_gates.rst`). `make compact-picture` redraws `runs/compact_layout.png`
+and `runs/compact_metal.png`.
+
 ## Continuous integration
 
-The test command is `bash .ci/run`, which runs `make ci`. It took 7 minutes (437 s) on a clean checkout of
-commit `95f3453` with an empty HOME, 30 of 30 steps passing. The steps run in four lanes side by side:
+The test command is `bash .ci/run`, which runs `make ci`. It took 7 minutes (444 s) on a clean checkout of
+commit `3cfb425` with an empty HOME, 35 of 35 steps passing. The steps run in five lanes side by side:
 the simulations; the flow through placement with its checks, then routing and the target check;
 sign-off's early checks once the block is placed; and, once it is routed, the hand-off views and
-handover test beside the flows of the grade and of release 1.3 through placement, which take their
-pins from the routed block. Each step's output is printed when every lane has ended. CI runs these
+handover test beside the flows of the grade and of release 1.3 through placement, and the flow of
+release 1.4 through placement, which take their pins from the routed block. Each step's output is printed when every lane has ended. CI runs these
 steps, each check with its fault cases:
 
 - the bench with coverage and mutants, the benches of releases 1.1, 1.2.1 and 1.3, the four-state
@@ -117,16 +136,18 @@ steps, each check with its fault cases:
   check and SRAM read window
 - synthesis and the flow through global placement and scan stitching with the constraint and supply
   checks, equivalence of the stitched netlist with the RTL, sign-off's early checks, the floorplan and
-  chain check, and the scan shift simulation
+  chain check, the scan shift simulation, and the small case of shift hold behind a clock gate
 - the flow through the clock tree and routing to the target check, the hand-off views with the LEF
   check and the constraint read-back, and the handover test
 - of the grade and of release 1.3, synthesis and flow through stitching with the constraint checks,
   sign-off's early checks and the floorplan check, and the grade's tree stage budget fault case
+- of release 1.4, synthesis and flow through the spare cells and stitching with the constraint checks,
+  sign-off's early checks, and the floorplan check with its fault cases
 
 Only `make signoff` runs the whole sign-off of each level, the rest of the later releases' flows
 (patched synthesis, ECO stages and final views, the trees, routing), their equivalence proofs,
 four-state checks, scan shift simulations and target checks. The hand-off targets of the later
-releases, `make lp-handover-fault` and `make grade-tree-nudge` are run by hand.
+releases, `make lp-handover-fault`, `make grade-tree-nudge` and the gated scan hop counts are run by hand.
 
 ## Open, and noticed
 
@@ -134,8 +155,17 @@ What the releases closed is listed in `doc/release_notes.rst`. Still open:
 
 - Release 1.3's power was judged on the sign-off workload alone. Fallbacks and stopped streams, where the
   gates save more, were not measured, nor the SRAMs' address and data pins, which sign-off does not charge.
-  Its shift-mode hold through the gated registers is not timed, because the timer sets no check behind a
-  gate held open, and rests on the functional scenes over the same tree (R21).
+  The same holds for release 1.4.
+- Release 1.4's cells as placed are 40,319 without the spare cells, 13% under the planned 46,300, because
+  the chains stitched by clock gate need 4,709 fewer hold buffers than chains stitched by place. Its scan
+  wire doubled to 38,260 um, and 526 of its 10,730 scan hops still cross between two gates' branches.
+- Release 1.4's ECO stage changed nothing on its layout, and no metal-only change has yet been made with
+  its spare cells. A spare flop's clock, data, scan enable and scan input share one tie-low net, so a fix
+  that uses it must cut its clock and scan input off that net (R35). Releases 1.0 to 1.3 have no spare
+  cells.
+- Release 1.4's floorplan trials were judged by the flow's own timer at the slow corner, at four threads,
+  without sign-off. Channel 2 has 946 nets leaving it against about 774 vertical tracks at its mouth, so
+  some leave over the SRAMs on M5 to M7 (R30); the router completed them with no violation.
 - Release 1.3's ECO stage changed nothing on the released layout. It was seen to repair the scan enable
   tree only on an earlier layout of the level (run lp-repair).
 - Release 1.3's early enable option (a registered enable one cycle ahead, with its k-induction proof) was
@@ -156,13 +186,15 @@ What the releases closed is listed in `doc/release_notes.rst`. Still open:
   The per-instance report charges the SRAMs' clock, `ce_in` and `we_in` pins and nothing on their address
   and data pins, which the Liberty prices at 0.013 pJ a toggle.
 - Sign-off judges the IR drop against the TT supply of 0.7 V. Against the SS supply of 0.63 V that the plan
-  states the limit at, the grade's 12.0 mV on VSS is 1.91%, still within 2%.
+  states the limit at, the grade's 12.0 mV on VSS is 1.91%, still within 2%, and release 1.4's 9.3 mV
+  is 1.47%.
 - The grade's shift mode bounds the functional inputs as held pins. The block's shift mode still times
   them against `scan_clk`.
 - The IR drop rests on an assumed bump feed (`doc/integration.rst`, Supply feed), not the chip's.
 - The DRC deck judged the windows that the sign-off command draws, not the whole die.
-- Most hold cells on scan inputs (4,376 of 5,432) sit before FIFO entry flops, where each hop crosses two
-  clock gate subtrees (`runs/scan_pins.rst`). Ordering each chain by clock gate was not tried.
+- Most hold cells on scan inputs of releases 1.0 to 1.3 (4,376 of 5,432 in release 1.0) sit before FIFO
+  entry flops, where each hop crosses two clock gate subtrees (`runs/scan_pins.rst`). Only release 1.4
+  orders its chains by clock gate.
 - Five mutants survive, the same five in release 1.1 (`runs/mutants.rst`). Four change no output in any
   run, and one adds a few cycles after a core reset.
 - Release 1.1's 20 new registers are off the scan chains, so 494 stuck-at faults are observed only through

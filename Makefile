@@ -838,3 +838,43 @@ compact-handover: compact-flow
 	    env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(COMPACT_FINAL).v $(HANDOVER_DIR)/$(COMPACT)_seed$$seed \
 	        --design $(LP_DESIGN) --seed $$seed --watch $(LP_WATCH) || failed=1; \
 	done; test $$failed -eq 0
+
+# Release 1.5: a metal-only change on the routed database of release 1.4. STATUS gains the
+# ports' stopped bits and a sticky stop flag, patched into a copy of release 1.4's RTL and
+# testbench; the change is wired from the spare cells that release 1.4 placed.
+ECO2 := mayenne_eco2
+ECO2_DIR := $(BUILD)/$(ECO2)
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCH := eco/status.patch
+ECO2_BENCH_PATCH := eco/status_bench.patch
+ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(RTL))
+ECO2_CONFIG := signoff/$(ECO2).toml
+ECO2_DESIGN := $(ECO2_DIR)/design.json
+
+$(ECO2_SRC)/rtl.stamp: $(LP_SRC)/rtl.stamp $(ECO2_PATCH)
+	rm -rf $(ECO2_SRC)/rtl && mkdir -p $(ECO2_SRC)
+	cp -r $(LP_SRC)/rtl $(ECO2_SRC)/
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_PATCH)
+	touch $@
+$(ECO2_SRC)/tb.stamp: $(ECO_SRC)/tb.stamp $(ECO2_BENCH_PATCH)
+	rm -rf $(ECO2_SRC)/tb && mkdir -p $(ECO2_SRC)
+	cp -r $(ECO_SRC)/tb $(ECO2_SRC)/
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_BENCH_PATCH)
+	touch $@
+
+# The level's design file: the patched RTL with release 1.3's SRAM clock check, the
+# patched testbench, and the testbench's new run
+$(ECO2_DESIGN): $(LP_DESIGN) $(ECO2_SRC)/rtl.stamp $(ECO2_SRC)/tb.stamp
+	python3 -c 'import json; \
+	    design = json.load(open("$(LP_DESIGN)")); \
+	    design["files"] = [name.replace("$(LP_SRC)/", "$(ECO2_SRC)/") for name in design["files"]]; \
+	    design["bench"]["files"] = [name.replace("$(ECO_SRC)/", "$(ECO2_SRC)/") for name in design["bench"]["files"]]; \
+	    design["bench"]["plusargs"] += ["+test=status"]; \
+	    json.dump(design, open("$@", "w"), indent=2)'
+
+.PHONY: eco2-source eco2-bench
+eco2-source: $(ECO2_DESIGN)
+
+# The patched testbench on the patched RTL, with the lock and design checks
+eco2-bench: $(ECO2_DESIGN)
+	signoff run $(ECO2_CONFIG) --only lock,design,bench -j $(THREADS) --out $(ECO2_DIR)/bench

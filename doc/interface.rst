@@ -259,7 +259,8 @@ Global and stream registers
      - STATUS
      - RO
      - [0] port 0 in data mode, [1] port 1 in data mode, [2] port 0 held, [3]
-       port 1 held
+       port 1 held, [4] port 0 stopped, [5] port 1 stopped, [6] stop seen;
+       a write clears [6] (release 1.5: [6:4] and the write)
    * - 0x002
      - TAG_DROP
      - RO
@@ -375,6 +376,30 @@ streams in their buffers to resume them later, which is in sequencer states 5,
 headers that open a packet as they are written into the crossing FIFO.
 PRESETS_Rn is cleared by a core reset and by the start of a training, and is
 kept across port resets.
+
+STATUS[5:4] (release 1.5) repeat PORT_STATUS[10] of port 0 and port 1, so that
+firmware can poll one register for a stopped port. STATUS[6] (stop seen) is set
+at the end of every core cycle in which either port is stopped, and stays set
+until a write to STATUS clears it, whatever the written data. A port that
+stopped and was trained again before firmware looked therefore still shows in
+[6]. The clear takes effect at the end of the cycle in which the write takes
+effect, in the same cycle in which a write to TAG_DROP would. A stop in that
+cycle wins: [6] stays set, just as a counted event in the cycle of its clearing
+write is kept. While a port stays stopped, [6] is therefore set again at the end
+of every cycle, so a clear only holds once no port is stopped.
+
+Configuration words take effect one per cycle, in the order in which ingress
+accepts them. A read of STATUS accepted right after a write to STATUS returns
+[6] as the write left it: set if a port was stopped in the cycle of the write,
+else clear. For example, with port 1 stopped and port 0 in data mode, STATUS
+reads 0x61 before and after a write to it. Once port 1 has been trained again
+and carries data, STATUS reads 0x43 until a write to STATUS, and 0x03 after it.
+
+A core reset clears STATUS[6], and after its release [6] stays clear until a
+port stops. A port reset keeps [6]. While the port's reset is asserted, the
+sequencer is in state 9, so the port's stopped bit reads 0 and sets no [6]; a
+stopped port is stopped again after the release. In releases 1.0 to 1.4,
+STATUS[6:4] read 0 and a write to STATUS is ignored.
 
 LAST_FALLBACK (release 1.1) tells firmware why the port took its last fallback
 step. It is written by every step that FALLBACKS counts, in the same cycle, and
@@ -847,6 +872,8 @@ Where requests meet
      - The counter reads 1 afterwards.
    * - clearing write to LAST_FALLBACK and a fallback step in one cycle
      - The step is recorded after the clear, with [6] clear (release 1.1).
+   * - write to STATUS in a cycle in which a port is stopped
+     - STATUS[6] stays set (release 1.5).
    * - two STREAM_CFG writes to one stream in progress
      - served in order, the last value written wins
    * - requests of both ports and port events at the allocator
@@ -907,7 +934,8 @@ asserted, its lanes send zero from the third link edge on.
    * - registers and counters
      - all at reset values, ports untrained
      - kept; PORT_DROPS of port N counts the discarded words; LAST_FALLBACK
-       and FALLBACKS of port N are kept and count no step during the reset
+       and FALLBACKS of port N are kept and count no step during the reset;
+       STATUS[6] is kept
    * - after release
      - ports untrained, streams disabled; the first word accepted is handled
        normally, and a first read returns reset values (ID reads 32'h4D4C5443)

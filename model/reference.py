@@ -426,6 +426,24 @@ def check_cases(folder):
                 raise AssertionError("%s is stale: rerun 'reference.py cases'" % name)
 
 
+# STATUS (release 1.5)
+
+
+def status_word(ports, stop_seen):
+    """STATUS from each port's (data mode, held, stopped) and the stop-seen flag."""
+    word = 0
+    for port, (data_mode, held, stopped) in enumerate(ports):
+        word |= int(data_mode) << port | int(held) << (2 + port) | int(stopped) << (4 + port)
+    return word | int(stop_seen) << 6
+
+
+def stop_seen_next(stop_seen, ports_stopped, status_write, core_reset=False):
+    """The flag at the end of a core cycle. A stop in the cycle of a clearing write wins."""
+    if core_reset:
+        return False
+    return any(ports_stopped) or (stop_seen and not status_write)
+
+
 # Self-test
 
 
@@ -555,6 +573,16 @@ def self_test():
     figure, milli = stream_gbps([(198 * 10, 4224000), (198 * 10, 4224000)])
     assert figure == 120 and milli == 120000
     assert stream_gbps([(1979, 4224000), (1980, 4224000)])[0] == 120
+    # STATUS with port 1 stopped, then trained again, then written
+    seen = stop_seen_next(False, [False, True], False)
+    assert status_word([(True, False, False), (False, False, True)], seen) == 0x61
+    seen = stop_seen_next(seen, [False, True], True)
+    assert seen and status_word([(True, False, False), (False, False, True)], seen) == 0x61
+    seen = stop_seen_next(seen, [False, False], False)
+    assert status_word([(True, False, False), (True, False, False)], seen) == 0x43
+    seen = stop_seen_next(seen, [False, False], True)
+    assert status_word([(True, False, False), (True, False, False)], seen) == 0x03
+    assert not stop_seen_next(True, [True, True], False, core_reset=True)
     check_cases(os.path.join(ROOT, "tests", "cases"))
     print("reference model self-test passed")
 

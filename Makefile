@@ -110,6 +110,18 @@ $(FLOW_DIR)/12_final.odb: $(FLOW_DIR)/11_repair.odb flow/final.tcl flow/gds.py f
 	$(call stage,final,$<,$@)
 $(FLOW_DIR)/12_final.def $(FLOW_DIR)/12_final.v $(FLOW_DIR)/12_final.spef $(FLOW_DIR)/12_final.gds: $(FLOW_DIR)/12_final.odb
 
+# A level that changes metal alone, on the routed database of another, from its spare cells
+# within a reach in um
+SPARES_FROM :=
+SPARE_REACH := 30
+$(FLOW_DIR)/13_spares.odb: export ECO_SPARE_REACH := $(SPARE_REACH)
+$(FLOW_DIR)/13_spares.odb: $(SPARES_FROM).odb flow/eco_spares.tcl flow/corners.tcl
+	$(call stage,eco_spares,$(SPARES_FROM).odb,$@)
+	grep -e '^Found' -e '^Gate' -e '^Clock of' -e '^Core reset' -e '^Nets rerouted' -e '^Cells unchanged' -e '^Spare cells used' $(@:.odb=.log)
+$(FLOW_DIR)/14_final.odb: $(FLOW_DIR)/13_spares.odb flow/final.tcl flow/gds.py flow/corners.tcl
+	$(call stage,final,$<,$@)
+$(FLOW_DIR)/14_final.def $(FLOW_DIR)/14_final.v $(FLOW_DIR)/14_final.spef $(FLOW_DIR)/14_final.gds: $(FLOW_DIR)/14_final.odb
+
 floorplan: $(FLOW_DIR)/6_pins.odb
 
 place: $(PLACED).odb
@@ -878,3 +890,25 @@ eco2-source: $(ECO2_DESIGN)
 # The patched testbench on the patched RTL, with the lock and design checks
 eco2-bench: $(ECO2_DESIGN)
 	signoff run $(ECO2_CONFIG) --only lock,design,bench -j $(THREADS) --out $(ECO2_DIR)/bench
+
+# The patched RTL synthesized afresh with the compact level's settings, for sign-off's
+# equivalence with the changed layout, and proved equal to the patched RTL
+ECO2_FINAL := $(ECO2_DIR)/flow/14_final
+eco2_make = $(MAKE) --no-print-directory BUILD=$(ECO2_DIR) RTL="$(ECO2_RTL)" GRADE_SETTINGS=$(COMPACT_SETTINGS_FILE) \
+    DESIGN=$(ECO2_DESIGN) RTL_CHECKS="$(LP_CHECKS) $(LP_WATCH)" SIGNOFF_CONFIG=$(ECO2_CONFIG) FINAL=$(ECO2_FINAL) \
+    SPARES_FROM=$(COMPACT_FINAL)
+
+.PHONY: eco2-synth eco2-equivalence
+eco2-synth: $(ECO2_SRC)/rtl.stamp
+	$(eco2_make) synth
+
+eco2-equivalence: eco2-synth
+	$(call prove_equivalence,$(realpath $(BUILD))/$(ECO2)/equivalence,$(ECO2_DIR)/synth/$(TOP).v,$(ECO2_RTL),$(ECO2_DIR)/synth)
+
+# The change on release 1.4's routed database, then the final views
+.PHONY: eco2-spares eco2-flow
+eco2-spares: $(ECO2_SRC)/rtl.stamp
+	$(eco2_make) $(ECO2_DIR)/flow/13_spares.odb
+
+eco2-flow: $(ECO2_SRC)/rtl.stamp
+	$(eco2_make) $(ECO2_FINAL).odb

@@ -71,13 +71,16 @@ if {$derivative} {
             [expr {100 * $sized}] $first_cell_area $sram_area [expr {100 * $target_utilization}]]
 }
 
-# Utilization as placed
+# Utilization as placed, without the fill of a routed layout
 set cell_area 0
 set macro_area 0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isFiller] || [$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
@@ -220,6 +223,26 @@ if {$pin_remap} {
 }
 report [expr {![llength $misplaced]}] "$counted signal pins on their edges and layers[expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 4] {; }]" : ""}]"
 
+# Metal of a routed net as {layer xMin xMax}, the layers of its vias included
+proc wire_shapes {wire} {
+    set shapes {}
+    set walker [odb::dbWireShapeItr]
+    $walker begin $wire
+    set shape [odb::dbShape]
+    while {[$walker next $shape]} {
+        if {![$shape isVia]} {
+            lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape xMax]]
+            continue
+        }
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set origin [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+        foreach box [$via getBoxes] {
+            lappend shapes [list [$box getTechLayer] [expr {$origin + [$box xMin]}] [expr {$origin + [$box xMax]}]]
+        }
+    }
+    return $shapes
+}
+
 # Routing layers: signal metal up to the top routing layer, supplies on their own layers
 set top_level [[$tech findLayer $target_top_layer] getRoutingLevel]
 set high {}
@@ -228,13 +251,14 @@ foreach net [$block getNets] {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [odb::dbWire_getShapes $wire] {
-            set layer [$shape getTechLayer]
-            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
-                lappend high [$net getName]
-                break
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [wire_shapes $wire] {
+        set layer [lindex $shape 0]
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+            lappend high [$net getName]
+            break
         }
     }
 }
@@ -301,9 +325,10 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [odb::dbWire_getShapes $wire] {
-            if {[$shape getTechLayer] eq $m7} {
-                lappend m7_shapes [list [$net getName] [$shape xMin] [$shape xMax]]
+        foreach shape [wire_shapes $wire] {
+            lassign $shape layer x1 x2
+            if {$layer eq $m7} {
+                lappend m7_shapes [list [$net getName] $x1 $x2]
             }
         }
     }
@@ -361,7 +386,9 @@ foreach name {VDD VSS} {
 report [expr {$straps && !$under}] "$straps M5 straps, $under of them under a reserved M7 track"
 
 # Spare cells: clusters of the planned mix, fixed, inputs on their own tie, outputs open,
-# about 2% of the function cells' area, and a cluster near every register
+# about 2% of the function cells' area, and a cluster near every register. A spare that a
+# metal-only change has taken drives a net: it counts as a function cell, and the share and
+# reach are those of the spares left free.
 set target_spare_share {0.015 0.025}
 set target_spare_reach 16.0
 if {[llength $spare_mix]} {
@@ -371,18 +398,32 @@ if {[llength $spare_mix]} {
     }
     dict set want $spare_tie 1
     dict unset want tie
+    proc spare_used {inst} {
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$inst getMaster] getName] ne $::spare_tie} {
+                return 1
+            }
+        }
+        return 0
+    }
+    set used {}
     set clusters [dict create]
     set function_area 0.0
     set spare_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getName] eq $tap_master} {
+        if {[$master isBlock] || [$master getName] eq $tap_master || [$master isFiller] || [$master getType] eq "CORE_SPACER"} {
             continue
         }
         set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
         if {[regexp {^(spare_r\d+_c\d+)_} [$inst getName] -> cluster]} {
             dict lappend clusters $cluster $inst
-            set spare_area [expr {$spare_area + $area}]
+            if {[spare_used $inst]} {
+                lappend used $inst
+                set function_area [expr {$function_area + $area}]
+            } else {
+                set spare_area [expr {$spare_area + $area}]
+            }
         } else {
             set function_area [expr {$function_area + $area}]
         }
@@ -407,9 +448,16 @@ if {[llength $spare_mix]} {
             lappend wrong_mix "$cluster holds [dict get $mix]"
         }
         set x1 ""
+        set free 0
         foreach inst $cells {
             if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
                 lappend loose "[$inst getName] is [$inst getPlacementStatus]"
+            }
+            if {$inst in $used} {
+                continue
+            }
+            if {[[$inst getMaster] getName] ne $spare_tie} {
+                incr free
             }
             foreach term [$inst getITerms] {
                 if {[[$term getMTerm] getSigType] in {POWER GROUND}} {
@@ -432,14 +480,19 @@ if {[llength $spare_mix]} {
                 set y2 [expr {max($y2, [$box yMax])}]
             }
         }
-        lappend centres [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+        if {$free} {
+            lappend centres [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+        }
     }
     set share [expr {$function_area > 0 ? $spare_area / $function_area : 0}]
     report [expr {[dict size $clusters] && $share >= [lindex $target_spare_share 0] && $share <= [lindex $target_spare_share 1]}] \
         [format "%d spare clusters, %.1f um2, %.2f%% of %.0f um2 of function cells (target %.1f%% to %.1f%%)" [dict size $clusters] \
             $spare_area [expr {100 * $share}] $function_area [expr {100 * [lindex $target_spare_share 0]}] [expr {100 * [lindex $target_spare_share 1]}]]
     report [expr {![llength $wrong_mix]}] "every spare cluster holds the planned mix ([llength $wrong_mix] differ[listed $wrong_mix])"
-    report [expr {![llength $loose]}] "spare cells fixed, inputs tied, outputs open ([llength $loose] not[listed $loose])"
+    report [expr {![llength $loose]}] "spare cells fixed, free ones with inputs tied and outputs open ([llength $loose] not[listed $loose])"
+    set used_clusters [lsort -unique [lmap inst $used { regsub {^(spare_r\d+_c\d+)_.*} [$inst getName] {\1} }]]
+    puts [format "  spare cells used by a change: %d in %d clusters%s; %d clusters keep a free cell" [llength $used] \
+        [llength $used_clusters] [expr {[llength $used] ? " ([join $used_clusters {, }])" : ""}] [llength $centres]]
 
     # Registers against the nearest cluster centre, in Manhattan distance
     set farthest 0
@@ -469,7 +522,7 @@ if {[llength $spare_mix]} {
         }
     }
     report [expr {[llength $centres] && !$beyond}] \
-        [format "every register within %.1f um of a spare cluster (farthest %.1f um, %s; %d beyond)" \
+        [format "every register within %.1f um of a spare cluster with a free cell (farthest %.1f um, %s; %d beyond)" \
             $target_spare_reach [um $farthest] $far_name $beyond]
 }
 

@@ -235,6 +235,12 @@ set latest [lindex $insertions end]
 
 puts [format "  insertion at %d sinks: earliest %.1f, mean %.1f, latest %.1f ps; latest late arrival %.1f ps at %s" \
     $count [lindex $insertions 0] $mean $latest $worst_late $worst_late_pin]
+foreach pin_name [lsort [dict keys $sinks]] {
+    if {[string match spare_* $pin_name]} {
+        puts [format "  spare register on the tree: %s at %.1f ps, %+.1f ps from the mean" $pin_name \
+            [dict get $sinks $pin_name] [expr {[dict get $sinks $pin_name] - $mean}]]
+    }
+}
 report [expr {$worst_late <= $limit_insertion_ps}] \
     [format "insertion delay %.1f ps at the latest sink with the late derate, %.1f ps without (limit %.0f)" \
         $worst_late $latest $limit_insertion_ps]
@@ -270,11 +276,13 @@ report [expr {abs($sram_built) <= $limit_offset_tolerance_ps}] \
     [format "SRAM clock pins built at %.1f ps against 0 planned (tolerance %.0f)" $sram_built $limit_offset_tolerance_ps]
 
 # Cell mix: standard cells without the macros, taps, fill and spare cells. Hold buffers are
-# the ones that hold repair names hold<number>. Spare cells are counted apart and are in
-# neither ratio.
+# the ones that hold repair names hold<number>. Free spare cells are counted apart and are
+# in neither ratio; a spare that drives a net serves the function and counts as its cells.
 set spare_cells 0
 set spare_area 0.0
 set spare_clusters [dict create]
+set spares_used 0
+set spare_clusters_used [dict create]
 set tap_area 0.0
 set cells 0
 set cell_area 0.0
@@ -299,10 +307,20 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[regexp {^(spare_r\d+_c\d+)_} [$inst getName] -> cluster]} {
-        incr spare_cells
-        set spare_area [expr {$spare_area + $area}]
-        dict incr spare_clusters $cluster
-        continue
+        set used 0
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL" && ![string match TIE* [$master getName]]} {
+                set used 1
+            }
+        }
+        if {!$used} {
+            incr spare_cells
+            set spare_area [expr {$spare_area + $area}]
+            dict incr spare_clusters $cluster
+            continue
+        }
+        incr spares_used
+        dict incr spare_clusters_used $cluster
     }
     incr cells
     set cell_area [expr {$cell_area + $area}]
@@ -330,6 +348,10 @@ set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 puts [format "  placed utilization %.2f%%: %.1f um2 of cells and taps and %.1f um2 of SRAM in %.1f um2 of core; %d cells" \
     [expr {100.0 * ($placed_area + $macro_area) / $core_area}] $placed_area $macro_area $core_area $cells]
 puts [format "  spare cells: %d in %d clusters, %.1f um2, outside both ratios" $spare_cells [dict size $spare_clusters] $spare_area]
+if {$spares_used} {
+    puts [format "  spare cells used by a change: %d in %d clusters, counted as function cells" $spares_used \
+        [dict size $spare_clusters_used]]
+}
 puts [format "  area by class: SRAM %.1f, function cells %.1f, hold buffers %.1f, spare cells %.1f, taps %.1f um2" \
     $macro_area [expr {$cell_area - $hold_area}] $hold_area $spare_area $tap_area]
 

@@ -906,9 +906,71 @@ eco2-equivalence: eco2-synth
 	$(call prove_equivalence,$(realpath $(BUILD))/$(ECO2)/equivalence,$(ECO2_DIR)/synth/$(TOP).v,$(ECO2_RTL),$(ECO2_DIR)/synth)
 
 # The change on release 1.4's routed database, then the final views
-.PHONY: eco2-spares eco2-flow
-eco2-spares: $(ECO2_SRC)/rtl.stamp
+ECO2_STEPS := xcheck check-targets
+.PHONY: eco2-spares eco2-flow eco2-scan-sim eco2-check-floorplan eco2-views eco2-handover eco2-picture eco2-stops \
+    $(addprefix eco2-,$(ECO2_STEPS))
+eco2-spares: $(ECO2_SRC)/rtl.stamp compact-flow
 	$(eco2_make) $(ECO2_DIR)/flow/13_spares.odb
 
-eco2-flow: $(ECO2_SRC)/rtl.stamp
+eco2-flow: $(ECO2_SRC)/rtl.stamp compact-flow
 	$(eco2_make) $(ECO2_FINAL).odb
+
+$(addprefix eco2-,$(ECO2_STEPS)): eco2-%: $(ECO2_DESIGN) $(ECO2_SRC)/rtl.stamp
+	$(eco2_make) $*
+
+# Scan shift through every chain of the changed netlist: the chains are release 1.4's, since
+# the new register stays off them
+eco2-scan-sim: eco2-flow
+	env SIMULATE="$(simulate_netlist)" python3 scripts/scan_shift_sim.py $(ECO2_FINAL).v $(COMPACT_DIR)/flow/7_stitch.chains \
+	    $(ECO2_DIR)/scan_sim
+
+# The floorplan and scan targets on the changed layout, with the spares left and used
+eco2-check-floorplan: eco2-flow
+	env CHECK_DEF=$(ECO2_FINAL).def CHECK_SCHEDULE=$(SCHEDULE) FLOW_GRADE_SETTINGS=$(COMPACT_SETTINGS_FILE) $(layout) scripts/check_floorplan.tcl 2>&1 \
+	    | tee $(ECO2_DIR)/floorplan.log | grep -v '^read\|^\[INFO'; test $${PIPESTATUS[0]} -eq 0
+
+# Hand-off views of the level, made and checked as the release's, and the LEF compared with
+# release 1.4's byte for byte
+eco2-views: eco2-flow compact-views
+	$(eco2_make) views
+	if cmp -s $(COMPACT_DIR)/views/$(TOP).lef $(ECO2_DIR)/views/$(TOP).lef; then echo "LEF: equal to release 1.4's"; \
+	else echo "LEF: differs from release 1.4's"; diff $(COMPACT_DIR)/views/$(TOP).lef $(ECO2_DIR)/views/$(TOP).lef | head -20; exit 1; fi
+
+# Rate and lane fallbacks of the patched testbench on the changed netlist, with three seeds
+# and the read window
+eco2-handover: eco2-flow $(ECO2_DESIGN)
+	failed=0; for seed in $(ECO_SEEDS); do \
+	    env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(ECO2_FINAL).v $(HANDOVER_DIR)/$(ECO2)_seed$$seed \
+	        --design $(ECO2_DESIGN) --seed $$seed --watch $(LP_WATCH) || failed=1; \
+	done; test $$failed -eq 0
+
+# The changed wires and the spares used, over release 1.4's layout
+eco2-picture: eco2-flow
+	env QT_QPA_PLATFORM=offscreen openroad -python -no_init -exit flow/picture.py --def $(ECO2_FINAL).def \
+	    --units $(ECO2_DIR)/units.png --metal $(ECO2_DIR)/metal.png --changes $(ECO2_DIR)/flow/13_spares.changes \
+	    --changed runs/eco_2_change.png > $(ECO2_DIR)/picture.log 2>&1 || { tail -20 $(ECO2_DIR)/picture.log; exit 1; }
+	grep -e '^wrote' -e '^changed' $(ECO2_DIR)/picture.log
+
+# The stage's stops, each on a bad input, run by hand: a register that the change needs
+# renamed, a reach smaller than the grid, and tie cells cut from their nets. Each must stop
+# the stage with its own message.
+ECO2_STOP_CASES := $(basename $(notdir $(wildcard tests/cases/eco2_*.tcl)))
+eco2-stops: compact-flow
+	test -n "$(ECO2_STOP_CASES)"
+	mkdir -p $(ECO2_DIR)/stops
+	for case in $(ECO2_STOP_CASES); do \
+	    reach=$$(sed -n 's/^# Reach: //p' tests/cases/$$case.tcl); \
+	    expect=$$(sed -n 's/^# Stops with: //p' tests/cases/$$case.tcl); \
+	    test -n "$$reach" -a -n "$$expect" || { echo "$$case: the case names no reach or message"; exit 1; }; \
+	    env CASE_DB=$(COMPACT_FINAL).odb CASE_OUT=$(ECO2_DIR)/stops/$$case.odb $(layout) tests/cases/$$case.tcl \
+	        > $(ECO2_DIR)/stops/$$case.build.log 2>&1 || { tail -20 $(ECO2_DIR)/stops/$$case.build.log; exit 1; }; \
+	    cp $(COMPACT_FINAL).spef $(ECO2_DIR)/stops/$$case.spef; \
+	    if $(MAKE) --no-print-directory $(ECO2_DIR)/stops/$$case/13_spares.odb BUILD=$(ECO2_DIR)/stops/$$case.build \
+	        FLOW_DIR=$(ECO2_DIR)/stops/$$case SPARES_FROM=$(ECO2_DIR)/stops/$$case SPARE_REACH=$$reach \
+	        GRADE_SETTINGS=$(COMPACT_SETTINGS_FILE) > $(ECO2_DIR)/stops/$$case.log 2>&1; then \
+	        echo "$$case: the stage went on from a bad input"; exit 1; \
+	    fi; \
+	    grep -q "$$expect" $(ECO2_DIR)/stops/$$case/13_spares.log \
+	        || { echo "$$case: the stage stopped for another reason"; tail -5 $(ECO2_DIR)/stops/$$case/13_spares.log; exit 1; }; \
+	    echo "$$case: stopped as it should be"; grep -m1 "$$expect" $(ECO2_DIR)/stops/$$case/13_spares.log; \
+	done

@@ -512,4 +512,14 @@ if {[llength $changed] || [llength [$block getInsts]] != [dict size $cells_befor
 puts "Cells unchanged: [dict size $cells_before], masters, places and orientations as released"
 puts "Spare cells used: [dict size $chosen] in clusters [join [lsort -unique [lmap inst [dict values $chosen] { regsub {^spare_(r[0-9]+_c[0-9]+)_.*} [$inst getName] {\1} }]] {, }]"
 
+# The changed nets and the spares used, for the picture of the change
+set handle [open [file rootname $::env(FLOW_OUT)].changes w]
+foreach name [lsort [dict keys $rerouted]] {
+    puts $handle "net $name"
+}
+foreach inst [dict values $chosen] {
+    puts $handle "cell [$inst getName]"
+}
+close $handle
+
 write_db $::env(FLOW_OUT)

@@ -16,6 +16,8 @@ parser.add_argument("--units", required=True, help="PNG of the cells by unit")
 parser.add_argument("--metal", required=True, help="PNG of the signal metal")
 parser.add_argument("--width", type=int, default=800)
 parser.add_argument("--metal-width", type=int, default=1000)
+parser.add_argument("--changes", help="nets and cells of a metal-only change, a line each ('net NAME', 'cell NAME')")
+parser.add_argument("--changed", help="PNG of the change's wires and cells over the layout")
 args = parser.parse_args()
 
 # Kit views and the routed block
@@ -336,3 +338,56 @@ picture.srams()
 bottom = picture.legend(METALS, 6, die.yMin() / 1000 - 2.0)
 frame = kdb.DBox(die.xMin() / 1000 - 2.0, bottom - 1.0, die.xMax() / 1000 + 2.0, die.yMax() / 1000 + 2.0)
 picture.save(args.metal, frame, args.metal_width)
+
+
+# A metal-only change: its wires by layer and its cells over the grey layout, once for the
+# die and once around the change
+def draw_change(changed_nets, changed_cells):
+    picture = Picture()
+    picture.layer("#f8f8f8").insert(box_of(die))
+    grey = picture.layer("#d8d8d8")
+    for inst in cells.values():
+        if inst.getName() not in changed_cells:
+            grey.insert(box_of(inst.getBBox()))
+    wires = {name: picture.layer(color) for name, color in METALS}
+    spares = picture.layer("#000000")
+    extent = None
+    found = 0
+    for net in block.getNets():
+        if net.getName() not in changed_nets or net.getWire() is None:
+            continue
+        found += 1
+        paths.begin(net.getWire())
+        while paths.getNextPath(path):
+            while paths.getNextShape(segment):
+                shape = segment.shape
+                if not shape.isVia() and shape.getTechLayer().getName() in wires:
+                    box = kdb.Box(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                    wires[shape.getTechLayer().getName()].insert(box)
+                    extent = box if extent is None else extent + box
+    for inst in block.getInsts():
+        if inst.getName() in changed_cells:
+            spares.insert(box_of(inst.getBBox()))
+    if found != len(changed_nets):
+        raise SystemExit(f"{len(changed_nets) - found} changed nets have no wire in the layout")
+    picture.srams()
+    bottom = picture.legend(METALS + [("spare cells used", "#000000")], 4, die.yMin() / 1000 - 2.0)
+    return picture, extent, bottom, found
+
+
+if args.changes:
+    changed_nets = set()
+    changed_cells = set()
+    with open(args.changes) as handle:
+        for line in handle:
+            kind, name = line.split()
+            (changed_nets if kind == "net" else changed_cells).add(name)
+    picture, extent, bottom, found = draw_change(changed_nets, changed_cells)
+    frame = kdb.DBox(die.xMin() / 1000 - 2.0, bottom - 1.0, die.xMax() / 1000 + 2.0, die.yMax() / 1000 + 2.0)
+    picture.save(args.changed, frame, args.metal_width)
+    picture, extent, bottom, found = draw_change(changed_nets, changed_cells)
+    margin = 5.0
+    zoom = kdb.DBox(extent.left / 1000 - margin, extent.bottom / 1000 - margin, extent.right / 1000 + margin,
+                    extent.top / 1000 + margin)
+    picture.save(args.changed.replace(".png", "_zoom.png"), zoom, args.metal_width)
+    print(f"changed: {found} nets, {len(changed_cells)} cells")

@@ -10,13 +10,19 @@ the routed databases.
 The small case (``tests/cases/shift_hold_gate.v`` and ``.sdc``, run by ``make
 shift-hold-gate``) has the block's test clock mux, one ICGx4DC and three scan
 flops: one ahead of the gate, one behind it and one after that, on a scan chain.
-It is timed at FF under the shift constraints and five variants of them::
+It is timed at FF under the shift constraints as they stand (the first row) and
+five variants of them: ``scan_en`` left free, ``SE`` of the gate alone held at 1,
+``scan_en`` set to logic one, the gate's enable held low, and both enables held
+low. ``make shift-hold-gate`` prints the hold slack at every scan and data input,
+in ps, and "none" where no hold check is left::
 
-    variant            ENA  SE  GCLK gated_CLK   open_flop/SI  gated_flop/SI  gated_flop/D  last_flop/SI
-    shift              X    1   X    scan_clk           -64.4           12.7         -27.5          21.5
-    scan_en_free       X    X   X    scan_clk           -64.4           12.7         -27.5          21.5
-    enable_low         0    1   X    scan_clk           -64.4           12.7         -27.5          21.5
-    gate_off           0    0   0    none               -64.4           none          none          none
+    variant            ENA  SE  GCLK gated_CLK   open_flop/SI    open_flop/D  gated_flop/SI   gated_flop/D   last_flop/SI    last_flop/D
+    shift              X    1   X    scan_clk           -64.4          -25.7           12.7          -27.5           21.5          -25.7
+    scan_en_free       X    X   X    scan_clk           -64.4          -25.7           12.7          -27.5           21.5          -25.7
+    gate_se_only       X    1   X    scan_clk           -64.4          -25.7           12.7          -27.5           21.5          -25.7
+    scan_en_logic_one  X    1   X    scan_clk           -64.4          -25.7           12.7          -27.5           21.5          -25.7
+    enable_low         0    1   X    scan_clk           -64.4          -25.7           12.7          -27.5           21.5          -25.7
+    gate_off           0    0   0    none               -64.4          -25.7           none           none           none          -25.7
 
 Every variant but the last keeps the hold check behind the gate. The kit's ICG
 gives ``GCLK`` only as ``CLK & IQ``, with ``IQ`` from its latch's state table, so

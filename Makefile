@@ -117,7 +117,7 @@ SPARE_REACH := 30
 $(FLOW_DIR)/13_spares.odb: export ECO_SPARE_REACH := $(SPARE_REACH)
 $(FLOW_DIR)/13_spares.odb: $(SPARES_FROM).odb flow/eco_spares.tcl flow/corners.tcl
 	$(call stage,eco_spares,$(SPARES_FROM).odb,$@)
-	grep -e '^Found' -e '^Gate' -e '^Clock of' -e '^Core reset' -e '^Nets rerouted' -e '^Cells unchanged' -e '^Spare cells used' $(@:.odb=.log)
+	grep -e '^Found' -e '^Gate' -e '^Clock of' -e '^Core reset' -e '^Nets rerouted' -e '^Wire of' -e '^Cells unchanged' -e '^Spare cells used' $(@:.odb=.log)
 $(FLOW_DIR)/14_final.odb: $(FLOW_DIR)/13_spares.odb flow/final.tcl flow/gds.py flow/corners.tcl
 	$(call stage,final,$<,$@)
 $(FLOW_DIR)/14_final.def $(FLOW_DIR)/14_final.v $(FLOW_DIR)/14_final.spef $(FLOW_DIR)/14_final.gds: $(FLOW_DIR)/14_final.odb
@@ -973,4 +973,20 @@ eco2-stops: compact-flow
 	    grep -q "$$expect" $(ECO2_DIR)/stops/$$case/13_spares.log \
 	        || { echo "$$case: the stage stopped for another reason"; tail -5 $(ECO2_DIR)/stops/$$case/13_spares.log; exit 1; }; \
 	    echo "$$case: stopped as it should be"; grep -m1 "$$expect" $(ECO2_DIR)/stops/$$case/13_spares.log; \
+	done
+
+# Setup and hold at the rewired endpoints, in both modes at SS and FF, on release 1.4's
+# routed database and on the changed one
+ECO2_ENDPOINTS := u_config.global_selected[4]* u_config.global_selected[5]* u_config.global_selected[6]*
+eco2-paths: eco2-flow
+	mkdir -p $(ECO2_DIR)/paths
+	for corner in slow fast; do \
+	    for level in compact eco2; do \
+	        if [ $$level = compact ]; then db=$(COMPACT_FINAL); endpoints="$(ECO2_ENDPOINTS)"; \
+	        else db=$(ECO2_FINAL); endpoints="$(ECO2_ENDPOINTS) $$(sed -n 's/^cell \(spare_.*_flop_[0-9]*\)$$/\1/p' $(ECO2_DIR)/flow/13_spares.changes)"; fi; \
+	        env PATHS_DB=$$db.odb PATHS_SPEF=$$db.spef PATHS_FUNC_SDC=$(FUNC_SDC) PATHS_SHIFT_SDC=$(SHIFT_SDC) \
+	            PATHS_CORNER=$$corner PATHS_ENDPOINTS="$$endpoints" $(layout) scripts/changed_paths.tcl \
+	            > $(ECO2_DIR)/paths/$$level.$$corner.log 2>&1 || { tail -20 $(ECO2_DIR)/paths/$$level.$$corner.log; exit 1; }; \
+	        echo "== $$level, $$corner"; sed -n '/^endpoint/,/^Startpoint/p' $(ECO2_DIR)/paths/$$level.$$corner.log | grep -v '^Startpoint'; \
+	    done; \
 	done

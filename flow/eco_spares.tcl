@@ -478,6 +478,16 @@ foreach {name kind inputs output} $gates {
 }
 
 # Routing of the nets whose pins changed, on the released routes of all others
+proc wire_length {nets} {
+    set length 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            incr length [[$net getWire] getLength]
+        }
+    }
+    return $length
+}
+set wire_before [wire_length [dict values $rerouted]]
 foreach net [dict values $rerouted] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -491,6 +501,10 @@ report_corners "spares connected, on global routes"
 
 detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
     -output_drc [file rootname $::env(FLOW_OUT)].drc.rpt -verbose 1
+
+set wire_after [wire_length [dict values $rerouted]]
+puts [format "Wire of the changed nets: %.1f um as released, %.1f um now (%+.1f um)" [expr {$wire_before / double($dbu)}] \
+    [expr {$wire_after / double($dbu)}] [expr {($wire_after - $wire_before) / double($dbu)}]]
 
 set antennas [check_antennas -report_file [file rootname $::env(FLOW_OUT)].antenna.rpt]
 if {$antennas} {

@@ -1,0 +1,58 @@
+# Setup and hold at the endpoints that a metal-only change rewired, in both modes at one
+# corner, on a routed database with its SPEF
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_lef $sram_lef
+set corner $::env(PATHS_CORNER)
+set libs [expr {$corner eq "slow" ? $slow_libs : [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]}]
+foreach lib $libs {
+    read_liberty $lib
+}
+read_db $::env(PATHS_DB)
+read_spef $::env(PATHS_SPEF)
+set ::clock_tree_built 1
+
+# Each mode in a scene of its own
+set_mode func
+define_scene func -mode func -liberty $libs
+read_sdc -mode func $::env(PATHS_FUNC_SDC)
+set_propagated_clock [all_clocks]
+set func_scene func
+set_mode shift
+define_scene shift -mode shift -liberty $libs
+read_sdc -mode shift $::env(PATHS_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+set_mode func
+
+# Endpoints: register D pins named in PATHS_ENDPOINTS (instance name patterns). A pattern
+# that matches nothing stops the script.
+set pins {}
+foreach pattern $::env(PATHS_ENDPOINTS) {
+    set found [get_pins -quiet [string map {[ \\[ ] \\]} $pattern]/D]
+    if {![llength $found]} {
+        error "no register D pin matches $pattern"
+    }
+    lappend pins {*}$found
+}
+puts [format "%-58s %-6s %10s %10s" endpoint mode setup hold]
+foreach pin $pins {
+    foreach {mode scene} [list func $func_scene shift shift] {
+        set slacks {}
+        foreach delay {max min} {
+            set paths [find_timing_paths -scenes $scene -path_delay $delay -to $pin]
+            if {![llength $paths]} {
+                error "$mode: no [expr {$delay eq "max" ? "setup" : "hold"}] check at [get_full_name $pin]"
+            }
+            lappend slacks [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+        }
+        puts [format "%-58s %-6s %10s %10s" [get_full_name $pin] $mode {*}$slacks]
+    }
+}
+foreach pin $pins {
+    report_checks -scenes $func_scene -path_delay max -to $pin -fields {slew cap fanout} -digits 1
+    report_checks -scenes $func_scene -path_delay min -to $pin -fields {slew cap fanout} -digits 1
+}

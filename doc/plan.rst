@@ -1004,8 +1004,9 @@ or removes them. Every input, the flop's clock included, is tied low through the
 cluster's own tie cell, and every output is open. A cell is named
 ``spare_rRR_cCC_<kind><n>`` (row and column of the grid, then ``nand2_0``,
 ``flop_0`` and so on), so an ECO finds the nearest cluster by name and place.
-A fix that uses the flop cuts its clock and scan input off the tie and leaves its
-scan enable on it, and a constant 1 comes from a spare inverter on the tie.
+A fix that uses the flop cuts its clock and data input off the tie. Its scan
+enable and scan input stay on the tie unless the flop joins a chain, and then the
+scan input is cut as well. A constant 1 comes from a spare inverter on the tie.
 The spare flops are on no scan chain. The target check counts the spare cells
 apart and leaves them out of the hold-buffer and SLVT ratios.
 
@@ -1020,8 +1021,127 @@ threads with and without it, hold buffers fell from 8,398 cells (588.0 um2, 8.11
 of the standard-cell area) to 3,689 (310.5 um2, 4.43%), and the scan wire grew
 from 19,872 um to 38,260 um.
 
-Verification
-------------
+Planned size
+~~~~~~~~~~~~
+
+The compact level's own estimate is about 40,800 cells as placed, spare cells
+aside. It is release 1.3's 45,546 less the 4,709 hold buffers that chains stitched
+by clock gate no longer need on this floorplan (8,398 against 3,689 above). Logic,
+clock tree and repairs are otherwise release 1.3's. Release 1.4 places 40,319 cells
+(1.3% under the estimate) and the 1,332 spare cells beside them. The block's 46,300
+stays the estimate of releases 1.0 to 1.3.
+
+Metal-only change (release 1.5)
+-------------------------------
+
+Release 1.5 (``mayenne_eco2``) adds STATUS[6:4] to release 1.4 (see the interface
+document, Register map) in metal alone, as if the base layers of release 1.4 were
+already made. Every cell keeps its master, place and orientation, fill included,
+and only wires and vias change. The ports, pins, outline, LEF and every target
+stay as in release 1.4.
+
+Logic
+~~~~~
+
+Synthesis maps every register onto a flop whose D pin takes the next value and
+whose QN pin gives the inverted value, and the change keeps that form. With
+``status`` for a configuration address of 0x001, ``clear`` for a write to it and
+``read`` for a read of it:
+
+.. code-block:: text
+
+   status          = region & (address[2:0] == 1)      region: address[11:3] == 0
+   stop_seen next  = ~core_reset & (stopped0 | stopped1 | (stop_seen & ~clear))
+   select[4] next  = select[4] next as released | (read & stopped0)
+   select[5] next  = select[5] next as released | (read & stopped1)
+   select[6] next  = select[6] next as released | (read & stop_seen)
+
+``select[k]`` is the read stage's register ``global_selected[k]``, whose next
+value is 0 for bits 4 to 6 on a read of STATUS in the release, so the OR takes
+them over on that read and leaves every other read as it was.
+
+Nets found by query
+~~~~~~~~~~~~~~~~~~~
+
+The stage (``flow/eco_spares.tcl``) finds registers by the names that synthesis
+gave them and everything between them by function. It evaluates the Liberty
+functions of the cells forward from a few register outputs, over every input
+pattern, and takes the nets whose truth table is the one wanted. On release 1.4
+this finds the global region decode (inverted), the STATUS offset decode of
+``address[2:0]`` (inverted), one decode of ``state == 8`` for each port (the
+stopped bit that PORT_STATUS reads), and ten buffered copies of the core reset.
+The write and read strobes are the QN nets of their registers, so inverted. A net
+that is not found, a spare kind with no free cell within the reach, or a tie-low
+net left without its tie cell stops the stage with an error. ``make eco2-stops``
+shows each stop on a bad input (a renamed register, a 2 um reach, tie cells cut).
+
+Gate mapping
+~~~~~~~~~~~~
+
+Each gate takes the nearest free spare of its kind to the mean of the cells that
+its nets join, within a reach of 30 um, which is more than twice the grid's
+pitch. The gates fit in six neighbouring clusters:
+
+==================  ======  ===========================================  ==============
+gate                spare   function                                     cluster
+==================  ======  ===========================================  ==============
+status_address      NOR2    region_n NOR offset_n                        r01_c03
+status_address_n    INV     \                                            r02_c04
+status_clear        NOR2    write_n NOR status_address_n                 r02_c04
+status_read         NOR2    read_n NOR status_address_n                  r02_c04
+stop_kept           NOR2    stop_seen_n NOR status_clear                 r02_c05
+stop_kept_n         INV     \                                            r02_c05
+no_stop             NOR2    stopped0 NOR stopped1                        r02_c06
+stop_next           AOI21   NOT((no_stop AND stop_kept_n) OR reset)      r02_c05
+stop_seen           SDFHx1  register, QN = stop_seen_n                   r02_c04
+stop_seen_q         INV     \                                            r02_c04
+select4_next_n      INV     \                                            r01_c03
+select4_read_n      NAND2   status_read NAND stopped0                    r01_c05
+select4             NAND2   select4_next_n NAND select4_read_n           r01_c04
+select5_next_n      INV     \                                            r01_c03
+select5_read_n      NAND2   status_read NAND stopped1                    r02_c06
+select5             NAND2   select5_next_n NAND select5_read_n           r01_c04
+select6_n           AOI21   NOT((status_read AND stop_seen) OR next6)    r01_c04
+select6             INV     \                                            r01_c04
+==================  ======  ===========================================  ==============
+
+18 of the 1,332 spare cells are used. The changed nets are 35 (the 17 new ones, the
+decodes, strobes, stopped nets, reset and clock leaf that gained a load, the three
+select registers' old next-value nets, and the six tie-low nets that lost loads).
+Their wire grew from 145.9 to 470.9 um. The router completed them with no
+violation.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The new register takes its clock from the leaf of the nearest register whose clock
+traces back to the core tree's root through buffers alone, with no clock gate on
+the way (``clknet_leaf_135``, 0.8 um away). Its reset is the core reset copy
+nearest to it (7.9 um). Its D input and clock are cut off the tie, and its scan
+enable and scan input stay on it, so the register is on no scan chain. Joining a
+chain would need its scan enable on the ``scan_en`` tree, a spare inverter to keep
+the chain uninverted, a hop cut and rewired in metal with its own hold check at FF,
+and a chain one flop longer than its peers, against a cost of 42 stuck-at faults
+that a combinational test cannot reach: the 34 on the 17 pins of the register's D
+cone and clock, which no scan flop observes, and the 8 on the four pins that read
+its state, which the tester cannot set. That is 0.017% of the 249,746 faults on the
+netlist's pins, so the register stays off the chains.
+
+Timing
+~~~~~~
+
+No hold or slew fix was needed (``make eco2-paths``, extracted, worst of func and
+shift):
+
+==========================================  ==========================  ==========================
+endpoint                                    setup SS, before / after    hold FF, before / after
+==========================================  ==========================  ==========================
+``global_selected[4]`` D                    +250.2 / +165.8 ps          +36.9 / +47.5 ps
+``global_selected[5]`` D                    +251.6 / +168.1 ps          +36.9 / +47.5 ps
+``global_selected[6]`` D                    +416.9 / +309.7 ps          +45.3 / +45.3 ps
+``stop_seen`` (``spare_r02_c04_flop_0``) D  new, +402.5 ps              new, +35.4 ps
+==========================================  ==========================  ==========================
+
 
 A Python reference model of the specification comes before the RTL, and the
 self-checking top-level testbench is written from the specification by someone

@@ -618,7 +618,7 @@ grade-handover: $(GRADE_DESIGN) grade-flow
 	done; test $$failed -eq 0
 
 # Every level from a clean checkout to GDS, then sign-off
-signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow compact-flow
+signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow compact-flow eco2-flow
 	$(MAKE) --no-print-directory xcheck scan-sim check-targets
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory eco-xcheck eco-equivalence eco-scan-sim eco-check-targets
@@ -629,6 +629,8 @@ signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow compact-fl
 	signoff run $(LP_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory compact-xcheck compact-equivalence compact-scan-sim compact-check-targets
 	signoff run $(COMPACT_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory eco2-xcheck eco2-equivalence eco2-scan-sim eco2-check-targets eco2-check-floorplan eco2-paths
+	signoff run $(ECO2_CONFIG) -j $(THREADS)
 
 # The steps of CI, timed, in lanes that run side by side: the simulations; the flow through
 # placement and its checks, then the routed block's target check; sign-off's early checks
@@ -638,7 +640,7 @@ signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow compact-fl
 # needs the placed design is not started when the flow has failed. Each step's output is
 # printed when every lane has ended.
 CI_DIR := $(BUILD)/ci
-CI_SIMULATION := bench eco-bench grade-bench lp-bench xcheck xcheck-fault bench-fault lp-clock-check-fault lp-read-window-fault
+CI_SIMULATION := bench eco-bench grade-bench lp-bench eco2-bench xcheck xcheck-fault bench-fault lp-clock-check-fault lp-read-window-fault
 CI_RELEASE := equivalence check-floorplan check-floorplan-fault scan-sim scan-sim-fault check-targets check-targets-fault shift-hold-gate
 CI_VIEWS := views check-lef-fault views-fault handover handover-fault
 CI_GRADE := grade-ci-flow grade-early grade-check-floorplan grade-tree-budget-fault lp-ci-flow lp-early lp-check-floorplan
@@ -656,7 +658,7 @@ done
 endef
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory $(ECO_DIR)/design.json $(GRADE_DESIGN) $(LP_DESIGN) > $(CI_DIR)/sources.log 2>&1 \
+	@$(MAKE) --no-print-directory $(ECO_DIR)/design.json $(GRADE_DESIGN) $(LP_DESIGN) $(ECO2_DESIGN) > $(CI_DIR)/sources.log 2>&1 \
 	    || { cat $(CI_DIR)/sources.log; exit 1; }
 	@start=$$(date +%s); \
 	( $(call ci_lane,$(CI_SIMULATION),any) ) & \

@@ -396,9 +396,10 @@ reads 0x61 before and after a write to it. Once port 1 has been trained again
 and carries data, STATUS reads 0x43 until a write to STATUS, and 0x03 after it.
 
 A core reset clears STATUS[6], and after its release [6] stays clear until a
-port stops. A port reset keeps [6]. While the port's reset is asserted, the
-sequencer is in state 9, so the port's stopped bit reads 0 and sets no [6]; a
-stopped port is stopped again after the release. In releases 1.0 to 1.4,
+port stops. A port reset keeps [6]. The sequencer enters state 9 one cycle after
+the port's internal reset is asserted, so a stopped port is still stopped in that
+first cycle (a clear that takes effect then leaves [6] set) and reads 0 in its
+stopped bit for the rest of the reset. It is stopped again after the release. In releases 1.0 to 1.4,
 STATUS[6:4] read 0 and a write to STATUS is ignored.
 
 LAST_FALLBACK (release 1.1) tells firmware why the port took its last fallback

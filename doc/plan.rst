@@ -1105,7 +1105,7 @@ select6_n           AOI21   NOT((status_read AND stop_seen) OR next6)    r01_c04
 select6             INV     \                                            r01_c04
 ==================  ======  ===========================================  ==============
 
-18 of the 1,332 spare cells are used. The changed nets are 35 (the 17 new ones, the
+18 of the 1,332 spare cells are used. The changed nets are 35 (the 18 new ones, the
 decodes, strobes, stopped nets, reset and clock leaf that gained a load, the three
 select registers' old next-value nets, and the six tie-low nets that lost loads).
 Their wire grew from 145.9 to 470.9 um. The router completed them with no
@@ -1121,11 +1121,13 @@ nearest to it (7.9 um). Its D input and clock are cut off the tie, and its scan
 enable and scan input stay on it, so the register is on no scan chain. Joining a
 chain would need its scan enable on the ``scan_en`` tree, a spare inverter to keep
 the chain uninverted, a hop cut and rewired in metal with its own hold check at FF,
-and a chain one flop longer than its peers, against a cost of 42 stuck-at faults
+and a chain one flop longer than its peers, against a cost of 44 stuck-at faults
 that a combinational test cannot reach: the 34 on the 17 pins of the register's D
-cone and clock, which no scan flop observes, and the 8 on the four pins that read
-its state, which the tester cannot set. That is 0.017% of the 249,746 faults on the
-netlist's pins, so the register stays off the chains.
+cone and clock, which no scan flop observes, and the 10 on the five pins that read
+its state or need it set (its QN, the inverter after it, and both AND inputs of
+``select6_n``), since the tester cannot set it. That is 0.018% of about 250,000
+faults, two on each of the 124,873 pin connections of the changed netlist, so the
+register stays off the chains.
 
 Timing
 ~~~~~~
@@ -1136,10 +1138,10 @@ shift):
 ==========================================  ==========================  ==========================
 endpoint                                    setup SS, before / after    hold FF, before / after
 ==========================================  ==========================  ==========================
-``global_selected[4]`` D                    +250.2 / +165.8 ps          +36.9 / +47.5 ps
-``global_selected[5]`` D                    +251.6 / +168.1 ps          +36.9 / +47.5 ps
-``global_selected[6]`` D                    +416.9 / +309.7 ps          +45.3 / +45.3 ps
-``stop_seen`` (``spare_r02_c04_flop_0``) D  new, +402.5 ps              new, +35.4 ps
+``global_selected[4]`` D                    +250.2 / +165.8 ps          +40.4 / +66.4 ps
+``global_selected[5]`` D                    +251.6 / +168.1 ps          +38.5 / +64.2 ps
+``global_selected[6]`` D                    +416.9 / +309.7 ps          +48.6 / +60.6 ps
+``stop_seen`` (``spare_r02_c04_flop_0``) D  new, +402.5 ps              new, +57.2 ps
 ==========================================  ==========================  ==========================
 
 

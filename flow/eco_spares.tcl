@@ -239,7 +239,7 @@ proc take_spare {kind x y what} {
     }
     if {$best eq "" || $best_distance > $spare_reach} {
         error [format "no free spare %s lies within %.1f um of %s at (%.1f, %.1f)" $kind \
-            [expr {$spare_reach / $::dbu}] $what [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+            [expr {$spare_reach / double($::dbu)}] $what [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
     }
     dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
     return $best

@@ -13,17 +13,18 @@ foreach lib $libs {
     read_liberty $lib
 }
 read_db $::env(PATHS_DB)
-read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
 
-# Each mode in a scene of its own
+# Each mode in a scene of its own, both on the routed parasitics by name: a SPEF read
+# before the scenes exist reaches only the first
+read_spef -name routed $::env(PATHS_SPEF)
 set_mode func
-define_scene func -mode func -liberty $libs
+define_scene func -mode func -liberty $libs -spef routed
 read_sdc -mode func $::env(PATHS_FUNC_SDC)
 set_propagated_clock [all_clocks]
 set func_scene func
 set_mode shift
-define_scene shift -mode shift -liberty $libs
+define_scene shift -mode shift -liberty $libs -spef routed
 read_sdc -mode shift $::env(PATHS_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 set_mode func
@@ -38,6 +39,21 @@ foreach pattern $::env(PATHS_ENDPOINTS) {
     }
     lappend pins {*}$found
 }
+# Parasitics in both scenes: each endpoint's net must carry the same wire capacitance in
+# each, and more than none
+foreach pin $pins {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    foreach scene {func shift} {
+        with_output_to_variable text { report_net -scene $scene -digits 3 $net }
+        if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire($scene)]} {
+            error "$scene: net report of $net not understood"
+        }
+    }
+    if {$wire(func) <= 0 || $wire(func) != $wire(shift)} {
+        error "net $net has wire capacitance $wire(func) in func and $wire(shift) in shift: parasitics missing"
+    }
+}
+puts "Wire capacitance of the endpoint nets equal in both scenes"
 puts [format "%-58s %-6s %10s %10s" endpoint mode setup hold]
 foreach pin $pins {
     foreach {mode scene} [list func $func_scene shift shift] {

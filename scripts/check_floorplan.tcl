@@ -710,6 +710,15 @@ foreach number $numbers {
 report [expr {![llength $broken]}] "every chain runs from its scan_in to its scan_out ([llength $broken] broken[listed $broken])"
 set off_chain [expr {[llength $scan_flops] - [dict size $on_chain]}]
 report [expr {!$off_chain}] "[dict size $on_chain] scan flops on the chains ($off_chain on none)"
+set used_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]] && [spare_used $inst]} {
+        lappend used_flops [$inst getName]
+    }
+}
+if {[llength $used_flops]} {
+    puts "  spare flops that a change uses, on no chain: [join $used_flops {, }]"
+}
 report [expr {![llength $wrong_domain]}] "each chain holds the flops of its own clock domain ([llength $wrong_domain] elsewhere[listed $wrong_domain])"
 report [expr {![llength $inverting]}] "every chain shifts its data uninverted ([llength $inverting] invert[listed $inverting])"
 report [expr {![llength $end_on_first_stage]}] "no chain starts or ends on a synchronizer's first stage ([llength $end_on_first_stage] do[listed $end_on_first_stage])"

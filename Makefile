@@ -636,15 +636,16 @@ signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow compact-fl
 # placement and its checks, then the routed block's target check; sign-off's early checks
 # once the placed design exists; and, once the block is routed, its views and handover
 # test beside the flows of the grade, the power recovery level and the compact level
-# through placement (which take their pins from the routed block). A step that
+# through placement (which take their pins from the routed block), the last followed by
+# release 1.5's patched testbench. A step that
 # needs the placed design is not started when the flow has failed. Each step's output is
 # printed when every lane has ended.
 CI_DIR := $(BUILD)/ci
-CI_SIMULATION := bench eco-bench grade-bench lp-bench eco2-bench xcheck xcheck-fault bench-fault lp-clock-check-fault lp-read-window-fault
+CI_SIMULATION := bench eco-bench grade-bench lp-bench xcheck xcheck-fault bench-fault lp-clock-check-fault lp-read-window-fault
 CI_RELEASE := equivalence check-floorplan check-floorplan-fault scan-sim scan-sim-fault check-targets check-targets-fault shift-hold-gate
 CI_VIEWS := views check-lef-fault views-fault handover handover-fault
 CI_GRADE := grade-ci-flow grade-early grade-check-floorplan grade-tree-budget-fault lp-ci-flow lp-early lp-check-floorplan
-CI_COMPACT := compact-ci-flow compact-early compact-check-floorplan compact-check-floorplan-fault
+CI_COMPACT := compact-ci-flow compact-early compact-check-floorplan compact-check-floorplan-fault eco2-bench
 CI_STEPS := $(CI_SIMULATION) ci-flow early $(CI_RELEASE) $(CI_VIEWS) $(CI_GRADE) $(CI_COMPACT)
 define ci_lane
 for step in $(1); do \
@@ -876,14 +877,13 @@ $(ECO2_SRC)/tb.stamp: $(ECO_SRC)/tb.stamp $(ECO2_BENCH_PATCH)
 	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_BENCH_PATCH)
 	touch $@
 
-# The level's design file: the patched RTL with release 1.3's SRAM clock check, the
-# patched testbench, and the testbench's new run
+# The level's design file: the patched RTL with release 1.3's SRAM clock check, and the
+# patched testbench with its twelve runs
 $(ECO2_DESIGN): $(LP_DESIGN) $(ECO2_SRC)/rtl.stamp $(ECO2_SRC)/tb.stamp
 	python3 -c 'import json; \
 	    design = json.load(open("$(LP_DESIGN)")); \
 	    design["files"] = [name.replace("$(LP_SRC)/", "$(ECO2_SRC)/") for name in design["files"]]; \
 	    design["bench"]["files"] = [name.replace("$(ECO_SRC)/", "$(ECO2_SRC)/") for name in design["bench"]["files"]]; \
-	    design["bench"]["plusargs"] += ["+test=status"]; \
 	    json.dump(design, open("$@", "w"), indent=2)'
 
 .PHONY: eco2-source eco2-bench

@@ -235,7 +235,8 @@ A read that is accepted is never lost except by a core reset.
 Register map
 ------------
 
-Addresses are word addresses in the 12-bit address field. A register marked
+Addresses are word addresses in the 12-bit address field. Bits that a register's
+row does not name read 0. A register marked
 "write clears" is read-only except that any write sets it to zero. A counter
 that sees an event in the same cycle as its clearing write counts the event
 after the clear, so it reads 1 and no event is lost. Counters of 32 bits wrap.

@@ -11,8 +11,11 @@ requirements, the plan and the change alone, which worked each failing case
 through the RTL, the constraints and the routed layout of run lp-route-8. R30
 to R38 come from an independent review of the compact derivative (level
 ``mayenne_compact``), made with the requirements, the plan and the compact
-floorplan alone, which worked each case through its routed layout. The status
-gives the result of the covering test or run on the current design.
+floorplan alone, which worked each case through its routed layout. R39 to R46
+come from an independent review of release 1.5's metal-only change (level
+``mayenne_eco2``), made with the requirements, the plan and the change alone,
+which worked each case through the RTL patch, the stage and the changed netlist.
+The status gives the result of the covering test or run on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -416,3 +419,95 @@ the change had blinded (R25, R26), and one a clock branch with too little margin
      - ``power_mw`` keeps its 55.0 mW maximum in the level's configuration.
      - sign-off power goal of the level
      - passed: 49.64 mW on the sign-off workload (at most 55.0)
+
+Review of the metal-only change
+-------------------------------
+
+Release 1.5 adds STATUS[6:4] to release 1.4 from its spare cells. The review
+traced every found net and new gate of the changed netlist back to register
+outputs and evaluated them over all their input patterns, and found the logic
+right. It re-ran the mapping and picked the same 18 spares, and found every tie
+net with its tie cell, no input left floating, and every changed net's slew at
+most 171 ps against the 320 ps limit. The clock leaf went from 22 to 23 sinks, and
+its other sinks moved by at most 0.54 ps. The findings are on the checks, the
+records and one sentence of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R39
+     - The changed-path report read the SPEF before it defined its two modes,
+       so the shift scene had no wire parasitics: ``cfg_write``'s QN net read
+       4.4 fF in func and 2.7 fF in shift at FF, and every hold figure of the
+       plan's table came from the shift scene without wire RC.
+     - major
+     - The SPEF is read by name and given to both scenes, and the script stops
+       when an endpoint's net has no wire capacitance, or a different one, in
+       either scene. The plan's table was corrected.
+     - ``make eco2-paths``; the old order as a bad input
+     - passed: shift hold equals func hold at every endpoint, +57.2 ps at the
+       new register at FF; the old order stops with "0.000 in shift"
+   * - R40
+     - The testbench's new ``status`` run made 13 runs, and sign-off's design
+       check allows at most 12 (``bench/runs: 13 runs (at most 12)``), so the
+       level could not pass.
+     - major
+     - The STATUS checks run inside an existing run, and the level's design
+       file keeps the twelve runs.
+     - ``make eco2-bench``; sign-off design and bench checks
+     - open
+   * - R41
+     - The Makefile needed ``eco/status_bench.patch``, which was not yet
+       committed, so a clean checkout could not build the level's sources.
+     - minor
+     - The patch lands with the release, before the release run.
+     - ``make eco2-source`` in the clean checkout of the release run
+     - open
+   * - R42
+     - The plan counted 17 new nets; the stage makes 18 (with 8 nets that
+       gained a load, 3 old next-value nets and 6 tie nets, 35 in all).
+     - minor
+     - The plan says 18.
+     - the stage's "Nets rerouted" line
+     - closed
+   * - R43
+     - The fault cost of the off-chain register left out both faults on pin A1
+       of ``select6_n``, whose other input is the register's state, which a
+       combinational test cannot set: 44 faults, not 42, and the base of
+       249,746 was not stated.
+     - minor
+     - The plan gives 44 faults (0.018%) and counts the base as two faults on
+       each of the changed netlist's 124,873 pin connections.
+     - fault count in the plan, by hand (no ATPG was run)
+     - closed
+   * - R44
+     - The interface said that a stopped port's stopped bit reads 0 while its
+       reset is asserted, but the sequencer enters state 9 one cycle after the
+       internal port reset rises, so the bit still reads 1 in that first cycle
+       and a clear that takes effect then is lost to the stop.
+     - minor
+     - The interface states the one-cycle lag. RTL and netlist are unchanged.
+     - specification; the testbench's port reset step with [6] set
+     - closed
+   * - R45
+     - The floorplan check counted scan flops without the spare flops, so the
+       used spare flop, which now holds state on no chain, went unmentioned.
+     - minor
+     - The check lists every used spare flop that is on no chain. A second
+       used spare flop off the chains would be listed, not refused.
+     - ``make eco2-check-floorplan``
+     - passed: lists ``spare_r02_c04_flop_0``
+   * - R46
+     - The stage's reach error printed the gate's mean in whole microns
+       ((48.0, 26.0) for a mean at (48.6, 26.3)).
+     - minor
+     - The message divides in floating point.
+     - ``make eco2-stops``
+     - closed

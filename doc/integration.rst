@@ -114,6 +114,27 @@ the block's. The chip level also sees:
   outputs open, and their flops are on no scan chain. A metal-only ECO takes them by
   name.
 
+Release 1.5 (metal-only change)
+-------------------------------
+
+Release 1.5 (level ``mayenne_eco2``) is a drop-in for release 1.4. It adds STATUS[6:4]
+(the stopped bit of each port and a sticky stop flag that a write to STATUS clears,
+see the interface document) by rewiring 18 of release 1.4's spare cells, so every cell,
+the outline, the pins and the supply stripes are those of release 1.4, and its abstract
+LEF is byte-equal to release 1.4's. Only metal and vias change, and only on 35 nets in
+the south-west of the die, beside the configuration registers.
+
+Its views come from ``make eco2-views`` into ``build/mayenne_eco2/views``. The LEF is
+unchanged. The GDS, netlist and SPEF change with the new wiring, and the Liberty models
+change in the last digits of some arcs. The standalone constraints give the port
+budgets from the clock arrival at the register nearest the mean insertion, which is now
+another register, so their input and output delays move by about 0.4 ps. The skew
+schedule counts 9,113 core sinks instead of 9,112, since the new register is on the
+core tree, and its mean insertion at FF is 189.7 ps instead of 189.6 ps. Its offsets
+and ranges are those of release 1.4. The new register
+(``spare_r02_c04_flop_0``) is on no scan chain, so the chains and their lengths are
+release 1.4's.
+
 The figures of the rest of this document are those of release 1.0 unless a sentence
 names another release.
 

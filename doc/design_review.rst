@@ -510,4 +510,4 @@ records and one sentence of the specification.
      - minor
      - The message divides in floating point.
      - ``make eco2-stops``
-     - closed
+     - passed: "within 2.0 um of status_address at (48.6, 26.3)"

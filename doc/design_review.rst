@@ -462,7 +462,8 @@ records and one sentence of the specification.
      - The STATUS checks run inside an existing run, and the level's design
        file keeps the twelve runs.
      - ``make eco2-bench``; sign-off design and bench checks
-     - open
+     - passed: the checks run inside the config run, 12 runs, all BENCH PASS;
+       27 hand-made mutants of the new lines caught
    * - R41
      - The Makefile needed ``eco/status_bench.patch``, which was not yet
        committed, so a clean checkout could not build the level's sources.

@@ -1,15 +1,16 @@
 Release notes
 =============
 
-Mayenne-LTC has six releases. Release 1.0 is the block at 1.0 GHz, release 1.1 adds
+Mayenne-LTC has seven releases. Release 1.0 is the block at 1.0 GHz, release 1.1 adds
 one register per port by an ECO on the routed database of release 1.0, and release 1.2
 is a 1.1 GHz grade of release 1.1. Release 1.2.1 signs off the grade's unchanged layout
 under a renewed testbench. Release 1.3 is release 1.1 at 1.0 GHz with its SRAM clocks
 gated, for 28% less power. These five share one outline and one set of pins. Release
 1.4 is release 1.3 on a 16% smaller die, with the same pin edges and order at new
-places, and with spare cells. Each release is a commit whose figures come from ``make
-signoff THREADS=8`` on a clean checkout of it. The README gives the targets against the
-results of 1.0, 1.1, 1.2.1, 1.3 and 1.4.
+places, and with spare cells. Release 1.5 adds three STATUS bits to release 1.4 in
+metal alone, from its spare cells. Each release is a commit whose figures come from
+``make signoff THREADS=8`` on a clean checkout of it. The README gives the targets
+against the results of 1.0, 1.1, 1.2.1, 1.3, 1.4 and 1.5.
 
 Together the releases close the RTL at full size with its testbench (twelve runs, forced
 underruns in the steps run), the protocol models (``make model``), constraints for the
@@ -19,6 +20,31 @@ integrated clock gates, routing, GDS, the target check, the hand-off views with 
 own checks, the handover test on the routed netlist, and the whole sign-off run from a
 clean checkout, which passed for release 1.0 and for the ECO of release 1.1. Every
 review finding of *Mayenne-LTC design review* has its test or run.
+
+Release 1.5: metal-only change
+------------------------------
+
+Release 1.5 (level ``mayenne_eco2``) adds STATUS[4] and [5], the stopped bit of each
+port, and STATUS[6], a flag that every cycle with a stopped port sets and a write to
+STATUS clears, so that firmware sees a port that stopped and was trained again before
+it looked. A stop in the cycle of the clear wins. The change is made on release 1.4's
+routed database in metal alone: every cell keeps its master and place, fill included,
+and the LEF is byte-equal to release 1.4's, so release 1.5 is a drop-in for it.
+
+- ``eco/status.patch`` on release 1.4's RTL, and ``eco/status_bench.patch`` on the
+  testbench, written from the interface document; the STATUS checks run inside the
+  existing runs, since sign-off allows twelve.
+- ``flow/eco_spares.tcl`` finds the nets it needs by name and by function, maps the
+  logic onto 18 of the 1,332 spare cells in six clusters, cuts their inputs off the tie
+  nets, and routes the 35 changed nets alone (+325 um of wire). Three bad inputs stop
+  it with their own messages (``make eco2-stops``).
+- The new register takes its clock from the nearest leaf of the ungated core tree and
+  stays off the scan chains, at a cost of 44 stuck-at faults (0.018%).
+- No hold or slew fix was needed. Sign-off's frozen check counts no cell added,
+  removed, resized or moved, and proves the layout equivalent to the patched RTL
+  synthesized afresh.
+- The target and floorplan checks count used spares as function cells and judge the
+  spares left (``runs/eco_2.rst``). An independent review of the change gave R39 to R46.
 
 Release 1.4: compact derivative
 -------------------------------

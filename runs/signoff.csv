@@ -55,6 +55,20 @@ mayenne_eco1,setup_slack_ns,0.082834
 mayenne_eco1,synth_cells,33737
 mayenne_eco1,timed_endpoints,46640
 mayenne_eco1,wire_length_um,361601
+mayenne_eco2,bench_stream_gbps,120
+mayenne_eco2,cell_area_um2,7148.81
+mayenne_eco2,core_area_um2,27102
+mayenne_eco2,die_area_um2,27823.8
+mayenne_eco2,excepted_endpoints,1342
+mayenne_eco2,exceptions,31
+mayenne_eco2,hold_slack_ns,0.013254
+mayenne_eco2,max_delays_ns,1
+mayenne_eco2,period_ns,1
+mayenne_eco2,power_mw,49.6406
+mayenne_eco2,setup_slack_ns,0.068729
+mayenne_eco2,synth_cells,32496
+mayenne_eco2,timed_endpoints,46834
+mayenne_eco2,wire_length_um,351663
 mayenne_lp,bench_stream_gbps,120
 mayenne_lp,cell_area_um2,7281.98
 mayenne_lp,core_area_um2,32245.2

@@ -123,6 +123,44 @@ parasitics before it defined the shift scene, and its shift hold figures (+35.4 
 the new register) lacked wire RC; the review caught it (R39) and the script now stops
 when an endpoint's net has no wire capacitance in a scene.
 
+Sign-off
+--------
+
+Run eco2-record, ``signoff run signoff/mayenne_eco2.toml --record`` on the working tree
+of commit ``19bee67``, ended SIGNOFF PASS with 29 checks in 16 minutes at ``-j 8``::
+
+    PASS  frozen       5 of 5 items passed, 163 s
+    PASS  equiv        6 of 6 items passed, 338 s
+    PASS  bench        18 of 18 items passed, 639 s
+    PASS  mutants      2 of 2 items passed, 939 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS mayenne_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=================  ==========  ===============================================
+figure             value       goal
+=================  ==========  ===============================================
+cells_added        0           at most 0
+cells_removed      0           at most 0
+cells_resized      0           at most 0
+cells_moved        0           at most 0
+nets_rerouted      38          recorded; the change touches 35, and the router
+                               moved 3 neighbours
+power_mw           49.64       at most 55.0 (macros 36.81, clock 3.44)
+=================  ==========  ===============================================
+
+Setup at SS is +68.7 ps against release 1.4's +68.1 ps. The worst path of release 1.4
+ran from ``rsp_ready``, whose budget counts from the clock arrival at a reference
+register; the new sink moved that reference (the stand-alone constraints' port delays
+moved by about 0.4 ps), and the worst path is now inside the slot allocator. Hold at FF
+is +13.3 ps as before, and the static drop 1.12% on VDD and 1.33% on VSS.
+
+The level's own checks passed on the same build: the four-state runs of the patched RTL
+(``make eco2-xcheck``, four runs clean), the scan shift through the 20 chains of the
+changed netlist, the target check (above), the floorplan check with 18 spares used and
+111 clusters keeping a free cell, and the handover test with seeds 1 to 3 and the SRAM
+read window (two runs clean for each seed). ``make eco2-views`` wrote an LEF
+byte-equal to release 1.4's.
+
 Not run or not checked
 ----------------------
 

@@ -99,4 +99,7 @@ compact-c          571ec05+  routed         49.1  0.0  15.2  4         0    18,7
 compact-by-place   264a0dc+  routed         42.6  0.0  13.6  n/a       0    18,737  44,848  trial A at eight threads with chains by place: 8,398 hold buffers (8.11%), scan wire 19,872 um (Compact derivative)
 compact-record     7fe7593   signed off     57.2  0.0  13.7  n/a       0    18,494  40,319  chains by clock gate: 3,689 hold buffers (4.43%), 1,332 spare cells besides; signoff --record: SIGNOFF PASS, 49.64 mW, IR 1.33%, setup +68.1 ps, die 27,824 um2 (Compact derivative)
 release-1.4        3cfb425   signed off     57.2  0.0  13.7  n/a       0    18,494  40,319  clean checkout, THREADS=8, 94 minutes: SIGNOFF PASS on all five levels, releases 1.0 to 1.3 bit for bit, release 1.4 as compact-record: 49.64 mW, die 27,824 um2, handover seeds 1 to 3 clean with the read window (Release 1.4)
+eco2-dont-touch    8d27115+  stopped        n/a   n/a  n/a   n/a       n/a  n/a     n/a     first metal-only stage on release 1.4: ODB-0370 at the first cut, the spares being do-not-touch; the stage now lifts the flag for the edit (Metal-only change)
+eco2-stage         8d27115+  routed         57.2  0.0  13.7  n/a       0    18,494  40,337  18 spares in six clusters, 35 nets rerouted in 1.1 s, +325 um of wire, no cell changed; sign-off equiv and frozen PASS (Metal-only change)
+eco2-record        19bee67   signed off     57.2  0.0  13.7  n/a       0    18,494  40,337  signoff --record: SIGNOFF PASS, 29 checks, 49.64 mW, setup +68.7 ps, hold +13.3 ps, 0 cells added, removed, resized or moved, 38 nets rerouted (Metal-only change)
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

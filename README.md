@@ -10,7 +10,9 @@ eight `fakeram_256x128` SRAMs, two asynchronous link clocks and a scan shift mod
 adds a register per port by an ECO, release 1.2.1 is a 1.1 GHz grade (`mayenne_1100`), and release
 1.3 (`mayenne_lp`) gates the SRAM clocks by their accesses for 28% less power, both drop-ins on the
 same outline and pins. Release 1.4 (`mayenne_compact`) is release 1.3 on a 16% smaller die with the
-same pin edges and order, and with spare cells for metal-only changes. All five are signed off.
+same pin edges and order, and with spare cells for metal-only changes. Release 1.5 (`mayenne_eco2`)
+adds three STATUS bits to release 1.4 in metal alone, from its spare cells, as a drop-in for it. All
+six are signed off.
 
 ![Placed and routed block: cells coloured by unit, the SRAM row along the north edge, the framers at the east edge](doc/layout.png)
 
@@ -18,32 +20,34 @@ The specification is in `doc/` (`plan.rst` for the design with its floorplan and
 `interface.rst` for the ports and registers, `integration.rst` for chip integration,
 `design_review.rst` for the review findings), and the history of each release in
 `doc/release_notes.rst`. Run records are in `runs/`, with the routed metal in `runs/routed_metal.png`,
-release 1.3's layout in `runs/lp_layout.png` and release 1.4's in `runs/compact_layout.png`.
+release 1.3's layout in `runs/lp_layout.png`, release 1.4's in `runs/compact_layout.png` and release
+1.5's changed wires in `runs/eco_2_change.png`.
 
 ## Targets and results
 
-| target | limit | 1.0 (1000 ps), run release-1.0, `930c2a1` | 1.1 (1000 ps), run release-1.1, `b911238` | 1.2.1 (909 ps), run release-1.2.1, `317eff4` | 1.3 (1000 ps), run release-1.3, `5d39b13` | 1.4 (1000 ps), run release-1.4, `3cfb425` | source |
-|---|---|---|---|---|---|---|---|
-| setup, func, SS / FF | met | +83.8 / +286.9 ps | +82.8 / +286.5 ps | +76.0 / +226.2 ps | +64.2 / +279.5 ps | +68.1 / +281.0 ps | sign-off |
-| setup, shift, SS / FF | met | +7125.3 / +7606.5 ps | +7125.3 / +7606.5 ps | +604.4 / +736.0 ps (functional inputs' 909 ps bound) | +7096.2 / +7596.6 ps | +7172.3 / +7624.1 ps | sign-off |
-| hold, func and shift, SS / FF | met | +32.8 / +10.1 ps | +32.8 / +10.1 ps | func +26.4 / +9.2 ps, shift +26.4 / +10.2 ps | +35.2 / +12.3 ps | +38.2 / +13.3 ps | sign-off |
-| `core_clk` skew outside scheduled offsets, SS / FF | 80 ps | 17.5 / 14.2 ps, 9,092 core sinks | 17.5 / 13.9 ps, 9,112 core sinks | 15.4 / 15.2 ps | 19.2 / 19.3 ps | 19.5 / 15.6 ps | target check |
-| `core_clk` insertion, latest sink with the 5% late derate / without (SS) | 350 ps | 326.5 / 299.3 ps | 326.6 / 299.4 ps | 341.1 / 313.1 ps; 362.7 ps after the tree, budget 371.6 | 330.2 / 300.9 ps | 337.6 / 309.1 ps | target check |
-| scheduled offsets | within ±100 ps | two groups, both at 0 ps | both groups at 0 | +20 ps SS / +11 ps FF (short paths into the SRAM pins), decision at 0 | both groups at 0 | both groups at 0 | skew schedule (`flow/skew_schedule.tcl`, `runs/skew_schedule.rst`) |
-| routed offsets against plan | within 15 ps | -2.2 (decision), +1.1 (read pointer), +5.7 (SRAM clock pins) ps at SS; -2.5, +0.7, +3.4 ps at FF | -2.3, +1.1, +5.6 ps at SS | +21.0 / +9.6 (late group), -1.6 / -3.8 (decision), +4.3 / +0.9 (SRAM clock pins) ps at SS / FF | +1.4, +5.6, +0.2 ps at SS; -1.4, +4.1, -3.9 ps at FF | +0.0, +5.6, +2.5 ps at SS; -0.9, +3.0, -3.1 ps at FF | target check |
-| hold buffers | 10% of cell area | 8.39% (8,678 cells, 621.0 of 7,403.9 um2) | 8.36% | 7.11% (516.5 of 7,267.1 um2) | 8.59% (625.4 of 7,282.0 um2) | 4.43% (3,689 cells, 310.5 of 7,003.2 um2, spare cells left out) | target check |
-| SLVT cells | 35% of cells | 2.50% (1,157 of 46,327) | 2.50% (1,165 of 46,540) | 2.70% (1,203 of 44,589) | 3.05% (1,389 of 45,546) | 4.44% (1,792 of 40,319, spare cells left out) | target check |
-| static IR drop, VDD / VSS | 2% per rail | 1.46% / 1.76% | 1.46% / 1.76% | 1.53% / 1.72% | 1.24% / 1.30% | 1.12% / 1.33% | sign-off, assumed bump feed |
-| power, workload run at TT (SRAMs, clock, leakage) |  | n/a | 68.9 mW (54.7, 3.5, 1.06) | 71.5 mW (56.8, 3.8, 1.06) | 49.4 mW (36.8, 3.2, 1.06), goal at most 55.0 | 49.6 mW (36.8, 3.4, 1.06), at most 55.0 | sign-off |
-| DRC, LVS | no error beyond a stock block's | 0 router violations, 0 judged markers, LVS clean | the same | the same | the same | the same | sign-off |
-| die area, outline, pins | at most 33,033 um2, then as release 1.1 | 33,032 um2 | 33,032 um2 | unchanged, LEF byte-equal to 1.1's | unchanged, LEF byte-equal to 1.1's | 27,824 um2 against at most 28,000; pin edges and order as release 1.3, new places | sign-off goal, `[frozen]`, `make grade-views`, `make lp-views` |
-| control outputs unknown after reset | none | none in the four runs | none | none in the four runs at 909 ps | none in the four runs, with the SRAM read window | none in the four runs, with the SRAM read window | four-state check |
-| sustained stream throughput | at least 120 Gbps | 120 | 120 | 120 | 120 | 120 | sign-off bench |
-| testbench runs at the release's period | all pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | sign-off bench |
-| stream words lost or repeated in fallbacks | none | none, one seed | none, three seeds of both runs on the ECO netlist | none, three seeds of both runs | none, three seeds of both runs, with the SRAM read window | none, three seeds of both runs, with the SRAM read window | handover test |
-| coverage, lines / branches | 90% | 99.2% / 97.9% | 99.4% / 98.1% | 99.6% / 98.3% | 99.4% / 98.1% | 99.4% / 98.1% | sign-off |
-| mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | sign-off (`runs/mutants.rst`) |
-| cells as placed | about 46,300 | 46,327 | 46,540 (7,425 um2) | 44,589 (7,267 um2) | 45,546 (7,282 um2) | 40,319 (7,003 um2) and 1,332 spare cells (146 um2) | sign-off |
+| target | limit | 1.0 (1000 ps), run release-1.0, `930c2a1` | 1.1 (1000 ps), run release-1.1, `b911238` | 1.2.1 (909 ps), run release-1.2.1, `317eff4` | 1.3 (1000 ps), run release-1.3, `5d39b13` | 1.4 (1000 ps), run release-1.4, `3cfb425` | 1.5 (1000 ps), run release-1.5, `8fd2681` | source |
+|---|---|---|---|---|---|---|---|---|
+| setup, func, SS / FF | met | +83.8 / +286.9 ps | +82.8 / +286.5 ps | +76.0 / +226.2 ps | +64.2 / +279.5 ps | +68.1 / +281.0 ps | +68.7 / +280.9 ps | sign-off |
+| setup, shift, SS / FF | met | +7125.3 / +7606.5 ps | +7125.3 / +7606.5 ps | +604.4 / +736.0 ps (functional inputs' 909 ps bound) | +7096.2 / +7596.6 ps | +7172.3 / +7624.1 ps | +7172.3 / +7624.1 ps | sign-off |
+| hold, func and shift, SS / FF | met | +32.8 / +10.1 ps | +32.8 / +10.1 ps | func +26.4 / +9.2 ps, shift +26.4 / +10.2 ps | +35.2 / +12.3 ps | +38.2 / +13.3 ps | +38.2 / +13.3 ps | sign-off |
+| `core_clk` skew outside scheduled offsets, SS / FF | 80 ps | 17.5 / 14.2 ps, 9,092 core sinks | 17.5 / 13.9 ps, 9,112 core sinks | 15.4 / 15.2 ps | 19.2 / 19.3 ps | 19.5 / 15.6 ps | 19.5 / 15.6 ps, 9,113 core sinks with the new register (+5.3 / +2.0 ps from the mean) | target check |
+| `core_clk` insertion, latest sink with the 5% late derate / without (SS) | 350 ps | 326.5 / 299.3 ps | 326.6 / 299.4 ps | 341.1 / 313.1 ps; 362.7 ps after the tree, budget 371.6 | 330.2 / 300.9 ps | 337.6 / 309.1 ps | 337.6 / 309.1 ps | target check |
+| scheduled offsets | within ±100 ps | two groups, both at 0 ps | both groups at 0 | +20 ps SS / +11 ps FF (short paths into the SRAM pins), decision at 0 | both groups at 0 | both groups at 0 | both groups at 0 | skew schedule (`flow/skew_schedule.tcl`, `runs/skew_schedule.rst`) |
+| routed offsets against plan | within 15 ps | -2.2 (decision), +1.1 (read pointer), +5.7 (SRAM clock pins) ps at SS; -2.5, +0.7, +3.4 ps at FF | -2.3, +1.1, +5.6 ps at SS | +21.0 / +9.6 (late group), -1.6 / -3.8 (decision), +4.3 / +0.9 (SRAM clock pins) ps at SS / FF | +1.4, +5.6, +0.2 ps at SS; -1.4, +4.1, -3.9 ps at FF | +0.0, +5.6, +2.5 ps at SS; -0.9, +3.0, -3.1 ps at FF | +0.0, +5.6, +2.5 ps at SS; -0.9, +3.0, -3.1 ps at FF | target check |
+| hold buffers | 10% of cell area | 8.39% (8,678 cells, 621.0 of 7,403.9 um2) | 8.36% | 7.11% (516.5 of 7,267.1 um2) | 8.59% (625.4 of 7,282.0 um2) | 4.43% (3,689 cells, 310.5 of 7,003.2 um2, spare cells left out) | 4.43% (3,689 cells, 310.5 of 7,004.8 um2, free spare cells left out) | target check |
+| SLVT cells | 35% of cells | 2.50% (1,157 of 46,327) | 2.50% (1,165 of 46,540) | 2.70% (1,203 of 44,589) | 3.05% (1,389 of 45,546) | 4.44% (1,792 of 40,319, spare cells left out) | 4.44% (1,792 of 40,337, with the 18 used spare cells) | target check |
+| static IR drop, VDD / VSS | 2% per rail | 1.46% / 1.76% | 1.46% / 1.76% | 1.53% / 1.72% | 1.24% / 1.30% | 1.12% / 1.33% | 1.12% / 1.33% | sign-off, assumed bump feed |
+| power, workload run at TT (SRAMs, clock, leakage) |  | n/a | 68.9 mW (54.7, 3.5, 1.06) | 71.5 mW (56.8, 3.8, 1.06) | 49.4 mW (36.8, 3.2, 1.06), goal at most 55.0 | 49.6 mW (36.8, 3.4, 1.06), at most 55.0 | 49.6 mW (36.8, 3.4, 1.06), at most 55.0 | sign-off |
+| DRC, LVS | no error beyond a stock block's | 0 router violations, 0 judged markers, LVS clean | the same | the same | the same | the same | the same | sign-off |
+| die area, outline, pins | at most 33,033 um2, then as release 1.1 | 33,032 um2 | 33,032 um2 | unchanged, LEF byte-equal to 1.1's | unchanged, LEF byte-equal to 1.1's | 27,824 um2 against at most 28,000; pin edges and order as release 1.3, new places | unchanged from release 1.4, LEF byte-equal to 1.4's | sign-off goal, `[frozen]`, `make grade-views`, `make lp-views` |
+| control outputs unknown after reset | none | none in the four runs | none | none in the four runs at 909 ps | none in the four runs, with the SRAM read window | none in the four runs, with the SRAM read window | none in the four runs, with the SRAM read window | four-state check |
+| sustained stream throughput | at least 120 Gbps | 120 | 120 | 120 | 120 | 120 | 120 | sign-off bench |
+| testbench runs at the release's period | all pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | sign-off bench |
+| stream words lost or repeated in fallbacks | none | none, one seed | none, three seeds of both runs on the ECO netlist | none, three seeds of both runs | none, three seeds of both runs, with the SRAM read window | none, three seeds of both runs, with the SRAM read window | none, three seeds of both runs, with the SRAM read window | handover test |
+| coverage, lines / branches | 90% | 99.2% / 97.9% | 99.4% / 98.1% | 99.6% / 98.3% | 99.4% / 98.1% | 99.4% / 98.1% | 99.4% / 98.1% | sign-off |
+| mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | sign-off (`runs/mutants.rst`) |
+| cells as placed, against the level's estimate | about 46,300 (1.0 to 1.3), about 40,800 (1.4 and 1.5) | 46,327 (+0.1%) | 46,540, 7,425 um2 (+0.5%) | 44,589, 7,267 um2 (-3.7%) | 45,546, 7,282 um2 (-1.6%) | 40,319, 7,003 um2 (-1.2%), and 1,332 spare cells (146 um2) | 40,337 with the 18 used spare cells, 7,005 um2 (-1.1%), and 1,314 free spare cells (144 um2) | sign-off, target check |
+| cells added / removed / resized / moved, nets rerouted, on a routed release | none for a change in metal alone | n/a | 277 / 64 / 0 / 0, 576 nets (a functional ECO) | n/a | n/a | n/a | 0 / 0 / 0 / 0, 38 nets against the 35 that the change touches | sign-off `[frozen]` |
 
 Each column comes from `make signoff THREADS=8` on a clean checkout of the commit in its header.
 "Target check" rows come from `make check-targets` (`scripts/check_targets.tcl`) in that run, at SS
@@ -78,6 +82,15 @@ are stitched clock gate by clock gate, which halves the hold buffers. It is not 
 earlier releases (`doc/integration.rst`), and an independent review of the floorplan is R30 to R38
 of `doc/design_review.rst`. `doc/release_notes.rst` says what changed and why.
 
+Release 1.5 adds STATUS[4] and [5], each port's stopped bit, and STATUS[6], a flag that every cycle
+with a stopped port sets and a write to STATUS clears (a stop in the cycle of the clear wins). It is
+made on release 1.4's routed database as if its base layers were committed: `flow/eco_spares.tcl`
+finds the nets it needs by name and by Liberty function, maps the patched logic onto 18 spare cells
+in six clusters, cuts their inputs off the tie nets and routes the 35 changed nets alone. Sign-off
+counts no cell added, removed, resized or moved, and proves the layout equivalent to the patched RTL
+synthesized afresh. The new register is on no scan chain, at a cost of 44 stuck-at faults. No hold or
+slew fix was needed (`runs/eco_2.rst`, review R39 to R46).
+
 ## Building and signing off
 
 | level | bench | build | checks | sign-off | hand-off |
@@ -87,6 +100,7 @@ of `doc/design_review.rst`. `doc/release_notes.rst` says what changed and why.
 | release 1.2.1 (grade) | `make grade-bench` | `make grade-flow` | `make grade-xcheck grade-equivalence grade-scan-sim grade-check-targets` | `signoff run signoff/mayenne_1100.toml` | `make grade-views`, `make grade-handover` |
 | release 1.3 (power recovery) | `make lp-bench` | `make lp-flow` | `make lp-xcheck lp-equivalence lp-scan-sim lp-check-targets` | `signoff run signoff/mayenne_lp.toml` | `make lp-views`, `make lp-handover` |
 | release 1.4 (compact) | `make compact-bench` | `make compact-flow` | `make compact-xcheck compact-equivalence compact-scan-sim compact-check-targets` | `signoff run signoff/mayenne_compact.toml` | `make compact-views`, `make compact-handover` |
+| release 1.5 (metal-only change) | `make eco2-bench` | `make eco2-flow` | `make eco2-xcheck eco2-equivalence eco2-scan-sim eco2-check-targets eco2-check-floorplan eco2-paths` | `signoff run signoff/mayenne_eco2.toml` | `make eco2-views`, `make eco2-handover` |
 
 `make signoff` builds and signs off all five in that order, from the RTL to GDS, and took 94
 minutes with `THREADS=8` in run release-1.4, which rebuilt the routed DEF and netlist of every
@@ -97,8 +111,8 @@ each release is named in the header of its column above.
 `make views` writes the hand-off views into `build/views`: GDS, abstract LEF, timing models and
 stand-alone constraints for each mode at SS and FF, netlist, SPEF, the skew schedule with its
 achieved offsets and a checksum list. `make eco-views`, `make grade-views`, `make lp-views` and
-`make compact-views` write theirs into `build/eco/views`, `build/mayenne_1100/views`,
-`build/mayenne_lp/views` and `build/mayenne_compact/views`. `make handover` runs the
+`make compact-views` and `make eco2-views` write theirs into `build/eco/views`, `build/mayenne_1100/views`,
+`build/mayenne_lp/views`, `build/mayenne_compact/views` and `build/mayenne_eco2/views`. `make handover` runs the
 two fallback runs on the routed netlist, and the targets of the later releases run them with seeds 1,
 2 and 3. `make model`
 runs the protocol models (Debian package `rumur`), and `make picture` redraws `doc/layout.png`
@@ -121,6 +135,11 @@ spare cells away. `make shift-hold-gate` times one clock gate and three scan flo
 behind a gate (`runs/shift_hold_gates.rst`). `make compact-picture` redraws `runs/compact_layout.png`
 and `runs/compact_metal.png`.
 
+Release 1.5's RTL and testbench are `eco/status.patch` and `eco/status_bench.patch` on copies of release
+1.4's. `make eco2-stops` gives its change stage three bad inputs (a renamed register, a 2 um reach, tie
+cells cut), each of which must stop it with its own message, and `make eco2-picture` redraws
+`runs/eco_2_change.png` and its zoom.
+
 ## Continuous integration
 
 The test command is `bash .ci/run`, which runs `make ci`. It took 7 minutes (444 s) on a clean checkout of
@@ -142,7 +161,8 @@ steps, each check with its fault cases:
 - of the grade and of release 1.3, synthesis and flow through stitching with the constraint checks,
   sign-off's early checks and the floorplan check, and the grade's tree stage budget fault case
 - of release 1.4, synthesis and flow through the spare cells and stitching with the constraint checks,
-  sign-off's early checks, and the floorplan check with its fault cases
+  sign-off's early checks, and the floorplan check with its fault cases, then release 1.5's patched
+  testbench
 
 Only `make signoff` runs the whole sign-off of each level, the rest of the later releases' flows
 (patched synthesis, ECO stages and final views, the trees, routing), their equivalence proofs,
@@ -156,13 +176,21 @@ What the releases closed is listed in `doc/release_notes.rst`. Still open:
 - Release 1.3's power was judged on the sign-off workload alone. Fallbacks and stopped streams, where the
   gates save more, were not measured, nor the SRAMs' address and data pins, which sign-off does not charge.
   The same holds for release 1.4.
-- Release 1.4's cells as placed are 40,319 without the spare cells, 13% under the planned 46,300, because
-  the chains stitched by clock gate need 4,709 fewer hold buffers than chains stitched by place. Its scan
-  wire doubled to 38,260 um, and 526 of its 10,730 scan hops still cross between two gates' branches.
-- Release 1.4's ECO stage changed nothing on its layout, and no metal-only change has yet been made with
-  its spare cells. A spare flop's clock, data, scan enable and scan input share one tie-low net, so a fix
-  that uses it must cut its clock and scan input off that net (R35). Releases 1.0 to 1.3 have no spare
-  cells.
+- Release 1.4's cells as placed are 40,319 without the spare cells, 1.2% under the compact level's own
+  estimate of about 40,800 and 13% under the block's 46,300, because the chains stitched by clock gate
+  need 4,709 fewer hold buffers than chains stitched by place. Its scan wire doubled to 38,260 um, and 526
+  of its 10,730 scan hops still cross between two gates' branches.
+- Release 1.4's ECO stage changed nothing on its layout. Releases 1.0 to 1.3 have no spare cells.
+- Release 1.5's new register is on no scan chain, so 44 stuck-at faults (0.018%, counted by hand, no ATPG
+  run) cannot be reached by a combinational test. The floorplan check lists a used spare flop that is on
+  no chain but does not refuse a second one.
+- Release 1.5's equivalence runs in two steps: eqcheck proves the patched netlist equal to the patched RTL,
+  and sign-off proves the layout equal to that netlist. eqcheck of the changed netlist against the RTL was
+  inconclusive, because the new register keeps its spare cell's name.
+- Release 1.5's STATUS checks run inside the config run, since sign-off allows twelve runs. No mutant of
+  sign-off's draw falls on the new lines; 27 hand-made mutants of them were all caught. Its worst setup at
+  SS is 0.65 ps better than release 1.4's, because the port budgets count from the clock arrival at a
+  reference register that the new sink moved, and the input path that was worst gained it.
 - Release 1.4's floorplan trials were judged by the flow's own timer at the slow corner, at four threads,
   without sign-off. Channel 2 has 946 nets leaving it against about 774 vertical tracks at its mouth, so
   some leave over the SRAMs on M5 to M7 (R30); the router completed them with no violation.

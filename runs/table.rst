@@ -102,4 +102,5 @@ release-1.4        3cfb425   signed off     57.2  0.0  13.7  n/a       0    18,4
 eco2-dont-touch    8d27115+  stopped        n/a   n/a  n/a   n/a       n/a  n/a     n/a     first metal-only stage on release 1.4: ODB-0370 at the first cut, the spares being do-not-touch; the stage now lifts the flag for the edit (Metal-only change)
 eco2-stage         8d27115+  routed         57.2  0.0  13.7  n/a       0    18,494  40,337  18 spares in six clusters, 35 nets rerouted in 1.1 s, +325 um of wire, no cell changed; sign-off equiv and frozen PASS (Metal-only change)
 eco2-record        19bee67   signed off     57.2  0.0  13.7  n/a       0    18,494  40,337  signoff --record: SIGNOFF PASS, 29 checks, 49.64 mW, setup +68.7 ps, hold +13.3 ps, 0 cells added, removed, resized or moved, 38 nets rerouted (Metal-only change)
+release-1.5        8fd2681   signed off     57.2  0.0  13.7  n/a       0    18,494  40,337  clean checkout, THREADS=8, 112 minutes: SIGNOFF PASS on all six levels, releases 1.0 to 1.4 bit for bit, release 1.5 as eco2-record, LEF equal to 1.4's, handover seeds 1 to 3 clean (Release 1.5)
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

@@ -102,9 +102,9 @@ slew fix was needed (`runs/eco_2.rst`, review R39 to R46).
 | release 1.4 (compact) | `make compact-bench` | `make compact-flow` | `make compact-xcheck compact-equivalence compact-scan-sim compact-check-targets` | `signoff run signoff/mayenne_compact.toml` | `make compact-views`, `make compact-handover` |
 | release 1.5 (metal-only change) | `make eco2-bench` | `make eco2-flow` | `make eco2-xcheck eco2-equivalence eco2-scan-sim eco2-check-targets eco2-check-floorplan eco2-paths` | `signoff run signoff/mayenne_eco2.toml` | `make eco2-views`, `make eco2-handover` |
 
-`make signoff` builds and signs off all five in that order, from the RTL to GDS, and took 94
-minutes with `THREADS=8` in run release-1.4, which rebuilt the routed DEF and netlist of every
-earlier release bit for bit (`runs/release_1_4.rst`). Synthesis and the layout stages run at a
+`make signoff` builds and signs off all six in that order, from the RTL to GDS, and took 112
+minutes with `THREADS=8` in run release-1.5, which rebuilt the routed DEF and netlist of every
+earlier release bit for bit (`runs/release_1_5.rst`). Synthesis and the layout stages run at a
 fixed eight threads whatever `THREADS` is, so the releases rebuild bit for bit at any `-j`. The commit of
 each release is named in the header of its column above.
 
@@ -142,8 +142,8 @@ cells cut), each of which must stop it with its own message, and `make eco2-pict
 
 ## Continuous integration
 
-The test command is `bash .ci/run`, which runs `make ci`. It took 7 minutes (444 s) on a clean checkout of
-commit `3cfb425` with an empty HOME, 35 of 35 steps passing. The steps run in five lanes side by side:
+The test command is `bash .ci/run`, which runs `make ci`. It took 9 minutes (542 s) on a clean checkout of
+commit `8fd2681` with an empty HOME, beside the release run, 36 of 36 steps passing. The steps run in five lanes side by side:
 the simulations; the flow through placement with its checks, then routing and the target check;
 sign-off's early checks once the block is placed; and, once it is routed, the hand-off views and
 handover test beside the flows of the grade and of release 1.3 through placement, and the flow of

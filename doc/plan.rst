@@ -1173,3 +1173,183 @@ fallback counts the source's words per core cycle over the hold. The write burst
 overflow run offers one word every core cycle at any period, since it tests
 back-to-back writes rather than a rate. At 1.0 ns the change leaves every run's log as
 it was.
+
+Wide-memory derivative (release 1.6)
+------------------------------------
+
+Release 1.6 (``mayenne_wide``) is release 1.5 on four ``fakeram7_256x256`` macros,
+one per stream, in place of the eight ``fakeram_256x128``. Each stream keeps 512
+words of 128 bits (64 kbit). The function (STATUS[6:4] included), ports, outline,
+pin places and order, corners, clocks, modes, port budgets and every target stay
+as in release 1.5, so the level is a drop-in for it. Only the stream buffer inside
+``stream_channel``, its SRAM wrapper and the floorplan change. The RTL is a patch
+on a copy of release 1.5's RTL, so releases 1.0 to 1.5 rebuild as they were.
+
+The macro, as read in the kit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the kit's Liberty and LEF of ``fakeram7_256x256``: 256 rows of 256 bits, one
+clock, one access a cycle (``ce_in``, ``we_in``, ``addr_in[7:0]``), write data
+``wd_in[255:0]`` with no bit mask, so a write puts a whole row. Clock to read data
+is 218 ps, the clock pin's energy 1.345 (kit units) per edge, the same as the
+256x128's, and the area 2,751.9 um2 (33.25 by 84 um) against 2 x 1,375.9 um2.
+The LEF obstructs M1 to M4 and puts all 523 signal pins on the west edge in M4 at
+0.144 um pitch, every third M4 track.
+
+The kit's simulation model does not write a row as given: it stores the OR of the
+new and the old row (``mem[addr_in] <= wd_in | mem[addr_in]``), so a row written
+twice holds neither word. It also returns the old row in a write cycle. The project
+therefore simulates the macro with its own model, as for the 256x128: a write
+stores the row as given, read data is unknown after a write or an idle cycle, and
+an unknown enable, write enable or address on an active cycle spoils the whole
+array. A fault case (the kit's OR write) must fail the bench with that model.
+
+Words, rows and halves
+~~~~~~~~~~~~~~~~~~~~~~
+
+Word k of a stream goes to row (k / 2) mod 256 of its stream's macro, in the low
+half (bits 127:0) when k is even and the high half (bits 255:128) when k is odd.
+Words are written in arrival order and read in the same order; the buffer is still
+a FIFO of 512 words, full at 512 words held, as in the interface document.
+
+Since a write puts the whole row, an odd word's write carries its even partner.
+The channel keeps a held copy of the last even word (128 bits, clocked only when an
+even word is taken). The write stage is one row entry: the row address, the odd
+word and the copy of its even partner, loaded when an odd word is taken.
+
+Write rules
+~~~~~~~~~~~
+
+The macro serves, in order of priority:
+
+1. a row read, for the read decision of an even word (``rd_en`` with
+   ``rd_addr[0]`` low);
+2. the row in the write stage (a *full-row write*: the odd word and its even
+   partner);
+3. the held even word alone, when it has not been written yet, no full row is
+   waiting and no odd word is taken in the same cycle (a *lone-word write*: the
+   even word in the low half, the high half whatever the stage's odd word register
+   holds).
+
+The read of an odd word never asks for the macro (see read rules), so a read and a
+write of one stream never share a cycle: the write waits for the next cycle.
+
+Worst case of accesses, and the depth of the write stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro is asked for at most two accesses in a cycle, one row read and one row
+write, and serves one. The write stage needs one row entry, for these reasons:
+
+- Row reads come only for even words, and a stream's words are read in order, one
+  a cycle at most, so two row reads of one macro are at least two cycles apart.
+- Full rows come at most every other cycle, since they come with odd words and the
+  MST demux gives a stream at most one word a cycle.
+- A full row taken at the end of cycle b waits from cycle b + 1. If b + 1 holds a
+  row read, b + 2 holds none, so the row is written in b + 1 or b + 2. The next
+  full row waits from b + 3 at the earliest, or is loaded at the end of b + 2, in
+  the cycle that writes the first, which a one-entry register allows.
+- A lone-word write goes only in a cycle with no full row waiting and no odd word
+  taken, so no full row can wait in the next cycle either: it never delays one.
+
+So ``ing_ready`` never falls for a conflict and no word is lost to one: a word is
+refused only when its buffer holds 512 words, as before. Four-state runs and the
+bench check it with an assertion bound into every channel (``wide_access_check``)
+that holds in every run: a full row waits at most one cycle; no row is taken into
+the stage while the stage still waits (an overrun would lose a word); the macro is
+never enabled for a read and a write in one cycle; an odd word's read never enables
+the macro; and at most one access reaches the macro a cycle.
+
+When a word counts as written, and the fill the reader sees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word counts as written in the cycle its row is written into the macro: an even
+word by its lone-word write or by the full-row write of its pair, whichever comes
+first, and an odd word by its full-row write. The channel reports written words to
+``pace_state`` one a cycle (``wr_commit``), in order, from the cycle after the
+write. A full-row write whose even word was not written alone counts two words, so
+reports can be owed. A three-bit count keeps them; it never goes above three (an
+assertion), since words come at most one a cycle and a write waits at most one.
+The reader's fill (STREAM_STAT[9:0]) is therefore the words written and reported,
+less the words read, as in release 1.5, where it also lagged the write by the
+report.
+
+A word whose partner has not come is thus readable once written alone. That takes
+the first free cycle of the macro after the word is taken, and a macro left with a
+lone even word has free cycles: its reader has nothing else to read. This covers a
+stream's start, the end of a drain, a stream map move and a port reset (none of
+which touches the channel) and a core reset (which empties the buffer).
+
+The buffer's full count (512 words) still counts every word taken and not yet read,
+the held copy and the stage included, so no word of capacity is lost: a stream can
+hold 512 words as in release 1.5.
+
+Read rules, and the row that is not read again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read of an even word reads its row, and the channel captures all 256 bits at
+the end of cycle 1, as release 1.5 captured both banks. The read of the odd word
+that follows is served from that capture with no access. The capture's odd half
+holds the odd word if the odd word was in the macro when the row was read, that is
+when at least two words written and not yet read were in the macro at the even
+read (a registered count of words written and not read).
+
+If it was not, the odd word is still to be written, and its full-row write is the
+next full-row write of the macro, since rows are written in order. A registered
+flag (``odd_owed``), set at that even read, makes that full-row write also load its
+odd word into the capture's odd half (a write-through). The odd word cannot be read
+before it counts as written, which is after that write, so it is always in the
+capture when it is read. A row is therefore never read again, and nothing decides
+a second read on the decision path: the macro's enable for a read is ``rd_en`` and
+the registered ``rd_addr[0]``, one gate, as the even bank's enable was in release
+1.5.
+
+The row is overwritten only by a word taken 512 words later, which the full count
+allows only after the row's odd word has been read, from the capture.
+
+Pipeline and budgets
+~~~~~~~~~~~~~~~~~~~~
+
+The read decision stays one cycle and ends at the macro's pins: ``rd_en`` reaches
+the enable through one AND, the write enable through its inverse, and the address
+through one 2:1 mux whose other input (the row to write) is registered. There is
+no bubble per slot, since an odd word's read needs no access and an even word's
+read always gets the macro. Cycle 1 is the access and the capture, cycle 2 carries
+the word to the re-pacer, and the FIFO is written at the end of cycle 4 at the
+latest, as before: decision to FIFO write stays within 6 core cycles. The capture's
+odd half takes its data through a 2:1 mux (macro or write-through), off the decision
+path.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.3's gating stays: the macro's clock is gated by its access (the macro's
+enable), the held copy and the stage by their loads, the capture's even half by the
+row read of the last cycle and its odd half by that read or the write-through. The
+SRAM clock check (each macro clocked exactly in the cycles it is accessed) and the
+SRAM read window of the four-state runs are rewritten for one macro per channel and
+its 256-bit read data, each with a planted fault that it must refuse.
+
+The hold at full fill
+~~~~~~~~~~~~~~~~~~~~~
+
+The fallback from UHBR13.5 to UHBR10 at 30 Gbps held its stream for the whole
+2,060 ns and reached a peak fill of 486 of 512 words in release 1.1's handover
+test, with 26 words left; release 1.5's handover runs, seeds 1 to 3, read 486, 482
+and 481 of 512 (from 18, 18 and 16 words at the start of the hold). Release 1.6
+keeps the 512-word capacity and the hold's length, and its fill counts a word at
+its write, at most two cycles after release 1.5 did, so its peak fill in the same
+hold is expected within a word or two of release 1.5's; the level's handover runs
+give its figures beside these (``runs/wide.rst``).
+
+Cell estimate
+~~~~~~~~~~~~~
+
+Per channel, release 1.5 held two stage rows (2 x 136 flops), two 128-bit captures,
+two macro clock gates and two stage gates. Release 1.6 holds the even copy (128
+flops), one stage row (8 + 256 flops), one 256-bit capture, one macro gate, two
+load gates and two capture gates, the 128-bit write-data mux of the even half
+(stage or copy), the 128-bit mux of the capture's odd half, and the write and report
+counters (about 40 flops and 150 gates). That is about 420 more cells a channel,
+1,700 for the four. The level's
+estimate is release 1.4's 40,800 plus 1,700: about 42,500 cells as placed, spare
+cells aside, to be restated at the level's first synthesis.

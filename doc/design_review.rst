@@ -470,7 +470,8 @@ records and one sentence of the specification.
      - minor
      - The patch lands with the release, before the release run.
      - ``make eco2-source`` in the clean checkout of the release run
-     - open
+     - passed: run release-1.5 (``make signoff`` on a clean checkout of
+       ``8fd2681``) built the level's sources and signed it off
    * - R42
      - The plan counted 17 new nets; the stage makes 18 (with 8 nets that
        gained a load, 3 old next-value nets and 6 tie nets, 35 in all).

@@ -10,7 +10,7 @@ cell keeps its master and place, fill included, and only wires and vias change.
 The RTL change is ``eco/status.patch`` on release 1.4's RTL (release 1.1's RTL with
 ``eco/rtl.patch`` and ``eco/lp.patch``), and the testbench change is
 ``eco/status_bench.patch`` on release 1.1's patched testbench, written from the
-interface document by someone who did not write the RTL patch. ``make`` applies both to
+interface document alone, without the RTL patch. ``make`` applies both to
 a copy in ``build/mayenne_eco2/src``. The patched RTL is synthesized afresh with the
 compact level's settings (32,496 cells, 10,761 registers) and proved equal to the
 patched RTL (``make eco2-equivalence``, EQUIVALENT). Sign-off's equivalence then proves
@@ -67,8 +67,9 @@ A first query took each register's QN net as its value and found a decode of
 ``state == 8`` for each port. Release 1.4's ``cfg_addr`` flops showed that the QN nets
 carry the inverted value (their D pins take the ingress word's bits through an
 inverter from another flop's QN), so that query had found ``state == 7``. The stage
-now enters every QN net inverted, and the nets it finds are the ones the reviewer
-traced by hand.
+now enters every QN net inverted, and the nets it finds are the ones that the design
+review of the metal-only change traced through the changed netlist (the design
+review's section on release 1.5, ahead of R39).
 
 .. image:: eco_2_change.png
 

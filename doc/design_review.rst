@@ -15,6 +15,9 @@ floorplan alone, which worked each case through its routed layout. R39 to R46
 come from an independent review of release 1.5's metal-only change (level
 ``mayenne_eco2``), made with the requirements, the plan and the change alone,
 which worked each case through the RTL patch, the stage and the changed netlist.
+R47 onward come from an independent review of release 1.6's stream buffer on one
+256x256 SRAM per stream (level ``mayenne_wide``), made with the requirements, the
+plan and the change alone, before its RTL.
 The status gives the result of the covering test or run on the current design.
 
 .. list-table::
@@ -513,3 +516,91 @@ records and one sentence of the specification.
      - The message divides in floating point.
      - ``make eco2-stops``
      - passed: "within 2.0 um of status_address at (48.6, 26.3)"
+   * - R47
+     - Write-through and row capture on one edge. Word 2r is written alone in
+       cycle a and reported. Word 2r+1 is taken at the end of cycle t-1, and
+       the read of 2r is decided in cycle t, so the read wins the macro, 2r+1
+       is not yet in it and ``odd_owed`` is set. The full-row write of row r
+       goes in cycle t+1, and at the end of t+1 the capture's odd half is
+       loaded twice: by the row read of cycle t (whose high half is the stale
+       odd word that the lone-word write carried, 2r-1) and by the
+       write-through of 2r+1. The plan gives the 2:1 mux but not which input
+       wins, so a mux that favours the row read delivers 2r-1 again in place
+       of 2r+1.
+     - major
+     - The plan states that the write-through wins the capture's odd half
+       whenever both load on one edge, and that its gate opens on either.
+       ``wide_access_check`` gains an assertion that at every odd read the
+       capture's odd half holds the word written for that row.
+     - testbench: directed sequence of the overflow run (lone even word, read
+       of it in the cycle after its odd partner is taken); the new assertion
+       in every run
+     - open
+   * - R48
+     - The count of words written and not read can lag the write by a cycle.
+       Release 1.5 takes the outcome of a cycle's access from registers in the
+       next cycle, to keep ``rd_en`` off all but the SRAM pins, and a count
+       built that way misses a write made in the cycle just before an even
+       read. Case: 2r written alone and reported, 2r+1 taken at the end of
+       t-2, its full-row write in t-1, the read of 2r decided in t. The count
+       still reads 1, so ``odd_owed`` is set although the row read captures
+       2r+1. The next full-row write is row r+1's (2r+2 and 2r+3, taken at the
+       ends of t-1 and t, written in t+1), and its write-through puts 2r+3
+       into the capture's odd half before 2r+1 is read. 2r+1 is lost and 2r+3
+       repeated.
+     - major
+     - The plan defines the count as of the edge that ends the cycle before
+       the read, so a full-row write in that cycle counts. It is either
+       updated from the write's own enable (``rd_en`` then reaches the
+       count's D input, not a pin) or formed as the registered count plus a
+       registered flag of last cycle's write. The plan says which: the count
+       adds each write's words from the write's own enable and takes reads
+       off from the registered read enable, and the test allows for that
+       read.
+       ``wide_access_check`` asserts that ``odd_owed`` is set at an even read
+       exactly when the odd word's full-row write has not yet been made.
+     - testbench: directed sequence of the case above on every stream; the
+       assertion in every run; four-state run
+     - open
+   * - R49
+     - The plan has no floorplan for the level, although the change requires
+       the arrangement, at least two placed trials and the pin edges. In R0
+       the macro's ``ce_in``, ``we_in`` and ``addr_in`` are at 79.4 to 83.6 um
+       of its 84 um edge, so with the row along the north edge of release
+       1.5's core the one-cycle read decision ends about 80 um farther from
+       ``pace_state`` than in release 1.5, whose pairs put the control pins at
+       the bottom of their channel. Each channel now faces one macro's 523
+       pins at 0.144 um pitch (6.9 pins per um of edge) where a 1.5 channel
+       faced two edges of 267 pins at 0.288 um (3.5 per um each), and the 187.27
+       um core leaves 187.27 - 4 x 33.25 = 54.27 um for four channels.
+     - major
+     - The plan gets a floorplan section: each macro flipped in y (MX, pins
+       still west) so that the control pins lie at the bottom of the row next
+       to ``pace_state`` and the read data at the top, with the 256-bit
+       capture beside the read pins; channel widths derived from the 54.27
+       um; at least two placed trials compared on the decision group's setup
+       slack, the channels' overflow and the router's pin access errors.
+     - placed trials recorded in the level's run record; setup report of
+       ``rd_en`` to ``ce_in`` and ``addr_in`` at SS; detailed-route DRC at the
+       macro pins
+     - open
+   * - R50
+     - The fill the bench and software see is not bounded. The interface
+       still says that STREAM_STAT[9:0] counts every word held, a staged word
+       included, while the plan counts a word only after its row is written
+       and reported. Case: 2r taken at the end of c, 2r+1 at the end of c+1,
+       a row read in c+2, the full-row write in c+3 and reports in c+4 and
+       c+5, so the fill is two below the words held in c+2 to c+4 and
+       catches up only in c+6. The
+       release 1.6 paragraph of the interface says only "a few cycles later",
+       which a check cannot use.
+     - minor
+     - The interface states that the fill counts words written into the SRAM
+       and reported, and gives the largest gap to the words held (held copy,
+       stage and owed reports), which the plan derives: six words. The old
+       sentence on staged words was wrong for releases 1.0 to 1.5 as well
+       (their fill also counted a word from the cycle after its write), and
+       is corrected.
+     - testbench assertion that STREAM_STAT[9:0] lies within the stated gap
+       of the reference model's words held, in every run
+     - open

@@ -458,8 +458,9 @@ Stream buffers
 
 Each stream has a buffer of 512 words in two single-port SRAM banks, word k in
 bank k mod 2. Words are written in arrival order and read in the same order, so
-the buffer is a FIFO of 512 words. The fill (STREAM_STAT[9:0]) counts every word
-held, including a word waiting in a bank's write stage.
+the buffer is a FIFO of 512 words. The fill (STREAM_STAT[9:0]) counts the words
+written into a bank and not yet read, each from the cycle after its write, so a
+word waiting in a write stage is not counted yet.
 
 A stream word that arrives while its buffer holds 512 words is dropped and
 counted in that stream's OVERFLOW. The sink then sees the stream's words in
@@ -480,6 +481,16 @@ written, and a write stage only in the cycles in which it loads. While
 ``scan_en`` is high every bank and stage is clocked on each edge, and the banks
 take whatever the chains shift past their pins, as in the earlier releases. None
 of this is visible at the ports either.
+
+In release 1.6 each stream's buffer is one single-port SRAM of 256 rows of two
+words, word k in row (k / 2) mod 256, low half when k is even. A row is written
+whole, so an even word is held until its partner comes and the pair is written
+together, and an even word still alone is written by itself in a free cycle. Only
+an even word's read reaches the SRAM, and the odd word comes from the row read
+with it. A read still wins over a write, and a write waits at most one cycle, so
+``ing_ready`` stays high and the buffer still holds 512 words. STREAM_STAT[9:0]
+counts a word from the cycle after its write into the SRAM and trails the words
+held by at most six (three not yet written and three written but not yet counted).
 
 Shares and pacing
 -----------------

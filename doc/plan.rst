@@ -1271,7 +1271,9 @@ reports can be owed. A three-bit count keeps them; it never goes above three (an
 assertion), since words come at most one a cycle and a write waits at most one.
 The reader's fill (STREAM_STAT[9:0]) is therefore the words written and reported,
 less the words read, as in release 1.5, where it also lagged the write by the
-report.
+report. It trails the words held (the full count) by at most six: at most three
+taken and not yet written (a waiting pair and the next even word) and at most three
+written and not yet reported. The access check holds that gap in every run.
 
 A word whose partner has not come is thus readable once written alone. That takes
 the first free cycle of the macro after the word is taken, and a macro left with a
@@ -1291,14 +1293,22 @@ the end of cycle 1, as release 1.5 captured both banks. The read of the odd word
 that follows is served from that capture with no access. The capture's odd half
 holds the odd word if the odd word was in the macro when the row was read, that is
 when at least two words written and not yet read were in the macro at the even
-read (a registered count of words written and not read).
+read. A register counts those words as of the edge before the read: it adds each
+write's words from the write's own enable in the cycle of the write, so a pair
+written in the cycle just before the read is counted. It takes reads off one cycle
+late, from the registered read enable, so that ``rd_en`` reaches only the SRAM pins
+and the flag below, and the test allows for that (three words when a read came in
+the cycle before, else two).
 
 If it was not, the odd word is still to be written, and its full-row write is the
 next full-row write of the macro, since rows are written in order. A registered
 flag (``odd_owed``), set at that even read, makes that full-row write also load its
 odd word into the capture's odd half (a write-through). The odd word cannot be read
 before it counts as written, which is after that write, so it is always in the
-capture when it is read. A row is therefore never read again, and nothing decides
+capture when it is read. The write-through can land on the same edge as the capture
+of its own row's read (the row is read in cycle t, its full-row write goes in t + 1):
+then the write-through wins for the odd half, whose clock gate opens on either load,
+and the even half takes the macro's data. A row is therefore never read again, and nothing decides
 a second read on the decision path: the macro's enable for a read is ``rd_en`` and
 the registered ``rd_addr[0]``, one gate, as the even bank's enable was in release
 1.5.

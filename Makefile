@@ -31,7 +31,7 @@ PINS_FROM :=
 # A level with spare cells places them between the pins and placement
 PLACE_FROM = $(FLOW_DIR)/6_pins.odb
 SETTINGS := flow/settings.tcl flow/load.tcl $(GRADE_SETTINGS)
-KIT_LIBS := $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
+KIT_LIBS := $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | env FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) tclsh)
 SRAM_LIB := $(lastword $(KIT_LIBS))
 TAP_CELL := $(shell echo 'source flow/settings.tcl; puts $$tap_master' | tclsh)
 SIGNOFF_CONFIG := signoff/mayenne.toml
@@ -992,3 +992,70 @@ eco2-paths: eco2-flow
 	        echo "== $$level, $$corner"; sed -n '/^endpoint/,/^Startpoint/p' $(ECO2_DIR)/paths/$$level.$$corner.log | grep -v '^Startpoint'; \
 	    done; \
 	done
+
+# Release 1.6: release 1.5 on four 256x256 SRAMs, one per stream. The buffer is patched into
+# a copy of release 1.5's RTL and the testbench's changes into a copy of its testbench; the
+# level is laid out afresh on release 1.5's outline and pins.
+WIDE := mayenne_wide
+WIDE_DIR := $(BUILD)/$(WIDE)
+WIDE_SRC := $(WIDE_DIR)/src
+WIDE_PATCH := eco/wide.patch
+WIDE_BENCH_PATCH := eco/wide_bench.patch
+WIDE_RTL := $(addprefix $(WIDE_SRC)/,$(subst rtl/sram_256x128.v,rtl/sram_256x256.v,$(RTL)))
+WIDE_CONFIG := signoff/$(WIDE).toml
+WIDE_DESIGN := $(WIDE_DIR)/design.json
+WIDE_CHECKS := $(wildcard rtl/wide_*_check.sv)
+WIDE_WATCH := sim/wide_read_window.sv
+
+$(WIDE_SRC)/rtl.stamp: $(ECO2_SRC)/rtl.stamp $(WIDE_PATCH)
+	rm -rf $(WIDE_SRC)/rtl && mkdir -p $(WIDE_SRC)
+	cp -r $(ECO2_SRC)/rtl $(WIDE_SRC)/
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(WIDE_SRC) < $(WIDE_PATCH)
+	touch $@
+$(WIDE_SRC)/tb.stamp: $(ECO2_SRC)/tb.stamp $(wildcard $(WIDE_BENCH_PATCH))
+	rm -rf $(WIDE_SRC)/tb && mkdir -p $(WIDE_SRC)
+	cp -r $(ECO2_SRC)/tb $(WIDE_SRC)/
+	$(if $(wildcard $(WIDE_BENCH_PATCH)),patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(WIDE_SRC) < $(WIDE_BENCH_PATCH))
+	touch $@
+
+# The level's design file: the patched RTL with its buffer checks, the wider macro, and the
+# patched testbench
+$(WIDE_DESIGN): $(ECO2_DESIGN) $(WIDE_SRC)/rtl.stamp $(WIDE_SRC)/tb.stamp $(WIDE_CHECKS)
+	python3 -c 'import json; \
+	    design = json.load(open("$(ECO2_DESIGN)")); \
+	    files = [name.replace("$(ECO2_SRC)/", "$(WIDE_SRC)/") for name in design["files"] if name not in "$(LP_CHECKS)".split()]; \
+	    design["files"] = [name.replace("sram_256x128.v", "sram_256x256.v") for name in files] + "$(WIDE_CHECKS)".split(); \
+	    design["bench"]["files"] = [name.replace("$(ECO2_SRC)/", "$(WIDE_SRC)/") for name in design["bench"]["files"]]; \
+	    design["macros"] = ["fakeram7_256x256"]; \
+	    json.dump(design, open("$@", "w"), indent=2)'
+
+.PHONY: wide-source wide-bench
+wide-source: $(WIDE_DESIGN)
+
+# The patched testbench on the patched RTL, with the lock and design checks
+wide-bench: $(WIDE_DESIGN)
+	signoff run $(WIDE_CONFIG) --only lock,design,bench -j $(THREADS) --out $(WIDE_DIR)/bench
+
+# The level's layout: release 1.4's stages and settings on the wider macros, with release
+# 1.5's pins kept in place. Release 1.5 changed metal alone, so its pins are release 1.4's,
+# which are read from release 1.4's placed layout; that way CI needs no routed layout for
+# them. Sign-off compares them with release 1.5's routed layout.
+WIDE_SETTINGS_FILE := flow/$(WIDE)_settings.tcl
+WIDE_FINAL := $(WIDE_DIR)/flow/12_final
+WIDE_PINS_FROM := $(COMPACT_DIR)/flow/7_stitch.def
+wide_make = $(MAKE) --no-print-directory BUILD=$(WIDE_DIR) RTL="$(WIDE_RTL)" GRADE_SETTINGS=$(WIDE_SETTINGS_FILE) \
+    FLOW_GRADE_SETTINGS=$(WIDE_SETTINGS_FILE) FUNC_SDC=constraints/$(WIDE)_func.sdc SHIFT_SDC=constraints/$(WIDE)_shift.sdc \
+    PINS_FROM=$(WIDE_PINS_FROM) DESIGN=$(WIDE_DESIGN) RTL_CHECKS="$(WIDE_CHECKS) $(WIDE_WATCH)" SIGNOFF_CONFIG=$(WIDE_CONFIG) \
+    FINAL=$(WIDE_FINAL) PLACE_FROM=$(WIDE_DIR)/flow/6_spares.odb FLOORPLAN_FAULTS="$(FLOORPLAN_FAULTS) $(SPARE_FAULTS)" \
+    PICTURE_UNITS=runs/wide_layout.png PICTURE_METAL=runs/wide_metal.png
+
+WIDE_STEPS := synth ci-flow equivalence early check-floorplan check-floorplan-fault scan-sim check-targets xcheck picture paths gated-scan-hops
+.PHONY: wide-place wide-flow $(addprefix wide-,$(WIDE_STEPS))
+$(addprefix wide-,$(WIDE_STEPS)): wide-%: $(WIDE_DESIGN) $(WIDE_SRC)/rtl.stamp compact-place
+	$(wide_make) $*
+
+wide-place: $(WIDE_DESIGN) $(WIDE_SRC)/rtl.stamp compact-place
+	$(wide_make) place
+
+wide-flow: $(WIDE_DESIGN) $(WIDE_SRC)/rtl.stamp compact-place
+	$(wide_make) $(WIDE_FINAL).odb

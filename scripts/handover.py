@@ -181,6 +181,7 @@ def main():
     parser.add_argument("--design", default="design.json", help="design file that names the testbench")
     parser.add_argument("--seed", type=int, help="testbench seed (default: the testbench's own)")
     parser.add_argument("--watch", action="append", default=[], help="a further check file for the runs")
+    parser.add_argument("--macro-model", default="sim/fakeram_256x128.v", help="simulation model of the SRAM macro")
     args = parser.parse_args()
     simulate = shlex.split(os.environ.get("SIMULATE", ""))
     if not simulate:
@@ -201,7 +202,7 @@ def main():
         design = json.load(handle)
     bench = design["bench"]
     period_ns = design["clocks"][0]["period_ns"]
-    files = [models, os.path.join(ROOT, "sim", "fakeram_256x128.v"), os.path.abspath(args.netlist)]
+    files = [models, os.path.join(ROOT, args.macro_model), os.path.abspath(args.netlist)]
     files += [os.path.join(ROOT, path) for path in bench["files"]]
     files.append(os.path.join(ROOT, "tests", "xcheck_tb.sv"))
     files += [os.path.abspath(path) for path in args.watch]

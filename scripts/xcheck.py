@@ -68,11 +68,12 @@ def main():
     parser.add_argument("rtl", nargs="+", help="RTL files, in the order of design.json")
     parser.add_argument("--run", action="append", help="testbench run (default: %s)" % ", ".join(RUNS))
     parser.add_argument("--design", default="design.json", help="design file that names the testbench")
+    parser.add_argument("--macro-model", default="sim/fakeram_256x128.v", help="simulation model of the SRAM macro")
     args = parser.parse_args()
     simulate = shlex.split(os.environ.get("SIMULATE", ""))
     if not simulate:
         sys.exit("FAIL SIMULATE names no simulator command")
-    missing = [path for path in args.rtl if not os.path.isfile(path)]
+    missing = [path for path in args.rtl + [os.path.join(ROOT, args.macro_model)] if not os.path.isfile(path)]
     if missing:
         sys.exit(f"FAIL RTL files missing: {' '.join(missing)}")
 
@@ -81,7 +82,10 @@ def main():
     bench = design["bench"]
     period_ns = design["clocks"][0]["period_ns"]
     files = [os.path.abspath(path) for path in args.rtl]
-    files += sorted(glob.glob(os.path.join(ROOT, "sim", "*.v")))
+    # Cell models of sim/, with the macro's model named on its own
+    files += sorted(path for path in glob.glob(os.path.join(ROOT, "sim", "*.v"))
+                    if not os.path.basename(path).startswith("fakeram"))
+    files.append(os.path.join(ROOT, args.macro_model))
     files += [os.path.join(ROOT, path) for path in bench["files"]]
     files.append(os.path.join(ROOT, "tests", "xcheck_tb.sv"))
     os.makedirs(args.work, exist_ok=True)

@@ -362,7 +362,7 @@ scan-sim-fault: $(PLACED).def $(PLACED).chains
 # Four-state runs of the RTL under the testbench, with the control outputs watched
 XCHECK_DIR := $(BUILD)/xcheck
 xcheck:
-	env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(XCHECK_DIR)/rtl --design $(DESIGN) $(RTL) $(RTL_CHECKS)
+	env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(XCHECK_DIR)/rtl --design $(DESIGN) $(if $(XCHECK_MACRO),--macro-model $(XCHECK_MACRO)) $(RTL) $(RTL_CHECKS)
 
 # Each case patches a copy of the RTL; the four-state check must refuse it, and the
 # refusal must come from a judged run rather than from a script that stopped early
@@ -977,6 +977,87 @@ eco2-stops: compact-flow
 	    echo "$$case: stopped as it should be"; grep -m1 "$$expect" $(ECO2_DIR)/stops/$$case/13_spares.log; \
 	done
 
+# Mutants of release 1.5's STATUS change, each on its own copy of the level's RTL. A mutant
+# runs the config run and then the level's other runs until one fails with a verdict of the
+# testbench or of the four-state watch; a run that ends without one (a compile error, a
+# crash or a timeout) fails the target, and so does a mutant that survives unless it stands
+# in the list as a known survivor. Four mutants run at a time, each simulator given one thread.
+.PHONY: eco2-mutants
+eco2-mutants: THREADS = 1
+eco2-mutants: $(ECO2_DESIGN)
+	rm -rf $(ECO2_DIR)/mutants && mkdir -p $(ECO2_DIR)/mutants
+	names=$$(sed -n 's/^\(mutant\|survivor\) \([0-9][0-9]*\) .*/\2/p' tests/cases/eco2_status_mutants.txt); \
+	test -n "$$names" || { echo "tests/cases/eco2_status_mutants.txt lists no mutant"; exit 1; }; \
+	runs="config $$(python3 -c 'import json; \
+	    plusargs = json.load(open("$(ECO2_DESIGN)"))["bench"]["plusargs"]; \
+	    print(" ".join(arg[6:] for arg in plusargs if arg.startswith("+test=") and arg != "+test=config"))')"; \
+	mutate() { \
+	    name=$$1; work=$(ECO2_DIR)/mutants/$$name; \
+	    mkdir -p $$work && cp -r $(ECO2_SRC)/rtl $$work/ || return 1; \
+	    python3 -c 'import re, sys; \
+	        name, listing, folder = sys.argv[1:]; \
+	        pattern = r"^(?:mutant|survivor) " + name + r" (\S+): .*\n((?:- .*\n)+)((?:\+ .*\n)+)"; \
+	        found = re.findall(pattern, open(listing).read(), re.M); \
+	        len(found) == 1 or sys.exit(f"mutant {name}: listed {len(found)} times with its lines"); \
+	        path, old, new = found[0]; \
+	        old = [line[2:] for line in old.splitlines()]; \
+	        new = [line[2:] for line in new.splitlines()]; \
+	        code = lambda lines: re.sub(r"\s+", "", re.sub(r"//.*", "", "\n".join(lines))); \
+	        code(old) != code(new) or sys.exit(f"mutant {name}: changes nothing but comments or spaces"); \
+	        lines = open(f"{folder}/{path}").read().split("\n"); \
+	        starts = [i for i in range(len(lines)) if [line.strip() for line in lines[i:i + len(old)]] == old]; \
+	        len(starts) == 1 or sys.exit(f"mutant {name}: its old lines are found {len(starts)} times in {path}"); \
+	        start = starts[0]; \
+	        indent = [re.match(r" *", line).group() for line in lines[start:start + len(old)]]; \
+	        lines[start:start + len(old)] = [indent[min(i, len(indent) - 1)] + line for i, line in enumerate(new)]; \
+	        open(f"{folder}/{path}", "w").write("\n".join(lines))' $$name tests/cases/eco2_status_mutants.txt $$work || return 1; \
+	    if diff -rq $(ECO2_SRC)/rtl $$work/rtl > /dev/null; then echo "mutant $$name: changes nothing"; return 1; fi; \
+	    diff -r $(ECO2_SRC)/rtl $$work/rtl | grep '^[<>]'; \
+	    for run in $$runs; do \
+	        if env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $$work/$$run --run $$run --design $(ECO2_DESIGN) \
+	            $(addprefix $$work/,$(RTL)) $(LP_CHECKS) $(LP_WATCH) > $$work/$$run.verdict 2>&1; then \
+	            continue; \
+	        fi; \
+	        verdict=$$(grep "^$$run: FAILED (" $$work/$$run.verdict); \
+	        case "$$verdict" in \
+	            "" | *"runs started"* | *"no bench verdict"* | *"four-state summaries"* | *"no end within"* | *"unparsed line"*) \
+	                echo "mutant $$name: run $$run ended without a verdict"; tail -5 $$work/$$run.verdict; return 1;; \
+	            *"BENCH FAIL"* | *"unknown values"*) \
+	                echo "caught by run $$run" > $$work.result; echo "$$verdict"; \
+	                grep -m1 -e '\] ERROR ' -e 'XCHECK \[' $$work/$$run/$$run.log; return 0;; \
+	        esac; \
+	        echo "mutant $$name: run $$run failed for another reason"; echo "$$verdict"; return 1; \
+	    done; \
+	    echo "survived" > $$work.result; \
+	}; \
+	for name in $$names; do \
+	    while [ $$(jobs -rp | wc -l) -ge 4 ]; do wait -n; done; \
+	    { mutate $$name || echo "could not be judged" > $(ECO2_DIR)/mutants/$$name.result; } > $(ECO2_DIR)/mutants/$$name.log 2>&1 & \
+	done; \
+	wait; \
+	caught=0; total=0; failed=0; survivors=""; \
+	for name in $$names; do \
+	    total=$$((total + 1)); \
+	    result=$$(cat $(ECO2_DIR)/mutants/$$name.result 2> /dev/null || echo "could not be judged"); \
+	    what=$$(sed -n "s/^\(mutant\|survivor\) $$name [^:]*: //p" tests/cases/eco2_status_mutants.txt); \
+	    listed=$$(sed -n "s/^survivor \($$name\) .*/\1/p" tests/cases/eco2_status_mutants.txt); \
+	    echo "== mutant $$name: $$what: $$result"; \
+	    sed 's/^/   /' $(ECO2_DIR)/mutants/$$name.log; \
+	    case "$$result" in \
+	        caught*) caught=$$((caught + 1)); \
+	            if [ -n "$$listed" ]; then echo "mutant $$name: caught, but listed as a survivor"; failed=1; fi;; \
+	        survived) \
+	            if [ -n "$$listed" ]; then survivors="$$survivors $$name"; \
+	            else echo "mutant $$name: survived every run of the testbench"; failed=1; fi;; \
+	        *) failed=1;; \
+	    esac; \
+	done; \
+	echo "eco2 STATUS mutants: $$caught of $$total caught"; \
+	for name in $$survivors; do \
+	    echo "known survivor $$name: $$(sed -n "s/^\(mutant\|survivor\) $$name [^:]*: //p" tests/cases/eco2_status_mutants.txt)"; \
+	done; \
+	test $$failed -eq 0
+
 # Setup and hold at the rewired endpoints, in both modes at SS and FF, on release 1.4's
 # routed database and on the changed one
 ECO2_ENDPOINTS := u_config.global_selected[4]* u_config.global_selected[5]* u_config.global_selected[6]*
@@ -1059,3 +1140,86 @@ wide-place: $(WIDE_DESIGN) $(WIDE_SRC)/rtl.stamp compact-place
 
 wide-flow: $(WIDE_DESIGN) $(WIDE_SRC)/rtl.stamp compact-place
 	$(wide_make) $(WIDE_FINAL).odb
+
+# The buffer's own checks and their planted faults
+
+# The project's model of the wider macro, for the four-state and handover runs
+WIDE_MODEL := sim/fakeram7_256x256.v
+wide-xcheck: export XCHECK_MACRO := $(WIDE_MODEL)
+
+.PHONY: wide-model-fault wide-clock-check-fault wide-access-check-fault wide-read-window-fault
+WIDE_CHECK_DIR := $(WIDE_DIR)/checks
+
+# Each case patches a copy of the macro model; the run that the case names must fail on
+# the testbench's own verdict
+WIDE_MODEL_FAULTS := $(basename $(notdir $(wildcard tests/cases/wide_model_*.patch)))
+wide-model-fault: $(WIDE_DESIGN)
+	test -n "$(WIDE_MODEL_FAULTS)"
+	for fault in $(WIDE_MODEL_FAULTS); do \
+	    run=$$(sed -n 's/^Run: //p' tests/cases/$$fault.patch); \
+	    test -n "$$run" || { echo "$$fault: the patch names no run"; exit 1; }; \
+	    rm -rf $(WIDE_CHECK_DIR)/$$fault && mkdir -p $(WIDE_CHECK_DIR)/$$fault/sim && cp $(WIDE_MODEL) $(WIDE_CHECK_DIR)/$$fault/sim/ && \
+	        patch -s -p1 --fuzz=0 -d $(WIDE_CHECK_DIR)/$$fault < tests/cases/$$fault.patch || exit 1; \
+	    if cmp -s $(WIDE_MODEL) $(WIDE_CHECK_DIR)/$$fault/$(WIDE_MODEL); then \
+	        echo "$$fault: the patch changes nothing"; exit 1; \
+	    fi; \
+	    if env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(WIDE_CHECK_DIR)/$$fault/runs --run $$run --design $(WIDE_DESIGN) \
+	        --macro-model $(abspath $(WIDE_CHECK_DIR)/$$fault/$(WIDE_MODEL)) $(WIDE_RTL) $(WIDE_CHECKS) > $(WIDE_CHECK_DIR)/$$fault.log 2>&1; then \
+	        echo "$$fault: run $$run passed on a faulty macro model"; exit 1; \
+	    fi; \
+	    grep -q "^$$run: FAILED (.*BENCH FAIL" $(WIDE_CHECK_DIR)/$$fault.log \
+	        || { echo "$$fault: run $$run ended without a failing verdict"; tail -5 $(WIDE_CHECK_DIR)/$$fault.log; exit 1; }; \
+	    echo "$$fault: refused as it should be"; grep "^$$run: FAILED" $(WIDE_CHECK_DIR)/$$fault.log | cut -c1-300; \
+	done
+
+# Each case patches a copy of the level's RTL; the run that it names must fail on the
+# check that the case is for, whose message is given as the second argument
+define wide_check_faults
+	test -n "$(1)"
+	for fault in $(1); do \
+	    run=$$(sed -n 's/^Run: //p' tests/cases/$$fault.patch); \
+	    test -n "$$run" || run=workload; \
+	    rm -rf $(WIDE_CHECK_DIR)/$$fault && mkdir -p $(WIDE_CHECK_DIR)/$$fault && cp -r $(WIDE_SRC)/rtl $(WIDE_CHECK_DIR)/$$fault/ && \
+	        patch -s -p1 --fuzz=0 -d $(WIDE_CHECK_DIR)/$$fault < tests/cases/$$fault.patch || exit 1; \
+	    if env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(WIDE_CHECK_DIR)/$$fault/runs --run $$run --design $(WIDE_DESIGN) \
+	        --macro-model $(WIDE_MODEL) $(addprefix $(WIDE_CHECK_DIR)/$$fault/,$(subst $(WIDE_SRC)/,,$(WIDE_RTL))) $(WIDE_CHECKS) \
+	        > $(WIDE_CHECK_DIR)/$$fault.log 2>&1; then \
+	        echo "$$fault: the $(2) passed a faulty design"; exit 1; \
+	    fi; \
+	    grep -q '$(2): ' $(WIDE_CHECK_DIR)/$$fault/runs/$$run.log \
+	        || { echo "$$fault: refused, but not by the $(2)"; tail -5 $(WIDE_CHECK_DIR)/$$fault.log; exit 1; }; \
+	    echo "$$fault: refused as it should be"; grep -m2 '$(2): ' $(WIDE_CHECK_DIR)/$$fault/runs/$$run.log; \
+	done
+endef
+
+WIDE_GATE_FAULTS := $(basename $(notdir $(wildcard tests/cases/wide_gate_*.patch)))
+wide-clock-check-fault: $(WIDE_DESIGN)
+	$(call wide_check_faults,$(WIDE_GATE_FAULTS),SRAM clock check)
+
+WIDE_ACCESS_FAULTS := $(basename $(notdir $(wildcard tests/cases/wide_access_*.patch)))
+wide-access-check-fault: $(WIDE_DESIGN)
+	$(call wide_check_faults,$(WIDE_ACCESS_FAULTS),wide access check)
+
+# Each case patches a copy of the level's RTL so that it uses read data that only a gated
+# macro holds; the named run must pass with the level's checks and fail with the read window
+WIDE_WINDOW_FAULTS := $(basename $(notdir $(wildcard tests/cases/wide_window_*.patch)))
+wide-read-window-fault: $(WIDE_DESIGN)
+	test -n "$(WIDE_WINDOW_FAULTS)"
+	for fault in $(WIDE_WINDOW_FAULTS); do \
+	    run=$$(sed -n 's/^Run: //p' tests/cases/$$fault.patch); \
+	    test -n "$$run" || { echo "$$fault: the patch names no run"; exit 1; }; \
+	    rm -rf $(WIDE_CHECK_DIR)/$$fault && mkdir -p $(WIDE_CHECK_DIR)/$$fault && cp -r $(WIDE_SRC)/rtl $(WIDE_CHECK_DIR)/$$fault/ && \
+	        patch -s -p1 --fuzz=0 -d $(WIDE_CHECK_DIR)/$$fault < tests/cases/$$fault.patch || exit 1; \
+	    rtl="$(addprefix $(WIDE_CHECK_DIR)/$$fault/,$(subst $(WIDE_SRC)/,,$(WIDE_RTL))) $(WIDE_CHECKS)"; \
+	    env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(WIDE_CHECK_DIR)/$$fault/plain --run $$run --design $(WIDE_DESIGN) \
+	        --macro-model $(WIDE_MODEL) $$rtl > $(WIDE_CHECK_DIR)/$$fault.plain.log 2>&1 \
+	        || { echo "$$fault: run $$run fails without the read window, so the case shows nothing"; tail -3 $(WIDE_CHECK_DIR)/$$fault.plain.log; exit 1; }; \
+	    if env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(WIDE_CHECK_DIR)/$$fault/watched --run $$run --design $(WIDE_DESIGN) \
+	        --macro-model $(WIDE_MODEL) $$rtl $(WIDE_WATCH) > $(WIDE_CHECK_DIR)/$$fault.log 2>&1; then \
+	        echo "$$fault: the read window passed a design that uses held read data"; exit 1; \
+	    fi; \
+	    grep -q "^$$run: FAILED (.*BENCH FAIL" $(WIDE_CHECK_DIR)/$$fault.log \
+	        || { echo "$$fault: run $$run ended without a failing verdict"; tail -5 $(WIDE_CHECK_DIR)/$$fault.log; exit 1; }; \
+	    echo "$$fault: refused as it should be"; grep "^$$run: FAILED" $(WIDE_CHECK_DIR)/$$fault.log | cut -c1-300; \
+	    grep -h '^SRAM WINDOW' $(WIDE_CHECK_DIR)/$$fault/watched/$$run.log | head -2; \
+	done

@@ -1361,5 +1361,11 @@ load gates and two capture gates, the 128-bit write-data mux of the even half
 (stage or copy), the 128-bit mux of the capture's odd half, and the write and report
 counters (about 40 flops and 150 gates). That is about 420 more cells a channel,
 1,700 for the four. The level's
-estimate is release 1.4's 40,800 plus 1,700: about 42,500 cells as placed, spare
-cells aside, to be restated at the level's first synthesis.
+estimate was release 1.4's 40,800 plus 1,700: about 42,500 cells as placed, spare
+cells aside.
+
+The level's first synthesis gives 34,968 cells with 11,293 registers, against
+32,642 and 10,760 for release 1.4's RTL with the same settings: 2,326 cells and 533
+registers more, a third more cells than the estimate (the muxes came out larger and
+the counters need their compare logic). The restated estimate is therefore 40,800 +
+2,326, about 43,100 cells as placed, spare cells aside.

@@ -342,7 +342,8 @@ views-fault: $(VIEWS_DIR)/$(TOP)_func_SS.sdc $(VIEWS_WORK)/func_SS.slacks $(VIEW
 # Scan shift through every chain of the stitched netlist
 SCAN_SIM_DIR := $(BUILD)/scan_sim
 scan-sim: $(PLACED).v $(PLACED).chains
-	env SIMULATE="$(simulate_netlist)" python3 scripts/scan_shift_sim.py $(PLACED).v $(PLACED).chains $(SCAN_SIM_DIR)/stitched
+	env SIMULATE="$(simulate_netlist)" python3 scripts/scan_shift_sim.py $(PLACED).v $(PLACED).chains $(SCAN_SIM_DIR)/stitched \
+	    $(if $(MACRO_MODEL),--macro-model $(MACRO_MODEL))
 
 # Each case breaks a chain in a copy of the stitched netlist; the shift must refuse it
 SCAN_FAULTS := $(basename $(notdir $(wildcard tests/cases/scan_*.tcl)))
@@ -362,7 +363,7 @@ scan-sim-fault: $(PLACED).def $(PLACED).chains
 # Four-state runs of the RTL under the testbench, with the control outputs watched
 XCHECK_DIR := $(BUILD)/xcheck
 xcheck:
-	env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(XCHECK_DIR)/rtl --design $(DESIGN) $(if $(XCHECK_MACRO),--macro-model $(XCHECK_MACRO)) $(RTL) $(RTL_CHECKS)
+	env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(XCHECK_DIR)/rtl --design $(DESIGN) $(if $(MACRO_MODEL),--macro-model $(MACRO_MODEL)) $(RTL) $(RTL_CHECKS)
 
 # Each case patches a copy of the RTL; the four-state check must refuse it, and the
 # refusal must come from a judged run rather than from a script that stopped early
@@ -618,7 +619,7 @@ grade-handover: $(GRADE_DESIGN) grade-flow
 	done; test $$failed -eq 0
 
 # Every level from a clean checkout to GDS, then sign-off
-signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow compact-flow eco2-flow
+signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow compact-flow eco2-flow wide-flow
 	$(MAKE) --no-print-directory xcheck scan-sim check-targets
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory eco-xcheck eco-equivalence eco-scan-sim eco-check-targets
@@ -631,6 +632,8 @@ signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow compact-fl
 	signoff run $(COMPACT_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory eco2-xcheck eco2-equivalence eco2-scan-sim eco2-check-targets eco2-check-floorplan eco2-paths
 	signoff run $(ECO2_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory wide-xcheck wide-equivalence wide-scan-sim wide-check-targets wide-check-floorplan
+	signoff run $(WIDE_CONFIG) -j $(THREADS)
 
 # The steps of CI, timed, in lanes that run side by side: the simulations; the flow through
 # placement and its checks, then the routed block's target check; sign-off's early checks
@@ -1128,7 +1131,7 @@ wide_make = $(MAKE) --no-print-directory BUILD=$(WIDE_DIR) RTL="$(WIDE_RTL)" GRA
     FLOW_GRADE_SETTINGS=$(WIDE_SETTINGS_FILE) FUNC_SDC=constraints/$(WIDE)_func.sdc SHIFT_SDC=constraints/$(WIDE)_shift.sdc \
     PINS_FROM=$(WIDE_PINS_FROM) DESIGN=$(WIDE_DESIGN) RTL_CHECKS="$(WIDE_CHECKS) $(WIDE_WATCH)" SIGNOFF_CONFIG=$(WIDE_CONFIG) \
     FINAL=$(WIDE_FINAL) PLACE_FROM=$(WIDE_DIR)/flow/6_spares.odb FLOORPLAN_FAULTS="$(FLOORPLAN_FAULTS) $(SPARE_FAULTS)" \
-    PICTURE_UNITS=runs/wide_layout.png PICTURE_METAL=runs/wide_metal.png
+    PICTURE_UNITS=runs/wide_layout.png PICTURE_METAL=runs/wide_metal.png MACRO_MODEL=sim/fakeram7_256x256.v
 
 WIDE_STEPS := synth ci-flow equivalence early check-floorplan check-floorplan-fault scan-sim check-targets xcheck picture paths gated-scan-hops
 .PHONY: wide-place wide-flow $(addprefix wide-,$(WIDE_STEPS))
@@ -1145,7 +1148,6 @@ wide-flow: $(WIDE_DESIGN) $(WIDE_SRC)/rtl.stamp compact-place
 
 # The project's model of the wider macro, for the four-state and handover runs
 WIDE_MODEL := sim/fakeram7_256x256.v
-wide-xcheck: export XCHECK_MACRO := $(WIDE_MODEL)
 
 .PHONY: wide-model-fault wide-clock-check-fault wide-access-check-fault wide-read-window-fault
 WIDE_CHECK_DIR := $(WIDE_DIR)/checks
@@ -1223,3 +1225,118 @@ wide-read-window-fault: $(WIDE_DESIGN)
 	    echo "$$fault: refused as it should be"; grep "^$$run: FAILED" $(WIDE_CHECK_DIR)/$$fault.log | cut -c1-300; \
 	    grep -h '^SRAM WINDOW' $(WIDE_CHECK_DIR)/$$fault/watched/$$run.log | head -2; \
 	done
+
+# Hand-off views of the level, made and checked as the release's, and the LEF compared with
+# release 1.5's, whose differences are the macros' obstructions
+wide-views: wide-flow eco2-views
+	$(wide_make) views
+	if cmp -s $(ECO2_DIR)/views/$(TOP).lef $(WIDE_DIR)/views/$(TOP).lef; then echo "LEF: equal to release 1.5's"; \
+	else echo "LEF: differs from release 1.5's"; diff $(ECO2_DIR)/views/$(TOP).lef $(WIDE_DIR)/views/$(TOP).lef | head -40; fi
+
+# Rate and lane fallbacks of the patched testbench on the level's routed netlist, with three
+# seeds, the project's model of the wider macro and its read window
+wide-handover: wide-flow $(WIDE_DESIGN)
+	failed=0; for seed in $(ECO_SEEDS); do \
+	    env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(WIDE_FINAL).v $(HANDOVER_DIR)/$(WIDE)_seed$$seed \
+	        --design $(WIDE_DESIGN) --seed $$seed --macro-model $(WIDE_MODEL) --watch $(WIDE_WATCH) || failed=1; \
+	done; test $$failed -eq 0
+
+# Mutants of release 1.6's stream buffer and of release 1.5's STATUS survivors, each on
+# its own copy of the level's RTL. A mutant runs the level's runs in the order below, the
+# likeliest killer first, until one fails on the testbench's verdict, an unknown value
+# or an assertion of the level's checks; the simulator's exit alone names no check, so
+# an assertion counts only when its own message is in the run's log. A run that ends
+# without one of these (a compile error, a crash or a timeout) fails the target, and so
+# does a mutant that survives unless it stands in the list as a known survivor. Four
+# mutants run at a time, each simulator given one thread.
+WIDE_MUTANTS := tests/cases/wide_buffer_mutants.txt
+WIDE_MUTANT_RUNS := workload overflow move reset_core reset_link0 reset_link1 config steps \
+    fallback_rate fallback_lanes fallback_slow training
+WIDE_CHECK_MESSAGES := wide access check: |SRAM clock check: |SRAM .*: clocked at |SRAM .*: access at
+
+.PHONY: wide-mutants
+wide-mutants: THREADS = 1
+wide-mutants: $(WIDE_DESIGN)
+	rm -rf $(WIDE_DIR)/mutants && mkdir -p $(WIDE_DIR)/mutants
+	names=$$(sed -n 's/^\(mutant\|survivor\) \([0-9][0-9]*\) .*/\2/p' $(WIDE_MUTANTS)); \
+	test -n "$$names" || { echo "$(WIDE_MUTANTS) lists no mutant"; exit 1; }; \
+	runs=$$(python3 -c 'import json, sys; \
+	    order = sys.argv[2:]; \
+	    plusargs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+	    bench = [arg[6:] for arg in plusargs if arg.startswith("+test=")]; \
+	    unknown = [run for run in order if run not in bench]; \
+	    unknown and sys.exit("runs not in the testbench: " + " ".join(unknown)); \
+	    print(" ".join(order + [run for run in bench if run not in order]))' $(WIDE_DESIGN) $(WIDE_MUTANT_RUNS)) || exit 1; \
+	mutate() { \
+	    name=$$1; work=$(WIDE_DIR)/mutants/$$name; \
+	    mkdir -p $$work && cp -r $(WIDE_SRC)/rtl $$work/ || return 1; \
+	    python3 -c 'import re, sys; \
+	        name, listing, folder = sys.argv[1:]; \
+	        pattern = r"^(?:mutant|survivor) " + name + r" (\S+): .*\n((?:- .*\n)+)((?:\+ .*\n)+)"; \
+	        found = re.findall(pattern, open(listing).read(), re.M); \
+	        len(found) == 1 or sys.exit(f"mutant {name}: listed {len(found)} times with its lines"); \
+	        path, old, new = found[0]; \
+	        old = [line[2:] for line in old.splitlines()]; \
+	        new = [line[2:] for line in new.splitlines()]; \
+	        code = lambda lines: re.sub(r"\s+", "", re.sub(r"//.*", "", "\n".join(lines))); \
+	        code(old) != code(new) or sys.exit(f"mutant {name}: changes nothing but comments or spaces"); \
+	        lines = open(f"{folder}/{path}").read().split("\n"); \
+	        starts = [i for i in range(len(lines)) if [line.strip() for line in lines[i:i + len(old)]] == old]; \
+	        len(starts) == 1 or sys.exit(f"mutant {name}: its old lines are found {len(starts)} times in {path}"); \
+	        start = starts[0]; \
+	        indent = [re.match(r" *", line).group() for line in lines[start:start + len(old)]]; \
+	        lines[start:start + len(old)] = [indent[min(i, len(indent) - 1)] + line for i, line in enumerate(new)]; \
+	        open(f"{folder}/{path}", "w").write("\n".join(lines))' $$name $(WIDE_MUTANTS) $$work || return 1; \
+	    if diff -rq $(WIDE_SRC)/rtl $$work/rtl > /dev/null; then echo "mutant $$name: changes nothing"; return 1; fi; \
+	    diff -r $(WIDE_SRC)/rtl $$work/rtl | grep '^[<>]'; \
+	    for run in $$runs; do \
+	        if env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $$work/$$run --run $$run --design $(WIDE_DESIGN) \
+	            --macro-model $(WIDE_MODEL) $(subst $(WIDE_SRC)/,$$work/,$(WIDE_RTL)) $(WIDE_CHECKS) $(WIDE_WATCH) \
+	            > $$work/$$run.verdict 2>&1; then \
+	            continue; \
+	        fi; \
+	        verdict=$$(grep "^$$run: FAILED (" $$work/$$run.verdict); \
+	        case "$$verdict" in \
+	            "" | *"runs started"* | *"no bench verdict"* | *"four-state summaries"* | *"no end within"* | *"unparsed line"*) \
+	                echo "mutant $$name: run $$run ended without a verdict"; tail -5 $$work/$$run.verdict; return 1;; \
+	            *"BENCH FAIL"* | *"unknown values"*) \
+	                echo "caught by run $$run" > $$work.result; echo "$$verdict"; \
+	                grep -m1 -e '\] ERROR ' -e 'XCHECK \[' -E -e '$(WIDE_CHECK_MESSAGES)' $$work/$$run/$$run.log; return 0;; \
+	            "$$run: FAILED (simulator exit 1; log "*) \
+	                message=$$(grep -m1 -E '^ERROR: .*($(WIDE_CHECK_MESSAGES))' $$work/$$run/$$run.log); \
+	                if [ -n "$$message" ]; then \
+	                    echo "caught by run $$run, on an assertion" > $$work.result; echo "$$verdict"; echo "$$message"; return 0; \
+	                fi;; \
+	        esac; \
+	        echo "mutant $$name: run $$run failed for another reason"; echo "$$verdict"; \
+	        grep -m3 '^ERROR' $$work/$$run/$$run.log; return 1; \
+	    done; \
+	    echo "survived" > $$work.result; \
+	}; \
+	for name in $$names; do \
+	    while [ $$(jobs -rp | wc -l) -ge 4 ]; do wait -n; done; \
+	    { mutate $$name || echo "could not be judged" > $(WIDE_DIR)/mutants/$$name.result; } > $(WIDE_DIR)/mutants/$$name.log 2>&1 & \
+	done; \
+	wait; \
+	caught=0; total=0; failed=0; survivors=""; \
+	for name in $$names; do \
+	    total=$$((total + 1)); \
+	    result=$$(cat $(WIDE_DIR)/mutants/$$name.result 2> /dev/null || echo "could not be judged"); \
+	    what=$$(sed -n "s/^\(mutant\|survivor\) $$name [^:]*: //p" $(WIDE_MUTANTS)); \
+	    listed=$$(sed -n "s/^survivor \($$name\) .*/\1/p" $(WIDE_MUTANTS)); \
+	    echo "== mutant $$name: $$what: $$result"; \
+	    sed 's/^/   /' $(WIDE_DIR)/mutants/$$name.log | cut -c1-300; \
+	    case "$$result" in \
+	        caught*) caught=$$((caught + 1)); \
+	            if [ -n "$$listed" ]; then echo "mutant $$name: caught, but listed as a survivor"; failed=1; fi;; \
+	        survived) \
+	            if [ -n "$$listed" ]; then survivors="$$survivors $$name"; \
+	            else echo "mutant $$name: survived every run of the testbench"; failed=1; fi;; \
+	        *) failed=1;; \
+	    esac; \
+	done; \
+	echo "wide buffer mutants: $$caught of $$total caught"; \
+	for name in $$survivors; do \
+	    echo "known survivor $$name: $$(sed -n "s/^\(mutant\|survivor\) $$name [^:]*: //p" $(WIDE_MUTANTS))"; \
+	done; \
+	test $$failed -eq 0

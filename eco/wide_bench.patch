@@ -1,6 +1,6 @@
 diff -ruN a/tb/mayenne_tb.sv b/tb/mayenne_tb.sv
---- a/tb/mayenne_tb.sv	2026-12-24 15:08:40.431046696 +0000
-+++ b/tb/mayenne_tb.sv	2026-12-24 15:08:45.811585935 +0000
+--- a/tb/mayenne_tb.sv	2026-12-24 15:19:47.954362378 +0000
++++ b/tb/mayenne_tb.sv	2026-12-24 15:19:48.127256499 +0000
 @@ -594,6 +594,49 @@
      #(300.0);
    endtask
@@ -101,3 +101,31 @@ diff -ruN a/tb/mayenne_tb.sv b/tb/mayenne_tb.sv
      // Stream 1 from port 0 to port 1 in traffic
      stream_ports[1] = 2'b11;
      stream_request(1, 1, 1, 15000);
+@@ -3061,6 +3130,18 @@
+     clear_and_read(32'hFFFF_FFFF, 7'h61, "clear with port 1 stopped");
+     cfg_write(REG_STATUS, 32'h0);
+     expect_status(7'h61, "port 1 stopped after a clear");
++
++    // Port 0 stops too, and with both ports stopped a clear is lost again
++    step_word(0, PORT_CTRL, {26'h0, 2'(LANES1), 2'(UHBR10), 2'b10}, UHBR10, LANES1, "change of port 0 to UHBR10 x1");
++    cfg_write(port_reg(0, PORT_CTRL), 32'h4);
++    expect_stopped(0, "fallback of port 0 with no step left, port 1 stopped");
++    expect_status(7'h70, "both ports stopped");
++    clear_and_read(32'hFFFF_FFFF, 7'h70, "clear with both ports stopped");
++    cfg_write(REG_STATUS, 32'h0);
++    expect_status(7'h70, "both ports stopped after a clear");
++    port_ctrl(0, 0, 0, LANES4);
++    expect_data_mode(0, UHBR20, LANES4, "training of port 0 with port 1 stopped");
++    expect_status(7'h61, "port 0 trained again, port 1 stopped");
+     status_sweep(1);
+ 
+     // Trained again, port 1 still shows in [6] until a write to STATUS clears it
+@@ -3072,6 +3153,8 @@
+     expect_tag_drop = 0;
+     cfg_write('h7FF, 32'hFFFF_FFFF);
+     expect_status(7'h43, "port 1 trained again, after writes elsewhere");
++    cfg_write('h005, 32'hFFFF_FFFF);
++    expect_status(7'h43, "port 1 trained again, after a write to the unmapped word 0x005");
+     clear_and_read(32'hFFFF_FFFF, 7'h03, "clear with no port stopped");
+     expect_status(7'h03, "after the clear");
+ 

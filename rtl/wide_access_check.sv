@@ -5,10 +5,12 @@
 // stage holds one row, so a row that waits must be written in the next cycle, and no odd
 // word may be taken while the stage is still occupied after this cycle's access. Word
 // counts follow every word from its acceptance through its write and its report to the
-// read, so that no word is read before it is reported as written.
+// read, so that no word is read before it is reported as written. The same counts give
+// the full count, the owed odd word and the loads of the read capture.
 module wide_access_check (
     input wire         clk,
     input wire         rst,
+    input wire         test_en,
     input wire         accept,
     input wire         take_even,
     input wire         take_odd,
@@ -25,7 +27,10 @@ module wide_access_check (
     input wire         wr_commit,
     input wire         odd_owed,
     input wire [127:0] wr_data,
-    input wire [127:0] rd_data
+    input wire [127:0] rd_data,
+    input wire [9:0]   occupancy,
+    input wire         capture_low_clk,
+    input wire         capture_high_clk
 );
 
     // One access a cycle, and the right one
@@ -38,6 +43,7 @@ module wide_access_check (
     int unsigned words_written;
     int unsigned reported;
     int unsigned read;
+    int unsigned read_before;
     logic        kept_last;
 
     always @(posedge clk) begin
@@ -47,6 +53,7 @@ module wide_access_check (
             words_written <= 0;
             reported <= 0;
             read <= 0;
+            read_before <= 0;
             kept_last <= 1'b0;
         end else begin
             taken <= taken + (accept === 1'b1);
@@ -54,6 +61,7 @@ module wide_access_check (
             words_written <= words_written + written;
             reported <= reported + (wr_commit === 1'b1);
             read <= read + (rd_en === 1'b1);
+            read_before <= read;
             kept_last <= (stage_kept === 1'b1);
         end
     end
@@ -141,6 +149,13 @@ module wide_access_check (
         @(posedge clk) disable iff (rst !== 1'b0) taken - reported <= 6
     ) else $error("wide access check: %m %0d words taken and %0d reported", taken, reported);
 
+    // Full count as in release 1.5: every word taken, and a read leaves it one cycle
+    // late, so that a word offered just after a read of a full buffer is still refused
+    full_count_of_words_held: assert property (
+        @(posedge clk) disable iff (rst !== 1'b0) int'(occupancy) == int'(taken - read_before)
+    ) else $error("wide access check: %m occupancy %0d with %0d words taken and %0d read before the last cycle",
+                  occupancy, taken, read_before);
+
     // An odd word is owed to the capture exactly when its row was read before it was written
     logic partner_missing;
 
@@ -152,6 +167,63 @@ module wide_access_check (
         @(posedge clk) disable iff (rst !== 1'b0) row_read |=> (odd_owed == partner_missing)
     ) else $error("wide access check: %m odd_owed %b after the read of word %0d with %0d words written", odd_owed,
                   read - 1, words_written);
+
+    // The flag stays set from that read to the next full-row write, and is clear otherwise
+    logic owed;
+
+    always @(posedge clk) begin
+        if (rst !== 1'b0) begin
+            owed <= 1'b0;
+        end else if (row_read === 1'b1) begin
+            owed <= (words_written < read + 2);
+        end else if (stage_written === 1'b1) begin
+            owed <= 1'b0;
+        end
+    end
+
+    owed_until_row_written: assert property (
+        @(posedge clk) disable iff (rst !== 1'b0) odd_owed == owed
+    ) else $error("wide access check: %m odd_owed %b, expected %b", odd_owed, owed);
+
+    // Capture gates: the even half is clocked exactly after a row read, the odd half at
+    // least after a row read and on the write-through. An extra edge of the odd half is
+    // left to the read window, which turns a retake from an idle macro into an unknown
+    // word. Edges are counted apart and compared in the low phase, as in the SRAM clock
+    // check, since gated and free edges fall in one time step.
+    int   low_edges = 0;
+    int   low_seen = 0;
+    int   high_edges = 0;
+    int   high_seen = 0;
+    logic row_read_before = 1'b0;
+    logic low_open = 1'b0;
+    logic high_open = 1'b0;
+    logic reset_seen = 1'b0;
+    logic armed = 1'b0;
+
+    always @(posedge capture_low_clk) low_edges <= low_edges + 1;
+    always @(posedge capture_high_clk) high_edges <= high_edges + 1;
+
+    always @(posedge clk) begin
+        row_read_before <= (row_read === 1'b1) && (rst === 1'b0);
+        low_open <= row_read_before || (test_en === 1'b1);
+        high_open <= row_read_before || (owed === 1'b1 && stage_written === 1'b1 && rst === 1'b0) || (test_en === 1'b1);
+        reset_seen <= reset_seen || (rst === 1'b1);
+        armed <= reset_seen && (rst === 1'b0);
+    end
+
+    always @(negedge clk) begin
+        if (armed) begin
+            assert (low_edges - low_seen == (low_open ? 1 : 0))
+                else $error("wide access check: %m capture's even half got %0d edges, row read %b", low_edges - low_seen,
+                            low_open);
+            if (high_open) begin
+                assert (high_edges - high_seen == 1)
+                    else $error("wide access check: %m capture's odd half got %0d edges for its load", high_edges - high_seen);
+            end
+        end
+        low_seen <= low_edges;
+        high_seen <= high_edges;
+    end
 
     // Every word read out is the word taken: a scoreboard of the last 1,024 words
     logic [127:0] words [0:1023];
@@ -181,23 +253,27 @@ module wide_access_check (
 endmodule
 
 bind stream_channel wide_access_check u_wide_access_check (
-    .clk           (clk),
-    .rst           (rst),
-    .accept        (accept),
-    .take_even     (take_even),
-    .take_odd      (take_odd),
-    .rd_en         (rd_en),
-    .rd_addr       (rd_addr),
-    .row_read      (row_read),
-    .stage_waiting (stage_waiting),
-    .stage_written (stage_written),
-    .lone_written  (lone_written),
-    .macro_ce      (macro_ce),
-    .macro_we      (macro_we),
-    .written       (written),
-    .unreported    (unreported),
-    .wr_commit     (wr_commit),
-    .odd_owed      (odd_owed),
-    .wr_data       (wr_data),
-    .rd_data       (rd_data)
+    .clk              (clk),
+    .rst              (rst),
+    .test_en          (test_en),
+    .accept           (accept),
+    .take_even        (take_even),
+    .take_odd         (take_odd),
+    .rd_en            (rd_en),
+    .rd_addr          (rd_addr),
+    .row_read         (row_read),
+    .stage_waiting    (stage_waiting),
+    .stage_written    (stage_written),
+    .lone_written     (lone_written),
+    .macro_ce         (macro_ce),
+    .macro_we         (macro_we),
+    .written          (written),
+    .unreported       (unreported),
+    .wr_commit        (wr_commit),
+    .odd_owed         (odd_owed),
+    .wr_data          (wr_data),
+    .rd_data          (rd_data),
+    .occupancy        (occupancy),
+    .capture_low_clk  (capture_low_clk),
+    .capture_high_clk (capture_high_clk)
 );

@@ -56,6 +56,7 @@ def main():
     parser.add_argument("chains", help="chain list written by the stitch stage")
     parser.add_argument("work", help="folder for the cell models and the log")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--macro-model", default="sim/fakeram_256x128.v", help="simulation model of the SRAM macro")
     args = parser.parse_args()
     simulate = shlex.split(os.environ.get("SIMULATE", ""))
     if not simulate:
@@ -89,7 +90,7 @@ def main():
     write_cell_models(models)
     command = simulate + [
         models,
-        os.path.join(ROOT, "sim", "fakeram_256x128.v"),
+        os.path.join(ROOT, args.macro_model),
         args.netlist,
         os.path.join(ROOT, "scripts", "scan_shift_sim.sv"),
         "--top", "scan_shift_sim",

@@ -165,11 +165,14 @@ byte-equal to release 1.4's.
 Not run or not checked
 ----------------------
 
-* eqcheck of the changed netlist against the patched RTL was inconclusive ("no
-  relation between the registers was found"), since the new register keeps its spare
-  cell's name. The proof is in two steps instead: the patched netlist against the
-  patched RTL (eqcheck) and the layout against the patched netlist (sign-off's
-  equivalence).
+* The equivalence checker found the changed netlist against the patched RTL
+  inconclusive ("no relation between the registers was found"). The cause is not the
+  new register's spare cell name, as first thought: the checker pairs that register by
+  behaviour, but finds no partner for the 143 clock gates that the clock tree copies,
+  and release 1.4's routed netlist fails the same way against its own RTL. Pairing by
+  name fails on the reference's generated register names. The proof is in two steps
+  instead: the patched netlist against the patched RTL (the equivalence checker) and
+  the layout against the patched netlist (sign-off's equivalence).
 * The fault cost of leaving the new register off the chains (44 faults) is counted
   by hand; no ATPG was run.
 * A second used spare flop off the chains would be listed by the floorplan check,

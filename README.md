@@ -184,9 +184,12 @@ What the releases closed is listed in `doc/release_notes.rst`. Still open:
 - Release 1.5's new register is on no scan chain, so 44 stuck-at faults (0.018%, counted by hand, no ATPG
   run) cannot be reached by a combinational test. The floorplan check lists a used spare flop that is on
   no chain but does not refuse a second one.
-- Release 1.5's equivalence runs in two steps: eqcheck proves the patched netlist equal to the patched RTL,
-  and sign-off proves the layout equal to that netlist. eqcheck of the changed netlist against the RTL was
-  inconclusive, because the new register keeps its spare cell's name.
+- Release 1.5's equivalence runs in two steps: the equivalence checker proves the patched netlist equal to
+  the patched RTL, and sign-off proves the layout equal to that netlist. The checker cannot prove the routed
+  netlist against the RTL in one step: it pairs the new register by behaviour, but finds no partner for the
+  143 clock gates that the clock tree copies, and release 1.4's routed netlist fails the same way. It was given
+  no register correspondence beyond that pairing, since pairing by name fails on the reference's generated
+  register names.
 - Release 1.5's STATUS checks run inside the config run, since sign-off allows twelve runs. No mutant of
   sign-off's draw falls on the new lines; 27 hand-made mutants of them were all caught. Its worst setup at
   SS is 0.65 ps better than release 1.4's, because the port budgets count from the clock arrival at a

@@ -648,8 +648,10 @@ CI_SIMULATION := bench eco-bench grade-bench lp-bench xcheck xcheck-fault bench-
 CI_RELEASE := equivalence check-floorplan check-floorplan-fault scan-sim scan-sim-fault check-targets check-targets-fault shift-hold-gate
 CI_VIEWS := views check-lef-fault views-fault handover handover-fault
 CI_GRADE := grade-ci-flow grade-early grade-check-floorplan grade-tree-budget-fault lp-ci-flow lp-early lp-check-floorplan
-CI_COMPACT := compact-ci-flow compact-early compact-check-floorplan compact-check-floorplan-fault eco2-bench
-CI_STEPS := $(CI_SIMULATION) ci-flow early $(CI_RELEASE) $(CI_VIEWS) $(CI_GRADE) $(CI_COMPACT)
+CI_COMPACT := compact-ci-flow compact-early compact-check-floorplan compact-check-floorplan-fault eco2-bench \
+    wide-bench wide-model-fault wide-clock-check-fault wide-access-check-fault wide-read-window-fault
+CI_WIDE := wide-ci-flow wide-early wide-check-floorplan
+CI_STEPS := $(CI_SIMULATION) ci-flow early $(CI_RELEASE) $(CI_VIEWS) $(CI_GRADE) $(CI_COMPACT) $(CI_WIDE)
 define ci_lane
 for step in $(1); do \
     start=$$(date +%s); \
@@ -662,7 +664,7 @@ done
 endef
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory $(ECO_DIR)/design.json $(GRADE_DESIGN) $(LP_DESIGN) $(ECO2_DESIGN) > $(CI_DIR)/sources.log 2>&1 \
+	@$(MAKE) --no-print-directory $(ECO_DIR)/design.json $(GRADE_DESIGN) $(LP_DESIGN) $(ECO2_DESIGN) $(WIDE_DESIGN) > $(CI_DIR)/sources.log 2>&1 \
 	    || { cat $(CI_DIR)/sources.log; exit 1; }
 	@start=$$(date +%s); \
 	( $(call ci_lane,$(CI_SIMULATION),any) ) & \
@@ -670,7 +672,10 @@ ci:
 	  ( $(call ci_lane,early,placed) ) & \
 	  $(call ci_lane,$(CI_RELEASE),placed); \
 	  ( $(call ci_lane,$(CI_VIEWS),placed) ) & \
-	  ( $(call ci_lane,$(CI_COMPACT),any) ) & \
+	  ( $(call ci_lane,compact-ci-flow,any); \
+	    ( $(call ci_lane,$(CI_WIDE),any) ) & \
+	    $(call ci_lane,$(filter-out compact-ci-flow,$(CI_COMPACT)),any); \
+	    wait ) & \
 	  $(call ci_lane,$(CI_GRADE),any); \
 	  wait ) & \
 	wait; \
@@ -1227,11 +1232,12 @@ wide-read-window-fault: $(WIDE_DESIGN)
 	done
 
 # Hand-off views of the level, made and checked as the release's, and the LEF compared with
-# release 1.5's, whose differences are the macros' obstructions
+# release 1.5's byte for byte: the abstract obstructs the whole core below the top's tracks,
+# so the macros' new places do not show in it
 wide-views: wide-flow eco2-views
 	$(wide_make) views
 	if cmp -s $(ECO2_DIR)/views/$(TOP).lef $(WIDE_DIR)/views/$(TOP).lef; then echo "LEF: equal to release 1.5's"; \
-	else echo "LEF: differs from release 1.5's"; diff $(ECO2_DIR)/views/$(TOP).lef $(WIDE_DIR)/views/$(TOP).lef | head -40; fi
+	else echo "LEF: differs from release 1.5's"; diff $(ECO2_DIR)/views/$(TOP).lef $(WIDE_DIR)/views/$(TOP).lef | head -20; exit 1; fi
 
 # Rate and lane fallbacks of the patched testbench on the level's routed netlist, with three
 # seeds, the project's model of the wider macro and its read window

@@ -25,13 +25,17 @@ if {[llength $channels] != 4} {
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
+set gaps [expr {$sram_arrangement eq "shared" ? 2 : 4}]
 # Channels set to fill take the whole core width, so that no strip of rows narrower than
 # a strap pitch is left between the row and the core's edge
 if {$channel_width eq "fill"} {
-    set channel_width [expr {floor(($core_width - 8 * $sram_width) / 4 * $dbu) / double($dbu)}]
+    set channel_width [expr {floor(($core_width - $sram_count * $sram_width) / $gaps * $dbu) / double($dbu)}]
 }
 set pair_width [expr {2 * $sram_width + $channel_width}]
 set row_width [expr {4 * $pair_width}]
+if {$sram_arrangement ne "pairs"} {
+    set row_width [expr {$sram_count * $sram_width + $gaps * $channel_width}]
+}
 set row_left [expr {round(($core_left + ($core_width - $row_width) / 2) * $dbu) / double($dbu)}]
 if {$sram_row_align eq "west"} {
     set row_left $core_left
@@ -52,18 +56,51 @@ if {abs($steps - round($steps)) > 1e-6} {
     error "SRAM row bottom $row_bottom is off the pin grid: the number of rows must be a multiple of $row_multiple"
 }
 
-set x $row_left
+set per_channel [expr {$sram_count / 4}]
 foreach channel $channels {
-    set banks [lsort -dictionary [dict get $pairs $channel]]
-    if {[llength $banks] != 2} {
-        error "$channel holds [llength $banks] SRAMs, not two"
+    if {[llength [dict get $pairs $channel]] != $per_channel} {
+        error "$channel holds [llength [dict get $pairs $channel]] SRAMs, not $per_channel"
     }
-    lassign $banks west east
-    place_macro -macro_name $west -location [list $x $row_bottom] -orientation R180 -exact
-    place_macro -macro_name $east -location [list [expr {$x + $sram_width + $channel_width}] $row_bottom] -orientation MX -exact
-    puts [format "%s: %s R180 and %s MX at x = %.3f um" $channel $west $east $x]
+}
 
-    set x [expr {$x + $pair_width}]
+set x $row_left
+switch -- $sram_arrangement {
+    pairs {
+        foreach channel $channels {
+            lassign [lsort -dictionary [dict get $pairs $channel]] west east
+            place_macro -macro_name $west -location [list $x $row_bottom] -orientation R180 -exact
+            place_macro -macro_name $east -location [list [expr {$x + $sram_width + $channel_width}] $row_bottom] -orientation MX -exact
+            puts [format "%s: %s R180 and %s MX at x = %.3f um" $channel $west $east $x]
+
+            set x [expr {$x + $pair_width}]
+        }
+    }
+    row {
+        # Each macro is MX east of its own channel, so its pins face the channel and the
+        # address and control pins are at the bottom
+        foreach channel $channels {
+            set macro [lindex [dict get $pairs $channel] 0]
+            place_macro -macro_name $macro -location [list [expr {$x + $channel_width}] $row_bottom] -orientation MX -exact
+            puts [format "%s: %s MX at x = %.3f um, channel from %.3f um" $channel $macro [expr {$x + $channel_width}] $x]
+
+            set x [expr {$x + $channel_width + $sram_width}]
+        }
+    }
+    shared {
+        # Two channels' macros face one channel: the first R180, the second MX
+        foreach {first second} $channels {
+            set west [lindex [dict get $pairs $first] 0]
+            set east [lindex [dict get $pairs $second] 0]
+            place_macro -macro_name $west -location [list $x $row_bottom] -orientation R180 -exact
+            place_macro -macro_name $east -location [list [expr {$x + $sram_width + $channel_width}] $row_bottom] -orientation MX -exact
+            puts [format "%s and %s: %s R180 and %s MX at x = %.3f um" $first $second $west $east $x]
+
+            set x [expr {$x + $pair_width}]
+        }
+    }
+    default {
+        error "unknown SRAM arrangement $sram_arrangement"
+    }
 }
 
 foreach inst [$block getInsts] {

@@ -36,6 +36,10 @@ set core_margin 1.08
 set row_multiple 8
 
 # Macros
+# Pairs: each stream channel between an R180 and an MX macro. Row: one macro per channel,
+# MX, with the channel on its pin side. Shared: two streams' channels between one pair.
+set sram_count 8
+set sram_arrangement pairs
 set sram_width 16.72
 set sram_height 84.0
 set channel_width 14.04

@@ -93,47 +93,76 @@ report [expr {$placed <= $max_placed_utilization}] \
     [format "placed utilization %.1f%%: %.0f um2 of cells and taps, %.0f um2 of SRAM (at most %.0f%%)" \
         [expr {100 * $placed}] $cell_area $macro_area [expr {100 * $max_placed_utilization}]]
 
-# SRAM row: four facing pairs, flush with the north edge of the core
+# SRAM row flush with the north edge of the core, every pin edge facing a channel
 set pairs [dict create]
 foreach inst $macros {
     set path [split [$inst getName] .]
     dict lappend pairs [join [lrange $path 0 end-2] .] $inst
 }
-report [expr {[llength $macros] == 8 && [dict size $pairs] == 4}] "[llength $macros] SRAMs in [dict size $pairs] channels (target 8 in 4)"
-set order {}
-dict for {channel banks} $pairs {
-    set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
-    lappend order [list [[[lindex $banks 0] getBBox] xMin] $channel $banks]
-}
-set previous ""
-foreach entry [lsort -integer -index 0 $order] {
-    lassign $entry x channel banks
-    if {[llength $banks] != 2} {
-        report 0 "$channel holds [llength $banks] SRAMs"
-        continue
+report [expr {[llength $macros] == $sram_count && [dict size $pairs] == 4}] "[llength $macros] SRAMs in [dict size $pairs] channels (target $sram_count in 4)"
+if {$sram_arrangement eq "pairs"} {
+    set order {}
+    dict for {channel banks} $pairs {
+        set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
+        lappend order [list [[[lindex $banks 0] getBBox] xMin] $channel $banks]
     }
-    lassign $banks west east
-    set west_box [$west getBBox]
-    set east_box [$east getBBox]
-    report [expr {[$west getOrient] eq "R180" && [$east getOrient] eq "MX"}] \
-        "$channel: west bank [$west getOrient], east bank [$east getOrient] (target R180 and MX)"
-    report [expr {[$west_box yMax] == [$core yMax] && [$east_box yMax] == [$core yMax]}] "$channel: both banks flush with the core's north edge"
-    set gap [um [expr {[$east_box xMin] - [$west_box xMax]}]]
+    set previous ""
+    foreach entry [lsort -integer -index 0 $order] {
+        lassign $entry x channel banks
+        if {[llength $banks] != 2} {
+            report 0 "$channel holds [llength $banks] SRAMs"
+            continue
+        }
+        lassign $banks west east
+        set west_box [$west getBBox]
+        set east_box [$east getBBox]
+        report [expr {[$west getOrient] eq "R180" && [$east getOrient] eq "MX"}] \
+            "$channel: west bank [$west getOrient], east bank [$east getOrient] (target R180 and MX)"
+        report [expr {[$west_box yMax] == [$core yMax] && [$east_box yMax] == [$core yMax]}] "$channel: both banks flush with the core's north edge"
+        set gap [um [expr {[$east_box xMin] - [$west_box xMax]}]]
+        if {$channel_width eq "fill"} {
+            set channel_width [expr {floor(($core_width - 8 * $sram_width) / 4 * $dbu) / double($dbu)}]
+        }
+        report [expr {abs($gap - $channel_width) < 0.001}] [format "%s: channel %.2f um wide (setting %.2f)" $channel $gap $channel_width]
+        # Pins face the channel, address and control at its bottom
+        set west_pin [[$west findITerm addr_in\[0\]] getBBox]
+        set east_pin [[$east findITerm addr_in\[0\]] getBBox]
+        report [expr {[$west_pin xMax] == [$west_box xMax] && [$east_pin xMin] == [$east_box xMin]
+            && [$west_pin yMin] < ([$west_box yMin] + [$west_box yMax]) / 2
+            && [$east_pin yMin] < ([$east_box yMin] + [$east_box yMax]) / 2}] \
+            "$channel: both pin edges face the channel, address pins at the bottom"
+        if {$previous ne ""} {
+            report [expr {[$previous xMax] == [$west_box xMin]}] "$channel: its back abuts the pair to the west"
+        }
+        set previous $east_box
+    }
+} else {
+    # One macro per channel, west to east in channel order. A row turns every macro MX
+    # with its channel on the west; shared channels lie between an R180 and an MX macro.
+    # The row is centred to the nanometre, so its gaps may differ from the setting by a few.
+    set gaps [expr {$sram_arrangement eq "shared" ? 2 : 4}]
     if {$channel_width eq "fill"} {
-        set channel_width [expr {floor(($core_width - 8 * $sram_width) / 4 * $dbu) / double($dbu)}]
+        set channel_width [expr {floor(($core_width - $sram_count * $sram_width) / $gaps * $dbu) / double($dbu)}]
     }
-    report [expr {abs($gap - $channel_width) < 0.001}] [format "%s: channel %.2f um wide (setting %.2f)" $channel $gap $channel_width]
-    # Pins face the channel, address and control at its bottom
-    set west_pin [[$west findITerm addr_in\[0\]] getBBox]
-    set east_pin [[$east findITerm addr_in\[0\]] getBBox]
-    report [expr {[$west_pin xMax] == [$west_box xMax] && [$east_pin xMin] == [$east_box xMin]
-        && [$west_pin yMin] < ([$west_box yMin] + [$west_box yMax]) / 2
-        && [$east_pin yMin] < ([$east_box yMin] + [$east_box yMax]) / 2}] \
-        "$channel: both pin edges face the channel, address pins at the bottom"
-    if {$previous ne ""} {
-        report [expr {[$previous xMax] == [$west_box xMin]}] "$channel: its back abuts the pair to the west"
+    set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+    set channels [lsort -dictionary [dict keys $pairs]]
+    set edge [$core xMin]
+    foreach inst $row channel $channels index {0 1 2 3} {
+        set box [$inst getBBox]
+        set name [$inst getName]
+        report [string match "$channel.*" $name] "$name stands in the place of $channel"
+        set want [expr {$sram_arrangement eq "row" || $index % 2 ? "MX" : "R180"}]
+        report [expr {[$inst getOrient] eq $want}] "$name: [$inst getOrient] (target $want)"
+        report [expr {[$box yMax] == [$core yMax]}] "$name flush with the core's north edge"
+        set gap [um [expr {[$box xMin] - $edge}]]
+        set want_gap [expr {$sram_arrangement eq "row" || $index % 2 ? $channel_width : 0.0}]
+        report [expr {abs($gap - $want_gap) < 0.005}] [format "%s: %.2f um from its west neighbour (setting %.2f)" $name $gap $want_gap]
+        set pin [[$inst findITerm addr_in\[0\]] getBBox]
+        set facing [expr {$want eq "MX" ? [$pin xMin] == [$box xMin] : [$pin xMax] == [$box xMax]}]
+        report [expr {$facing && [$pin yMin] < ([$box yMin] + [$box yMax]) / 2}] "$name: pin edge faces its channel, address pins at the bottom"
+        set edge [$box xMax]
     }
-    set previous $east_box
+    report [expr {[um [expr {[$core xMax] - $edge}]] < 0.005}] [format "SRAM row ends %.3f um from the core's east edge" [um [expr {[$core xMax] - $edge}]]]
 }
 
 # Keep-outs: no row and no cell within the halo of an SRAM
@@ -204,7 +233,7 @@ foreach bterm [$block getBTerms] {
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     if {$want eq "" || $edges ne $want} {
         lappend misplaced "$name on [expr {$edges eq "" ? "no edge" : $edges}], not [expr {$want eq "" ? "any" : $want}]"
-    } elseif {!$pin_remap && (($port eq "0" && $y >= $middle) || ($port eq "1" && $y < $middle))} {
+    } elseif {!$pin_remap && !$derivative && (($port eq "0" && $y >= $middle) || ($port eq "1" && $y < $middle))} {
         lappend misplaced "$name in the wrong half of the east edge for port $port"
     } elseif {[llength [lindex $layers 0]] != 1 || [lindex $layers 0 0] ni $target_pin_layers} {
         lappend misplaced "$name on [join $layers], not on [join $target_pin_layers]"
@@ -213,8 +242,9 @@ foreach bterm [$block getBTerms] {
         dict lappend east_heights $port $y
     }
 }
-# Remapped pins keep the two ports apart: port 0 wholly below port 1
-if {$pin_remap} {
+# Remapped pins keep the two ports apart: port 0 wholly below port 1. A derivative on the
+# smaller outline keeps the pins that its first release remapped.
+if {$pin_remap || $derivative} {
     set port0_top [tcl::mathfunc::max {*}[dict get $east_heights 0]]
     set port1_bottom [tcl::mathfunc::min {*}[dict get $east_heights 1]]
     if {$port0_top >= $port1_bottom} {

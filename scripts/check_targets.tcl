@@ -151,7 +151,7 @@ foreach inst [$block getInsts] {
         incr sram_pins
     }
 }
-report [expr {$sram_pins == 8}] "SRAM clock pins among the sinks: $sram_pins of 8"
+report [expr {$sram_pins == $sram_count}] "SRAM clock pins among the sinks: $sram_pins of $sram_count"
 if {[dict size $sinks] < 1000} {
     report 0 "only [dict size $sinks] core_clk sinks found"
     finish

@@ -34,6 +34,10 @@ output_ns = [0.0, 2.0]
 [[macro]]
 name = "fakeram7_256x256"
 
+# Release 1.5's macro, which the frozen check needs to read release 1.5's routed layout
+[[macro]]
+name = "fakeram_256x128"
+
 # Scan
 
 [[inserted]]

@@ -1369,3 +1369,59 @@ The level's first synthesis gives 34,968 cells with 11,293 registers, against
 registers more, a third more cells than the estimate (the muxes came out larger and
 the counters need their compare logic). The restated estimate is therefore 40,800 +
 2,326, about 43,100 cells as placed, spare cells aside.
+
+Floorplan
+~~~~~~~~~
+
+The four macros are 84 um tall, so, as in release 1.4, no two can be stacked in the
+144.72 um core and all four stand side by side along the north edge, flush with it.
+They take 4 x 33.25 = 133 um of the 187.272 um core width and leave 54.272 um for
+channels. Every pin edge stays vertical, the address and control pins are at the
+bottom of each macro, nearest the logic below, and the data still flows from the
+ingress pins on the west edge through the channels and the re-pacers to the framers
+on the east edge. Two arrangements were taken through placement, the clock tree and
+global routing on release 1.5's outline with its pins in place (``runs/wide.rst``):
+
+- A, a row: four MX macros, each east of a 13.568 um channel of its own.
+- B, two facing pairs: in each pair the west macro is R180 and the east macro MX, so
+  both pin edges face one 27.136 um channel that the two streams share. The backs of
+  the middle two macros abut.
+
+A channel's vertical tracks are its M3 tracks, its M5 tracks less those under the
+straps and its M7 tracks that the top leaves free. A net leaves a channel when it
+joins a pin in the channel (a macro pin or a cell) to one outside. Timing is the
+slow corner's after global routing, with the clock tree built.
+
+===========================================  ===================  ===================
+figure                                       A (row)              B (facing pairs)
+===========================================  ===================  ===================
+channels                                     4 of 13.568 um       2 of 27.136 um
+macro pins on a channel                      523                  1,046
+vertical tracks in a channel (M3, M5, M7)    793 (376, 277, 140)  1,590 (753, 555, 282)
+nets that leave each channel                 368, 417, 788, 394   651, 640
+first overflow of global routing             17,667 tracks        16,412 tracks
+overflow left                                none                 1 track, beside
+                                                                  free tracks
+wire after global routing                    492,137 um           459,529 um
+pins without an access point                 none                 none
+setup WNS, slow corner                       +7.6 ps              +35.0 ps
+read decision into the farthest macro        +7.6 ps (137 um)     +49.1 ps (137 um)
+hold WNS, fast corner                        +9.8 ps              +10.8 ps
+cells as placed, spare cells included        43,225               42,648
+===========================================  ===================  ===================
+
+Arrangement B is chosen. In A the placer puts re-pacer logic into the third
+channel, which then carries 788 nets out of its mouth against 793 vertical tracks,
+so it is full, and the read decision into the east macro keeps
+only 7.6 ps at the slow corner after global routing. In B each shared channel is
+twice as wide and less than half of its vertical tracks are used, the two streams' logic shares
+one block of rows, and the layout needs 7% less wire. The read decision into the
+farthest macro (stream 3, at the east end) keeps 49.1 ps. The middle pair's wires
+cross the two abutting macros on M5 to M7, which the congestion map shows as the
+busiest area above the row, but the tightest global-route cell (102% of what the
+router can fill) lies in the west channel, not over the macros.
+
+As routed, B has no router violation, +122.3 ps of setup at SS and +14.4 ps of hold
+at FF at sign-off, 4.27% of the standard-cell area in hold buffers and a static drop
+of 1.18% on VDD and 1.34% on VSS with each macro at 8 mW. The read decision into the
+SRAM pins keeps +139.3 ps at SS.

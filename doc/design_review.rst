@@ -535,7 +535,9 @@ records and one sentence of the specification.
      - testbench: directed sequence of the overflow run (lone even word, read
        of it in the cycle after its odd partner is taken); the new assertion
        in every run
-     - open
+     - passed: the twelve runs of ``make wide-bench`` with the access check's
+       scoreboard of every word read and its capture gate assertions; ``make
+       wide-access-check-fault`` refuses a design that never owes the odd word
    * - R48
      - The count of words written and not read can lag the write by a cycle.
        Release 1.5 takes the outcome of a cycle's access from registers in the
@@ -561,7 +563,9 @@ records and one sentence of the specification.
        exactly when the odd word's full-row write has not yet been made.
      - testbench: directed sequence of the case above on every stream; the
        assertion in every run; four-state run
-     - open
+     - passed: the owed flag is checked against a model in every cycle of the
+       twelve runs of ``make wide-bench`` and the four four-state runs, and
+       ``make wide-mutants`` kills every mutant of the count and its test
    * - R49
      - The plan has no floorplan for the level, although the change requires
        the arrangement, at least two placed trials and the pin edges. In R0
@@ -603,4 +607,5 @@ records and one sentence of the specification.
        is corrected.
      - testbench assertion that STREAM_STAT[9:0] lies within the stated gap
        of the reference model's words held, in every run
-     - open
+     - passed: the access check holds words taken less words reported within
+       six in every cycle of the twelve runs of ``make wide-bench``

@@ -135,6 +135,30 @@ and ranges are those of release 1.4. The new register
 (``spare_r02_c04_flop_0``) is on no scan chain, so the chains and their lengths are
 release 1.4's.
 
+Release 1.6 (256x256 SRAMs)
+---------------------------
+
+Release 1.6 (level ``mayenne_wide``) is a drop-in for release 1.5: the same function
+(STATUS[6:4] included), ports, outline, pin places and order, clocks, modes and port
+budgets, laid out afresh with four ``fakeram7_256x256`` in place of the eight
+``fakeram_256x128``. Its abstract LEF is byte-equal to release 1.5's, since the
+abstract obstructs the whole core below the top's reserved M7 tracks, so the top
+needs no change of floorplan or routing. A user of release 1.5 must change:
+
+- the memory list of the chip: four ``fakeram7_256x256`` (33.25 by 84 um) instead of
+  eight ``fakeram_256x128``, with their views, inside the block's GDS;
+- the power budget: the block draws 48.0 mW on the sign-off workload instead of 49.6
+  mW, of which the SRAMs take 35.4 mW. Each 256x256 SRAM is counted at 8 mW, twice a
+  256x128's, so the grid over each macro carries twice the current;
+- the drop budget: 1.18% on VDD and 1.34% on VSS (8.2 and 9.4 mV at 0.7 V) with the
+  assumed bump feed below, against 1.12% and 1.33% for release 1.5.
+
+Its views come from ``make wide-views`` into ``build/mayenne_wide/views``. The LEF is
+unchanged, and the GDS, netlist, SPEF, timing models and constraints change with the
+new layout. The core tree has 9,641 sinks and a latest sink of 308.2 ps at SS with
+the late derate (release 1.5: 9,113 and 337.6 ps), and the skew schedule's groups and
+offsets are release 1.5's. The chains keep their ports, and hold 11,283 scan flops.
+
 The figures of the rest of this document are those of release 1.0 unless a sentence
 names another release.
 

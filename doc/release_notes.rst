@@ -1,16 +1,17 @@
 Release notes
 =============
 
-Mayenne-LTC has seven releases. Release 1.0 is the block at 1.0 GHz, release 1.1 adds
+Mayenne-LTC has eight releases. Release 1.0 is the block at 1.0 GHz, release 1.1 adds
 one register per port by an ECO on the routed database of release 1.0, and release 1.2
 is a 1.1 GHz grade of release 1.1. Release 1.2.1 signs off the grade's unchanged layout
 under a renewed testbench. Release 1.3 is release 1.1 at 1.0 GHz with its SRAM clocks
 gated, for 28% less power. These five share one outline and one set of pins. Release
 1.4 is release 1.3 on a 16% smaller die, with the same pin edges and order at new
 places, and with spare cells. Release 1.5 adds three STATUS bits to release 1.4 in
-metal alone, from its spare cells. Each release is a commit whose figures come from
+metal alone, from its spare cells, and release 1.6 is release 1.5 on four 256x256
+SRAMs on the same outline and pins. Each release is a commit whose figures come from
 ``make signoff THREADS=8`` on a clean checkout of it. The README gives the targets
-against the results of 1.0, 1.1, 1.2.1, 1.3, 1.4 and 1.5.
+against the results of 1.0, 1.1, 1.2.1, 1.3, 1.4, 1.5 and 1.6.
 
 Together the releases close the RTL at full size with its testbench (twelve runs, forced
 underruns in the steps run), the protocol models (``make model``), constraints for the
@@ -20,6 +21,31 @@ integrated clock gates, routing, GDS, the target check, the hand-off views with 
 own checks, the handover test on the routed netlist, and the whole sign-off run from a
 clean checkout, which passed for release 1.0 and for the ECO of release 1.1. Every
 review finding of *Mayenne-LTC design review* has its test or run.
+
+Release 1.6: 256x256 SRAMs
+--------------------------
+
+Release 1.6 (level ``mayenne_wide``) is release 1.5 with each stream's 512 words in one
+``fakeram7_256x256`` instead of a pair of ``fakeram_256x128``, for a chip whose memory
+plan offers the wider macro. The function, ports, outline, pins, clocks, modes, port
+budgets and LEF are release 1.5's, so it is a drop-in for it.
+
+- ``eco/wide.patch`` on release 1.5's RTL: the held even word, the one-row write stage,
+  lone-word writes in free cycles, the written count and the odd word's write-through
+  into the 256-bit capture (plan, *Wide-memory derivative*). ``eco/wide_bench.patch`` on
+  the testbench adds lone words at a caught-up reader, a map move and link resets with a
+  half-written row, 511 words with the last one alone, and two STATUS cases.
+- The buffer's access check, the SRAM clock check and the read window for the new
+  macro, the project's model of it, and their planted faults; 69 mutants of the buffer
+  (``make wide-mutants``), of which 65 are caught.
+- Two facing pairs of macros around two shared channels, chosen over a row of four by
+  placed and globally routed trials; the spare grid, scan by clock gate, skew schedule
+  and power grid of release 1.4.
+- Signed off at +122.3 ps of setup (SS) and +14.4 ps of hold (FF), 48.0 mW, 1.18% and
+  1.34% of drop, with the hold at full fill of release 1.5 (2,060 ns, 486 of 512
+  words). Review R47 to R50 worked the plan through before the RTL.
+
+Release 1.5's STATUS mutants, 43 of them, are now in ``make eco2-mutants``.
 
 Release 1.5: metal-only change
 ------------------------------

@@ -150,11 +150,10 @@ placed utilization          68.2%               69.0%
 ==========================  ==================  ==================
 
 Sign-off (``signoff run signoff/mayenne_wide.toml -j 4 --out
-build/mayenne_wide/signoff_try``) passed 28 checks and failed two. Every timing,
-layout, power, drop, DRC, LVS, bench, gate-level and mutant check passed: 120 Gbps,
-48.00 mW of which the macros draw 35.42 (each counted at 8 mW) and the clock 3.20,
-drop 8.23 mV on VDD (at ``u_channel0.u_sram.u_macro``) and 9.37 mV on VSS. The
-failures were:
+build/mayenne_wide/signoff_try``) passed every timing, layout, power, drop, DRC, LVS,
+bench, gate-level and mutant check on the first run: 120 Gbps, 48.00 mW of which the
+macros draw 35.42 (each counted at 8 mW) and the clock 3.20, drop 8.23 mV on VDD (at
+``u_channel0.u_sram.u_macro``) and 9.37 mV on VSS. Two checks failed:
 
 ::
 
@@ -165,10 +164,9 @@ failures were:
 
 The frozen check reads release 1.5's routed layout, whose macros are the 256x128, and
 the configuration named only the new macro. With ``fakeram_256x128`` added as a
-second ``[[macro]]``, the same command was run again on the same layout: 29 checks
-passed, frozen among them (ports, pins, pin order and outline as in release 1.5),
-with the same figures, and only the record check failed. It needs the level's first
-``--record`` run, which was not made here.
+second ``[[macro]]`` the check passed (ports, pins, pin order and outline as in
+release 1.5), and a run with ``--record`` (run wide-record) wrote the level's rows of
+``runs/signoff.csv`` and ended SIGNOFF PASS with the same figures.
 
 The flow's own timer puts the read decision into the SRAM pins (``paths``) at
 +139.3 ps at SS, from ``g_stream[2].share_active[0]`` to
@@ -183,13 +181,67 @@ passes on the placed layout and refuses its five planted faults, the target chec
 refuses its five, and the stitched netlist is proved equal to the RTL (``EQUIVALENT``,
 exit 0).
 
+Hold at full fill
+-----------------
+
+The handover test ran the rate and lane fallbacks on the routed netlist with seeds 1
+to 3, the project's macro model and the SRAM read window (the recipe of ``make
+wide-handover``). All six runs are clean, with no word lost or repeated and no read
+window error. The UHBR13.5 to UHBR10 step at 30 Gbps, beside release 1.5's runs:
+
+======  =====================  =====================
+seed    release 1.5            release 1.6
+======  =====================  =====================
+1       2,060 ns, 486 of 512   2,060 ns, 486 of 512
+2       2,050 ns, 482 of 512   2,050 ns, 482 of 512
+3       2,060 ns, 486 of 512   2,060 ns, 486 of 512
+======  =====================  =====================
+
+The hold and the peak fill (from 18 words at the start of the hold) are release
+1.5's, so the buffer keeps its 512 words and 26 are left at the worst. The read
+window counted, on stream 0 with seed 1, 1,540 row reads and 3,079 writes: every even
+word of a 30 Gbps stream is written alone in the cycle after it comes and again with
+its partner, so the SRAM takes one write per word.
+
+Area and power against release 1.5
+----------------------------------
+
+From the target check (``area by class``) and sign-off's power on the workload at TT:
+
+==========================  ================  ================
+class                       release 1.5       release 1.6
+==========================  ================  ================
+SRAMs                       11,235.8 um2      11,172.0 um2
+function cells              6,694.3 um2       7,007.0 um2
+hold buffers                310.5 um2         312.7 um2
+spare cells                 144.0 um2         145.7 um2
+taps                        109.2 um2         72.3 um2
+power                       49.64 mW          48.00 mW
+SRAMs (8 mW or 4 mW each    36.81 mW          35.42 mW
+flat, plus Liberty)
+clock                       3.44 mW           3.20 mW
+leakage                     1.06 mW           0.55 mW
+==========================  ================  ================
+
+The four macros' Liberty power is 3.42 mW against the eight's 4.81 mW (0.70 mW of
+internal power per 256x256, clocked for every write and every row read, against 0.47
+mW per 256x128), and half the macros leak half as much. The function cells grow by the
+held words, the 256-bit stages and the counters.
+
+Views
+-----
+
+``make wide-views`` (run by its recipe) wrote the level's views and passed the LEF
+check and the constraint read-back. The LEF is byte-equal to release 1.5's, because
+the abstract obstructs the whole core below the top's tracks, so the macros' new
+places do not show in it. The target now fails on any difference.
+
 Failed or not run
 -----------------
 
-The level's ``scan-sim`` target fails before it simulates, because
-``scripts/scan_shift_sim.py`` always reads ``sim/fakeram_256x128.v`` and the netlist
-instantiates ``fakeram7_256x256``. The same script with ``sim/fakeram7_256x256.v`` in
-its place shifts all 20 chains (11,283 flops) and prints ``SCAN SHIFT PASS``. The
-script needs a macro model option, as the handover and four-state scripts have.
-
-The handover runs (the hold at full fill) were not run here.
+The level's ``scan-sim`` target first failed before it simulated, because
+``scripts/scan_shift_sim.py`` read only the 256x128 model. It now takes the macro
+model as the other scripts do, and the level's scan shift simulation passes on all 20
+chains (11,283 flops). The floorplan trials were not routed in detail, and their
+congestion maps come from OpenROAD's global router. No second lone-word policy (a
+write only when the reader has caught up) was tried.

@@ -1116,6 +1116,7 @@ $(WIDE_DESIGN): $(ECO2_DESIGN) $(WIDE_SRC)/rtl.stamp $(WIDE_SRC)/tb.stamp $(WIDE
 	    design["files"] = [name.replace("sram_256x128.v", "sram_256x256.v") for name in files] + "$(WIDE_CHECKS)".split(); \
 	    design["bench"]["files"] = [name.replace("$(ECO2_SRC)/", "$(WIDE_SRC)/") for name in design["bench"]["files"]]; \
 	    design["macros"] = ["fakeram7_256x256"]; \
+	    design["flow"]["sdc"] = ["constraints/$(WIDE)_func.sdc"]; \
 	    json.dump(design, open("$@", "w"), indent=2)'
 
 .PHONY: wide-source wide-bench

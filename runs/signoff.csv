@@ -83,3 +83,17 @@ mayenne_lp,setup_slack_ns,0.064194
 mayenne_lp,synth_cells,32634
 mayenne_lp,timed_endpoints,46870
 mayenne_lp,wire_length_um,355842
+mayenne_wide,bench_stream_gbps,120
+mayenne_wide,cell_area_um2,7465.35
+mayenne_wide,core_area_um2,27102
+mayenne_wide,die_area_um2,27823.8
+mayenne_wide,excepted_endpoints,1346
+mayenne_wide,exceptions,31
+mayenne_wide,hold_slack_ns,0.014367
+mayenne_wide,max_delays_ns,1
+mayenne_wide,period_ns,1
+mayenne_wide,power_mw,47.9966
+mayenne_wide,setup_slack_ns,0.122314
+mayenne_wide,synth_cells,34964
+mayenne_wide,timed_endpoints,48912
+mayenne_wide,wire_length_um,362962

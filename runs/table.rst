@@ -103,4 +103,8 @@ eco2-dont-touch    8d27115+  stopped        n/a   n/a  n/a   n/a       n/a  n/a 
 eco2-stage         8d27115+  routed         57.2  0.0  13.7  n/a       0    18,494  40,337  18 spares in six clusters, 35 nets rerouted in 1.1 s, +325 um of wire, no cell changed; sign-off equiv and frozen PASS (Metal-only change)
 eco2-record        19bee67   signed off     57.2  0.0  13.7  n/a       0    18,494  40,337  signoff --record: SIGNOFF PASS, 29 checks, 49.64 mW, setup +68.7 ps, hold +13.3 ps, 0 cells added, removed, resized or moved, 38 nets rerouted (Metal-only change)
 release-1.5        8fd2681   signed off     57.2  0.0  13.7  n/a       0    18,494  40,337  clean checkout, THREADS=8, 112 minutes: SIGNOFF PASS on all six levels, releases 1.0 to 1.4 bit for bit, release 1.5 as eco2-record, LEF equal to 1.4's, handover seeds 1 to 3 clean (Release 1.5)
+wide-trial-a       cc21bb3+  global route   7.6   0.0  9.8   0         n/a  n/a     41,893  row of four MX macros, 13.6 um channel each, four threads: 788 nets leave channel 3 against 793 tracks, read decision +7.6 ps, 492,137 um (Wide-memory derivative)
+wide-trial-b       cc21bb3+  global route   35.0  0.0  10.8  1         n/a  n/a     41,316  two facing pairs, 27.1 um shared channels, four threads: 651 and 640 nets against 1,590 tracks, read decision +49.1 ps, 459,529 um; chosen (Wide-memory derivative)
+wide-route         cc21bb3+  routed         112   0.0  14.8  0         0    18,710  42,872  trial B at eight threads, WNS +112.3 ps: no router violation, repair stage changed nothing; sign-off PASS but frozen (config) and record, 48.00 mW, IR 1.34% (Wide-memory derivative)
+wide-record        6d0e81c   signed off     112   0.0  14.8  0         0    18,710  42,872  signoff --record: SIGNOFF PASS, 29 checks, 48.00 mW, setup +122.3 ps, hold +14.4 ps, LEF equal to 1.5's, handover seeds 1 to 3 clean (Wide-memory derivative)
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

@@ -587,7 +587,11 @@ records and one sentence of the specification.
      - placed trials recorded in the level's run record; setup report of
        ``rd_en`` to ``ce_in`` and ``addr_in`` at SS; detailed-route DRC at the
        macro pins
-     - open
+     - passed: the plan's floorplan section with trials A and B taken to
+       global route (the pairs chosen, control pins at the bottom of every
+       macro); the read decision into the SRAM pins +139.3 ps at SS on the
+       routed level; no router violation and sign-off DRC clean (run
+       wide-record)
    * - R50
      - The fill the bench and software see is not bounded. The interface
        still says that STREAM_STAT[9:0] counts every word held, a staged word

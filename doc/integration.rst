@@ -150,8 +150,9 @@ needs no change of floorplan or routing. A user of release 1.5 must change:
 - the power budget: the block draws 48.0 mW on the sign-off workload instead of 49.6
   mW, of which the SRAMs take 35.4 mW. Each 256x256 SRAM is counted at 8 mW, twice a
   256x128's, so the grid over each macro carries twice the current;
-- the drop budget: 1.18% on VDD and 1.34% on VSS (8.2 and 9.4 mV at 0.7 V) with the
-  assumed bump feed below, against 1.12% and 1.33% for release 1.5.
+- the drop budget: 8.2 mV on VDD and 9.4 mV on VSS with the assumed bump feed below,
+  1.18% and 1.34% of 0.7 V or 1.31% and 1.49% of the SS supply of 0.63 V, against
+  1.12% and 1.33% of 0.7 V for release 1.5.
 
 Its views come from ``make wide-views`` into ``build/mayenne_wide/views``. The LEF is
 unchanged, and the GDS, netlist, SPEF, timing models and constraints change with the

@@ -8,6 +8,26 @@ along the north edge and leave 54.272 um of the core's width for channels. The l
 was synthesized once (34,968 cells, 11,293 registers, 16,764 um2) and that netlist
 was laid out in each trial.
 
+The buffer
+----------
+
+Each stream's 512 words sit in one macro, word k in row (k / 2) mod 256, the even
+word in the low half. The macro is single-port and a write puts a whole row, so the
+channel holds each even word (128 flops) and writes the pair from a one-row stage
+when the odd word comes; an even word whose partner has not come is written alone in
+the first free cycle, and counts as written from then. Only an even word's read
+reaches the macro. The channel captures the 256-bit row and serves the odd word from
+it, or, when the odd word was written after its row was read, loads it into the
+capture on its way to the macro, so no row is read twice and the read enable is
+``rd_en`` and the registered address bit, as the even bank's was. Row reads of a
+macro come at least two cycles apart and full rows at most every other cycle, so a
+row waits at most one cycle and the stage needs one entry. The plan (*Wide-memory
+derivative*) derives these rules, review R47 to R50 worked failing cases through it
+before the RTL, and a check bound into every channel asserts them in every run,
+with a scoreboard of every word read. The level's first synthesis gave 34,968 cells,
+2,326 more than release 1.4's RTL, which restated the level's estimate to about
+43,100 cells as placed.
+
 Floorplan trials
 ----------------
 
@@ -118,6 +138,13 @@ detailed router finished with no violation and no antenna fault, so the scripted
 repair stage found nothing to do (``Repair changed 0 cells``). Shift mode has
 +775.7 ps of setup at SS and +14.8 ps of hold at FF.
 
+.. image:: wide_layout.png
+
+The layout above is the routed level by unit (``runs/wide_layout.png``, with its
+routed metal in ``runs/wide_metal.png``): the four macros along the north edge as two
+facing pairs, the stream channels in the two shared channels and below them, and the
+framers at the east edge as in release 1.5.
+
 The targets that sign-off does not measure, from ``scripts/check_targets.tcl`` on
 ``12_final`` (the level's ``check-targets``):
 
@@ -153,7 +180,9 @@ Sign-off (``signoff run signoff/mayenne_wide.toml -j 4 --out
 build/mayenne_wide/signoff_try``) passed every timing, layout, power, drop, DRC, LVS,
 bench, gate-level and mutant check on the first run: 120 Gbps, 48.00 mW of which the
 macros draw 35.42 (each counted at 8 mW) and the clock 3.20, drop 8.23 mV on VDD (at
-``u_channel0.u_sram.u_macro``) and 9.37 mV on VSS. Two checks failed:
+``u_channel0.u_sram.u_macro``) and 9.37 mV on VSS. Against the 0.7 V supply that
+sign-off takes, that is 1.18% and 1.34%; against the SS supply of 0.63 V at which the
+plan states the 2% limit, 1.31% and 1.49%. Two checks failed:
 
 ::
 

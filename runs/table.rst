@@ -107,4 +107,5 @@ wide-trial-a       cc21bb3+  global route   7.6   0.0  9.8   0         n/a  n/a 
 wide-trial-b       cc21bb3+  global route   35.0  0.0  10.8  1         n/a  n/a     41,316  two facing pairs, 27.1 um shared channels, four threads: 651 and 640 nets against 1,590 tracks, read decision +49.1 ps, 459,529 um; chosen (Wide-memory derivative)
 wide-route         cc21bb3+  routed         112   0.0  14.8  0         0    18,710  42,872  trial B at eight threads, WNS +112.3 ps: no router violation, repair stage changed nothing; sign-off PASS but frozen (config) and record, 48.00 mW, IR 1.34% (Wide-memory derivative)
 wide-record        6d0e81c   signed off     112   0.0  14.8  0         0    18,710  42,872  signoff --record: SIGNOFF PASS, 29 checks, 48.00 mW, setup +122.3 ps, hold +14.4 ps, LEF equal to 1.5's, handover seeds 1 to 3 clean (Wide-memory derivative)
+release-1.6        7fd1e50   signed off     112   0.0  14.8  0         0    18,710  42,872  clean checkout, THREADS=8, 129 minutes with a disk-full restart after the block's sign-off: SIGNOFF PASS on all seven levels, releases 1.0 to 1.5 bit for bit, release 1.6 as wide-record, LEF equal to 1.5's, handover seeds 1 to 3 clean (Release 1.6)
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

@@ -171,8 +171,8 @@ refuse. `make wide-mutants` runs 69 mutants of the buffer and of release 1.5's S
 
 ## Continuous integration
 
-The test command is `bash .ci/run`, which runs `make ci`. It took 10.5 minutes (627 s) on a clean checkout of
-commit `6d0e81c` with an empty HOME, beside release 1.6's sign-off, 44 of 44 steps passing. The steps run in six lanes side by side:
+The test command is `bash .ci/run`, which runs `make ci`. It took 9 minutes (520 s) on a clean checkout of
+commit `e21d458` with an empty HOME, 44 of 44 steps passing (627 s on `6d0e81c` beside release 1.6's sign-off). The steps run in six lanes side by side:
 the simulations; the flow through placement with its checks, then routing and the target check;
 sign-off's early checks once the block is placed; and, once it is routed, the hand-off views and
 handover test beside the flows of the grade and of release 1.3 through placement, and the flow of

@@ -45,7 +45,53 @@ budgets and LEF are release 1.5's, so it is a drop-in for it.
   1.34% of drop, with the hold at full fill of release 1.5 (2,060 ns, 486 of 512
   words). Review R47 to R50 worked the plan through before the RTL.
 
+Each stream's 512 words sit in one SRAM, word k in row (k / 2) mod 256. A row is
+written whole, so the channel holds each even word until its partner comes and writes
+the pair from a one-row stage. An even word still alone is written by itself in a free
+cycle, so that a reader that has caught up can have it. Only an even word's read
+reaches the SRAM. The odd word comes from the captured row, or is written through into
+the capture when it arrived after its row was read, so a row is never read twice and
+the read decision still ends at the SRAM pins in one cycle. Row reads of one SRAM are
+at least two cycles apart and full rows come at most every other cycle, so the stage
+needs one row and ``ing_ready`` never falls for a conflict. The plan derives this, and
+a check bound into every channel asserts it in every run with a scoreboard of every
+word read. The four macros stand as two facing pairs around two shared 27.1 um
+channels, chosen over a row of four with a channel each (``runs/wide.rst``).
+
 Release 1.5's STATUS mutants, 43 of them, are now in ``make eco2-mutants``.
+
+Building release 1.6
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6's RTL and testbench are ``eco/wide.patch`` and ``eco/wide_bench.patch`` on
+copies of release 1.5's, and its design file adds the buffer's access check and the
+SRAM clock check (``rtl/wide_access_check.sv``, ``rtl/wide_clock_check.sv``). The
+four-state runs, the scan shift simulation and the handover test use the project's
+model of the macro (``sim/fakeram7_256x256.v``) with the SRAM read window
+(``sim/wide_read_window.sv``). The model writes a plain row where the kit's model ORs,
+and its read data is unknown after a write or an idle cycle. Sign-off's bench
+simulates the macro with sign-off's own correction of the kit's model, so the stricter
+model does not run there.
+
+``make wide-model-fault``, ``make wide-clock-check-fault``,
+``make wide-access-check-fault`` and ``make wide-read-window-fault`` plant the kit's OR
+write, faulty gates, buffer faults and a design that uses held read data, which the
+checks must refuse. ``make wide-mutants`` runs 69 mutants of the buffer and of release
+1.5's STATUS survivors (``tests/cases/wide_buffer_mutants.txt``) and must catch all but
+the four listed survivors (``runs/mutants.rst``). ``make wide-views`` writes the views
+into ``build/mayenne_wide/views``.
+
+Run release-1.6
+~~~~~~~~~~~~~~~
+
+Release 1.6 is commit ``7fd1e50``. Its figures come from run release-1.6,
+``make signoff THREADS=8`` on a clean checkout of that commit, which builds and signs
+off all seven levels in order from the RTL to GDS. It built every layout in 24 minutes
+and rebuilt the routed DEF and netlist of every earlier release bit for bit. The disk
+filled during the second sign-off, and the rest of the recipe's steps ran in the same
+checkout in two lanes, 129 minutes in all. Every level ended SIGNOFF PASS.
+``make wide-views`` and ``make wide-handover`` ran on the same checkout
+(``runs/release_1_6.rst``).
 
 Release 1.5: metal-only change
 ------------------------------
@@ -54,7 +100,7 @@ Release 1.5 (level ``mayenne_eco2``) adds STATUS[4] and [5], the stopped bit of 
 port, and STATUS[6], a flag that every cycle with a stopped port sets and a write to
 STATUS clears, so that firmware sees a port that stopped and was trained again before
 it looked. A stop in the cycle of the clear wins. The change is made on release 1.4's
-routed database in metal alone: every cell keeps its master and place, fill included,
+routed database in metal alone, as if release 1.4's base layers were committed: every cell keeps its master and place, fill included,
 and the LEF is byte-equal to release 1.4's, so release 1.5 is a drop-in for it.
 
 - ``eco/status.patch`` on release 1.4's RTL, and ``eco/status_bench.patch`` on the
@@ -72,6 +118,19 @@ and the LEF is byte-equal to release 1.4's, so release 1.5 is a drop-in for it.
 - The target and floorplan checks count used spares as function cells and judge the
   spares left (``runs/eco_2.rst``). An independent review of the change gave R39 to R46.
 
+Building release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's RTL and testbench are ``eco/status.patch`` and ``eco/status_bench.patch``
+on copies of release 1.4's. ``make eco2-mutants`` runs 43 mutants of its STATUS lines
+(``tests/cases/eco2_status_mutants.txt``) through its testbench and must catch all but
+the three listed survivors. They were written afresh, because the 27 hand-made mutants
+that the release's records count were not kept. ``make eco2-stops`` gives the change
+stage three bad inputs (a renamed register, a 2 um reach, tie cells cut), each of which
+must stop it with its own message. ``make eco2-picture`` redraws
+``runs/eco_2_change.png`` and its zoom, and ``make eco2-views`` writes the views into
+``build/mayenne_eco2/views``.
+
 Release 1.4: compact derivative
 -------------------------------
 
@@ -80,8 +139,9 @@ Release 1.4 (level ``mayenne_compact``) is release 1.3's RTL and testbench on a 
 1.3's 33,032 um2). It is synthesized afresh and laid out at 1.0 GHz by the block's
 stages with settings of its own (``flow/mayenne_compact_settings.tcl``).
 
-- The eight SRAMs still form one north row of four facing pairs, now with 13.378 um
-  channels and flush with both ends of the core. Of three placed trials it kept the
+- The eight SRAMs cannot stack in the 144.72 um of core height, so they still form one
+  north row of four facing pairs, now with 13.378 um channels and flush with both ends
+  of the core. Of three placed trials it kept the
   data flow and gave the best setup slack (``runs/compact.rst``).
 - The pins keep release 1.3's edges, layers and order, spread below the SRAM row on
   the west and east edges and across the south edge. The sign-off configuration
@@ -102,6 +162,21 @@ planned 46,300, because the chains need fewer hold buffers. An independent revie
 the floorplan found no functional or timing fault, and its nine findings are in
 *Mayenne-LTC design review* (R30 to R38). It also showed that shift hold behind the
 clock gates is timed in every release, which corrects R21 (``runs/shift_hold_gates.rst``).
+
+Release 1.4 is not a drop-in for the earlier releases, since its die and pin places
+differ (*Mayenne-LTC integration notes*, Release 1.4).
+
+Building release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's flow adds a spare cell stage (``flow/spares.tcl``) between the pins and
+placement, and ``make compact-check-floorplan-fault`` runs the floorplan check's fault
+cases on it, two of which take spare cells away. ``make shift-hold-gate`` times one
+clock gate and three scan flops in shift mode, and ``make lp-gated-scan-hops`` and
+``make compact-gated-scan-hops`` give the hold slack of every scan hop behind a gate
+(``runs/shift_hold_gates.rst``). ``make compact-picture`` redraws
+``runs/compact_layout.png`` and ``runs/compact_metal.png``, and ``make compact-views``
+writes the views into ``build/mayenne_compact/views``.
 
 Release 1.3: SRAM clocks gated
 ------------------------------
@@ -138,10 +213,24 @@ key                         release 1.1    release 1.3
 ``leakage_power_mw``        1.055          1.060
 ==========================  =============  =============
 
-The SRAM gates took 17.3 mW of it and the stage gates 2.1 mW. The 32 mW that sign-off adds
+Of release 1.1's 68.9 mW, 21.5 mW was the SRAM clock pins, which the Liberty charges
+on every cycle, and 32 mW is the 4 mW per SRAM that sign-off adds flat. Gating the SRAM
+clocks brought the level to 51.5 mW, and gating the write stages to 49.4 mW. The SRAM
+gates took 17.3 mW of it and the stage gates 2.1 mW. The 32 mW that sign-off adds
 flat for the SRAMs stays. An independent review of the change found no functional fault,
 and its ten findings are in *Mayenne-LTC design review* with their tests (R20 to R29).
 The record is ``runs/power_recovery.rst``.
+
+Building release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's RTL is ``eco/lp.patch`` on a copy of release 1.1's, and its design file
+adds the SRAM clock check (``rtl/sram_clock_check.sv``) for simulation.
+``make lp-clock-check-fault``, ``make lp-read-window-fault`` and
+``make lp-handover-fault`` plant faulty gates or a design that uses held read data,
+which the two checks must refuse. ``make lp-picture`` redraws ``runs/lp_layout.png``
+and ``runs/lp_metal.png``, and ``make lp-views`` writes the views into
+``build/mayenne_lp/views``.
 
 Run release-1.3
 ~~~~~~~~~~~~~~~
@@ -189,6 +278,12 @@ The grade's figures that move are those of the workload: 120 Gbps (119.675) in p
 place of 1.53% and 1.74%. The SRAMs take 56.8 mW of it either way, since sign-off adds
 4 mW to each and their clock pins are charged on every cycle, so the stream rate moves
 only the cells' share.
+
+``make grade-tree-budget-fault`` runs the grade's tree stage with its budget lowered to
+350 ps, which must stop it, and ``make grade-tree-nudge`` runs the stage on a placement
+with one register moved two sites, where the tree builder's own clustering takes one
+level more. ``make grade-views`` writes the grade's views into
+``build/mayenne_1100/views``.
 
 Run release-1.2.1
 ~~~~~~~~~~~~~~~~~
@@ -294,6 +389,7 @@ Release 1.1 is an ECO on the routed database of release 1.0, not a new layout. T
 ``make`` still rebuilds release 1.0 exactly, and run release-1.1 rebuilt its routed DEF
 and netlist bit for bit. The change lives in two patches, ``eco/rtl.patch`` and
 ``eco/bench.patch``, which ``make`` applies to a copy in ``build/eco/src``.
+``make eco-views`` writes its views into ``build/eco/views``.
 
 The copy is synthesized with the release's settings and proved equal to the patched
 RTL. Then ``flow/eco_cones.py`` takes the fan-in cones of the changed registers from the
@@ -354,6 +450,14 @@ built with ``make build/flow/10_final.odb``, checked with
 ``make xcheck scan-sim check-targets`` and signed off with
 ``signoff run signoff/mayenne.toml``. ``make views`` and ``make handover`` give its
 hand-off.
+
+``make views`` writes the hand-off views into ``build/views``: GDS, abstract LEF, timing
+models and stand-alone constraints for each mode at SS and FF, netlist, SPEF, the skew
+schedule with its achieved offsets and a checksum list. ``make handover`` runs the two
+fallback runs on the routed netlist, and the handover targets of the later releases run
+them with seeds 1, 2 and 3. ``make model`` runs the protocol models (Debian package
+``rumur``), and ``make picture`` redraws ``doc/layout.png`` and
+``runs/routed_metal.png`` from the routed DEF.
 
 Run release-1.0
 ~~~~~~~~~~~~~~~

@@ -170,3 +170,22 @@ mirror case of the spare order (the larger backlog on stream 2) is not run. The
 lost reset of mutant 106 is not caught by the four-state check either: its four
 runs passed the RTL with that reset removed, because an unknown ``if`` condition
 keeps the old value.
+
+Releases 1.5 and 1.6
+--------------------
+
+Release 1.5's STATUS checks run inside the config run, since sign-off allows twelve
+runs, and no mutant of sign-off's draw falls on the new lines. ``make eco2-mutants``
+runs 43 mutants of them, written afresh because the 27 hand-made mutants that the
+release's records count were not kept, and the bench catches 40. The three survivors
+stay alive on release 1.5's own locked testbench. Release 1.6's testbench kills two of
+them (both ports stopped at once, a write to an unmapped word).
+
+Sign-off's mutant runs leave out the level's bound checks, so its draw on release 1.6
+keeps one new control survivor (17 of 20 against release 1.5's 18): the owed flag's
+reset value. It changes no port, since the first full-row write clears the flag or the
+first row read sets it right, and the capture it writes is overwritten by that row's
+read. The same mutant is number 41 of ``make wide-mutants``, where the access check
+catches it. Of that target's four survivors, three were judged equivalent by
+reasoning, not by a proof, and one (STATUS[6] showing a stop a cycle early) differs
+only in a cycle that the interface leaves open.

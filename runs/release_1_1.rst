@@ -248,6 +248,12 @@ The LEF check and the constraint read-back::
     SDC PASS
     LEF: equal to the release's
 
+In shift mode the read-back puts output ports up to 65.6 ps more pessimistic than the
+routed session at SS, and in functional mode up to 36.0 ps, because a resolved number
+cannot carry reconvergence credit.
+
+The 46,540 cells as placed take 7,425 um2, 0.5% over the planned 46,300.
+
 Handover test, three seeds
 --------------------------
 

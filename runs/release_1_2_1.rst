@@ -115,6 +115,12 @@ layout is the same: setup +76.0 ps at SS, hold +9.2 ps at FF, latest sink 341.1 
 the late derate, skew outside the offsets 15.4 ps at SS, hold buffers 7.11% and SLVT
 2.70%.
 
+Hold is +26.4 ps at SS and +9.2 ps at FF in functional mode, and +26.4 ps and
++10.2 ps in shift mode. The 44,589 cells take 7,267 um2, 3.7% under the planned
+46,300, and leakage is 1.06 mW of the 71.5 mW. Sign-off judges the drop against the TT
+supply of 0.7 V. Against the SS supply of 0.63 V, at which the plan states the 2%
+limit, the 12.0 mV on VSS is 1.91%, still within it.
+
 The target check
 ----------------
 

@@ -101,6 +101,9 @@ SLVT                                  3.05%          3.05%
 The level has 45,546 cells as placed, 1.6% under the planned 46,300, because the stage
 gates took out 1,024 load muxes. The ECO stage changed no cell on this layout.
 
+The target check counted 625.4 of 7,282.0 um2 of hold buffers and 1,389 SLVT cells of
+45,546.
+
 On the same checkout, ``make lp-views`` wrote the hand-off views, whose checks passed
 and whose LEF is byte-equal to release 1.1's, and ``make lp-handover`` passed both
 fallback runs with seeds 1, 2 and 3 with the read window, with no word lost or repeated.

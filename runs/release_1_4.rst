@@ -108,6 +108,15 @@ The level has 40,319 cells as placed and 1,332 spare cells besides, 13% under th
 46,300, because the chains stitched by clock gate need fewer hold buffers. The ECO stage
 changed no cell on this layout.
 
+Without the spare cells the target check counted 3,689 hold buffers in 310.5 of
+7,003.2 um2, and 1,792 SLVT cells of 40,319. The 40,319 cells (7,003 um2) are 1.2%
+under the compact level's own estimate of about 40,800, and the 1,332 spare cells take
+146 um2. Chains stitched by clock gate need 4,709 fewer hold buffers than chains
+stitched by place, but their scan wire doubled to 38,260 um, and 526 of the 10,730
+scan hops still cross between two gates' branches (``runs/shift_hold_gates.rst``). As
+for release 1.3, power was judged on the sign-off workload alone, without fallbacks,
+stopped streams or the SRAMs' address and data pins.
+
 On the same checkout, ``make compact-views`` wrote the hand-off views, whose LEF and
 constraint read-back checks passed, and ``make compact-handover`` passed both fallback
 runs with seeds 1, 2 and 3 with the read window, with no word lost or repeated.

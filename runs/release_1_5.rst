@@ -168,6 +168,10 @@ The figures are those of run eco2-record (``runs/eco_2.rst``): no cell added, re
 resized or moved, 38 nets rerouted, power 49.64 mW against the bar of 55.0 mW, setup
 +68.7 ps at SS and hold +13.3 ps at FF, static drop 1.12% on VDD and 1.33% on VSS.
 
+The level has 40,337 cells as placed with the 18 used spare cells (7,005 um2), 1.1%
+under the compact level's estimate of about 40,800, and 1,314 spare cells stay free
+(144 um2).
+
 On the same checkout, ``make eco2-handover`` passed both fallback runs with seeds 1, 2 and 3 with the read window, with no word lost or repeated, and ``make eco2-views`` wrote the views, whose LEF and constraint read-back checks passed, with an LEF byte-equal to release 1.4's.
 
 Not run in this run: the fault cases (CI runs them), the stage's stops on bad inputs

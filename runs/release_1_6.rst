@@ -84,6 +84,12 @@ on VSS. The level's target check passed at SS and FF (insertion 308.2 ps, skew 1
 hold buffers 4.27%, SLVT 4.15%), its stitched netlist was proved equivalent to its RTL,
 its scan shift simulation passed on all 20 chains and its four-state runs were clean.
 
+In shift mode sign-off's setup is +7223.8 ps at SS and +7535.3 ps at FF. The reset
+pins, timed against their 1 ns bound, have +774.6 ps and +890.0 ps, where release 1.5
+has +790.8 ps and +893.9 ps under the same sign-off. The target check measured 9,641
+core sinks and 4,218 hold buffers. The level has 42,872 cells as placed (7,320 um2),
+0.5% under its estimate of about 43,100, and 1,332 spare cells (146 um2) besides.
+
 On the same checkout, ``make wide-handover`` passed both fallback runs with seeds 1, 2
 and 3 with the project's macro model and the read window, with no word lost or
 repeated, and ``make wide-views`` wrote the views, whose LEF and constraint read-back

@@ -43,3 +43,7 @@ from entry to entry, and each entry has its own clock gate and gate subtree.
 A hop between two subtrees carries the on-chip variation of both, about
 20 ps at FF. Ordering each strip by clock gate would keep hops in one subtree,
 at the cost of one pass over the strip per gate. That was not tried.
+
+In release 1.0 as built, 4,376 of the 5,432 hold cells on scan inputs sit before FIFO
+entry flops. Releases 1.1 to 1.3 keep these chains, and only release 1.4 orders its
+chains by clock gate (``runs/compact.rst``).

@@ -28,7 +28,7 @@ proc on_macro {pin} {
     set inst [[sta::sta_to_db_inst [$pin instance]] getMaster]
     return [$inst isBlock]
 }
-proc path_class {start end} {
+proc path_class {start end clock} {
     set start_name [get_full_name $start]
     set end_name [get_full_name $end]
     if {[get_property $start is_port]} {
@@ -49,6 +49,15 @@ proc path_class {start end} {
     if {[string match u_pacing.u_pace.* $start_name] && [string match u_pacing.u_pace.* $end_name]} {
         return decision
     }
+    if {[string match u_pacing.u_allocator.* $end_name]} {
+        return allocator
+    }
+    if {[string match u_pacing.g_port*.u_repacer.* $end_name]} {
+        return repacer
+    }
+    if {[string match u_framer* $end_name]} {
+        return [expr {$clock eq "core_clk" ? "framer_core" : "framer_link"}]
+    }
     return register
 }
 
@@ -68,7 +77,7 @@ proc path_cells {path_end} {
     return $cells
 }
 
-set classes {input output into_sram out_of_sram decision crossing register}
+set classes {input output into_sram out_of_sram decision crossing allocator repacer framer_core framer_link register}
 foreach class $classes {
     set seen($class) 0
     set worst($class) {}
@@ -77,7 +86,11 @@ set path_ends [find_timing_paths -path_delay $delay -group_path_count $count -en
 foreach path_end $path_ends {
     set start [get_property $path_end startpoint]
     set end [get_property $path_end endpoint]
-    set class [path_class $start $end]
+    set clock [get_property $path_end endpoint_clock]
+    if {$clock ne ""} {
+        set clock [get_property $clock full_name]
+    }
+    set class [path_class $start $end $clock]
     incr seen($class)
     if {[llength $worst($class)] < 3} {
         lappend worst($class) $path_end

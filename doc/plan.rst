@@ -1426,3 +1426,86 @@ As routed, B has no router violation, +122.3 ps of setup at SS and +14.4 ps of h
 at FF at sign-off, 4.27% of the standard-cell area in hold buffers and a static drop
 of 1.18% on VDD and 1.34% on VSS with each macro at 8 mW. The read decision into the
 SRAM pins keeps +139.3 ps at SS.
+
+Speed grade of the wide-memory level (release 1.7)
+--------------------------------------------------
+
+Release 1.7 is release 1.6 at a 909 ps core period, for chips whose hub PLL runs at
+1.1 GHz and whose memory plan takes the 256x256 SRAMs. The RTL, testbench and checks
+are release 1.6's, synthesized afresh at 909 ps and laid out on release 1.6's
+outline, pins and floorplan (two facing pairs around two shared channels), with its
+spare grid, chains by clock gate, power grid and bump feed. Its level is
+``mayenne_wide_1100``, built in ``build/mayenne_wide_1100`` with these files of its own:
+
+===========================================  ===============================================
+file                                         what it sets
+===========================================  ===============================================
+``constraints/mayenne_wide_1100_func.sdc``   release 1.6's functional constraints at a
+                                             909 ps core period
+``constraints/mayenne_wide_1100_shift.sdc``  release 1.6's shift constraints, the reset
+                                             pins bounded by 909 ps
+``flow/mayenne_wide_1100_settings.tcl``      release 1.6's settings, with SRAM hold on the
+                                             short branches
+``signoff/mayenne_wide_1100.toml``           sign-off, with ports, pins, pin order and
+                                             outline frozen against release 1.6
+===========================================  ===============================================
+
+The link clocks, ``scan_clk``, corners, uncertainties and the 450 ps budgets of the
+ingress and response ports are release 1.6's. As in release 1.2, a port path keeps
+91 ps less than at 1.0 GHz, since the demux's budget does not shrink with the period.
+
+Timing budget
+~~~~~~~~~~~~~
+
+We start from release 1.6 as signed off. The table gives the worst setup slack of each
+path class on its routed database, timed with the flow's extraction
+(``scripts/paths_by_class.tcl``, the worst 12,000 endpoints of each clock, ``make
+wide-paths``), which stood 10 ps below sign-off's worst slack at SS on that layout.
+At 909 ps every register-to-register class, every port class and every crossing
+bound loses the 91 ps, which the third column takes off.
+
+==================================  ==========  ==========  ==========  =====================
+class                               1.6, SS     1.6, FF     less 91 ps  closed by
+==================================  ==========  ==========  ==========  =====================
+read decision into the SRAM pins    +139.3 ps   +489.0 ps   +48.3 ps    hold off its path
+SRAM read data into the capture     +646.7 ps   +680.7 ps   +555.7 ps   nothing needed
+capture and re-pacers               +142.2 ps   +536.8 ps   +51.2 ps    synthesis and repair
+slot allocator                      +112.3 ps   +515.7 ps   +21.3 ps    synthesis and repair
+decision registers                  +162.1 ps   +557.6 ps   +71.1 ps    nothing needed
+framers, core side                  +139.3 ps   +551.5 ps   +48.3 ps    synthesis and repair
+other registers                     +116.0 ps   +488.6 ps   +25.0 ps    synthesis and repair
+ingress and response inputs         +118.3 ps   +300.9 ps   +27.3 ps    synthesis and repair
+response and ready outputs          +153.4 ps   +315.2 ps   +62.4 ps    nothing needed
+crossing bounds (one core period)   +338.3 ps   +669.0 ps   +247.3 ps   nothing needed
+reset pins in shift mode (bound)    +774.6 ps   +890.0 ps   +683.6 ps   nothing needed
+==================================  ==========  ==========  ==========  =====================
+
+The shift paths on ``scan_clk`` (+7,223.8 ps at SS in sign-off) and every hold check do
+not depend on the core period. Release 1.6's worst hold at FF is +14.4 ps at sign-off.
+
+The slot allocator's carry chain (``item`` into ``total``, 20 to 25 cells) and the
+channels' report count, which the read decision feeds, are the tightest classes. At
+1.0 GHz the flow's setup repair stopped once they met, and synthesis at 1.0 GHz sized
+them for a period 91 ps longer. Synthesis at 909 ps and the flow's repair at that
+period are the first lever for them, as they were in release 1.2 (+23.9 ps placed
+from synthesis alone).
+
+The read decision into the SRAM pins runs from the pacing accumulators through the
+stream choice and the address mux in 23 cells. On release 1.6 its last cell is a
+hold cell on the address net (``HB1xp67``, about 100 ps at SS), put there by hold
+repair for the short branch from the read pointer, which shares the net. At 909 ps
+that cell would leave the path +48.3 ps, where it helps only the short branch. The
+grade puts the hold delay on the short branches, before the mux, with the flow's
+SRAM hold pass (``sram_hold_on_short_side``), which release 1.2 uses too. The
+synthesized address mux is one complex gate with up to five short inputs (the read
+pointers, the write stage's row and the write pointer), and the pass mends one input
+a round, so the grade gives it twelve rounds instead of four. Its margin is 40 ps at
+FF instead of 10 ps. Hold repair pads every end that meets hold by a few ps, and at
+these pins it put the padding at the pin: with the block's margin, hold at the
+address pins rose from about 10 to 45 ps in hold repair and their setup slack fell
+from about 110 to 30 ps at SS, on a trial tree of the grade.
+
+No skew offset is planned. The decision and read pointer groups stay at 0 ps, as in
+release 1.6, and a group is offset only if a path report shows a class that the
+items above leave short, with the offset listed beside the path it serves and built
+within 15 ps of plan. No RTL change is planned.

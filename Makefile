@@ -1347,3 +1347,62 @@ wide-mutants: $(WIDE_DESIGN)
 	    echo "known survivor $$name: $$(sed -n "s/^\(mutant\|survivor\) $$name [^:]*: //p" $(WIDE_MUTANTS))"; \
 	done; \
 	test $$failed -eq 0
+
+# Release 1.7: the 1.1 GHz grade of release 1.6. Release 1.6's RTL, testbench and checks
+# are synthesized afresh at the grade's period and laid out by its stages in a folder of
+# its own, with the grade's constraints and settings, on release 1.6's outline and pins
+# (read, as release 1.6 reads them, from release 1.4's placed layout).
+WIDE_GRADE := mayenne_wide_1100
+WIDE_GRADE_DIR := $(BUILD)/$(WIDE_GRADE)
+WIDE_GRADE_CONFIG := signoff/$(WIDE_GRADE).toml
+WIDE_GRADE_DESIGN := $(WIDE_GRADE_DIR)/design.json
+WIDE_GRADE_FINAL := $(WIDE_GRADE_DIR)/flow/12_final
+WIDE_GRADE_SETTINGS_FILE := flow/$(WIDE_GRADE)_settings.tcl
+WIDE_GRADE_SCHEDULE := $(or $(wildcard flow/$(WIDE_GRADE)_skew_schedule.tcl),flow/skew_schedule.tcl)
+wide_grade_make = $(MAKE) --no-print-directory BUILD=$(WIDE_GRADE_DIR) RTL="$(WIDE_RTL)" \
+    GRADE_SETTINGS=$(WIDE_GRADE_SETTINGS_FILE) FLOW_GRADE_SETTINGS=$(WIDE_GRADE_SETTINGS_FILE) SCHEDULE=$(WIDE_GRADE_SCHEDULE) \
+    FUNC_SDC=constraints/$(WIDE_GRADE)_func.sdc SHIFT_SDC=constraints/$(WIDE_GRADE)_shift.sdc \
+    PINS_FROM=$(WIDE_PINS_FROM) DESIGN=$(WIDE_GRADE_DESIGN) RTL_CHECKS="$(WIDE_CHECKS) $(WIDE_WATCH)" \
+    SIGNOFF_CONFIG=$(WIDE_GRADE_CONFIG) FINAL=$(WIDE_GRADE_FINAL) PLACE_FROM=$(WIDE_GRADE_DIR)/flow/6_spares.odb \
+    FLOORPLAN_FAULTS="$(FLOORPLAN_FAULTS) $(SPARE_FAULTS)" MACRO_MODEL=$(WIDE_MODEL) \
+    PICTURE_UNITS=runs/wide_grade_layout.png PICTURE_METAL=runs/wide_grade_metal.png
+
+# Release 1.6's design file with the grade's core period, which the testbench runs at
+$(WIDE_GRADE_DESIGN): $(WIDE_DESIGN)
+	mkdir -p $(WIDE_GRADE_DIR)
+	python3 -c 'import json; \
+	    design = json.load(open("$(WIDE_DESIGN)")); \
+	    design["clocks"][0].update(period_ns=$(GRADE_PERIOD_NS), target_ns=$(GRADE_PERIOD_NS)); \
+	    design["flow"]["sdc"] = ["constraints/$(WIDE_GRADE)_func.sdc"]; \
+	    json.dump(design, open("$@", "w"), indent=2)'
+
+WIDE_GRADE_STEPS := synth ci-flow equivalence early check-floorplan check-floorplan-fault scan-sim check-targets xcheck \
+    picture paths gated-scan-hops
+.PHONY: wide-grade-place wide-grade-flow wide-grade-bench wide-grade-views wide-grade-handover $(addprefix wide-grade-,$(WIDE_GRADE_STEPS))
+$(addprefix wide-grade-,$(WIDE_GRADE_STEPS)): wide-grade-%: $(WIDE_GRADE_DESIGN) $(WIDE_SRC)/rtl.stamp compact-place
+	$(wide_grade_make) $*
+
+wide-grade-place: $(WIDE_GRADE_DESIGN) $(WIDE_SRC)/rtl.stamp compact-place
+	$(wide_grade_make) place
+
+wide-grade-flow: $(WIDE_GRADE_DESIGN) $(WIDE_SRC)/rtl.stamp compact-place
+	$(wide_grade_make) $(WIDE_GRADE_FINAL).odb
+
+# The level's testbench at the grade's period, with the lock and design checks
+wide-grade-bench: $(WIDE_GRADE_DESIGN)
+	signoff run $(WIDE_GRADE_CONFIG) --only lock,design,bench -j $(THREADS) --out $(WIDE_GRADE_DIR)/bench
+
+# Hand-off views of the grade, made and checked as the release's, and the LEF compared with
+# release 1.6's byte for byte
+wide-grade-views: wide-grade-flow wide-views
+	$(wide_grade_make) views
+	if cmp -s $(WIDE_DIR)/views/$(TOP).lef $(WIDE_GRADE_DIR)/views/$(TOP).lef; then echo "LEF: equal to release 1.6's"; \
+	else echo "LEF: differs from release 1.6's"; diff $(WIDE_DIR)/views/$(TOP).lef $(WIDE_GRADE_DIR)/views/$(TOP).lef | head -20; exit 1; fi
+
+# Rate and lane fallbacks on the grade's routed netlist, with three seeds, the project's
+# model of the wider macro and its read window
+wide-grade-handover: wide-grade-flow $(WIDE_GRADE_DESIGN)
+	failed=0; for seed in $(ECO_SEEDS); do \
+	    env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(WIDE_GRADE_FINAL).v $(HANDOVER_DIR)/$(WIDE_GRADE)_seed$$seed \
+	        --design $(WIDE_GRADE_DESIGN) --seed $$seed --macro-model $(WIDE_MODEL) --watch $(WIDE_WATCH) || failed=1; \
+	done; test $$failed -eq 0

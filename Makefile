@@ -45,7 +45,7 @@ space := $(subst ,, )
 .PHONY: all synth floorplan place paths ci-flow equivalence early check-floorplan check-floorplan-fault tools-present \
     scan-sim scan-sim-fault xcheck xcheck-fault check-targets check-targets-fault tree-budget-fault tree-nudge views views-fault check-lef check-lef-fault \
     handover handover-fault bench-fault eco-source eco-bench eco-xcheck eco-synth eco-equivalence eco-flow eco-scan-sim eco-check-targets eco-handover eco-views \
-    model bench signoff ci clean
+    model bench signoff signoff-levels disk-check disk-check-fault ci clean
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -618,8 +618,35 @@ grade-handover: $(GRADE_DESIGN) grade-flow
 	        --design $(GRADE_DESIGN) --seed $$seed || failed=1; \
 	done; test $$failed -eq 0
 
-# Every level from a clean checkout to GDS, then sign-off
-signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow compact-flow eco2-flow wide-flow
+# Every level from a clean checkout to GDS, then sign-off, once the disk has room for it.
+# Run release-1.7 measured the build folder of all eight levels at its end and the free
+# space through the run (runs/release_1_7.rst); the bound keeps a margin above that.
+SIGNOFF_DISK_GB := 35
+signoff:
+	$(MAKE) --no-print-directory disk-check
+	$(MAKE) --no-print-directory signoff-levels
+
+# Free space where the build folder lies, in whole GB, against the bound
+disk-check:
+	mkdir -p $(BUILD)
+	free=$$(df --output=avail -BG $(BUILD)/ | tail -n 1 | tr -dc 0-9); \
+	    test -n "$$free" || { echo "disk check: no free space read for $(BUILD)"; exit 1; }; \
+	    if [ $$free -lt $(SIGNOFF_DISK_GB) ]; then \
+	        echo "disk check: make signoff needs about $(SIGNOFF_DISK_GB) GB free for $(BUILD), and $$free GB are free; stopping"; exit 1; \
+	    fi; \
+	    echo "disk check: $$free GB free for $(BUILD), $(SIGNOFF_DISK_GB) GB needed"
+
+# The check with a bound above any disk's free space must stop
+disk-check-fault:
+	mkdir -p $(BUILD)
+	if $(MAKE) --no-print-directory disk-check SIGNOFF_DISK_GB=1000000 > $(BUILD)/disk_check_fault.log 2>&1; then \
+	    echo "disk check: passed a bound of 1,000,000 GB"; exit 1; \
+	fi
+	grep -q '^disk check: make signoff needs' $(BUILD)/disk_check_fault.log \
+	    || { echo "disk check: stopped for another reason"; cat $(BUILD)/disk_check_fault.log; exit 1; }
+	echo "disk-check-fault: stopped as it should be"; grep '^disk check' $(BUILD)/disk_check_fault.log
+
+signoff-levels: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow compact-flow eco2-flow wide-flow wide-grade-flow
 	$(MAKE) --no-print-directory xcheck scan-sim check-targets
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory eco-xcheck eco-equivalence eco-scan-sim eco-check-targets
@@ -634,24 +661,29 @@ signoff: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow compact-fl
 	signoff run $(ECO2_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory wide-xcheck wide-equivalence wide-scan-sim wide-check-targets wide-check-floorplan
 	signoff run $(WIDE_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory wide-grade-xcheck wide-grade-equivalence wide-grade-scan-sim wide-grade-check-targets wide-grade-check-floorplan
+	signoff run $(WIDE_GRADE_CONFIG) -j $(THREADS)
 
 # The steps of CI, timed, in lanes that run side by side: the simulations; the flow through
 # placement and its checks, then the routed block's target check; sign-off's early checks
 # once the placed design exists; and, once the block is routed, its views and handover
 # test beside the flows of the grade, the power recovery level and the compact level
 # through placement (which take their pins from the routed block), the last followed by
-# release 1.5's patched testbench. A step that
+# release 1.5's and 1.6's patched testbenches beside the flows of release 1.6 and its grade
+# through placement, which take their pins from the compact level's placement. A step that
 # needs the placed design is not started when the flow has failed. Each step's output is
 # printed when every lane has ended.
 CI_DIR := $(BUILD)/ci
-CI_SIMULATION := bench eco-bench grade-bench lp-bench xcheck xcheck-fault bench-fault lp-clock-check-fault lp-read-window-fault
+CI_SIMULATION := bench eco-bench grade-bench lp-bench xcheck xcheck-fault bench-fault lp-clock-check-fault lp-read-window-fault \
+    disk-check-fault
 CI_RELEASE := equivalence check-floorplan check-floorplan-fault scan-sim scan-sim-fault check-targets check-targets-fault shift-hold-gate
 CI_VIEWS := views check-lef-fault views-fault handover handover-fault
 CI_GRADE := grade-ci-flow grade-early grade-check-floorplan grade-tree-budget-fault lp-ci-flow lp-early lp-check-floorplan
 CI_COMPACT := compact-ci-flow compact-early compact-check-floorplan compact-check-floorplan-fault eco2-bench \
     wide-bench wide-model-fault wide-clock-check-fault wide-access-check-fault wide-read-window-fault
 CI_WIDE := wide-ci-flow wide-early wide-check-floorplan
-CI_STEPS := $(CI_SIMULATION) ci-flow early $(CI_RELEASE) $(CI_VIEWS) $(CI_GRADE) $(CI_COMPACT) $(CI_WIDE)
+CI_WIDE_GRADE := wide-grade-ci-flow wide-grade-early wide-grade-check-floorplan
+CI_STEPS := $(CI_SIMULATION) ci-flow early $(CI_RELEASE) $(CI_VIEWS) $(CI_GRADE) $(CI_COMPACT) $(CI_WIDE) $(CI_WIDE_GRADE)
 define ci_lane
 for step in $(1); do \
     start=$$(date +%s); \
@@ -664,7 +696,7 @@ done
 endef
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory $(ECO_DIR)/design.json $(GRADE_DESIGN) $(LP_DESIGN) $(ECO2_DESIGN) $(WIDE_DESIGN) > $(CI_DIR)/sources.log 2>&1 \
+	@$(MAKE) --no-print-directory $(ECO_DIR)/design.json $(GRADE_DESIGN) $(LP_DESIGN) $(ECO2_DESIGN) $(WIDE_DESIGN) $(WIDE_GRADE_DESIGN) > $(CI_DIR)/sources.log 2>&1 \
 	    || { cat $(CI_DIR)/sources.log; exit 1; }
 	@start=$$(date +%s); \
 	( $(call ci_lane,$(CI_SIMULATION),any) ) & \
@@ -674,6 +706,7 @@ ci:
 	  ( $(call ci_lane,$(CI_VIEWS),placed) ) & \
 	  ( $(call ci_lane,compact-ci-flow,any); \
 	    ( $(call ci_lane,$(CI_WIDE),any) ) & \
+	    ( $(call ci_lane,$(CI_WIDE_GRADE),any) ) & \
 	    $(call ci_lane,$(filter-out compact-ci-flow,$(CI_COMPACT)),any); \
 	    wait ) & \
 	  $(call ci_lane,$(CI_GRADE),any); \

@@ -1400,12 +1400,24 @@ wide_grade_make = $(MAKE) --no-print-directory BUILD=$(WIDE_GRADE_DIR) RTL="$(WI
     FLOORPLAN_FAULTS="$(FLOORPLAN_FAULTS) $(SPARE_FAULTS)" MACRO_MODEL=$(WIDE_MODEL) \
     PICTURE_UNITS=runs/wide_grade_layout.png PICTURE_METAL=runs/wide_grade_metal.png
 
-# Release 1.6's design file with the grade's core period, which the testbench runs at
-$(WIDE_GRADE_DESIGN): $(WIDE_DESIGN)
+# Release 1.6's testbench with one stimulus race mended: a lone word's task chose how many
+# single words to send before the stream's last pending words were in (review R51)
+WIDE_GRADE_SRC := $(WIDE_GRADE_DIR)/src
+WIDE_GRADE_BENCH_PATCH := eco/wide_grade_bench.patch
+$(WIDE_GRADE_SRC)/tb.stamp: $(WIDE_SRC)/tb.stamp $(WIDE_GRADE_BENCH_PATCH)
+	rm -rf $(WIDE_GRADE_SRC)/tb && mkdir -p $(WIDE_GRADE_SRC)
+	cp -r $(WIDE_SRC)/tb $(WIDE_GRADE_SRC)/
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(WIDE_GRADE_SRC) < $(WIDE_GRADE_BENCH_PATCH)
+	touch $@
+
+# Release 1.6's design file with the grade's core period, which the testbench runs at, and
+# the grade's testbench
+$(WIDE_GRADE_DESIGN): $(WIDE_DESIGN) $(WIDE_GRADE_SRC)/tb.stamp
 	mkdir -p $(WIDE_GRADE_DIR)
 	python3 -c 'import json; \
 	    design = json.load(open("$(WIDE_DESIGN)")); \
 	    design["clocks"][0].update(period_ns=$(GRADE_PERIOD_NS), target_ns=$(GRADE_PERIOD_NS)); \
+	    design["bench"]["files"] = [name.replace("$(WIDE_SRC)/tb/", "$(WIDE_GRADE_SRC)/tb/") for name in design["bench"]["files"]]; \
 	    design["flow"]["sdc"] = ["constraints/$(WIDE_GRADE)_func.sdc"]; \
 	    json.dump(design, open("$@", "w"), indent=2)'
 

@@ -15,9 +15,11 @@ floorplan alone, which worked each case through its routed layout. R39 to R46
 come from an independent review of release 1.5's metal-only change (level
 ``mayenne_eco2``), made with the requirements, the plan and the change alone,
 which worked each case through the RTL patch, the stage and the changed netlist.
-R47 onward come from an independent review of release 1.6's stream buffer on one
+R47 to R50 come from an independent review of release 1.6's stream buffer on one
 256x256 SRAM per stream (level ``mayenne_wide``), made with the requirements, the
-plan and the change alone, before its RTL.
+plan and the change alone, before its RTL. R51 is not a review finding: it is a
+failure of release 1.6's testbench at the 909 ps period of release 1.7, found by the
+grade's first sign-off run.
 The status gives the result of the covering test or run on the current design.
 
 .. list-table::
@@ -613,3 +615,23 @@ records and one sentence of the specification.
        of the reference model's words held, in every run
      - passed: the access check holds words taken less words reported within
        six in every cycle of the twelve runs of ``make wide-bench``
+   * - R51
+     - Release 1.6's testbench, run at 909 ps on release 1.7, fails its
+       link reset run: "stream 1 after the link reset: stream 1 has 460
+       words, expected an odd count". The task that leaves a lone even word
+       chooses two or three single words from the stream's count when it is
+       called, while the stream's source may still have a word pending. That
+       word goes out before the single words, so the count ends even and the
+       half-written row is not reached. At 1.0 GHz the source happened to be
+       idle at that call, so the race did not show.
+     - minor
+     - The task first waits, through the single word task with no words,
+       until the source has stopped and every word sent is at the sink, and
+       only then chooses the count (``eco/wide_grade_bench.patch`` on a copy
+       of release 1.6's testbench, for release 1.7 alone). The RTL and the
+       checks are unchanged, and release 1.6 keeps its own testbench.
+     - the link reset runs of ``make wide-grade-bench`` at 909 ps
+     - passed: with the patch, both link reset runs of ``make
+       wide-grade-bench`` wait for the stream to drain (up to word 457 on
+       stream 1, 213 on stream 3), send three single words and end on an
+       even last word, and all twelve runs pass at 909 ps

@@ -160,6 +160,31 @@ new layout. The core tree has 9,641 sinks and a latest sink of 308.2 ps at SS wi
 the late derate (release 1.5: 9,113 and 337.6 ps), and the skew schedule's groups and
 offsets are release 1.5's. The chains keep their ports, and hold 11,283 scan flops.
 
+Release 1.7 (1.1 GHz grade of release 1.6)
+------------------------------------------
+
+Release 1.7 (level ``mayenne_wide_1100``) is release 1.6 with ``core_clk`` at 909 ps,
+for a hub PLL at 1.1 GHz. It is a drop-in for release 1.6: the same function, ports,
+outline, pin places and order, SRAMs, link clocks, modes and port budgets (450 ps on
+``ing_*`` and ``rsp_*``, 1.3 ns on the lanes), laid out afresh at the grade's period.
+Its constraints are ``constraints/mayenne_wide_1100_func.sdc`` and
+``constraints/mayenne_wide_1100_shift.sdc``, which are release 1.6's with the crossing,
+PHY and reset-pin bounds at one core period, 909 ps. Its views come from ``make
+wide-grade-views`` into ``build/mayenne_wide_1100/views``, and its LEF is byte-equal to
+release 1.6's. A user of release 1.6 must change:
+
+- the clock: ``core_clk`` at 909 ps, with the grade's constraints in place of release
+  1.6's. Shift mode is unchanged, and the functional inputs are still timed against
+  ``scan_clk`` there, as in release 1.6 (unlike release 1.2.1);
+- the timing views: the GDS, netlist, SPEF, Liberty models, constraints and the skew
+  schedule's achieved offsets change with the new layout. The core tree's latest sink
+  is 308.3 ps at SS and 193.1 ps at FF with the late derate (release 1.6: 308.2 and
+  192.2 ps);
+- the power and drop budgets: 48.5 mW on the sign-off workload (release 1.6: 48.0
+  mW), of which the SRAMs take 35.4 mW and the clock 3.4 mW, and a static drop of
+  8.3 mV on VDD and 9.0 mV on VSS with the assumed bump feed below, 1.18% and 1.28%
+  of 0.7 V or 1.31% and 1.42% of the SS supply of 0.63 V.
+
 The figures of the rest of this document are those of release 1.0 unless a sentence
 names another release.
 

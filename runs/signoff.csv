@@ -97,3 +97,17 @@ mayenne_wide,setup_slack_ns,0.122314
 mayenne_wide,synth_cells,34964
 mayenne_wide,timed_endpoints,48912
 mayenne_wide,wire_length_um,362962
+mayenne_wide_1100,bench_stream_gbps,120
+mayenne_wide_1100,cell_area_um2,7487.49
+mayenne_wide_1100,core_area_um2,27102
+mayenne_wide_1100,die_area_um2,27823.8
+mayenne_wide_1100,excepted_endpoints,1348
+mayenne_wide_1100,exceptions,31
+mayenne_wide_1100,hold_slack_ns,0.01501
+mayenne_wide_1100,max_delays_ns,0.909
+mayenne_wide_1100,period_ns,0.909
+mayenne_wide_1100,power_mw,48.531
+mayenne_wide_1100,setup_slack_ns,0.061509
+mayenne_wide_1100,synth_cells,34870
+mayenne_wide_1100,timed_endpoints,48902
+mayenne_wide_1100,wire_length_um,362096

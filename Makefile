@@ -675,7 +675,7 @@ signoff-levels: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow com
 # printed when every lane has ended.
 CI_DIR := $(BUILD)/ci
 CI_SIMULATION := bench eco-bench grade-bench lp-bench xcheck xcheck-fault bench-fault lp-clock-check-fault lp-read-window-fault \
-    disk-check-fault
+    disk-check-fault wide-mutant-proofs
 CI_RELEASE := equivalence check-floorplan check-floorplan-fault scan-sim scan-sim-fault check-targets check-targets-fault shift-hold-gate
 CI_VIEWS := views check-lef-fault views-fault handover handover-fault
 CI_GRADE := grade-ci-flow grade-early grade-check-floorplan grade-tree-budget-fault lp-ci-flow lp-early lp-check-floorplan
@@ -1310,23 +1310,7 @@ wide-mutants: $(WIDE_DESIGN)
 	mutate() { \
 	    name=$$1; work=$(WIDE_DIR)/mutants/$$name; \
 	    mkdir -p $$work && cp -r $(WIDE_SRC)/rtl $$work/ || return 1; \
-	    python3 -c 'import re, sys; \
-	        name, listing, folder = sys.argv[1:]; \
-	        pattern = r"^(?:mutant|survivor) " + name + r" (\S+): .*\n((?:- .*\n)+)((?:\+ .*\n)+)"; \
-	        found = re.findall(pattern, open(listing).read(), re.M); \
-	        len(found) == 1 or sys.exit(f"mutant {name}: listed {len(found)} times with its lines"); \
-	        path, old, new = found[0]; \
-	        old = [line[2:] for line in old.splitlines()]; \
-	        new = [line[2:] for line in new.splitlines()]; \
-	        code = lambda lines: re.sub(r"\s+", "", re.sub(r"//.*", "", "\n".join(lines))); \
-	        code(old) != code(new) or sys.exit(f"mutant {name}: changes nothing but comments or spaces"); \
-	        lines = open(f"{folder}/{path}").read().split("\n"); \
-	        starts = [i for i in range(len(lines)) if [line.strip() for line in lines[i:i + len(old)]] == old]; \
-	        len(starts) == 1 or sys.exit(f"mutant {name}: its old lines are found {len(starts)} times in {path}"); \
-	        start = starts[0]; \
-	        indent = [re.match(r" *", line).group() for line in lines[start:start + len(old)]]; \
-	        lines[start:start + len(old)] = [indent[min(i, len(indent) - 1)] + line for i, line in enumerate(new)]; \
-	        open(f"{folder}/{path}", "w").write("\n".join(lines))' $$name $(WIDE_MUTANTS) $$work || return 1; \
+	    python3 scripts/apply_mutant.py $$name $(WIDE_MUTANTS) $$work > /dev/null || return 1; \
 	    if diff -rq $(WIDE_SRC)/rtl $$work/rtl > /dev/null; then echo "mutant $$name: changes nothing"; return 1; fi; \
 	    diff -r $(WIDE_SRC)/rtl $$work/rtl | grep '^[<>]'; \
 	    for run in $$runs; do \
@@ -1379,6 +1363,100 @@ wide-mutants: $(WIDE_DESIGN)
 	for name in $$survivors; do \
 	    echo "known survivor $$name: $$(sed -n "s/^\(mutant\|survivor\) $$name [^:]*: //p" $(WIDE_MUTANTS))"; \
 	done; \
+	test $$failed -eq 0
+
+# Proofs of release 1.6's buffer mutants that the testbench cannot kill, with a mutant that
+# it kills as the control, which must come out refuted. Each mutant is applied to a copy of
+# the level's RTL as make wide-mutants applies it (scripts/apply_mutant.py), and its module
+# is renamed so that a proof can hold it beside the design. The proofs are in tests/proofs:
+# rules of the channel on the design alone, the reader that the channel proofs assume held
+# against pacing_core, and each mutant against the design, with cover runs that show that
+# the proof is not empty. A run that cannot start or ends in an error fails the target, and
+# so do a refuted survivor and a control that is not refuted. Four runs go at a time, each
+# with one solver thread and bounded at PROOF_LIMIT seconds.
+PROOF_DIR := $(WIDE_DIR)/proofs
+PROOF_SURVIVORS := 30 45 53 41
+PROOF_CONTROL := 52
+PROOF_LIMIT := 1200
+SBY := sby
+
+.PHONY: wide-mutant-proofs
+wide-mutant-proofs: $(WIDE_SRC)/rtl.stamp
+	for tool in $(SBY) yosys yosys-smtbmc yosys-abc yices-smt2; do \
+	    command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
+	rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)
+	for name in $(PROOF_SURVIVORS) $(PROOF_CONTROL); do \
+	    work=$(PROOF_DIR)/mutant_$$name; \
+	    mkdir -p $$work && cp -r $(WIDE_SRC)/rtl $$work/ || exit 1; \
+	    python3 scripts/apply_mutant.py $$name $(WIDE_MUTANTS) $$work > /dev/null || exit 1; \
+	    if cmp -s $(WIDE_SRC)/rtl/stream_channel.v $$work/rtl/stream_channel.v; then \
+	        echo "mutant $$name: changes nothing in stream_channel.v"; exit 1; \
+	    fi; \
+	    sed 's/^module stream_channel (/module stream_channel_mutant (/' $$work/rtl/stream_channel.v > $$work/stream_channel_mutant.v; \
+	    grep -q '^module stream_channel_mutant (' $$work/stream_channel_mutant.v \
+	        || { echo "mutant $$name: module not renamed"; exit 1; }; \
+	done
+	prove() { \
+	    run=$$1; sby_file=$$2; task=$$3; mutant=$$4; start=$$(date +%s); \
+	    ( cd tests/proofs && env PROOF_RTL=$(abspath $(WIDE_SRC)/rtl) PROOF_MUTANT=$$mutant \
+	        timeout $(PROOF_LIMIT) $(SBY) -f $$sby_file $$task -d $(abspath $(PROOF_DIR))/$$run ) > $(PROOF_DIR)/$$run.log 2>&1; \
+	    status=$$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' $(PROOF_DIR)/$$run.log | tail -1); \
+	    echo "$${status:-NONE} $$(( $$(date +%s) - start ))" > $(PROOF_DIR)/$$run.status; \
+	}; \
+	runs="rules_unreported:channel_rules.sby:unreported: rules_owed:channel_rules.sby:owed: \
+	    rules_reach:channel_rules.sby:reach: pacing:pacing_reads.sby::"; \
+	for name in $(PROOF_SURVIVORS); do \
+	    runs="$$runs equivalence_$$name:channel_equivalence.sby:m$$name:$$name reach_$$name:channel_equivalence.sby:reach$$name:$$name"; \
+	done; \
+	runs="$$runs equivalence_$(PROOF_CONTROL):channel_equivalence.sby:control:$(PROOF_CONTROL)"; \
+	for entry in $$runs; do \
+	    IFS=: read run sby_file task name <<< "$$entry"; \
+	    mutant=$${name:+$(abspath $(PROOF_DIR))/mutant_$$name/stream_channel_mutant.v}; \
+	    while [ $$(jobs -rp | wc -l) -ge 4 ]; do wait -n; done; \
+	    prove $$run $$sby_file $$task "$$mutant" & \
+	done; \
+	wait
+	failed=0; \
+	for status in $(PROOF_DIR)/*.status; do \
+	    run=$$(basename $$status .status); read result seconds < $$status; \
+	    echo "run $$run: $$result in $$seconds s"; \
+	    case "$$result" in PASS | FAIL | UNKNOWN | TIMEOUT) ;; \
+	        *) echo "run $$run could not be judged"; grep -m3 -i 'error' $(PROOF_DIR)/$$run.log; \
+	           grep -h -m3 'error' $(PROOF_DIR)/$$run/model/*.log 2> /dev/null; failed=1;; \
+	    esac; \
+	done; \
+	outcome() { \
+	    name=$$1; reason=$$2; shift 2; \
+	    main=$$(cut -d' ' -f1 $(PROOF_DIR)/equivalence_$$name.status); \
+	    if [ "$$main" = FAIL ]; then \
+	        echo "refuted ($$(grep -m1 'failed assertion' $(PROOF_DIR)/equivalence_$$name.log | sed 's/.*assertion [a-z_]*\.//;s/ at .* step / at step /'))"; return; \
+	    fi; \
+	    for run in equivalence_$$name "$$@"; do \
+	        result=$$(cut -d' ' -f1 $(PROOF_DIR)/$$run.status); \
+	        case "$$result" in \
+	            PASS) ;; \
+	            FAIL | UNKNOWN | TIMEOUT) echo "undecided ($$run: $$result)"; return;; \
+	            *) echo "not judged ($$run could not run)"; return;; \
+	        esac; \
+	    done; \
+	    echo "proved ($$reason)"; \
+	}; \
+	report() { \
+	    line=$$(outcome "$$@"); echo "mutant $$1: $$line"; \
+	    case "$$line" in refuted*) echo "mutant $$1 is listed as a survivor but is refuted"; failed=1;; esac; \
+	}; \
+	report 30 'equal at the outputs by k-induction, as the count stays within three' \
+	    rules_unreported pacing reach_30; \
+	report 45 'equal at the outputs by k-induction, as no lone write falls while a word is owed' \
+	    rules_unreported rules_owed rules_reach pacing reach_45; \
+	report 53 'equal at the outputs by k-induction, as the select agrees when the word is taken' \
+	    pacing reach_53; \
+	report 41 'equal at the outputs by k-induction, as the flag and odd half differ only before the first capture' \
+	    pacing reach_41; \
+	control=$$(outcome $(PROOF_CONTROL) 'equal at the outputs' pacing); \
+	echo "mutant $(PROOF_CONTROL): $$control, the control"; \
+	case "$$control" in refuted*) ;; *) echo "the control mutant $(PROOF_CONTROL) is not refuted"; failed=1;; esac; \
 	test $$failed -eq 0
 
 # Release 1.7: the 1.1 GHz grade of release 1.6. Release 1.6's RTL, testbench and checks

@@ -186,6 +186,45 @@ keeps one new control survivor (17 of 20 against release 1.5's 18): the owed fla
 reset value. It changes no port, since the first full-row write clears the flag or the
 first row read sets it right, and the capture it writes is overwritten by that row's
 read. The same mutant is number 41 of ``make wide-mutants``, where the access check
-catches it. Of that target's four survivors, three were judged equivalent by
-reasoning, not by a proof, and one (STATUS[6] showing a stop a cycle early) differs
-only in a cycle that the interface leaves open.
+catches it. Of that target's four survivors, three were first judged equivalent by
+reasoning, and one (STATUS[6] showing a stop a cycle early) differs only in a cycle
+that the interface leaves open.
+
+Proofs of the buffer survivors
+------------------------------
+
+``make wide-mutant-proofs`` decides the three survivors and mutant 41 with SymbiYosys
+on the stream channel (``tests/proofs``). Each mutant is applied to a copy of release
+1.6's RTL as ``make wide-mutants`` applies it, and the mutated channel runs beside the
+design's on the same inputs. From the first reset on, the proof asserts in every cycle
+that ``wr_commit``, ``overflow``, ``occupancy`` and the SRAM pins agree, and that
+``rd_data`` agrees in every cycle in which a re-pacer takes it. A few helper assertions
+per mutant name the registers that may differ, so k-induction closes at depth 6. The
+rules that the comparisons assume are proved in runs of their own: on the channel, that
+the report count stays within three and that no lone-word write falls while an odd word
+is owed; on the whole ``pacing_core``, that ``rd_addr`` counts reads since reset, that a
+read comes only while pace_state's fill shows a word, and that a re-pacer takes a
+channel's word only two cycles after a read made outside reset. Cover runs reach the
+cases that each proof is about (a count of three, a write-through, a lone write, the
+select or the odd half differing). Mutant 52, which the testbench kills, is the
+control and must come out refuted.
+
+==========  =======================================  ================================
+mutant      fault                                    outcome
+==========  =======================================  ================================
+30          report count two bits wide               proved
+45          write-through on a lone-word write too   proved
+53          select loaded in every cycle             proved
+41          owed flag set out of reset               proved, no output of the channel
+                                                     sees it
+52          select from the wrong address bit        refuted (control), at cycle 8
+==========  =======================================  ================================
+
+``make wide-mutant-proofs`` took 39 s on commit ``7fe9561``. The macro is cut at its pins with free
+read data, shared by both copies while their pins agree, and both copies start from one
+power-up state. Scan, the project's macro model and the gate-level netlists are outside
+the proofs. That a re-pacer uses ``rd_data`` nowhere else than in the cycle proved was
+read from ``repacer.v``, not proved. The target was seen to fail on a missing solver,
+on a control made equivalent (undecided, 223 s) and on a mutant with a syntax error.
+Before the helper assertions, plain PDR runs proved mutant 30 in 727 s and gave no
+answer for the others within 20 minutes each.

@@ -1,7 +1,7 @@
 Release notes
 =============
 
-Mayenne-LTC has eight releases. Release 1.0 is the block at 1.0 GHz, release 1.1 adds
+Mayenne-LTC has nine releases. Release 1.0 is the block at 1.0 GHz, release 1.1 adds
 one register per port by an ECO on the routed database of release 1.0, and release 1.2
 is a 1.1 GHz grade of release 1.1. Release 1.2.1 signs off the grade's unchanged layout
 under a renewed testbench. Release 1.3 is release 1.1 at 1.0 GHz with its SRAM clocks
@@ -9,9 +9,10 @@ gated, for 28% less power. These five share one outline and one set of pins. Rel
 1.4 is release 1.3 on a 16% smaller die, with the same pin edges and order at new
 places, and with spare cells. Release 1.5 adds three STATUS bits to release 1.4 in
 metal alone, from its spare cells, and release 1.6 is release 1.5 on four 256x256
-SRAMs on the same outline and pins. Each release is a commit whose figures come from
+SRAMs on the same outline and pins. Release 1.7 is the 1.1 GHz grade of release 1.6,
+on its outline and pins. Each release is a commit whose figures come from
 ``make signoff THREADS=8`` on a clean checkout of it. The README gives the targets
-against the results of 1.0, 1.1, 1.2.1, 1.3, 1.4, 1.5 and 1.6.
+against the results of 1.0, 1.1, 1.2.1, 1.3, 1.4, 1.5, 1.6 and 1.7.
 
 Together the releases close the RTL at full size with its testbench (twelve runs, forced
 underruns in the steps run), the protocol models (``make model``), constraints for the
@@ -21,6 +22,37 @@ integrated clock gates, routing, GDS, the target check, the hand-off views with 
 own checks, the handover test on the routed netlist, and the whole sign-off run from a
 clean checkout, which passed for release 1.0 and for the ECO of release 1.1. Every
 review finding of *Mayenne-LTC design review* has its test or run.
+
+Release 1.7: 1.1 GHz grade of release 1.6
+-----------------------------------------
+
+Release 1.7 (level ``mayenne_wide_1100``) is release 1.6 with ``core_clk`` at 909 ps,
+for a hub PLL at 1.1 GHz. The RTL, checks, outline, pins, floorplan, ports, corners,
+link clocks, modes and port budgets are release 1.6's, and so is the LEF, so it is a
+drop-in for release 1.6.
+
+- Synthesized afresh at 909 ps and laid out by release 1.6's stages, with the flow's
+  SRAM hold pass on the short branches at 40 ps and twelve rounds, so that hold repair
+  puts no delay cell on the read decision's last net (plan, *Speed grade of the
+  wide-memory level*; ``runs/wide_grade.rst``). No skew offset and no RTL change.
+- Release 1.6's testbench with one stimulus race mended (``eco/wide_grade_bench.patch``,
+  review R51): the lone-word task chose its count before the stream had drained, which
+  failed a link reset run at 909 ps.
+- Signed off at +61.5 ps of setup (SS) and +15.0 ps of hold (FF), 48.5 mW, 1.18% and
+  1.28% of drop, with the hold at full fill at 2,050 to 2,051 ns and a peak fill of 482
+  to 483 of 512 words (release 1.6: 2,060 ns and 486).
+
+Building release 1.7
+~~~~~~~~~~~~~~~~~~~~
+
+``make wide-grade-flow`` builds the level in ``build/mayenne_wide_1100`` with
+``flow/mayenne_wide_1100_settings.tcl`` and the grade's constraints, and
+``make wide-grade-bench``, ``wide-grade-xcheck``, ``wide-grade-equivalence``,
+``wide-grade-scan-sim``, ``wide-grade-check-targets``, ``wide-grade-check-floorplan``,
+``wide-grade-views`` and ``wide-grade-handover`` run its checks as release 1.6's
+targets do. ``make wide-grade-picture`` redraws ``runs/wide_grade_layout.png`` and
+``runs/wide_grade_metal.png``. ``make signoff`` first checks that the disk has the
+room it needs (``make disk-check``, with ``make disk-check-fault`` as its fault case).
 
 Release 1.6: 256x256 SRAMs
 --------------------------

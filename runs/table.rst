@@ -108,4 +108,7 @@ wide-trial-b       cc21bb3+  global route   35.0  0.0  10.8  1         n/a  n/a 
 wide-route         cc21bb3+  routed         112   0.0  14.8  0         0    18,710  42,872  trial B at eight threads, WNS +112.3 ps: no router violation, repair stage changed nothing; sign-off PASS but frozen (config) and record, 48.00 mW, IR 1.34% (Wide-memory derivative)
 wide-record        6d0e81c   signed off     112   0.0  14.8  0         0    18,710  42,872  signoff --record: SIGNOFF PASS, 29 checks, 48.00 mW, setup +122.3 ps, hold +14.4 ps, LEF equal to 1.5's, handover seeds 1 to 3 clean (Wide-memory derivative)
 release-1.6        7fd1e50   signed off     112   0.0  14.8  0         0    18,710  42,872  clean checkout, THREADS=8, 129 minutes with a disk-full restart after the block's sign-off: SIGNOFF PASS on all seven levels, releases 1.0 to 1.5 bit for bit, release 1.6 as wide-record, LEF equal to 1.5's, handover seeds 1 to 3 clean (Release 1.6)
+wide-grade-1       d667c1a+  routed         36.2  0.0  15.4  0         0    18,722  43,319  release 1.6 at 909 ps with the SRAM hold pass at 10 ps and four rounds: a hold cell on the read decision's last net, decision +74.2 ps (1.1 GHz grade of the wide-memory level)
+wide-grade-2       d667c1a+  routed         55.7  0.0  15.4  0         0    18,732  43,504  the pass at 40 ps and twelve rounds, 315 delay cells on the short branches: decision +120.0 ps; sign-off PASS but bench and gate-level (testbench race, R51) (1.1 GHz grade)
+wide-grade-record  1f9c7b6   signed off     55.7  0.0  15.4  0         0    18,732  43,504  signoff --record with the grade's testbench: SIGNOFF PASS, 29 checks, 48.53 mW, setup +61.5 ps, hold +15.0 ps, IR 1.28% (1.1 GHz grade of the wide-memory level)
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

@@ -16,7 +16,8 @@ the placed layout had +41.6 ps of setup at SS with ideal clocks.
 Trials
 ------
 
-Both routed trials share synthesis, floorplan and placement, and differ from the
+The two routed trials (runs wide-grade-1 and wide-grade-2) share synthesis, floorplan
+and placement, and differ from the
 clock tree stage on in the flow's SRAM hold pass alone. Trial 1 took the block's
 setting for it (10 ps of hold at FF, four rounds); trial 2, the level as built, takes
 40 ps and twelve rounds (``flow/mayenne_wide_1100_settings.tcl``). Slacks are the
@@ -135,3 +136,49 @@ The targets that sign-off does not measure (``make wide-grade-check-targets``):
 At FF the insertion is 193.1 ps and the skew 13.6 ps. The schedule's two groups,
 both planned at 0 ps, were built at +0.5 and +1.6 ps at SS and -0.1 and -0.7 ps at
 FF, and the SRAM clock pins at -2.6 and -6.6 ps.
+
+Sign-off
+--------
+
+Run wide-grade-record (``signoff run signoff/mayenne_wide_1100.toml -j 8 --record``,
+on the layout above with the grade's testbench) ended SIGNOFF PASS with 29 checks and
+wrote the level's rows of ``runs/signoff.csv``. A first run on the same layout with
+release 1.6's testbench unchanged had failed the bench and gate-level checks on one
+link reset run, a stimulus race of the testbench (review R51), and passed every other
+check it ran. Against release 1.6, from sign-off:
+
+==========================  ==================  ==================
+figure                      release 1.6         release 1.7
+==========================  ==================  ==================
+core period                 1000 ps             909 ps
+setup, func SS              +122.3 ps           +61.5 ps
+setup, func FF              +303.8 ps           +230.4 ps
+hold, func FF               +14.4 ps            +15.0 ps
+setup, shift SS             +7223.8 ps          +7259.7 ps
+power                       48.00 mW            48.53 mW
+SRAMs, clock, leakage       35.42, 3.20, 0.55   35.41, 3.43, 0.54
+static drop, VDD / VSS      1.18% / 1.34%       1.18% / 1.28%
+at 0.63 V, VDD / VSS        1.31% / 1.49%       1.31% / 1.42%
+cell area                   7,465.4 um2         7,487.5 um2
+wire                        362,962 um          362,096 um
+cells after synthesis       34,964              34,870
+cells as placed             42,872              43,504
+hold buffers                312.7 um2 (4.27%)   330.8 um2 (4.51%)
+SLVT cells                  4.15%               2.26%
+coverage, lines / branches  99.5% / 98.2%       99.5% / 98.2%
+mutants, all / control      27 / 17 of 30 / 20  26 / 17 of 30 / 20
+==========================  ==================  ==================
+
+The worst setup path at SS is ``rsp_ready`` into ``u_config.entry``, and the worst
+output ``rsp_valid`` from the core reset's retiming flop (+156.1 ps). Power rises by
+0.53 mW (1.1%), 0.23 mW of it in the clock tree, which runs 10% faster. The SRAMs draw
+the same, as sign-off counts each at a flat figure and the workload's stream rate is
+unchanged. The drop is at ``u_channel0.u_sram.u_macro`` on both rails: 8.27 mV on VDD
+and 8.97 mV on VSS. Cells as placed are 0.9% over release 1.6's estimate of about
+43,100, which is the level's estimate too.
+
+Sign-off's own mutant draw catches 26 of 30. Its survivors are the sequencer's step
+test, the mode handshake's data-mode test, the framer's mode test and the sequencer's
+FIFO-empty test; its control survivors are the configuration registers' sink status
+request out of reset, the owed flag's reset value (mutant 41 of ``make wide-mutants``,
+proved invisible at the channel's outputs) and one of the sequencer's reset conditions.

@@ -111,4 +111,5 @@ release-1.6        7fd1e50   signed off     112   0.0  14.8  0         0    18,7
 wide-grade-1       d667c1a+  routed         36.2  0.0  15.4  0         0    18,722  43,319  release 1.6 at 909 ps with the SRAM hold pass at 10 ps and four rounds: a hold cell on the read decision's last net, decision +74.2 ps (1.1 GHz grade of the wide-memory level)
 wide-grade-2       d667c1a+  routed         55.7  0.0  15.4  0         0    18,732  43,504  the pass at 40 ps and twelve rounds, 315 delay cells on the short branches: decision +120.0 ps; sign-off PASS but bench and gate-level (testbench race, R51) (1.1 GHz grade)
 wide-grade-record  1f9c7b6   signed off     55.7  0.0  15.4  0         0    18,732  43,504  signoff --record with the grade's testbench: SIGNOFF PASS, 29 checks, 48.53 mW, setup +61.5 ps, hold +15.0 ps, IR 1.28% (1.1 GHz grade of the wide-memory level)
+release-1.7        d0f62bb   signed off     55.7  0.0  15.4  0         0    18,732  43,504  clean checkout, THREADS=8, 137 minutes, build folder 24,979 MiB: SIGNOFF PASS on all eight levels, releases 1.0 to 1.6 bit for bit, release 1.7 as wide-grade-record, LEF equal to 1.6's, handover seeds 1 to 3 clean
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

@@ -5,65 +5,72 @@ DisplayPort 2.1 MST hub. It takes up to four 30 Gbps streams from the hub's MST 
 words, buffers each in SRAM and re-paces them into the 64-slot transport packets of two ports. Each
 port drives four 66-bit 128b/132b lanes on its own link clock, trains at UHBR10 to UHBR20, and falls
 back in rate or lane count without losing or repeating a stream word. The block is one flat level in
-ASAP7 at 1.0 GHz, with two asynchronous link clocks and a scan shift mode. Releases 1.0 to 1.6 are
-signed off, and release 1.7 (`mayenne_wide_1100`), a 1.1 GHz grade of release 1.6, is being built.
+ASAP7 at 1.0 GHz, with two asynchronous link clocks and a scan shift mode. Releases 1.0 to 1.7 are
+signed off. The latest two keep four 256x256 SRAMs: release 1.6 (`mayenne_wide`) at 1.0 GHz and
+release 1.7 (`mayenne_wide_1100`), its 1.1 GHz grade on the same outline and pins.
 The specification is in `doc/` and the run records in `runs/`.
 
 ![Placed and routed block: cells coloured by unit, the SRAM row along the north edge, the framers at the east edge](doc/layout.png)
 
 ## Targets and results
 
-| target | limit | 1.0 (1000 ps), run release-1.0, `930c2a1` | 1.1 (1000 ps), run release-1.1, `b911238` | 1.2.1 (909 ps), run release-1.2.1, `317eff4` | 1.3 (1000 ps), run release-1.3, `5d39b13` | 1.4 (1000 ps), run release-1.4, `3cfb425` | 1.5 (1000 ps), run release-1.5, `8fd2681` | 1.6 (1000 ps), run release-1.6, `7fd1e50` | 1.7 (909 ps) |
+| target | limit | 1.0, 1000 ps, `930c2a1` | 1.1, 1000 ps, `b911238` | 1.2.1, 909 ps, `317eff4` | 1.3, 1000 ps, `5d39b13` | 1.4, 1000 ps, `3cfb425` | 1.5, 1000 ps, `8fd2681` | 1.6, 1000 ps, `7fd1e50` | 1.7, 909 ps, `d0f62bb` |
 |---|---|---|---|---|---|---|---|---|---|
-| setup, func, SS / FF, ps | met | +83.8 / +286.9 | +82.8 / +286.5 | +76.0 / +226.2 | +64.2 / +279.5 | +68.1 / +281.0 | +68.7 / +280.9 | +122.3 / +303.8 | open |
-| setup, shift, SS / FF, ps | met | +7125.3 / +7606.5 | +7125.3 / +7606.5 | +604.4 / +736.0 | +7096.2 / +7596.6 | +7172.3 / +7624.1 | +7172.3 / +7624.1 | +7223.8 / +7535.3 | open |
-| hold, func and shift, SS / FF, ps | met | +32.8 / +10.1 | +32.8 / +10.1 | +26.4 / +9.2 | +35.2 / +12.3 | +38.2 / +13.3 | +38.2 / +13.3 | +45.6 / +14.4 | open |
-| `core_clk` skew outside offsets, SS / FF, ps | 80 | 17.5 / 14.2 | 17.5 / 13.9 | 15.4 / 15.2 | 19.2 / 19.3 | 19.5 / 15.6 | 19.5 / 15.6 | 19.2 / 13.7 | open |
-| `core_clk` insertion, SS, with / without 5% late derate, ps | 350 | 326.5 / 299.3 | 326.6 / 299.4 | 341.1 / 313.1 | 330.2 / 300.9 | 337.6 / 309.1 | 337.6 / 309.1 | 308.2 / 281.5 | open |
-| scheduled offsets, ps | ±100 | 0 | 0 | +20 / +11 | 0 | 0 | 0 | 0 | open |
-| routed offset, decision group, SS / FF, ps | plan ±15 | -2.2 / -2.5 | -2.3 / -2.5 | -1.6 / -3.8 | +1.4 / -1.4 | +0.0 / -0.9 | +0.0 / -0.9 | +0.8 / -0.7 | open |
-| routed offset, read pointer or late group, SS / FF, ps | plan ±15 | +1.1 / +0.7 | +1.1 / +0.7 | +21.0 / +9.6 | +5.6 / +4.1 | +5.6 / +3.0 | +5.6 / +3.0 | +0.4 / -1.5 | open |
-| routed offset, SRAM clock pins, SS / FF, ps | plan ±15 | +5.7 / +3.4 | +5.6 / +3.4 | +4.3 / +0.9 | +0.2 / -3.9 | +2.5 / -3.1 | +2.5 / -3.1 | +4.5 / -3.4 | open |
-| hold buffers, share of cell area | 10% | 8.39% | 8.36% | 7.11% | 8.59% | 4.43% | 4.43% | 4.27% | open |
-| SLVT cells | 35% | 2.50% | 2.50% | 2.70% | 3.05% | 4.44% | 4.44% | 4.15% | open |
-| static IR drop, VDD / VSS | 2% per rail | 1.46% / 1.76% | 1.46% / 1.76% | 1.53% / 1.72% | 1.24% / 1.30% | 1.12% / 1.33% | 1.12% / 1.33% | 1.18% / 1.34% | open |
-| power on the workload, TT, mW | 55.0 from 1.3 | n/a | 68.9 | 71.5 | 49.4 | 49.6 | 49.6 | 48.0 | open |
-| router violations / DRC markers / LVS | as a stock block | 0 / 0 / clean | 0 / 0 / clean | 0 / 0 / clean | 0 / 0 / clean | 0 / 0 / clean | 0 / 0 / clean | 0 / 0 / clean | open |
-| die area, um2 | 33,033, 28,000 from 1.4 | 33,032 | 33,032 | 33,032 | 33,032 | 27,824 | 27,824 | 27,824 | open |
-| LEF byte-equal to | the release replaced | n/a | n/a | 1.1 | 1.1 | none | 1.4 | 1.5 | open |
-| control outputs unknown after reset | none | none | none | none | none | none | none | none | open |
-| sustained stream throughput, Gbps | 120 | 120 | 120 | 120 | 120 | 120 | 120 | 120 | open |
-| testbench runs at the release's period | all pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | open |
-| stream words lost or repeated in fallbacks | none | none | none | none | none | none | none | none | open |
-| coverage, lines / branches | 90% | 99.2% / 97.9% | 99.4% / 98.1% | 99.6% / 98.3% | 99.4% / 98.1% | 99.4% / 98.1% | 99.4% / 98.1% | 99.5% / 98.2% | open |
-| mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 17 of 20 | open |
-| cells as placed | about 46,300, 40,800 from 1.4, 43,100 in 1.6 | 46,327 | 46,540 | 44,589 | 45,546 | 40,319 | 40,337 | 42,872 | open |
-| cells added / removed / resized / moved | none in metal alone | n/a | 277 / 64 / 0 / 0 | n/a | n/a | n/a | 0 / 0 / 0 / 0 | n/a | open |
-| nets rerouted on the routed release | | n/a | 576 | n/a | n/a | n/a | 38 | n/a | open |
+| setup, func, SS / FF, ps | met | +83.8 / +286.9 | +82.8 / +286.5 | +76.0 / +226.2 | +64.2 / +279.5 | +68.1 / +281.0 | +68.7 / +280.9 | +122.3 / +303.8 | +61.5 / +230.4 |
+| setup, shift, SS / FF, ps | met | +7125.3 / +7606.5 | +7125.3 / +7606.5 | +604.4 / +736.0 | +7096.2 / +7596.6 | +7172.3 / +7624.1 | +7172.3 / +7624.1 | +7223.8 / +7535.3 | +7259.7 / +7658.5 |
+| hold, func and shift, SS / FF, ps | met | +32.8 / +10.1 | +32.8 / +10.1 | +26.4 / +9.2 | +35.2 / +12.3 | +38.2 / +13.3 | +38.2 / +13.3 | +45.6 / +14.4 | +47.3 / +15.0 |
+| `core_clk` skew outside offsets, SS / FF, ps | 80 | 17.5 / 14.2 | 17.5 / 13.9 | 15.4 / 15.2 | 19.2 / 19.3 | 19.5 / 15.6 | 19.5 / 15.6 | 19.2 / 13.7 | 13.9 / 13.6 |
+| `core_clk` insertion, SS, with / without 5% late derate, ps | 350 | 326.5 / 299.3 | 326.6 / 299.4 | 341.1 / 313.1 | 330.2 / 300.9 | 337.6 / 309.1 | 337.6 / 309.1 | 308.2 / 281.5 | 308.3 / 280.0 |
+| scheduled offsets, ps | ±100 | 0 | 0 | +20 / +11 | 0 | 0 | 0 | 0 | 0 |
+| routed offset, decision group, SS / FF, ps | plan ±15 | -2.2 / -2.5 | -2.3 / -2.5 | -1.6 / -3.8 | +1.4 / -1.4 | +0.0 / -0.9 | +0.0 / -0.9 | +0.8 / -0.7 | +0.5 / -0.1 |
+| routed offset, read pointer or late group, SS / FF, ps | plan ±15 | +1.1 / +0.7 | +1.1 / +0.7 | +21.0 / +9.6 | +5.6 / +4.1 | +5.6 / +3.0 | +5.6 / +3.0 | +0.4 / -1.5 | +1.6 / -0.7 |
+| routed offset, SRAM clock pins, SS / FF, ps | plan ±15 | +5.7 / +3.4 | +5.6 / +3.4 | +4.3 / +0.9 | +0.2 / -3.9 | +2.5 / -3.1 | +2.5 / -3.1 | +4.5 / -3.4 | -2.6 / -6.6 |
+| hold buffers, share of cell area | 10% | 8.39% | 8.36% | 7.11% | 8.59% | 4.43% | 4.43% | 4.27% | 4.51% |
+| SLVT cells | 35% | 2.50% | 2.50% | 2.70% | 3.05% | 4.44% | 4.44% | 4.15% | 2.26% |
+| static IR drop, VDD / VSS | 2% per rail | 1.46% / 1.76% | 1.46% / 1.76% | 1.53% / 1.72% | 1.24% / 1.30% | 1.12% / 1.33% | 1.12% / 1.33% | 1.18% / 1.34% | 1.18% / 1.28% |
+| power on the workload, TT, mW | 55.0 from 1.3 | n/a | 68.9 | 71.5 | 49.4 | 49.6 | 49.6 | 48.0 | 48.5 |
+| router violations / DRC markers / LVS | as a stock block | 0 / 0 / clean | 0 / 0 / clean | 0 / 0 / clean | 0 / 0 / clean | 0 / 0 / clean | 0 / 0 / clean | 0 / 0 / clean | 0 / 0 / clean |
+| die area, um2 | 33,033, 28,000 from 1.4 | 33,032 | 33,032 | 33,032 | 33,032 | 27,824 | 27,824 | 27,824 | 27,824 |
+| LEF byte-equal to | the release replaced | n/a | n/a | 1.1 | 1.1 | none | 1.4 | 1.5 | 1.6 |
+| control outputs unknown after reset | none | none | none | none | none | none | none | none | none |
+| sustained stream throughput, Gbps | 120 | 120 | 120 | 120 | 120 | 120 | 120 | 120 | 120 |
+| testbench runs at the release's period | all pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
+| stream words lost or repeated in fallbacks | none | none | none | none | none | none | none | none | none |
+| coverage, lines / branches | 90% | 99.2% / 97.9% | 99.4% / 98.1% | 99.6% / 98.3% | 99.4% / 98.1% | 99.4% / 98.1% | 99.4% / 98.1% | 99.5% / 98.2% | 99.5% / 98.2% |
+| mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 17 of 20 | 26 of 30 / 17 of 20 |
+| cells as placed | about 46,300, 40,800 from 1.4, 43,100 in 1.6 | 46,327 | 46,540 | 44,589 | 45,546 | 40,319 | 40,337 | 42,872 | 43,504 |
+| cells added / removed / resized / moved | none in metal alone | n/a | 277 / 64 / 0 / 0 | n/a | n/a | n/a | 0 / 0 / 0 / 0 | n/a | n/a |
+| nets rerouted on the routed release |  | n/a | 576 | n/a | n/a | n/a | 38 | n/a | n/a |
 
-Each column comes from `make signoff THREADS=8` on a clean checkout of the commit in its header
-(`runs/release_1_0.rst` to `runs/release_1_6.rst`). Clock and cell rows come from `make check-targets`
+Each column is run release-N, `make signoff THREADS=8` on a clean checkout of the commit in its header
+(`runs/release_1_0.rst` to `runs/release_1_7.rst`). Clock and cell rows come from `make check-targets`
 at SS unless marked, the rest from sign-off, the four-state check and the handover test. An n/a is
 a figure that the release's own table did not give. Release 1.2.1 schedules its short paths into the
 SRAM pins late, and its shift setup is that of the functional inputs against their 909 ps bound.
+Release 1.7 runs release 1.6's testbench with one stimulus race mended (review R51).
 From release 1.4 the cell figures leave out the spare cells that are not used. SRAM paths rest on a
 typical-only model with a 10% derate, so they are estimates.
 
 ## Building and signing off
 
-| release | bench | build | checks | sign-off | hand-off |
-|---|---|---|---|---|---|
-| 1.0 | `make bench` | `make build/flow/10_final.odb` | `make xcheck scan-sim check-targets` | `signoff run signoff/mayenne.toml` | `make views`, `make handover` |
-| 1.1 (ECO) | `make eco-bench` | `make eco-flow` | `make eco-xcheck eco-equivalence eco-scan-sim eco-check-targets` | `signoff run signoff/mayenne_eco1.toml` | `make eco-views`, `make eco-handover` |
-| 1.2.1 (grade) | `make grade-bench` | `make grade-flow` | `make grade-xcheck grade-equivalence grade-scan-sim grade-check-targets` | `signoff run signoff/mayenne_1100.toml` | `make grade-views`, `make grade-handover` |
-| 1.3 (power recovery) | `make lp-bench` | `make lp-flow` | `make lp-xcheck lp-equivalence lp-scan-sim lp-check-targets` | `signoff run signoff/mayenne_lp.toml` | `make lp-views`, `make lp-handover` |
-| 1.4 (compact) | `make compact-bench` | `make compact-flow` | `make compact-xcheck compact-equivalence compact-scan-sim compact-check-targets` | `signoff run signoff/mayenne_compact.toml` | `make compact-views`, `make compact-handover` |
-| 1.5 (metal-only change) | `make eco2-bench` | `make eco2-flow` | `make eco2-xcheck eco2-equivalence eco2-scan-sim eco2-check-targets eco2-check-floorplan eco2-paths` | `signoff run signoff/mayenne_eco2.toml` | `make eco2-views`, `make eco2-handover` |
-| 1.6 (256x256 SRAMs) | `make wide-bench` | `make wide-flow` | `make wide-xcheck wide-equivalence wide-scan-sim wide-check-targets wide-check-floorplan` | `signoff run signoff/mayenne_wide.toml` | `make wide-views`, `make wide-handover` |
-| 1.7 (grade of 1.6) | `make wide-grade-bench` | `make wide-grade-flow` | `make wide-grade-xcheck wide-grade-equivalence wide-grade-scan-sim wide-grade-check-targets wide-grade-check-floorplan` | `signoff run signoff/mayenne_wide_1100.toml` | `make wide-grade-views`, `make wide-grade-handover` |
+| release | level | target prefix | sign-off |
+|---|---|---|---|
+| 1.0 | `mayenne` | none | `signoff run signoff/mayenne.toml` |
+| 1.1 (ECO) | `mayenne` | `eco-` | `signoff run signoff/mayenne_eco1.toml` |
+| 1.2.1 (grade) | `mayenne_1100` | `grade-` | `signoff run signoff/mayenne_1100.toml` |
+| 1.3 (power recovery) | `mayenne_lp` | `lp-` | `signoff run signoff/mayenne_lp.toml` |
+| 1.4 (compact) | `mayenne_compact` | `compact-` | `signoff run signoff/mayenne_compact.toml` |
+| 1.5 (metal-only change) | `mayenne_eco2` | `eco2-` | `signoff run signoff/mayenne_eco2.toml` |
+| 1.6 (256x256 SRAMs) | `mayenne_wide` | `wide-` | `signoff run signoff/mayenne_wide.toml` |
+| 1.7 (grade of 1.6) | `mayenne_wide_1100` | `wide-grade-` | `signoff run signoff/mayenne_wide_1100.toml` |
+
+A level's make targets are its prefix followed by `bench`, `flow`, `xcheck`, `equivalence`,
+`scan-sim`, `check-targets`, `views` and `handover` (for example `make wide-grade-flow`). The block
+is built by `make build/flow/10_final.odb`, and releases 1.5 to 1.7 add `check-floorplan`.
 
 `make signoff` builds every level from a clean checkout to GDS and signs each of them off, with
-their checks. It needs about **N = TBD** GB of free disk. The build notes of each release, its
+their checks. It needs about 25 GB of free disk (run release-1.7 grew its build folder to 24,979 MiB in
+137 minutes), and it stops at its start when less than 35 GB is free (`make disk-check`). The build notes of each release, its
 fault cases and its pictures are in `doc/release_notes.rst`.
 
 ## Continuous integration
@@ -79,32 +86,34 @@ for its target check, views and handover test. The rest runs in `make signoff` o
 
 What the releases closed is in `doc/release_notes.rst`. Still open:
 
-- Release 1.6 writes a slow stream's even words alone before their pair, one SRAM write per word. Writing only for a caught-up reader was not tried, as power is within its bar (`runs/wide.rst`).
+- Releases 1.6 and 1.7 write a slow stream's even words alone before their pair, one SRAM write per word. Writing only for a caught-up reader was not tried, as power is within its bar (`runs/wide.rst`).
+- Release 1.7 runs release 1.6's testbench with a stimulus race mended (R51). Release 1.6 keeps its own, where the race did not show at 1.0 GHz (`doc/design_review.rst`).
+- Release 1.7's worst setup path is an input through three hold cells that shift mode asks for, as it keeps release 1.6's shift constraints (`runs/wide_grade.rst`).
 - Release 1.6's sign-off bench uses sign-off's model of the macro, and only the other runs use the project's stricter one (`doc/release_notes.rst`).
-- Sign-off's mutants keep one new control survivor on release 1.6, which `make wide-mutants` kills. That target keeps four survivors and `make eco2-mutants` three (`runs/mutants.rst`).
+- Sign-off's mutants keep the owed flag's reset value alive on releases 1.6 and 1.7. `make wide-mutants` kills it, and of its four survivors three are proved equal at the channel's outputs, with that one shown invisible there. Where `rd_data` goes was read, not proved. `make eco2-mutants` keeps three (`runs/mutants.rst`).
 - Release 1.6's floorplan trials stopped at global route (`runs/wide.rst`).
-- The power of releases 1.3 and 1.4 was judged on the workload alone, not in fallbacks or with streams stopped (`runs/power_recovery.rst`).
+- Power is judged on the workload alone, not in fallbacks or with streams stopped (`runs/power_recovery.rst`).
 - Release 1.4 doubled its scan wire, and 526 scan hops still cross two gates' branches (`runs/compact.rst`, `runs/shift_hold_gates.rst`).
-- The ECO stages of releases 1.3 and 1.4 changed nothing on their layouts (`runs/power_recovery.rst`). Releases 1.0 to 1.3 have no spare cells.
-- Release 1.5's new register is off the chains (44 faults, no ATPG), and the floorplan check would only list a second such flop (`runs/eco_2.rst`).
+- The ECO stages of releases 1.3 and 1.4 changed nothing (`runs/power_recovery.rst`). Releases 1.0 to 1.3 have no spare cells.
+- Release 1.5's new register is off the chains (44 faults, no ATPG) (`runs/eco_2.rst`).
 - Release 1.5's equivalence is proved in two steps (`runs/eco_2.rst`).
-- Release 1.5's worst setup gained 0.65 ps, as the new sink moved a port budget's reference register (`runs/eco_2.rst`).
+- Release 1.5's new sink moved a port budget's reference register (`runs/eco_2.rst`).
 - Release 1.4's floorplan trials were judged without sign-off, and some channel 2 nets cross the SRAMs (`runs/compact.rst`, R30).
 - Release 1.3's early enable option is no longer at hand (`runs/power_recovery.rst`).
 - Only release 1.2.1 offsets a skew group, and a second early stage was not tried (`runs/grade_1100.rst`).
-- Release 1.2.1's latest sink is 341.1 ps, and a tree within the stage's budget can still miss 350 ps (`runs/grade_tree_stage.rst`).
+- In release 1.2.1 a tree within the stage's budget can still miss 350 ps (`runs/grade_tree_stage.rst`).
 - Release 1.2.1's worst path into the SRAMs keeps a delay cell at an address pin (`doc/plan.rst`).
 - Sign-off adds 4 mW to each SRAM but charges nothing on its address and data pins (`runs/power_recovery.rst`).
-- Sign-off judges the drop at 0.7 V. At the SS supply of 0.63 V the worst rails are 1.91% (1.2.1), 1.47% (1.4) and 1.49% (1.6) (`runs/release_1_2_1.rst`).
+- Sign-off judges the drop at 0.7 V. At the SS supply of 0.63 V the worst rails are 1.91% (1.2.1), 1.47% (1.4), 1.49% (1.6) and 1.42% (1.7) (`runs/release_1_2_1.rst`, `runs/wide_grade.rst`).
 - Release 1.2.1's shift mode bounds the functional inputs as held pins, but the block's still times them against `scan_clk` (`doc/release_notes.rst`).
 - The drop rests on an assumed bump feed (`doc/integration.rst`).
 - The DRC deck judged sign-off's windows, not the whole die (`runs/first_route.rst`).
 - Most scan hold cells of releases 1.0 to 1.3 sit before FIFO entry flops (`runs/scan_pins.rst`).
 - Five mutants survive in releases 1.0 and 1.1, and four of them change no output (`runs/mutants.rst`).
-- Release 1.1's 20 new registers are off the chains, which leaves 494 faults, and no ATPG has run (`runs/eco_1.rst`, Scan).
+- Release 1.1's 20 new registers are off the chains (494 faults), and no ATPG has run (`runs/eco_1.rst`).
 - Release 1.1's testbench cannot see a PORT_CTRL fallback's priority over a waiting failure event (`runs/eco_1.rst`).
 - The handover test runs without delays, and its seeds do not vary the traffic (`runs/handover.rst`).
-- The UHBR13.5 to UHBR10 fallback uses its whole 2,060 ns budget (`runs/handover.rst`).
+- The UHBR13.5 to UHBR10 fallback uses its whole 2,060 ns budget (2,051 ns at most in release 1.7) (`runs/handover.rst`).
 - The change to UHBR10 x4 holds 905 ns against 896 ns, within the 922 ns allowance (`runs/handover.rst`).
 - The hand-off constraints read back up to 65.6 ps more pessimistic at output ports (`runs/release_1_1.rst`).
 

@@ -75,11 +75,11 @@ fault cases and its pictures are in `doc/release_notes.rst`.
 
 ## Continuous integration
 
-The test command is `bash .ci/run`, which runs `make ci`. It took 9 minutes (520 s) on a clean
-checkout of commit `e21d458` with an empty HOME, 44 of 44 steps passing (627 s on `6d0e81c` beside
-release 1.6's sign-off). Six lanes run the benches with coverage and mutants, the four-state check,
-and every level's synthesis and flow through placement with sign-off's early checks and the
-constraint, floorplan and scan checks, each check with its fault cases. Only the block is routed,
+The test command is `bash .ci/run`, which runs `make ci`. It took 8 minutes (482 s) on a clean
+checkout of commit `a73053e` with an empty HOME, 49 of 49 steps passing. Its lanes run side by side:
+the benches with coverage and mutants, the four-state check, the mutant proofs, the disk check's
+fault case, and every level's synthesis and flow through placement with sign-off's early checks and
+the constraint, floorplan and scan checks, each check with its fault cases. Only the block is routed,
 for its target check, views and handover test. The rest runs in `make signoff` or by hand.
 
 ## Open, and noticed

@@ -209,8 +209,9 @@ pin, or on a clock of known phase to it, and the chip's timing must carry the
 clock from the PHY to the pin. The PHY changes the frequency of its word clock
 during a rate switch, and it must do so without glitches, because the block's
 link domain keeps running through the switch. The port sends only idle blocks
-while ``phyN_rate_req`` is high, so the lanes' content during the switch does not
-matter.
+during the switch of a change or fallback. In training, the LANE EQ or CDS
+pattern goes on through the handshake. The lanes' content during a switch does
+not matter.
 
 Insertion delay
 ~~~~~~~~~~~~~~~

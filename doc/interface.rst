@@ -279,7 +279,7 @@ Global and stream registers
      - RW
      - s = 0 to 3: [0] enable, [1] port, [31:16] rate in Mbps. A write is a
        request to the allocator (see Stream moves). A read returns the last
-       value written, reset 0.
+       value written to [31:16], [1] and [0], reset 0.
    * - 0x014 + s
      - STREAM_STAT
      - RO
@@ -336,7 +336,8 @@ release 1.1; in release 1.0 offset 0x0A is unmapped and reads 0.
    * - 0x03
      - CDS_BLOCKS
      - RW
-     - [7:0] CDS blocks sent after a switch, reset 20
+     - [7:0] CDS blocks sent after a switch before data mode is requested,
+       reset 20
    * - 0x04
      - PORT_DROPS
      - RO
@@ -701,10 +702,12 @@ The block judges the switch in the core cycle in which it first sees
 ``phyN_switch_done`` high. If ``phyN_lock`` is low then, the switch has failed.
 A handshake with the same rate and lane count as the last one only applies new
 presets, and the PHY is expected to answer it without dropping lock.
-``phyN_lock`` is a level, and the block acts on it in data mode only. A low
-pulse shorter than two core cycles may be missed. A core reset drops
-``phyN_rate_req`` at once whatever the handshake's phase, so the PHY must accept
-a request that falls before its ``phyN_switch_done``.
+``phyN_lock`` is a level. The block acts on it in LANE EQ, training CDS, the
+CDS burst and data mode, and judges it when it sees ``phyN_switch_done``. A low
+pulse shorter than two core cycles may be missed. On a core reset
+``phyN_rate_req`` is low from the third core edge after ``core_rst_n`` falls,
+whatever the handshake's phase, so the PHY must accept a request that falls
+before its ``phyN_switch_done``.
 
 Training at bring-up
 --------------------
@@ -714,7 +717,9 @@ L lanes, before any stream is read on the port. For each rate:
 
 #. PHY handshake to the rate with lanes L and presets 16'h0000 (state 1).
 #. LANE EQ pattern on the active lanes (state 2). Each SINK_STATUS event is
-   handled as it comes. If its EQ done bits are set for every active lane, the
+   handled as it comes. An event during a preset handshake is handled at once.
+   EQ done stores the presets of that handshake, and a new preset request waits
+   for it to end. If its EQ done bits are set for every active lane, the
    presets in force are stored as the settled presets of this rate, with the
    valid bit, and the port moves on. Otherwise the event's requested presets
    are applied through one PHY handshake at the same rate and lanes.
@@ -723,9 +728,10 @@ L lanes, before any stream is read on the port. For each rate:
 
 After the CDS of UHBR20, the port computes the shares of its streams at UHBR20
 with L lanes, enters data mode and takes its streams at the first packet. A
-failure event, a switch without lock, or lock lost during training stops the
-port (state 8). Events that a state does not expect, such as CDS done during
-LANE EQ, are ignored. A train request in data mode first closes the open packet
+failure event or a lock loss in LANE EQ or training CDS, or a switch without
+lock, stops the port (state 8). Events during a training switch are ignored.
+Events that a state does not expect are ignored. An event with CDS done set is
+ignored whole in LANE EQ, its EQ done bits and presets included. A train request in data mode first closes the open packet
 and drains as in steps 1 to 3 below, and a train request during training starts
 it again from UHBR10.
 
@@ -749,8 +755,9 @@ goes through this sequence:
    acknowledges when the last data block has left the lanes.
 #. Only then raise ``phyN_rate_req`` with the new rate, lanes and the settled
    presets of the new rate, and wait for ``phyN_switch_done`` (state 6).
-#. Send CDS_BLOCKS CDS blocks at the new rate and lanes (state 7), without
-   waiting for sink status. At least one CDS block is always sent.
+#. Send CDS_BLOCKS CDS blocks (at least one) at the new rate and lanes (state
+   7), without waiting for sink status. CDS then goes on until data mode is
+   taken, at most six blocks more once the new shares are loaded.
 #. Enter data mode, load the new shares at the first packet and resume. The
    backlog drains through spare slots.
 
@@ -759,7 +766,8 @@ the port goes on at once with the next fallback step from step 4. With no step
 left, the port is stopped (state 8, PORT_STATUS[10]). A fallback request in data
 mode with no step left first closes the open packet and drains as in steps 1 to
 3. A stopped port holds its
-streams, keeps its lanes idle and accepts only PORT_CTRL train. FALLBACKS counts
+streams, keeps its lanes idle, or at zero if it has sent no mode since its last
+reset, and accepts only PORT_CTRL train. FALLBACKS counts
 each fallback step started, including steps that follow a failed switch.
 A failure event during steps 1 to 6 is ignored, and so is a lock loss while
 holding, draining, idle or switching. A lock lost during the CDS burst, before
@@ -789,7 +797,8 @@ During the hold a stream's buffer fills at the stream's rate. The hold lasts:
   40 * 256 bits / payload_mbps(old)
 * switch: 1.5 us in the PHY
 * handshakes: about 0.1 us for the mode and PHY handshakes
-* CDS: CDS_BLOCKS block times at the new rate
+* CDS: CDS_BLOCKS block times at the new rate. The blocks sent while data mode
+  is requested fall in the handshake term.
 
 A stream's peak fill is its fill when the hold starts (TARGET_FILL in steady
 state) plus rate * hold / 128 words, and it must stay at or below 512. The
@@ -842,7 +851,7 @@ request clears both flags. The outcomes are:
   takes it. Its words stay in the buffer.
 * Move from port a to port b, in two steps. STREAM_STAT[13] is set. Port a
   releases the stream at its next packet boundary and loads its shares without
-  it. Port a confirms the release once no read of the stream is in flight. Port
+  it, and keeps the shares in force of its other streams. Port a confirms the release once no read of the stream is in flight. Port
   b then takes the stream at its own next packet boundary with the new shares,
   STREAM_STAT[11] changes and STREAM_STAT[13] clears. Between the two steps no
   port reads the stream.
@@ -901,7 +910,10 @@ Where requests meet
    * - failure event, lock loss and PORT_CTRL fallback together
      - one fallback step
    * - change or fallback request during a change, fallback or training
-     - ignored (train restarts training)
+     - ignored (train restarts training). A train request in states 5 to 7 is
+       kept until the drain, switch or CDS burst in progress has ended (after
+       the resume, until data mode has drained again), and training then
+       starts from UHBR10 with the lanes of the last train request.
 
 Resets
 ------
@@ -942,7 +954,7 @@ asserted, its lanes send zero from the third link edge on.
      - both ports go to zero, a block may be cut
      - port N goes to zero, a block may be cut
    * - PHY handshake
-     - ``phyN_rate_req`` falls at once
+     - ``phyN_rate_req`` low from the third core edge
      - continues to its end
    * - registers and counters
      - all at reset values, ports untrained
@@ -986,10 +998,14 @@ port. After release the sequencer goes on from where the port was:
 
 * untrained or stopped: stays so.
 * training: training is abandoned and the port is untrained.
-* data, drain or CDS: it resends the mode and lane count with a CDS burst of
-  CDS_BLOCKS blocks, then enters data mode and the re-pacer resumes at a packet
+* data or CDS: it resends the mode and lane count with a CDS burst as in step 5
+  of a change, then enters data mode and the re-pacer resumes at a packet
   boundary with a no-packet header.
+* drain: it sends idle again and goes on as the drain would have, with the
+  switch, the stop or the training.
 * switch: it finishes the switch, then goes on with the CDS burst and resume.
+  A switch that failed takes its next step after the release, and FALLBACKS
+  and LAST_FALLBACK record it then.
 
 The packet number is kept, so the no-packet header carries the number that
 follows the last header written before the reset. The shares and the map are

@@ -195,7 +195,8 @@ The setup budget of cycle 0 is 1000 ps less 30 ps of uncertainty and the SRAM's
 SRAM view carries. That leaves 915 ps for flop clock-to-output, the 22-bit
 accumulator carry, the choice among four streams and the address mux, about 12
 to 15 gate levels at the slow corner. The accumulators and the share registers
-that feed them are clocked early to give the carry more room.
+that feed them were planned up to 60 ps early to give the carry more room, and
+are held at 0 ps, as the schedule table below says.
 
 Transport packets and shares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -276,7 +276,8 @@ report [expr {abs($sram_built) <= $limit_offset_tolerance_ps}] \
     [format "SRAM clock pins built at %.1f ps against 0 planned (tolerance %.0f)" $sram_built $limit_offset_tolerance_ps]
 
 # Cell mix: standard cells without the macros, taps, fill and spare cells. Hold buffers are
-# the ones that hold repair names hold<number>. Free spare cells are counted apart and are
+# the ones that hold repair names hold<number> and the delay cells that the SRAM hold pass
+# names sram_hold<number>. Free spare cells are counted apart and are
 # in neither ratio; a spare that drives a net serves the function and counts as its cells.
 set spare_cells 0
 set spare_area 0.0
@@ -288,6 +289,7 @@ set cells 0
 set cell_area 0.0
 set slvt 0
 set hold_cells 0
+set sram_hold_cells 0
 set hold_area 0.0
 set macro_area 0.0
 set placed_area 0.0
@@ -327,16 +329,19 @@ foreach inst [$block getInsts] {
     if {[string match *_SL [$master getName]]} {
         incr slvt
     }
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    if {[regexp {^(sram_)?hold\d+$} [$inst getName] -> sram_pass]} {
         incr hold_cells
         set hold_area [expr {$hold_area + $area}]
+        if {$sram_pass ne ""} {
+            incr sram_hold_cells
+        }
     }
 }
 if {$cells == 0 || $cell_area <= 0.0} {
     report 0 "no standard cells found"
     finish
 }
-report [expr {$hold_cells > 0}] "hold buffers found: $hold_cells"
+report [expr {$hold_cells > 0}] "hold buffers found: $hold_cells, of which $sram_hold_cells from the SRAM hold pass"
 report [expr {$hold_area <= $limit_hold_area_share * $cell_area}] \
     [format "hold buffers %.1f of %.1f um2 standard-cell area, %.2f%% (limit %.0f%%)" \
         $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}] [expr {100 * $limit_hold_area_share}]]

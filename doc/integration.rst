@@ -465,8 +465,9 @@ synchronizers on ``core_clk`` inside the block. The PHY must:
 * accept ``phyN_rate_req`` falling before ``phyN_switch_done`` after a core
   reset, and finish that handshake by lowering ``phyN_switch_done``.
 
-A loss of lock shorter than two core cycles may go unseen. A longer one in data
-mode starts the next fallback step.
+A loss of lock shorter than two core cycles may go unseen. A longer one after
+the resume of a CDS burst or in data mode starts the next fallback step, even if
+the lock has come back before the step starts.
 
 Pins and routing
 ----------------

@@ -772,7 +772,8 @@ each fallback step started, including steps that follow a failed switch.
 A failure event during steps 1 to 6 is ignored, and so is a lock loss while
 holding, draining, idle or switching. A lock lost during the CDS burst, before
 the re-pacer resumes, ends the burst, sends idle and starts the next step
-without resuming. One lost after the resume is taken in data mode. A PORT_CTRL
+without resuming. One lost after the resume is kept and taken in data mode, even if the lock
+has come back by then. A PORT_CTRL
 request with a reserved code (3) in a field that its command uses is ignored,
 as is one with no command bit set. Train uses only the lane code, so a train
 request is taken whatever its rate field holds (0x2F trains four lanes), and
@@ -924,7 +925,13 @@ internal resets are asserted and released on clock edges. The internal core
 reset is asserted two core edges after ``core_rst_n`` falls and released four or
 five core edges after it rises. A port's joint reset (``core_rst_n`` and
 ``lnkN_rst_n`` both high for it to be released) reaches the core domain and the
-link domain of port N in the same way. Every clock must run during its resets.
+link domain of port N in the same way. The link half acts at the third link edge
+after the fall. The core side of port N's crossing FIFO and mode handshake is
+released only once the core has seen the link half act, so that it never takes
+the link side's state from before the reset. That is one core edge after the rest
+of the port's core half, or, after a pulse that ends before the link half acts,
+at the third core edge after that link edge. The sequencer is released with the
+core half and takes requests at once, and its mode handshake waits. Every clock must run during its resets.
 ``test_mode`` holds every internal reset released.
 
 While the internal core reset is asserted, ``ing_ready`` and ``rsp_valid`` are

@@ -646,7 +646,7 @@ disk-check-fault:
 	    || { echo "disk check: stopped for another reason"; cat $(BUILD)/disk_check_fault.log; exit 1; }
 	echo "disk-check-fault: stopped as it should be"; grep '^disk check' $(BUILD)/disk_check_fault.log
 
-signoff-levels: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow compact-flow eco2-flow wide-flow wide-grade-flow
+signoff-levels: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow compact-flow eco2-flow wide-flow wide-grade-flow eco3-flow
 	$(MAKE) --no-print-directory xcheck scan-sim check-targets
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory eco-xcheck eco-equivalence eco-scan-sim eco-check-targets
@@ -663,14 +663,17 @@ signoff-levels: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow com
 	signoff run $(WIDE_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory wide-grade-xcheck wide-grade-equivalence wide-grade-scan-sim wide-grade-check-targets wide-grade-check-floorplan
 	signoff run $(WIDE_GRADE_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory eco3-xcheck eco3-equivalence eco3-scan-sim eco3-check-targets eco3-check-floorplan
+	signoff run $(ECO3_CONFIG) -j $(THREADS)
 
 # The steps of CI, timed, in lanes that run side by side: the simulations; the flow through
 # placement and its checks, then the routed block's target check; sign-off's early checks
 # once the placed design exists; and, once the block is routed, its views and handover
 # test beside the flows of the grade, the power recovery level and the compact level
 # through placement (which take their pins from the routed block), the last followed by
-# release 1.5's and 1.6's patched testbenches beside the flows of release 1.6 and its grade
-# through placement, which take their pins from the compact level's placement. A step that
+# release 1.5's and 1.6's patched testbenches beside the flows of release 1.6, its grade
+# and release 1.8 through placement, which take their pins from the compact level's
+# placement, with release 1.8's testbench ahead of its flow. A step that
 # needs the placed design is not started when the flow has failed. Each step's output is
 # printed when every lane has ended.
 CI_DIR := $(BUILD)/ci
@@ -683,7 +686,8 @@ CI_COMPACT := compact-ci-flow compact-early compact-check-floorplan compact-chec
     wide-bench wide-model-fault wide-clock-check-fault wide-access-check-fault wide-read-window-fault
 CI_WIDE := wide-ci-flow wide-early wide-check-floorplan
 CI_WIDE_GRADE := wide-grade-ci-flow wide-grade-early wide-grade-check-floorplan
-CI_STEPS := $(CI_SIMULATION) ci-flow early $(CI_RELEASE) $(CI_VIEWS) $(CI_GRADE) $(CI_COMPACT) $(CI_WIDE) $(CI_WIDE_GRADE)
+CI_ECO3 := eco3-bench eco3-runs-on-1.7 eco3-ci-flow eco3-early eco3-check-floorplan
+CI_STEPS := $(CI_SIMULATION) ci-flow early $(CI_RELEASE) $(CI_VIEWS) $(CI_GRADE) $(CI_COMPACT) $(CI_WIDE) $(CI_WIDE_GRADE) $(CI_ECO3)
 define ci_lane
 for step in $(1); do \
     start=$$(date +%s); \
@@ -696,7 +700,7 @@ done
 endef
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory $(ECO_DIR)/design.json $(GRADE_DESIGN) $(LP_DESIGN) $(ECO2_DESIGN) $(WIDE_DESIGN) $(WIDE_GRADE_DESIGN) > $(CI_DIR)/sources.log 2>&1 \
+	@$(MAKE) --no-print-directory $(ECO_DIR)/design.json $(GRADE_DESIGN) $(LP_DESIGN) $(ECO2_DESIGN) $(WIDE_DESIGN) $(WIDE_GRADE_DESIGN) $(ECO3_DESIGN) > $(CI_DIR)/sources.log 2>&1 \
 	    || { cat $(CI_DIR)/sources.log; exit 1; }
 	@start=$$(date +%s); \
 	( $(call ci_lane,$(CI_SIMULATION),any) ) & \
@@ -707,6 +711,7 @@ ci:
 	  ( $(call ci_lane,compact-ci-flow,any); \
 	    ( $(call ci_lane,$(CI_WIDE),any) ) & \
 	    ( $(call ci_lane,$(CI_WIDE_GRADE),any) ) & \
+	    ( $(call ci_lane,$(CI_ECO3),any) ) & \
 	    $(call ci_lane,$(filter-out compact-ci-flow,$(CI_COMPACT)),any); \
 	    wait ) & \
 	  $(call ci_lane,$(CI_GRADE),any); \
@@ -1529,3 +1534,111 @@ wide-grade-handover: wide-grade-flow $(WIDE_GRADE_DESIGN)
 	    env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(WIDE_GRADE_FINAL).v $(HANDOVER_DIR)/$(WIDE_GRADE)_seed$$seed \
 	        --design $(WIDE_GRADE_DESIGN) --seed $$seed --macro-model $(WIDE_MODEL) --watch $(WIDE_WATCH) || failed=1; \
 	done; test $$failed -eq 0
+
+# Release 1.8: release 1.7 with two RTL repairs, the order of the two halves of a port's
+# joint reset and a lock lost after the resume. The repaired RTL is synthesized afresh at
+# the grade's period and laid out by release 1.7's stages and settings, on its outline and
+# pins (read, as release 1.7 reads them, from release 1.4's placed layout).
+ECO3 := mayenne_eco3
+ECO3_DIR := $(BUILD)/$(ECO3)
+ECO3_SRC := $(ECO3_DIR)/src
+ECO3_PATCH := eco/eco3.patch
+ECO3_BENCH_PATCH := eco/eco3_bench.patch
+ECO3_RTL := $(subst $(WIDE_SRC)/,$(ECO3_SRC)/,$(WIDE_RTL))
+ECO3_CONFIG := signoff/$(ECO3).toml
+ECO3_DESIGN := $(ECO3_DIR)/design.json
+ECO3_FINAL := $(ECO3_DIR)/flow/12_final
+ECO3_SETTINGS_FILE := flow/$(ECO3)_settings.tcl
+ECO3_SCHEDULE := $(or $(wildcard flow/$(ECO3)_skew_schedule.tcl),flow/skew_schedule.tcl)
+# Runs that carry the phases written for the two faults: the lock losses after the resume
+# in reset_link0, and the short port and core reset pulses in reset_link1
+ECO3_RUNS := reset_link0 reset_link1
+
+$(ECO3_SRC)/rtl.stamp: $(WIDE_SRC)/rtl.stamp $(ECO3_PATCH)
+	rm -rf $(ECO3_SRC)/rtl && mkdir -p $(ECO3_SRC)
+	cp -r $(WIDE_SRC)/rtl $(ECO3_SRC)/
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO3_SRC) < $(ECO3_PATCH)
+	touch $@
+$(ECO3_SRC)/tb.stamp: $(WIDE_GRADE_SRC)/tb.stamp $(ECO3_BENCH_PATCH)
+	rm -rf $(ECO3_SRC)/tb && mkdir -p $(ECO3_SRC)
+	cp -r $(WIDE_GRADE_SRC)/tb $(ECO3_SRC)/
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO3_SRC) < $(ECO3_BENCH_PATCH)
+	touch $@
+
+# Release 1.7's design file with the repaired RTL and the testbench with the phases that
+# show the two faults
+$(ECO3_DESIGN): $(WIDE_GRADE_DESIGN) $(ECO3_SRC)/rtl.stamp $(ECO3_SRC)/tb.stamp
+	mkdir -p $(ECO3_DIR)
+	python3 -c 'import json; \
+	    design = json.load(open("$(WIDE_GRADE_DESIGN)")); \
+	    design["files"] = [name.replace("$(WIDE_SRC)/", "$(ECO3_SRC)/") for name in design["files"]]; \
+	    design["bench"]["files"] = [name.replace("$(WIDE_GRADE_SRC)/", "$(ECO3_SRC)/") for name in design["bench"]["files"]]; \
+	    design["flow"]["sdc"] = ["constraints/$(ECO3)_func.sdc"]; \
+	    json.dump(design, open("$@", "w"), indent=2)'
+
+eco3_make = $(MAKE) --no-print-directory BUILD=$(ECO3_DIR) RTL="$(ECO3_RTL)" \
+    GRADE_SETTINGS=$(ECO3_SETTINGS_FILE) FLOW_GRADE_SETTINGS=$(ECO3_SETTINGS_FILE) SCHEDULE=$(ECO3_SCHEDULE) \
+    FUNC_SDC=constraints/$(ECO3)_func.sdc SHIFT_SDC=constraints/$(ECO3)_shift.sdc \
+    PINS_FROM=$(WIDE_PINS_FROM) DESIGN=$(ECO3_DESIGN) RTL_CHECKS="$(WIDE_CHECKS) $(WIDE_WATCH)" \
+    SIGNOFF_CONFIG=$(ECO3_CONFIG) FINAL=$(ECO3_FINAL) PLACE_FROM=$(ECO3_DIR)/flow/6_spares.odb \
+    FLOORPLAN_FAULTS="$(FLOORPLAN_FAULTS) $(SPARE_FAULTS)" MACRO_MODEL=$(WIDE_MODEL) \
+    PICTURE_UNITS=runs/eco3_layout.png PICTURE_METAL=runs/eco3_metal.png
+
+ECO3_STEPS := synth ci-flow equivalence early check-floorplan check-floorplan-fault scan-sim check-targets xcheck \
+    picture paths gated-scan-hops
+.PHONY: eco3-source eco3-place eco3-flow eco3-bench eco3-views eco3-handover $(addprefix eco3-,$(ECO3_STEPS))
+eco3-source: $(ECO3_DESIGN)
+
+$(addprefix eco3-,$(ECO3_STEPS)): eco3-%: $(ECO3_DESIGN) $(ECO3_SRC)/rtl.stamp compact-place
+	$(eco3_make) $*
+
+eco3-place: $(ECO3_DESIGN) $(ECO3_SRC)/rtl.stamp compact-place
+	$(eco3_make) place
+
+eco3-flow: $(ECO3_DESIGN) $(ECO3_SRC)/rtl.stamp compact-place
+	$(eco3_make) $(ECO3_FINAL).odb
+
+# The level's testbench with the new runs, with the lock and design checks
+eco3-bench: $(ECO3_DESIGN)
+	signoff run $(ECO3_CONFIG) --only lock,design,bench -j $(THREADS) --out $(ECO3_DIR)/bench
+
+# Hand-off views, made and checked as the release's, and the LEF compared with release
+# 1.7's byte for byte
+eco3-views: eco3-flow wide-grade-views
+	$(eco3_make) views
+	if cmp -s $(WIDE_GRADE_DIR)/views/$(TOP).lef $(ECO3_DIR)/views/$(TOP).lef; then echo "LEF: equal to release 1.7's"; \
+	else echo "LEF: differs from release 1.7's"; diff $(WIDE_GRADE_DIR)/views/$(TOP).lef $(ECO3_DIR)/views/$(TOP).lef | head -20; exit 1; fi
+
+# Rate and lane fallbacks on the level's routed netlist, with three seeds
+eco3-handover: eco3-flow $(ECO3_DESIGN)
+	failed=0; for seed in $(ECO_SEEDS); do \
+	    env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(ECO3_FINAL).v $(HANDOVER_DIR)/$(ECO3)_seed$$seed \
+	        --design $(ECO3_DESIGN) --seed $$seed --macro-model $(WIDE_MODEL) --watch $(WIDE_WATCH) || failed=1; \
+	done; test $$failed -eq 0
+
+# The runs with the new phases on release 1.7's RTL, where each must fail on the fault its
+# phase was written for: the testbench's verdict is a fail, and its log has the message
+# that the case file gives for the run
+ECO3_ON_OLD_DIR := $(ECO3_DIR)/on_release_1_7
+ECO3_FAULT_MESSAGES := tests/cases/eco3_runs_on_release_1_7.txt
+.PHONY: eco3-runs-on-1.7
+eco3-runs-on-1.7: $(ECO3_DESIGN) $(WIDE_SRC)/rtl.stamp $(ECO3_FAULT_MESSAGES)
+	rm -rf $(ECO3_ON_OLD_DIR) && mkdir -p $(ECO3_ON_OLD_DIR)
+	failed=0; for run in $(ECO3_RUNS); do \
+	    message=$$(sed -n "s/^$$run: //p" $(ECO3_FAULT_MESSAGES)); \
+	    test -n "$$message" || { echo "$$run: $(ECO3_FAULT_MESSAGES) gives no message"; failed=1; continue; }; \
+	    if env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(ECO3_ON_OLD_DIR)/$$run --run $$run --design $(ECO3_DESIGN) \
+	        --macro-model $(WIDE_MODEL) $(WIDE_RTL) $(WIDE_CHECKS) $(WIDE_WATCH) > $(ECO3_ON_OLD_DIR)/$$run.verdict 2>&1; then \
+	        echo "$$run: passed on release 1.7's RTL"; failed=1; continue; \
+	    fi; \
+	    if ! grep -q "^$$run: FAILED (.*BENCH FAIL" $(ECO3_ON_OLD_DIR)/$$run.verdict; then \
+	        echo "$$run: failed on release 1.7's RTL without the testbench's verdict"; tail -3 $(ECO3_ON_OLD_DIR)/$$run.verdict; \
+	        failed=1; continue; \
+	    fi; \
+	    if ! grep -q -F -- "$$message" $(ECO3_ON_OLD_DIR)/$$run/$$run.log; then \
+	        echo "$$run: failed on release 1.7's RTL, but not with: $$message"; failed=1; continue; \
+	    fi; \
+	    echo "$$run: fails on release 1.7's RTL as it should"; \
+	    grep -m2 -F -- "$$message" $(ECO3_ON_OLD_DIR)/$$run/$$run.log; grep "^$$run: FAILED" $(ECO3_ON_OLD_DIR)/$$run.verdict | cut -c1-160; \
+	done; \
+	test $$failed -eq 0

@@ -19,7 +19,9 @@ R47 to R50 come from an independent review of release 1.6's stream buffer on one
 256x256 SRAM per stream (level ``mayenne_wide``), made with the requirements, the
 plan and the change alone, before its RTL. R51 is not a review finding: it is a
 failure of release 1.6's testbench at the 909 ps period of release 1.7, found by the
-grade's first sign-off run.
+grade's first sign-off run. R52 to R54 are not review findings either: they are two
+faults of the RTL of releases 1.0 to 1.7 and one of the target check, repaired in
+release 1.8.
 The status gives the result of the covering test or run on the current design.
 
 .. list-table::
@@ -635,3 +637,56 @@ records and one sentence of the specification.
        wide-grade-bench`` wait for the stream to drain (up to word 457 on
        stream 1, 213 on stream 3), send three single words and end on an
        even last word, and all twelve runs pass at 909 ps
+   * - R52
+     - Port 1 at UHBR10 x4, CDS_BLOCKS 30, a change to the same link: 26 ns
+       after the 27th CDS block, ``lnk1_rst_n`` is low for 1.9 ns. The core
+       half of the joint reset acts and is released within 6 ns, and the
+       sequencer raises a new CDS request, while the link half acts only at
+       its third link edge. Before that, the link side counts the 30th block
+       of the old burst and acknowledges, and the core takes that as the new
+       burst's acknowledge. The lanes go CDS, zero, then data with no CDS
+       burst. A 100 ps ``core_rst_n`` pulse in traffic makes the FIFO's read
+       pointer seen in the core step from 0 to the old pointer and back, and
+       ``read_pointer_synchronized_steps_one_bit`` fails.
+     - major
+     - The core side of the port's FIFO and mode handshake stays in reset
+       until the core has seen the link half act, through a link flop that
+       copies the link half's reset and a core synchronizer
+       (``eco/eco3.patch``). The sequencer keeps the core half's timing. The
+       FIFO's pointer assertions no longer judge the edge at which a reset is
+       released, which a two-edge link reset had made fail.
+     - the short reset phase that the release 1.8 testbench
+       (``eco/eco3_bench.patch``) adds to run ``reset_link1``, after a long
+       core reset: 50 port reset pulses of 1.9 ns across the end of a burst,
+       trains right after pulses, and six core reset pulses of 0.1 to 3.4 ns
+       in traffic; ``make eco3-runs-on-1.7``
+     - passed on release 1.8; fails on release 1.7's RTL at 16 of the 50
+       pulses ("data blocks follow the zero of a reset with no CDS block
+       between them") and on the read pointer assertion
+   * - R53
+     - A port in data mode at UHBR20 x4, CDS_BLOCKS 30, a change to 0x2A:
+       once the lanes have carried 30 to 33 CDS blocks, ``phy0_lock`` is low
+       for 10 core cycles. The sequencer latched a lock loss only before the
+       resume, and data mode reads the lock as a level, so a loss that ends
+       between the resume and data mode is dropped. No fallback step is taken.
+     - major
+     - A loss after the resume and in data mode is latched until data mode
+       is left, and the step is taken in data mode (``eco/eco3.patch``).
+     - the lock loss phase added to run ``reset_link0``, after a long core
+       reset: a 10-cycle loss at each block from six before to six after the
+       end of a burst of 30, after a change and after a port reset, each
+       giving exactly one step to UHBR13.5 x4 with LAST_FALLBACK 0x2B;
+       ``make eco3-runs-on-1.7``
+     - passed on release 1.8; fails on release 1.7's RTL at blocks 31 to 33
+       after a change and after a port reset ("no fallback step")
+   * - R54
+     - The target check counted as hold buffers only the cells that hold
+       repair names ``hold<number>``. The SRAM hold pass's delay cells
+       (``sram_hold<number>``, 315 in release 1.7) counted as function cells,
+       so the hold-buffer share read 4.51% for release 1.7 instead of 4.76%.
+     - minor
+     - The check counts both and reports the SRAM hold pass's share.
+     - fault case ``tests/cases/targets_sram_hold_cells_added.tcl`` in ``make
+       check-targets-fault``
+     - passed: the check refuses the case at 12.28%, which the check before
+       the change passed at 8.03%

@@ -310,6 +310,9 @@ no other exception.
    * - reset pins
      - 1.0 ns from the pins
      - asynchronous assertion into ``reset_sync``
+   * - link half of a port's reset, link to core
+     - 1.0 ns to the first synchronizer flop
+     - a level that stays up for two link cycles or more, into ``sync_2ff``
 
 Clock gates (``clock_gate``, with the test enable on ``scan_en``) serve the FIFO
 entries, the pack registers and the read capture registers.
@@ -344,6 +347,15 @@ link synchronizer flops, that is on the third link edge after the pin falls at
 the earliest, which is the edge on which its own reset takes effect. The link
 side therefore never reads the FIFO against a write pointer that has gone back,
 and no entry is sent twice.
+
+The other direction needs a hold. After a pulse shorter than about three link
+cycles, the core half is released before the link half has acted, and the link
+side still shows the acknowledge and read pointer from before the reset. A link
+flop copies ``port_rst_link[p]``, a ``sync_2ff`` brings it into the core, and the
+core side of the FIFO and mode handshake stays in reset until that copy has been
+seen high. The sequencer and re-pacer keep the core half's timing, so a request
+in the first cycle after a reset is still taken, and the mode handshake waits.
+After a longer reset the hold ends one core edge after the core half.
 
 ``ing_ready`` and ``rsp_valid`` are the AND of a register and the inverted
 ``core_rst``, so both are low in every cycle in which the core reset is

@@ -1,3 +1,31 @@
+diff -ruN a/rtl/cdc_fifo.v b/rtl/cdc_fifo.v
+--- a/rtl/cdc_fifo.v
++++ b/rtl/cdc_fifo.v
+@@ -272,19 +272,21 @@
+         @(posedge clk) (DEPTH >= 5) && (DEPTH <= 7)
+     );
+ 
++    // A disable condition is not sampled, so at the edge where a reset falls the property
++    // still runs, against a past value from before the reset. Such an edge is no step.
+     write_pointer_steps_one_bit: assert property (
+-        @(posedge clk) disable iff (rst) $onehot0(write_code ^ $past(write_code))
++        @(posedge clk) disable iff (rst) $past(rst) || $onehot0(write_code ^ $past(write_code))
+     );
+ 
+     read_pointer_steps_one_bit: assert property (
+-        @(posedge lnk_clk) disable iff (lnk_rst) $onehot0(read_code ^ $past(read_code))
++        @(posedge lnk_clk) disable iff (lnk_rst) $past(lnk_rst) || $onehot0(read_code ^ $past(read_code))
+     );
+ 
+     // The link reads at most one entry per link cycle, so the read pointer as seen in
+     // the core changes at most one bit per core cycle.
+     read_pointer_synchronized_steps_one_bit: assert property (
+         @(posedge clk) disable iff (rst || lnk_rst)
+-            $onehot0(read_code_core ^ $past(read_code_core))
++            $past(rst) || $onehot0(read_code_core ^ $past(read_code_core))
+     );
+ 
+     // The core can write more than one entry per link cycle, so the write pointer seen
 diff -ruN a/rtl/port_framer.v b/rtl/port_framer.v
 --- a/rtl/port_framer.v
 +++ b/rtl/port_framer.v

@@ -69,6 +69,20 @@ mayenne_eco2,setup_slack_ns,0.068729
 mayenne_eco2,synth_cells,32496
 mayenne_eco2,timed_endpoints,46834
 mayenne_eco2,wire_length_um,351663
+mayenne_eco3,bench_stream_gbps,120
+mayenne_eco3,cell_area_um2,7531.55
+mayenne_eco3,core_area_um2,27102
+mayenne_eco3,die_area_um2,27823.8
+mayenne_eco3,excepted_endpoints,1346
+mayenne_eco3,exceptions,33
+mayenne_eco3,hold_slack_ns,0.016325
+mayenne_eco3,max_delays_ns,0.909
+mayenne_eco3,period_ns,0.909
+mayenne_eco3,power_mw,48.5752
+mayenne_eco3,setup_slack_ns,0.042662
+mayenne_eco3,synth_cells,35997
+mayenne_eco3,timed_endpoints,48924
+mayenne_eco3,wire_length_um,375365
 mayenne_lp,bench_stream_gbps,120
 mayenne_lp,cell_area_um2,7281.98
 mayenne_lp,core_area_um2,32245.2

@@ -185,6 +185,26 @@ release 1.6's. A user of release 1.6 must change:
   8.3 mV on VDD and 9.0 mV on VSS with the assumed bump feed below, 1.18% and 1.28%
   of 0.7 V or 1.31% and 1.42% of the SS supply of 0.63 V.
 
+Release 1.8 (reset order and lock after the resume)
+---------------------------------------------------
+
+Release 1.8 (level ``mayenne_eco3``) is release 1.7 with two faults of the RTL
+repaired, and a drop-in for release 1.7: the same ports, outline, pin places and
+order, clocks, modes and port budgets, laid out afresh, with a LEF byte-equal to
+release 1.7's. Its constraints are ``constraints/mayenne_eco3_func.sdc`` and
+``constraints/mayenne_eco3_shift.sdc``, release 1.7's with one more crossing bound, and
+its views come from ``make eco3-views`` into ``build/mayenne_eco3/views``. What a user
+of release 1.7 sees change:
+
+- after a port reset, however short, the lanes carry zero, a CDS burst and then data.
+  The core side of the port's FIFO and handshake is released once the core has seen
+  the link half act (see *Mayenne-LTC interface*, Resets). Release 1.7 could go from
+  zero straight to data after a pulse of a few ns;
+- a loss of lock between the resume after a CDS burst and data mode starts the next
+  fallback step. Release 1.7 dropped it when the lock came back before data mode;
+- the timing views, power and drop figures, which change with the new layout (see the
+  README and ``runs/eco3.rst``).
+
 The figures of the rest of this document are those of release 1.0 unless a sentence
 names another release.
 
@@ -442,7 +462,7 @@ core and both link domains, and ``lnkN_rst_n`` reaches the link domain of port
 N and the core side of that port. ``core_rst_n`` alone resets the whole block,
 both ports included. ``lnkN_rst_n`` alone resets one port and leaves the other
 port, the configuration and the stream buffers running. The block needs no
-reset order at power-up. In shift mode (``test_mode`` = 1) the resets are held
+reset order at power-up, and a reset pulse may be of any length. In shift mode (``test_mode`` = 1) the resets are held
 released inside.
 
 PHY interface

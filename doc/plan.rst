@@ -1522,3 +1522,31 @@ No skew offset is planned. The decision and read pointer groups stay at 0 ps, as
 release 1.6, and a group is offset only if a path report shows a class that the
 items above leave short, with the offset listed beside the path it serves and built
 within 15 ps of plan. No RTL change is planned.
+
+Reset order and lock after the resume (release 1.8)
+----------------------------------------------------
+
+Release 1.8 is release 1.7 with two faults of the RTL repaired, a drop-in for it. The
+core side of a port's crossing FIFO and mode handshake waits until the core has seen
+the port's link half in reset (see Resets and the crossing table above), and the
+sequencer keeps a lock loss seen after the resume until data mode takes the step. The
+level is ``mayenne_eco3``, built in ``build/mayenne_eco3`` from release 1.7's RTL with
+``eco/eco3.patch`` and release 1.7's testbench with ``eco/eco3_bench.patch``:
+
+==========================================  ==============================================
+file                                        what it sets
+==========================================  ==============================================
+``constraints/mayenne_eco3_func.sdc``       release 1.7's functional constraints, and the
+                                            new crossing bounded by 909 ps
+``constraints/mayenne_eco3_shift.sdc``      release 1.7's shift constraints
+``flow/mayenne_eco3_settings.tcl``          release 1.7's settings
+``signoff/mayenne_eco3.toml``               sign-off, with ports, pins, pin order and
+                                            outline frozen against release 1.7
+==========================================  ==============================================
+
+The change adds four registers per port and a few gates on the FIFO's core-side
+reset, none of them on a path that release 1.7's budget counts as tight. The level is
+synthesized afresh and laid out by release 1.7's stages on its outline, pins and
+floorplan, and release 1.7's budget stands, with no skew offset. An ECO on release
+1.7's routed database was not chosen: the patch touches both ports' framers and
+sequencers, and the stages rebuild the level in about four minutes.

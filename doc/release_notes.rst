@@ -1,7 +1,7 @@
 Release notes
 =============
 
-Mayenne-LTC has nine releases. Release 1.0 is the block at 1.0 GHz, release 1.1 adds
+Mayenne-LTC has ten releases. Release 1.0 is the block at 1.0 GHz, release 1.1 adds
 one register per port by an ECO on the routed database of release 1.0, and release 1.2
 is a 1.1 GHz grade of release 1.1. Release 1.2.1 signs off the grade's unchanged layout
 under a renewed testbench. Release 1.3 is release 1.1 at 1.0 GHz with its SRAM clocks
@@ -10,9 +10,10 @@ gated, for 28% less power. These five share one outline and one set of pins. Rel
 places, and with spare cells. Release 1.5 adds three STATUS bits to release 1.4 in
 metal alone, from its spare cells, and release 1.6 is release 1.5 on four 256x256
 SRAMs on the same outline and pins. Release 1.7 is the 1.1 GHz grade of release 1.6,
-on its outline and pins. Each release is a commit whose figures come from
+on its outline and pins, and release 1.8 is release 1.7 with two faults of the RTL
+repaired. Each release is a commit whose figures come from
 ``make signoff THREADS=8`` on a clean checkout of it. The README gives the targets
-against the results of 1.0, 1.1, 1.2.1, 1.3, 1.4, 1.5, 1.6 and 1.7.
+against the results of 1.0, 1.1, 1.2.1, 1.3, 1.4, 1.5, 1.6, 1.7 and 1.8.
 
 Together the releases close the RTL at full size with its testbench (twelve runs, forced
 underruns in the steps run), the protocol models (``make model``), constraints for the
@@ -22,6 +23,44 @@ integrated clock gates, routing, GDS, the target check, the hand-off views with 
 own checks, the handover test on the routed netlist, and the whole sign-off run from a
 clean checkout, which passed for release 1.0 and for the ECO of release 1.1. Every
 review finding of *Mayenne-LTC design review* has its test or run.
+
+Release 1.8: reset order and lock after the resume
+--------------------------------------------------
+
+Release 1.8 (level ``mayenne_eco3``) is release 1.7 with two faults of the RTL
+repaired, faults that releases 1.0 to 1.7 all carry. It keeps release 1.7's ports,
+outline, pin places and order, clocks, modes, port budgets and LEF, so it is a drop-in
+for release 1.7 (``runs/eco3.rst``).
+
+- ``eco/eco3.patch`` on release 1.7's RTL. The core side of a port's crossing FIFO and
+  mode handshake now waits until the core has seen the port's link half in reset, so
+  that a short port or core reset can no longer let the core take the link side's
+  acknowledge or read pointer from before the reset (review R52). The sequencer keeps a
+  lock loss seen after the resume until data mode takes the step (R53). The FIFO's
+  pointer assertions no longer judge the edge at which a reset is released.
+- ``eco/eco3_bench.patch`` on release 1.7's testbench: a phase of short port and core
+  reset pulses at the end of run ``reset_link1``, and one of lock losses around the end
+  of a CDS burst at the end of ``reset_link0``. Both runs fail on release 1.7's RTL
+  (``make eco3-runs-on-1.7``).
+- Synthesized afresh and laid out by release 1.7's stages and settings, with no skew
+  offset. Signed off at +42.7 ps of setup (SS) and +16.3 ps of hold (FF), 48.6 mW,
+  1.18% and 1.28% of drop.
+- The target check counts the SRAM hold pass's delay cells as hold buffers (R54).
+  Release 1.7's share is 4.76% by the new count (4.51% reported), and release 1.8's
+  is 4.10%.
+
+Building release 1.8
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco3-flow`` builds the level in ``build/mayenne_eco3`` with
+``flow/mayenne_eco3_settings.tcl`` and its constraints, and ``make eco3-bench``,
+``eco3-xcheck``, ``eco3-equivalence``, ``eco3-scan-sim``, ``eco3-check-targets``,
+``eco3-check-floorplan``, ``eco3-views`` (LEF compared with release 1.7's) and
+``eco3-handover`` run its checks as release 1.7's targets do. ``make
+eco3-runs-on-1.7`` runs the two runs with the new phases on release 1.7's RTL, where
+each must fail with the message that ``tests/cases/eco3_runs_on_release_1_7.txt``
+gives. ``make eco3-picture`` redraws ``runs/eco3_layout.png`` and
+``runs/eco3_metal.png``.
 
 Release 1.7: 1.1 GHz grade of release 1.6
 -----------------------------------------

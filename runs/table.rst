@@ -112,4 +112,6 @@ wide-grade-1       d667c1a+  routed         36.2  0.0  15.4  0         0    18,7
 wide-grade-2       d667c1a+  routed         55.7  0.0  15.4  0         0    18,732  43,504  the pass at 40 ps and twelve rounds, 315 delay cells on the short branches: decision +120.0 ps; sign-off PASS but bench and gate-level (testbench race, R51) (1.1 GHz grade)
 wide-grade-record  1f9c7b6   signed off     55.7  0.0  15.4  0         0    18,732  43,504  signoff --record with the grade's testbench: SIGNOFF PASS, 29 checks, 48.53 mW, setup +61.5 ps, hold +15.0 ps, IR 1.28% (1.1 GHz grade of the wide-memory level)
 release-1.7        d0f62bb   signed off     55.7  0.0  15.4  0         0    18,732  43,504  clean checkout, THREADS=8, 137 minutes, build folder 24,979 MiB: SIGNOFF PASS on all eight levels, releases 1.0 to 1.6 bit for bit, release 1.7 as wide-grade-record, LEF equal to 1.6's, handover seeds 1 to 3 clean
+eco3-1             defffc3+  routed         40.6  0.0  16.5  0         0    18,704  44,143  repaired RTL on release 1.7's line and settings, eight threads: no router violation, 187 SRAM hold cells (Release 1.8)
+eco3-record        76de1f6   signed off     40.6  0.0  16.5  0         0    18,704  44,143  signoff --record: SIGNOFF PASS, 29 checks, 48.58 mW, setup +42.7 ps, hold +16.3 ps, IR 1.28%, LEF equal to 1.7's (Release 1.8)
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

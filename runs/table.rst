@@ -115,4 +115,5 @@ release-1.7        d0f62bb   signed off     55.7  0.0  15.4  0         0    18,7
 eco3-1             defffc3+  routed         40.6  0.0  16.5  0         0    18,704  44,143  repaired RTL on release 1.7's line and settings, eight threads: no router violation, 187 SRAM hold cells (Release 1.8)
 eco3-record        76de1f6   signed off     40.6  0.0  16.5  0         0    18,704  44,143  signoff --record: SIGNOFF PASS, 29 checks, 48.58 mW, setup +42.7 ps, hold +16.3 ps, IR 1.28%, LEF equal to 1.7's (Release 1.8)
 release-1.8-try    7bd26b5   stopped        n/a   n/a  n/a   n/a       n/a  n/a     n/a     clean checkout, THREADS=8: nine levels rebuilt bit for bit; SIGNOFF PASS on 1.0 to 1.5, about 30 min each; stopped in 1.6's sign-off
+release-1.8        ecf2ace   signed off     40.6  0.0  16.5  0         0    18,704  44,143  clean checkout, THREADS=14, 236 minutes, build folder 28,358 MiB: SIGNOFF PASS on all nine levels, releases 1.0 to 1.7 bit for bit, release 1.8 as eco3-record, LEF equal to 1.7's, handover seeds 1 to 3 clean
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

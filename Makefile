@@ -619,8 +619,8 @@ grade-handover: $(GRADE_DESIGN) grade-flow
 	done; test $$failed -eq 0
 
 # Every level from a clean checkout to GDS, then sign-off, once the disk has room for it.
-# Run release-1.7 measured the build folder of all eight levels at its end and the free
-# space through the run (runs/release_1_7.rst); the bound keeps a margin above that.
+# Run release-1.8 measured the build folder of all nine levels at its end, 28,358 MiB, and
+# the free space through the run (runs/release_1_8.rst); the bound keeps a margin above that.
 SIGNOFF_DISK_GB := 35
 signoff:
 	$(MAKE) --no-print-directory disk-check

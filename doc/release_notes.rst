@@ -11,10 +11,10 @@ places, and with spare cells. Release 1.5 adds three STATUS bits to release 1.4 
 metal alone, from its spare cells, and release 1.6 is release 1.5 on four 256x256
 SRAMs on the same outline and pins. Release 1.7 is the 1.1 GHz grade of release 1.6,
 on its outline and pins, and release 1.8 is release 1.7 with two faults of the RTL
-repaired. Each release up to 1.7 is a commit whose figures come from
-``make signoff THREADS=8`` on a clean checkout of it, and release 1.8's run is still
-open. The README gives the targets against the results of 1.0, 1.1, 1.2.1, 1.3, 1.4,
-1.5, 1.6 and 1.7, and of release 1.8's level.
+repaired. Each release is a commit whose figures come from ``make signoff`` on a
+clean checkout of it, at ``THREADS=8`` up to 1.7 and ``THREADS=14`` for 1.8. The
+README gives the targets against the results of 1.0, 1.1, 1.2.1, 1.3, 1.4, 1.5, 1.6,
+1.7 and 1.8.
 
 Together the releases close the RTL at full size with its testbench (twelve runs, forced
 underruns in the steps run), the protocol models (``make model``), constraints for the
@@ -49,8 +49,9 @@ for release 1.7 (``runs/eco3.rst``).
 - The target check counts the SRAM hold pass's delay cells as hold buffers (R54). By
   the new count release 1.2.1's share is 7.12% (7.11% reported, 15 such cells),
   release 1.7's 4.76% (4.51% reported, 315 such cells) and release 1.8's 4.10%.
-- Its release run, ``make signoff`` of all nine levels on a clean checkout, is still
-  open. The figures above are those of the level's own sign-off.
+- Run release-1.8, ``make signoff THREADS=14`` on a clean checkout of ``ecf2ace``,
+  rebuilt all nine levels bit for bit and ended SIGNOFF PASS on each, in 236 minutes
+  (``runs/release_1_8.rst``).
 
 Building release 1.8
 ~~~~~~~~~~~~~~~~~~~~

@@ -5,18 +5,18 @@ DisplayPort 2.1 MST hub. It takes up to four 30 Gbps streams from the hub's MST 
 words, buffers each in SRAM and re-paces them into the 64-slot transport packets of two ports. Each
 port drives four 66-bit 128b/132b lanes on its own link clock, trains at UHBR10 to UHBR20, and falls
 back in rate or lane count without losing or repeating a stream word. The block is one flat level in
-ASAP7 at 1.0 GHz, with two asynchronous link clocks and a scan shift mode. Releases 1.0 to 1.7 are
-signed off. The latest two keep four 256x256 SRAMs: release 1.6 (`mayenne_wide`) at 1.0 GHz and
-release 1.7 (`mayenne_wide_1100`), its 1.1 GHz grade on the same outline and pins. Release 1.8
-(`mayenne_eco3`) is release 1.7 with two faults of the RTL repaired. Its level is signed off, and its
-release run, all nine levels from a clean checkout, is still open.
+ASAP7 at 1.0 GHz, with two asynchronous link clocks and a scan shift mode. Releases 1.0 to 1.8 are
+signed off. The latest three keep four 256x256 SRAMs: release 1.6 (`mayenne_wide`) at 1.0 GHz,
+release 1.7 (`mayenne_wide_1100`), its 1.1 GHz grade on the same outline and pins, and release 1.8
+(`mayenne_eco3`), release 1.7 with two faults of the RTL repaired. The figures below come from the
+release runs, the newest on commit `ecf2ace`.
 The specification is in `doc/` and the run records in `runs/`.
 
 ![Placed and routed block: cells coloured by unit, the SRAM row along the north edge, the framers at the east edge](doc/layout.png)
 
 ## Targets and results
 
-| target | limit | 1.0, 1000 ps, `930c2a1` | 1.1, 1000 ps, `b911238` | 1.2.1, 909 ps, `317eff4` | 1.3, 1000 ps, `5d39b13` | 1.4, 1000 ps, `3cfb425` | 1.5, 1000 ps, `8fd2681` | 1.6, 1000 ps, `7fd1e50` | 1.7, 909 ps, `d0f62bb` | 1.8 level, 909 ps, `76de1f6` |
+| target | limit | 1.0, 1000 ps, `930c2a1` | 1.1, 1000 ps, `b911238` | 1.2.1, 909 ps, `317eff4` | 1.3, 1000 ps, `5d39b13` | 1.4, 1000 ps, `3cfb425` | 1.5, 1000 ps, `8fd2681` | 1.6, 1000 ps, `7fd1e50` | 1.7, 909 ps, `d0f62bb` | 1.8, 909 ps, `ecf2ace` |
 |---|---|---|---|---|---|---|---|---|---|---|
 | setup, func, SS / FF, ps | met | +83.8 / +286.9 | +82.8 / +286.5 | +76.0 / +226.2 | +64.2 / +279.5 | +68.1 / +281.0 | +68.7 / +280.9 | +122.3 / +303.8 | +61.5 / +230.4 | +42.7 / +214.4 |
 | setup, shift, SS / FF, ps | met | +7125.3 / +7606.5 | +7125.3 / +7606.5 | +604.4 / +736.0 | +7096.2 / +7596.6 | +7172.3 / +7624.1 | +7172.3 / +7624.1 | +7223.8 / +7535.3 | +7259.7 / +7658.5 | +7287.4 / +7666.5 |
@@ -44,19 +44,18 @@ The specification is in `doc/` and the run records in `runs/`.
 | cells added / removed / resized / moved | none in metal alone | n/a | 277 / 64 / 0 / 0 | n/a | n/a | n/a | 0 / 0 / 0 / 0 | n/a | n/a | n/a |
 | nets rerouted on the routed release |  | n/a | 576 | n/a | n/a | n/a | 38 | n/a | n/a | n/a |
 
-Each column up to 1.7 is run release-N, `make signoff THREADS=8` on a clean checkout of the commit in
-its header (`runs/release_1_0.rst` to `runs/release_1_7.rst`). The 1.8 column is run eco3-record, the
-level's own sign-off on the commit in its header, with its checks, views and handover test on the same
-layout (`runs/eco3.rst`). Clock and cell rows come from `make check-targets`
-at SS unless marked, the rest from sign-off, the four-state check and the handover test. An n/a is
-a figure that the release's own table did not give. Release 1.2.1 schedules its short paths into the
-SRAM pins late, and its shift setup is that of the functional inputs against their 909 ps bound.
-Release 1.7 runs release 1.6's testbench with one stimulus race mended (review R51), and release 1.8
-adds phases for its two repairs to two of its runs. From release 1.8 the target check counts the SRAM
-hold pass's delay cells as hold buffers. The row gives releases 1.2.1 and 1.7 by that count, on their
-layouts rebuilt bit for bit (they had reported 7.11% and 4.51%, with 15 and 315 such cells).
-From release 1.4 the cell figures leave out the spare cells that are not used. SRAM paths rest on a
-typical-only model with a 10% derate, so they are estimates.
+Each column is run release-N, `make signoff` on a clean checkout of the commit in its header
+(`runs/release_1_0.rst` to `runs/release_1_8.rst`), at `THREADS=8` up to 1.7 and `THREADS=14` for 1.8,
+whose layouts are bit for bit those of run eco3-record (`runs/eco3.rst`). Clock and cell rows come from
+`make check-targets` at SS unless marked, the rest from sign-off, the four-state check and the handover
+test. An n/a is a figure that the release's own table did not give. Release 1.2.1 schedules its short
+paths into the SRAM pins late, and its shift setup is that of the functional inputs against their 909
+ps bound. Release 1.7 runs release 1.6's testbench with one stimulus race mended (review R51), and
+release 1.8 adds phases for its two repairs to two of its runs. From release 1.8 the target check
+counts the SRAM hold pass's delay cells as hold buffers. The row gives releases 1.2.1 and 1.7 by that
+count, on their layouts rebuilt bit for bit in run release-1.8 (they had reported 7.11% and 4.51%, with
+15 and 315 such cells). From release 1.4 the cell figures leave out the spare cells that are not used.
+SRAM paths rest on a typical-only model with a 10% derate, so they are estimates.
 
 ## Building and signing off
 
@@ -77,11 +76,11 @@ A level's make targets are its prefix followed by `bench`, `flow`, `xcheck`, `eq
 is built by `make build/flow/10_final.odb`, and releases 1.5 to 1.8 add `check-floorplan`.
 
 `make signoff` builds every level from a clean checkout to GDS and signs each of them off, with
-their checks. It needs about 25 GB of free disk (run release-1.7 grew its build folder to 24,979 MiB in
-137 minutes), and it stops at its start when less than 35 GB is free (`make disk-check`). The layout
-stages always run at eight threads, and `THREADS` sets the jobs of sign-off and the simulator. On the
-machine of the release-1.8 attempt the layouts of all nine levels took 47 minutes and each level's
-sign-off about 30 minutes at `THREADS=8`. The build notes of each release, its fault cases and its
+their checks. It needs about 28 GB of free disk (run release-1.8 grew its build folder to 28,358 MiB in
+236 minutes), and it stops at its start when less than 35 GB is free (`make disk-check`). The layout
+stages always run at eight threads, and `THREADS` sets the jobs of sign-off and the simulator. In run
+release-1.8, at `THREADS=14`, building all nine levels to GDS took 33 minutes and each level's
+sign-off 18 to 29 minutes. The build notes of each release, its fault cases and its
 pictures are in `doc/release_notes.rst`.
 
 ## Continuous integration
@@ -98,7 +97,6 @@ for its target check, views and handover test. The rest runs in `make signoff` o
 
 What the releases closed is in `doc/release_notes.rst`. Still open:
 
-- Release 1.8's release run is open. A clean checkout of `7bd26b5` rebuilt all nine levels bit for bit and signed off releases 1.0 to 1.5 with SIGNOFF PASS, at about 30 minutes a level on this machine, before it was stopped in release 1.6's sign-off (run release-1.8-try in `runs/table.rst`).
 - Releases 1.0 to 1.7 carry the two faults that release 1.8 repairs: a short port or core reset can skip the recovery CDS burst, and a lock lost between the resume and data mode is dropped (R52, R53). Their FIFO pointer assertions also fail on a link reset of two edges (`runs/eco3.rst`).
 - Release 1.8's path into one SRAM address pin has a hold cell at the pin again, at +96.8 ps against release 1.7's +48.3 ps budget (`runs/eco3.rst`).
 - Releases 1.6 to 1.8 write a slow stream's even words alone before their pair, one SRAM write per word. Writing only for a caught-up reader was not tried, as power is within its bar (`runs/wide.rst`).

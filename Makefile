@@ -646,7 +646,8 @@ disk-check-fault:
 	    || { echo "disk check: stopped for another reason"; cat $(BUILD)/disk_check_fault.log; exit 1; }
 	echo "disk-check-fault: stopped as it should be"; grep '^disk check' $(BUILD)/disk_check_fault.log
 
-signoff-levels: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow compact-flow eco2-flow wide-flow wide-grade-flow eco3-flow
+signoff-levels: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow compact-flow eco2-flow wide-flow wide-grade-flow eco3-flow \
+    eco4-flow
 	$(MAKE) --no-print-directory xcheck scan-sim check-targets
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory eco-xcheck eco-equivalence eco-scan-sim eco-check-targets
@@ -665,17 +666,19 @@ signoff-levels: $(FLOW_DIR)/10_final.odb $(ECO_FINAL).odb grade-flow lp-flow com
 	signoff run $(WIDE_GRADE_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory eco3-xcheck eco3-equivalence eco3-scan-sim eco3-check-targets eco3-check-floorplan
 	signoff run $(ECO3_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory eco4-xcheck eco4-equivalence eco4-scan-sim eco4-check-targets eco4-check-floorplan
+	signoff run $(ECO4_CONFIG) -j $(THREADS)
 
 # The steps of CI, timed, in lanes that run side by side: the simulations; the flow through
 # placement and its checks, then the routed block's target check; sign-off's early checks
 # once the placed design exists; and, once the block is routed, its views and handover
 # test beside the flows of the grade, the power recovery level and the compact level
 # through placement (which take their pins from the routed block), the last followed by
-# release 1.5's and 1.6's patched testbenches beside the flows of release 1.6, its grade
-# and release 1.8 through placement, which take their pins from the compact level's
-# placement, with release 1.8's testbench ahead of its flow. A step that
-# needs the placed design is not started when the flow has failed. Each step's output is
-# printed when every lane has ended.
+# release 1.5's and 1.6's patched testbenches beside the flows of release 1.6, its grade,
+# release 1.8 and release 1.9 through placement, which take their pins from the compact
+# level's placement, with the testbenches of releases 1.8 and 1.9 ahead of their flows. A
+# step that needs the placed design is not started when the flow has failed. Each step's
+# output is printed when every lane has ended.
 CI_DIR := $(BUILD)/ci
 CI_SIMULATION := bench eco-bench grade-bench lp-bench xcheck xcheck-fault bench-fault lp-clock-check-fault lp-read-window-fault \
     disk-check-fault wide-mutant-proofs
@@ -687,7 +690,9 @@ CI_COMPACT := compact-ci-flow compact-early compact-check-floorplan compact-chec
 CI_WIDE := wide-ci-flow wide-early wide-check-floorplan
 CI_WIDE_GRADE := wide-grade-ci-flow wide-grade-early wide-grade-check-floorplan
 CI_ECO3 := eco3-bench eco3-runs-on-1.7 eco3-ci-flow eco3-early eco3-check-floorplan
-CI_STEPS := $(CI_SIMULATION) ci-flow early $(CI_RELEASE) $(CI_VIEWS) $(CI_GRADE) $(CI_COMPACT) $(CI_WIDE) $(CI_WIDE_GRADE) $(CI_ECO3)
+CI_ECO4 := eco4-bench eco4-runs-on-1.5 eco4-ci-flow eco4-early eco4-check-floorplan
+CI_STEPS := $(CI_SIMULATION) ci-flow early $(CI_RELEASE) $(CI_VIEWS) $(CI_GRADE) $(CI_COMPACT) $(CI_WIDE) $(CI_WIDE_GRADE) $(CI_ECO3) \
+    $(CI_ECO4)
 define ci_lane
 for step in $(1); do \
     start=$$(date +%s); \
@@ -700,7 +705,7 @@ done
 endef
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory $(ECO_DIR)/design.json $(GRADE_DESIGN) $(LP_DESIGN) $(ECO2_DESIGN) $(WIDE_DESIGN) $(WIDE_GRADE_DESIGN) $(ECO3_DESIGN) > $(CI_DIR)/sources.log 2>&1 \
+	@$(MAKE) --no-print-directory $(ECO_DIR)/design.json $(GRADE_DESIGN) $(LP_DESIGN) $(ECO2_DESIGN) $(WIDE_DESIGN) $(WIDE_GRADE_DESIGN) $(ECO3_DESIGN) $(ECO4_DESIGN) > $(CI_DIR)/sources.log 2>&1 \
 	    || { cat $(CI_DIR)/sources.log; exit 1; }
 	@start=$$(date +%s); \
 	( $(call ci_lane,$(CI_SIMULATION),any) ) & \
@@ -712,6 +717,7 @@ ci:
 	    ( $(call ci_lane,$(CI_WIDE),any) ) & \
 	    ( $(call ci_lane,$(CI_WIDE_GRADE),any) ) & \
 	    ( $(call ci_lane,$(CI_ECO3),any) ) & \
+	    ( $(call ci_lane,$(CI_ECO4),any) ) & \
 	    $(call ci_lane,$(filter-out compact-ci-flow,$(CI_COMPACT)),any); \
 	    wait ) & \
 	  $(call ci_lane,$(CI_GRADE),any); \
@@ -1640,5 +1646,111 @@ eco3-runs-on-1.7: $(ECO3_DESIGN) $(WIDE_SRC)/rtl.stamp $(ECO3_FAULT_MESSAGES)
 	    fi; \
 	    echo "$$run: fails on release 1.7's RTL as it should"; \
 	    grep -m2 -F -- "$$message" $(ECO3_ON_OLD_DIR)/$$run/$$run.log; grep "^$$run: FAILED" $(ECO3_ON_OLD_DIR)/$$run.verdict | cut -c1-160; \
+	done; \
+	test $$failed -eq 0
+
+# Release 1.9: release 1.5 with release 1.8's two RTL repairs, the order of the two halves
+# of a port's joint reset and a lock lost after the resume. Release 1.8's RTL patch and its
+# testbench phases apply to release 1.5's RTL and testbench as they stand (the phases at a
+# line offset). The repaired RTL is synthesized afresh at the block's period and laid out by
+# release 1.4's stages and settings, on release 1.5's outline and pins (read, as releases 1.6
+# to 1.8 read them, from release 1.4's placed layout, where release 1.5 kept them).
+ECO4 := mayenne_eco4
+ECO4_DIR := $(BUILD)/$(ECO4)
+ECO4_SRC := $(ECO4_DIR)/src
+ECO4_PATCH := $(ECO3_PATCH)
+ECO4_BENCH_PATCH := $(ECO3_BENCH_PATCH)
+ECO4_RTL := $(addprefix $(ECO4_SRC)/,$(RTL))
+ECO4_CONFIG := signoff/$(ECO4).toml
+ECO4_DESIGN := $(ECO4_DIR)/design.json
+ECO4_FINAL := $(ECO4_DIR)/flow/12_final
+ECO4_SETTINGS_FILE := flow/$(ECO4)_settings.tcl
+ECO4_RUNS := $(ECO3_RUNS)
+
+$(ECO4_SRC)/rtl.stamp: $(ECO2_SRC)/rtl.stamp $(ECO4_PATCH)
+	rm -rf $(ECO4_SRC)/rtl && mkdir -p $(ECO4_SRC)
+	cp -r $(ECO2_SRC)/rtl $(ECO4_SRC)/
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO4_SRC) < $(ECO4_PATCH)
+	touch $@
+$(ECO4_SRC)/tb.stamp: $(ECO2_SRC)/tb.stamp $(ECO4_BENCH_PATCH)
+	rm -rf $(ECO4_SRC)/tb && mkdir -p $(ECO4_SRC)
+	cp -r $(ECO2_SRC)/tb $(ECO4_SRC)/
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO4_SRC) < $(ECO4_BENCH_PATCH)
+	touch $@
+
+# Release 1.5's design file with the repaired RTL, the testbench with the phases that show
+# the two faults, and the level's constraints
+$(ECO4_DESIGN): $(ECO2_DESIGN) $(ECO4_SRC)/rtl.stamp $(ECO4_SRC)/tb.stamp
+	mkdir -p $(ECO4_DIR)
+	python3 -c 'import json; \
+	    design = json.load(open("$(ECO2_DESIGN)")); \
+	    design["files"] = [name.replace("$(ECO2_SRC)/", "$(ECO4_SRC)/") for name in design["files"]]; \
+	    design["bench"]["files"] = [name.replace("$(ECO2_SRC)/", "$(ECO4_SRC)/") for name in design["bench"]["files"]]; \
+	    design["flow"]["sdc"] = ["constraints/$(ECO4)_func.sdc"]; \
+	    json.dump(design, open("$@", "w"), indent=2)'
+
+eco4_make = $(MAKE) --no-print-directory BUILD=$(ECO4_DIR) RTL="$(ECO4_RTL)" \
+    GRADE_SETTINGS=$(ECO4_SETTINGS_FILE) FLOW_GRADE_SETTINGS=$(ECO4_SETTINGS_FILE) \
+    FUNC_SDC=constraints/$(ECO4)_func.sdc SHIFT_SDC=constraints/mayenne_shift.sdc \
+    PINS_FROM=$(WIDE_PINS_FROM) DESIGN=$(ECO4_DESIGN) RTL_CHECKS="$(LP_CHECKS) $(LP_WATCH)" \
+    SIGNOFF_CONFIG=$(ECO4_CONFIG) FINAL=$(ECO4_FINAL) PLACE_FROM=$(ECO4_DIR)/flow/6_spares.odb \
+    FLOORPLAN_FAULTS="$(FLOORPLAN_FAULTS) $(SPARE_FAULTS)" \
+    PICTURE_UNITS=runs/eco4_layout.png PICTURE_METAL=runs/eco4_metal.png
+
+ECO4_STEPS := synth ci-flow equivalence early check-floorplan check-floorplan-fault scan-sim check-targets xcheck \
+    picture paths gated-scan-hops
+.PHONY: eco4-source eco4-place eco4-flow eco4-bench eco4-views eco4-handover eco4-runs-on-1.5 $(addprefix eco4-,$(ECO4_STEPS))
+eco4-source: $(ECO4_DESIGN)
+
+$(addprefix eco4-,$(ECO4_STEPS)): eco4-%: $(ECO4_DESIGN) $(ECO4_SRC)/rtl.stamp compact-place
+	$(eco4_make) $*
+
+eco4-place: $(ECO4_DESIGN) $(ECO4_SRC)/rtl.stamp compact-place
+	$(eco4_make) place
+
+eco4-flow: $(ECO4_DESIGN) $(ECO4_SRC)/rtl.stamp compact-place
+	$(eco4_make) $(ECO4_FINAL).odb
+
+# The level's testbench with the new runs, with the lock and design checks
+eco4-bench: $(ECO4_DESIGN)
+	signoff run $(ECO4_CONFIG) --only lock,design,bench -j $(THREADS) --out $(ECO4_DIR)/bench
+
+# Hand-off views, made and checked as the release's, and the LEF compared with release
+# 1.5's byte for byte
+eco4-views: eco4-flow eco2-views
+	$(eco4_make) views
+	if cmp -s $(ECO2_DIR)/views/$(TOP).lef $(ECO4_DIR)/views/$(TOP).lef; then echo "LEF: equal to release 1.5's"; \
+	else echo "LEF: differs from release 1.5's"; diff $(ECO2_DIR)/views/$(TOP).lef $(ECO4_DIR)/views/$(TOP).lef | head -20; exit 1; fi
+
+# Rate and lane fallbacks on the level's routed netlist, with three seeds and the read window
+eco4-handover: eco4-flow $(ECO4_DESIGN)
+	failed=0; for seed in $(ECO_SEEDS); do \
+	    env SIMULATE="$(simulate_netlist)" python3 scripts/handover.py $(ECO4_FINAL).v $(HANDOVER_DIR)/$(ECO4)_seed$$seed \
+	        --design $(ECO4_DESIGN) --seed $$seed --watch $(LP_WATCH) || failed=1; \
+	done; test $$failed -eq 0
+
+# The runs with the new phases on release 1.5's RTL, where each must fail on the fault its
+# phase was written for: the testbench's verdict is a fail, and its log has the message
+# that the case file gives for the run
+ECO4_ON_OLD_DIR := $(ECO4_DIR)/on_release_1_5
+ECO4_FAULT_MESSAGES := tests/cases/eco4_runs_on_release_1_5.txt
+eco4-runs-on-1.5: $(ECO4_DESIGN) $(ECO2_SRC)/rtl.stamp $(ECO4_FAULT_MESSAGES)
+	rm -rf $(ECO4_ON_OLD_DIR) && mkdir -p $(ECO4_ON_OLD_DIR)
+	failed=0; for run in $(ECO4_RUNS); do \
+	    message=$$(sed -n "s/^$$run: //p" $(ECO4_FAULT_MESSAGES)); \
+	    test -n "$$message" || { echo "$$run: $(ECO4_FAULT_MESSAGES) gives no message"; failed=1; continue; }; \
+	    if env SIMULATE="$(simulate_rtl)" python3 scripts/xcheck.py $(ECO4_ON_OLD_DIR)/$$run --run $$run --design $(ECO4_DESIGN) \
+	        $(ECO2_RTL) $(LP_CHECKS) $(LP_WATCH) > $(ECO4_ON_OLD_DIR)/$$run.verdict 2>&1; then \
+	        echo "$$run: passed on release 1.5's RTL"; failed=1; continue; \
+	    fi; \
+	    if ! grep -q "^$$run: FAILED (.*BENCH FAIL" $(ECO4_ON_OLD_DIR)/$$run.verdict; then \
+	        echo "$$run: failed on release 1.5's RTL without the testbench's verdict"; tail -3 $(ECO4_ON_OLD_DIR)/$$run.verdict; \
+	        failed=1; continue; \
+	    fi; \
+	    if ! grep -q -F -- "$$message" $(ECO4_ON_OLD_DIR)/$$run/$$run.log; then \
+	        echo "$$run: failed on release 1.5's RTL, but not with: $$message"; failed=1; continue; \
+	    fi; \
+	    echo "$$run: fails on release 1.5's RTL as it should"; \
+	    grep -m2 -F -- "$$message" $(ECO4_ON_OLD_DIR)/$$run/$$run.log; grep "^$$run: FAILED" $(ECO4_ON_OLD_DIR)/$$run.verdict | cut -c1-160; \
 	done; \
 	test $$failed -eq 0

@@ -83,6 +83,20 @@ mayenne_eco3,setup_slack_ns,0.042662
 mayenne_eco3,synth_cells,35997
 mayenne_eco3,timed_endpoints,48924
 mayenne_eco3,wire_length_um,375365
+mayenne_eco4,bench_stream_gbps,120
+mayenne_eco4,cell_area_um2,7208.64
+mayenne_eco4,core_area_um2,27102
+mayenne_eco4,die_area_um2,27823.8
+mayenne_eco4,excepted_endpoints,1348
+mayenne_eco4,exceptions,33
+mayenne_eco4,hold_slack_ns,0.012901
+mayenne_eco4,max_delays_ns,1
+mayenne_eco4,period_ns,1
+mayenne_eco4,power_mw,49.4931
+mayenne_eco4,setup_slack_ns,0.074802
+mayenne_eco4,synth_cells,32612
+mayenne_eco4,timed_endpoints,46860
+mayenne_eco4,wire_length_um,365038
 mayenne_lp,bench_stream_gbps,120
 mayenne_lp,cell_area_um2,7281.98
 mayenne_lp,core_area_um2,32245.2

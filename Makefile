@@ -619,9 +619,11 @@ grade-handover: $(GRADE_DESIGN) grade-flow
 	done; test $$failed -eq 0
 
 # Every level from a clean checkout to GDS, then sign-off, once the disk has room for it.
-# Run release-1.8 measured the build folder of all nine levels at its end, 28,358 MiB, and
-# the free space through the run (runs/release_1_8.rst); the bound keeps a margin above that.
-SIGNOFF_DISK_GB := 35
+# Run release-1.8 measured the build folder of the first nine levels at its end, 28,358 MiB,
+# and the free space through the run (runs/release_1_8.rst). Release 1.9 adds its level's
+# folder and its sign-off's, 1,553 and 1,944 MiB in runs eco4-1 and eco4-record
+# (runs/eco4.rst); the bound keeps a margin above the sum.
+SIGNOFF_DISK_GB := 38
 signoff:
 	$(MAKE) --no-print-directory disk-check
 	$(MAKE) --no-print-directory signoff-levels

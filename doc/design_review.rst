@@ -21,7 +21,7 @@ plan and the change alone, before its RTL. R51 is not a review finding: it is a
 failure of release 1.6's testbench at the 909 ps period of release 1.7, found by the
 grade's first sign-off run. R52 to R54 are not review findings either: they are two
 faults of the RTL of releases 1.0 to 1.7 and one of the target check, repaired in
-release 1.8.
+release 1.8. Release 1.9 carries the two repairs of the RTL to release 1.5.
 The status gives the result of the covering test or run on the current design.
 
 .. list-table::
@@ -659,10 +659,12 @@ records and one sentence of the specification.
        (``eco/eco3_bench.patch``) adds to run ``reset_link1``, after a long
        core reset: 50 port reset pulses of 1.9 ns across the end of a burst,
        trains right after pulses, and six core reset pulses of 0.1 to 3.4 ns
-       in traffic; ``make eco3-runs-on-1.7``
-     - passed on release 1.8; fails on release 1.7's RTL at 16 of the 50
-       pulses ("data blocks follow the zero of a reset with no CDS block
-       between them") and on the read pointer assertion
+       in traffic; ``make eco3-runs-on-1.7``; the same phase on release 1.5's
+       testbench for release 1.9, ``make eco4-runs-on-1.5``
+     - passed on releases 1.8 and 1.9; fails on release 1.7's RTL at 16 of
+       the 50 pulses ("data blocks follow the zero of a reset with no CDS
+       block between them") and on the read pointer assertion, and on
+       release 1.5's RTL at 16 of the 50 pulses with the same message
    * - R53
      - A port in data mode at UHBR20 x4, CDS_BLOCKS 30, a change to 0x2A:
        once the lanes have carried 30 to 33 CDS blocks, ``phy0_lock`` is low
@@ -676,9 +678,11 @@ records and one sentence of the specification.
        reset: a 10-cycle loss at each block from six before to six after the
        end of a burst of 30, after a change and after a port reset, each
        giving exactly one step to UHBR13.5 x4 with LAST_FALLBACK 0x2B;
-       ``make eco3-runs-on-1.7``
-     - passed on release 1.8; fails on release 1.7's RTL at blocks 31 to 33
-       after a change and after a port reset ("no fallback step")
+       ``make eco3-runs-on-1.7``; the same phase on release 1.5's testbench
+       for release 1.9, ``make eco4-runs-on-1.5``
+     - passed on releases 1.8 and 1.9; fails on release 1.7's RTL and on
+       release 1.5's at blocks 31 to 33 after a change and after a port
+       reset ("no fallback step")
    * - R54
      - The target check counted as hold buffers only the cells that hold
        repair names ``hold<number>``. The SRAM hold pass's delay cells

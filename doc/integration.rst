@@ -205,6 +205,29 @@ of release 1.7 sees change:
 - the timing views, power and drop figures, which change with the new layout (see the
   README and ``runs/eco3.rst``).
 
+Release 1.9 (release 1.5 with the reset order and lock after the resume)
+------------------------------------------------------------------------
+
+Release 1.9 (level ``mayenne_eco4``) is release 1.5 with the two repairs of release
+1.8, and a drop-in for release 1.5: the same ports, outline, pin places and order,
+clocks, modes, port budgets and eight 256x128 SRAMs, laid out afresh, with a LEF
+byte-equal to release 1.5's. It is the release for a new chip with eight 256x128 SRAMs
+at 1.0 GHz. Its constraints are ``constraints/mayenne_eco4_func.sdc``, release 1.5's
+with the crossing bound of release 1.8 at 1,000 ps, and ``constraints/mayenne_shift.sdc``,
+unchanged, and its views come from ``make eco4-views`` into ``build/mayenne_eco4/views``.
+What a user of release 1.5 sees change:
+
+- after a port reset, however short, the lanes carry zero, a CDS burst and then data,
+  as in release 1.8 (see *Mayenne-LTC interface*, Resets). Release 1.5 could go from
+  zero straight to data after a pulse of a few ns;
+- a loss of lock between the resume after a CDS burst and data mode starts the next
+  fallback step, as in release 1.8. Release 1.5 dropped it when the lock came back
+  before data mode;
+- the timing views, power and drop figures, which change with the new layout: 49.5 mW
+  on the sign-off workload (release 1.5: 49.6 mW), of which the SRAMs take 36.8 mW and
+  the clock 3.1 mW, and a static drop of 1.12% on VDD and 1.26% on VSS with the
+  assumed bump feed below (see the README and ``runs/eco4.rst``).
+
 The figures of the rest of this document are those of release 1.0 unless a sentence
 names another release.
 

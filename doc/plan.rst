@@ -1550,3 +1550,33 @@ synthesized afresh and laid out by release 1.7's stages on its outline, pins and
 floorplan, and release 1.7's budget stands, with no skew offset. An ECO on release
 1.7's routed database was not chosen: the patch touches both ports' framers and
 sequencers, and the stages rebuild the level in about four minutes.
+
+Reset order and lock after the resume on eight 256x128 SRAMs (release 1.9)
+--------------------------------------------------------------------------
+
+Release 1.9 is release 1.5 with release 1.8's two repairs, a drop-in for release 1.5,
+and the release that a new chip with eight 256x128 SRAMs at 1.0 GHz takes. The level is
+``mayenne_eco4``, built in ``build/mayenne_eco4`` from release 1.5's RTL with
+``eco/eco3.patch`` and release 1.5's testbench with ``eco/eco3_bench.patch``: the three
+RTL files that the patch changes are the same in releases 1.5 and 1.7, and the
+testbench's hunks apply at a line offset.
+
+==========================================  ==============================================
+file                                        what it sets
+==========================================  ==============================================
+``constraints/mayenne_eco4_func.sdc``       release 1.5's functional constraints, and the
+                                            new crossing bounded by 1,000 ps
+``constraints/mayenne_shift.sdc``           release 1.5's shift constraints, unchanged
+``flow/mayenne_eco4_settings.tcl``          release 1.4's settings, with the pins kept at
+                                            release 1.5's places
+``signoff/mayenne_eco4.toml``               sign-off, with ports, pins, pin order and
+                                            outline frozen against release 1.5
+==========================================  ==============================================
+
+The level is synthesized afresh and laid out by release 1.4's stages on release 1.5's
+outline, pins and floorplan (release 1.5 changed metal alone, so these are release
+1.4's), and release 1.4's budget stands, with no skew offset. An ECO on release 1.5's
+routed database was not chosen: the patch adds four registers per port, one of them on
+the link clock, while release 1.4's spare flops have their clocks tied low, so each
+new register would need a branch of a clock tree added in metal, and the stages
+rebuild the level in a few minutes.

@@ -1,7 +1,7 @@
 Release notes
 =============
 
-Mayenne-LTC has ten releases. Release 1.0 is the block at 1.0 GHz, release 1.1 adds
+Mayenne-LTC has eleven releases. Release 1.0 is the block at 1.0 GHz, release 1.1 adds
 one register per port by an ECO on the routed database of release 1.0, and release 1.2
 is a 1.1 GHz grade of release 1.1. Release 1.2.1 signs off the grade's unchanged layout
 under a renewed testbench. Release 1.3 is release 1.1 at 1.0 GHz with its SRAM clocks
@@ -11,10 +11,15 @@ places, and with spare cells. Release 1.5 adds three STATUS bits to release 1.4 
 metal alone, from its spare cells, and release 1.6 is release 1.5 on four 256x256
 SRAMs on the same outline and pins. Release 1.7 is the 1.1 GHz grade of release 1.6,
 on its outline and pins, and release 1.8 is release 1.7 with two faults of the RTL
-repaired. Each release is a commit whose figures come from ``make signoff`` on a
-clean checkout of it, at ``THREADS=8`` up to 1.7 and ``THREADS=14`` for 1.8. The
-README gives the targets against the results of 1.0, 1.1, 1.2.1, 1.3, 1.4, 1.5, 1.6,
-1.7 and 1.8.
+repaired. Release 1.9 is release 1.5 with the same two repairs. Each release is a
+commit whose figures come from ``make signoff`` on a clean checkout of it, at
+``THREADS=8`` up to 1.7 and ``THREADS=14`` for 1.8. The README gives the targets
+against the results of 1.0, 1.1, 1.2.1, 1.3, 1.4, 1.5, 1.6, 1.7, 1.8 and 1.9.
+
+A new chip takes release 1.9 for eight 256x128 SRAMs at 1.0 GHz, and release 1.8 for
+four 256x256 SRAMs (signed off at 1.1 GHz). Releases 1.0 to 1.7 carry both faults that
+releases 1.8 and 1.9 repair, and are kept only so that they rebuild, not for a new
+chip. No release with the repairs runs eight 256x128 SRAMs at 1.1 GHz.
 
 Together the releases close the RTL at full size with its testbench (twelve runs, forced
 underruns in the steps run), the protocol models (``make model``), constraints for the
@@ -24,6 +29,35 @@ integrated clock gates, routing, GDS, the target check, the hand-off views with 
 own checks, the handover test on the routed netlist, and the whole sign-off run from a
 clean checkout, which passed for release 1.0 and for the ECO of release 1.1. Every
 review finding of *Mayenne-LTC design review* has its test or run.
+
+Release 1.9: release 1.8's repairs on eight 256x128 SRAMs
+----------------------------------------------------------
+
+Release 1.9 (level ``mayenne_eco4``) is release 1.5 with the two repairs of the RTL
+that release 1.8 made. It keeps release 1.5's ports, outline, pin places and order,
+clocks, modes, port budgets, eight 256x128 SRAMs and LEF, so it is a drop-in for
+release 1.5 (``runs/eco4.rst``).
+
+- ``eco/eco3.patch`` on release 1.5's RTL, as on release 1.7's (reviews R52 and R53).
+- ``eco/eco3_bench.patch`` on release 1.5's testbench: the short reset phase at the
+  end of run ``reset_link1`` and the lock loss phase at the end of ``reset_link0``.
+  Both runs fail on release 1.5's RTL (``make eco4-runs-on-1.5``).
+- Synthesized afresh at 1,000 ps and laid out by release 1.4's stages and settings on
+  release 1.5's outline and pins, with no skew offset. Signed off by run eco4-record at
+  +74.8 ps of setup (SS) and +12.9 ps of hold (FF), 49.5 mW, 1.12% and 1.26% of drop.
+
+Building release 1.9
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco4-flow`` builds the level in ``build/mayenne_eco4`` with
+``flow/mayenne_eco4_settings.tcl`` and its constraints, and ``make eco4-bench``,
+``eco4-xcheck``, ``eco4-equivalence``, ``eco4-scan-sim``, ``eco4-check-targets``,
+``eco4-check-floorplan``, ``eco4-views`` (LEF compared with release 1.5's) and
+``eco4-handover`` run its checks as release 1.4's targets do. ``make
+eco4-runs-on-1.5`` runs the two runs with the new phases on release 1.5's RTL, where
+each must fail with the message that ``tests/cases/eco4_runs_on_release_1_5.txt``
+gives. ``make eco4-picture`` redraws ``runs/eco4_layout.png`` and
+``runs/eco4_metal.png``.
 
 Release 1.8: reset order and lock after the resume
 --------------------------------------------------

@@ -149,7 +149,7 @@ routed netlist (``make eco4-handover``) passed both fallback runs with seeds 1 t
 with no word lost or repeated and the same holds as release 1.5's netlist on the same
 seeds (``make eco2-handover``): the fallback from UHBR13.5 to UHBR10 held 2,050 and
 2,060 ns against 2,060 ns, with a peak fill of 486 of 512. The change from UHBR20 x4
-to UHBR10 x4 held 905 ns on seeds 2 and 3, over its budget of 896 ns and within the
+to UHBR10 x4 held 905 ns on seeds 1 and 3, over its budget of 896 ns and within the
 testbench's allowance of five core cycles, 4 ns and two word clocks, on both levels.
 
 Not done

@@ -118,4 +118,5 @@ release-1.8-try    7bd26b5   stopped        n/a   n/a  n/a   n/a       n/a  n/a 
 release-1.8        ecf2ace   signed off     40.6  0.0  16.5  0         0    18,704  44,143  clean checkout, THREADS=14, 236 minutes, build folder 28,358 MiB: SIGNOFF PASS on all nine levels, releases 1.0 to 1.7 bit for bit, release 1.8 as eco3-record, LEF equal to 1.7's, handover seeds 1 to 3 clean
 eco4-1             337e5e8+  routed         65.1  0.0  13.2  0         0    18,444  41,466  repaired RTL on release 1.5's line, release 1.4's settings, eight threads: no router violation, 1,895 hold buffers padded on global routes (Release 1.9)
 eco4-record        bf5a823+  signed off     65.1  0.0  13.2  0         0    18,444  41,466  signoff --record: SIGNOFF PASS, 29 checks, 49.49 mW, setup +74.8 ps, hold +12.9 ps, IR 1.26%, LEF equal to 1.5's (Release 1.9)
+release-1.9        2edabf5   signed off     65.1  0.0  13.2  0         0    18,444  41,466  clean checkout, THREADS=8 to release 1.0's sign-off, then the recipe's steps in two lanes at seven jobs, 226 minutes, build folder 32,122 MiB: SIGNOFF PASS on all ten levels, releases 1.0 to 1.8 bit for bit, release 1.9 as eco4-1, LEF equal to 1.5's, handover seeds 1 to 3 clean
 =================  ========  =============  ====  ===  ====  ========  ===  ======  ======  ====================================================================================================================================

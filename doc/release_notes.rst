@@ -13,7 +13,8 @@ SRAMs on the same outline and pins. Release 1.7 is the 1.1 GHz grade of release 
 on its outline and pins, and release 1.8 is release 1.7 with two faults of the RTL
 repaired. Release 1.9 is release 1.5 with the same two repairs. Each release is a
 commit whose figures come from ``make signoff`` on a clean checkout of it, at
-``THREADS=8`` up to 1.7 and ``THREADS=14`` for 1.8. The README gives the targets
+``THREADS=8`` up to 1.7 and ``THREADS=14`` for 1.8; for 1.9 the recipe's steps after
+release 1.0's sign-off ran by hand in two lanes at seven jobs. The README gives the targets
 against the results of 1.0, 1.1, 1.2.1, 1.3, 1.4, 1.5, 1.6, 1.7, 1.8 and 1.9.
 
 A new chip takes release 1.9 for eight 256x128 SRAMs at 1.0 GHz, and release 1.8 for
@@ -45,6 +46,9 @@ release 1.5 (``runs/eco4.rst``).
 - Synthesized afresh at 1,000 ps and laid out by release 1.4's stages and settings on
   release 1.5's outline and pins, with no skew offset. Signed off by run eco4-record at
   +74.8 ps of setup (SS) and +12.9 ps of hold (FF), 49.5 mW, 1.12% and 1.26% of drop.
+- Run release-1.9 on a clean checkout of ``2edabf5`` rebuilt all ten levels, the first
+  nine bit for bit as in run release-1.8 and release 1.9 as in run eco4-1, and ended
+  SIGNOFF PASS on each, in 226 minutes (``runs/release_1_9.rst``).
 
 Building release 1.9
 ~~~~~~~~~~~~~~~~~~~~

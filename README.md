@@ -12,15 +12,13 @@ A new chip takes release 1.9 (`mayenne_eco4`) for eight 256x128 SRAMs at 1.0 GHz
 (`mayenne_eco2`) and release 1.8 is release 1.7 (`mayenne_wide_1100`), each with the same two faults
 of the RTL repaired. Releases 1.0 to 1.7 carry both faults and are kept only so that they rebuild,
 not for a new chip, and no release with the repairs runs eight 256x128 SRAMs at 1.1 GHz. Releases
-1.0 to 1.8 are signed off by their release runs, the newest on commit `ecf2ace`. Release 1.9's level
-is signed off by its own run, and its release run, all ten levels from a clean checkout, is still
-open. The specification is in `doc/` and the run records in `runs/`.
+1.0 to 1.9 are signed off by their release runs, the newest on commit `2edabf5`. The specification is in `doc/` and the run records in `runs/`.
 
 ![Placed and routed block: cells coloured by unit, the SRAM row along the north edge, the framers at the east edge](doc/layout.png)
 
 ## Targets and results
 
-| target | limit | 1.0, 1000 ps, `930c2a1` | 1.1, 1000 ps, `b911238` | 1.2.1, 909 ps, `317eff4` | 1.3, 1000 ps, `5d39b13` | 1.4, 1000 ps, `3cfb425` | 1.5, 1000 ps, `8fd2681` | 1.6, 1000 ps, `7fd1e50` | 1.7, 909 ps, `d0f62bb` | 1.8, 909 ps, `ecf2ace` | 1.9 level, 1000 ps, `7ce114b` |
+| target | limit | 1.0, 1000 ps, `930c2a1` | 1.1, 1000 ps, `b911238` | 1.2.1, 909 ps, `317eff4` | 1.3, 1000 ps, `5d39b13` | 1.4, 1000 ps, `3cfb425` | 1.5, 1000 ps, `8fd2681` | 1.6, 1000 ps, `7fd1e50` | 1.7, 909 ps, `d0f62bb` | 1.8, 909 ps, `ecf2ace` | 1.9, 1000 ps, `2edabf5` |
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | setup, func, SS / FF, ps | met | +83.8 / +286.9 | +82.8 / +286.5 | +76.0 / +226.2 | +64.2 / +279.5 | +68.1 / +281.0 | +68.7 / +280.9 | +122.3 / +303.8 | +61.5 / +230.4 | +42.7 / +214.4 | +74.8 / +291.0 |
 | setup, shift, SS / FF, ps | met | +7125.3 / +7606.5 | +7125.3 / +7606.5 | +604.4 / +736.0 | +7096.2 / +7596.6 | +7172.3 / +7624.1 | +7172.3 / +7624.1 | +7223.8 / +7535.3 | +7259.7 / +7658.5 | +7287.4 / +7666.5 | +7256.7 / +7660.8 |
@@ -49,10 +47,10 @@ open. The specification is in `doc/` and the run records in `runs/`.
 | nets rerouted on the routed release |  | n/a | 576 | n/a | n/a | n/a | 38 | n/a | n/a | n/a | n/a |
 
 Each column is run release-N, `make signoff` on a clean checkout of the commit in its header
-(`runs/release_1_0.rst` to `runs/release_1_8.rst`), at `THREADS=8` up to 1.7 and `THREADS=14` for 1.8,
-whose layouts are bit for bit those of run eco3-record (`runs/eco3.rst`). The 1.9 column is run
-eco4-record, the level's own sign-off on the files of the commit in its header, with its checks,
-views and handover test on the same layout (`runs/eco4.rst`). Clock and cell rows come from
+(`runs/release_1_0.rst` to `runs/release_1_9.rst`), at `THREADS=8` up to 1.7 and `THREADS=14` for 1.8.
+Run release-1.9 signed off release 1.0 in the recipe at `THREADS=8` and the other nine levels with
+the recipe's own commands in two lanes at seven jobs. The layouts of 1.8 and 1.9 are bit for bit
+those of runs eco3-record and eco4-record (`runs/eco3.rst`, `runs/eco4.rst`). Clock and cell rows come from
 `make check-targets` at SS unless marked, the rest from sign-off, the four-state check and the handover
 test. An n/a is a figure that the release's own table did not give. Release 1.2.1 schedules its short
 paths into the SRAM pins late, and its shift setup is that of the functional inputs against their 909
@@ -83,14 +81,13 @@ A level's make targets are its prefix followed by `bench`, `flow`, `xcheck`, `eq
 is built by `make build/flow/10_final.odb`, and releases 1.5 to 1.9 add `check-floorplan`.
 
 `make signoff` builds every level from a clean checkout to GDS and signs each of them off, with
-their checks. It needs about 32 GB of free disk (run release-1.8 grew its build folder to 28,358 MiB
-for the first nine levels in 236 minutes, and release 1.9's level and sign-off folders took 3,497 MiB
-in runs eco4-1 and eco4-record), and it stops at its start when less than 38 GB is free
-(`make disk-check`). The layout
-stages always run at eight threads, and `THREADS` sets the jobs of sign-off and the simulator. In run
-release-1.8, at `THREADS=14`, building all nine levels to GDS took 33 minutes and each level's
-sign-off 18 to 29 minutes. The build notes of each release, its fault cases and its
-pictures are in `doc/release_notes.rst`.
+their checks. It needs about 32 GB of free disk (run release-1.9 grew its build folder to 32,122 MiB
+with all ten levels and the views and handover test of release 1.9), and it stops at its start when
+less than 38 GB is free (`make disk-check`). The layout stages always run at eight threads, and
+`THREADS` sets the jobs of sign-off and the simulator. In run release-1.9, building all ten levels
+to GDS took 41 minutes, release 1.0's checks and sign-off at `THREADS=8` 27 minutes, and each other
+level's, two at a time at seven jobs, 28 to 40 minutes. The build notes of each release, its fault
+cases and its pictures are in `doc/release_notes.rst`.
 
 ## Continuous integration
 
@@ -107,7 +104,7 @@ for its target check, views and handover test. The rest runs in `make signoff` o
 
 What the releases closed is in `doc/release_notes.rst`. Still open:
 
-- Release 1.9's release run, `make signoff` on a clean checkout with all ten levels, has not been made. Its level is signed off by run eco4-record (`runs/eco4.rst`).
+- Run release-1.9 stopped `make signoff` after release 1.0's sign-off and ran the recipe's remaining steps, with its commands, in two lanes, since one level at a time would have taken about four and a half hours (`runs/release_1_9.rst`). The recipe itself has not run to its end in one piece with ten levels.
 - Releases 1.0 to 1.7 carry the two faults that releases 1.8 and 1.9 repair: a short port or core reset can skip the recovery CDS burst, and a lock lost between the resume and data mode is dropped (R52, R53). Their FIFO pointer assertions also fail on a link reset of two edges (`runs/eco3.rst`, `runs/eco4.rst`). They are kept only so that they rebuild, and no repaired release runs eight 256x128 SRAMs at 1.1 GHz.
 - Release 1.9 pads 1,895 hold buffers on global routes against release 1.4's 622, for a share of 5.48% against 4.43% (`runs/eco4.rst`).
 - Release 1.8's path into one SRAM address pin has a hold cell at the pin again, at +96.8 ps against release 1.7's +48.3 ps budget (`runs/eco3.rst`).

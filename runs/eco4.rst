@@ -142,7 +142,12 @@ coverage, lines / branches  99.4% / 98.1%       99.4% / 98.1%
 mutants, all / control      27 / 18 of 30 / 20  27 / 18 of 30 / 20
 ==========================  ==================  ==================
 
-Cells as placed are 1.6% over the plan's estimate of about 40,800 for this line. The
+Sign-off's mutant draw left the same five survivors on release 1.9 as on release 1.5
+(run release-1.9): numbers 0, 8 and 24 of all and 96 and 106 of control, the
+sequencer's TRAIN SWITCH result, ``enter_data``, ``drained``, ``sink_status_req`` and
+``job_wanted`` of ``runs/mutants.rst``, where the third is number 25 of release 1.0's
+draw. No new line of the repair is among them. Cells as placed are 1.6% over the plan's
+estimate of about 40,800 for this line. The
 level's build folder took 1,553 MiB and the sign-off's folder 1,944 MiB. The
 LEF is byte-equal to release 1.5's (``make eco4-views``). The handover test on the
 routed netlist (``make eco4-handover``) passed both fallback runs with seeds 1 to 3,

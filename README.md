@@ -12,7 +12,8 @@ A new chip takes release 1.9 (`mayenne_eco4`) for eight 256x128 SRAMs at 1.0 GHz
 (`mayenne_eco2`) and release 1.8 is release 1.7 (`mayenne_wide_1100`), each with the same two faults
 of the RTL repaired. Releases 1.0 to 1.7 carry both faults and are kept only so that they rebuild,
 not for a new chip, and no release with the repairs runs eight 256x128 SRAMs at 1.1 GHz. Releases
-1.0 to 1.9 are signed off by their release runs, the newest on commit `2edabf5`. The specification is in `doc/` and the run records in `runs/`.
+1.0 to 1.9 are signed off by their release runs, the newest on commit `2edabf5`. The specification
+is in `doc/` and the run records in `runs/`.
 
 ![Placed and routed block: cells coloured by unit, the SRAM row along the north edge, the framers at the east edge](doc/layout.png)
 
@@ -50,8 +51,8 @@ Each column is run release-N, `make signoff` on a clean checkout of the commit i
 (`runs/release_1_0.rst` to `runs/release_1_9.rst`), at `THREADS=8` up to 1.7 and `THREADS=14` for 1.8.
 Run release-1.9 signed off release 1.0 in the recipe at `THREADS=8` and the other nine levels with
 the recipe's own commands in two lanes at seven jobs. The layouts of 1.8 and 1.9 are bit for bit
-those of runs eco3-record and eco4-record (`runs/eco3.rst`, `runs/eco4.rst`). Clock and cell rows come from
-`make check-targets` at SS unless marked, the rest from sign-off, the four-state check and the handover
+those of runs eco3-record and eco4-record (`runs/eco3.rst`, `runs/eco4.rst`). Clock and cell rows come
+from `make check-targets` at SS unless marked, the rest from sign-off, the four-state check and the handover
 test. An n/a is a figure that the release's own table did not give. Release 1.2.1 schedules its short
 paths into the SRAM pins late, and its shift setup is that of the functional inputs against their 909
 ps bound. Release 1.7 runs release 1.6's testbench with one stimulus race mended (review R51), and

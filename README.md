@@ -92,9 +92,9 @@ cases and its pictures are in `doc/release_notes.rst`.
 
 ## Continuous integration
 
-The test command is `bash .ci/run`, which runs `make ci`. It took 19 minutes (1,142 s) on a clean
-checkout of commit `2edabf5` with an empty HOME, beside the first 25 minutes of release 1.9's
-release run, 59 of 59 steps passing. Its lanes run side by side: the benches with coverage and mutants, the four-state
+The test command is `bash .ci/run`, which runs `make ci`. It took 15 minutes (890 s) on a clean
+checkout of commit `c0aca1f` with an empty HOME, with the machine otherwise idle, 59 of 59 steps
+passing. Its lanes run side by side: the benches with coverage and mutants, the four-state
 check, the mutant proofs, the disk check's fault case, release 1.8's runs on release 1.7's RTL and
 release 1.9's on release 1.5's, and every level's synthesis and flow through placement with
 sign-off's early checks and the constraint, floorplan and scan checks, each check with its fault
